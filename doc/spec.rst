@@ -1,0 +1,517 @@
+Sorapiss-ILF specification
+==========================
+
+Sorapiss-ILF is the cross-tile loop-filter stitcher of a 16-core VVC decoder. Each of eight cores filters the inside of its own tile and exports the deblocked, unfiltered samples beside its tile boundaries over a credit link. The stitcher waits until every tile that a boundary segment touches has delivered, then applies SAO, ALF classification, the 7x7 luma filter, the 5x5 chroma filter and the cross-component filter (CCALF) to the samples whose filter windows cross a tile boundary, and writes them into the frame buffer through an AXI4 write master.
+
+This document is the specification. The port-level behaviour that a testbench checks is in ``interface.rst``. The Python reference model (``model/``) implements this document and generates the testbench vectors.
+
+Conventions
+-----------
+
+- Luma is 10-bit 4:2:0. The CTU is 128x128 luma samples. Picture width and height are whole CTUs, from 1 to 64 CTUs each.
+- Sample values are unsigned 10-bit. A word lists its samples from bit 0 upwards, 10 bits each.
+- All clk_core logic uses synchronous reset; a reset below means the synchronized reset of that domain.
+- Figures taken from ITU-T H.266 (Versatile Video Coding) cite it as "H.266" with the clause.
+
+Pictures, tiles and cores
+-------------------------
+
+The picture is split into ``NC`` tile columns and ``NR`` tile rows, with ``NC * NR <= 8``. Column boundary ``i`` (0 to ``NC-2``) lies at CTU column ``COL_BD[i]`` and row boundary ``j`` (0 to ``NR-2``) at CTU row ``ROW_BD[j]``; both lists rise strictly and lie inside the picture. Tile ``t`` in raster order (``t = row * NC + col``) belongs to core ``t``, which exports over link ``t``. Links ``NC*NR`` to 7 are unused.
+
+Loop filtering across tile boundaries is enabled; slices, subpictures and picture-level virtual boundaries are not supported (the cores must not use them across a tile boundary).
+
+Segments
+--------
+
+A segment is one CTU along one tile boundary, both sides of it.
+
+- A vertical segment ``V(i, y)`` lies on column boundary ``i`` at luma column ``X = 128 * COL_BD[i]``, in CTU row ``y``.
+- A horizontal segment ``H(j, x)`` lies on row boundary ``j`` at luma row ``Y = 128 * ROW_BD[j]``, in CTU column ``x``.
+
+The segments on one boundary form a strip. Strip ids are ``i`` for column boundaries and ``NC - 1 + j`` for row boundaries, so there are at most 7 strips.
+
+Inside the stitcher a segment is handled in its own frame of two coordinates:
+
+- ``along`` runs along the boundary: the luma row offset from ``128 * y`` for a vertical segment, the luma column offset from ``128 * x`` for a horizontal one.
+- ``across`` runs across it: ``a = x - X`` for a vertical segment and ``a = y - Y`` for a horizontal one. Side 0 (left or top) holds ``a = -12`` to ``-1`` and side 1 (right or bottom) holds ``a = 0`` to ``11``. The distance from the boundary is ``d = -1 - a`` on side 0 and ``d = a`` on side 1.
+
+A horizontal segment's frame is the transpose of the picture. Chroma uses the same frames at half resolution (chroma ``a = -6`` to ``5``).
+
+Band depth
+~~~~~~~~~~
+
+Each core exports 12 luma samples (``d = 0`` to 11) and 6 chroma samples (``d = 0`` to 5) on its side of each boundary. The stitcher writes luma ``d = 0`` to 7 and chroma ``d = 0`` to 2 on both sides. The cores write everything else. SAO output is needed to ``d = 10`` and deblocked samples to ``d = 11`` for luma, and to ``d = 4`` and ``d = 5`` for chroma.
+
+Output rows and the carry
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A segment writes a range of ``along`` positions that is shifted back from its CTU, so that its filter windows read only its own samples and those of its predecessor on the strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - luma along range
+     - chroma along range
+   * - vertical, middle
+     - -4 to 123
+     - -2 to 61
+   * - horizontal, middle
+     - -4 to 123
+     - -3 to 60
+   * - first of its strip (picture top or left edge)
+     - 0 to 123
+     - 0 to 61 (vertical), 0 to 60 (horizontal)
+   * - last of its strip (picture bottom or right edge)
+     - -4 to 127
+     - -2 to 63 (vertical), -3 to 63 (horizontal)
+   * - first and last (one-CTU strip)
+     - 0 to 127
+     - 0 to 63
+
+For vertical segments the shift matches the ALF virtual boundary of H.266 clause 8.8.5 (luma 4 rows, chroma 2 rows above each CTU row boundary), so no luma or chroma window of a vertical segment reaches past its own range. For horizontal segments there is no virtual boundary between CTU columns, so the luma shift of 4 and the chroma shift of 3 are chosen so that the last output's window and its SAO neighbour stay inside the CTU (luma along 123 reads SAO at 126, which reads deblocked 127; chroma along 60 reads SAO at 62, which reads deblocked 63).
+
+The carry is what a segment needs from its predecessor ``V(i, y-1)`` or ``H(j, x-1)``. It is taken from the predecessor's own band data when the predecessor is streamed, and is held per strip in the carry banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - carry part
+     - vertical
+     - horizontal
+   * - deblocked luma along positions (both sides)
+     - -5 to -1
+     - -8 to -1
+   * - deblocked chroma along positions (both sides, Cb and Cr)
+     - -3 to -1
+     - -6 to -1
+   * - parameter words
+     - SAO and ALF word of both sides
+     - SAO and ALF word of both sides
+
+A vertical carry is 10 luma, 12 chroma and 4 parameter words (26); a horizontal one 16, 24 and 4 (44). The carry positions belong to the predecessor's CTUs, so they take the predecessor's SAO and ALF parameters.
+
+A segment can therefore issue only once both of its sides have arrived and its predecessor has been streamed. At a tile corner the predecessor's sides come from the two tiles on the other side of the corner, so the segment waits for four cores.
+
+Picture edges
+~~~~~~~~~~~~~
+
+The across range never reaches a picture edge, since a tile boundary lies at least one CTU inside the picture. Along the boundary, the first and last segment of a strip meet the picture edge, and the rules of H.266 apply there (SAO edge offset is not applied where a neighbour lies outside the picture; ALF and CCALF pad by clamping positions into the picture; there is no virtual boundary at the picture bottom).
+
+Filtering
+---------
+
+The samples that the stitcher writes equal, bit for bit, the output of H.266 clause 8.8 (SAO, then ALF and CCALF) run on the whole picture, with the SAO and ALF parameters of the CTU that holds each sample, loop filtering across tiles enabled, and ALF virtual boundaries as in clause 8.8.5 (``CtbSizeY = 128``). The reference model computes the whole picture and extracts the stitched positions.
+
+The parts, as the stitcher implements them:
+
+- SAO (H.266 clause 8.8.4): band offset with band position and four offsets, or edge offset with class 0 to 3 (0 horizontal, 1 vertical, 2 135 degrees, 3 45 degrees), from deblocked neighbours. In a horizontal segment's frame, classes 0 and 1 swap; the diagonals are unchanged. Offsets are the final signed values ``SaoOffsetVal``, from -31 to 31, with no scaling.
+- Luma classification (H.266 clause 8.8.5.3): each 4x4 block gets a class 0 to 24 and a transpose index 0 to 3 from the subsampled Laplacians over its 8x8 window, with the window cut at the virtual boundary. Gradients are taken in the picture frame, so a horizontal segment swaps its horizontal and vertical sums.
+- Luma filter (H.266 clause 8.8.5.2): the 7x7 diamond with 12 coefficients and clipping, the coefficient and clip order set by the transpose index, rounding shift 7 (10 at the rows next to a virtual boundary), output clipped to 0 to 1023.
+- Chroma filter (H.266 clause 8.8.5.4): the 5x5 diamond with 6 coefficients and clipping, chroma virtual boundary 2 rows above each chroma CTU row boundary.
+- CCALF (H.266 clause 8.8.5.7): 7 coefficients on the SAO-output luma around the co-located luma sample, result clipped to -512 to 511 and added to the ALF chroma output.
+- Clipping values for 10-bit (H.266 clause 8.8.5.2, table of ``AlfClip``): clip index 0 to 3 gives 1024, 128, 32, 8.
+- A CTU whose ALF flag is 0 passes SAO output through for that component. CCALF is added only where its index is not 0. A picture whose ``PIC_CTRL.ALF_ON`` is 0 passes SAO output through for all components.
+- Fixed filter sets 0 to 15 use the 64 fixed filters and the class-to-filter map of H.266 clause 7.4.3.18, with clip index 0. These are a constant table in logic.
+
+Link protocol
+-------------
+
+Each link ``k`` has ``ingK_valid``, ``ingK_data[127:0]`` into the block and ``ingK_credit`` out of it, all on ``clk_core``. The core holds a credit count. It may assert ``ingK_valid`` with a word in any cycle in which it holds a credit, and spends one credit a word. Each cycle with ``ingK_credit`` high returns one credit.
+
+- While ``rst_core_n`` is asserted, and until software sets ``LINK_EN[k]``, the stitcher drives ``ingK_credit`` low and ignores ``ingK_valid``.
+- When ``LINK_EN[k]`` goes from 0 to 1, the stitcher grants ``CREDIT_INIT`` credits, one pulse a cycle.
+- After that, one pulse is returned for each word that leaves the link's FIFO (8 entries).
+- A word that arrives with the FIFO full is dropped and sets ``ERR.LINK_OVF[k]``.
+
+The core's export port must be held in reset while ``rst_core_n`` is asserted, and must be out of reset before software sets ``LINK_EN[k]``.
+
+Word formats
+~~~~~~~~~~~~
+
+Bits 127:124 hold the word kind and bits 123:120 are zero. Bits 119:0 are the payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - payload
+   * - 1
+     - header
+     - see below
+   * - 2
+     - SAO
+     - the CTU's SAO parameters
+   * - 3
+     - ALF
+     - the CTU's ALF parameters
+   * - 4
+     - luma
+     - 12 samples, ``d = 0`` at bits 9:0 up to ``d = 11`` at bits 119:110
+   * - 5
+     - Cb
+     - 6 samples, ``d = 0`` at bits 9:0 up to ``d = 5`` at bits 59:50; bits 119:60 zero
+   * - 6
+     - Cr
+     - as Cb
+
+Header payload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9:0
+     - ``seq``, the segment's index in the export order of its picture
+   * - 10
+     - ``tag``, the picture tag (0 or 1)
+   * - 11
+     - ``side`` (0 left or top, 1 right or bottom)
+   * - 12
+     - ``orient`` (0 vertical, 1 horizontal)
+   * - 15:13
+     - boundary index ``i`` or ``j``
+   * - 21:16
+     - ``ctu_x`` of the CTU on side 1
+   * - 27:22
+     - ``ctu_y`` of the CTU on side 1
+   * - 119:28
+     - zero
+
+SAO payload (values as decoded, merges resolved):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0, 6:2, 30:7
+     - luma type (0 off, 1 band, 2 edge), band position or edge class (bits 3:2), offsets 1 to 4 as signed 6-bit fields from bit 7 up
+   * - 32:31, 37:33, 61:38
+     - Cb type, band position or class, offsets
+   * - 63:62, 68:64, 92:69
+     - Cr type, band position or class, offsets
+   * - 119:93
+     - zero
+
+Chroma edge class and type are equal for Cb and Cr, as H.266 signals them once.
+
+ALF payload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - luma ALF on
+   * - 5:1
+     - luma filter set: 0 to 15 fixed set, 16 to 23 APS id 0 to 7
+   * - 6, 9:7
+     - Cb ALF on, Cb alternative 0 to 7
+   * - 10, 13:11
+     - Cr ALF on, Cr alternative 0 to 7
+   * - 16:14, 19:17
+     - CCALF Cb and Cr index (0 off, 1 to 4 filter 0 to 3)
+   * - 22:20
+     - chroma ALF APS id
+   * - 25:23, 28:26
+     - CCALF Cb APS id, CCALF Cr APS id
+   * - 119:29
+     - zero
+
+Export order
+~~~~~~~~~~~~
+
+Every core exports segments in one picture-wide order: by the CTU on side 1 in raster order, ``V`` before ``H`` at the same CTU. ``seq`` counts segments in that order from 0. For each segment it touches, the core sends one side packet of 259 words:
+
+1. the header;
+2. the SAO word and the ALF word of its own CTU on this boundary;
+3. for chroma row ``r`` from 0 to 63: luma ``2r``, luma ``2r + 1``, Cb ``r``, Cr ``r``.
+
+Rows are along positions 0 to 127 (luma) and 0 to 63 (chroma) of the segment. A segment depends only on itself and on older segments, and every core sends in the same order, so the stitcher can always complete the oldest unreleased segment (see the scheduler).
+
+Pictures
+~~~~~~~~
+
+At most two pictures are in flight, with tags alternating 0, 1, 0 and so on from reset. Tag ``t`` selects coefficient copy ``t``, ``PIC_CTRL[t]`` and the frame buffer bases of ``t``. A picture ends when all its segments have left the filter lanes; its copy then returns to free and ``PIC_DONE`` counts up. A picture without segments (one tile) never enters the stitcher. Software must not let the cores start picture ``N + 2`` before it has seen picture ``N`` end.
+
+Output
+------
+
+The frame buffer holds luma and interleaved CbCr planes, 16 bits a sample, little-endian, the value in bits 9:0 and zeros above. Luma ``(x, y)`` lies at ``Y_BASE[t] + y * STRIDE + 2x``; Cb ``(x, y)`` at ``C_BASE[t] + y * STRIDE + 4x`` and Cr two bytes above it. ``STRIDE`` and both bases are multiples of 32.
+
+The stitcher writes each output sample once a segment. Where a vertical and a horizontal segment meet at a corner, both write the samples they share, with equal values, and the order is free.
+
+Writes go out as 128-bit half beats: 16 bytes at a 16-byte aligned address, with strobes on the bytes that hold output samples. Each half beat is one AXI4 write of one beat: ``awlen = 0``, ``awsize = 5`` (32 bytes), ``awburst = INCR``, ``awid = 0``, ``awcache = 0011``, ``awprot = 000``, ``awaddr`` the 32-byte aligned address, ``wlast = 1``, and ``wstrb`` on the 16 bytes of the half. At most 16 writes are outstanding. ``bresp`` other than OKAY sets ``ERR.AXI``.
+
+A vertical segment sends 384 half beats (two a luma row, two a chroma row); a horizontal middle segment 374.
+
+Register map
+------------
+
+The register port runs on ``clk_reg``. Registers below ``0x0100`` are in the ``clk_reg`` domain; the rest are in the ``clk_core`` domain and are reached through the handshake. Reserved bits read 0. Fields that say "reset" are cleared by the reset of the register's domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x1F5A0001
+   * - 0x0004
+     - RST_STATUS
+     - RO
+     - bit 0: core domain in reset
+   * - 0x0008
+     - SCRATCH
+     - RW
+     - 31:0
+   * - 0x0100
+     - CTRL
+     - RW
+     - bit 0 RUN (issue segments); bit 8 ALF_GATE, reserved for the clock-gating revision (reads 0, writes ignored)
+   * - 0x0104
+     - LINK_EN
+     - W1S
+     - 7:0, one bit a link
+   * - 0x0108
+     - CREDIT_INIT
+     - RW
+     - 3:0, 1 to 8 (0 reads back as written and grants 8; 9 to 15 grant 8); reset value 8
+   * - 0x010C
+     - PIC_SIZE
+     - RW
+     - 6:0 width in CTUs, 22:16 height in CTUs
+   * - 0x0110
+     - TILES
+     - RW
+     - 2:0 ``NC - 1``, 6:4 ``NR - 1``
+   * - 0x0120 + 4i
+     - COL_BD[i], i = 0 to 6
+     - RW
+     - 5:0
+   * - 0x0140 + 4j
+     - ROW_BD[j], j = 0 to 6
+     - RW
+     - 5:0
+   * - 0x0160
+     - STRIDE
+     - RW
+     - 19:5 (bits 4:0 read 0)
+   * - 0x0170, 0x0174
+     - Y_BASE0 low, high
+     - RW
+     - 31:5, and 7:0 of the high word (40-bit address)
+   * - 0x0178, 0x017C
+     - C_BASE0 low, high
+     - RW
+     - as Y_BASE0
+   * - 0x0180 to 0x018C
+     - Y_BASE1, C_BASE1
+     - RW
+     - as for tag 0
+   * - 0x0190, 0x0194
+     - PIC_CTRL0, PIC_CTRL1
+     - RW
+     - bit 0 ALF_ON
+   * - 0x01A0
+     - COEF_STATE
+     - RO / W1S
+     - bits 1:0 copy loaded; writing 1 to bit ``t`` marks copy ``t`` loaded
+   * - 0x01B0
+     - COEF_ADDR
+     - RW
+     - 7:0 word address, bit 8 copy
+   * - 0x01B4 to 0x01C0
+     - COEF_DATA0 to 3
+     - RW
+     - bits 31:0 to 127:96 of the word; a write of COEF_DATA3 writes the word
+   * - 0x01D0
+     - STATUS
+     - RO
+     - bit 0 busy, 4:1 slots in use (0 to 10), 5 picture tag of the oldest picture
+   * - 0x01D4
+     - ERR
+     - W1C
+     - 7:0 LINK_OVF, 8 COEF_REFUSED, 9 AXI, 10 HEADER
+   * - 0x01E0
+     - PIC_DONE
+     - RO
+     - 15:0 pictures ended since reset
+
+Coefficient copies: a write of COEF_DATA3 to a copy that is marked loaded is refused and sets ``ERR.COEF_REFUSED``. A segment of tag ``t`` issues only while copy ``t`` is loaded. The copy returns to free (loaded cleared) once the last block of its picture has left the lanes.
+
+Coefficient word formats (copy ``t``, 248 words):
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - content
+   * - ``aps * 25 + class`` (0 to 199)
+     - luma filter of APS id ``aps`` for ``class`` after merging: coefficient ``k`` (0 to 11, signed 8-bit) at bits ``8k+7:8k``, clip index ``k`` at bits ``96+2k+1:96+2k``
+   * - ``200 + aps * 4 + alt / 2``
+     - chroma alternative ``alt`` in half ``alt % 2`` (bits ``64h+59:64h``): coefficients 0 to 5 signed 8-bit at bits 47:0, clip indexes at 59:48
+   * - ``232 + aps * 2 + comp``
+     - CCALF filters 0 to 3 of component ``comp`` (0 Cb, 1 Cr), filter ``f`` at bits ``28f+27:28f``: coefficient ``k`` (0 to 6) as a 4-bit code at ``4k+3:4k``, bit 3 the sign, bits 2:0 ``m``, value 0 for ``m = 0`` and ``2^(m-1)`` otherwise
+
+Register write against hardware update: where hardware sets a bit of ERR in the same cycle as a W1C write clears it, the bit stays set.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - logic
+   * - clk_core
+     - 1.35 GHz (740.7 ps)
+     - all datapaths and core-domain registers
+   * - clk_reg
+     - 250 MHz, asynchronous to clk_core
+     - the register port and the handshake's register end
+
+Three resets, all active low and asserted asynchronously:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_core_n``
+     - the clk_core domain; the AXI slice first drains (below)
+     - 64 clk_core cycles and 6 clk_reg cycles
+   * - ``rst_reg_n``
+     - the clk_reg domain
+     - 6 clk_reg cycles and 8 clk_core cycles
+   * - ``rst_fabric_n``
+     - the clk_core domain and the AXI slice at once, without draining
+     - 8 clk_core cycles
+
+``rst_fabric_n`` must be asserted whenever the AXI fabric is reset, and at power-up. It is the only reset that clears the AXI slice from an unknown state. ``rst_core_n`` alone assumes the slice's state came from operation since the last ``rst_fabric_n``.
+
+Each reset is released through a two-flop synchronizer in each domain that it clears. Logic that keeps running while a reset is asserted (the AXI drain, and the handshake end of the domain that is not in reset) sees that reset only through a synchronizer that also synchronizes its assertion, so that every flop of that logic sees the assertion on the same edge.
+
+Reset of one domain alone:
+
+- ``rst_core_n`` alone: ingress, scheduler, banks' contents and the lanes are discarded; the credit links stop (credits low) until software sets ``LINK_EN`` again, and the cores' export ports are reset with ``rst_core_n``. The AXI slice issues no new AW, completes each accepted burst with zero-strobe beats and collects every outstanding B, then resets. ``reg_ack`` stays low for core-domain addresses until the core domain is out of reset, so an access in flight completes afterwards. The clk_reg registers keep their values.
+- ``rst_reg_n`` alone: the register port's end of the handshake is cleared, and so is the core end (the reset crosses through its own synchronizer). An access in flight is dropped; the requester sees no ``reg_ack`` for it and must issue it again after the reset. Core-domain registers keep their values.
+- Both ends of the handshake are cleared when either reset is asserted, so no stale acknowledge or repeated access survives.
+
+Crossings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - register request (toggle) and held address and data
+     - clk_core
+     - toggle through a two-flop synchronizer; address and data are held stable until the acknowledge returns (qualified)
+   * - register acknowledge (toggle) and held read data
+     - clk_reg
+     - as above, in the other direction
+   * - each reset
+     - each domain
+     - its own two-flop synchronizer
+
+Memories
+--------
+
+Every SRAM stands behind a wrapper that holds a clock gate opened only in cycles with ``ce`` set, and that maps the macro's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - macro
+     - count
+     - contents and addressing
+   * - pre-SAO luma 0 to 9
+     - fakeram_256x128
+     - 10
+     - slot ``s`` side 0 in bank ``s`` words 0 to 127, side 1 in bank ``(s+1) mod 10`` words 128 to 255; word = along position
+   * - carry 0 and 1
+     - fakeram_256x128
+     - 2
+     - strip ``k`` in bank ``k mod 2`` from word ``64 * (k / 2)``: luma carry rows (side, along) at 0 to 15, chroma rows at 16 to 39, SAO and ALF words at 40 to 43
+   * - chroma 0 to 9
+     - fakeram_256x64
+     - 10
+     - slot ``s``: word ``side * 128 + comp * 64 + row``, 60 bits used
+   * - SAO parameters
+     - fakeram_256x128
+     - 1
+     - word ``2s + side``
+   * - ALF parameters
+     - fakeram_256x128
+     - 1
+     - word ``2s + side``
+   * - SAO output 0 to 7
+     - fakeram_256x128
+     - 8
+     - set ``q`` (0, 1), bank ``4q + j`` holds block column ``j`` (``a = -8`` to ``-5``, ``-4`` to ``-1``, 0 to 3, 4 to 7): word = along position + 8, 10 SAO samples ``a - 3`` to ``a + 3`` of the block column
+   * - coefficients 0 and 1
+     - fakeram_256x128
+     - 2
+     - copy ``t``, 248 words as above
+
+That is 24 fakeram_256x128 and 10 fakeram_256x64.
+
+Scheduler
+---------
+
+The scheduler keeps ten slots. A slot holds one segment: both sides, its chroma and its parameter words.
+
+- A header allocates a slot for its segment ``(tag, seq)`` unless one is already allocated to it (the other side arrived first).
+- Reservation: a header may take a free slot when more than three slots are free, or when its segment is in the oldest picture in flight and ``seq < P + 3``, where ``P`` is the lowest ``seq`` of that picture not yet released. A header that cannot take a slot waits at the head of its link's FIFO, and that link's credits stop.
+- A segment is ready when both sides have delivered all 259 words, its predecessor on the strip has been streamed (strip progress counter equal to its along index), ``CTRL.RUN`` is set and its coefficient copy is loaded.
+- Issue: the oldest ready segment first (lower tag order, then lower ``seq``). The request vector over slots and the per-link free-credit counts are kept in flops for the arbitration revision.
+- Stream: the front streams the segment's carry and band rows to SAO, and writes the segment's own carry rows and parameter words into the strip's carry area as it reads them.
+- Release: the slot is released after its last band word has been read. The segment's parameter words travel with the segment descriptor, so the lanes never read a released slot.
+
+Throughput and latency
+----------------------
+
+A middle vertical segment holds 4 block columns by 32 block rows, 128 luma blocks. With ``LUMA_LANES = 4``, each lane filters one luma sample a cycle, so a block takes 4 cycles and a segment 512. The two chroma lanes filter 768 chroma samples a segment in 384 cycles. SAO reads one band row a cycle and runs ahead inside a burst. The egress sends 384 half beats a segment, one a cycle at most.
+
+The lanes take the four block columns of a block row in turn (block pairs along the boundary for horizontal segments), so each SAO-output bank is read at most one cycle in four; SAO writes the bank through a short queue in the other cycles.
+
+First-write latency, from the segment's last band word at the pin to its first W beat, with no contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - port register, FIFO, crossbar register, bank write
+     - 4
+   * - completion detect and issue
+     - 3
+   * - stream reads of the carry and the first rows, with two read-mux registers
+     - 8
+   * - SAO and window write
+     - 3
+   * - classifier for the first block
+     - 5
+   * - coefficient read and broadcast
+     - 2
+   * - luma lane (multiply, sum, round, clip)
+     - 6
+   * - second block and the first half beat on W
+     - 6
+   * - total against the limit of 57
+     - 37
+
+The margin is 20 cycles. The testbench measures this figure as ``FIGURE segment_latency`` on a segment held in the farthest bank.
