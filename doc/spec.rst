@@ -247,12 +247,12 @@ The stitcher writes each output sample once a segment. Where a vertical and a ho
 
 Writes go out as 128-bit half beats: 16 bytes at a 16-byte aligned address, with strobes on the bytes that hold output samples. Each half beat is one AXI4 write of one beat: ``awlen = 0``, ``awsize = 5`` (32 bytes), ``awburst = INCR``, ``awid = 0``, ``awcache = 0011``, ``awprot = 000``, ``awaddr`` the 32-byte aligned address, ``wlast = 1``, and ``wstrb`` on the 16 bytes of the half. At most 16 writes are outstanding. ``bresp`` other than OKAY sets ``ERR.AXI``.
 
-A vertical segment sends 384 half beats (two a luma row, two a chroma row); a horizontal middle segment 374.
+A middle vertical segment sends 384 half beats (two a luma row, two a chroma row) and a middle horizontal segment 374; the first and last of a strip send fewer and more.
 
 Register map
 ------------
 
-The register port runs on ``clk_reg``. Registers below ``0x0100`` are in the ``clk_reg`` domain; the rest are in the ``clk_core`` domain and are reached through the handshake. Reserved bits read 0. Fields that say "reset" are cleared by the reset of the register's domain.
+The register port runs on ``clk_reg``. Registers below ``0x0100`` are in the ``clk_reg`` domain; every address from ``0x0100`` up, listed or not, is in the ``clk_core`` domain and is reached through the handshake. Reserved bits read 0. Every register resets to 0 with its domain, except ``ID`` and ``CREDIT_INIT`` (8). The geometry registers (``PIC_SIZE``, ``TILES``, ``COL_BD``, ``ROW_BD``, ``STRIDE``) are written only while the stitcher is idle; a tag's bases and ``PIC_CTRL`` only between the end of that tag's previous picture and the write that marks its copy loaded.
 
 .. list-table::
    :header-rows: 1
@@ -336,11 +336,11 @@ The register port runs on ``clk_reg``. Registers below ``0x0100`` are in the ``c
    * - 0x01D0
      - STATUS
      - RO
-     - bit 0 busy, 4:1 slots in use (0 to 10), 5 picture tag of the oldest picture
+     - bit 0 busy (a slot in use, a segment in the back end, or an AXI write without its response), 4:1 slots in use (0 to 10), 5 picture tag of the oldest picture
    * - 0x01D4
      - ERR
      - W1C
-     - 7:0 LINK_OVF, 8 COEF_REFUSED, 9 AXI, 10 HEADER
+     - 7:0 LINK_OVF, 8 COEF_REFUSED, 9 AXI, 10 HEADER (a side packet that does not start with a header word, or a header whose segment or side does not belong to the link's tile)
    * - 0x01E0
      - PIC_DONE
      - RO
@@ -396,7 +396,7 @@ Three resets, all active low and asserted asynchronously:
      - 6 clk_reg cycles and 8 clk_core cycles
    * - ``rst_fabric_n``
      - the clk_core domain and the AXI slice at once, without draining
-     - 8 clk_core cycles
+     - 8 clk_core cycles and 6 clk_reg cycles
 
 ``rst_fabric_n`` must be asserted whenever the AXI fabric is reset, and at power-up. It is the only reset that clears the AXI slice from an unknown state. ``rst_core_n`` alone assumes the slice's state came from operation since the last ``rst_fabric_n``.
 
@@ -404,9 +404,10 @@ Each reset is released through a two-flop synchronizer in each domain that it cl
 
 Reset of one domain alone:
 
-- ``rst_core_n`` alone: ingress, scheduler, banks' contents and the lanes are discarded; the credit links stop (credits low) until software sets ``LINK_EN`` again, and the cores' export ports are reset with ``rst_core_n``. The AXI slice issues no new AW, completes each accepted burst with zero-strobe beats and collects every outstanding B, then resets. ``reg_ack`` stays low for core-domain addresses until the core domain is out of reset, so an access in flight completes afterwards. The clk_reg registers keep their values.
+- ``rst_core_n`` alone: ingress, scheduler, banks' contents and the lanes are discarded; the credit links stop (credits low) until software sets ``LINK_EN`` again, and the cores' export ports are reset with ``rst_core_n``. The AXI slice issues no new write, completes every write whose address or data the fabric has accepted (a beat already offered keeps its data; a beat not yet offered may go with zero strobes) and collects every outstanding B, then resets. ``reg_ack`` stays low for core-domain addresses until the core domain is out of reset, so an access in flight completes afterwards. The clk_reg registers keep their values.
 - ``rst_reg_n`` alone: the register port's end of the handshake is cleared, and so is the core end (the reset crosses through its own synchronizer). An access in flight is dropped; the requester sees no ``reg_ack`` for it and must issue it again after the reset. Core-domain registers keep their values.
-- Both ends of the handshake are cleared when either reset is asserted, so no stale acknowledge or repeated access survives.
+- ``rst_fabric_n`` acts at the links and the register port as ``rst_core_n`` does.
+- Both ends of the handshake are cleared when any of the three resets is asserted, so no stale acknowledge or repeated access survives.
 
 Crossings:
 

@@ -54,7 +54,7 @@ Runs
      - AXI order
    * - ``+test=skew``
      - one core far ahead, one stalled, credits of 1, full slot table
-     - R1, review case 6
+     - R1, S6
    * - ``+test=twopics``
      - two pictures in flight with a copy swap; the second with ALF off
      - R2

@@ -1,0 +1,118 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements alone before design work started. The review worked concrete cases through the plan in three passes (ordinary operation, limits and mode changes, budgets) and reported only faults that it could show with a failing case. All findings held, and the plan was changed as listed. No requirement was relaxed.
+
+The covering tests are the testbench runs of ``verification.rst`` (``+test=NAME``) with their directed cases, the Murphi model of the link and slot protocol that ``make model`` runs (``model/murphi/link_slot.m``), and sign-off checks.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With output rows aligned to the CTU, a segment's windows reached into the next segment of its strip. A core far ahead filled all slots with younger segments, the slow core's older segments found none, and slot allocation deadlocked.
+     - high
+     - Output rows shifted back so that a segment needs only itself and older segments. Slots held back for the oldest unreleased segments in export order (three since S6).
+     - ``link_slot.m`` (all interleavings of four cores), ``+test=skew``
+   * - R2
+     - A single coefficient-copy select, switched at picture start, gave the last segments of picture N the coefficients of picture N+1 while both were in flight. The clock-gating revision could also close the lanes' gate with blocks of an ALF-on picture inside.
+     - high
+     - A picture tag on each segment selects its coefficient copy and ALF-off flag. At most two pictures in flight, and a copy is freed only when its picture's last block has left the lanes. The gate term closes only while no ALF-on block is issued or in the lanes.
+     - ``link_slot.m`` (copy of each picture at issue), ``+test=twopics``. The gate term has no run yet.
+   * - R3
+     - A reset of the core domain alone left the cores holding credits for FIFO entries that no longer existed. A late change of credit depth would also have cost about a thousand flops.
+     - high
+     - Export ports reset with ``rst_core_n``, credits withheld in reset and granted again from ``LINK_EN``. FIFOs built for 8 entries, with the granted count in ``CREDIT_INIT``.
+     - ``+test=rst_core``
+   * - R4
+     - A reset of one clock domain alone broke the register handshake. The other end could see a stale acknowledge, repeat an access, or perform one with the reset address.
+     - high
+     - Each reset reaches the other domain through its own synchronizer, both handshake ends are cleared on either reset, and ``reg_ack`` for core addresses waits until the core domain is out of reset.
+     - ``+test=rst_reg``, ``+test=rst_min``
+   * - R5
+     - A reset of the core domain alone left an AXI burst open in the fabric, so later data was paired with the wrong address and the fabric hung.
+     - high
+     - The AXI slice drains before it resets. It starts no new write, completes the started ones (with zero strobes where no data was sent) and collects all B responses.
+     - ``+test=rst_core`` (mid-burst under W back-pressure), ``+test=rst_min``
+   * - R6
+     - The SAO-output double buffer held the first segment of a burst until SAO had filled a whole set, so its first write came near cycle 165. The latency table also left out the SAO input rows, the read-mux registers and beat assembly.
+     - high
+     - Lanes follow SAO inside one set, reading each bank at most one cycle in four while SAO writes through short queues. Half-beat egress, luma banks beside SAO, and a latency table recounted with written margin in ``spec.rst``.
+     - ``+test=workload`` (``segment_latency`` on the farthest bank), sign-off ``goals``
+   * - R7
+     - Horizontal segments needed 16 writes per filtered band row, 16 cycles a block, and their first full beat came near cycle 87.
+     - high
+     - Two-block transpose buffer and 128-bit half beats, with horizontal segments scanned in block pairs along the boundary.
+     - ``+test=horiz``, ``+test=workload`` (``cycles_per_block``)
+   * - R8
+     - The strip carry lost the predecessor's SAO and ALF parameters and had no room for chroma rows, so the first rows of each segment took wrong offsets and classes.
+     - high
+     - The carry holds the predecessor's deblocked luma and chroma rows and its parameter words, in the two carry banks.
+     - ``+test=horiz``, ``+test=corners``
+   * - R9
+     - The IR budget left out the SRAM clock power. The macro Liberty charges 1.345 pJ on every clock edge, 3.6 mW a macro at 1.35 GHz beyond the stated figures, which put the pre-SAO wall near 3 W/mm2 and the drop limit out of reach.
+     - high
+     - Each SRAM wrapper gates its macro clock with ``ce``. The grid is sized for Liberty power plus the stated macro figures, with the bump positions as supply sources.
+     - sign-off ``power`` and ``ir`` on the routed layout
+   * - R10
+     - A picture whose slices use all eight APS ids needed 280 coefficient words, more than one 256-word macro holds.
+     - high
+     - Fixed filters and class maps moved to a constant table in logic, chroma filters packed two a word and CCALF filters four a word, so a copy fits one macro.
+     - ``+test=aps``
+
+The review found no fault in the band depths, the four-tile corner wait, the segments at the picture top and bottom, the outline and macro columns at 55% utilization, the pin counts, the one-cycle coefficient read at the slow corner, the port budgets, SRAM input hold at the fast corner with the early clock tap, or the locked limits.
+
+Second review
+-------------
+
+A second review read the plan as fixed above and found six more cases. These were found on paper, and nothing was run for them before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With the chroma output of a horizontal segment along -2 to 61, the 5x5 filter at 61 needs SAO output at 63, whose edge offset reads deblocked chroma at 64 in the next segment. Padding gives wrong chroma at each join, and waiting would make a segment depend on a younger one. Vertical segments are safe behind the ALF virtual boundary.
+     - high
+     - Chroma output of horizontal segments shifted by 3 (along -3 to 60), and the horizontal carry holds chroma along -6 to -1 (``spec.rst``, Output rows and the carry).
+     - ``+test=horiz``, ``+test=corners`` (chroma at each segment join)
+   * - S2
+     - From a random power-up state the AXI slice can count outstanding writes that the fabric did not see. The drain then waits for responses that do not come, and the power-on reset does not end.
+     - high
+     - A third reset input, ``rst_fabric_n``, asserted with the fabric's reset and at power-up, clears the slice at once. ``rst_core_n`` keeps the drain.
+     - ``+test=rst_min`` (power-up from a random start), sign-off ``gatesim`` (random starts)
+   * - S3
+     - SAO runs ahead of the lanes and a slot is released at SAO's last read, so the next segment's parameter words can overwrite the ALF parameters that the lanes are still using.
+     - high
+     - The segment's SAO and ALF parameter words travel with its descriptor into the back end, and the lanes never read the parameter store.
+     - ``link_slot.m`` (parameters at the end of the lanes), ``+test=skew`` (released slot reused with other ALF parameters)
+   * - S4
+     - The credit grant right after ``rst_core_n`` can reach a core whose export port is still in reset. Those credits are lost and the link runs short for good.
+     - high
+     - ``LINK_EN`` bits, cleared by the core-domain reset, start each link's grant. Software sets them after ``CREDIT_INIT`` and after the core's port has left reset.
+     - ``+test=rst_core`` (core leaves reset late, no credit before ``LINK_EN``)
+   * - S5
+     - The asynchronous assertion of ``rst_core_n`` reached AXI drain logic that keeps running, so its flops could see the assertion on different edges and start the drain from an inconsistent state.
+     - medium
+     - The drain starts from ``drain_req``, which is ``rst_core_n`` through a plain two-flop synchronizer on both edges, so all drain flops see it on the same edge.
+     - ``+test=rst_core`` (reset in the cycle an AW issues), ``+test=rst_min``, sign-off ``crossings``
+   * - S6
+     - With one reserved slot and two tile rows, the lower cores' horizontal-segment sides fill the unreserved slots early. The older vertical segments of the upper tiles then pass one at a time through the reserved slot, which cannot be filled and read at once, giving about 6 cycles a block.
+     - medium
+     - Three slots reserved for the oldest unreleased segments in export order (``spec.rst``, Scheduler).
+     - ``+test=workload`` (two tile rows starting together), ``+test=skew``, ``link_slot.m``
+
+S5 and S6 are rated medium. S5 needs the reset edge to land in a narrow window, and ``rst_fabric_n`` recovers from it. S6 costs throughput but gives correct output.
