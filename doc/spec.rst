@@ -110,9 +110,18 @@ The parts, as the stitcher implements them:
 - Luma filter (H.266 clause 8.8.5.2): the 7x7 diamond with 12 coefficients and clipping, the coefficient and clip order set by the transpose index, rounding shift 7 (10 at the rows next to a virtual boundary), output clipped to 0 to 1023.
 - Chroma filter (H.266 clause 8.8.5.4): the 5x5 diamond with 6 coefficients and clipping, chroma virtual boundary 2 rows above each chroma CTU row boundary.
 - CCALF (H.266 clause 8.8.5.7): 7 coefficients on the SAO-output luma around the co-located luma sample, result clipped to -512 to 511 and added to the ALF chroma output.
-- Clipping values for 10-bit (H.266 clause 8.8.5.2, table of ``AlfClip``): clip index 0 to 3 gives 1024, 128, 32, 8.
+- Clipping values for 10-bit (H.266 clause 7.4.3.18, ``AlfClip``): clip index 0 to 3 gives 1024, 128, 32, 8.
 - A CTU whose ALF flag is 0 passes SAO output through for that component. CCALF is added only where its index is not 0. A picture whose ``PIC_CTRL.ALF_ON`` is 0 passes SAO output through for all components.
 - Fixed filter sets 0 to 15 use the 64 fixed filters and the class-to-filter map of H.266 clause 7.4.3.18, with clip index 0. These are a constant table in logic.
+
+Details at the virtual boundary, as the model implements them (rows are counted inside the CTU, 0 to 127 for luma and 0 to 63 for chroma, and there is no virtual boundary in the bottom CTU row of the picture):
+
+- Classification: a block whose 8x8 window crosses the boundary sums only the rows on its own side (window rows -2 to 3 for the block just above it, 0 to 5 for the block just below it) and scales the activity by 96 in place of 64. The Laplacian at row 123 takes row 123 in place of row 124, and the one at row 124 takes row 124 in place of row 123.
+- Luma filter: the vertical tap offsets (1, 2, 3) shrink symmetrically, to (1, 2, 2) at rows 121 and 126, (1, 1, 1) at rows 122 and 125 and (0, 0, 0) at rows 123 and 124, where the rounding shift is 10.
+- Chroma filter: offsets (1, 2) become (1, 1) at rows 60 and 63 and (0, 0) at rows 61 and 62, with shift 10.
+- CCALF taps around luma ``(2x, 2y)``, each taken minus the centre: ``(0, -1)``, ``(-1, 0)``, ``(+1, 0)``, ``(-1, +1)``, ``(0, +1)``, ``(+1, +1)``, ``(0, +2)``. At luma row 122 the ``+2`` offset becomes 1; at row 124 all vertical offsets become 0. The sum is rounded as ``(sum + 64) >> 7``, clipped to -512 to 511 and added to the chroma ALF output, or to the SAO output where chroma ALF is off for the CTU. A CCALF code with bit 3 set is negative.
+- In a horizontal segment the luma boundary lies between across positions -5 and -4 and the chroma boundary between -3 and -2, so these rules apply along the across direction there. In a vertical segment they apply at the ends of the along range.
+- ``seq`` starts at 0 in each picture. Coefficient words that no stitched sample reads may be left unwritten, so a word of a CTU whose filter is off must not reach an output.
 
 Link protocol
 -------------
