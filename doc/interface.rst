@@ -329,7 +329,7 @@ Drain on ``rst_core_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 - No write is started later than 3 ``clk_core`` cycles after ``rst_core_n`` falls.
-- Each started write is completed. Its AW is presented until accepted. A W beat that is already presented keeps its data and strobes, and a W beat not yet presented is sent with all strobes low.
+- Each started write is completed with its own data and strobes. Its AW and its W beat are presented until accepted. A write is started once it has entered the AXI slice, which happens for address and data together.
 - ``axi_bready`` stays high until all started writes have their B. Then ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low until the core domain leaves reset.
 - With a fabric that is always ready, the drain ends within the minimum length of ``rst_core_n``. With a stalled fabric it lasts until the fabric responds or ``rst_fabric_n`` is asserted, and the core domain stays in reset meanwhile, even after ``rst_core_n`` has risen.
 
@@ -338,7 +338,7 @@ The frame buffer then holds any subset of the writes of the pictures that were i
 Clear on ``rst_fabric_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the first ``clk_core`` edge after ``rst_fabric_n`` falls, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low, and the stitcher forgets all started writes, also in the middle of a drain. The fabric must be reset with it. ``rst_fabric_n`` resets the core domain as well, with the same effect at the links and the register port as ``rst_core_n``.
+From the second ``clk_core`` edge after ``rst_fabric_n`` falls, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low, and the stitcher forgets all started writes, also in the middle of a drain. The fabric must be reset with it. ``rst_fabric_n`` resets the core domain as well, with the same effect at the links and the register port as ``rst_core_n``.
 
 Resets
 ------

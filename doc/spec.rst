@@ -413,7 +413,7 @@ Each reset is released through a two-flop synchronizer in each domain that it cl
 
 Reset of one domain alone:
 
-- ``rst_core_n`` alone: ingress, scheduler, banks' contents and the lanes are discarded; the credit links stop (credits low) until software sets ``LINK_EN`` again, and the cores' export ports are reset with ``rst_core_n``. The AXI slice issues no new write, completes every write whose address or data the fabric has accepted (a beat already offered keeps its data; a beat not yet offered may go with zero strobes) and collects every outstanding B, then resets. ``reg_ack`` stays low for core-domain addresses until the core domain is out of reset, so an access in flight completes afterwards. The clk_reg registers keep their values.
+- ``rst_core_n`` alone: ingress, scheduler, banks' contents and the lanes are discarded; the credit links stop (credits low) until software sets ``LINK_EN`` again, and the cores' export ports are reset with ``rst_core_n``. The AXI slice issues no new write, completes every write that has entered the AXI slice, with its own data, and collects every outstanding B, then resets. ``reg_ack`` stays low for core-domain addresses until the core domain is out of reset, so an access in flight completes afterwards. The clk_reg registers keep their values.
 - ``rst_reg_n`` alone: the register port's end of the handshake is cleared, and so is the core end (the reset crosses through its own synchronizer). An access in flight is dropped; the requester sees no ``reg_ack`` for it and must issue it again after the reset. Core-domain registers keep their values.
 - ``rst_fabric_n`` acts at the links and the register port as ``rst_core_n`` does.
 - Both ends of the handshake are cleared when any of the three resets is asserted, so no stale acknowledge or repeated access survives.

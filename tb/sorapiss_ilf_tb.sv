@@ -1,0 +1,1767 @@
+// Self-checking top-level testbench of the loop-filter stitcher.
+`timescale 1ns/1ps
+
+module sorapiss_ilf_tb;
+
+  // SIZES
+  localparam int unsigned LINKS = 8;
+  localparam int unsigned PACKET_WORDS = 259;
+  localparam int unsigned LINK_WORDS = 32768;              // per link
+  localparam int unsigned MAX_PACKETS = LINK_WORDS / PACKET_WORDS + 1;
+  localparam int unsigned EXPECT_LINES = 262144;
+  localparam int unsigned REG_LINES = 8192;
+  localparam int unsigned MAX_SEGMENTS = 2048;
+  localparam int unsigned MAX_BURSTS = 256;
+  localparam int unsigned REG_TIMEOUT = 1000;              // clk_reg cycles
+  localparam int unsigned PROGRESS_LIMIT = 10000;          // clk_core cycles without any transfer
+
+  // REGISTER MAP
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] RST_STATUS = 16'h0004;
+  localparam logic [15:0] SCRATCH = 16'h0008;
+  localparam logic [15:0] CTRL = 16'h0100;
+  localparam logic [15:0] LINK_EN = 16'h0104;
+  localparam logic [15:0] CREDIT_INIT = 16'h0108;
+  localparam logic [15:0] PIC_SIZE = 16'h010C;
+  localparam logic [15:0] TILES = 16'h0110;
+  localparam logic [15:0] STRIDE = 16'h0160;
+  localparam logic [15:0] Y_BASE0 = 16'h0170;
+  localparam logic [15:0] COEF_STATE = 16'h01A0;
+  localparam logic [15:0] COEF_ADDR = 16'h01B0;
+  localparam logic [15:0] COEF_DATA0 = 16'h01B4;
+  localparam logic [15:0] COEF_DATA1 = 16'h01B8;
+  localparam logic [15:0] COEF_DATA3 = 16'h01C0;
+  localparam logic [15:0] STATUS = 16'h01D0;
+  localparam logic [15:0] ERR = 16'h01D4;
+  localparam logic [15:0] PIC_DONE = 16'h01E0;
+  localparam logic [31:0] ID_VALUE = 32'h1F5A0001;
+  localparam logic [31:0] ERR_COEF_REFUSED = 32'h100;
+  localparam logic [31:0] ERR_AXI = 32'h200;
+
+  // CLOCKS
+  real  core_period_ns = 0.7407;
+  real  reg_period_ns = 4.0;
+  real  reg_phase_ns = 0.0;
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+
+  // RESETS
+  logic rst_core_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+  logic rst_fabric_n = 1'b1;
+  real  core_min_ns;
+  real  reg_min_ns;
+  real  fabric_min_ns;
+  logic judge_core = 1'b0;                                   // outputs are checked from here on
+  logic judge_reg = 1'b0;
+  logic port_hold [LINKS];                                   // export port kept in reset after the core domain
+  logic port_rst_n [LINKS];
+
+  // RUN CONTROL
+  string       test_name = "smoke";
+  string       case_name = "";
+  string       case_dir = "";
+  int unsigned seed = 1;
+  int unsigned burst_size = 3;
+  int unsigned max_cycles = 150000;
+  int unsigned error_limit = 40;                             // the run stops after this many errors
+  int unsigned cycle = 0;
+  int unsigned run_start_cycle = 0;
+  int unsigned errors = 0;
+  string       first_error = "";
+  logic        finishing = 1'b0;
+  logic        ready = 1'b0;                                 // case loaded and power-up reset done
+  logic [63:0] random_state = 64'h1;
+
+  // CASE DATA
+  logic [31:0]  case_counts [0:8];
+  logic [127:0] link_words [0:LINKS*LINK_WORDS-1];
+  logic [55:0]  expect_lines [0:EXPECT_LINES-1];
+  logic [47:0]  reg_lines [0:REG_LINES-1];
+  int unsigned  reg_count = 0;
+  int unsigned  expect_pairs = 0;
+  bit   [31:0]  expect_map [bit [38:0]];                     // value in 15:0, writes seen in 31:16
+  int unsigned  pictures = 0;
+  int unsigned  segments = 0;
+  int unsigned  max_writes = 2;                              // per sample, a corner is written twice
+
+  // SEGMENT TABLE
+  int unsigned  packet_segment [LINKS][MAX_PACKETS];
+  int unsigned  packet_burst [LINKS][MAX_PACKETS];
+  int unsigned  burst_end_index [LINKS][MAX_BURSTS];
+  int unsigned  seg_key [MAX_SEGMENTS];
+  int unsigned  seg_burst [MAX_SEGMENTS];
+  int           seg_predecessor [MAX_SEGMENTS];
+  int unsigned  seg_sides [MAX_SEGMENTS];
+  int unsigned  seg_done_cycle [MAX_SEGMENTS];
+  int unsigned  seg_side_cycle [MAX_SEGMENTS][2];
+  int unsigned  bursts = 1;
+  int           seg_by_key [int unsigned];
+  int           seg_by_place [int unsigned];
+  int unsigned  seg_place [MAX_SEGMENTS];
+
+  // LINKS
+  logic         link_valid [LINKS];
+  logic [127:0] link_data [LINKS];
+  logic         link_credit [LINKS];
+  int unsigned  link_index [LINKS];
+  int unsigned  link_count [LINKS];
+  int unsigned  link_credits [LINKS];
+  int unsigned  link_limit [LINKS];
+  int unsigned  link_gap [LINKS];
+  int unsigned  link_errors [LINKS];
+  int unsigned  link_start [LINKS];
+  logic         link_armed [LINKS];
+  logic         link_stalled [LINKS];
+  logic         link_force [LINKS];
+  logic         link_junk [LINKS];
+  logic         link_enabled [LINKS];
+  int unsigned  link_idle [LINKS];
+  int unsigned  open_burst = 32'hFFFF_FFFF;
+
+  // AXI
+  logic         axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_wlast, axi_bvalid, axi_bready;
+  logic [39:0]  axi_awaddr;
+  logic [3:0]   axi_awid, axi_awcache, axi_bid;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize, axi_awprot;
+  logic [1:0]   axi_awburst, axi_bresp;
+  logic [255:0] axi_wdata;
+  logic [31:0]  axi_wstrb;
+  int unsigned  aw_ready_percent = 100;
+  int unsigned  w_ready_percent = 100;
+  logic         w_stall = 1'b0;
+  int unsigned  b_delay_max = 4;
+  int unsigned  slverr_first = 0;
+  int unsigned  slverr_last = 0;
+  logic         write_valid;
+  logic [39:0]  write_addr;
+  logic [255:0] write_data;
+  logic [31:0]  write_strb;
+  int unsigned  write_w_cycle;
+  int unsigned  aw_count, w_count, b_count, outstanding, fabric_errors;
+  logic         drain_busy;
+  int unsigned  written_pairs = 0;
+  logic         writes_judged = 1'b1;
+  int unsigned  last_w_cycle = 0;
+  int unsigned  slverr_cycles [$];
+
+  // REGISTER PORT
+  logic         reg_req = 1'b0;
+  logic         reg_we = 1'b0;
+  logic [15:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         reg_busy = 1'b0;
+  int unsigned  reg_raise_cycle = 0;
+  int unsigned  reg_ack_cycle = 0;
+  real          reg_ack_time = 0.0;
+  logic [31:0]  shadow [bit [15:0]];                         // core-domain values written by the case
+  logic [31:0]  credit_init_value = 32'd8;
+  int unsigned  credit_override = 0;
+
+  // FIGURES
+  int unsigned  burst_now = 0;
+  int unsigned  burst_first_w [MAX_BURSTS];
+  int unsigned  burst_last_w [MAX_BURSTS];
+  int unsigned  burst_luma [MAX_BURSTS];
+  logic         burst_seen [MAX_BURSTS];
+  logic [39:0]  luma_low [2];
+  logic [39:0]  luma_high [2];
+  int unsigned  last_progress = 0;
+
+  logic [31:0]  scan_out;
+
+  // DUT
+  sorapiss_ilf dut (
+    .clk_core      (clk_core),
+    .clk_reg       (clk_reg),
+    .rst_core_n    (rst_core_n),
+    .rst_reg_n     (rst_reg_n),
+    .rst_fabric_n  (rst_fabric_n),
+    .ing0_valid    (link_valid[0]),
+    .ing0_data     (link_data[0]),
+    .ing0_credit   (link_credit[0]),
+    .ing1_valid    (link_valid[1]),
+    .ing1_data     (link_data[1]),
+    .ing1_credit   (link_credit[1]),
+    .ing2_valid    (link_valid[2]),
+    .ing2_data     (link_data[2]),
+    .ing2_credit   (link_credit[2]),
+    .ing3_valid    (link_valid[3]),
+    .ing3_data     (link_data[3]),
+    .ing3_credit   (link_credit[3]),
+    .ing4_valid    (link_valid[4]),
+    .ing4_data     (link_data[4]),
+    .ing4_credit   (link_credit[4]),
+    .ing5_valid    (link_valid[5]),
+    .ing5_data     (link_data[5]),
+    .ing5_credit   (link_credit[5]),
+    .ing6_valid    (link_valid[6]),
+    .ing6_data     (link_data[6]),
+    .ing6_credit   (link_credit[6]),
+    .ing7_valid    (link_valid[7]),
+    .ing7_data     (link_data[7]),
+    .ing7_credit   (link_credit[7]),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awid      (axi_awid),
+    .axi_awlen     (axi_awlen),
+    .axi_awsize    (axi_awsize),
+    .axi_awburst   (axi_awburst),
+    .axi_awcache   (axi_awcache),
+    .axi_awprot    (axi_awprot),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bid       (axi_bid),
+    .axi_bresp     (axi_bresp),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (32'd0),
+    .scan_out      (scan_out)
+  );
+
+  // CORE MODELS
+  for (genvar k = 0; k < LINKS; k++) begin : core
+    logic hold;
+
+    assign port_rst_n[k] = rst_core_n && rst_fabric_n && !port_hold[k];
+
+    always_comb begin
+      hold = !link_armed[k] || link_stalled[k] || cycle < link_start[k];
+      if (link_index[k] % PACKET_WORDS == 0 && link_index[k] / PACKET_WORDS < MAX_PACKETS &&
+          link_index[k] < link_count[k] && packet_burst[k][link_index[k] / PACKET_WORDS] > open_burst) begin
+        hold = 1'b1;
+      end
+    end
+
+    ilf_link_bfm bfm (
+      .clk          (clk_core),
+      .port_rst_n   (port_rst_n[k]),
+      .seed         ({32'(seed), 32'(k + 1)} * 64'h9E3779B97F4A7C15),
+      .credit       (link_credit[k]),
+      .valid        (link_valid[k]),
+      .data         (link_data[k]),
+      .index        (link_index[k]),
+      .word         (link_words[k * LINK_WORDS + (link_index[k] % LINK_WORDS)]),
+      .count        (link_count[k]),
+      .hold         (hold),
+      .force_send   (link_force[k]),
+      .gap_percent  (link_gap[k]),
+      .credit_limit (link_limit[k]),
+      .credits      (link_credits[k]),
+      .junk         (link_junk[k]),
+      .errors       (link_errors[k])
+    );
+  end
+
+  // AXI FABRIC
+  ilf_axi_bfm fabric (
+    .clk              (clk_core),
+    .rst_core_n       (rst_core_n),
+    .rst_fabric_n     (rst_fabric_n),
+    .judge            (judge_core),
+    .cycle            (cycle),
+    .seed             ({32'(seed), 32'hA5A5_0001} * 64'hD6E8FEB86659FD93),
+    .aw_ready_percent (aw_ready_percent),
+    .w_ready_percent  (w_ready_percent),
+    .w_stall          (w_stall),
+    .b_delay_max      (b_delay_max),
+    .slverr_first     (slverr_first),
+    .slverr_last      (slverr_last),
+    .summarize        (finishing),
+    .awvalid          (axi_awvalid),
+    .awready          (axi_awready),
+    .awaddr           (axi_awaddr),
+    .awid             (axi_awid),
+    .awlen            (axi_awlen),
+    .awsize           (axi_awsize),
+    .awburst          (axi_awburst),
+    .awcache          (axi_awcache),
+    .awprot           (axi_awprot),
+    .wvalid           (axi_wvalid),
+    .wready           (axi_wready),
+    .wdata            (axi_wdata),
+    .wstrb            (axi_wstrb),
+    .wlast            (axi_wlast),
+    .bvalid           (axi_bvalid),
+    .bready           (axi_bready),
+    .bid              (axi_bid),
+    .bresp            (axi_bresp),
+    .write_valid      (write_valid),
+    .write_addr       (write_addr),
+    .write_data       (write_data),
+    .write_strb       (write_strb),
+    .write_w_cycle    (write_w_cycle),
+    .aw_count         (aw_count),
+    .w_count          (w_count),
+    .b_count          (b_count),
+    .outstanding      (outstanding),
+    .drain_busy       (drain_busy),
+    .errors           (fabric_errors)
+  );
+
+  // ERRORS AND END OF RUN
+  function automatic int unsigned total_errors();
+    int unsigned total;
+    total = errors + fabric_errors;
+    for (int k = 0; k < LINKS; k++) total += link_errors[k];
+    return total;
+  endfunction
+
+  task automatic finish_run();
+    int unsigned total;
+    finishing = 1'b1;
+    #0.001;
+    total = total_errors();
+    $display("FIGURE cycles %0d", cycle - run_start_cycle);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      if (first_error == "") first_error = "the link or AXI models reported errors (see ERROR lines)";
+      $display("BENCH FAIL %0d errors, first: %s", total, first_error);
+      $error("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    if (first_error == "") first_error = message;
+    $display("ERROR %0t: %s", $time, message);
+  endtask
+
+  function automatic logic [31:0] next_random();
+    logic [63:0] state;
+    state = random_state;
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    random_state = state;
+    return state[63:32] ^ state[31:0];
+  endfunction
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    return (limit == 0) ? 0 : next_random() % limit;
+  endfunction
+
+  // CLOCK GENERATION
+  // The high time is rounded to the picosecond first, so that the two halves add up to the period.
+  initial begin : core_clock
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.7407;
+    high_ns = $rtoi(core_period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(high_ns) clk_core = 1'b1;
+      #(core_period_ns - high_ns) clk_core = 1'b0;
+    end
+  end
+
+  initial begin : reg_clock
+    if (!$value$plusargs("reg_period_ns=%f", reg_period_ns)) reg_period_ns = 4.0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    reg_phase_ns = ((seed * 2654435761) % 4000) / 1000.0 * reg_period_ns / 4.0;
+    #(reg_phase_ns + 0.013);
+    forever begin
+      #(reg_period_ns / 2.0) clk_reg = 1'b1;
+      #(reg_period_ns / 2.0) clk_reg = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) cycle <= cycle + 1;
+
+  // REGISTER REQUESTER
+  // One process owns the port, and tests hand it their accesses. Requests are presented on the falling
+  // edge of clk_reg, or at once for an access that must be held from the first cycle after a reset.
+  // The requester shares rst_reg_n, so it drops its request when that reset is asserted.
+  int unsigned port_requests = 0;
+  int unsigned port_served = 0;
+  logic        port_we;
+  logic        port_at_once;
+  logic [15:0] port_addr;
+  logic [31:0] port_wdata;
+  logic [31:0] port_rdata;
+  logic        port_acked;
+
+  // Two test processes may share the port, so each holds it from request to answer.
+  logic        port_taken = 1'b0;
+
+  task automatic reg_access(input logic we, input logic [15:0] addr, input logic [31:0] wdata,
+                            input logic at_once, output logic [31:0] rdata, output logic acked);
+    int unsigned ticket;
+    while (port_taken) @(negedge port_taken);
+    port_taken = 1'b1;
+    port_we = we;
+    port_addr = addr;
+    port_wdata = wdata;
+    port_at_once = at_once;
+    port_requests++;
+    ticket = port_requests;
+    wait (port_served == ticket);
+    rdata = port_rdata;
+    acked = port_acked;
+    port_taken = 1'b0;
+  endtask
+
+  initial begin : requester
+    int unsigned waited;
+    forever begin
+      wait (port_requests != port_served);
+      reg_busy = 1'b1;
+      port_acked = 1'b0;
+      port_rdata = '0;
+      if (!port_at_once) @(negedge clk_reg);
+      while (!rst_reg_n) @(negedge clk_reg);
+      reg_req = 1'b1;
+      reg_we = port_we;
+      reg_addr = port_addr;
+      reg_wdata = port_wdata;
+      reg_raise_cycle = cycle;
+      waited = 0;
+      forever begin
+        @(posedge clk_reg or negedge rst_reg_n);
+        if (!rst_reg_n) break;
+        if (reg_ack === 1'b1) begin
+          port_acked = 1'b1;
+          port_rdata = reg_rdata;
+          reg_ack_cycle = cycle;
+          reg_ack_time = $realtime;
+          last_progress = cycle;
+          break;
+        end
+        waited++;
+        if (waited > REG_TIMEOUT) begin
+          fail($sformatf("no reg_ack for %s of %h after %0d clk_reg cycles", port_we ? "write" : "read", port_addr, waited));
+          finish_run();
+        end
+      end
+      if (!port_acked) reg_req = 1'b0;
+      reg_busy = 1'b0;
+      port_served = port_requests;
+    end
+  end
+
+  always @(negedge clk_reg) begin
+    if (!reg_busy) reg_req <= 1'b0;
+  end
+
+  always @(negedge rst_reg_n) reg_req = 1'b0;
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic acked;
+    reg_access(1'b1, addr, data, 1'b0, rdata, acked);
+    if (!acked) fail($sformatf("write of %h to %h dropped", data, addr));
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    logic acked;
+    reg_access(1'b0, addr, '0, 1'b0, data, acked);
+    if (!acked) fail($sformatf("read of %h dropped", addr));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr, data, value, mask));
+    end
+  endtask
+
+  // REGISTER PORT MONITOR
+  int unsigned reg_low_edges = 0;
+  int unsigned reg_high_edges = 0;
+  int unsigned core_in_edges = 0;                            // clk_reg edges since the core domain entered reset
+  int unsigned core_out_edges = 0;
+  logic        mon_pending = 1'b0;
+  int unsigned mon_wait = 0;
+  logic [15:0] mon_addr = '0;
+  logic        mon_disturbed = 1'b0;
+  logic        mon_prev_ack = 1'b0;
+
+  always @(posedge clk_reg) begin
+    logic core_reset_pins;
+    core_reset_pins = !rst_core_n || !rst_fabric_n || drain_busy;
+    if (core_reset_pins) begin
+      core_in_edges++;
+      core_out_edges = 0;
+    end else begin
+      core_out_edges++;
+      core_in_edges = 0;
+    end
+    if (!rst_reg_n) begin
+      reg_low_edges++;
+      reg_high_edges = 0;
+    end else begin
+      reg_high_edges++;
+    end
+
+    if (judge_reg && !finishing) begin
+      if ($isunknown(reg_ack)) fail("reg_ack unknown");
+      if (reg_ack !== 1'b1 && reg_rdata !== 32'd0) fail($sformatf("reg_rdata %h without reg_ack", reg_rdata));
+      if (reg_ack === 1'b1) begin
+        if (!rst_reg_n ? reg_low_edges >= 2 : reg_high_edges <= 2 && reg_low_edges > 0) begin
+          fail("reg_ack while rst_reg_n is asserted or in its synchronizer");
+        end else if (mon_prev_ack) begin
+          fail("reg_ack high for two cycles");
+        end else if (!mon_pending) begin
+          fail("reg_ack without a request");
+        end else begin
+          if (mon_addr < 16'h0100 && mon_wait > 2) begin
+            fail($sformatf("reg_ack for clk_reg address %h %0d cycles after the accepting edge", mon_addr, mon_wait));
+          end
+          if (mon_addr >= 16'h0100 && mon_wait > 8 && !mon_disturbed) begin
+            fail($sformatf("reg_ack for core address %h %0d cycles after the accepting edge", mon_addr, mon_wait));
+          end
+          if (mon_addr >= 16'h0100 && core_in_edges > 4) begin
+            fail($sformatf("reg_ack for core address %h with the core domain in reset", mon_addr));
+          end
+        end
+        mon_pending = 1'b0;
+      end else if (mon_pending) begin
+        mon_wait++;
+      end
+      if (mon_pending && (core_reset_pins || core_out_edges < 12)) mon_disturbed = 1'b1;
+      if (!rst_reg_n || (reg_req !== 1'b1 && mon_pending)) mon_pending = 1'b0;
+      if (reg_req === 1'b1 && reg_ack !== 1'b1 && !mon_pending && rst_reg_n && reg_high_edges > 2) begin
+        mon_pending = 1'b1;
+        mon_wait = 0;
+        mon_addr = {reg_addr[15:2], 2'b00};
+        mon_disturbed = core_reset_pins || core_out_edges < 12;
+      end
+      mon_prev_ack = reg_ack === 1'b1;
+    end
+    if (rst_reg_n && reg_high_edges > 2) reg_low_edges = 0;
+  end
+
+  // LINK AND RESET MONITOR
+  int unsigned core_reset_edges = 0;                         // clk_core edges with the core domain reset pins low
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n || !rst_fabric_n) begin
+      core_reset_edges++;
+      if (core_reset_edges == 1) begin
+        for (int k = 0; k < LINKS; k++) link_enabled[k] = 1'b0;
+      end
+    end else begin
+      core_reset_edges = 0;
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      if (judge_core && !finishing) begin
+        if ($isunknown(link_credit[k])) begin
+          fail($sformatf("ing%0d_credit unknown", k));
+        end else if (link_credit[k]) begin
+          if (core_reset_edges >= 2) fail($sformatf("ing%0d_credit high with the core domain in reset", k));
+          else if (!link_enabled[k] && core_reset_edges == 0) fail($sformatf("ing%0d_credit high on a disabled link", k));
+        end
+      end
+
+      // PACKET BOOKKEEPING
+      if (link_valid[k] && port_rst_n[k] && !link_junk[k]) begin
+        last_progress = cycle;
+        link_idle[k] = 0;
+        if (link_index[k] % PACKET_WORDS == PACKET_WORDS - 1) begin
+          int unsigned packet;
+          int unsigned segment;
+          logic side;
+          packet = link_index[k] / PACKET_WORDS;
+          segment = packet_segment[k][packet];
+          side = link_words[k * LINK_WORDS + packet * PACKET_WORDS][11];
+          seg_side_cycle[segment][side] = cycle;
+          if (seg_side_cycle[segment][!side] != 0) seg_done_cycle[segment] = cycle;
+        end
+      end else if (link_idle[k] < 1000000) begin
+        link_idle[k]++;
+      end
+    end
+  end
+
+  // SCOREBOARD
+  always @(posedge clk_core) begin
+    if (write_valid && !finishing && writes_judged) begin
+      last_progress = cycle;
+      last_w_cycle = write_w_cycle;
+      if (write_strb != 32'd0) begin
+        if (!burst_seen[burst_now]) begin
+          burst_seen[burst_now] = 1'b1;
+          burst_first_w[burst_now] = write_w_cycle;
+        end
+        burst_last_w[burst_now] = write_w_cycle;
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (write_strb[2*i]) begin
+          logic [39:0] byte_addr;
+          bit [38:0] pair;
+          logic [15:0] value;
+          bit [31:0] entry;
+          byte_addr = write_addr + 40'(2 * i);
+          pair = byte_addr[39:1];
+          value = write_data[16*i +: 16];
+          if (!expect_map.exists(pair)) begin
+            fail($sformatf("write of %h to %h, which the case does not expect", value, byte_addr));
+          end else begin
+            entry = expect_map[pair];
+            if (entry[15:0] !== value) begin
+              fail($sformatf("write of %h to %h, expected %h", value, byte_addr, entry[15:0]));
+            end
+            if (entry[31:16] == 0) written_pairs++;
+            entry[31:16] = entry[31:16] + 1;
+            if (entry[31:16] > max_writes) fail($sformatf("sample at %h written %0d times", byte_addr, entry[31:16]));
+            expect_map[pair] = entry;
+          end
+          for (int t = 0; t < 2; t++) begin
+            if (byte_addr >= luma_low[t] && byte_addr < luma_high[t]) burst_luma[burst_now]++;
+          end
+        end
+      end
+    end
+    if (axi_bvalid && axi_bready === 1'b1 && axi_bresp != 2'b00) begin
+      slverr_cycles.push_back(cycle);
+    end
+  end
+
+  // WATCHDOG
+  always @(posedge clk_core) begin
+    if (!finishing && total_errors() > error_limit) begin
+      if (first_error == "") first_error = "the link or AXI models reported errors (see ERROR lines)";
+      first_error = {first_error, ", stopped after too many errors"};
+      finish_run();
+    end
+    if (!finishing && judge_core) begin
+      if (cycle - run_start_cycle > max_cycles) begin
+        fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
+        finish_run();
+      end
+      if (cycle - last_progress > PROGRESS_LIMIT) begin
+        fail($sformatf("watchdog: no transfer for %0d cycles", PROGRESS_LIMIT));
+        finish_run();
+      end
+    end
+  end
+
+  // CASE LOADING
+  function automatic logic file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    string candidates [$];
+    string path;
+    int unsigned links_used;
+    int unsigned key;
+    int unsigned rank;
+
+    if (case_name != "") candidates.push_back(case_name);
+    candidates.push_back(test_name);
+    if (test_name == "backpressure" || test_name == "skew") candidates.push_back("corners");
+    candidates.push_back("smoke");
+    foreach (candidates[i]) begin
+      if (case_dir == "" && file_exists({"tests/cases/", candidates[i], "/counts.hex"})) begin
+        case_dir = {"tests/cases/", candidates[i]};
+      end
+    end
+    if (case_dir == "") begin
+      fail($sformatf("no case folder under tests/cases for %s", test_name));
+      finish_run();
+    end
+    $display("INFO case %s", case_dir);
+
+    $readmemh({case_dir, "/counts.hex"}, case_counts);
+    for (int k = 0; k < LINKS; k++) begin
+      link_count[k] = case_counts[k];
+      if (case_counts[k] > LINK_WORDS || case_counts[k] % PACKET_WORDS != 0) begin
+        fail($sformatf("case link %0d holds %0d words, not whole packets within %0d", k, case_counts[k], LINK_WORDS));
+        finish_run();
+      end
+      if (case_counts[k] > 0) begin
+        path = $sformatf("%s/link%0d.hex", case_dir, k);
+        $readmemh(path, link_words, k * LINK_WORDS, k * LINK_WORDS + case_counts[k] - 1);
+      end
+    end
+    expect_pairs = case_counts[8];
+    if (expect_pairs > EXPECT_LINES) begin
+      fail($sformatf("case expects %0d samples, more than %0d", expect_pairs, EXPECT_LINES));
+      finish_run();
+    end
+    if (expect_pairs > 0) $readmemh({case_dir, "/expect.hex"}, expect_lines, 0, expect_pairs - 1);
+    for (int i = 0; i < REG_LINES; i++) reg_lines[i] = '1;
+    $readmemh({case_dir, "/regs.hex"}, reg_lines);
+    reg_count = 0;
+    while (reg_count < REG_LINES && reg_lines[reg_count] !== '1 && !$isunknown(reg_lines[reg_count])) reg_count++;
+
+    // EXPECTED SAMPLES
+    for (int i = 0; i < expect_pairs; i++) begin
+      bit [38:0] pair;
+      pair = expect_lines[i][55:17];
+      if (expect_lines[i][16]) fail($sformatf("case expects an odd byte address %h", expect_lines[i][55:16]));
+      if (expect_map.exists(pair) && expect_map[pair][15:0] != expect_lines[i][15:0]) begin
+        fail($sformatf("case expects two values at %h", expect_lines[i][55:16]));
+      end
+      expect_map[pair] = {16'd0, expect_lines[i][15:0]};
+    end
+    expect_pairs = expect_map.num();
+
+    // SEGMENTS FROM THE HEADERS
+    links_used = 0;
+    segments = 0;
+    pictures = 0;
+    for (int k = 0; k < LINKS; k++) begin
+      int unsigned picture;
+      logic last_tag;
+      picture = 0;
+      last_tag = 1'b0;
+      if (link_count[k] > 0) links_used++;
+      for (int p = 0; p < link_count[k] / PACKET_WORDS; p++) begin
+        logic [127:0] header;
+        int unsigned id;
+        header = link_words[k * LINK_WORDS + p * PACKET_WORDS];
+        if (header[127:120] != 8'h10) begin
+          fail($sformatf("case link %0d packet %0d starts with %h, not a header", k, p, header));
+          finish_run();
+        end
+        if (p > 0 && header[10] != last_tag) picture++;
+        last_tag = header[10];
+        if (picture + 1 > pictures) pictures = picture + 1;
+        key = picture * 1024 + header[9:0];
+        if (!seg_by_key.exists(key)) begin
+          if (segments >= MAX_SEGMENTS) begin
+            fail("case holds too many segments");
+            finish_run();
+          end
+          seg_by_key[key] = segments;
+          seg_key[segments] = key;
+          seg_sides[segments] = 0;
+          seg_place[segments] = picture * 2**20 + header[12] * 2**19 + header[15:13] * 2**16 +
+                                header[21:16] * 2**8 + header[27:22];
+          seg_by_place[seg_place[segments]] = segments;
+          segments++;
+        end
+        id = seg_by_key[key];
+        if (seg_sides[id] & (1 << header[11])) fail($sformatf("case sends side %0d of segment %0d twice", header[11], key));
+        seg_sides[id] |= 1 << header[11];
+        packet_segment[k][p] = id;
+      end
+    end
+    for (int s = 0; s < segments; s++) begin
+      int unsigned earlier;
+      if (seg_sides[s] != 3) fail($sformatf("case segment %0d lacks a side", seg_key[s]));
+      earlier = seg_place[s][19] ? seg_place[s] - 2**8 : seg_place[s] - 1;
+      seg_predecessor[s] = seg_by_place.exists(earlier) ? seg_by_place[earlier] : -1;
+      seg_done_cycle[s] = 0;
+      seg_side_cycle[s][0] = 0;
+      seg_side_cycle[s][1] = 0;
+    end
+
+    // BURSTS IN EXPORT ORDER
+    rank = 0;
+    foreach (seg_by_key[k]) begin
+      seg_burst[seg_by_key[k]] = rank / burst_size;
+      rank++;
+    end
+    bursts = (segments + burst_size - 1) / burst_size;
+    if (bursts > MAX_BURSTS) bursts = MAX_BURSTS;
+    for (int k = 0; k < LINKS; k++) begin
+      for (int b = 0; b < MAX_BURSTS; b++) burst_end_index[k][b] = 0;
+      for (int p = 0; p < link_count[k] / PACKET_WORDS; p++) begin
+        packet_burst[k][p] = seg_burst[packet_segment[k][p]];
+        if (packet_burst[k][p] < MAX_BURSTS) burst_end_index[k][packet_burst[k][p]] = (p + 1) * PACKET_WORDS;
+      end
+      for (int b = 1; b < MAX_BURSTS; b++) begin
+        if (burst_end_index[k][b] < burst_end_index[k][b - 1]) burst_end_index[k][b] = burst_end_index[k][b - 1];
+      end
+    end
+    max_writes = 2;
+    $display("INFO %0d links, %0d segments, %0d pictures, %0d samples, %0d register writes",
+             links_used, segments, pictures, expect_pairs, reg_count);
+  endtask
+
+  // RESETS
+  task automatic pulse_resets(input logic core_domain, input logic reg_domain, input logic fabric_domain,
+                              input real core_ns, input real reg_ns, input real fabric_ns);
+    fork
+      if (core_domain) begin
+        rst_core_n = 1'b0;
+        #(core_ns) rst_core_n = 1'b1;
+      end
+      if (reg_domain) begin
+        rst_reg_n = 1'b0;
+        #(reg_ns) rst_reg_n = 1'b1;
+      end
+      if (fabric_domain) begin
+        rst_fabric_n = 1'b0;
+        #(fabric_ns) rst_fabric_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic core_reset_values();
+    shadow.delete();
+    credit_init_value = 32'd8;
+  endtask
+
+  // Each export port leaves reset a random number of cycles after the core domain, as a slow core does.
+  int unsigned port_delay [LINKS];
+  int unsigned port_release_edges = 0;
+  logic        port_seen_reset = 1'b0;
+
+  task automatic release_ports_late(input int unsigned most);
+    port_seen_reset = 1'b0;
+    for (int k = 0; k < LINKS; k++) begin
+      port_hold[k] = 1'b1;
+      port_delay[k] = random_below(most + 1);
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n || !rst_fabric_n) begin
+      port_release_edges = 0;
+      port_seen_reset = 1'b1;
+    end else if (port_seen_reset) begin
+      port_release_edges++;
+      for (int k = 0; k < LINKS; k++) begin
+        if (port_hold[k] && port_release_edges > port_delay[k]) port_hold[k] = 1'b0;
+      end
+    end
+  end
+
+  // The frame buffer keeps what earlier passes wrote, so a pass that sends the picture again starts
+  // the count afresh and must write every sample itself.
+  task automatic restart_scoreboard();
+    foreach (expect_map[pair]) expect_map[pair][31:16] = 16'd0;
+    written_pairs = 0;
+  endtask
+
+  task automatic power_up(input logic at_minimum);
+    real scale;
+    scale = at_minimum ? 1.0 : 2.0;
+    #(0.5);
+    pulse_resets(1'b1, 1'b1, 1'b1, core_min_ns * scale, reg_min_ns * scale, fabric_min_ns * scale);
+    core_reset_values();
+    judge_core = 1'b1;
+    judge_reg = 1'b1;
+    run_start_cycle = cycle;
+    last_progress = cycle;
+    repeat (4) @(posedge clk_reg);
+    repeat (4) @(posedge clk_core);
+  endtask
+
+  // CASE REGISTERS
+  function automatic int unsigned granted(input logic [31:0] value);
+    return (value[3:0] == 0 || value[3:0] > 8) ? 8 : value[3:0];
+  endfunction
+
+  task automatic enable_links(input logic [7:0] mask);
+    for (int k = 0; k < LINKS; k++) begin
+      if (mask[k]) wait (port_rst_n[k]);
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      if (mask[k] && !link_enabled[k]) begin
+        link_limit[k] = granted(credit_init_value);
+        link_enabled[k] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic play_regs();
+    logic newly_enabled [LINKS];
+    for (int i = 0; i < reg_count; i++) begin
+      logic [15:0] addr;
+      logic [31:0] data;
+      addr = reg_lines[i][47:32];
+      data = reg_lines[i][31:0];
+      if (addr == CREDIT_INIT && credit_override != 0) continue;
+      if (addr == LINK_EN) begin
+        if (credit_override != 0) begin
+          reg_write(CREDIT_INIT, credit_override);
+          credit_init_value = credit_override;
+        end
+        for (int k = 0; k < LINKS; k++) newly_enabled[k] = data[k] && !link_enabled[k];
+        enable_links(data[7:0]);
+      end
+      reg_write(addr, data);
+      if (addr == LINK_EN) begin
+        for (int k = 0; k < LINKS; k++) begin
+          if (newly_enabled[k] && link_credits[k] == 0 && link_index[k] == 0) begin
+            fail($sformatf("no credit on link %0d by the reg_ack of its LINK_EN write", k));
+          end
+        end
+      end
+      if (addr == CREDIT_INIT) credit_init_value = data;
+      if (addr >= 16'h0108 && addr <= 16'h0194) shadow[addr] = data;
+    end
+    for (int t = 0; t < 2; t++) begin
+      logic [39:0] base;
+      logic [31:0] low;
+      logic [31:0] high;
+      low = shadow.exists(Y_BASE0 + 16 * t) ? shadow[Y_BASE0 + 16 * t] : 0;
+      high = shadow.exists(Y_BASE0 + 16 * t + 4) ? shadow[Y_BASE0 + 16 * t + 4] : 0;
+      base = {high[7:0], low[31:5], 5'd0};
+      luma_low[t] = base;
+      luma_high[t] = base + 40'(shadow.exists(PIC_SIZE) ? shadow[PIC_SIZE][22:16] : 0) * 128 *
+                     40'(shadow.exists(STRIDE) ? shadow[STRIDE][19:5] : 0) * 32;
+    end
+  endtask
+
+  task automatic arm_links(input int unsigned gap_percent);
+    for (int k = 0; k < LINKS; k++) begin
+      link_gap[k] = gap_percent;
+      link_armed[k] = link_count[k] > 0;
+    end
+  endtask
+
+  task automatic wait_case_done();
+    logic [31:0] data;
+    int unsigned start;
+    forever begin
+      logic links_done;
+      links_done = 1'b1;
+      for (int k = 0; k < LINKS; k++) begin
+        if (link_index[k] != link_count[k]) links_done = 1'b0;
+      end
+      if (links_done) break;
+      repeat (32) @(posedge clk_core);
+    end
+    start = cycle;
+    forever begin
+      reg_read(PIC_DONE, data);
+      if (data[15:0] == pictures) break;
+      if (data[15:0] > pictures) begin
+        fail($sformatf("PIC_DONE reads %0d, the case holds %0d pictures", data[15:0], pictures));
+        break;
+      end
+      if (cycle - start > 20000) begin
+        fail($sformatf("PIC_DONE stays at %0d of %0d pictures for 20000 cycles after the last link word (%0d of %0d samples written)",
+                       data[15:0], pictures, written_pairs, expect_pairs));
+        break;
+      end
+      repeat (32) @(posedge clk_core);
+    end
+    start = cycle;
+    while (!(written_pairs == expect_pairs && outstanding == 0 && axi_awvalid !== 1'b1 && axi_wvalid !== 1'b1) &&
+           cycle - start < 5000) begin
+      repeat (16) @(posedge clk_core);
+    end
+    forever begin
+      reg_read(STATUS, data);
+      if (data[0] == 1'b0 || cycle - start > 5000) break;
+      repeat (16) @(posedge clk_core);
+    end
+  endtask
+
+  task automatic end_checks(input logic [31:0] err_expected);
+    logic [31:0] data;
+    logic [7:0] enabled;
+    repeat (30) @(posedge clk_core);
+    enabled = '0;
+    for (int k = 0; k < LINKS; k++) begin
+      enabled[k] = link_enabled[k];
+      if (link_index[k] != link_count[k]) begin
+        fail($sformatf("link %0d sent %0d of its %0d words", k, link_index[k], link_count[k]));
+      end
+      if (link_enabled[k] && link_credits[k] != link_limit[k]) begin
+        fail($sformatf("link %0d holds %0d credits at the end, granted %0d", k, link_credits[k], link_limit[k]));
+      end
+    end
+    if (written_pairs != expect_pairs) begin
+      int unsigned shown;
+      shown = 0;
+      fail($sformatf("%0d of %0d expected samples were written", written_pairs, expect_pairs));
+      foreach (expect_map[pair]) begin
+        if (expect_map[pair][31:16] == 0 && shown < 8) begin
+          $display("  not written: %h (expected %h)", {pair, 1'b0}, expect_map[pair][15:0]);
+          shown++;
+        end
+      end
+    end
+    if (outstanding != 0 || aw_count != w_count || w_count != b_count) begin
+      fail($sformatf("AXI counts at the end: %0d AW, %0d W, %0d B", aw_count, w_count, b_count));
+    end
+    reg_expect(ERR, 32'h7FF, err_expected, "ERR at the end");
+    reg_read(STATUS, data);
+    if (data[4:0] != 5'd0) fail($sformatf("STATUS reads %h at the end, busy or slots in use", data));
+    reg_expect(COEF_STATE, 32'h3, 32'h0, "copies free at the end");
+    reg_expect(PIC_DONE, 32'hFFFF, pictures, "PIC_DONE at the end");
+    reg_expect(RST_STATUS, 32'h1, 32'h0, "RST_STATUS at the end");
+    reg_expect(LINK_EN, 32'hFF, {24'd0, enabled}, "LINK_EN at the end");
+  endtask
+
+  // PLAIN RUN
+  task automatic run_case(input int unsigned gap_percent);
+    play_regs();
+    arm_links(gap_percent);
+    wait_case_done();
+  endtask
+
+  // CTRL.RUN CLEARED MID-PICTURE
+  // Issued segments complete and nothing new issues, so the W channel must fall silent while RUN is 0.
+  task automatic run_pause();
+    int unsigned quiet_start;
+    int unsigned hold_start;
+    wait (aw_count > 0);
+    reg_write(CTRL, 32'h0);
+    hold_start = cycle;
+    wait (cycle - last_w_cycle > 300 || cycle - hold_start > 6000);
+    if (cycle - last_w_cycle <= 300) fail("writes go on 6000 cycles after CTRL.RUN was cleared");
+    quiet_start = cycle;
+    repeat (1500) @(posedge clk_core);
+    if (last_w_cycle > quiet_start && written_pairs != expect_pairs) begin
+      fail("a segment issued while CTRL.RUN was 0");
+    end
+    $display("INFO RUN cleared for %0d cycles, %0d of %0d samples written meanwhile", cycle - hold_start,
+             written_pairs, expect_pairs);
+    reg_write(CTRL, 32'h1);
+  endtask
+
+  // BACK-PRESSURE
+  task automatic run_backpressure();
+    int unsigned writes;
+    aw_ready_percent = 45;
+    w_ready_percent = 35;
+    b_delay_max = 64;
+    writes = expect_pairs / 8;
+    slverr_first = 10 + random_below(writes > 40 ? writes - 30 : 10);
+    slverr_last = slverr_first;
+    play_regs();
+    arm_links(10);
+    fork
+      begin
+        while (written_pairs != expect_pairs) begin
+          repeat (300 + random_below(500)) @(posedge clk_core);
+          w_stall = 1'b1;
+          repeat (40 + random_below(120)) @(posedge clk_core);
+          w_stall = 1'b0;
+        end
+      end
+      wait_case_done();
+    join
+    end_checks(ERR_AXI);
+    reg_write(ERR, ERR_AXI);
+    reg_expect(ERR, 32'h7FF, 32'h0, "ERR after clearing AXI");
+  endtask
+
+  // SKEWED CORES
+  task automatic run_skew();
+    int unsigned active [$];
+    int unsigned ahead;
+    int unsigned stalled;
+    int unsigned most_slots;
+    logic [31:0] data;
+    for (int k = 0; k < LINKS; k++) if (link_count[k] > 0) active.push_back(k);
+    ahead = active[random_below(active.size())];
+    stalled = ahead;
+    while (stalled == ahead && active.size() > 1) stalled = active[random_below(active.size())];
+    $display("INFO core %0d runs ahead, core %0d stalls", ahead, stalled);
+    credit_override = 1;
+    play_regs();
+    for (int k = 0; k < LINKS; k++) begin
+      link_start[k] = (k == ahead) ? 0 : cycle + 2000 + random_below(300);
+    end
+    arm_links(15);
+    link_gap[ahead] = 0;
+    most_slots = 0;
+    fork
+      begin
+        wait (link_index[stalled] >= 40);
+        link_stalled[stalled] = 1'b1;
+        forever begin
+          logic blocked;
+          repeat (200) @(posedge clk_core);
+          reg_read(STATUS, data);
+          if (data[4:1] > most_slots) most_slots = data[4:1];
+          if (data[4:1] > 10) fail($sformatf("STATUS shows %0d slots in use", data[4:1]));
+          blocked = 1'b1;
+          foreach (active[i]) begin
+            automatic int unsigned k = active[i];
+            if (k != stalled && link_index[k] != link_count[k] && (link_idle[k] < 400 || cycle < link_start[k] + 400)) begin
+              blocked = 1'b0;
+            end
+          end
+          if (blocked || cycle - link_start[ahead] > 60000) break;
+        end
+        $display("INFO core %0d released after %0d cycles, at most %0d slots in use", stalled, cycle, most_slots);
+        link_stalled[stalled] = 1'b0;
+      end
+      wait_case_done();
+    join
+    end_checks(32'h0);
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    int unsigned span_total;
+    int unsigned luma_total;
+    int unsigned worst_latency;
+    int unsigned worst_any;
+    logic        latency_seen;
+    logic [31:0] data;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    b_delay_max = 2;
+    open_burst = 0;
+    play_regs();
+    arm_links(0);
+    $display("FIGURE active_start_ns %0d", $rtoi($realtime));
+    for (int b = 0; b < bursts; b++) begin
+      burst_now = b;
+      open_burst = b;
+      forever begin
+        logic delivered;
+        delivered = 1'b1;
+        for (int k = 0; k < LINKS; k++) begin
+          if (link_index[k] < burst_end_index[k][b]) delivered = 1'b0;
+        end
+        if (delivered) break;
+        repeat (16) @(posedge clk_core);
+      end
+      forever begin
+        wait (burst_seen[b] && cycle - last_w_cycle > 200 && outstanding == 0);
+        reg_read(STATUS, data);
+        if (data[4:0] == 5'd0) break;
+        repeat (64) @(posedge clk_core);
+      end
+      if (b + 1 < bursts) repeat (400) @(posedge clk_core);
+    end
+    $display("FIGURE active_end_ns %0d", $rtoi($realtime));
+    wait_case_done();
+    end_checks(32'h0);
+
+    // THROUGHPUT AND LATENCY
+    span_total = 0;
+    luma_total = 0;
+    worst_latency = 0;
+    worst_any = 0;
+    latency_seen = 1'b0;
+    for (int b = 0; b < bursts; b++) begin
+      int first_segment;
+      first_segment = -1;
+      if (!burst_seen[b]) continue;
+      span_total += burst_last_w[b] - burst_first_w[b] + 1;
+      luma_total += burst_luma[b];
+      for (int s = 0; s < segments; s++) begin
+        if (seg_burst[s] == b && (first_segment < 0 || seg_done_cycle[s] < seg_done_cycle[first_segment])) begin
+          first_segment = s;
+        end
+      end
+      if (first_segment >= 0) begin
+        int unsigned latency;
+        logic idle_start;
+        string note;
+        latency = burst_first_w[b] - seg_done_cycle[first_segment];
+        idle_start = seg_predecessor[first_segment] < 0 || seg_burst[seg_predecessor[first_segment]] != b;
+        note = idle_start ? "" : " (its predecessor was in the burst)";
+        $display("INFO burst %0d: W from cycle %0d to %0d, %0d luma blocks, segment %0d done first at %0d, first W %0d cycles later%s",
+                 b, burst_first_w[b], burst_last_w[b], burst_luma[b] / 16, seg_key[first_segment],
+                 seg_done_cycle[first_segment], latency, note);
+        if (latency > worst_any) worst_any = latency;
+        if (idle_start) begin
+          latency_seen = 1'b1;
+          if (latency > worst_latency) worst_latency = latency;
+        end
+      end
+    end
+    if (luma_total >= 16) begin
+      $display("FIGURE cycles_per_block %0.3f", real'(span_total) / (real'(luma_total) / 16.0));
+    end else begin
+      fail("the workload wrote no luma block");
+    end
+    $display("FIGURE segment_latency %0d", latency_seen ? worst_latency : worst_any);
+  endtask
+
+  // CORE-DOMAIN RESET MID-TRAFFIC
+  task automatic run_rst_core();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic        acked;
+    real         fall_time;
+    int unsigned threshold;
+    int unsigned since;
+    logic        aw_seen;
+    aw_ready_percent = 85;
+    w_ready_percent = 75;
+    b_delay_max = 16;
+
+    // RESET DURING INGEST WITH A CORE WRITE IN FLIGHT
+    play_regs();
+    arm_links(10);
+    threshold = 60 + random_below(150);
+    wait (link_index[0] >= threshold);
+    value = next_random();
+    fork
+      reg_access(1'b1, COEF_DATA1, value, 1'b0, data, acked);
+      begin
+        repeat (random_below(4)) @(posedge clk_reg);
+        #(random_below(4000) / 1000.0);
+        fall_time = $realtime;
+        release_ports_late(300);
+        pulse_resets(1'b1, 1'b0, 1'b0, core_min_ns, 0.0, 0.0);
+        core_reset_values();
+      end
+    join
+    if (!acked) fail("core write in flight across rst_core_n got no reg_ack");
+    reg_read(COEF_DATA1, data);
+    if (data !== value && data !== 32'd0) fail($sformatf("COEF_DATA1 reads %h after a write of %h across rst_core_n", data, value));
+    reg_expect(LINK_EN, 32'hFF, 32'h0, "LINK_EN after rst_core_n");
+    $display("INFO rst_core_n during ingest done, replaying");
+    restart_scoreboard();
+    play_regs();
+    for (int pass = 0; pass < 2; pass++) begin
+      int unsigned stall_after;
+
+      // RESET MID-BURST UNDER W BACK-PRESSURE
+      threshold = aw_count + 8 + random_below(24);
+      wait (aw_count > threshold);
+      w_stall = 1'b1;
+      since = cycle;
+      wait (aw_count > w_count + 1 || (axi_awvalid === 1'b1 && axi_awready !== 1'b1) || cycle > since + 300);
+      // The reset falls in the cycle after an AW is first presented.
+      aw_seen = axi_awvalid === 1'b1;
+      forever begin
+        @(posedge clk_core);
+        if ((axi_awvalid === 1'b1 && !aw_seen) || cycle > since + 600) break;
+        aw_seen = axi_awvalid === 1'b1;
+      end
+      #(random_below(700) / 1000.0 * core_period_ns);
+      stall_after = (pass == 0) ? 10 + random_below(20) : 120 + random_below(60);
+      release_ports_late(300);
+      fork
+        begin
+          repeat (stall_after) @(posedge clk_core);
+          w_stall = 1'b0;
+        end
+        begin
+          real released;
+          rst_core_n = 1'b0;
+          fall_time = $realtime;
+          repeat (2) @(posedge clk_reg);
+          value = next_random();
+          reg_write(SCRATCH, value);
+          reg_read(RST_STATUS, data);
+          if ($realtime - fall_time < core_min_ns && data[0] !== 1'b1) fail("RST_STATUS bit 0 low during rst_core_n");
+          reg_expect(SCRATCH, 32'hFFFF_FFFF, value, "SCRATCH during rst_core_n");
+          if ($realtime - fall_time < core_min_ns) #(core_min_ns - ($realtime - fall_time));
+          rst_core_n = 1'b1;
+          core_reset_values();
+          released = $realtime;
+          reg_access(1'b0, CREDIT_INIT, '0, 1'b1, data, acked);
+          if (!acked || data !== 32'd8) fail($sformatf("CREDIT_INIT reads %h in the first access after rst_core_n", data));
+          $display("INFO rst_core_n %0d: %0.1f ns long, first access acknowledged %0.1f ns after the release",
+                   pass, released - fall_time, reg_ack_time - released);
+        end
+      join
+      wait (!drain_busy);
+      reg_expect(LINK_EN, 32'hFF, 32'h0, "LINK_EN after rst_core_n");
+      $display("INFO rst_core_n mid-burst %0d done, replaying", pass);
+      restart_scoreboard();
+      play_regs();
+    end
+    wait_case_done();
+    end_checks(32'h0);
+  endtask
+
+  // REGISTER-DOMAIN RESET WITH AN ACCESS IN FLIGHT
+  task automatic run_rst_reg();
+    logic [31:0] data;
+    play_regs();
+    arm_links(20);
+    for (int i = 0; i < 18; i++) begin
+      logic        write;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] probe;
+      logic [31:0] scratch;
+      logic [31:0] flight_rdata;
+      logic        flight_acked;
+      logic        acked;
+      write = i < 9;
+      old_value = next_random();
+      new_value = next_random();
+      probe = next_random();
+      scratch = next_random() | 32'h1;
+      reg_write(COEF_DATA0, old_value);
+      reg_write(COEF_DATA1, probe);
+      reg_write(SCRATCH, scratch);
+      fork
+        reg_access(write, COEF_DATA0, new_value, 1'b0, flight_rdata, flight_acked);
+        begin
+          @(negedge clk_reg);
+          repeat (i % 9) @(posedge clk_reg);
+          #(random_below($rtoi(reg_period_ns * 1000.0)) / 1000.0);
+          pulse_resets(1'b0, 1'b1, 1'b0, 0.0, reg_min_ns + random_below(2000) / 1000.0, 0.0);
+        end
+      join
+      if (i % 2 == 1) begin
+        reg_access(1'b0, COEF_DATA1, '0, 1'b1, data, acked);
+      end else begin
+        repeat (6) @(posedge clk_reg);
+        reg_access(1'b0, COEF_DATA1, '0, 1'b0, data, acked);
+      end
+      if (!acked || data !== probe) fail($sformatf("COEF_DATA1 reads %h after rst_reg_n, expected %h", data, probe));
+      reg_read(COEF_DATA0, data);
+      if (!write && data !== old_value) fail($sformatf("COEF_DATA0 reads %h after a read across rst_reg_n, expected %h", data, old_value));
+      if (write && data !== old_value && data !== new_value) begin
+        fail($sformatf("COEF_DATA0 reads %h after a write of %h across rst_reg_n, old value %h", data, new_value, old_value));
+      end
+      if (!write && flight_acked && flight_rdata !== old_value) begin
+        fail($sformatf("read of COEF_DATA0 returned %h, expected %h", flight_rdata, old_value));
+      end
+      if (write) begin
+        reg_write(COEF_DATA0, new_value);
+        reg_expect(COEF_DATA0, 32'hFFFF_FFFF, new_value, "repeated write after rst_reg_n");
+      end
+      reg_expect(SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after rst_reg_n");
+      foreach (shadow[addr]) begin
+        if (addr != LINK_EN && addr != CREDIT_INIT && !(addr >= COEF_ADDR && addr <= COEF_DATA3)) begin
+          reg_expect(addr, 32'hFFFF_FFFF, shadow[addr] & register_mask(addr), "core register after rst_reg_n");
+        end
+      end
+      if (i == 8) $display("INFO rst_reg_n with writes in flight done at cycle %0d", cycle);
+    end
+    wait_case_done();
+    end_checks(32'h0);
+  endtask
+
+  // MINIMUM RESET LENGTHS
+  task automatic run_rst_min();
+    logic [31:0] current;
+    logic [31:0] data;
+    logic        acked;
+    int unsigned threshold;
+    current = 32'd8;
+    reg_expect(ID, 32'hFFFF_FFFF, ID_VALUE, "ID after power-up");
+    reg_expect(CREDIT_INIT, 32'hFFFF_FFFF, 32'd8, "CREDIT_INIT after power-up");
+    reg_expect(RST_STATUS, 32'h1, 32'h0, "RST_STATUS after power-up");
+    for (int combo = 1; combo < 8; combo++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        logic        write;
+        logic        core_hit;
+        logic [31:0] value;
+        logic [31:0] scratch;
+        logic [31:0] rdata;
+        logic        acked;
+        write = offset % 2 == 0;
+        core_hit = combo[0] || combo[2];
+        value = 1 + random_below(7);
+        if (value == current) value = (value % 7) + 1;
+        scratch = next_random() | 32'h1;
+        reg_write(SCRATCH, scratch);
+        fork
+          begin
+            reg_access(write, CREDIT_INIT, value, 1'b0, rdata, acked);
+            while (!acked) begin
+              wait (rst_reg_n);
+              reg_access(write, CREDIT_INIT, value, 1'b1, rdata, acked);
+            end
+          end
+          begin
+            @(negedge clk_reg);
+            repeat (offset) @(posedge clk_reg);
+            #(random_below($rtoi(reg_period_ns * 1000.0)) / 1000.0);
+            pulse_resets(combo[0], combo[1], combo[2], core_min_ns, reg_min_ns, fabric_min_ns);
+          end
+        join
+        if (core_hit) core_reset_values();
+        if (!write && rdata !== current && !(core_hit && rdata === 32'd8)) begin
+          fail($sformatf("read of CREDIT_INIT returned %h (resets %0d, offset %0d), held %h", rdata, combo, offset, current));
+        end
+        reg_read(CREDIT_INIT, data);
+        if (write && data !== value && !(core_hit && data === 32'd8)) begin
+          fail($sformatf("CREDIT_INIT reads %h after writing %h (resets %0d, offset %0d)", data, value, combo, offset));
+        end
+        if (!write && data !== (core_hit ? 32'd8 : current)) begin
+          fail($sformatf("CREDIT_INIT reads %h (resets %0d, offset %0d)", data, combo, offset));
+        end
+        current = data;
+        reg_expect(SCRATCH, 32'hFFFF_FFFF, combo[1] ? 32'h0 : scratch, "SCRATCH after the resets");
+        reg_expect(ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the resets");
+        if (core_hit) reg_expect(LINK_EN, 32'hFF, 32'h0, "LINK_EN after the resets");
+      end
+    end
+    $display("INFO reset sweep done at cycle %0d", cycle);
+
+    // FABRIC RESET MID-BURST
+    reg_write(CREDIT_INIT, 32'd8);
+    credit_init_value = 32'd8;
+    play_regs();
+    arm_links(5);
+    threshold = 10 + random_below(30);
+    wait (aw_count > threshold);
+    #(random_below(700) / 1000.0 * core_period_ns);
+    release_ports_late(50);
+    pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, fabric_min_ns);
+    core_reset_values();
+    reg_access(1'b0, CREDIT_INIT, '0, 1'b1, data, acked);
+    if (!acked || data !== 32'd8) fail($sformatf("CREDIT_INIT reads %h in the first access after rst_fabric_n", data));
+    reg_expect(LINK_EN, 32'hFF, 32'h0, "LINK_EN after rst_fabric_n");
+    restart_scoreboard();
+    play_regs();
+    wait_case_done();
+    end_checks(32'h0);
+  endtask
+
+  // REGISTER MAP
+  function automatic logic [31:0] register_mask(input logic [15:0] addr);
+    case (addr)
+      SCRATCH: return 32'hFFFF_FFFF;
+      CTRL: return 32'h1;
+      CREDIT_INIT: return 32'hF;
+      PIC_SIZE: return 32'h007F_007F;
+      TILES: return 32'h77;
+      STRIDE: return 32'hF_FFE0;
+      16'h0170, 16'h0178, 16'h0180, 16'h0188: return 32'hFFFF_FFE0;
+      16'h0174, 16'h017C, 16'h0184, 16'h018C: return 32'hFF;
+      16'h0190, 16'h0194: return 32'h1;
+      COEF_ADDR: return 32'h1FF;
+      16'h01B4, 16'h01B8, 16'h01BC, 16'h01C0: return 32'hFFFF_FFFF;
+      default: begin
+        if (addr >= 16'h0120 && addr <= 16'h0158 && addr != 16'h013C) return 32'h3F;
+        return 32'h0;
+      end
+    endcase
+  endfunction
+
+  task automatic run_regs();
+    logic [15:0] rw_list [$];
+    logic [15:0] unlisted [$];
+    logic [31:0] data;
+    logic [31:0] patterns [3];
+
+    // RESET VALUES
+    reg_expect(ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_expect(RST_STATUS, 32'hFFFF_FFFF, 32'h0, "RST_STATUS");
+    reg_expect(CREDIT_INIT, 32'hFFFF_FFFF, 32'd8, "CREDIT_INIT reset value");
+    for (int a = 16'h0008; a <= 16'h01E0; a += 4) begin
+      if (a >= 16'h000C && a < 16'h0100) continue;
+      if (a == CREDIT_INIT) continue;
+      reg_expect(a, 32'hFFFF_FFFF, 32'h0, "reset value");
+    end
+
+    // READ AND WRITE
+    rw_list = {SCRATCH, CTRL, CREDIT_INIT, PIC_SIZE, TILES, STRIDE, 16'h0170, 16'h0174, 16'h0178, 16'h017C,
+               16'h0180, 16'h0184, 16'h0188, 16'h018C, 16'h0190, 16'h0194, COEF_ADDR, 16'h01B4, 16'h01B8,
+               16'h01BC, 16'h01C0};
+    for (int i = 0; i < 7; i++) begin
+      rw_list.push_back(16'h0120 + 4 * i);
+      rw_list.push_back(16'h0140 + 4 * i);
+    end
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = next_random();
+    patterns[2] = 32'h0;
+    for (int p = 0; p < 3; p++) begin
+      foreach (rw_list[i]) reg_write(rw_list[i], patterns[p] ^ {rw_list[i], rw_list[i]} & {32{p == 1}});
+      foreach (rw_list[i]) begin
+        reg_expect(rw_list[i], 32'hFFFF_FFFF, (patterns[p] ^ {rw_list[i], rw_list[i]} & {32{p == 1}}) &
+                   register_mask(rw_list[i]), "read back");
+      end
+    end
+
+    // ADDRESS DECODE
+    reg_write(16'h000B, 32'h1234_5678);
+    reg_expect(SCRATCH, 32'hFFFF_FFFF, 32'h1234_5678, "SCRATCH through address bits 1:0");
+    unlisted = {16'h000C, 16'h0010, 16'h00FC, 16'h0114, 16'h013C, 16'h015C, 16'h0164, 16'h01A4, 16'h01C4,
+                16'h01D8, 16'h01E4, 16'h0200, 16'h1000, 16'hFFFC};
+    foreach (unlisted[i]) reg_write(unlisted[i], 32'hFFFF_FFFF);
+    foreach (unlisted[i]) reg_expect(unlisted[i], 32'hFFFF_FFFF, 32'h0, "unlisted address");
+    foreach (rw_list[i]) begin
+      if (rw_list[i] != SCRATCH) reg_expect(rw_list[i], 32'hFFFF_FFFF, 32'h0, "after unlisted writes");
+    end
+    reg_write(ID, 32'h0);
+    reg_write(RST_STATUS, 32'h1);
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    reg_write(PIC_DONE, 32'hFFFF);
+    reg_write(ERR, 32'hFFFF_FFFF);
+    reg_expect(ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_expect(RST_STATUS, 32'hFFFF_FFFF, 32'h0, "RST_STATUS after a write");
+    reg_expect(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write");
+    reg_expect(PIC_DONE, 32'hFFFF_FFFF, 32'h0, "PIC_DONE after a write");
+    reg_expect(ERR, 32'hFFFF_FFFF, 32'h0, "ERR after a write");
+    reg_write(CREDIT_INIT, 32'd8);
+
+    // CREDIT GRANTS
+    // Links 0 and 1 carry the picture. The others stay disabled, as integration requires.
+    credit_check(3, 2'b01, 3, 0, "CREDIT_INIT 3");
+    credit_check(0, 2'b11, 3, 8, "CREDIT_INIT 0 grants 8");
+    reg_write(CREDIT_INIT, 32'd12);
+    reg_expect(CREDIT_INIT, 32'hFFFF_FFFF, 32'd12, "CREDIT_INIT 12 reads back");
+    repeat (20) @(posedge clk_core);
+    if (link_credits[0] != 3 || link_credits[1] != 8) fail("a CREDIT_INIT write changed an enabled link");
+    pulse_resets(1'b1, 1'b0, 1'b0, core_min_ns, 0.0, 0.0);
+    core_reset_values();
+    repeat (20) @(posedge clk_core);
+    reg_expect(LINK_EN, 32'hFF, 32'h0, "LINK_EN after rst_core_n");
+    reg_expect(CREDIT_INIT, 32'hFFFF_FFFF, 32'd8, "CREDIT_INIT after rst_core_n");
+    credit_check(12, 2'b01, 8, 0, "CREDIT_INIT 12 grants 8");
+    credit_check(1, 2'b10, 8, 1, "CREDIT_INIT 1");
+    pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, fabric_min_ns);
+    core_reset_values();
+    repeat (20) @(posedge clk_core);
+
+    // DISABLED LINKS IGNORE WORDS
+    for (int k = 0; k < LINKS; k++) link_force[k] = link_count[k] > 0;
+    repeat (30) @(posedge clk_core);
+    for (int k = 0; k < LINKS; k++) link_force[k] = 1'b0;
+
+    // ERR.AXI SET AGAINST W1C
+    // Responses 40 on come back with SLVERR while ERR is cleared over and over. A read must show the bit
+    // when an error surely came after the clear, and must not when none can have.
+    slverr_first = 40;
+    slverr_last = 32'hFFFF_FFFF;
+    play_regs();
+    arm_links(0);
+    wait (b_count > 45);
+    for (int i = 0; i < 12; i++) begin
+      int unsigned clear_raise;
+      int unsigned clear_ack;
+      int unsigned read_raise;
+      logic must_set;
+      logic may_set;
+      if (i == 8) slverr_last = 0;
+      repeat (random_below(40)) @(posedge clk_core);
+      reg_write(ERR, ERR_AXI);
+      clear_raise = reg_raise_cycle;
+      clear_ack = reg_ack_cycle;
+      repeat (random_below(60)) @(posedge clk_core);
+      reg_read(ERR, data);
+      read_raise = reg_raise_cycle;
+      must_set = 1'b0;
+      may_set = 1'b0;
+      foreach (slverr_cycles[j]) begin
+        if (slverr_cycles[j] > clear_ack && slverr_cycles[j] + 6 < read_raise) must_set = 1'b1;
+        if (slverr_cycles[j] + 6 >= clear_raise && slverr_cycles[j] <= reg_ack_cycle) may_set = 1'b1;
+      end
+      if (must_set && data[9] !== 1'b1) fail("ERR.AXI clear while an error response came after the clear");
+      if (!must_set && !may_set && data[9] !== 1'b0) fail("ERR.AXI set with no error response since the clear");
+    end
+    wait_case_done();
+    slverr_last = 0;
+    reg_write(ERR, ERR_AXI);
+    end_checks(32'h0);
+
+    // COEFFICIENT WRITE REFUSED
+    reg_write(COEF_STATE, 32'h2);
+    reg_expect(COEF_STATE, 32'h3, 32'h2, "COEF_STATE marks copy 1");
+    reg_write(COEF_ADDR, 32'h105);
+    reg_write(COEF_DATA3, 32'hDEAD_BEEF);
+    reg_expect(ERR, 32'h7FF, ERR_COEF_REFUSED, "ERR after a refused coefficient write");
+    reg_write(COEF_ADDR, 32'h005);
+    reg_write(COEF_DATA3, 32'hDEAD_BEEF);
+    reg_expect(ERR, 32'h7FF, ERR_COEF_REFUSED, "ERR keeps the refusal");
+    reg_write(ERR, 32'h0);
+    reg_expect(ERR, 32'h7FF, ERR_COEF_REFUSED, "ERR after writing 0");
+    reg_write(ERR, ERR_COEF_REFUSED);
+    reg_expect(ERR, 32'h7FF, 32'h0, "ERR after W1C");
+    reg_write(COEF_STATE, 32'h0);
+    reg_expect(COEF_STATE, 32'h3, 32'h2, "COEF_STATE after writing 0");
+
+    // HEADER ERRORS
+    // A side packet that does not start with a header, then a header of a segment that the picture
+    // does not have. Each leaves the stitcher unspecified, so the core domain is reset after it.
+    header_error(0, {4'h4, 124'h0}, "a luma word where a header must be");
+    header_error(1, {4'h1, 4'h0, 92'h0, 6'd0, 6'd1, 3'd5, 1'b0, 1'b1, 1'b0, 10'd0}, "a header on boundary 5 of a two-tile picture");
+  endtask
+
+  // Sends one bad first word on a link of the configured picture and expects ERR.HEADER. The core
+  // domain is reset before and after, and writes in between are not judged because they are unspecified.
+  task automatic header_error(input int unsigned link, input logic [127:0] word, input string what);
+    logic [31:0]  data;
+    logic [127:0] saved_word;
+    int unsigned  saved_count [LINKS];
+    int unsigned  start;
+    pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, fabric_min_ns);
+    core_reset_values();
+    repeat (10) @(posedge clk_core);
+    saved_word = link_words[link * LINK_WORDS];
+    for (int k = 0; k < LINKS; k++) begin
+      saved_count[k] = link_count[k];
+      link_count[k] = 0;
+    end
+    link_words[link * LINK_WORDS] = word;
+    link_count[link] = 1;
+    writes_judged = 1'b0;
+    play_regs();
+    start = cycle;
+    forever begin
+      repeat (40) @(posedge clk_core);
+      reg_read(ERR, data);
+      if (data[10] || cycle - start > 2000) break;
+    end
+    if (data[10] !== 1'b1) fail($sformatf("ERR.HEADER not set after %s (ERR reads %h)", what, data));
+    if (data[9:0] !== 10'd0) fail($sformatf("ERR reads %h after %s, only HEADER expected", data, what));
+    pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, fabric_min_ns);
+    core_reset_values();
+    repeat (10) @(posedge clk_core);
+    writes_judged = 1'b1;
+    link_words[link * LINK_WORDS] = saved_word;
+    for (int k = 0; k < LINKS; k++) link_count[k] = saved_count[k];
+    reg_expect(ERR, 32'h7FF, 32'h0, "ERR after rst_fabric_n");
+  endtask
+
+  // Writes CREDIT_INIT, sets LINK_EN and checks the credits that each link then holds.
+  task automatic credit_check(input logic [31:0] init, input logic [1:0] mask, input int unsigned expect0,
+                              input int unsigned expect1, input string what);
+    logic [31:0] data;
+    reg_write(CREDIT_INIT, init);
+    credit_init_value = init;
+    enable_links({6'd0, mask});
+    reg_write(LINK_EN, {30'd0, mask});
+    if (mask[0] && link_credits[0] == 0 && expect0 != 0) fail($sformatf("%s: no credit on link 0 by the reg_ack of LINK_EN", what));
+    repeat (30) @(posedge clk_core);
+    if (link_credits[0] != expect0 || link_credits[1] != expect1) begin
+      fail($sformatf("%s: links hold %0d and %0d credits, expected %0d and %0d", what, link_credits[0],
+                     link_credits[1], expect0, expect1));
+    end
+    reg_expect(LINK_EN, 32'hFF, {30'd0, link_enabled[1], link_enabled[0]}, what);
+  endtask
+
+  // MAIN
+  initial begin : main
+    for (int k = 0; k < LINKS; k++) begin
+      port_hold[k] = 1'b0;
+      link_count[k] = 0;
+      link_gap[k] = 0;
+      link_limit[k] = 8;
+      link_start[k] = 0;
+      link_armed[k] = 1'b0;
+      link_stalled[k] = 1'b0;
+      link_force[k] = 1'b0;
+      link_enabled[k] = 1'b0;
+      link_idle[k] = 0;
+    end
+    for (int b = 0; b < MAX_BURSTS; b++) begin
+      burst_seen[b] = 1'b0;
+      burst_first_w[b] = 0;
+      burst_last_w[b] = 0;
+      burst_luma[b] = 0;
+    end
+    luma_low[0] = '0;
+    luma_low[1] = '0;
+    luma_high[0] = '0;
+    luma_high[1] = '0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("burst=%d", burst_size));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.7407;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period_ns)) reg_period_ns = 4.0;
+    if (burst_size == 0) burst_size = 1;
+    random_state = {32'(seed), 32'h5EED_0001} * 64'h2545F4914F6CDD1D;
+    core_min_ns = (64.0 * core_period_ns > 6.0 * reg_period_ns) ? 64.0 * core_period_ns : 6.0 * reg_period_ns;
+    reg_min_ns = (6.0 * reg_period_ns > 8.0 * core_period_ns) ? 6.0 * reg_period_ns : 8.0 * core_period_ns;
+    fabric_min_ns = 8.0 * core_period_ns;
+    $display("INFO test %s seed %0d, clk_core %0.4f ns, clk_reg %0.4f ns", test_name, seed, core_period_ns, reg_period_ns);
+
+    load_case();
+    power_up(test_name == "rst_min");
+    if (!(test_name inside {"smoke", "horiz", "aps", "twopics", "corners", "backpressure", "skew", "workload",
+                            "rst_core", "rst_reg", "rst_min", "regs"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    ready = 1'b1;
+  end
+
+  // TESTS
+  // Each test is its own process, which keeps the simulator's code for each one small.
+  initial begin
+    wait (ready);
+    if (test_name inside {"smoke", "horiz", "aps", "twopics"}) begin
+      aw_ready_percent = 90;
+      w_ready_percent = 90;
+      b_delay_max = 12;
+      run_case(10);
+      end_checks(32'h0);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "corners") begin
+      aw_ready_percent = 80;
+      w_ready_percent = 80;
+      b_delay_max = 20;
+      play_regs();
+      arm_links(10);
+      run_pause();
+      wait_case_done();
+      end_checks(32'h0);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "skew") begin
+      run_skew();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "rst_core") begin
+      run_rst_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "rst_reg") begin
+      run_rst_reg();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "rst_min") begin
+      run_rst_min();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "regs") begin
+      run_regs();
+      finish_run();
+    end
+  end
+
+endmodule
