@@ -1,0 +1,524 @@
+// Chroma path behind SAO: row windows, coefficient load, the Cb and Cr lanes and group assembly.
+module ilf_back_chroma (
+  input  logic         clk,
+  input  logic         rst,
+
+  // SEGMENT
+  input  logic         seg_start,
+  input  logic         seg_orient,
+  input  logic         seg_first,
+  input  logic         seg_last,
+  input  logic         seg_tag,
+  input  logic [5:0]   seg_ctu_x,
+  input  logic [5:0]   seg_ctu_y,
+  input  logic [115:0] seg_alf,
+  input  logic         seg_alf_on,
+  input  logic [2:0]   seg_id,
+  output logic         idle,
+
+  // SAO ROWS
+  input  logic         in_luma_valid,
+  input  logic [139:0] in_luma,         // across -7 to 6
+  input  logic         in_chroma_valid,
+  input  logic [199:0] in_chroma,       // Cb then Cr, across -5 to 4
+  input  logic         in_accept,
+  output logic         in_ready,
+
+  // COEFFICIENT WORDS
+  output logic         chroma_read,
+  output logic         chroma_copy,
+  output logic [7:0]   chroma_address,
+  input  logic         luma_read_busy,
+  input  logic [127:0] chroma_word,
+
+  // OUTPUT GROUPS
+  input  logic [2:0]   group_free,
+  output logic         group_reserve,
+  output logic         group_push,
+  output logic [284:0] group_entry,     // data, mask, then the 33-bit entry fields
+
+  output logic         busy
+);
+
+  localparam int LUMA_ROWS   = 10;
+  localparam int CHROMA_ROWS = 7;
+
+  // SEGMENT CONSTANTS
+  logic              active;
+  logic              loading;
+  logic              orient;
+  logic              first_seg;
+  logic              last_seg;
+  logic              tag;
+  logic [5:0]        ctu_x;
+  logic [5:0]        ctu_y;
+  logic [115:0]      alf;
+  logic              alf_on;
+  logic [2:0]        id;
+
+  logic signed [7:0] row_start;
+  logic signed [7:0] row_end;
+  logic signed [7:0] group_end;
+  logic signed [8:0] luma_need_low;
+  logic signed [8:0] luma_need_high;
+  logic signed [8:0] luma_avail_low;
+  logic signed [8:0] luma_avail_high;
+  logic signed [7:0] chroma_need_high;
+  logic signed [7:0] chroma_avail_low;
+  logic signed [7:0] chroma_avail_high;
+
+  always_comb begin
+    row_start         = first_seg ? 8'sd0 : (orient ? -8'sd3 : -8'sd2);
+    row_end           = last_seg ? 8'sd63 : (orient ? 8'sd60 : 8'sd61);
+    group_end         = {row_end[7:1], 1'b0};
+    luma_need_low     = 9'(row_start) * 9'sd2 - 9'sd1;
+    luma_need_high    = 9'(row_end) * 9'sd2 + 9'sd2;
+    luma_avail_low    = first_seg ? 9'sd0 : luma_need_low;
+    luma_avail_high   = last_seg ? 9'sd127 : 9'sd126;
+    chroma_need_high  = row_end + 8'sd2;
+    // The first deblocked chroma row of a middle vertical segment is -3, so row -4 is padding.
+    chroma_avail_low  = first_seg ? 8'sd0 : (orient ? -8'sd5 : -8'sd3);
+    chroma_avail_high = last_seg ? 8'sd63 : 8'sd62;
+  end
+
+  always_ff @(posedge clk) begin
+    if (seg_start) begin
+      orient    <= seg_orient;
+      first_seg <= seg_first;
+      last_seg  <= seg_last;
+      tag       <= seg_tag;
+      ctu_x     <= seg_ctu_x;
+      ctu_y     <= seg_ctu_y;
+      alf       <= seg_alf;
+      alf_on    <= seg_alf_on;
+      id        <= seg_id;
+    end
+  end
+
+  // COEFFICIENT LOAD
+  logic [3:0]   load_index;
+  logic         load_captured;
+  logic [3:0]   capture_index;
+  logic         capture_valid;
+  logic [239:0] filters [2];
+  logic [111:0] cross_filters [2];
+  logic [3:0]   filter_on [2];
+  logic [3:0]   cross_on [2];
+
+  function automatic logic [7:0] word_address(input logic [3:0] index, input logic [115:0] fields);
+    logic [28:0] entry_fields;
+    logic        component;
+    entry_fields = fields[29*index[2:1] +: 29];
+    component    = index[0];
+    if (!index[3]) begin
+      return 8'd200 + {3'd0, entry_fields[22:20], 2'b00} + {6'd0, component ? entry_fields[13:12] : entry_fields[9:8]};
+    end
+    return 8'd232 + {4'd0, component ? entry_fields[28:26] : entry_fields[25:23], 1'b0} + {7'd0, component};
+  endfunction
+
+  assign load_captured = chroma_read && !luma_read_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chroma_read   <= 1'b0;
+      capture_valid <= 1'b0;
+      load_index    <= 4'd0;
+    end else begin
+      capture_valid <= load_captured;
+      if (seg_start) begin
+        load_index  <= 4'd0;
+        chroma_read <= 1'b1;
+      end else if (load_captured) begin
+        load_index <= load_index + 4'd1;
+        if (load_index == 4'd15) begin
+          chroma_read <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seg_start) begin
+      chroma_copy    <= seg_tag;
+      chroma_address <= word_address(4'd0, seg_alf);
+    end else if (load_captured) begin
+      chroma_address <= word_address(load_index + 4'd1, alf);
+    end
+    if (load_captured) begin
+      capture_index <= load_index;
+    end
+  end
+
+  // CAPTURE
+  logic [28:0] capture_fields;
+  logic        capture_component;
+  logic [59:0] half_word;
+  logic [59:0] frame_filter;
+  logic [2:0]  cross_index;
+
+  assign capture_fields    = alf[29*capture_index[2:1] +: 29];
+  assign capture_component = capture_index[0];
+  assign half_word         = (capture_component ? capture_fields[11] : capture_fields[7]) ? chroma_word[123:64] : chroma_word[59:0];
+  assign cross_index       = capture_component ? capture_fields[19:17] : capture_fields[16:14];
+
+  // A horizontal segment's frame is transposed: coefficients 0 and 4, 2 and 5 trade taps.
+  always_comb begin
+    frame_filter = half_word;
+    if (orient) begin
+      frame_filter[7:0]   = half_word[39:32];
+      frame_filter[39:32] = half_word[7:0];
+      frame_filter[23:16] = half_word[47:40];
+      frame_filter[47:40] = half_word[23:16];
+      frame_filter[49:48] = half_word[57:56];
+      frame_filter[57:56] = half_word[49:48];
+      frame_filter[53:52] = half_word[59:58];
+      frame_filter[59:58] = half_word[53:52];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      if (!capture_index[3]) begin
+        filters[capture_component][60*capture_index[2:1] +: 60] <= frame_filter;
+        filter_on[capture_component][capture_index[2:1]]        <= alf_on && (capture_component ? capture_fields[10] : capture_fields[6]);
+      end else begin
+        cross_filters[capture_component][28*capture_index[2:1] +: 28] <= chroma_word[28*2'(cross_index - 3'd1) +: 28];
+        cross_on[capture_component][capture_index[2:1]]               <= alf_on && (cross_index != 3'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loading <= 1'b0;
+    end else if (seg_start) begin
+      loading <= 1'b1;
+    end else if (capture_valid && capture_index == 4'd15) begin
+      loading <= 1'b0;
+    end
+  end
+
+  // ROW WINDOWS
+  logic [139:0]      luma_window [LUMA_ROWS];
+  logic [3:0]        luma_count;
+  logic [199:0]      chroma_window [CHROMA_ROWS];
+  logic [3:0]        chroma_count;
+  logic signed [8:0] luma_next;
+  logic signed [7:0] chroma_next;
+  logic [139:0]      luma_newest;
+  logic [199:0]      chroma_newest;
+  logic              row_done;
+
+  logic [3:0]   luma_base;
+  logic [3:0]   chroma_base;
+  logic         luma_push;
+  logic         chroma_push;
+  logic [139:0] luma_data;
+  logic [199:0] chroma_data;
+  logic         luma_wanted;
+  logic         chroma_wanted;
+  logic         luma_real;
+  logic         chroma_real;
+  logic signed [8:0] luma_next_new;
+  logic signed [7:0] chroma_next_new;
+  logic [3:0]        luma_count_new;
+  logic [3:0]        chroma_count_new;
+
+  assign luma_base   = luma_count - (row_done ? 4'd2 : 4'd0);
+  assign chroma_base = chroma_count - (row_done ? 4'd1 : 4'd0);
+
+  assign luma_wanted   = active && (luma_next <= luma_need_high) && (luma_base < 4'(LUMA_ROWS));
+  assign chroma_wanted = active && (chroma_next <= chroma_need_high) && (chroma_base < 4'(CHROMA_ROWS));
+  assign luma_real     = (luma_next >= luma_avail_low) && (luma_next <= luma_avail_high);
+  assign chroma_real   = (chroma_next >= chroma_avail_low) && (chroma_next <= chroma_avail_high);
+
+  // Readiness is registered from the next window state, to keep the path into SAO short; room that a
+  // window shift frees in the same cycle is left out.
+  logic luma_open;
+  logic chroma_open;
+
+  assign in_ready = (!in_luma_valid || luma_open) && (!in_chroma_valid || chroma_open);
+
+  // Padding pushes: rows before the picture's first row repeat the first row, rows after its last repeat
+  // the last, and rows a middle segment never reads are zero.
+  always_comb begin
+    luma_push = 1'b0;
+    luma_data = in_luma;
+    if (luma_wanted) begin
+      if (luma_real) begin
+        luma_push = in_accept && in_luma_valid;
+      end else if (luma_next > luma_avail_high) begin
+        luma_push = 1'b1;
+        luma_data = luma_newest;
+      end else if (first_seg) begin
+        luma_push = in_luma_valid;
+      end else begin
+        luma_push = 1'b1;
+        luma_data = 140'd0;
+      end
+    end
+    chroma_push = 1'b0;
+    chroma_data = in_chroma;
+    if (chroma_wanted) begin
+      if (chroma_real) begin
+        chroma_push = in_accept && in_chroma_valid;
+      end else if (chroma_next > chroma_avail_high) begin
+        chroma_push = 1'b1;
+        chroma_data = chroma_newest;
+      end else if (first_seg) begin
+        chroma_push = in_chroma_valid;
+      end else begin
+        chroma_push = 1'b1;
+        chroma_data = 200'd0;
+      end
+    end
+  end
+
+  assign luma_next_new    = luma_next + (luma_push ? 9'sd1 : 9'sd0);
+  assign chroma_next_new  = chroma_next + (chroma_push ? 8'sd1 : 8'sd0);
+  assign luma_count_new   = luma_base + {3'd0, luma_push};
+  assign chroma_count_new = chroma_base + {3'd0, chroma_push};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      luma_count   <= 4'd0;
+      chroma_count <= 4'd0;
+      luma_next    <= 9'sd0;
+      chroma_next  <= 8'sd0;
+      luma_open    <= 1'b0;
+      chroma_open  <= 1'b0;
+    end else if (seg_start) begin
+      luma_count   <= 4'd0;
+      chroma_count <= 4'd0;
+      luma_next    <= 9'(seg_first ? 8'sd0 : (seg_orient ? -8'sd3 : -8'sd2)) * 9'sd2 - 9'sd1;
+      chroma_next  <= (seg_first ? 8'sd0 : (seg_orient ? -8'sd3 : -8'sd2)) - 8'sd2;
+      luma_open    <= 1'b0;
+      chroma_open  <= 1'b0;
+    end else begin
+      luma_count   <= luma_count_new;
+      chroma_count <= chroma_count_new;
+      luma_next    <= luma_next_new;
+      chroma_next  <= chroma_next_new;
+      luma_open    <= active && (luma_next_new >= luma_avail_low) && (luma_next_new <= luma_avail_high) &&
+                      (luma_next_new <= luma_need_high) && (luma_count_new < 4'(LUMA_ROWS));
+      chroma_open  <= active && (chroma_next_new >= chroma_avail_low) && (chroma_next_new <= chroma_avail_high) &&
+                      (chroma_next_new <= chroma_need_high) && (chroma_count_new < 4'(CHROMA_ROWS));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < LUMA_ROWS; row++) begin
+      if (row_done && row + 2 < LUMA_ROWS) begin
+        luma_window[row] <= luma_window[row + 2];
+      end
+      if (luma_push && luma_base == 4'(row)) begin
+        luma_window[row] <= luma_data;
+      end
+    end
+    for (int row = 0; row < CHROMA_ROWS; row++) begin
+      if (row_done && row + 1 < CHROMA_ROWS) begin
+        chroma_window[row] <= chroma_window[row + 1];
+      end
+      if (chroma_push && chroma_base == 4'(row)) begin
+        chroma_window[row] <= chroma_data;
+      end
+    end
+    if (luma_push) begin
+      luma_newest <= luma_data;
+    end
+    if (chroma_push) begin
+      chroma_newest <= chroma_data;
+    end
+  end
+
+  // ROW PROCESSING
+  logic signed [7:0] row;
+  logic              row_busy;
+  logic [2:0]        position;
+  logic [2:0]        gather_position;
+  logic              start_row;
+  logic              gather;
+  logic              group_first_row;
+  logic              rows_done;
+
+  assign group_first_row = (row == row_start) || !row[0];
+  assign start_row = active && !loading && !row_busy && !rows_done && (luma_count >= 4'd4) && (chroma_count >= 4'd5) &&
+                     (!group_first_row || group_free != 3'd0);
+  assign gather          = start_row || row_busy;
+  assign gather_position = row_busy ? position : 3'd0;
+  assign row_done        = row_busy && position == 3'd5;
+  assign group_reserve   = start_row && group_first_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_busy  <= 1'b0;
+      position  <= 3'd0;
+      rows_done <= 1'b0;
+      row       <= 8'sd0;
+    end else if (seg_start) begin
+      row       <= seg_first ? 8'sd0 : (seg_orient ? -8'sd3 : -8'sd2);
+      rows_done <= 1'b0;
+    end else if (start_row) begin
+      row_busy <= 1'b1;
+      position <= 3'd1;
+    end else if (row_busy) begin
+      position <= position + 3'd1;
+      if (position == 3'd5) begin
+        row_busy <= 1'b0;
+        row      <= row + 8'sd1;
+        if (row == row_end) begin
+          rows_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // SAMPLE CONTROLS
+  logic signed [3:0] across;
+  logic [1:0]        reach;
+  logic [1:0]        cross_mode;
+  logic [1:0]        entry;
+
+  assign across = $signed({1'b0, gather_position}) - 4'sd3;
+  assign entry  = {row[7], !across[3]};
+
+  always_comb begin
+    reach      = 2'd2;
+    cross_mode = 2'd0;
+    if (orient) begin
+      if (across == -4'sd3 || across == -4'sd2) reach = 2'd0;
+      if (across == -4'sd1) reach = 2'd1;
+      if (across == -4'sd3) cross_mode = 2'd1;
+      if (across == -4'sd2) cross_mode = 2'd2;
+    end else begin
+      if (!first_seg && row == -8'sd2) begin
+        reach      = 2'd0;
+        cross_mode = 2'd2;
+      end
+      if (!first_seg && row == -8'sd1) reach = 2'd1;
+      if (!last_seg && row == 8'sd61) begin
+        reach      = 2'd0;
+        cross_mode = 2'd1;
+      end
+      if (!last_seg && row == 8'sd60) reach = 2'd1;
+    end
+  end
+
+  // LANES
+  logic [559:0] luma_rows;
+  logic [499:0] cb_rows;
+  logic [499:0] cr_rows;
+  logic [1:0]   lane_valid;
+  logic [9:0]   lane_value [2];
+  logic [10:0]  lane_tag [2];
+
+  for (genvar k = 0; k < 5; k++) begin : g_rows
+    assign cb_rows[100*k +: 100] = chroma_window[k][99:0];
+    assign cr_rows[100*k +: 100] = chroma_window[k][199:100];
+    if (k < 4) begin : g_luma
+      assign luma_rows[140*k +: 140] = luma_window[k];
+    end
+  end
+
+  for (genvar component = 0; component < 2; component++) begin : g_lane
+    ilf_chroma_lane u_lane (
+      .clk           (clk),
+      .rst           (rst),
+      .gather        (gather),
+      .chroma_rows   (component ? cr_rows : cb_rows),
+      .luma_rows     (luma_rows),
+      .position      (gather_position),
+      .reach         (reach),
+      .cross_mode    (cross_mode),
+      .orient        (orient),
+      .entry         (entry),
+      .tag_in        ({row, gather_position}),
+      .filters       (filters[component]),
+      .cross_filters (cross_filters[component]),
+      .filter_on     (filter_on[component]),
+      .cross_on      (cross_on[component]),
+      .out_valid     (lane_valid[component]),
+      .out_value     (lane_value[component]),
+      .out_tag       (lane_tag[component])
+    );
+  end
+
+  // GROUP ASSEMBLY
+  logic [239:0]      group_data;
+  logic              group_complete;
+  logic signed [7:0] out_row;
+  logic [2:0]        out_position;
+  logic [3:0]        pair_index;
+  logic signed [7:0] done_row;
+
+  assign out_row      = $signed(lane_tag[0][10:3]);
+  assign out_position = lane_tag[0][2:0];
+  assign pair_index   = orient ? {out_position, out_row[0]} : (out_row[0] ? 4'd6 + {1'b0, out_position} : {1'b0, out_position});
+
+  always_ff @(posedge clk) begin
+    if (lane_valid[0]) begin
+      group_data[20*pair_index +: 10]      <= lane_value[0];
+      group_data[20*pair_index + 10 +: 10] <= lane_value[1];
+    end
+    if (lane_valid[0] && out_position == 3'd5) begin
+      done_row <= out_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_complete <= 1'b0;
+    end else begin
+      group_complete <= lane_valid[0] && (out_position == 3'd5) && (out_row[0] || out_row == row_end);
+    end
+  end
+
+  // GROUP ENTRY
+  logic signed [7:0]  group_row;
+  logic [11:0]        group_mask;
+  logic               row0_inside;
+  logic               row1_inside;
+  logic [12:0]        group_x;
+  logic [12:0]        group_y;
+  logic               group_pair;
+
+  assign group_row   = {done_row[7:1], 1'b0};
+  assign row0_inside = group_row >= row_start;
+  assign row1_inside = group_row + 8'sd1 <= row_end;
+  assign group_pair  = orient && (group_row[1:0] == 2'd0) && (group_row + 8'sd2 <= group_end);
+
+  always_comb begin
+    for (int pair = 0; pair < 12; pair++) begin
+      if (orient) begin
+        group_mask[pair] = (pair % 2 == 0) ? row0_inside : row1_inside;
+      end else begin
+        group_mask[pair] = (pair < 6) ? row0_inside : row1_inside;
+      end
+    end
+    if (orient) begin
+      group_x = {1'b0, ctu_x, 6'd0} + 13'(group_row);
+      group_y = {1'b0, ctu_y, 6'd0} - 13'd3;
+    end else begin
+      group_x = {1'b0, ctu_x, 6'd0} - 13'd3;
+      group_y = {1'b0, ctu_y, 6'd0} + 13'(group_row);
+    end
+  end
+
+  assign group_push  = group_complete;
+  assign group_entry = {group_data, group_mask, group_x, group_y, group_pair, (group_row == group_end), id, orient, tag};
+
+  // SEGMENT END
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+    end else if (seg_start) begin
+      active <= 1'b1;
+    end else if (group_complete && group_row == group_end) begin
+      active <= 1'b0;
+    end
+  end
+
+  assign idle = !active;
+  assign busy = active || chroma_read || capture_valid || group_complete;
+
+endmodule

@@ -1,0 +1,295 @@
+// Output queues of filtered luma blocks and chroma groups, and the blk_* stream to the egress writer.
+module ilf_back_out #(
+  // Below 8 luma slots the four left blocks of a horizontal block group can hold every slot while
+  // their partners wait to start; 12 keeps the lanes running while blocks wait for the egress.
+  parameter int LUMA_DEPTH   = 12,
+  parameter int CHROMA_DEPTH = 3
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  // LUMA SLOTS
+  output logic [3:0]   slot_next,
+  output logic [3:0]   slot_after,
+  output logic [4:0]   slot_free,
+  input  logic [1:0]   alloc_count,
+  input  logic [65:0]  alloc_info,
+  input  logic         fill_valid,
+  input  logic [3:0]   fill_slot,
+  input  logic [159:0] fill_data,
+  output logic         luma_segment_filled,   // the last block of a segment was filled
+
+  // CHROMA GROUPS
+  output logic [2:0]   group_free,
+  input  logic         group_reserve,
+  input  logic         group_push,
+  input  logic [284:0] group_entry,
+
+  // BLOCKS OUT
+  output logic         blk_valid,
+  input  logic         blk_ready,
+  output logic         blk_chroma,
+  output logic         blk_orient,
+  output logic         blk_tag,
+  output logic [12:0]  blk_x,
+  output logic [12:0]  blk_y,
+  output logic [239:0] blk_data,
+  output logic [11:0]  blk_mask,
+  output logic         blk_last,
+  output logic         seg_done,
+  output logic         seg_done_tag,
+
+  output logic         busy
+);
+
+  // ENTRY FIELDS: x, y, pair first, segment last, segment id, orient, tag
+  localparam int INFO = 33;
+
+  function automatic logic [3:0] wrap(input logic [3:0] index, input int depth);
+    return (int'(index) == depth - 1) ? 4'd0 : index + 4'd1;
+  endfunction
+
+  // LUMA QUEUE
+  logic [INFO-1:0] luma_info [LUMA_DEPTH];
+  logic [159:0]    luma_data [LUMA_DEPTH];
+  logic [LUMA_DEPTH-1:0] luma_filled;
+  logic [3:0]      luma_write;
+  logic [3:0]      luma_read;
+  logic [4:0]      luma_allocated;
+  logic            luma_pop;
+  logic [3:0]      luma_second;
+
+  assign slot_next   = luma_write;
+  assign slot_after  = wrap(luma_write, LUMA_DEPTH);
+  assign slot_free   = 5'(LUMA_DEPTH) - luma_allocated;
+  assign luma_second = wrap(luma_read, LUMA_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      luma_write     <= 4'd0;
+      luma_read      <= 4'd0;
+      luma_allocated <= 5'd0;
+      luma_filled    <= '0;
+    end else begin
+      if (alloc_count == 2'd1) begin
+        luma_write <= wrap(luma_write, LUMA_DEPTH);
+      end else if (alloc_count == 2'd2) begin
+        luma_write <= wrap(wrap(luma_write, LUMA_DEPTH), LUMA_DEPTH);
+      end
+      if (luma_pop) begin
+        luma_read <= wrap(luma_read, LUMA_DEPTH);
+      end
+      luma_allocated <= luma_allocated + {3'd0, alloc_count} - {4'd0, luma_pop};
+      for (int slot = 0; slot < LUMA_DEPTH; slot++) begin
+        if (luma_pop && luma_read == 4'(slot)) begin
+          luma_filled[slot] <= 1'b0;
+        end
+        if (fill_valid && fill_slot == 4'(slot)) begin
+          luma_filled[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < LUMA_DEPTH; slot++) begin
+      if (alloc_count != 2'd0 && luma_write == 4'(slot)) begin
+        luma_info[slot] <= alloc_info[INFO-1:0];
+      end
+      if (alloc_count == 2'd2 && slot_after == 4'(slot)) begin
+        luma_info[slot] <= alloc_info[2*INFO-1:INFO];
+      end
+      if (fill_valid && fill_slot == 4'(slot)) begin
+        luma_data[slot] <= fill_data;
+      end
+    end
+  end
+
+  logic fill_last;
+
+  always_comb begin
+    fill_last = 1'b0;
+    for (int slot = 0; slot < LUMA_DEPTH; slot++) begin
+      if (fill_slot == 4'(slot)) begin
+        fill_last = luma_info[slot][5];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      luma_segment_filled <= 1'b0;
+    end else begin
+      luma_segment_filled <= fill_valid && fill_last;
+    end
+  end
+
+  // CHROMA QUEUE
+  logic [284:0] group_queue [CHROMA_DEPTH];
+  logic [1:0]   group_write;
+  logic [1:0]   group_read;
+  logic [2:0]   group_count;
+  logic [2:0]   group_reserved;
+  logic         group_pop;
+
+  assign group_free   = 3'(CHROMA_DEPTH) - group_count - group_reserved;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_write    <= 2'd0;
+      group_read     <= 2'd0;
+      group_count    <= 3'd0;
+      group_reserved <= 3'd0;
+    end else begin
+      if (group_push) begin
+        group_write <= 2'(wrap(4'(group_write), CHROMA_DEPTH));
+      end
+      if (group_pop) begin
+        group_read <= 2'(wrap(4'(group_read), CHROMA_DEPTH));
+      end
+      group_count    <= group_count + {2'd0, group_push} - {2'd0, group_pop};
+      group_reserved <= group_reserved + {2'd0, group_reserve} - {2'd0, group_push};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < CHROMA_DEPTH; entry++) begin
+      if (group_push && group_write == 2'(entry)) begin
+        group_queue[entry] <= group_entry;
+      end
+    end
+  end
+
+  // PICK
+  logic [INFO-1:0] luma_head;
+  logic [284:0]    group_head;
+  logic            luma_ready;
+  logic            group_ready;
+  logic            take;
+  logic            lock_luma;
+  logic            lock_group;
+  logic            pick_luma;
+  logic            pick_group;
+
+  logic [159:0]    luma_head_data;
+  logic            head_filled;
+  logic            second_filled;
+
+  always_comb begin
+    luma_head      = luma_info[0];
+    luma_head_data = luma_data[0];
+    head_filled    = luma_filled[0];
+    second_filled  = luma_filled[0];
+    group_head     = group_queue[0];
+    for (int slot = 1; slot < LUMA_DEPTH; slot++) begin
+      if (luma_read == 4'(slot)) begin
+        luma_head      = luma_info[slot];
+        luma_head_data = luma_data[slot];
+        head_filled    = luma_filled[slot];
+      end
+    end
+    for (int slot = 1; slot < LUMA_DEPTH; slot++) begin
+      if (luma_second == 4'(slot)) begin
+        second_filled = luma_filled[slot];
+      end
+    end
+    for (int entry = 1; entry < CHROMA_DEPTH; entry++) begin
+      if (group_read == 2'(entry)) begin
+        group_head = group_queue[entry];
+      end
+    end
+  end
+
+  // A pair leaves only when both halves are present, so nothing can come between them.
+  assign luma_ready  = head_filled && (!luma_head[6] || second_filled);
+  assign group_ready = (group_count != 3'd0) && (!group_head[6] || group_count >= 3'd2);
+  assign take        = !blk_valid || blk_ready;
+
+  always_comb begin
+    pick_luma  = 1'b0;
+    pick_group = 1'b0;
+    if (take) begin
+      if (lock_luma) begin
+        pick_luma = 1'b1;
+      end else if (lock_group) begin
+        pick_group = 1'b1;
+      end else if (luma_ready) begin
+        pick_luma = 1'b1;
+      end else if (group_ready) begin
+        pick_group = 1'b1;
+      end
+    end
+  end
+
+  assign luma_pop  = pick_luma;
+  assign group_pop = pick_group;
+
+  // LAST OF A SEGMENT
+  logic [2:0] luma_finished;
+  logic [2:0] chroma_finished;
+  logic [2:0] luma_gap;
+  logic [2:0] chroma_gap;
+  logic       luma_last;
+  logic       group_last;
+
+  assign luma_gap   = chroma_finished - luma_head[4:2];
+  assign chroma_gap = luma_finished - group_head[4:2];
+  assign luma_last  = luma_head[5] && (luma_gap != 3'd0) && (luma_gap <= 3'd4);
+  assign group_last = group_head[5] && (chroma_gap != 3'd0) && (chroma_gap <= 3'd4);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lock_luma       <= 1'b0;
+      lock_group      <= 1'b0;
+      luma_finished   <= 3'd0;
+      chroma_finished <= 3'd0;
+      blk_valid       <= 1'b0;
+    end else begin
+      if (pick_luma) begin
+        lock_luma <= !lock_luma && luma_head[6];
+        if (luma_head[5]) begin
+          luma_finished <= luma_finished + 3'd1;
+        end
+      end
+      if (pick_group) begin
+        lock_group <= !lock_group && group_head[6];
+        if (group_head[5]) begin
+          chroma_finished <= chroma_finished + 3'd1;
+        end
+      end
+      if (pick_luma || pick_group) begin
+        blk_valid <= 1'b1;
+      end else if (blk_ready) begin
+        blk_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_luma) begin
+      blk_chroma <= 1'b0;
+      blk_x      <= luma_head[32:20];
+      blk_y      <= luma_head[19:7];
+      blk_orient <= luma_head[1];
+      blk_tag    <= luma_head[0];
+      blk_data   <= {80'd0, luma_head_data};
+      blk_mask   <= 12'hFFF;
+      blk_last   <= luma_last;
+    end else if (pick_group) begin
+      blk_chroma <= 1'b1;
+      blk_x      <= group_head[32:20];
+      blk_y      <= group_head[19:7];
+      blk_orient <= group_head[1];
+      blk_tag    <= group_head[0];
+      blk_data   <= group_head[284:45];
+      blk_mask   <= group_head[44:33];
+      blk_last   <= group_last;
+    end
+  end
+
+  assign seg_done     = blk_valid && blk_ready && blk_last;
+  assign seg_done_tag = blk_tag;
+
+  assign busy = (luma_allocated != 5'd0) || (group_count != 3'd0) || (group_reserved != 3'd0) || blk_valid;
+
+endmodule

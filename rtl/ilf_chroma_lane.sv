@@ -1,0 +1,391 @@
+// Chroma ALF lane of one component: 5x5 diamond with CCALF, one sample a cycle.
+module ilf_chroma_lane (
+  input  logic         clk,
+  input  logic         rst,
+
+  // GATHER
+  input  logic         gather,
+  input  logic [499:0] chroma_rows,    // rows c-2 to c+2, 10 samples each (across -5 to 4)
+  input  logic [559:0] luma_rows,      // rows 2c-1 to 2c+2, 14 samples each (across -7 to 6)
+  input  logic [2:0]   position,       // across plus 3, 0 to 5
+  input  logic [1:0]   reach,          // chroma virtual boundary reach, 2 when free
+  input  logic [1:0]   cross_mode,     // CCALF row offsets: 0 normal, 1 reduced, 2 none
+  input  logic         orient,
+  input  logic [1:0]   entry,          // CTU of the sample: side plus twice carry
+  input  logic [10:0]  tag_in,
+
+  // PER-CTU FILTERS
+  input  logic [239:0] filters,        // per entry: 6 coefficients and 6 clip indexes, 60 bits
+  input  logic [111:0] cross_filters,  // per entry: 7 CCALF codes, 28 bits
+  input  logic [3:0]   filter_on,
+  input  logic [3:0]   cross_on,
+
+  output logic         out_valid,
+  output logic [9:0]   out_value,
+  output logic [10:0]  out_tag
+);
+
+  // TAP TABLES
+  localparam int TAP_ACROSS [6] = '{0, 1, 0, -1, 2, 1};
+  localparam int TAP_ALONG  [6] = '{2, 1, 1, 1, 0, 0};
+
+  logic [9:0] chroma [5][10];
+  logic [9:0] luma [4][14];
+
+  always_comb begin
+    for (int row = 0; row < 5; row++) begin
+      for (int col = 0; col < 10; col++) begin
+        chroma[row][col] = chroma_rows[100*row + 10*col +: 10];
+      end
+    end
+    for (int row = 0; row < 4; row++) begin
+      for (int col = 0; col < 14; col++) begin
+        luma[row][col] = luma_rows[140*row + 10*col +: 10];
+      end
+    end
+  end
+
+  function automatic int clamp_offset(input int offset, input int limit);
+    if (offset > limit) begin
+      return limit;
+    end else if (offset < -limit) begin
+      return -limit;
+    end
+    return offset;
+  endfunction
+
+  // CHROMA GATHER
+  logic [9:0] chroma_square [5][5];
+  logic [9:0] chroma_tap [13];
+
+  always_comb begin
+    for (int row = 0; row < 5; row++) begin
+      for (int col = 0; col < 5; col++) begin
+        chroma_square[row][col] = chroma[row][col];
+        for (int shift = 1; shift < 6; shift++) begin
+          if (position == 3'(shift)) begin
+            chroma_square[row][col] = chroma[row][col + shift];
+          end
+        end
+      end
+    end
+    chroma_tap[0] = chroma_square[2][2];
+    for (int k = 0; k < 6; k++) begin
+      for (int sign = 0; sign < 2; sign++) begin
+        chroma_tap[1 + 2*k + sign] = chroma_square[2][2];
+        for (int limit = 0; limit < 3; limit++) begin
+          if (reach == 2'(limit)) begin
+            if (orient) begin
+              chroma_tap[1 + 2*k + sign] = chroma_square[2 + ((sign != 0) ? -TAP_ALONG[k] : TAP_ALONG[k])]
+                                                       [2 + clamp_offset((sign != 0) ? -TAP_ACROSS[k] : TAP_ACROSS[k], limit)];
+            end else begin
+              chroma_tap[1 + 2*k + sign] = chroma_square[2 + clamp_offset((sign != 0) ? -TAP_ALONG[k] : TAP_ALONG[k], limit)]
+                                                       [2 + ((sign != 0) ? -TAP_ACROSS[k] : TAP_ACROSS[k])];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // LUMA GATHER
+  // Picture taps (dx, dy) in CCALF order; dy 0, m1 (up), p1 and p2 (down) follow the virtual boundary.
+  logic [9:0] luma_square [4][5];
+  logic [9:0] luma_center;
+  logic [9:0] luma_tap [7];
+  int         up_offset;
+  int         down_offset;
+  int         far_offset;
+
+  always_comb begin
+    for (int row = 0; row < 4; row++) begin
+      for (int col = 0; col < 5; col++) begin
+        luma_square[row][col] = luma[row][col];
+        for (int shift = 1; shift < 6; shift++) begin
+          if (position == 3'(shift)) begin
+            luma_square[row][col] = luma[row][col + 2*shift];
+          end
+        end
+      end
+    end
+    case (cross_mode)
+      2'd1: begin
+        up_offset   = 1;
+        down_offset = 1;
+        far_offset  = 1;
+      end
+      2'd2: begin
+        up_offset   = 0;
+        down_offset = 0;
+        far_offset  = 0;
+      end
+      default: begin
+        up_offset   = 1;
+        down_offset = 1;
+        far_offset  = 2;
+      end
+    endcase
+    luma_center = luma_square[1][1];
+    if (orient) begin
+      luma_tap[0] = luma_square[1][1 - up_offset];
+      luma_tap[1] = luma_square[0][1];
+      luma_tap[2] = luma_square[2][1];
+      luma_tap[3] = luma_square[0][1 + down_offset];
+      luma_tap[4] = luma_square[1][1 + down_offset];
+      luma_tap[5] = luma_square[2][1 + down_offset];
+      luma_tap[6] = luma_square[1][1 + far_offset];
+    end else begin
+      luma_tap[0] = luma_square[1 - up_offset][1];
+      luma_tap[1] = luma_square[1][0];
+      luma_tap[2] = luma_square[1][2];
+      luma_tap[3] = luma_square[1 + down_offset][0];
+      luma_tap[4] = luma_square[1 + down_offset][1];
+      luma_tap[5] = luma_square[1 + down_offset][2];
+      luma_tap[6] = luma_square[1 + far_offset][1];
+    end
+  end
+
+  // STAGE 1: TAPS
+  logic [9:0]  s1_chroma [13];
+  logic [9:0]  s1_luma [7];
+  logic [9:0]  s1_luma_center;
+  logic        s1_valid;
+  logic        s1_wide_shift;
+  logic [1:0]  s1_entry;
+  logic [10:0] s1_tag;
+  logic [11:0] s1_clip;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= gather;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gather) begin
+      s1_chroma      <= chroma_tap;
+      s1_luma        <= luma_tap;
+      s1_luma_center <= luma_center;
+      s1_wide_shift  <= (reach == 2'd0);
+      s1_entry       <= entry;
+      s1_tag         <= tag_in;
+      s1_clip        <= filters[60*entry + 48 +: 12];
+    end
+  end
+
+  // STAGE 2: DIFFERENCES
+  logic signed [10:0] s2_diff [12];
+  logic signed [10:0] s2_cross [7];
+  logic [9:0]         s2_center;
+  logic               s2_valid;
+  logic               s2_wide_shift;
+  logic [1:0]         s2_entry;
+  logic [10:0]        s2_tag;
+  logic [27:0]        s2_codes;
+  logic [47:0]        s2_coefficient;
+
+  function automatic logic signed [10:0] clip_difference(input logic signed [10:0] value, input logic [1:0] index);
+    logic signed [10:0] bound;
+    case (index)
+      2'd1:    bound = 11'sd128;
+      2'd2:    bound = 11'sd32;
+      2'd3:    bound = 11'sd8;
+      default: bound = 11'sd1023;
+    endcase
+    if (value > bound) begin
+      return bound;
+    end else if (value < -bound) begin
+      return -bound;
+    end
+    return value;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      for (int tap = 0; tap < 12; tap++) begin
+        s2_diff[tap] <= clip_difference($signed({1'b0, s1_chroma[tap + 1]}) - $signed({1'b0, s1_chroma[0]}), s1_clip[2*(tap/2) +: 2]);
+      end
+      for (int tap = 0; tap < 7; tap++) begin
+        s2_cross[tap] <= $signed({1'b0, s1_luma[tap]}) - $signed({1'b0, s1_luma_center});
+      end
+      s2_center     <= s1_chroma[0];
+      s2_wide_shift <= s1_wide_shift;
+      s2_entry      <= s1_entry;
+      s2_tag        <= s1_tag;
+      s2_codes      <= cross_filters[28*s1_entry +: 28];
+      s2_coefficient <= filters[60*s1_entry +: 48];
+    end
+  end
+
+  // CCALF
+  logic signed [9:0] cross_delta;
+
+  ilf_ccalf u_ccalf (
+    .clk        (clk),
+    .rst        (rst),
+    .enable     (s2_valid),
+    .difference (s2_cross),
+    .codes      (s2_codes),
+    .delta      (cross_delta)
+  );
+
+  // STAGE 3: PAIR SUMS
+  logic signed [11:0] s3_pair [6];
+  logic [9:0]         s3_center;
+  logic               s3_valid;
+  logic               s3_wide_shift;
+  logic [1:0]         s3_entry;
+  logic [10:0]        s3_tag;
+  logic [47:0]        s3_coefficient;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      for (int k = 0; k < 6; k++) begin
+        s3_pair[k] <= 12'(s2_diff[2*k]) + 12'(s2_diff[2*k + 1]);
+      end
+      s3_center     <= s2_center;
+      s3_wide_shift <= s2_wide_shift;
+      s3_entry      <= s2_entry;
+      s3_tag        <= s2_tag;
+      s3_coefficient <= s2_coefficient;
+    end
+  end
+
+  // STAGE 4: PRODUCTS
+  logic signed [19:0] s4_product [6];
+  logic [9:0]         s4_center;
+  logic               s4_valid;
+  logic               s4_wide_shift;
+  logic [1:0]         s4_entry;
+  logic [10:0]        s4_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid) begin
+      for (int k = 0; k < 6; k++) begin
+        s4_product[k] <= 20'(s3_pair[k]) * 20'($signed(s3_coefficient[8*k +: 8]));
+      end
+      s4_center     <= s3_center;
+      s4_wide_shift <= s3_wide_shift;
+      s4_entry      <= s3_entry;
+      s4_tag        <= s3_tag;
+    end
+  end
+
+  // STAGE 5: SUM, ROUND AND SHIFT
+  logic signed [22:0] total;
+  logic signed [22:0] rounded;
+  logic signed [15:0] s5_offset;
+  logic [9:0]         s5_center;
+  logic               s5_valid;
+  logic [1:0]         s5_entry;
+  logic [10:0]        s5_tag;
+
+  assign total   = 23'(s4_product[0]) + 23'(s4_product[1]) + 23'(s4_product[2]) +
+                   23'(s4_product[3]) + 23'(s4_product[4]) + 23'(s4_product[5]);
+  assign rounded = s4_wide_shift ? ((total + 23'sd512) >>> 10) : ((total + 23'sd64) >>> 7);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s4_valid) begin
+      s5_offset <= filter_on[s4_entry] ? rounded[15:0] : 16'sd0;
+      s5_center <= s4_center;
+      s5_entry  <= s4_entry;
+      s5_tag    <= s4_tag;
+    end
+  end
+
+  // STAGE 6: FILTERED SAMPLE
+  logic signed [16:0] filtered;
+  logic [9:0]         s6_value;
+  logic               s6_valid;
+  logic               s6_cross;
+  logic signed [9:0]  s6_delta;
+  logic [10:0]        s6_tag;
+
+  assign filtered = 17'(s5_offset) + $signed({7'd0, s5_center});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s6_valid <= 1'b0;
+    end else begin
+      s6_valid <= s5_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      if (filtered < 0) begin
+        s6_value <= 10'd0;
+      end else if (filtered > 17'sd1023) begin
+        s6_value <= 10'd1023;
+      end else begin
+        s6_value <= filtered[9:0];
+      end
+      s6_cross <= cross_on[s5_entry];
+      s6_delta <= cross_delta;
+      s6_tag   <= s5_tag;
+    end
+  end
+
+  // STAGE 7: CCALF ADD
+  logic signed [11:0] corrected;
+
+  assign corrected = $signed({2'b00, s6_value}) + 12'(s6_delta);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= s6_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s6_valid) begin
+      if (!s6_cross) begin
+        out_value <= s6_value;
+      end else if (corrected < 0) begin
+        out_value <= 10'd0;
+      end else if (corrected > 12'sd1023) begin
+        out_value <= 10'd1023;
+      end else begin
+        out_value <= corrected[9:0];
+      end
+      out_tag <= s6_tag;
+    end
+  end
+
+endmodule

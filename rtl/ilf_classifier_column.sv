@@ -1,0 +1,252 @@
+// Gradient sums of one block column, a row at a time as the column's classifier stream arrives.
+module ilf_classifier_column #(
+  parameter int COLUMN = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  // STREAM
+  input  logic         row_in,         // a row arrives, or a flush step when row_flush is set
+  input  logic         row_flush,
+  input  logic         row_set,
+  input  logic [8:0]   row_along,
+  input  logic [99:0]  row_data,
+
+  // SETS
+  input  logic [1:0]   set_orient,
+  input  logic [1:0]   set_first,
+  input  logic [1:0]   set_last,
+
+  // PENDING BLOCK
+  input  logic         block_set,
+  input  logic [8:0]   block_end_row,  // last centre row of the block being summed
+  input  logic         cut_top,        // the block starts at a virtual boundary
+  input  logic         cut_bottom,     // the block ends at a virtual boundary
+  output logic         block_done,     // pulse: sums of the pending block are ready
+
+  output logic         sums_valid,
+  input  logic         sums_taken,
+  output logic [15:0]  sum_across,
+  output logic [15:0]  sum_along,
+  output logic [15:0]  sum_diagonal0,
+  output logic [15:0]  sum_diagonal1,
+  output logic         sums_reduced,   // window cut by a virtual boundary
+  output logic         sums_orient,
+  output logic         rows_pending    // a row is still on its way to the pair sums
+);
+
+  // HISTORY
+  logic [99:0] row_up;
+  logic [99:0] row_center;
+  logic [99:0] row_down;
+  logic [8:0]  center_along;
+  logic        center_set;
+  logic [8:0]  down_along;
+  logic        down_set;
+  logic        row_arrived;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_arrived <= 1'b0;
+    end else begin
+      row_arrived <= row_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_in) begin
+      row_up     <= row_center;
+      row_center <= row_down;
+      row_down   <= row_data;
+    end
+  end
+
+  // The centre row's controls are decoded as it moves in, to keep them off the gradient path.
+  logic orient;
+  logic parity;
+  logic pad_up;
+  logic pad_down;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      center_along <= 9'd0;
+      center_set   <= 1'b0;
+      down_along   <= 9'd0;
+      down_set     <= 1'b0;
+      orient       <= 1'b0;
+      parity       <= 1'b0;
+      pad_up       <= 1'b0;
+      pad_down     <= 1'b0;
+    end else if (row_in) begin
+      center_along <= down_along;
+      center_set   <= down_set;
+      down_along   <= row_flush ? 9'd0 : row_along;
+      down_set     <= row_set;
+      orient       <= set_orient[down_set];
+      parity       <= down_along[0];
+      pad_up       <= !set_orient[down_set] && !set_first[down_set] && (down_along == 9'h1FC);
+      pad_down     <= !set_orient[down_set] && !set_last[down_set] && (down_along == 9'd123);
+    end
+  end
+
+  // GRADIENTS OF THE CENTRE ROW
+  logic [11:0] gradient [4][4];   // direction, centre
+
+  function automatic logic [11:0] laplacian(input logic [9:0] middle, input logic [9:0] first, input logic [9:0] second);
+    logic signed [12:0] value;
+    value = $signed({2'b00, middle, 1'b0}) - $signed({3'b000, first}) - $signed({3'b000, second});
+    return (value < 0) ? 12'(-value) : 12'(value);
+  endfunction
+
+  always_comb begin
+    logic [9:0] up [10];
+    logic [9:0] down [10];
+    logic [9:0] middle [10];
+    for (int i = 0; i < 10; i++) begin
+      middle[i] = row_center[10*i +: 10];
+      up[i]     = pad_up ? row_center[10*i +: 10] : row_up[10*i +: 10];
+      down[i]   = pad_down ? row_center[10*i +: 10] : row_down[10*i +: 10];
+    end
+    for (int k = 0; k < 4; k++) begin
+      int index;
+      int left_index;
+      int right_index;
+      logic included;
+      index       = 1 + 2*k + int'(parity);
+      left_index  = index - 1;
+      right_index = index + 1;
+      included    = 1'b1;
+      // Horizontal segments: the virtual boundary lies between across -5 and -4.
+      if (orient && COLUMN == 0) begin
+        included = (k != 3);
+        if (index == 6) right_index = index;
+      end
+      if (orient && COLUMN == 1) begin
+        included = (k != 0);
+        if (index == 3) left_index = index;
+      end
+      gradient[0][k] = included ? laplacian(middle[index], middle[left_index], middle[right_index]) : 12'd0;
+      gradient[1][k] = included ? laplacian(middle[index], up[index], down[index]) : 12'd0;
+      gradient[2][k] = included ? laplacian(middle[index], up[left_index], down[right_index]) : 12'd0;
+      gradient[3][k] = included ? laplacian(middle[index], up[right_index], down[left_index]) : 12'd0;
+    end
+  end
+
+  // The laplacians are registered before they are summed, to keep the stage short.
+  logic        grad_valid;
+  logic [8:0]  grad_center_along;
+  logic        grad_center_set;
+  logic [11:0] grad_value [4][4];
+  logic        row_valid;
+  logic [8:0]  row_center_along;
+  logic        row_center_set;
+  logic [13:0] row_partial [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grad_valid <= 1'b0;
+      row_valid  <= 1'b0;
+    end else begin
+      grad_valid <= row_arrived;
+      row_valid  <= grad_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_arrived) begin
+      grad_value <= gradient;
+    end
+    if (grad_valid) begin
+      for (int direction = 0; direction < 4; direction++) begin
+        row_partial[direction] <= 14'(grad_value[direction][0]) + 14'(grad_value[direction][1]) +
+                                  14'(grad_value[direction][2]) + 14'(grad_value[direction][3]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grad_center_along <= 9'd0;
+      grad_center_set   <= 1'b0;
+      row_center_along  <= 9'd0;
+      row_center_set    <= 1'b0;
+    end else begin
+      if (row_arrived) begin
+        grad_center_along <= center_along;
+        grad_center_set   <= center_set;
+      end
+      if (grad_valid) begin
+        row_center_along <= grad_center_along;
+        row_center_set   <= grad_center_set;
+      end
+    end
+  end
+
+  assign rows_pending = row_arrived || grad_valid || row_valid;
+
+  // ROW PAIRS
+  logic [14:0] pair_first [4];
+  logic [14:0] pair_sum [3][4];
+  logic [14:0] new_pair [4];
+  logic        block_orient;
+
+  always_comb begin
+    for (int direction = 0; direction < 4; direction++) begin
+      new_pair[direction] = pair_first[direction] + 15'(row_partial[direction]);
+    end
+  end
+
+  assign block_orient  = set_orient[block_set];
+  assign block_done    = row_valid && (row_center_set == block_set) && (row_center_along == block_end_row);
+
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      if (!row_center_along[0]) begin
+        for (int direction = 0; direction < 4; direction++) begin
+          pair_first[direction] <= 15'(row_partial[direction]);
+        end
+      end else begin
+        pair_sum[0] <= pair_sum[1];
+        pair_sum[1] <= pair_sum[2];
+        pair_sum[2] <= new_pair;
+      end
+    end
+  end
+
+  // BLOCK SUMS
+  logic [15:0] block_sum [4];
+
+  // A virtual-boundary cut drops the oldest pair: at the top the window starts at the second pair, and
+  // at the bottom row 123 ends the newest pair.
+  logic [14:0] oldest_pair [4];
+
+  always_comb begin
+    for (int direction = 0; direction < 4; direction++) begin
+      oldest_pair[direction] = (cut_top || cut_bottom) ? 15'd0 : pair_sum[0][direction];
+      block_sum[direction]   = 16'(oldest_pair[direction]) + 16'(pair_sum[1][direction]) +
+                               16'(pair_sum[2][direction]) + 16'(new_pair[direction]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sums_valid <= 1'b0;
+    end else if (block_done) begin
+      sums_valid <= 1'b1;
+    end else if (sums_taken) begin
+      sums_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_done) begin
+      sum_across    <= block_sum[0];
+      sum_along     <= block_sum[1];
+      sum_diagonal0 <= block_sum[2];
+      sum_diagonal1 <= block_sum[3];
+      sums_reduced  <= cut_top || cut_bottom || (block_orient && COLUMN < 2);
+      sums_orient   <= block_orient;
+    end
+  end
+
+endmodule

@@ -1,0 +1,151 @@
+// Coefficient store: two copies of the APS filter words, the fixed filter table and the transpose.
+module ilf_coef_store (
+  input  logic         clk,
+  input  logic         clk_mem,
+  input  logic         rst,
+  input  logic         test_en,
+
+  // WRITES
+  input  logic         coef_wr_valid,
+  input  logic         coef_wr_copy,
+  input  logic [7:0]   coef_wr_addr,
+  input  logic [127:0] coef_wr_data,
+
+  // LUMA FILTER READ, registered by the requester
+  input  logic         luma_read,
+  input  logic         luma_copy,
+  input  logic [7:0]   luma_address,
+  input  logic         luma_fixed,
+  input  logic [3:0]   fixed_set,
+  input  logic [4:0]   fixed_class,
+  input  logic [1:0]   luma_transpose,
+  output logic [95:0]  luma_coeff,
+  output logic [23:0]  luma_clip,
+
+  // CHROMA AND CCALF WORD READ, only in cycles without a luma read
+  input  logic         chroma_read,
+  input  logic         chroma_copy,
+  input  logic [7:0]   chroma_address,
+  output logic [127:0] chroma_word
+);
+
+  // WRITE REGISTER
+  // Writes come without a handshake, so they are taken on the free-running clock.
+  logic         write_valid;
+  logic         write_copy;
+  logic [7:0]   write_address;
+  logic [127:0] write_data;
+
+  always_ff @(posedge clk_mem) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= coef_wr_valid;
+    end
+  end
+
+  always_ff @(posedge clk_mem) begin
+    if (coef_wr_valid) begin
+      write_copy    <= coef_wr_copy;
+      write_address <= coef_wr_addr;
+      write_data    <= coef_wr_data;
+    end
+  end
+
+  // MACROS
+  logic         read_copy;
+  logic [7:0]   read_address;
+  logic [127:0] copy_word [2];
+
+  assign read_copy    = luma_read ? luma_copy : chroma_copy;
+  assign read_address = luma_read ? luma_address : chroma_address;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    logic write;
+    logic read;
+
+    assign write = write_valid && (write_copy == copy);
+    assign read  = (luma_read || chroma_read) && (read_copy == copy);
+
+    ilf_sram_256x128 u_copy (
+      .clk     (clk_mem),
+      .test_en (test_en),
+      .ce      (write || read),
+      .we      (write),
+      .addr    (write ? write_address : read_address),
+      .wdata   (write_data),
+      .rdata   (copy_word[copy])
+    );
+  end
+
+  // FIXED FILTER TABLE
+  logic [95:0] fixed_value;
+  logic [95:0] fixed_word;
+
+  ilf_alf_fixed u_fixed (
+    .set_idx   (fixed_set),
+    .class_idx (fixed_class),
+    .coeff     (fixed_value)
+  );
+
+  always_ff @(posedge clk) begin
+    if (luma_read) begin
+      fixed_word <= fixed_value;
+    end
+  end
+
+  // READ SELECT AND TRANSPOSE
+  logic       selected_copy;
+  logic       selected_fixed;
+  logic [1:0] selected_transpose;
+
+  always_ff @(posedge clk) begin
+    if (luma_read || chroma_read) begin
+      selected_copy <= read_copy;
+    end
+    if (luma_read) begin
+      selected_fixed     <= luma_fixed;
+      selected_transpose <= luma_transpose;
+    end
+  end
+
+  logic [127:0] read_word;
+  logic [95:0]  source_coeff;
+  logic [23:0]  source_clip;
+
+  assign read_word    = selected_copy ? copy_word[1] : copy_word[0];
+  assign chroma_word  = read_word;
+  assign source_coeff = selected_fixed ? fixed_word : read_word[95:0];
+  assign source_clip  = selected_fixed ? 24'd0 : read_word[119:96];
+
+  localparam int ORDER [4][12] = '{
+    '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11},
+    '{9, 4, 10, 8, 1, 5, 11, 7, 3, 0, 2, 6},
+    '{0, 3, 2, 1, 8, 7, 6, 5, 4, 9, 10, 11},
+    '{9, 8, 10, 4, 3, 7, 11, 5, 1, 0, 2, 6}
+  };
+
+  always_comb begin
+    for (int k = 0; k < 12; k++) begin
+      luma_coeff[8*k +: 8] = source_coeff[8*ORDER[0][k] +: 8];
+      luma_clip[2*k +: 2]  = source_clip[2*ORDER[0][k] +: 2];
+      case (selected_transpose)
+        2'd1: begin
+          luma_coeff[8*k +: 8] = source_coeff[8*ORDER[1][k] +: 8];
+          luma_clip[2*k +: 2]  = source_clip[2*ORDER[1][k] +: 2];
+        end
+        2'd2: begin
+          luma_coeff[8*k +: 8] = source_coeff[8*ORDER[2][k] +: 8];
+          luma_clip[2*k +: 2]  = source_clip[2*ORDER[2][k] +: 2];
+        end
+        2'd3: begin
+          luma_coeff[8*k +: 8] = source_coeff[8*ORDER[3][k] +: 8];
+          luma_clip[2*k +: 2]  = source_clip[2*ORDER[3][k] +: 2];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+endmodule
