@@ -1,0 +1,831 @@
+// Pre-SAO band memories, parameter stores, strip carry and the row stream to the back end.
+module ilf_band_store (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  test_en,
+
+  // INGRESS WRITES
+  input  logic [9:0]            luma_wr_valid,
+  input  logic [9:0][7:0]       luma_wr_addr,
+  input  logic [9:0][119:0]     luma_wr_data,
+  output logic [9:0]            luma_wr_accept,
+  output logic [9:0]            luma_rd_busy,
+  input  logic [9:0]            chroma_wr_valid,
+  input  logic [9:0][7:0]       chroma_wr_addr,
+  input  logic [9:0][59:0]      chroma_wr_data,
+  output logic [9:0]            chroma_wr_accept,
+  output logic [9:0]            chroma_rd_busy,
+  input  logic                  sao_wr_valid,
+  input  logic [4:0]            sao_wr_addr,
+  input  logic [92:0]           sao_wr_data,
+  output logic                  sao_wr_accept,
+  output logic                  sao_rd_busy,
+  input  logic                  alf_wr_valid,
+  input  logic [4:0]            alf_wr_addr,
+  input  logic [28:0]           alf_wr_data,
+  output logic                  alf_wr_accept,
+  output logic                  alf_rd_busy,
+
+  // ISSUE FROM THE SCHEDULER
+  input  logic                  issue_valid,
+  output logic                  issue_ready,
+  input  logic [3:0]            issue_slot,
+  input  logic [2:0]            issue_strip,
+  input  logic                  issue_orient,
+  input  logic                  issue_tag,
+  input  logic [9:0]            issue_seq,
+  input  logic [5:0]            issue_ctu_x,
+  input  logic [5:0]            issue_ctu_y,
+  input  logic                  issue_first,
+  input  logic                  issue_last,
+  input  logic [1:0]            pic_alf_on,
+  output logic                  release_slot,    // pulse: the last band read of the streamed slot
+  output logic                  stream_busy,
+
+  // SEGMENT DESCRIPTOR
+  output logic                  seg_valid,
+  input  logic                  seg_ready,
+  output logic                  seg_orient,
+  output logic                  seg_tag,
+  output logic [9:0]            seg_seq,
+  output logic [5:0]            seg_ctu_x,
+  output logic [5:0]            seg_ctu_y,
+  output logic                  seg_first,
+  output logic                  seg_last,
+  output logic [371:0]          seg_sao,
+  output logic [115:0]          seg_alf,
+  output logic                  seg_alf_on,
+
+  // ROW STREAM
+  output logic                  row_valid,
+  input  logic                  row_ready,
+  output logic                  row_luma_valid,
+  output logic [8:0]            row_luma_along,
+  output logic [239:0]          row_luma,
+  output logic                  row_chroma_valid,
+  output logic [7:0]            row_chroma_along,
+  output logic [119:0]          row_cb,
+  output logic [119:0]          row_cr,
+  output logic                  row_last
+);
+
+  // STREAM STATES
+  typedef enum logic [2:0] {
+    IDLE,
+    CARRY,
+    ROWS,
+    DRAIN,
+    SAVE
+  } stream_state_t;
+
+  // Tag that travels with each read through the macro and the two read-mux stages.
+  typedef struct packed {
+    logic       luma;            // a luma row completes here
+    logic       luma_carry;      // it comes from the carry banks
+    logic [8:0] luma_along;
+    logic       copy_luma;
+    logic       chroma_part;     // one quarter of an own chroma row
+    logic [1:0] quarter;         // bit 0 side, bit 1 component
+    logic       chroma_done;     // a chroma row completes here
+    logic       chroma_carry;
+    logic [7:0] chroma_along;
+    logic       copy_chroma;
+    logic       own_param;
+    logic       param_side;
+    logic       carry_param;
+    logic       desc;
+    logic       last;
+  } stream_tag_t;
+
+  function automatic logic [119:0] reverse12(input logic [119:0] word);
+    for (int i = 0; i < 12; i++) begin
+      reverse12[10 * i +: 10] = word[10 * (11 - i) +: 10];
+    end
+  endfunction
+
+  function automatic logic [59:0] reverse6(input logic [59:0] word);
+    for (int i = 0; i < 6; i++) begin
+      reverse6[10 * i +: 10] = word[10 * (5 - i) +: 10];
+    end
+  endfunction
+
+  logic          advance;
+  stream_state_t state;
+
+  // CURRENT SEGMENT
+  logic [9:0] bank_side0;         // luma bank of side 0, also the chroma bank
+  logic [9:0] bank_side1;         // luma bank of side 1
+  logic [3:0] cur_slot;
+  logic [2:0] cur_strip;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_side0 <= '0;
+      bank_side1 <= '0;
+      cur_slot   <= '0;
+      cur_strip  <= '0;
+      seg_orient <= 1'b0;
+      seg_tag    <= 1'b0;
+      seg_seq    <= '0;
+      seg_ctu_x  <= '0;
+      seg_ctu_y  <= '0;
+      seg_first  <= 1'b0;
+      seg_last   <= 1'b0;
+      seg_alf_on <= 1'b0;
+    end else if (issue_valid & issue_ready) begin
+      for (int b = 0; b < 10; b++) begin
+        bank_side0[b] <= issue_slot == 4'(b);
+        bank_side1[b] <= issue_slot == 4'((b + 9) % 10);
+      end
+      cur_slot   <= issue_slot;
+      cur_strip  <= issue_strip;
+      seg_orient <= issue_orient;
+      seg_tag    <= issue_tag;
+      seg_seq    <= issue_seq;
+      seg_ctu_x  <= issue_ctu_x;
+      seg_ctu_y  <= issue_ctu_y;
+      seg_first  <= issue_first;
+      seg_last   <= issue_last;
+      seg_alf_on <= pic_alf_on[issue_tag];
+    end
+  end
+
+  assign issue_ready = state == IDLE;
+  assign stream_busy = state != IDLE;
+
+  // READ SEQUENCER
+  // The first step is taken on the issue edge. The two own parameter words are read
+  // in the first two steps, beside the first carry or own rows, since they sit in other
+  // macros. Carry rows go first, chroma row c ahead of luma row 2c + 1. Own rows then
+  // take four steps per chroma row, since all four chroma words of a row sit in one bank.
+  logic [3:0]  carry_luma;        // luma carry row, along + 8
+  logic [2:0]  carry_chroma;      // chroma carry row, along + 6
+  logic [5:0]  own_row;
+  logic [1:0]  own_quarter;
+  logic        start;
+  logic        second_param;
+  logic        carry_step;
+  logic        rows_step;
+  logic        carry_take_chroma;
+  logic        carry_end;
+  logic        save_write;
+  logic        last_beat_taken;
+
+  logic        p_luma_read;
+  logic [6:0]  p_along;
+  logic        p_chroma_read;
+  logic [7:0]  p_chroma_addr;
+  logic        p_carry_read;
+  logic [3:0]  p_carry_word;
+  logic        p_param_read;
+  logic        p_release;
+  stream_tag_t p_tag;
+
+  logic        n_luma_read;
+  logic [6:0]  n_along;
+  logic        n_chroma_read;
+  logic [7:0]  n_chroma_addr;
+  logic        n_carry_read;
+  logic [3:0]  n_carry_word;
+  logic        n_param_read;
+  logic        n_release;
+  stream_tag_t n_tag;
+
+  logic [6:0]  luma_copy_from;
+  logic [5:0]  chroma_copy_from;
+
+  assign start = (state == IDLE) & issue_valid;
+  assign carry_step = state == CARRY;
+  assign rows_step = (state == ROWS) | (start & issue_first);
+
+  always_comb begin
+    if (seg_orient) begin
+      luma_copy_from = 7'd120;
+      chroma_copy_from = 6'd58;
+    end else begin
+      luma_copy_from = 7'd123;
+      chroma_copy_from = 6'd61;
+    end
+    carry_take_chroma = (carry_chroma != 3'd6) & ((carry_luma == 4'd8) | ({1'b0, carry_chroma, 1'b0} <= {1'b0, carry_luma} + 5'd3));
+    carry_end = carry_take_chroma ? (carry_chroma == 3'd5) & (carry_luma == 4'd8) : (carry_luma == 4'd7) & (carry_chroma == 3'd6);
+    last_beat_taken = row_valid & row_ready & row_last;
+
+    n_luma_read = 1'b0;
+    n_along = '0;
+    n_chroma_read = 1'b0;
+    n_chroma_addr = '0;
+    n_carry_read = 1'b0;
+    n_carry_word = '0;
+    n_param_read = 1'b0;
+    n_release = 1'b0;
+    n_tag = '0;
+
+    // The descriptor is complete when the first step leaves the second read-mux stage:
+    // both own words have been taken at the macro output stage by then.
+    if (start | second_param) begin
+      n_param_read = 1'b1;
+      n_tag.own_param = 1'b1;
+      n_tag.param_side = second_param;
+      n_tag.desc = start;
+    end
+
+    if (start & ~issue_first) begin
+      n_carry_read = 1'b1;
+      n_carry_word = 4'd14;
+      n_tag.carry_param = 1'b1;
+    end
+
+    if (carry_step) begin
+      n_carry_read = 1'b1;
+      if (carry_take_chroma) begin
+        n_carry_word = {1'b0, carry_chroma} + 4'd8;
+        n_tag.chroma_done = 1'b1;
+        n_tag.chroma_carry = 1'b1;
+        n_tag.chroma_along = {5'd0, carry_chroma} - 8'd6;
+      end else begin
+        n_carry_word = carry_luma;
+        n_tag.luma = 1'b1;
+        n_tag.luma_carry = 1'b1;
+        n_tag.luma_along = {5'd0, carry_luma} - 9'd8;
+      end
+    end
+
+    if (rows_step) begin
+      n_chroma_read = 1'b1;
+      n_chroma_addr = {own_quarter[0], own_quarter[1], own_row};
+      n_tag.chroma_part = 1'b1;
+      n_tag.quarter = own_quarter;
+      n_tag.chroma_along = {2'd0, own_row};
+      if (own_quarter == 2'd3) begin
+        n_tag.chroma_done = 1'b1;
+        n_tag.copy_chroma = own_row >= chroma_copy_from;
+      end
+      if ((own_quarter == 2'd0) | (own_quarter == 2'd3)) begin
+        n_luma_read = 1'b1;
+        n_along = {own_row, own_quarter[0]};
+        n_tag.luma = 1'b1;
+        n_tag.luma_along = {2'd0, own_row, own_quarter[0]};
+        n_tag.copy_luma = {own_row, own_quarter[0]} >= luma_copy_from;
+      end
+      if ((own_row == 6'd63) & (own_quarter == 2'd3)) begin
+        n_tag.last = 1'b1;
+        n_release = 1'b1;
+      end
+    end
+  end
+
+  // The pipeline is empty in IDLE, so the first step always advances.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      second_param <= 1'b0;
+      carry_luma <= '0;
+      carry_chroma <= '0;
+      own_row <= '0;
+      own_quarter <= '0;
+    end else begin
+      if (advance) begin
+        second_param <= start;
+      end
+      case (state)
+        IDLE: begin
+          own_row <= '0;
+          if (issue_orient) begin
+            carry_luma <= 4'd0;
+            carry_chroma <= 3'd0;
+          end else begin
+            carry_luma <= 4'd3;
+            carry_chroma <= 3'd3;
+          end
+          if (start) begin
+            if (issue_first) begin
+              state <= ROWS;
+              own_quarter <= 2'd1;
+            end else begin
+              state <= CARRY;
+              own_quarter <= 2'd0;
+            end
+          end else begin
+            own_quarter <= 2'd0;
+          end
+        end
+        CARRY: begin
+          if (advance) begin
+            if (carry_take_chroma) begin
+              carry_chroma <= carry_chroma + 3'd1;
+            end else begin
+              carry_luma <= carry_luma + 4'd1;
+            end
+            if (carry_end) begin
+              state <= ROWS;
+            end
+          end
+        end
+        ROWS: begin
+          if (advance) begin
+            own_quarter <= own_quarter + 2'd1;
+            if (own_quarter == 2'd3) begin
+              own_row <= own_row + 6'd1;
+              if (own_row == 6'd63) begin
+                state <= DRAIN;
+              end
+            end
+          end
+        end
+        DRAIN: begin
+          if (last_beat_taken) begin
+            state <= SAVE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign save_write = state == SAVE;
+
+  always_ff @(posedge clk) begin
+    if (~rst) begin
+      assert (!(start & ~advance));
+    end
+  end
+
+  // READ STAGE
+  // Requests wait here until the pipeline advances, which is when the macros read them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p_luma_read <= 1'b0;
+      p_chroma_read <= 1'b0;
+      p_carry_read <= 1'b0;
+      p_param_read <= 1'b0;
+      p_release <= 1'b0;
+      p_tag <= '0;
+    end else if (advance) begin
+      p_luma_read <= n_luma_read;
+      p_chroma_read <= n_chroma_read;
+      p_carry_read <= n_carry_read;
+      p_param_read <= n_param_read;
+      p_release <= n_release;
+      p_tag <= n_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      p_along <= n_along;
+      p_chroma_addr <= n_chroma_addr;
+      p_carry_word <= n_carry_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_slot <= 1'b0;
+    end else begin
+      release_slot <= advance & p_release;
+    end
+  end
+
+  // LUMA BANKS
+  logic [9:0]            luma_read_now;
+  logic [9:0][127:0]     luma_rdata;
+  logic [9:0]            luma_ce;
+  logic [9:0][7:0]       luma_addr;
+
+  always_comb begin
+    for (int b = 0; b < 10; b++) begin
+      luma_rd_busy[b] = p_luma_read & (bank_side0[b] | bank_side1[b]);
+      luma_read_now[b] = advance & luma_rd_busy[b];
+      luma_wr_accept[b] = ~luma_read_now[b];
+      luma_ce[b] = luma_read_now[b] | luma_wr_valid[b];
+      if (luma_read_now[b]) begin
+        luma_addr[b] = {bank_side1[b], p_along};
+      end else begin
+        luma_addr[b] = luma_wr_addr[b];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 10; b++) begin : g_luma
+    ilf_sram_256x128 u_luma (
+      .clk     (clk),
+      .test_en (test_en),
+      .ce      (luma_ce[b]),
+      .we      (~luma_read_now[b]),
+      .addr    (luma_addr[b]),
+      .wdata   ({8'd0, luma_wr_data[b]}),
+      .rdata   (luma_rdata[b])
+    );
+  end
+
+  // CHROMA BANKS
+  logic [9:0]            chroma_read_now;
+  logic [9:0][63:0]      chroma_rdata;
+  logic [9:0]            chroma_ce;
+  logic [9:0][7:0]       chroma_addr;
+
+  always_comb begin
+    for (int b = 0; b < 10; b++) begin
+      chroma_rd_busy[b] = p_chroma_read & bank_side0[b];
+      chroma_read_now[b] = advance & chroma_rd_busy[b];
+      chroma_wr_accept[b] = ~chroma_read_now[b];
+      chroma_ce[b] = chroma_read_now[b] | chroma_wr_valid[b];
+      if (chroma_read_now[b]) begin
+        chroma_addr[b] = p_chroma_addr;
+      end else begin
+        chroma_addr[b] = chroma_wr_addr[b];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 10; b++) begin : g_chroma
+    ilf_sram_256x64 u_chroma (
+      .clk     (clk),
+      .test_en (test_en),
+      .ce      (chroma_ce[b]),
+      .we      (~chroma_read_now[b]),
+      .addr    (chroma_addr[b]),
+      .wdata   ({4'd0, chroma_wr_data[b]}),
+      .rdata   (chroma_rdata[b])
+    );
+  end
+
+  // PARAMETER STORES
+  logic         param_read_now;
+  logic [127:0] sao_rdata;
+  logic [127:0] alf_rdata;
+  logic [7:0]   param_read_addr;
+
+  assign sao_rd_busy     = p_param_read;
+  assign alf_rd_busy     = p_param_read;
+  assign param_read_now  = advance & p_param_read;
+  assign sao_wr_accept   = ~param_read_now;
+  assign alf_wr_accept   = ~param_read_now;
+  assign param_read_addr = {3'd0, cur_slot, p_tag.param_side};
+
+  ilf_sram_256x128 u_sao_store (
+    .clk     (clk),
+    .test_en (test_en),
+    .ce      (param_read_now | sao_wr_valid),
+    .we      (~param_read_now),
+    .addr    (param_read_now ? param_read_addr : {3'd0, sao_wr_addr}),
+    .wdata   ({35'd0, sao_wr_data}),
+    .rdata   (sao_rdata)
+  );
+
+  ilf_sram_256x128 u_alf_store (
+    .clk     (clk),
+    .test_en (test_en),
+    .ce      (param_read_now | alf_wr_valid),
+    .we      (~param_read_now),
+    .addr    (param_read_now ? param_read_addr : {3'd0, alf_wr_addr}),
+    .wdata   ({99'd0, alf_wr_data}),
+    .rdata   (alf_rdata)
+  );
+
+  // CARRY BANKS
+  // Side s of every strip sits in carry bank s, strip k from word 16k: luma rows at
+  // along + 8, chroma rows (Cb and Cr of the side in one word) at along + 14, and the
+  // side's SAO and ALF words at 14. Both sides of a carry row are then read in one cycle.
+  logic                copy_luma_pending;
+  logic                copy_chroma_pending;
+  logic                copy_write;
+  logic [3:0]          copy_word;
+  logic [1:0][127:0]   copy_data;
+  logic                carry_read_now;
+  logic [1:0][127:0]   carry_rdata;
+  logic [7:0]          carry_addr;
+  logic [1:0][92:0]    own_sao;
+  logic [1:0][28:0]    own_alf;
+
+  assign carry_read_now = advance & p_carry_read;
+  assign copy_write     = copy_luma_pending | copy_chroma_pending;
+
+  always_comb begin
+    if (save_write) begin
+      copy_word = 4'd14;
+    end else if (copy_luma_pending) begin
+      copy_word = {1'b0, row_luma_along[2:0]};
+    end else begin
+      copy_word = {1'b0, row_chroma_along[2:0]} + 4'd6;
+    end
+    if (carry_read_now) begin
+      carry_addr = {1'b0, cur_strip, p_carry_word};
+    end else begin
+      carry_addr = {1'b0, cur_strip, copy_word};
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (save_write) begin
+        copy_data[s] = {6'd0, own_alf[s], own_sao[s]};
+      end else if (copy_luma_pending) begin
+        copy_data[s] = {8'd0, row_luma[120 * s +: 120]};
+      end else begin
+        copy_data[s] = {8'd0, row_cr[60 * s +: 60], row_cb[60 * s +: 60]};
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_carry
+    ilf_sram_256x128 u_carry (
+      .clk     (clk),
+      .test_en (test_en),
+      .ce      (carry_read_now | copy_write | save_write),
+      .we      (~carry_read_now),
+      .addr    (carry_addr),
+      .wdata   (copy_data[s]),
+      .rdata   (carry_rdata[s])
+    );
+  end
+
+  // MACRO OUTPUT STAGE
+  // Each macro keeps its read data until its next read, so a stalled stream loses nothing.
+  stream_tag_t s_tag;
+  logic [9:0]  sel_side0;
+  logic [9:0]  sel_side1;
+  logic [9:0]  sel_chroma;
+  logic        sel_carry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_tag <= '0;
+      sel_side0 <= '0;
+      sel_side1 <= '0;
+      sel_chroma <= '0;
+      sel_carry <= 1'b0;
+    end else if (advance) begin
+      s_tag <= p_tag;
+      sel_side0 <= {10{p_luma_read}} & bank_side0;
+      sel_side1 <= {10{p_luma_read}} & bank_side1;
+      sel_chroma <= {10{p_chroma_read}} & bank_side0;
+      sel_carry <= p_carry_read;
+    end
+  end
+
+  logic [1:0] own_param_clk;
+
+  for (genvar side = 0; side < 2; side++) begin : g_own_param
+    ilf_clock_gate u_own_param_gate (
+      .clk     (clk),
+      .en      (advance & s_tag.own_param & (s_tag.param_side == 1'(side))),
+      .test_en (test_en),
+      .gclk    (own_param_clk[side])
+    );
+
+    logic [92:0] sao_word;
+    logic [28:0] alf_word;
+
+    always_ff @(posedge own_param_clk[side]) begin
+      sao_word <= sao_rdata[92:0];
+      alf_word <= alf_rdata[28:0];
+    end
+
+    assign own_sao[side] = sao_word;
+    assign own_alf[side] = alf_word;
+  end
+
+  // READ MUX, FIRST STAGE
+  // The AND-OR chains are cut into three groups of banks with a register each, placed
+  // in the channels of the wall, so no path crosses all banks in one cycle.
+  stream_tag_t            m1_tag;
+  logic [2:0][121:0]      m1_side0;
+  logic [2:0][121:0]      m1_side1;
+  logic [2:0][59:0]       m1_chroma;
+  logic [2:0][121:0]      group_side0;
+  logic [2:0][121:0]      group_side1;
+  logic [2:0][59:0]       group_chroma;
+
+  always_comb begin
+    group_side0 = '0;
+    group_side1 = '0;
+    group_chroma = '0;
+    for (int b = 0; b < 10; b++) begin
+      group_side0[b / 4][119:0] = group_side0[b / 4][119:0] | ({120{sel_side0[b]}} & reverse12(luma_rdata[b][119:0]));
+      group_side1[b / 4][119:0] = group_side1[b / 4][119:0] | ({120{sel_side1[b]}} & luma_rdata[b][119:0]);
+      group_chroma[b / 4] = group_chroma[b / 4] | ({60{sel_chroma[b]}} & chroma_rdata[b][59:0]);
+    end
+    group_side0[2] = group_side0[2] | ({122{sel_carry}} & carry_rdata[0][121:0]);
+    group_side1[2] = group_side1[2] | ({122{sel_carry}} & carry_rdata[1][121:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m1_tag <= '0;
+    end else if (advance) begin
+      m1_tag <= s_tag;
+    end
+  end
+
+  // Each group register has its own clock gate, placed with it in its channel.
+  logic [2:0] group_clk;
+
+  for (genvar g = 0; g < 3; g++) begin : g_group
+    ilf_clock_gate u_group_gate (
+      .clk     (clk),
+      .en      (advance),
+      .test_en (test_en),
+      .gclk    (group_clk[g])
+    );
+
+    logic [119:0] side0_word;
+    logic [119:0] side1_word;
+    logic [59:0]  chroma_word;
+
+    always_ff @(posedge group_clk[g]) begin
+      side0_word <= group_side0[g][119:0];
+      side1_word <= group_side1[g][119:0];
+      chroma_word <= group_chroma[g];
+    end
+
+    assign m1_side0[g][119:0] = side0_word;
+    assign m1_side1[g][119:0] = side1_word;
+    assign m1_chroma[g] = chroma_word;
+
+    // Only the carry banks fill the top two bits, which hold the ALF word's end.
+    if (g == 2) begin : g_carry
+      logic [1:0] side0_top;
+      logic [1:0] side1_top;
+
+      always_ff @(posedge group_clk[g]) begin
+        side0_top <= group_side0[g][121:120];
+        side1_top <= group_side1[g][121:120];
+      end
+
+      assign m1_side0[g][121:120] = side0_top;
+      assign m1_side1[g][121:120] = side1_top;
+    end else begin : g_banks
+      assign m1_side0[g][121:120] = 2'd0;
+      assign m1_side1[g][121:120] = 2'd0;
+    end
+  end
+
+  // READ MUX, SECOND STAGE
+  stream_tag_t   m2_tag;
+  logic [121:0]  m2_side0;
+  logic [121:0]  m2_side1;
+  logic [59:0]   m2_chroma;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m2_tag <= '0;
+    end else if (advance) begin
+      m2_tag <= m1_tag;
+    end
+  end
+
+  logic m2_clk;
+
+  ilf_clock_gate u_m2_gate (
+    .clk     (clk),
+    .en      (advance),
+    .test_en (test_en),
+    .gclk    (m2_clk)
+  );
+
+  always_ff @(posedge m2_clk) begin
+    m2_side0 <= {m1_side0[2][121:120], m1_side0[0][119:0] | m1_side0[1][119:0] | m1_side0[2][119:0]};
+    m2_side1 <= {m1_side1[2][121:120], m1_side1[0][119:0] | m1_side1[1][119:0] | m1_side1[2][119:0]};
+    m2_chroma <= m1_chroma[0] | m1_chroma[1] | m1_chroma[2];
+  end
+
+  // DESCRIPTOR
+  logic [1:0][92:0] carry_sao;
+  logic [1:0][28:0] carry_alf;
+  logic             seg_sent;
+
+  logic carry_param_clk;
+
+  ilf_clock_gate u_carry_param_gate (
+    .clk     (clk),
+    .en      (advance & m2_tag.carry_param),
+    .test_en (test_en),
+    .gclk    (carry_param_clk)
+  );
+
+  always_ff @(posedge carry_param_clk) begin
+    carry_sao[0] <= m2_side0[92:0];
+    carry_alf[0] <= m2_side0[121:93];
+    carry_sao[1] <= m2_side1[92:0];
+    carry_alf[1] <= m2_side1[121:93];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seg_valid <= 1'b0;
+      seg_sent <= 1'b0;
+    end else begin
+      if (advance & m2_tag.desc) begin
+        seg_valid <= 1'b1;
+      end else if (seg_ready) begin
+        seg_valid <= 1'b0;
+      end
+      if (seg_valid & seg_ready) begin
+        seg_sent <= 1'b1;
+      end else if (save_write) begin
+        seg_sent <= 1'b0;
+      end
+    end
+  end
+
+  assign seg_sao = {carry_sao[1], carry_sao[0], own_sao[1], own_sao[0]};
+  assign seg_alf = {carry_alf[1], carry_alf[0], own_alf[1], own_alf[0]};
+
+  // BEAT REGISTER
+  // A beat that holds carry rows of the next segment is copied into the carry banks,
+  // luma first, before it is offered, so the beat cannot move during the copy.
+  logic beat_valid;
+  logic m2_beat;
+
+  assign m2_beat   = m2_tag.luma | m2_tag.chroma_done;
+  assign row_valid = beat_valid & seg_sent & ~copy_write;
+  assign advance   = ~beat_valid | (row_valid & row_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+      row_luma_valid <= 1'b0;
+      row_chroma_valid <= 1'b0;
+      row_last <= 1'b0;
+      copy_luma_pending <= 1'b0;
+      copy_chroma_pending <= 1'b0;
+    end else if (advance) begin
+      beat_valid <= m2_beat;
+      row_luma_valid <= m2_tag.luma;
+      row_chroma_valid <= m2_tag.chroma_done;
+      row_last <= m2_tag.last;
+      copy_luma_pending <= m2_tag.luma & m2_tag.copy_luma;
+      copy_chroma_pending <= m2_tag.chroma_done & m2_tag.copy_chroma;
+    end else if (copy_luma_pending) begin
+      copy_luma_pending <= 1'b0;
+    end else begin
+      copy_chroma_pending <= 1'b0;
+    end
+  end
+
+  // Beat fields load through their own clock gates: the luma row, and each quarter of
+  // the chroma row (Cb and Cr of either side), which a carry row fills at once.
+  logic       luma_clk;
+  logic [3:0] quarter_clk;
+
+  ilf_clock_gate u_luma_gate (
+    .clk     (clk),
+    .en      (advance & m2_tag.luma),
+    .test_en (test_en),
+    .gclk    (luma_clk)
+  );
+
+  always_ff @(posedge luma_clk) begin
+    row_luma <= {m2_side1[119:0], m2_side0[119:0]};
+    row_luma_along <= m2_tag.luma_along;
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    logic [59:0] own_part;
+    logic [59:0] carry_part;
+    logic [59:0] part;
+
+    if (q[0]) begin : g_side1
+      assign own_part = m2_chroma;
+      assign carry_part = m2_side1[60 * (q / 2) +: 60];
+    end else begin : g_side0
+      assign own_part = reverse6(m2_chroma);
+      assign carry_part = m2_side0[60 * (q / 2) +: 60];
+    end
+
+    ilf_clock_gate u_quarter_gate (
+      .clk     (clk),
+      .en      (advance & (m2_tag.chroma_carry | (m2_tag.chroma_part & (m2_tag.quarter == 2'(q))))),
+      .test_en (test_en),
+      .gclk    (quarter_clk[q])
+    );
+
+    always_ff @(posedge quarter_clk[q]) begin
+      if (m2_tag.chroma_carry) begin
+        part <= carry_part;
+      end else begin
+        part <= own_part;
+      end
+    end
+
+    if (q < 2) begin : g_cb
+      assign row_cb[60 * q +: 60] = part;
+    end else begin : g_cr
+      assign row_cr[60 * (q - 2) +: 60] = part;
+    end
+  end
+
+  always_ff @(posedge quarter_clk[3]) begin
+    row_chroma_along <= m2_tag.chroma_along;
+  end
+
+  // The carry banks serve one client a cycle: reads before the own rows, copies with
+  // the last rows, the parameter words once the stream has drained.
+  always_ff @(posedge clk) begin
+    if (~rst) begin
+      assert (!(carry_read_now & (copy_write | save_write)));
+      assert (!(copy_write & save_write));
+    end
+  end
+
+endmodule

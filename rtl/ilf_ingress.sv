@@ -1,0 +1,454 @@
+// Eight link receivers with their FIFOs and credits, and the crossbar into the band banks.
+module ilf_ingress (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  test_en,
+
+  // LINK PINS
+  input  logic [7:0]            link_valid,
+  input  logic [7:0][127:0]     link_data,
+  output logic [7:0]            link_credit,
+
+  // CONTROL
+  input  logic [7:0]            link_en,
+  input  logic [3:0]            credit_init,     // 1 to 8
+  output logic [7:0][3:0]       free_credit,     // credits each core holds, as seen here
+  output logic [7:0]            overflow,        // pulse: word dropped on a full FIFO
+  output logic                  header_error,    // pulse: word kind against packet position
+
+  // HEADERS TO THE SCHEDULER
+  output logic [7:0]            hdr_req,
+  output logic [7:0][27:0]      hdr_info,
+  input  logic [7:0]            hdr_grant,
+  input  logic [3:0]            hdr_slot,
+  output logic [19:0]           side_done,       // pulse, bit 2 * slot + side
+
+  // BANK WRITES
+  output logic [9:0]            luma_wr_valid,
+  output logic [9:0][7:0]       luma_wr_addr,
+  output logic [9:0][119:0]     luma_wr_data,
+  input  logic [9:0]            luma_wr_accept,
+  input  logic [9:0]            luma_rd_busy,
+  output logic [9:0]            chroma_wr_valid,
+  output logic [9:0][7:0]       chroma_wr_addr,
+  output logic [9:0][59:0]      chroma_wr_data,
+  input  logic [9:0]            chroma_wr_accept,
+  input  logic [9:0]            chroma_rd_busy,
+  output logic                  sao_wr_valid,
+  output logic [4:0]            sao_wr_addr,
+  output logic [92:0]           sao_wr_data,
+  input  logic                  sao_wr_accept,
+  input  logic                  sao_rd_busy,
+  output logic                  alf_wr_valid,
+  output logic [4:0]            alf_wr_addr,
+  output logic [28:0]           alf_wr_data,
+  input  logic                  alf_wr_accept,
+  input  logic                  alf_rd_busy
+);
+
+  localparam int LINKS = 8;
+  localparam int DESTS = 22;       // luma 0 to 9, chroma 10 to 19, SAO 20, ALF 21
+
+  localparam logic [1:0] POS_HEADER = 2'd0;
+  localparam logic [1:0] POS_SAO    = 2'd1;
+  localparam logic [1:0] POS_ALF    = 2'd2;
+  localparam logic [1:0] POS_DATA   = 2'd3;
+
+  // PORT REGISTERS
+  logic [LINKS-1:0]         port_valid;
+  logic [LINKS-1:0][127:0]  port_data;
+  logic [LINKS-1:0]         link_on;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= '0;
+    end else begin
+      port_valid <= link_valid & link_on;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= link_data;
+  end
+
+  // FIFO STORAGE
+  // A word is kept as its kind and payload. Bits 123:120 must be zero, so a word that
+  // has any of them set is stored with kind 15, which matches no packet position.
+  logic [LINKS-1:0][7:0][123:0] fifo_word;
+  logic [LINKS-1:0][2:0]        write_ptr;
+  logic [LINKS-1:0][2:0]        read_ptr;
+  logic [LINKS-1:0][3:0]        fill;
+  logic [LINKS-1:0]             fifo_full;
+  logic [LINKS-1:0]             fifo_push;
+  logic [LINKS-1:0]             fifo_pop;
+  logic [LINKS-1:0][123:0]      stored_word;
+  logic [LINKS-1:0][123:0]      head_word;
+
+  always_comb begin
+    for (int k = 0; k < LINKS; k++) begin
+      fifo_full[k] = fill[k][3];
+      fifo_push[k] = port_valid[k] & ~fifo_full[k];
+      stored_word[k][119:0] = port_data[k][119:0];
+      if (|port_data[k][123:120]) begin
+        stored_word[k][123:120] = 4'hF;
+      end else begin
+        stored_word[k][123:120] = port_data[k][127:124];
+      end
+      head_word[k] = fifo_word[k][read_ptr[k]];
+    end
+  end
+
+  // Each entry has its own clock gate, which opens only for the write into it.
+  for (genvar k = 0; k < LINKS; k++) begin : g_link
+    for (genvar i = 0; i < 8; i++) begin : g_entry
+      logic         entry_clk;
+      logic [123:0] entry_word;
+
+      ilf_clock_gate u_entry_gate (
+        .clk     (clk),
+        .en      (fifo_push[k] & (write_ptr[k] == 3'(i))),
+        .test_en (test_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_word <= stored_word[k];
+      end
+
+      assign fifo_word[k][i] = entry_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      fill      <= '0;
+    end else begin
+      for (int k = 0; k < LINKS; k++) begin
+        if (fifo_push[k]) begin
+          write_ptr[k] <= write_ptr[k] + 3'd1;
+        end
+        if (fifo_pop[k]) begin
+          read_ptr[k] <= read_ptr[k] + 3'd1;
+        end
+        if (fifo_push[k] & ~fifo_pop[k]) begin
+          fill[k] <= fill[k] + 4'd1;
+        end else if (~fifo_push[k] & fifo_pop[k]) begin
+          fill[k] <= fill[k] - 4'd1;
+        end
+      end
+    end
+  end
+
+  // CREDITS
+  // The core may hold at most the granted count less the words still in the FIFO,
+  // so a credit leaves whenever that sum is below the count. The same rule makes the
+  // initial grant when the link is enabled, one pulse a cycle.
+  logic [LINKS-1:0][3:0] credit_limit;
+  logic [LINKS-1:0][3:0] held;
+  logic [LINKS-1:0]      credit_next;
+  logic [LINKS-1:0][4:0] committed;
+
+  always_comb begin
+    for (int k = 0; k < LINKS; k++) begin
+      committed[k] = {1'b0, held[k]} + {1'b0, fill[k]} + {4'd0, link_credit[k]};
+      credit_next[k] = link_on[k] & (committed[k] < {1'b0, credit_limit[k]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_on      <= '0;
+      credit_limit <= '0;
+      link_credit  <= '0;
+      held         <= '0;
+    end else begin
+      link_on     <= link_en;
+      link_credit <= credit_next;
+      for (int k = 0; k < LINKS; k++) begin
+        if (link_en[k] & ~link_on[k]) begin
+          credit_limit[k] <= credit_init;
+        end
+        if (link_credit[k] & ~port_valid[k]) begin
+          held[k] <= held[k] + 4'd1;
+        end else if (~link_credit[k] & port_valid[k] & (held[k] != 4'd0)) begin
+          held[k] <= held[k] - 4'd1;
+        end
+      end
+    end
+  end
+
+  assign free_credit = held;
+
+  // ERRORS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overflow <= '0;
+    end else begin
+      overflow <= port_valid & fifo_full;
+    end
+  end
+
+  // PACKET POSITION
+  // Each link walks through its side packet: header, SAO word, ALF word, then per
+  // chroma row two luma words, Cb and Cr. The destination of the word at the FIFO
+  // head follows from the position and the slot alone.
+  logic [LINKS-1:0][1:0]   position;
+  logic [LINKS-1:0][1:0]   quarter;
+  logic [LINKS-1:0][5:0]   row;
+  logic [LINKS-1:0]        side;
+  logic [LINKS-1:0][3:0]   slot;
+  logic [LINKS-1:0][9:0]   slot_bank;           // chroma bank, and luma bank of side 0
+  logic [LINKS-1:0][9:0]   luma_bank;           // luma bank of this side
+  logic [LINKS-1:0]        fifo_ready;
+  logic [LINKS-1:0]        at_header;
+  logic [LINKS-1:0]        last_word;
+  logic [LINKS-1:0][3:0]   expected_kind;
+  logic [LINKS-1:0]        kind_ok;
+  logic [LINKS-1:0][DESTS-1:0] dest;
+  logic [LINKS-1:0][7:0]   dest_addr;
+  logic [LINKS-1:0]        data_pop;
+  logic [LINKS-1:0]        header_drop;
+  logic [LINKS-1:0]        header_pop;
+
+  always_comb begin
+    for (int k = 0; k < LINKS; k++) begin
+      fifo_ready[k] = fill[k] != 4'd0;
+      at_header[k] = position[k] == POS_HEADER;
+      last_word[k] = (position[k] == POS_DATA) & (row[k] == 6'd63) & (quarter[k] == 2'd3);
+
+      case (position[k])
+        POS_HEADER: expected_kind[k] = 4'd1;
+        POS_SAO:    expected_kind[k] = 4'd2;
+        POS_ALF:    expected_kind[k] = 4'd3;
+        default:    expected_kind[k] = quarter[k][1] ? 4'd5 + {3'd0, quarter[k][0]} : 4'd4;
+      endcase
+      kind_ok[k] = head_word[k][123:120] == expected_kind[k];
+
+      dest[k] = '0;
+      if (fifo_ready[k]) begin
+        case (position[k])
+          POS_SAO: dest[k][20] = 1'b1;
+          POS_ALF: dest[k][21] = 1'b1;
+          POS_DATA: begin
+            if (quarter[k][1]) begin
+              dest[k][19:10] = slot_bank[k];
+            end else begin
+              dest[k][9:0] = luma_bank[k];
+            end
+          end
+          default: dest[k] = '0;
+        endcase
+      end
+
+      case (position[k])
+        POS_DATA: begin
+          if (quarter[k][1]) begin
+            dest_addr[k] = {side[k], quarter[k][0], row[k]};
+          end else begin
+            dest_addr[k] = {side[k], row[k], quarter[k][0]};
+          end
+        end
+        default: dest_addr[k] = {3'd0, slot[k], side[k]};
+      endcase
+
+      hdr_req[k] = fifo_ready[k] & at_header[k] & kind_ok[k];
+      hdr_info[k] = head_word[k][27:0];
+      header_drop[k] = fifo_ready[k] & at_header[k] & ~kind_ok[k];
+    end
+  end
+
+  assign header_pop = hdr_grant;
+  assign fifo_pop   = data_pop | header_drop | header_pop;
+
+  // Side 0 of slot s is in luma bank s and side 1 in bank s + 1.
+  logic [9:0] grant_bank0;
+  logic [9:0] grant_bank1;
+
+  always_comb begin
+    for (int b = 0; b < 10; b++) begin
+      grant_bank0[b] = hdr_slot == 4'(b);
+      grant_bank1[b] = hdr_slot == 4'((b + 9) % 10);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      position  <= '0;
+      quarter   <= '0;
+      row       <= '0;
+      side      <= '0;
+      slot      <= '0;
+      slot_bank <= '0;
+      luma_bank <= '0;
+    end else begin
+      for (int k = 0; k < LINKS; k++) begin
+        if (header_pop[k]) begin
+          position[k] <= POS_SAO;
+          side[k] <= head_word[k][11];
+          slot[k] <= hdr_slot;
+          slot_bank[k] <= grant_bank0;
+          if (head_word[k][11]) begin
+            luma_bank[k] <= grant_bank1;
+          end else begin
+            luma_bank[k] <= grant_bank0;
+          end
+        end else if (data_pop[k]) begin
+          if (position[k] != POS_DATA) begin
+            position[k] <= position[k] + 2'd1;
+          end else begin
+            quarter[k] <= quarter[k] + 2'd1;
+            if (quarter[k] == 2'd3) begin
+              row[k] <= row[k] + 6'd1;
+            end
+            if (last_word[k]) begin
+              position[k] <= POS_HEADER;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Words inside a packet are placed by position even when their kind disagrees.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_error <= 1'b0;
+    end else begin
+      header_error <= |(header_drop | (data_pop & ~kind_ok));
+    end
+  end
+
+  // CROSSBAR
+  // Each destination takes the lowest requesting link. Its register may be refilled
+  // when it is empty, or when no stream read waits at the bank, since the held word
+  // is then written in this cycle.
+  logic [DESTS-1:0]             xbar_valid;
+  logic [DESTS-1:0]             xbar_accept;
+  logic [DESTS-1:0]             xbar_busy;
+  logic [DESTS-1:0]             xbar_open;
+  logic [DESTS-1:0][LINKS-1:0]  request;
+  logic [DESTS-1:0][LINKS-1:0]  grant;
+  logic [DESTS-1:0]             xbar_load;
+  logic [DESTS-1:0][7:0]        xbar_addr_next;
+  logic [DESTS-1:0][119:0]      xbar_data_next;
+  logic [DESTS-1:0][7:0]        xbar_addr;
+  logic [9:0][119:0]            luma_data;
+  logic [9:0][59:0]             chroma_data;
+  logic [92:0]                  sao_data;
+  logic [28:0]                  alf_data;
+
+  assign xbar_accept = {alf_wr_accept, sao_wr_accept, chroma_wr_accept, luma_wr_accept};
+  assign xbar_busy   = {alf_rd_busy, sao_rd_busy, chroma_rd_busy, luma_rd_busy};
+
+  always_comb begin
+    for (int d = 0; d < DESTS; d++) begin
+      xbar_open[d] = ~xbar_valid[d] | ~xbar_busy[d];
+      for (int k = 0; k < LINKS; k++) begin
+        request[d][k] = dest[k][d];
+      end
+      grant[d] = request[d] & ~(request[d] - 8'd1) & {LINKS{xbar_open[d]}};
+      xbar_load[d] = |grant[d];
+      xbar_addr_next[d] = '0;
+      xbar_data_next[d] = '0;
+      for (int k = 0; k < LINKS; k++) begin
+        xbar_addr_next[d] = xbar_addr_next[d] | ({8{grant[d][k]}} & dest_addr[k]);
+        xbar_data_next[d] = xbar_data_next[d] | ({120{grant[d][k]}} & head_word[k][119:0]);
+      end
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      data_pop[k] = 1'b0;
+      for (int d = 0; d < DESTS; d++) begin
+        data_pop[k] = data_pop[k] | grant[d][k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      xbar_valid <= '0;
+    end else begin
+      xbar_valid <= xbar_load | (xbar_valid & ~xbar_accept);
+    end
+  end
+
+  // Each destination register has its own clock gate, opened by a grant.
+  logic [DESTS-1:0] xbar_clk;
+
+  for (genvar d = 0; d < DESTS; d++) begin : g_dest
+    logic [7:0] dest_addr_q;
+
+    ilf_clock_gate u_dest_gate (
+      .clk     (clk),
+      .en      (xbar_load[d]),
+      .test_en (test_en),
+      .gclk    (xbar_clk[d])
+    );
+
+    always_ff @(posedge xbar_clk[d]) begin
+      dest_addr_q <= xbar_addr_next[d];
+    end
+
+    assign xbar_addr[d] = dest_addr_q;
+  end
+
+  for (genvar b = 0; b < 10; b++) begin : g_bank
+    logic [119:0] luma_q;
+    logic [59:0]  chroma_q;
+
+    always_ff @(posedge xbar_clk[b]) begin
+      luma_q <= xbar_data_next[b];
+    end
+
+    always_ff @(posedge xbar_clk[10 + b]) begin
+      chroma_q <= xbar_data_next[10 + b][59:0];
+    end
+
+    assign luma_data[b] = luma_q;
+    assign chroma_data[b] = chroma_q;
+  end
+
+  always_ff @(posedge xbar_clk[20]) begin
+    sao_data <= xbar_data_next[20][92:0];
+  end
+
+  always_ff @(posedge xbar_clk[21]) begin
+    alf_data <= xbar_data_next[21][28:0];
+  end
+
+  always_comb begin
+    for (int b = 0; b < 10; b++) begin
+      luma_wr_valid[b] = xbar_valid[b];
+      luma_wr_addr[b] = xbar_addr[b];
+      chroma_wr_valid[b] = xbar_valid[10 + b];
+      chroma_wr_addr[b] = xbar_addr[10 + b];
+    end
+    sao_wr_valid = xbar_valid[20];
+    sao_wr_addr = xbar_addr[20][4:0];
+    alf_wr_valid = xbar_valid[21];
+    alf_wr_addr = xbar_addr[21][4:0];
+  end
+
+  assign luma_wr_data   = luma_data;
+  assign chroma_wr_data = chroma_data;
+  assign sao_wr_data    = sao_data;
+  assign alf_wr_data    = alf_data;
+
+  // SIDE COMPLETION
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      side_done <= '0;
+    end else begin
+      side_done <= '0;
+      for (int k = 0; k < LINKS; k++) begin
+        for (int s = 0; s < 10; s++) begin
+          if (data_pop[k] & last_word[k] & slot_bank[k][s]) begin
+            side_done[2 * s + 32'(side[k])] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
