@@ -89,7 +89,7 @@ The carry is what a segment needs from its predecessor ``V(i, y-1)`` or ``H(j, x
      - SAO and ALF word of both sides
      - SAO and ALF word of both sides
 
-A vertical carry is 10 luma, 12 chroma and 4 parameter words (26); a horizontal one 16, 24 and 4 (44). The carry positions belong to the predecessor's CTUs, so they take the predecessor's SAO and ALF parameters.
+A vertical carry is 5 luma, 3 chroma and 1 parameter word a side; a horizontal one 8, 6 and 1. The carry positions belong to the predecessor's CTUs, so they take the predecessor's SAO and ALF parameters.
 
 A segment can therefore issue only once both of its sides have arrived and its predecessor has been streamed. At a tile corner the predecessor's sides come from the two tiles on the other side of the corner, so the segment waits for four cores.
 
@@ -455,7 +455,7 @@ Every SRAM stands behind a wrapper that holds a clock gate opened only in cycles
    * - carry 0 and 1
      - fakeram_256x128
      - 2
-     - strip ``k`` in bank ``k mod 2`` from word ``64 * (k / 2)``: luma carry rows (side, along) at 0 to 15, chroma rows at 16 to 39, SAO and ALF words at 40 to 43
+     - side ``s`` in bank ``s``, strip ``k`` from word ``16k``: luma carry row ``along`` at ``along + 8`` (0 to 7), chroma carry row ``along`` with Cb in bits 59:0 and Cr in bits 119:60 at ``along + 14`` (8 to 13), and the side's SAO fields (bits 92:0) and ALF fields (bits 121:93) at 14, so both sides of a carry row are read in one cycle
    * - chroma 0 to 9
      - fakeram_256x64
      - 10
