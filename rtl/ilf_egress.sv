@@ -411,6 +411,19 @@ module ilf_egress (
   logic bready_flop;
   logic drained_flop;
 
+  // bready falls once a reset has nothing left to collect, so the B channel accepts
+  // nothing while the logic behind it is in reset. A write can still enter the slice
+  // in the first cycles of a core reset, so bready waits four cycles first.
+  logic [2:0] clear_age;
+
+  always_ff @(posedge clk) begin
+    if (!front_clear) begin
+      clear_age <= 3'd0;
+    end else if (!clear_age[2]) begin
+      clear_age <= clear_age + 3'd1;
+    end
+  end
+
   // b_taken and error_pulse need no term here because the count stays above zero
   // until both have settled.
   assign busy = valid0 | job_active | ~outstanding_zero;
@@ -419,7 +432,7 @@ module ilf_egress (
   always_ff @(posedge clk) begin
     gate_en      <= gate_en_next;
     ready_flop   <= gate_en_next & ~front_clear & (count_next != 2'd3);
-    bready_flop  <= ~fabric_rst;
+    bready_flop  <= ~fabric_rst & ~(front_clear & clear_age[2] & outstanding_zero);
     drained_flop <= fabric_rst | outstanding_zero;
   end
 
