@@ -1,0 +1,139 @@
+TOP := sorapiss_ilf
+BUILD := build/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RESULTS := $(BUILD)/results/asap7/$(TOP)/base
+REPORTS := $(BUILD)/reports
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# LIBRARIES
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SYNTH_LIBS := $(foreach vt,RVT LVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SLOW_LIBS := $(SYNTH_LIBS) $(subst _RVT_,_SLVT_,$(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz %_RVT_SS_nldm_220123.lib,$(SYNTH_LIBS)))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+comma := ,
+space := $(empty) $(empty)
+
+# The platform's bars, plus DFFHQx4, which has no scan twin, negative-edge flops and latches.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+
+include tools/flow.mk
+
+.PHONY: all lint rtl synth floorplan place bumps triage check-floorplan check-grid equiv model test clean FORCE
+all: place
+
+# A stage's inputs file is rewritten only when the content of its inputs changes, so stages
+# are redone by content and not by date.
+define inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# RTL
+# The kit's flop and clock gate models and the SRAM models of the testbench stand in for the cells.
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+
+rtl lint:
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $(TOP) $(RTL_FILES) $(CELL_MODELS)
+
+# SYNTHESIS
+$(BUILD)/synth/inputs: FORCE
+	$(call inputs,$(RTL_FILES) flow/sdc/func.sdc tools/synth.tcl tools/flow.mk,$(TOP) $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE))
+
+$(BUILD)/synth/synth.v: $(BUILD)/synth/inputs
+	$(call synthesize,$(BUILD)/synth,$(RTL_FILES),flow/sdc/func.sdc)
+
+synth: $(BUILD)/synth/synth.v
+
+# FLOORPLAN
+$(BUILD)/plan/inputs: $(BUILD)/synth/synth.v FORCE
+	$(call inputs,$(BUILD)/synth/synth.v flow/floorplan.py,$(SYNTH_LIBS) $(MACRO_LIBS) $(MACRO_LEFS))
+
+$(BUILD)/plan/plan.tcl: $(BUILD)/plan/inputs
+	python3 flow/floorplan.py --netlist $(BUILD)/synth/synth.v --out $(BUILD)/plan \
+	  $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) $(foreach lef,$(MACRO_LEFS),--macro-lef $(lef))
+
+$(BUILD)/floorplan.inputs: $(BUILD)/plan/plan.tcl FORCE
+	$(call inputs,$(BUILD)/synth/synth.v $(BUILD)/plan/plan.tcl flow/config.mk flow/sdc/func.sdc \
+	  flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl tools/flow.mk,$(DONT_USE))
+
+$(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.inputs
+	mkdir -p $(RESULTS) $(BUILD)/def
+	cp $(BUILD)/synth/synth.v $(RESULTS)/1_2_yosys.v
+	cp flow/sdc/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(call layout,do-1_synth do-floorplan,$(BUILD)/floorplan.log)
+	ODB=$(RESULTS)/2_floorplan.odb DEF=$(BUILD)/def/2_floorplan.def \
+	  $(call layout_script,flow/write_def.tcl,$(BUILD)/def/2_floorplan.log)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# The sign-off's supply sources follow the outline; refresh the committed copy when the outline moves.
+bumps: $(BUILD)/plan/plan.tcl
+	cp $(BUILD)/plan/bumps.toml signoff/$(TOP).bumps.toml
+
+# PLACEMENT
+$(BUILD)/place.inputs: $(RESULTS)/2_floorplan.odb FORCE
+	$(call inputs,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/eco_room.tcl flow/first_placement.tcl \
+	  flow/global_placement_done.tcl flow/place_report.tcl tools/flow.mk,)
+
+$(RESULTS)/3_place.odb: $(BUILD)/place.inputs
+	mkdir -p $(REPORTS)
+	$(call layout,do-place,$(BUILD)/place.log)
+	ODB=$(RESULTS)/3_place.odb SDC=$(RESULTS)/3_place.sdc DEF=$(BUILD)/def/3_place.def LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  $(call layout_script,flow/place_report.tcl,$(REPORTS)/place.rpt)
+	grep "^place:" $(REPORTS)/place.rpt
+
+place: $(RESULTS)/3_place.odb
+
+# Failing setup endpoints of the placement, grouped by start and end register.
+triage: $(RESULTS)/3_place.odb
+	ODB=$(RESULTS)/3_place.odb SDC=$(RESULTS)/3_place.sdc LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  $(call layout_script,flow/timing_paths.tcl,$(REPORTS)/place_paths.rpt)
+	python3 flow/timing_triage.py $(REPORTS)/place_paths.rpt
+
+check-floorplan: $(RESULTS)/3_place.odb
+	python3 flow/check_floorplan.py --def $(BUILD)/def/3_place.def --plan $(BUILD)/plan/plan.json \
+	  --config flow/config.mk --chains $(BUILD)/reports/asap7/$(TOP)/base/scan_chains.txt \
+	  --sizes $(subst $(space),$(comma),$(CELL_LEFS) $(MACRO_LEFS)) \
+	  --bumps signoff/$(TOP).bumps.toml --planned-bumps $(BUILD)/plan/bumps.toml \
+	  --eco-room $(BUILD)/reports/asap7/$(TOP)/base/eco_room.txt --pending signoff/pending
+
+check-grid: $(RESULTS)/3_place.odb
+	ODB=$(RESULTS)/3_place.odb $(call layout_script,flow/check_grid.tcl,$(REPORTS)/grid.rpt)
+	tail -1 $(REPORTS)/grid.rpt
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL, with the scan enable held low.
+EQUIV_DIR = $(realpath build)/flow/equiv
+
+equiv: $(RESULTS)/3_place.odb
+	mkdir -p $(EQUIV_DIR)
+	ODB=$(RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/place.v \
+	  $(call layout_script,flow/write_netlist.tcl,$(EQUIV_DIR)/write_netlist.log)
+	$(call prove_equal,$(EQUIV_DIR),$(abspath $(RTL_FILES)),$(EQUIV_DIR)/place.v,$(BUILD)/synth/stages)
+
+# PICTURES
+$(REPORTS)/%.png: $(BUILD)/def/%.def flow/picture.tcl
+	DEF=$< PNG=$@ LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(MACRO_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $@.log 2>&1
+
+# MODEL AND TESTS
+model:
+	bash model/murphi/run.sh
+
+# pytest exits 5 when it finds no test, which is not a failure here.
+test:
+	python3 -m pytest -q tests model || [ $$? -eq 5 ]
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_test
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

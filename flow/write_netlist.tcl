@@ -1,0 +1,11 @@
+read_db $::env(ODB)
+set block [ord::get_db_block]
+
+# The reference ties the scan outputs low and the layout drives them from the chains, so the
+# equivalence netlist leaves these ports out; the scan enable is held at 0 there instead.
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out*} [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog -remove_cells {TAPCELL*} $::env(NETLIST)

@@ -1,0 +1,31 @@
+Own checks on bad inputs
+========================
+
+Each check that the project writes for itself was run once on an input made bad on purpose, and failed
+as it should. The bad inputs were made in ``build/flow/badcheck`` and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``flow/check_floorplan.py``
+     - a copy of the placed DEF with the first 256x128 macro turned to FS
+     - ``FAIL macros: u_back.u_banks.g_set[0].g_bank[0].u_bank.u_macro is FS, planned R0``, exit 1
+   * - ``flow/check_floorplan.py``
+     - the committed supply sources left from an earlier outline
+     - ``FAIL supply sources: signoff/sorapiss_ilf.bumps.toml differs from the plan's``, exit 1
+   * - ``flow/check_floorplan.py``
+     - a chain listing with chain 5 renamed 4, on the first layout of the flow
+     - ``FAIL scan: 31 chains, not 32``, exit 1
+   * - ``flow/check_grid.tcl``
+     - a copy of the placed database with the VDD pin of one cell disconnected
+     - ``open supply pin u_back.u_banks._5294_/VDD`` and ``grid: 1 open supply pins``, exit 1
+   * - ``flow/check_slack.py``
+     - a placement with negative slack and an empty pending list
+     - ``check_slack: negative slack, and /dev/null has no place_slack row``, exit 1
+
+A row of ``signoff/pending`` turns the matching check of ``check_floorplan.py`` into ``PENDING``
+(``floorplan_scan`` does so now), and a row under a check that passes fails it, so that no stale row
+stays.

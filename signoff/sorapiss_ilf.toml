@@ -1,0 +1,88 @@
+include = ["signoff/sorapiss_ilf.limits.toml", "signoff/sorapiss_ilf.bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/synth.v"
+def = "build/flow/def/6_final.def"
+gds = "build/flow/results/asap7/sorapiss_ilf/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+# PORTS
+# The budgets of the links, the AXI port and the register port are the locked ones. These cover
+# the scan ports in function, the clock and reset drivers, and every port in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer in each domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers while the chains shift, so no reset reaches a flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.req_toggle", "u_core_regs.ack_toggle", "core_rst_flag"]
+reason = "register request and acknowledge toggles, and the core domain's reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.hold_*", "u_core_regs.ack_rdata*"]
+reason = "address, write data and read data are held stable from before the toggle until the acknowledge returns"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot", "axi_wlast"]
+reason = "every write is a single 32-byte INCR beat with ID 0, so these AXI fields are fixed by the specification"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
