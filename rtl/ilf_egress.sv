@@ -417,7 +417,7 @@ module ilf_egress (
   logic [2:0] clear_age;
 
   always_ff @(posedge clk) begin
-    if (!front_clear) begin
+    if (!front_clear || fabric_rst) begin
       clear_age <= 3'd0;
     end else if (!clear_age[2]) begin
       clear_age <= clear_age + 3'd1;

@@ -71,8 +71,11 @@ module ilf_axi_bfm (
   logic [31:0]  w_strb_held;
   logic         w_last_held;
 
-  int unsigned  core_edges;               // edges with rst_core_n low
-  int unsigned  fabric_edges;             // edges with rst_fabric_n low
+  int unsigned  core_edges;               // edges after rst_core_n fell, 1 for the first
+  int unsigned  fabric_edges;             // edges after rst_fabric_n fell, 1 for the first
+  realtime      core_fall_time = 0.0;
+  realtime      fabric_fall_time = 0.0;
+  realtime      last_edge_time = 0.0;
   int unsigned  idle_edges;               // edges in reset after the drain
   int unsigned  out_edges;                // edges with the core domain out of reset and no drain
 
@@ -130,6 +133,18 @@ module ilf_axi_bfm (
     return (a > b) ? a : b;
   endfunction
 
+  // EDGES AFTER A RESET FALL
+  // An edge in the same time step as the fall is not after it. Which of the edge and the fall the
+  // simulator runs first is a race, so the first edge that sees the pin low is judged by the fall time.
+  always @(negedge rst_core_n) core_fall_time = $realtime;
+  always @(negedge rst_fabric_n) fabric_fall_time = $realtime;
+
+  function automatic int unsigned edges_after(input logic pin_n, input int unsigned count, input realtime fall_time);
+    if (pin_n !== 1'b0) return 0;
+    if (count > 0) return (count < 100000) ? count + 1 : count;
+    return (fall_time >= last_edge_time && fall_time < $realtime) ? 1 : 0;
+  endfunction
+
   // SAMPLING EDGE
   always @(posedge clk) begin
     logic aw_take;
@@ -143,13 +158,15 @@ module ilf_axi_bfm (
       seeded = 1'b1;
     end
     write_valid <= 1'b0;
-    core_edges = rst_core_n ? 0 : (core_edges < 100000 ? core_edges + 1 : core_edges);
-    fabric_edges = rst_fabric_n ? 0 : (fabric_edges < 100000 ? fabric_edges + 1 : fabric_edges);
+    core_edges = edges_after(rst_core_n, core_edges, core_fall_time);
+    fabric_edges = edges_after(rst_fabric_n, fabric_edges, fabric_fall_time);
+    last_edge_time = $realtime;
 
     if (!rst_fabric_n) begin
       // FABRIC RESET
-      // The fabric is reset with rst_fabric_n, so it forgets every write as the stitcher does.
-      if (fabric_edges >= 2 && (awvalid !== 1'b0 || wvalid !== 1'b0 || bready !== 1'b0)) begin
+      // The fabric is reset with rst_fabric_n, so it forgets every write as the stitcher does. The
+      // outputs are low from the second edge after the fall, so the third edge is the first to see it.
+      if (fabric_edges >= 3 && (awvalid !== 1'b0 || wvalid !== 1'b0 || bready !== 1'b0)) begin
         report("fabric reset", $sformatf("awvalid %b wvalid %b bready %b while rst_fabric_n is asserted", awvalid, wvalid, bready));
       end
       aw_queue.delete();
@@ -197,7 +214,8 @@ module ilf_axi_bfm (
         end
       end
 
-      // A write starts with the first of its AW and W to be presented.
+      // A write starts with the first of its AW and W to be presented. A W beat first presented late in
+      // the drain is legal when its AW started the write inside the window, and it keeps its own strobes.
       aw_starts = awvalid === 1'b1 && !aw_held && aw_count >= w_count + w_held;
       w_starts = wvalid === 1'b1 && !w_held && w_count >= aw_count + aw_held;
 
@@ -205,9 +223,6 @@ module ilf_axi_bfm (
       if (drain_busy) begin
         if (start_closed && (aw_starts || w_starts)) begin
           report("start in drain", $sformatf("write to %h started %0d edges after rst_core_n fell", awaddr, core_edges));
-        end
-        if (start_closed && wvalid === 1'b1 && !w_held && wstrb !== '0) begin
-          report("strobes in drain", $sformatf("W beat with strobes %h first presented %0d edges after rst_core_n fell", wstrb, core_edges));
         end
         if (bready !== 1'b1) begin
           report("bready in drain", "bready low during the drain");
@@ -253,7 +268,7 @@ module ilf_axi_bfm (
               break;
             end
           end
-          if (wstrb == 32'd0 && !drain_busy) report("empty beat", "W beat without strobes outside a drain");
+          if (wstrb == 32'd0) report("empty beat", $sformatf("W beat without strobes%s", drain_busy ? " in the drain" : ""));
           for (int i = 0; i < 32; i++) begin
             if (wstrb[i] && $isunknown(wdata[8*i +: 8])) begin
               report("unknown data", $sformatf("unknown data in strobed byte %0d", i));

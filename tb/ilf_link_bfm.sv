@@ -13,6 +13,7 @@ module ilf_link_bfm (
   input  int unsigned  count,
   input  logic         hold,
   input  logic         force_send,        // present junk without credits (a disabled link ignores it)
+  input  logic         overdraw,          // present the next word once more, without a credit
   input  int unsigned  gap_percent,
   input  int unsigned  credit_limit,
   output int unsigned  credits,
@@ -22,6 +23,7 @@ module ilf_link_bfm (
 
   logic [63:0] random_state = 64'h1;
   logic        seeded = 1'b0;
+  logic        overdrawn = 1'b0;
 
   initial begin
     valid = 1'b0;
@@ -65,12 +67,19 @@ module ilf_link_bfm (
   end
 
   // WORD DRIVE
-  // Inputs change on the falling edge so that no gated clock inside the stitcher can race them.
+  // Inputs change on the falling edge so that no gated clock inside the stitcher can race them. A word
+  // sent beyond the credits counts as junk, because the stitcher drops it.
   always @(negedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       valid <= 1'b0;
       data <= '0;
       junk <= 1'b0;
+      overdrawn <= 1'b0;
+    end else if (overdraw && !overdrawn && index < count) begin
+      valid <= 1'b1;
+      data <= word;
+      junk <= 1'b1;
+      overdrawn <= 1'b1;
     end else if (force_send) begin
       valid <= 1'b1;
       data <= {next_random(), next_random(), next_random(), next_random()};
@@ -84,6 +93,7 @@ module ilf_link_bfm (
       data <= {next_random(), next_random(), next_random(), next_random()};
       junk <= 1'b0;
     end
+    if (port_rst_n && !overdraw) overdrawn <= 1'b0;
   end
 
 endmodule

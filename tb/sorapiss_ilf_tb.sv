@@ -26,10 +26,12 @@ module sorapiss_ilf_tb;
   localparam logic [15:0] TILES = 16'h0110;
   localparam logic [15:0] STRIDE = 16'h0160;
   localparam logic [15:0] Y_BASE0 = 16'h0170;
+  localparam logic [15:0] C_BASE0 = 16'h0178;
   localparam logic [15:0] COEF_STATE = 16'h01A0;
   localparam logic [15:0] COEF_ADDR = 16'h01B0;
   localparam logic [15:0] COEF_DATA0 = 16'h01B4;
   localparam logic [15:0] COEF_DATA1 = 16'h01B8;
+  localparam logic [15:0] COEF_DATA2 = 16'h01BC;
   localparam logic [15:0] COEF_DATA3 = 16'h01C0;
   localparam logic [15:0] STATUS = 16'h01D0;
   localparam logic [15:0] ERR = 16'h01D4;
@@ -114,6 +116,7 @@ module sorapiss_ilf_tb;
   logic         link_armed [LINKS];
   logic         link_stalled [LINKS];
   logic         link_force [LINKS];
+  logic         link_overdraw [LINKS];
   logic         link_junk [LINKS];
   logic         link_enabled [LINKS];
   int unsigned  link_idle [LINKS];
@@ -260,6 +263,7 @@ module sorapiss_ilf_tb;
       .count        (link_count[k]),
       .hold         (hold),
       .force_send   (link_force[k]),
+      .overdraw     (link_overdraw[k]),
       .gap_percent  (link_gap[k]),
       .credit_limit (link_limit[k]),
       .credits      (link_credits[k]),
@@ -549,17 +553,29 @@ module sorapiss_ilf_tb;
   end
 
   // LINK AND RESET MONITOR
-  int unsigned core_reset_edges = 0;                         // clk_core edges with the core domain reset pins low
+  // Edges are counted from the first one strictly after the fall of either core-domain reset pin. An edge
+  // in the same time step as the fall may run before or after it, so the fall time decides.
+  int unsigned core_reset_edges = 0;                         // 1 at the first edge after the fall
+  wire         core_pins_n = rst_core_n && rst_fabric_n;
+  realtime     core_pins_fall = 0.0;
+  realtime     core_last_edge = 0.0;
+
+  always @(negedge core_pins_n) core_pins_fall = $realtime;
 
   always @(posedge clk_core) begin
-    if (!rst_core_n || !rst_fabric_n) begin
-      core_reset_edges++;
+    if (core_pins_n !== 1'b1) begin
+      if (core_reset_edges > 0) begin
+        if (core_reset_edges < 1000000) core_reset_edges++;
+      end else if (core_pins_fall >= core_last_edge && core_pins_fall < $realtime) begin
+        core_reset_edges = 1;
+      end
       if (core_reset_edges == 1) begin
         for (int k = 0; k < LINKS; k++) link_enabled[k] = 1'b0;
       end
     end else begin
       core_reset_edges = 0;
     end
+    core_last_edge = $realtime;
     for (int k = 0; k < LINKS; k++) begin
       if (judge_core && !finishing) begin
         if ($isunknown(link_credit[k])) begin
@@ -1010,6 +1026,40 @@ module sorapiss_ilf_tb;
     wait_case_done();
   endtask
 
+  // HEADERS OF BOTH SIDES IN ONE CYCLE
+  // Both cores hold their first header until they have credits, then send it at the same edge. The
+  // segment must take one slot.
+  task automatic run_headers_together();
+    int unsigned header_cycle [2];
+    logic [31:0] data;
+    for (int k = 0; k < LINKS; k++) link_start[k] = 32'hFFFF_FFFF;
+    play_regs();
+    arm_links(0);
+    wait (link_credits[0] > 0 && link_credits[1] > 0);
+    @(posedge clk_core);
+    link_start[0] = cycle + 2;
+    link_start[1] = cycle + 2;
+    header_cycle = '{0, 0};
+    while (header_cycle[0] == 0 || header_cycle[1] == 0) begin
+      @(posedge clk_core);
+      for (int k = 0; k < 2; k++) begin
+        if (header_cycle[k] == 0 && link_valid[k] === 1'b1 && !link_junk[k]) header_cycle[k] = cycle;
+      end
+    end
+    if (header_cycle[0] != header_cycle[1]) begin
+      fail($sformatf("the first headers reached the pins in cycles %0d and %0d, not together", header_cycle[0], header_cycle[1]));
+    end
+    link_gap[0] = 10;
+    link_gap[1] = 10;
+
+    // The header has left its FIFO once more than G words have gone, so its slot is taken by then.
+    wait (link_index[0] >= 20 && link_index[1] >= 20);
+    reg_read(STATUS, data);
+    if (data[4:1] != 4'd1) fail($sformatf("STATUS shows %0d slots in use for one segment whose headers met", data[4:1]));
+    $display("INFO both headers in cycle %0d, STATUS %h", header_cycle[0], data);
+    wait_case_done();
+  endtask
+
   // CTRL.RUN CLEARED MID-PICTURE
   // Issued segments complete and nothing new issues, so the W channel must fall silent while RUN is 0.
   task automatic run_pause();
@@ -1050,11 +1100,52 @@ module sorapiss_ilf_tb;
           w_stall = 1'b0;
         end
       end
+      move_bases();
       wait_case_done();
     join
+    $display("INFO %0d AW presented after PIC_DONE counted the picture", aw_count - aw_at_move);
     end_checks(ERR_AXI);
     reg_write(ERR, ERR_AXI);
     reg_expect(ERR, 32'h7FF, 32'h0, "ERR after clearing AXI");
+  endtask
+
+  // BASES REWRITTEN AFTER THE PICTURE ENDS
+  // Once PIC_DONE counts the picture, software may write the bases of its tag. AW is held off for the
+  // last writes, so that some are still pending then and must keep their old addresses. AW opens briefly
+  // every third poll, because the lanes may stall behind a full egress.
+  int unsigned aw_at_move = 0;
+
+  task automatic move_bases();
+    logic [31:0] data;
+    int unsigned start;
+    int unsigned held;
+    int unsigned pending;
+    start = cycle;
+    held = 0;
+    do begin
+      if (expect_pairs - written_pairs > 400) begin
+        aw_ready_percent = 45;
+        held = 0;
+      end else if (held == 3) begin
+        aw_ready_percent = 45;
+        repeat (24) @(posedge clk_core);
+        held = 0;
+      end else begin
+        aw_ready_percent = 0;
+        held++;
+      end
+      reg_read(PIC_DONE, data);
+    end while (data[15:0] == 16'd0 && cycle - start < 40000);
+    pending = expect_pairs - written_pairs;
+    aw_at_move = aw_count;
+    if (data[15:0] != 16'd0) begin
+      reg_write(Y_BASE0, shadow[Y_BASE0] ^ 32'h0100_0000);
+      reg_write(C_BASE0, shadow[C_BASE0] ^ 32'h0100_0000);
+      reg_write(16'h0190, 32'h0);
+      $display("INFO tag 0 bases moved at cycle %0d with %0d of %0d samples still to be written", cycle, pending,
+               expect_pairs);
+    end
+    aw_ready_percent = 45;
   endtask
 
   // SKEWED CORES
@@ -1524,6 +1615,7 @@ module sorapiss_ilf_tb;
     slverr_first = 40;
     slverr_last = 32'hFFFF_FFFF;
     play_regs();
+    refuse_loaded_words();
     arm_links(0);
     wait (b_count > 45);
     for (int i = 0; i < 12; i++) begin
@@ -1575,6 +1667,109 @@ module sorapiss_ilf_tb;
     // does not have. Each leaves the stitcher unspecified, so the core domain is reset after it.
     header_error(0, {4'h4, 124'h0}, "a luma word where a header must be");
     header_error(1, {4'h1, 4'h0, 92'h0, 6'd0, 6'd1, 3'd5, 1'b0, 1'b1, 1'b0, 10'd0}, "a header on boundary 5 of a two-tile picture");
+
+    link_overflow();
+  endtask
+
+  // Copy 0 is loaded, so every word of it that the case uses is written again with other data and
+  // refused. The picture must still match the model.
+  task automatic refuse_loaded_words();
+    int unsigned refused;
+    refused = 0;
+    reg_write(COEF_DATA0, next_random());
+    reg_write(COEF_DATA1, next_random());
+    reg_write(COEF_DATA2, next_random());
+    for (int i = 0; i < reg_count; i++) begin
+      if (reg_lines[i][47:32] == COEF_ADDR && reg_lines[i][8] == 1'b0) begin
+        reg_write(COEF_ADDR, reg_lines[i][31:0]);
+        reg_write(COEF_DATA3, next_random());
+        refused++;
+      end
+    end
+    reg_expect(ERR, 32'h7FF, ERR_COEF_REFUSED, "ERR after writes to a loaded copy");
+    reg_write(ERR, ERR_COEF_REFUSED);
+    $display("INFO %0d words of loaded copy 0 written again and refused", refused);
+  endtask
+
+  // LINK OVERFLOW
+  // Link 0 sends side 0 of the eight segments of a 2 x 8 CTU picture, and link 1 stays silent. Seven
+  // segments take slots. The eighth header finds three slots free and waits, so the FIFO fills and the
+  // credits stop. One word more than the credits must then be dropped and flagged.
+  task automatic link_overflow();
+    localparam int unsigned PACKETS = 8;
+    int unsigned expected_index;
+    int unsigned start;
+    logic [31:0] data;
+    for (int k = 0; k < LINKS; k++) begin
+      link_count[k] = 0;
+      link_armed[k] = 1'b0;
+    end
+    for (int p = 0; p < PACKETS; p++) begin
+      int unsigned base;
+      base = p * PACKET_WORDS;
+      link_words[base] = {4'h1, 4'h0, 92'h0, 6'(p), 6'd1, 3'd0, 1'b0, 1'b0, 1'b0, 10'(p)};
+      link_words[base + 1] = {4'h2, 124'h0};
+      link_words[base + 2] = {4'h3, 124'h0};
+      for (int r = 0; r < 64; r++) begin
+        link_words[base + 3 + 4 * r] = {4'h4, 124'h0};
+        link_words[base + 4 + 4 * r] = {4'h4, 124'h0};
+        link_words[base + 5 + 4 * r] = {4'h5, 124'h0};
+        link_words[base + 6 + 4 * r] = {4'h6, 124'h0};
+      end
+    end
+    link_count[0] = PACKETS * PACKET_WORDS;
+    reg_write(PIC_SIZE, 32'h0008_0002);
+    reg_write(TILES, 32'h1);
+    reg_write(16'h0120, 32'd1);
+    enable_links(8'h01);
+    reg_write(LINK_EN, 32'h1);
+    link_gap[0] = 0;
+    link_armed[0] = 1'b1;
+
+    start = cycle;
+    do @(posedge clk_core);
+    while (!(link_credits[0] == 0 && link_idle[0] > 300) && link_index[0] != link_count[0] && cycle - start < 30000);
+    expected_index = (PACKETS - 1) * PACKET_WORDS + granted(credit_init_value);
+    if (link_index[0] != expected_index) begin
+      fail($sformatf("link 0 sent %0d words before its credits stopped, expected %0d with the eighth header waiting for a slot",
+                     link_index[0], expected_index));
+    end
+    reg_expect(ERR, 32'h7FF, 32'h0, "ERR before the overflow");
+
+    // ONE WORD BEYOND THE CREDITS
+    link_overdraw[0] = 1'b1;
+    start = cycle;
+    do @(posedge clk_core);
+    while (!(link_valid[0] === 1'b1 && link_junk[0]) && cycle - start < 10);
+    link_overdraw[0] = 1'b0;
+    writes_judged = 1'b0;
+    link_limit[0] = 32'hFFFF;
+    repeat (20) @(posedge clk_core);
+    reg_expect(ERR, 32'h7FF, 32'h1, "ERR after a word beyond the credits of link 0");
+    $display("INFO link 0 overflowed after %0d words at cycle %0d", link_index[0], cycle);
+
+    // Other links are still granted their credits.
+    enable_links(8'h02);
+    reg_write(LINK_EN, 32'h2);
+    repeat (30) @(posedge clk_core);
+    if (link_credits[1] != granted(credit_init_value)) begin
+      fail($sformatf("link 1 holds %0d credits after an overflow on link 0, granted %0d", link_credits[1],
+                     granted(credit_init_value)));
+    end
+
+    // A core-domain reset clears the overflow.
+    link_armed[0] = 1'b0;
+    pulse_resets(1'b1, 1'b0, 1'b0, core_min_ns, 0.0, 0.0);
+    core_reset_values();
+    wait (!drain_busy);
+    repeat (20) @(posedge clk_core);
+    writes_judged = 1'b1;
+    reg_expect(ERR, 32'h7FF, 32'h0, "ERR after rst_core_n");
+    reg_expect(LINK_EN, 32'hFF, 32'h0, "LINK_EN after rst_core_n");
+    enable_links(8'h01);
+    reg_write(LINK_EN, 32'h1);
+    repeat (30) @(posedge clk_core);
+    if (link_credits[0] != 8) fail($sformatf("link 0 holds %0d credits after rst_core_n cleared the overflow, granted 8", link_credits[0]));
   endtask
 
   // Sends one bad first word on a link of the configured picture and expects ERR.HEADER. The core
@@ -1602,7 +1797,10 @@ module sorapiss_ilf_tb;
       reg_read(ERR, data);
       if (data[10] || cycle - start > 2000) break;
     end
-    if (data[10] !== 1'b1) fail($sformatf("ERR.HEADER not set after %s (ERR reads %h)", what, data));
+    if (data[10] !== 1'b1) begin
+      fail($sformatf("ERR.HEADER not set after %s (ERR reads %h, %0s)", what, data,
+                     link_index[link] == 1 ? "the word was taken" : "the word was not sent"));
+    end
     if (data[9:0] !== 10'd0) fail($sformatf("ERR reads %h after %s, only HEADER expected", data, what));
     pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, fabric_min_ns);
     core_reset_values();
@@ -1641,6 +1839,7 @@ module sorapiss_ilf_tb;
       link_armed[k] = 1'b0;
       link_stalled[k] = 1'b0;
       link_force[k] = 1'b0;
+      link_overdraw[k] = 1'b0;
       link_enabled[k] = 1'b0;
       link_idle[k] = 0;
     end
@@ -1666,7 +1865,7 @@ module sorapiss_ilf_tb;
     random_state = {32'(seed), 32'h5EED_0001} * 64'h2545F4914F6CDD1D;
     core_min_ns = (64.0 * core_period_ns > 6.0 * reg_period_ns) ? 64.0 * core_period_ns : 6.0 * reg_period_ns;
     reg_min_ns = (6.0 * reg_period_ns > 8.0 * core_period_ns) ? 6.0 * reg_period_ns : 8.0 * core_period_ns;
-    fabric_min_ns = 8.0 * core_period_ns;
+    fabric_min_ns = (8.0 * core_period_ns > 6.0 * reg_period_ns) ? 8.0 * core_period_ns : 6.0 * reg_period_ns;
     $display("INFO test %s seed %0d, clk_core %0.4f ns, clk_reg %0.4f ns", test_name, seed, core_period_ns, reg_period_ns);
 
     load_case();
@@ -1687,7 +1886,8 @@ module sorapiss_ilf_tb;
       aw_ready_percent = 90;
       w_ready_percent = 90;
       b_delay_max = 12;
-      run_case(10);
+      if (test_name == "smoke") run_headers_together();
+      else run_case(10);
       end_checks(32'h0);
       finish_run();
     end
