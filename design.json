@@ -6,6 +6,7 @@
     "rtl/ilf_clock_gate.sv",
     "rtl/ilf_sram_256x128.sv",
     "rtl/ilf_back_banks.sv",
+    "rtl/ilf_ccalf_taps.sv",
     "rtl/ilf_ccalf.sv",
     "rtl/ilf_chroma_lane.sv",
     "rtl/ilf_back_chroma.sv",
@@ -32,13 +33,33 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.7407, "target_ns": 0.7407},
-    {"port": "clk_reg", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_reg_n", "active": "low", "sync": false},
-    {"port": "rst_fabric_n", "active": "low", "sync": false}
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sorapiss_ilf_tb",
@@ -50,7 +71,9 @@
       "tb/sorapiss_ilf_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=smoke",
@@ -67,12 +90,25 @@
       "+test=workload"
     ]
   },
-
   "spec": "doc/spec.rst",
   "model": "model/ilf_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

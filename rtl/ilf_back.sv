@@ -254,7 +254,7 @@ module ilf_back #(
   logic         chroma_read;
   logic         chroma_copy;
   logic [7:0]   chroma_address;
-  logic [127:0] chroma_word;
+  logic [123:0] chroma_word;
 
   ilf_coef_store u_coef_store (
     .clk            (lane_clk),

@@ -34,7 +34,9 @@ module ilf_back_banks (
   logic [3:0]  read_set_seen;
   logic        sao_set;
 
-  assign wr_ready = &(~queue_full | queue_pop);
+  // A full queue counts as free only when its macro sees no read at all this cycle, which leaves the
+  // set compare of the read conflict out of the ready path into SAO and the row stream.
+  assign wr_ready = &(~queue_full | ~rd_valid);
 
   // WRITE QUEUES
   for (genvar j = 0; j < 4; j++) begin : g_queue

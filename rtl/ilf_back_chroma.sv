@@ -29,7 +29,7 @@ module ilf_back_chroma (
   output logic         chroma_copy,
   output logic [7:0]   chroma_address,
   input  logic         luma_read_busy,
-  input  logic [127:0] chroma_word,
+  input  logic [123:0] chroma_word,     // two cycles after its read
 
   // OUTPUT GROUPS
   input  logic [2:0]   group_free,
@@ -98,6 +98,8 @@ module ilf_back_chroma (
   // COEFFICIENT LOAD
   logic [3:0]   load_index;
   logic         load_captured;
+  logic [3:0]   read_index;
+  logic         read_valid;
   logic [3:0]   capture_index;
   logic         capture_valid;
   logic [239:0] filters [2];
@@ -121,10 +123,12 @@ module ilf_back_chroma (
   always_ff @(posedge clk) begin
     if (rst) begin
       chroma_read   <= 1'b0;
+      read_valid    <= 1'b0;
       capture_valid <= 1'b0;
       load_index    <= 4'd0;
     end else begin
-      capture_valid <= load_captured;
+      read_valid    <= load_captured;
+      capture_valid <= read_valid;
       if (seg_start) begin
         load_index  <= 4'd0;
         chroma_read <= 1'b1;
@@ -145,7 +149,10 @@ module ilf_back_chroma (
       chroma_address <= word_address(load_index + 4'd1, alf);
     end
     if (load_captured) begin
-      capture_index <= load_index;
+      read_index <= load_index;
+    end
+    if (read_valid) begin
+      capture_index <= read_index;
     end
   end
 
@@ -420,21 +427,33 @@ module ilf_back_chroma (
     end
   end
 
+  logic signed [10:0] cross_difference [7];
+
+  ilf_ccalf_taps u_cross_taps (
+    .clk        (clk),
+    .rst        (rst),
+    .gather     (gather),
+    .luma_rows  (luma_rows),
+    .position   (gather_position),
+    .cross_mode (cross_mode),
+    .orient     (orient),
+    .difference (cross_difference)
+  );
+
   for (genvar component = 0; component < 2; component++) begin : g_lane
     ilf_chroma_lane u_lane (
       .clk           (clk),
       .rst           (rst),
       .gather        (gather),
       .chroma_rows   (component ? cr_rows : cb_rows),
-      .luma_rows     (luma_rows),
       .position      (gather_position),
       .reach         (reach),
-      .cross_mode    (cross_mode),
       .orient        (orient),
       .entry         (entry),
       .tag_in        ({row, gather_position}),
       .filters       (filters[component]),
       .cross_filters (cross_filters[component]),
+      .cross_difference (cross_difference),
       .filter_on     (filter_on[component]),
       .cross_on      (cross_on[component]),
       .out_valid     (lane_valid[component]),
@@ -519,6 +538,6 @@ module ilf_back_chroma (
   end
 
   assign idle = !active;
-  assign busy = active || chroma_read || capture_valid || group_complete;
+  assign busy = active || chroma_read || read_valid || capture_valid || group_complete;
 
 endmodule

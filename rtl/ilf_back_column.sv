@@ -41,6 +41,24 @@ module ilf_back_column #(
   output logic         busy
 );
 
+  // SET FLAGS
+  // Each column keeps its own copy of the set flags, a cycle behind; no stream starts before then.
+  logic [1:0] orient_copy;
+  logic [1:0] first_copy;
+  logic [1:0] last_copy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      orient_copy <= 2'b00;
+      first_copy  <= 2'b00;
+      last_copy   <= 2'b00;
+    end else begin
+      orient_copy <= set_orient;
+      first_copy  <= set_first;
+      last_copy   <= set_last;
+    end
+  end
+
   // SEGMENT GEOMETRY
   // Rows beyond a virtual boundary are never read, so a stream there ends at the output range.
   logic signed [8:0] row_start [2];
@@ -50,10 +68,10 @@ module ilf_back_column #(
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
-      row_start[q]    = set_first[q] ? 9'sd0 : -9'sd4;
-      row_end[q]      = set_last[q] ? 9'sd127 : 9'sd123;
-      stream_start[q] = (!set_orient[q] && !set_first[q]) ? row_start[q] : row_start[q] - 9'sd3;
-      stream_end[q]   = (!set_orient[q] && !set_last[q]) ? row_end[q] : row_end[q] + 9'sd3;
+      row_start[q]    = first_copy[q] ? 9'sd0 : -9'sd4;
+      row_end[q]      = last_copy[q] ? 9'sd127 : 9'sd123;
+      stream_start[q] = (!orient_copy[q] && !first_copy[q]) ? row_start[q] : row_start[q] - 9'sd3;
+      stream_end[q]   = (!orient_copy[q] && !last_copy[q]) ? row_end[q] : row_end[q] + 9'sd3;
     end
   end
 
@@ -120,12 +138,12 @@ module ilf_back_column #(
   logic [8:0]        data_along;
 
   assign lane_issue = lane_active && (fetch_count + lane_in_flight < 2'd2) &&
-                      row_written(lane_next, lane_set, set_first[lane_set], set_last[lane_set], set_complete, sao_set, $signed(written_along));
+                      row_written(lane_next, lane_set, first_copy[lane_set], last_copy[lane_set], set_complete, sao_set, $signed(written_along));
   // The flush waits until every row before it has been summed, so that no other block can finish beside it.
   assign class_flush = flush_pending && !lane_issue && !request_class && !data_class && !rows_pending &&
                        !sums_valid && (class_owed < 2'd2);
   assign class_issue = class_active && !flush_pending && !lane_issue && !sums_valid && (class_owed < 2'd2) &&
-                       row_written(class_next, class_set, set_first[class_set], set_last[class_set], set_complete, sao_set, $signed(written_along));
+                       row_written(class_next, class_set, first_copy[class_set], last_copy[class_set], set_complete, sao_set, $signed(written_along));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -168,7 +186,7 @@ module ilf_back_column #(
           class_active              <= 1'b0;
           class_streamed[class_set] <= 1'b1;
           class_set                 <= !class_set;
-          flush_pending             <= !set_orient[class_set] && !set_last[class_set];
+          flush_pending             <= !orient_copy[class_set] && !last_copy[class_set];
         end
       end
     end
@@ -198,12 +216,12 @@ module ilf_back_column #(
   always_ff @(posedge clk) begin
     if (lane_issue) begin
       rd_set        <= lane_set;
-      rd_addr       <= row_address(lane_next, set_first[lane_set], set_last[lane_set]);
+      rd_addr       <= row_address(lane_next, first_copy[lane_set], last_copy[lane_set]);
       request_set   <= lane_set;
       request_along <= lane_next;
     end else if (class_issue || class_flush) begin
       rd_set        <= class_set;
-      rd_addr       <= row_address(class_next, set_first[class_set], set_last[class_set]);
+      rd_addr       <= row_address(class_next, first_copy[class_set], last_copy[class_set]);
       request_set   <= class_flush ? !class_set : class_set;
       request_along <= class_next;
     end
@@ -361,16 +379,16 @@ module ilf_back_column #(
   always_ff @(posedge clk) begin
     if (block_begin) begin
       if (!block_active) begin
-        block_cut_top    <= !set_orient[begin_set] && !set_first[begin_set];
+        block_cut_top    <= !orient_copy[begin_set] && !first_copy[begin_set];
         block_cut_bottom <= 1'b0;
         block_end_row    <= 9'(row_start[begin_set] + 9'sd5);
         block_last       <= 1'b0;
       end else begin
         block_cut_top    <= 1'b0;
         // The last block above a virtual boundary ends at row 123, whose gradient the flush step gives.
-        block_cut_bottom <= !set_orient[block_set] && !set_last[block_set] && (block_row == 9'sd116);
-        block_end_row    <= (!set_orient[block_set] && !set_last[block_set] && (block_row == 9'sd116)) ? 9'd123 : 9'(block_row + 9'sd9);
-        block_last       <= set_last[block_set] ? (block_row == 9'sd120) : (block_row == 9'sd116);
+        block_cut_bottom <= !orient_copy[block_set] && !last_copy[block_set] && (block_row == 9'sd116);
+        block_end_row    <= (!orient_copy[block_set] && !last_copy[block_set] && (block_row == 9'sd116)) ? 9'd123 : 9'(block_row + 9'sd9);
+        block_last       <= last_copy[block_set] ? (block_row == 9'sd120) : (block_row == 9'sd116);
       end
     end
   end
@@ -385,9 +403,9 @@ module ilf_back_column #(
     .row_set       (data_set),
     .row_along     (data_along),
     .row_data      (rd_data),
-    .set_orient    (set_orient),
-    .set_first     (set_first),
-    .set_last      (set_last),
+    .set_orient    (orient_copy),
+    .set_first     (first_copy),
+    .set_last      (last_copy),
     .block_set     (block_set),
     .block_end_row (block_end_row),
     .cut_top       (block_cut_top),

@@ -156,7 +156,6 @@ module ilf_back_luma #(
   logic              entry_carry;
   logic              set_fixed;
   logic [4:0]        filter_set;
-  logic [2:0]        aps_id;
 
   assign decide_lane = 2'(int'(order_column) % LANES);
   assign block_last  = (order_row == set_row_end[order_set] - 9'sd3) && (order_column == 2'd3);
@@ -223,7 +222,21 @@ module ilf_back_luma #(
   assign entry_alf   = set_alf[116*order_set + 29*entry +: 29];
   assign filter_set  = entry_alf[5:1];
   assign set_fixed   = (filter_set < 5'd16);
-  assign aps_id      = filter_set[2:0];
+
+  // APS WORD BASES
+  // The first word of each entry's APS (25 words an APS) is kept per set, to keep the set and entry
+  // selects away from the address adder.
+  logic [7:0] aps_base [2][4];
+
+  always_ff @(posedge clk) begin
+    for (int set = 0; set < 2; set++) begin
+      if (set_loaded[set]) begin
+        for (int e = 0; e < 4; e++) begin
+          aps_base[set][e] <= 8'd25 * {5'd0, set_alf[116*set + 29*e + 1 +: 3]};
+        end
+      end
+    end
+  end
 
   // COEFFICIENT READ
   always_ff @(posedge clk) begin
@@ -237,7 +250,7 @@ module ilf_back_luma #(
   always_ff @(posedge clk) begin
     if (decide) begin
       luma_copy      <= set_tag[order_set];
-      luma_address   <= {2'b00, aps_id, 3'b000} + {1'b0, aps_id, 4'b0000} + {5'd0, aps_id} + {3'd0, class_head[order_column][6:2]};
+      luma_address   <= aps_base[order_set][entry] + {3'd0, class_head[order_column][6:2]};
       luma_fixed     <= set_fixed;
       fixed_set      <= filter_set[3:0];
       fixed_class    <= class_head[order_column][6:2];
@@ -285,7 +298,9 @@ module ilf_back_luma #(
   // LANE STARTS
   logic [LANES-1:0] lane_start;
   logic [LANES-1:0] lane_load;
-  logic [LANES-1:0] lane_done;
+  logic [LANES-1:0] lane_finishing;
+  logic [LANES-1:0] lane_last_next;
+  logic [LANES-1:0] lane_last_blocked;
   logic [LANES-1:0] lane_busy;
   logic [LANES-1:0] lane_row_end;
   logic [1:0]       lane_column [LANES];
@@ -359,11 +374,13 @@ module ilf_back_luma #(
       .window_in     (window_source),
       .aligned       (aligned_source),
       .gather_column (lane_column[lane]),
+      .last_next     (lane_last_next[lane]),
+      .last_blocked  (lane_last_blocked[lane]),
       .row_end       (lane_row_end[lane]),
       .coeff_load    (lane_load[lane]),
       .coeff_in      (luma_coeff),
       .clip_in       (luma_clip),
-      .done          (lane_done[lane]),
+      .finishing     (lane_finishing[lane]),
       .done_slot     (lane_slot[lane]),
       .done_data     (lane_data[lane]),
       .busy          (lane_busy[lane])
@@ -376,16 +393,57 @@ module ilf_back_luma #(
     end
   end
 
+  // LAST SAMPLE ORDER
+  // A lane holds its last sample while a lane of lower index waits for its own, so blocks finish one
+  // at a time and the output queue takes one fill a cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_last_blocked <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_last_blocked[lane] <= 1'b0;
+        for (int other = 0; other < lane; other++) begin
+          if (lane_last_next[other]) begin
+            lane_last_blocked[lane] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // FILLED SLOTS
-  always_comb begin
-    fill_valid = 1'b0;
-    fill_slot  = lane_slot[0];
-    fill_data  = lane_data[0];
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ((lane_finishing & (lane_finishing - 1'b1)) == '0);
+    end
+  end
+
+  // Valid, slot and lane of a fill are registered from the cycle before, so that the slot enables of
+  // the output queue start at flops.
+  logic [LANES-1:0] fill_lane;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= |lane_finishing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_lane <= lane_finishing;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_done[lane]) begin
-        fill_valid = 1'b1;
-        fill_slot  = lane_slot[lane];
-        fill_data  = lane_data[lane];
+      if (lane_finishing[lane]) begin
+        fill_slot <= lane_slot[lane];
+      end
+    end
+  end
+
+  always_comb begin
+    fill_data = lane_data[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (fill_lane[lane]) begin
+        fill_data = lane_data[lane];
       end
     end
   end

@@ -55,20 +55,18 @@ module ilf_back_out #(
   logic [LUMA_DEPTH-1:0] luma_filled;
   logic [3:0]      luma_write;
   logic [3:0]      luma_read;
-  logic [4:0]      luma_allocated;
   logic            luma_pop;
   logic [3:0]      luma_second;
 
   assign slot_next   = luma_write;
   assign slot_after  = wrap(luma_write, LUMA_DEPTH);
-  assign slot_free   = 5'(LUMA_DEPTH) - luma_allocated;
   assign luma_second = wrap(luma_read, LUMA_DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       luma_write     <= 4'd0;
       luma_read      <= 4'd0;
-      luma_allocated <= 5'd0;
+      slot_free      <= 5'(LUMA_DEPTH);
       luma_filled    <= '0;
     end else begin
       if (alloc_count == 2'd1) begin
@@ -79,7 +77,7 @@ module ilf_back_out #(
       if (luma_pop) begin
         luma_read <= wrap(luma_read, LUMA_DEPTH);
       end
-      luma_allocated <= luma_allocated + {3'd0, alloc_count} - {4'd0, luma_pop};
+      slot_free      <= slot_free - {3'd0, alloc_count} + {4'd0, luma_pop};
       for (int slot = 0; slot < LUMA_DEPTH; slot++) begin
         if (luma_pop && luma_read == 4'(slot)) begin
           luma_filled[slot] <= 1'b0;
@@ -91,13 +89,36 @@ module ilf_back_out #(
     end
   end
 
+  // Entry fields are written a cycle after their allocation, from registers, to keep the allocation
+  // decision away from the slot enables. A slot is filled many cycles after it is allocated.
+  logic [1:0]        info_count;
+  logic [3:0]        info_slot;
+  logic [3:0]        info_slot_after;
+  logic [2*INFO-1:0] info_fields;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      info_count <= 2'd0;
+    end else begin
+      info_count <= alloc_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_count != 2'd0) begin
+      info_slot       <= luma_write;
+      info_slot_after <= slot_after;
+      info_fields     <= alloc_info;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < LUMA_DEPTH; slot++) begin
-      if (alloc_count != 2'd0 && luma_write == 4'(slot)) begin
-        luma_info[slot] <= alloc_info[INFO-1:0];
+      if (info_count != 2'd0 && info_slot == 4'(slot)) begin
+        luma_info[slot] <= info_fields[INFO-1:0];
       end
-      if (alloc_count == 2'd2 && slot_after == 4'(slot)) begin
-        luma_info[slot] <= alloc_info[2*INFO-1:INFO];
+      if (info_count == 2'd2 && info_slot_after == 4'(slot)) begin
+        luma_info[slot] <= info_fields[2*INFO-1:INFO];
       end
       if (fill_valid && fill_slot == 4'(slot)) begin
         luma_data[slot] <= fill_data;
@@ -290,6 +311,6 @@ module ilf_back_out #(
   assign seg_done     = blk_valid && blk_ready && blk_last;
   assign seg_done_tag = blk_tag;
 
-  assign busy = (luma_allocated != 5'd0) || (group_count != 3'd0) || (group_reserved != 3'd0) || blk_valid;
+  assign busy = (slot_free != 5'(LUMA_DEPTH)) || (group_count != 3'd0) || (group_reserved != 3'd0) || blk_valid;
 
 endmodule

@@ -9,7 +9,10 @@ module ilf_ccalf (
 );
 
   // TERMS
+  // A negative term is held as the complement of its magnitude, and its +1 joins the partial sums,
+  // to keep the carry chain of the negation off the shift stage.
   logic signed [17:0] term [7];
+  logic [6:0]         negative;
   logic               stage1;
   logic               stage2;
 
@@ -19,7 +22,7 @@ module ilf_ccalf (
       return 18'sd0;
     end
     magnitude = 18'(value) <<< (code[2:0] - 3'd1);
-    return code[3] ? -magnitude : magnitude;
+    return code[3] ? ~magnitude : magnitude;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -35,7 +38,8 @@ module ilf_ccalf (
   always_ff @(posedge clk) begin
     if (enable) begin
       for (int k = 0; k < 7; k++) begin
-        term[k] <= scale(difference[k], codes[4*k +: 4]);
+        term[k]     <= scale(difference[k], codes[4*k +: 4]);
+        negative[k] <= codes[4*k + 3] && (codes[4*k +: 3] != 3'd0);
       end
     end
   end
@@ -45,8 +49,10 @@ module ilf_ccalf (
 
   always_ff @(posedge clk) begin
     if (stage1) begin
-      partial[0] <= 21'(term[0]) + 21'(term[1]) + 21'(term[2]) + 21'(term[3]);
-      partial[1] <= 21'(term[4]) + 21'(term[5]) + 21'(term[6]);
+      partial[0] <= 21'(term[0]) + 21'(term[1]) + 21'(term[2]) + 21'(term[3]) +
+                    21'({1'b0, negative[0]}) + 21'({1'b0, negative[1]}) + 21'({1'b0, negative[2]}) + 21'({1'b0, negative[3]});
+      partial[1] <= 21'(term[4]) + 21'(term[5]) + 21'(term[6]) +
+                    21'({1'b0, negative[4]}) + 21'({1'b0, negative[5]}) + 21'({1'b0, negative[6]});
     end
   end
 

@@ -6,10 +6,8 @@ module ilf_chroma_lane (
   // GATHER
   input  logic         gather,
   input  logic [499:0] chroma_rows,    // rows c-2 to c+2, 10 samples each (across -5 to 4)
-  input  logic [559:0] luma_rows,      // rows 2c-1 to 2c+2, 14 samples each (across -7 to 6)
   input  logic [2:0]   position,       // across plus 3, 0 to 5
   input  logic [1:0]   reach,          // chroma virtual boundary reach, 2 when free
-  input  logic [1:0]   cross_mode,     // CCALF row offsets: 0 normal, 1 reduced, 2 none
   input  logic         orient,
   input  logic [1:0]   entry,          // CTU of the sample: side plus twice carry
   input  logic [10:0]  tag_in,
@@ -17,6 +15,7 @@ module ilf_chroma_lane (
   // PER-CTU FILTERS
   input  logic [239:0] filters,        // per entry: 6 coefficients and 6 clip indexes, 60 bits
   input  logic [111:0] cross_filters,  // per entry: 7 CCALF codes, 28 bits
+  input  logic signed [10:0] cross_difference [7],   // CCALF luma differences, two cycles after gather
   input  logic [3:0]   filter_on,
   input  logic [3:0]   cross_on,
 
@@ -30,17 +29,11 @@ module ilf_chroma_lane (
   localparam int TAP_ALONG  [6] = '{2, 1, 1, 1, 0, 0};
 
   logic [9:0] chroma [5][10];
-  logic [9:0] luma [4][14];
 
   always_comb begin
     for (int row = 0; row < 5; row++) begin
       for (int col = 0; col < 10; col++) begin
         chroma[row][col] = chroma_rows[100*row + 10*col +: 10];
-      end
-    end
-    for (int row = 0; row < 4; row++) begin
-      for (int col = 0; col < 14; col++) begin
-        luma[row][col] = luma_rows[140*row + 10*col +: 10];
       end
     end
   end
@@ -88,67 +81,8 @@ module ilf_chroma_lane (
     end
   end
 
-  // LUMA GATHER
-  // Picture taps (dx, dy) in CCALF order; dy 0, m1 (up), p1 and p2 (down) follow the virtual boundary.
-  logic [9:0] luma_square [4][5];
-  logic [9:0] luma_center;
-  logic [9:0] luma_tap [7];
-  int         up_offset;
-  int         down_offset;
-  int         far_offset;
-
-  always_comb begin
-    for (int row = 0; row < 4; row++) begin
-      for (int col = 0; col < 5; col++) begin
-        luma_square[row][col] = luma[row][col];
-        for (int shift = 1; shift < 6; shift++) begin
-          if (position == 3'(shift)) begin
-            luma_square[row][col] = luma[row][col + 2*shift];
-          end
-        end
-      end
-    end
-    case (cross_mode)
-      2'd1: begin
-        up_offset   = 1;
-        down_offset = 1;
-        far_offset  = 1;
-      end
-      2'd2: begin
-        up_offset   = 0;
-        down_offset = 0;
-        far_offset  = 0;
-      end
-      default: begin
-        up_offset   = 1;
-        down_offset = 1;
-        far_offset  = 2;
-      end
-    endcase
-    luma_center = luma_square[1][1];
-    if (orient) begin
-      luma_tap[0] = luma_square[1][1 - up_offset];
-      luma_tap[1] = luma_square[0][1];
-      luma_tap[2] = luma_square[2][1];
-      luma_tap[3] = luma_square[0][1 + down_offset];
-      luma_tap[4] = luma_square[1][1 + down_offset];
-      luma_tap[5] = luma_square[2][1 + down_offset];
-      luma_tap[6] = luma_square[1][1 + far_offset];
-    end else begin
-      luma_tap[0] = luma_square[1 - up_offset][1];
-      luma_tap[1] = luma_square[1][0];
-      luma_tap[2] = luma_square[1][2];
-      luma_tap[3] = luma_square[1 + down_offset][0];
-      luma_tap[4] = luma_square[1 + down_offset][1];
-      luma_tap[5] = luma_square[1 + down_offset][2];
-      luma_tap[6] = luma_square[1 + far_offset][1];
-    end
-  end
-
   // STAGE 1: TAPS
   logic [9:0]  s1_chroma [13];
-  logic [9:0]  s1_luma [7];
-  logic [9:0]  s1_luma_center;
   logic        s1_valid;
   logic        s1_wide_shift;
   logic [1:0]  s1_entry;
@@ -166,8 +100,6 @@ module ilf_chroma_lane (
   always_ff @(posedge clk) begin
     if (gather) begin
       s1_chroma      <= chroma_tap;
-      s1_luma        <= luma_tap;
-      s1_luma_center <= luma_center;
       s1_wide_shift  <= (reach == 2'd0);
       s1_entry       <= entry;
       s1_tag         <= tag_in;
@@ -177,29 +109,34 @@ module ilf_chroma_lane (
 
   // STAGE 2: DIFFERENCES
   logic signed [10:0] s2_diff [12];
-  logic signed [10:0] s2_cross [7];
   logic [9:0]         s2_center;
   logic               s2_valid;
   logic               s2_wide_shift;
   logic [1:0]         s2_entry;
   logic [10:0]        s2_tag;
   logic [27:0]        s2_codes;
-  logic [47:0]        s2_coefficient;
 
+  // Each bound is a constant compare, selected after the compare; a difference never exceeds 1023.
   function automatic logic signed [10:0] clip_difference(input logic signed [10:0] value, input logic [1:0] index);
-    logic signed [10:0] bound;
+    logic signed [10:0] result;
+    result = value;
     case (index)
-      2'd1:    bound = 11'sd128;
-      2'd2:    bound = 11'sd32;
-      2'd3:    bound = 11'sd8;
-      default: bound = 11'sd1023;
+      2'd1: begin
+        if (value > 11'sd128) result = 11'sd128;
+        if (value < -11'sd128) result = -11'sd128;
+      end
+      2'd2: begin
+        if (value > 11'sd32) result = 11'sd32;
+        if (value < -11'sd32) result = -11'sd32;
+      end
+      2'd3: begin
+        if (value > 11'sd8) result = 11'sd8;
+        if (value < -11'sd8) result = -11'sd8;
+      end
+      default: begin
+      end
     endcase
-    if (value > bound) begin
-      return bound;
-    end else if (value < -bound) begin
-      return -bound;
-    end
-    return value;
+    return result;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -215,15 +152,11 @@ module ilf_chroma_lane (
       for (int tap = 0; tap < 12; tap++) begin
         s2_diff[tap] <= clip_difference($signed({1'b0, s1_chroma[tap + 1]}) - $signed({1'b0, s1_chroma[0]}), s1_clip[2*(tap/2) +: 2]);
       end
-      for (int tap = 0; tap < 7; tap++) begin
-        s2_cross[tap] <= $signed({1'b0, s1_luma[tap]}) - $signed({1'b0, s1_luma_center});
-      end
       s2_center     <= s1_chroma[0];
       s2_wide_shift <= s1_wide_shift;
       s2_entry      <= s1_entry;
       s2_tag        <= s1_tag;
       s2_codes      <= cross_filters[28*s1_entry +: 28];
-      s2_coefficient <= filters[60*s1_entry +: 48];
     end
   end
 
@@ -234,7 +167,7 @@ module ilf_chroma_lane (
     .clk        (clk),
     .rst        (rst),
     .enable     (s2_valid),
-    .difference (s2_cross),
+    .difference (cross_difference),
     .codes      (s2_codes),
     .delta      (cross_delta)
   );
@@ -265,7 +198,7 @@ module ilf_chroma_lane (
       s3_wide_shift <= s2_wide_shift;
       s3_entry      <= s2_entry;
       s3_tag        <= s2_tag;
-      s3_coefficient <= s2_coefficient;
+      s3_coefficient <= filters[60*s2_entry +: 48];
     end
   end
 

@@ -53,19 +53,25 @@ module ilf_classifier_column #(
     end
   end
 
+  // Rows beyond a virtual boundary are replaced as they move in: the row above the first row below it
+  // repeats that row, and the flush step after row 123 repeats row 123.
+  logic pad_next;
+
+  assign pad_next = !set_orient[down_set] && !set_first[down_set] && (down_along == 9'h1FC);
+
   always_ff @(posedge clk) begin
     if (row_in) begin
-      row_up     <= row_center;
+      row_up     <= pad_next ? row_down : row_center;
       row_center <= row_down;
-      row_down   <= row_data;
+      if (!row_flush) begin
+        row_down <= row_data;
+      end
     end
   end
 
   // The centre row's controls are decoded as it moves in, to keep them off the gradient path.
   logic orient;
   logic parity;
-  logic pad_up;
-  logic pad_down;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -75,8 +81,6 @@ module ilf_classifier_column #(
       down_set     <= 1'b0;
       orient       <= 1'b0;
       parity       <= 1'b0;
-      pad_up       <= 1'b0;
-      pad_down     <= 1'b0;
     end else if (row_in) begin
       center_along <= down_along;
       center_set   <= down_set;
@@ -84,8 +88,6 @@ module ilf_classifier_column #(
       down_set     <= row_set;
       orient       <= set_orient[down_set];
       parity       <= down_along[0];
-      pad_up       <= !set_orient[down_set] && !set_first[down_set] && (down_along == 9'h1FC);
-      pad_down     <= !set_orient[down_set] && !set_last[down_set] && (down_along == 9'd123);
     end
   end
 
@@ -104,8 +106,8 @@ module ilf_classifier_column #(
     logic [9:0] middle [10];
     for (int i = 0; i < 10; i++) begin
       middle[i] = row_center[10*i +: 10];
-      up[i]     = pad_up ? row_center[10*i +: 10] : row_up[10*i +: 10];
-      down[i]   = pad_down ? row_center[10*i +: 10] : row_down[10*i +: 10];
+      up[i]     = row_up[10*i +: 10];
+      down[i]   = row_down[10*i +: 10];
     end
     for (int k = 0; k < 4; k++) begin
       int index;

@@ -26,7 +26,7 @@ module ilf_coef_store (
   input  logic         chroma_read,
   input  logic         chroma_copy,
   input  logic [7:0]   chroma_address,
-  output logic [127:0] chroma_word
+  output logic [123:0] chroma_word      // two cycles after the read
 );
 
   // WRITE REGISTER
@@ -114,7 +114,24 @@ module ilf_coef_store (
   logic [23:0]  source_clip;
 
   assign read_word    = selected_copy ? copy_word[1] : copy_word[0];
-  assign chroma_word  = read_word;
+
+  // CHROMA WORD REGISTER
+  // The chroma lanes sit far from the macros, so their word is registered here first.
+  logic chroma_returned;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chroma_returned <= 1'b0;
+    end else begin
+      chroma_returned <= chroma_read && !luma_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chroma_returned) begin
+      chroma_word <= read_word[123:0];
+    end
+  end
   assign source_coeff = selected_fixed ? fixed_word : read_word[95:0];
   assign source_clip  = selected_fixed ? 24'd0 : read_word[119:96];
 

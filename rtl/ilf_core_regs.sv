@@ -3,6 +3,7 @@ module ilf_core_regs (
   input  logic          clk,
   input  logic          rst,
   input  logic          reg_in_reset,    // register domain reset, synchronized into clk_core
+  input  logic          reset_echo,      // core reset as seen in clk_reg, synchronized back
 
   // HANDSHAKE
   input  logic          req_toggle,
@@ -20,6 +21,8 @@ module ilf_core_regs (
   output logic [6:0]    pic_height,
   output logic [2:0]    tile_cols_m1,
   output logic [2:0]    tile_rows_m1,
+  output logic [6:0][5:0] col_bd,
+  output logic [6:0][5:0] row_bd,
   output logic [19:0]   stride,
   output logic [39:0]   y_base0,
   output logic [39:0]   y_base1,
@@ -66,9 +69,21 @@ module ilf_core_regs (
   localparam logic [5:0] A_ERR         = 6'h35;
   localparam logic [5:0] A_PIC_DONE    = 6'h38;
 
+  // The core end stays cleared after its own reset until the register end has seen that
+  // reset and come out of it again. A short reset could otherwise end before the register
+  // end clears its request toggle, and the old toggle would replay the last access.
   logic clear;
+  logic reset_wait;
 
-  assign clear = rst | reg_in_reset;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_wait <= 1'b1;
+    end else if (reset_echo) begin
+      reset_wait <= 1'b0;
+    end
+  end
+
+  assign clear = rst | reg_in_reset | reset_wait | reset_echo;
 
   // REQUEST CAPTURE
   // The address and data were held by the register end before the toggle moved, so
@@ -123,8 +138,6 @@ module ilf_core_regs (
 
   // CONFIGURATION REGISTERS
   logic [3:0]       credit_field;
-  logic [6:0][5:0]  col_bd;
-  logic [6:0][5:0]  row_bd;
   logic [8:0]       coef_addr;
   logic [3:0][31:0] coef_data;
 
@@ -324,17 +337,10 @@ module ilf_core_regs (
   end
 
   // ACKNOWLEDGE
-  // A core reset clears the toggle only after eight cycles, longer than one clk_reg
-  // period, so the register end sees the reset flag before it sees the toggle move and
-  // does not take the move for an acknowledge.
-  logic [7:0] reset_age;
-
+  // A core reset clears the toggle only once the register end has seen the reset, so
+  // that end holds its acknowledge synchronizer cleared while the toggle moves.
   always_ff @(posedge clk) begin
-    reset_age <= {reset_age[6:0], rst};
-  end
-
-  always_ff @(posedge clk) begin
-    if ((rst & reset_age[7]) | reg_in_reset) begin
+    if (reset_echo | reg_in_reset) begin
       ack_toggle <= 1'b0;
     end else if (access) begin
       ack_toggle <= ~ack_toggle;

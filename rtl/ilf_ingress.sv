@@ -2,6 +2,7 @@
 module ilf_ingress (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  link_stop,       // core reset ahead of rst, for the link pins
   input  logic                  test_en,
 
   // LINK PINS
@@ -12,9 +13,15 @@ module ilf_ingress (
   // CONTROL
   input  logic [7:0]            link_en,
   input  logic [3:0]            credit_init,     // 1 to 8
+  input  logic [6:0]            pic_width,
+  input  logic [6:0]            pic_height,
+  input  logic [2:0]            tile_cols_m1,
+  input  logic [2:0]            tile_rows_m1,
+  input  logic [6:0][5:0]       col_bd,
+  input  logic [6:0][5:0]       row_bd,
   output logic [7:0][3:0]       free_credit,     // credits each core holds, as seen here
   output logic [7:0]            overflow,        // pulse: word dropped on a full FIFO
-  output logic                  header_error,    // pulse: word kind against packet position
+  output logic                  header_error,    // pulse: bad packet start or foreign header
 
   // HEADERS TO THE SCHEDULER
   output logic [7:0]            hdr_req,
@@ -60,7 +67,7 @@ module ilf_ingress (
   logic [LINKS-1:0]         link_on;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | link_stop) begin
       port_valid <= '0;
     end else begin
       port_valid <= link_valid & link_on;
@@ -71,38 +78,132 @@ module ilf_ingress (
     port_data <= link_data;
   end
 
+  // TILE OF EACH LINK
+  // The geometry only changes while the stitcher is idle, so these are kept in flops.
+  logic [LINKS-1:0][2:0] link_col;
+  logic [LINKS-1:0][2:0] link_row;
+  logic [LINKS-1:0]      link_used;
+  logic [6:0]            col_used;
+  logic [6:0]            row_used;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LINKS; k++) begin
+      link_col[k]  <= 3'(k % (32'(tile_cols_m1) + 1));
+      link_row[k]  <= 3'(k / (32'(tile_cols_m1) + 1));
+      link_used[k] <= k < (32'(tile_cols_m1) + 1) * (32'(tile_rows_m1) + 1);
+    end
+    for (int i = 0; i < 7; i++) begin
+      col_used[i] <= i < 32'(tile_cols_m1);
+      row_used[i] <= i < 32'(tile_rows_m1);
+    end
+  end
+
+  // HEADER CHECK
+  // Every word is checked as if it were a header before it is stored, and the result
+  // travels with it. The segment must exist in the configured picture and the side
+  // must lie in the tile of the link.
+  logic [LINKS-1:0] foreign;
+
+  always_comb begin
+    for (int k = 0; k < LINKS; k++) begin
+      logic       side_bit;
+      logic       orient_bit;
+      logic [2:0] boundary;
+      logic [5:0] ctu_x;
+      logic [5:0] ctu_y;
+      logic       boundary_ok;
+      logic       on_boundary;
+      logic       in_picture;
+      logic [2:0] side_col;
+      logic [2:0] side_row;
+      logic [2:0] col_count;
+      logic [2:0] row_count;
+      logic [7:0][5:0] col_line;
+      logic [7:0][5:0] row_line;
+
+      side_bit   = port_data[k][11];
+      orient_bit = port_data[k][12];
+      boundary   = port_data[k][15:13];
+      ctu_x      = port_data[k][21:16];
+      ctu_y      = port_data[k][27:22];
+
+      col_line = {6'd0, col_bd};
+      row_line = {6'd0, row_bd};
+      col_count = '0;
+      row_count = '0;
+      for (int i = 0; i < 7; i++) begin
+        col_count = col_count + 3'(col_used[i] & (col_bd[i] <= ctu_x));
+        row_count = row_count + 3'(row_used[i] & (row_bd[i] <= ctu_y));
+      end
+
+      if (orient_bit) begin
+        boundary_ok = boundary < tile_rows_m1;
+        on_boundary = ctu_y == row_line[boundary];
+        in_picture  = {1'b0, ctu_x} < pic_width;
+        side_row    = boundary + 3'(side_bit);
+        side_col    = col_count;
+      end else begin
+        boundary_ok = boundary < tile_cols_m1;
+        on_boundary = ctu_x == col_line[boundary];
+        in_picture  = {1'b0, ctu_y} < pic_height;
+        side_col    = boundary + 3'(side_bit);
+        side_row    = row_count;
+      end
+
+      foreign[k] = ~(link_used[k] & boundary_ok & on_boundary & in_picture &
+                     (side_col == link_col[k]) & (side_row == link_row[k]));
+    end
+  end
+
   // FIFO STORAGE
-  // A word is kept as its kind and payload. Bits 123:120 must be zero, so a word that
-  // has any of them set is stored with kind 15, which matches no packet position.
-  logic [LINKS-1:0][7:0][123:0] fifo_word;
+  // A word is kept as its kind and payload, with the header check in bit 124. Bits
+  // 123:120 must be zero, so a word that has any of them set is stored with kind 15,
+  // which matches no packet position. The head register holds the oldest word and feeds
+  // the crossbar, and seven entries behind it hold the rest, so a link holds 8 words.
+  // A word goes straight into an empty head, which keeps the latency of the old FIFO.
+  localparam int ENTRIES = 7;
+
+  logic [LINKS-1:0][ENTRIES-1:0][124:0] fifo_word;
   logic [LINKS-1:0][2:0]        write_ptr;
   logic [LINKS-1:0][2:0]        read_ptr;
-  logic [LINKS-1:0][3:0]        fill;
+  logic [LINKS-1:0][3:0]        fill;            // words held, head included
+  logic [LINKS-1:0][2:0]        queued;          // words in the entries
   logic [LINKS-1:0]             fifo_full;
   logic [LINKS-1:0]             fifo_push;
   logic [LINKS-1:0]             fifo_pop;
-  logic [LINKS-1:0][123:0]      stored_word;
-  logic [LINKS-1:0][123:0]      head_word;
+  logic [LINKS-1:0][124:0]      stored_word;
+  logic [LINKS-1:0]             head_valid;
+  logic [LINKS-1:0][124:0]      head_word;
+  logic [LINKS-1:0]             head_load;
+  logic [LINKS-1:0]             head_bypass;
+  logic [LINKS-1:0]             entry_take;
+  logic [LINKS-1:0]             entry_store;
 
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
       fifo_full[k] = fill[k][3];
       fifo_push[k] = port_valid[k] & ~fifo_full[k];
+      stored_word[k][124] = foreign[k];
       stored_word[k][119:0] = port_data[k][119:0];
       if (|port_data[k][123:120]) begin
         stored_word[k][123:120] = 4'hF;
       end else begin
         stored_word[k][123:120] = port_data[k][127:124];
       end
-      head_word[k] = fifo_word[k][read_ptr[k]];
+      head_load[k]   = (~head_valid[k] | fifo_pop[k]) & ((queued[k] != 3'd0) | fifo_push[k]);
+      head_bypass[k] = head_load[k] & (queued[k] == 3'd0);
+      entry_take[k]  = head_load[k] & (queued[k] != 3'd0);
+      entry_store[k] = fifo_push[k] & ~head_bypass[k];
     end
   end
 
-  // Each entry has its own clock gate, which opens only for the write into it.
+  // Each entry has its own clock gate. A push always writes the entry at the write
+  // pointer, which is free or is read into the head in the same cycle, so the enable
+  // does not wait for the crossbar.
   for (genvar k = 0; k < LINKS; k++) begin : g_link
-    for (genvar i = 0; i < 8; i++) begin : g_entry
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
       logic         entry_clk;
-      logic [123:0] entry_word;
+      logic [124:0] entry_word;
 
       ilf_clock_gate u_entry_gate (
         .clk     (clk),
@@ -117,21 +218,63 @@ module ilf_ingress (
 
       assign fifo_word[k][i] = entry_word;
     end
+
+    logic         head_clk;
+    logic [124:0] head_next;
+    logic [124:0] head_q;
+
+    ilf_clock_gate u_head_gate (
+      .clk     (clk),
+      .en      (head_load[k]),
+      .test_en (test_en),
+      .gclk    (head_clk)
+    );
+
+    logic [124:0] entry_head;
+
+    always_comb begin
+      entry_head = fifo_word[k][0];
+      for (int i = 1; i < ENTRIES; i++) begin
+        if (read_ptr[k] == 3'(i)) begin
+          entry_head = fifo_word[k][i];
+        end
+      end
+    end
+
+    assign head_next = head_bypass[k] ? stored_word[k] : entry_head;
+
+    always_ff @(posedge head_clk) begin
+      head_q <= head_next;
+    end
+
+    assign head_word[k] = head_q;
   end
+
+  function automatic logic [2:0] wrap_next(input logic [2:0] pointer);
+    return (pointer == 3'(ENTRIES - 1)) ? 3'd0 : pointer + 3'd1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      fill      <= '0;
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      fill       <= '0;
+      queued     <= '0;
+      head_valid <= '0;
     end else begin
       for (int k = 0; k < LINKS; k++) begin
-        if (fifo_push[k]) begin
-          write_ptr[k] <= write_ptr[k] + 3'd1;
+        if (entry_store[k]) begin
+          write_ptr[k] <= wrap_next(write_ptr[k]);
         end
-        if (fifo_pop[k]) begin
-          read_ptr[k] <= read_ptr[k] + 3'd1;
+        if (entry_take[k]) begin
+          read_ptr[k] <= wrap_next(read_ptr[k]);
         end
+        if (entry_store[k] & ~entry_take[k]) begin
+          queued[k] <= queued[k] + 3'd1;
+        end else if (~entry_store[k] & entry_take[k]) begin
+          queued[k] <= queued[k] - 3'd1;
+        end
+        head_valid[k] <= head_load[k] | (head_valid[k] & ~fifo_pop[k]);
         if (fifo_push[k] & ~fifo_pop[k]) begin
           fill[k] <= fill[k] + 4'd1;
         end else if (~fifo_push[k] & fifo_pop[k]) begin
@@ -164,8 +307,8 @@ module ilf_ingress (
       link_credit  <= '0;
       held         <= '0;
     end else begin
-      link_on     <= link_en;
-      link_credit <= credit_next;
+      link_on     <= link_en & ~{LINKS{link_stop}};
+      link_credit <= credit_next & ~{LINKS{link_stop}};
       for (int k = 0; k < LINKS; k++) begin
         if (link_en[k] & ~link_on[k]) begin
           credit_limit[k] <= credit_init;
@@ -214,7 +357,7 @@ module ilf_ingress (
 
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
-      fifo_ready[k] = fill[k] != 4'd0;
+      fifo_ready[k] = head_valid[k];
       at_header[k] = position[k] == POS_HEADER;
       last_word[k] = (position[k] == POS_DATA) & (row[k] == 6'd63) & (quarter[k] == 2'd3);
 
@@ -253,9 +396,9 @@ module ilf_ingress (
         default: dest_addr[k] = {3'd0, slot[k], side[k]};
       endcase
 
-      hdr_req[k] = fifo_ready[k] & at_header[k] & kind_ok[k];
+      hdr_req[k] = fifo_ready[k] & at_header[k] & kind_ok[k] & ~head_word[k][124];
       hdr_info[k] = head_word[k][27:0];
-      header_drop[k] = fifo_ready[k] & at_header[k] & ~kind_ok[k];
+      header_drop[k] = fifo_ready[k] & at_header[k] & (~kind_ok[k] | head_word[k][124]);
     end
   end
 

@@ -18,6 +18,8 @@ module ilf_luma_lane (
   input  logic [699:0] window_in,    // rows along -3 to +3 around the centre, oldest first
   input  logic         aligned,
   output logic [1:0]   gather_column,
+  output logic         last_next,    // the block waits for its last sample in the next cycle
+  input  logic         last_blocked, // a lane of higher priority waits for its last sample
   output logic         row_end,      // the block is at the last sample of a row
 
   // COEFFICIENTS
@@ -26,7 +28,7 @@ module ilf_luma_lane (
   input  logic [23:0]  clip_in,
 
   // FILTERED BLOCK
-  output logic         done,
+  output logic         finishing,    // done_data is whole in the next cycle
   output logic [3:0]   done_slot,
   output logic [159:0] done_data,
 
@@ -67,14 +69,17 @@ module ilf_luma_lane (
 
   logic [1:0]  row_in_block;
   logic [1:0]  column_in_block;
+  logic        last_held;
 
   assign row_in_block    = sample[3:2];
   assign column_in_block = sample[1:0];
-  assign gather          = block_valid && aligned;
+  assign last_held       = last_blocked && (sample == 4'd15);
+  assign gather          = block_valid && aligned && !last_held;
   assign block_end       = gather && (sample == 4'd15);
   assign promote         = next_valid && next_ready && (!block_valid || block_end);
-  assign row_end         = block_valid && (column_in_block == 2'd3);
+  assign row_end         = block_valid && (column_in_block == 2'd3) && !last_held;
   assign gather_column   = block_column;
+  assign last_next       = !promote && !block_end && block_valid && (gather ? (sample == 4'd14) : (sample == 4'd15));
   // The coefficient word of a new block may only land once the current block has fetched its own.
   assign can_start       = !next_valid && !start && (!block_valid || sample >= 4'd4);
 
@@ -273,20 +278,27 @@ module ilf_luma_lane (
   logic [3:0]         s3_index;
   logic               s3_last;
 
+  // Each bound is a constant compare, selected after the compare; a difference never exceeds 1023.
   function automatic logic signed [10:0] clip_difference(input logic signed [10:0] value, input logic [1:0] index);
-    logic signed [10:0] bound;
+    logic signed [10:0] result;
+    result = value;
     case (index)
-      2'd1:    bound = 11'sd128;
-      2'd2:    bound = 11'sd32;
-      2'd3:    bound = 11'sd8;
-      default: bound = 11'sd1023;
+      2'd1: begin
+        if (value > 11'sd128) result = 11'sd128;
+        if (value < -11'sd128) result = -11'sd128;
+      end
+      2'd2: begin
+        if (value > 11'sd32) result = 11'sd32;
+        if (value < -11'sd32) result = -11'sd32;
+      end
+      2'd3: begin
+        if (value > 11'sd8) result = 11'sd8;
+        if (value < -11'sd8) result = -11'sd8;
+      end
+      default: begin
+      end
     endcase
-    if (value > bound) begin
-      return bound;
-    end else if (value < -bound) begin
-      return -bound;
-    end
-    return value;
+    return result;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -423,11 +435,15 @@ module ilf_luma_lane (
     end
   end
 
+  logic done;
+
+  assign finishing = s6_valid && s6_last;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       done <= 1'b0;
     end else begin
-      done <= s6_valid && s6_last;
+      done <= finishing;
     end
   end
 

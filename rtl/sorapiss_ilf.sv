@@ -125,7 +125,9 @@ module sorapiss_ilf (
     end
   end
 
-  assign core_rst = core_pin_rst | fabric_rst | core_hold;
+  // The hold ends in the cycle in which drained is seen, one cycle ahead of the flop, to
+  // make up for the registered copies of the reset below.
+  assign core_rst = core_pin_rst | fabric_rst | (core_hold & ~drained);
 
   always_ff @(posedge clk_core) begin
     core_rst_flag <= core_rst;
@@ -147,6 +149,40 @@ module sorapiss_ilf (
 
   assign reg_in_reset = ~reg_rst_n_sync;
 
+  // The core end of the handshake waits until the register end has seen a core reset.
+  logic reset_echo;
+
+  ilf_sync u_reset_echo (
+    .clk (clk_core),
+    .rst (1'b0),
+    .d   (core_in_reset),
+    .q   (reset_echo)
+  );
+
+  // UNIT RESETS
+  // Each unit takes its own registered copy of the core reset, placed with the unit, so
+  // no single flop drives every synchronous reset of the domain. All copies have the
+  // same depth and release on the same edge. The egress also gets the drain request
+  // through one more register, which keeps both edges synchronized. The link credits
+  // and port registers take core_rst itself, because they must stop at the first edge.
+  logic regs_reset;
+  logic ingress_reset;
+  logic scheduler_reset;
+  logic band_reset;
+  logic back_reset;
+  logic egress_reset;
+  logic drain_request;
+
+  always_ff @(posedge clk_core) begin
+    regs_reset      <= core_rst;
+    ingress_reset   <= core_rst;
+    scheduler_reset <= core_rst;
+    band_reset      <= core_rst;
+    back_reset      <= core_rst;
+    egress_reset    <= core_rst;
+    drain_request   <= drain_req;
+  end
+
   // REGISTERS
   logic          req_toggle;
   logic          hold_we;
@@ -161,6 +197,8 @@ module sorapiss_ilf (
   logic [6:0]    pic_height;
   logic [2:0]    tile_cols_m1;
   logic [2:0]    tile_rows_m1;
+  logic [6:0][5:0] col_bd;
+  logic [6:0][5:0] row_bd;
   logic [19:0]   stride;
   logic [39:0]   y_base0;
   logic [39:0]   y_base1;
@@ -201,8 +239,9 @@ module sorapiss_ilf (
 
   ilf_core_regs u_core_regs (
     .clk           (clk_core),
-    .rst           (core_rst),
+    .rst           (regs_reset),
     .reg_in_reset  (reg_in_reset),
+    .reset_echo    (reset_echo),
     .req_toggle    (req_toggle),
     .hold_we       (hold_we),
     .hold_addr     (hold_addr),
@@ -216,6 +255,8 @@ module sorapiss_ilf (
     .pic_height    (pic_height),
     .tile_cols_m1  (tile_cols_m1),
     .tile_rows_m1  (tile_rows_m1),
+    .col_bd        (col_bd),
+    .row_bd        (row_bd),
     .stride        (stride),
     .y_base0       (y_base0),
     .y_base1       (y_base1),
@@ -282,13 +323,20 @@ module sorapiss_ilf (
 
   ilf_ingress u_ingress (
     .clk              (clk_core),
-    .rst              (core_rst),
+    .rst              (ingress_reset),
+    .link_stop        (core_rst),
     .test_en          (scan_en),
     .link_valid       (link_valid),
     .link_data        (link_data),
     .link_credit      (link_credit),
     .link_en          (link_en),
     .credit_init      (credit_init),
+    .pic_width        (pic_width),
+    .pic_height       (pic_height),
+    .tile_cols_m1     (tile_cols_m1),
+    .tile_rows_m1     (tile_rows_m1),
+    .col_bd           (col_bd),
+    .row_bd           (row_bd),
     .free_credit      (free_credit),
     .overflow         (link_overflow),
     .header_error     (header_error),
@@ -339,7 +387,7 @@ module sorapiss_ilf (
 
   ilf_scheduler u_scheduler (
     .clk          (clk_core),
-    .rst          (core_rst),
+    .rst          (scheduler_reset),
     .hdr_req      (hdr_req),
     .hdr_info     (hdr_info),
     .hdr_grant    (hdr_grant),
@@ -401,7 +449,7 @@ module sorapiss_ilf (
 
   ilf_band_store u_band_store (
     .clk              (clk_core),
-    .rst              (core_rst),
+    .rst              (band_reset),
     .test_en          (scan_en),
     .luma_wr_valid    (luma_wr_valid),
     .luma_wr_addr     (luma_wr_addr),
@@ -477,7 +525,7 @@ module sorapiss_ilf (
     .LUMA_LANES (LUMA_LANES)
   ) u_back (
     .clk              (clk_core),
-    .rst              (core_rst),
+    .rst              (back_reset),
     .test_en          (scan_en),
     .seg_valid        (seg_valid),
     .seg_ready        (seg_ready),
@@ -523,9 +571,9 @@ module sorapiss_ilf (
   // EGRESS
   ilf_egress u_egress (
     .clk         (clk_core),
-    .rst         (core_rst),
+    .rst         (egress_reset),
     .fabric_rst  (fabric_rst),
-    .drain_req   (drain_req),
+    .drain_req   (drain_request),
     .test_en     (scan_en),
     .blk_valid   (blk_valid),
     .blk_ready   (blk_ready),
