@@ -18,7 +18,7 @@ endef
 # their output in $(2).
 define layout
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS="$(DONT_USE)" $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	  WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS="$(DONT_USE)" $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
 # $(1) script, with the layout tool's stdout in $(2)
