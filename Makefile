@@ -14,6 +14,7 @@ SYNTH_LIBS := $(foreach vt,RVT LVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21112
                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 SLOW_LIBS := $(SYNTH_LIBS) $(subst _RVT_,_SLVT_,$(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz %_RVT_SS_nldm_220123.lib,$(SYNTH_LIBS)))
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -25,7 +26,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 include tools/flow.mk
 
-.PHONY: all lint rtl synth floorplan place bumps triage check-floorplan check-grid equiv model test clean FORCE
+.PHONY: all lint rtl synth floorplan place cts grt route gds picture bumps triage check-floorplan check-grid equiv model test clean FORCE
 all: place
 
 # A stage's inputs file is rewritten only when the content of its inputs changes, so stages
@@ -109,15 +110,71 @@ check-grid: $(RESULTS)/3_place.odb
 	ODB=$(RESULTS)/3_place.odb $(call layout_script,flow/check_grid.tcl,$(REPORTS)/grid.rpt)
 	tail -1 $(REPORTS)/grid.rpt
 
+# CLOCK TREE AND ROUTING
+# Each stage is timed at both corners from its own database; $(1) stage, $(2) database, $(3) constraints.
+LAYOUT_REPORTS := $(BUILD)/reports/asap7/$(TOP)/base
+
+define stage_report
+	STAGE=$(1) ODB=$(RESULTS)/$(2).odb SDC=$(RESULTS)/$(3).sdc DEF=$(BUILD)/def/$(2).def GUIDES=$(RESULTS)/route.guide \
+	  SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+	  $(call layout_script,flow/stage_report.tcl,$(REPORTS)/$(1).rpt)
+	grep "^$(1):\|^clock:" $(REPORTS)/$(1).rpt
+endef
+
+$(BUILD)/cts.inputs: $(RESULTS)/3_place.odb FORCE
+	$(call inputs,$(RESULTS)/3_place.odb flow/config.mk flow/clock_tree_setup.tcl flow/clock_tree_done.tcl \
+	  flow/sdc/func.sdc tools/flow.mk,)
+
+$(RESULTS)/4_cts.odb: $(BUILD)/cts.inputs
+	$(call layout,do-cts,$(BUILD)/cts.log)
+	$(call stage_report,cts,4_cts,4_cts)
+
+cts: $(RESULTS)/4_cts.odb
+
+# The router leaves overflow in its database, so the last congestion table of the log is read, and
+# detailed routing starts only from a global route without overflow.
+grt_overflow = grep '^Total ' $(BUILD)/grt.log | tail -1 | awk '{print $$NF}'
+
+$(BUILD)/grt.inputs: $(RESULTS)/4_cts.odb FORCE
+	$(call inputs,$(RESULTS)/4_cts.odb flow/config.mk flow/global_route_setup.tcl tools/flow.mk,)
+
+$(RESULTS)/5_1_grt.odb: $(BUILD)/grt.inputs
+	$(call layout,do-5_1_grt,$(BUILD)/grt.log)
+	$(call stage_report,grt,5_1_grt,5_1_grt)
+	@echo "grt: overflow `$(grt_overflow)`"
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	@test "`$(grt_overflow)`" = 0 || { echo "global route overflows, detailed routing not started"; exit 1; }
+	$(call layout,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(BUILD)/route.log)
+	$(call stage_report,route,5_route,5_route)
+	@echo "route: `grep -c 'violation type' $(LAYOUT_REPORTS)/5_route_drc.rpt 2>/dev/null || echo 0` router violations"
+
+route: $(RESULTS)/5_route.odb
+
+# The platform has no metal fill rules, so the final database is the routed one with filler cells.
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(call layout,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc,$(BUILD)/fill.log)
+	ODB=$(RESULTS)/6_1_fill.odb DEF=$(RESULTS)/6_final.def $(call layout_script,flow/write_def.tcl,$(BUILD)/def/6_final.log)
+	cp $(RESULTS)/6_final.def $(BUILD)/def/6_final.def
+	$(call layout,do-gds,$(BUILD)/gds.log)
+
+gds: $(RESULTS)/6_final.gds
+
+picture: $(REPORTS)/6_final.png
+
 # EQUIVALENCE
-# The last netlist of the flow against the RTL, with the scan enable held low.
+# A netlist of the flow (EQUIV_STAGE, placement by default) against the RTL, with the scan enable held low.
 EQUIV_DIR = $(realpath build)/flow/equiv
 
-equiv: $(RESULTS)/3_place.odb
+EQUIV_STAGE ?= 3_place
+
+equiv: $(RESULTS)/$(EQUIV_STAGE).odb
 	mkdir -p $(EQUIV_DIR)
-	ODB=$(RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/place.v \
+	ODB=$(RESULTS)/$(EQUIV_STAGE).odb NETLIST=$(EQUIV_DIR)/$(EQUIV_STAGE).v \
 	  $(call layout_script,flow/write_netlist.tcl,$(EQUIV_DIR)/write_netlist.log)
-	$(call prove_equal,$(EQUIV_DIR),$(abspath $(RTL_FILES)),$(EQUIV_DIR)/place.v,$(BUILD)/synth/stages)
+	$(call prove_equal,$(EQUIV_DIR),$(abspath $(RTL_FILES)),$(EQUIV_DIR)/$(EQUIV_STAGE).v,$(BUILD)/synth/stages)
 
 # PICTURES
 $(REPORTS)/%.png: $(BUILD)/def/%.def flow/picture.tcl

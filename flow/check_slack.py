@@ -3,33 +3,38 @@ import argparse
 import re
 import sys
 
-KEY = "place_slack"
-
 parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True)
 parser.add_argument("--pending", required=True)
+parser.add_argument("--stage", default="place", help="the stage whose summary line is read")
 args = parser.parse_args()
 
 summary = None
 for line in open(args.report):
-    found = re.match(r"place: .* wns (-?[\d.]+) ps tns (-?[\d.]+) ps", line)
+    found = re.match(rf"{args.stage}: .* wns (-?[\d.]+) ps tns (-?[\d.]+) ps hold (-?[\d.]+) ps", line)
     if found:
-        summary = (float(found.group(1)), float(found.group(2)))
+        summary = tuple(float(group) for group in found.groups())
 if summary is None:
     sys.exit(f"check_slack: no summary line in {args.report}")
-wns, tns = summary
+wns, tns, hold = summary
 
-listed = False
+listed = set()
 try:
     for line in open(args.pending):
-        if line.split() and line.split()[0] == KEY:
-            listed = True
+        if line.split():
+            listed.add(line.split()[0])
 except FileNotFoundError:
     pass
 
-print(f"check_slack: WNS {wns:.1f} ps, TNS {tns:.1f} ps at placement, slow corner")
-if wns < 0 and not listed:
-    sys.exit(f"check_slack: negative slack, and {args.pending} has no {KEY} row")
-if wns >= 0 and listed:
-    sys.exit(f"check_slack: slack is met, so the {KEY} row of {args.pending} must go")
-print("check_slack: " + ("listed as pending" if listed else "met"))
+print(f"check_slack: WNS {wns:.1f} ps, TNS {tns:.1f} ps, hold {hold:.1f} ps after {args.stage}")
+failed = False
+for key, slack in ((f"{args.stage}_slack", wns), (f"{args.stage}_hold", hold)):
+    if slack < 0 and key not in listed:
+        print(f"check_slack: negative slack, and {args.pending} has no {key} row")
+        failed = True
+    elif slack >= 0 and key in listed:
+        print(f"check_slack: slack is met, so the {key} row of {args.pending} must go")
+        failed = True
+    else:
+        print(f"check_slack: {key} " + ("listed as pending" if key in listed else "met"))
+sys.exit(1 if failed else 0)

@@ -8,4 +8,4 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells {TAPCELL*} $::env(NETLIST)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)

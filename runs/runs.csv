@@ -12,3 +12,12 @@ place-06b,snapshot,reset synchronizers beside the pins,placement,201064,224150,3
 place-06c,snapshot,density limits kept to the end,failed in detailed placement (DPL-0033),201064,,,,,,,,,,1 min,eco_room.rst
 place-07,snapshot,two-period reset bound,placement,201064,223950,33632,58,-296.3,-58.3,+20.4 (ideal clocks),not routed,not routed,10.6,2 min,rtl_place.rst
 place-08,update,as place-07,placement,207259,230114,34506,58,-221.7,-36.2,+20.5 (ideal clocks),not routed,not routed,9.3,1 min 28 s (floorplan and placement); the same figures from a clean copy,rtl_place.rst
+place-09,update,"as place-08, slow and fast corners",placement,207259,230515,34585,58,-272.1,-74.5,+20.5,not routed,not routed,8.7,1 min 57 s (floorplan and placement),clock_tree.rst
+cts-01,as place-09,"tree, SRAM wrapper gates ICGx1 where placed",clock tree,207259,251400,36759,60,-218.1,-81.7,+1.8,not routed,not routed,,1 min 16 s,clock_tree.rst
+grt-01,as place-09,"tree of cts-01, layer adjustment 0.25",global route,207259,262783,37776,61,-309.1,-120.0,-5.9,11395,not routed,,1 min 28 s,global_route.rst
+cts-02,as place-09,tap search through buffers only,clock tree,207259,264560,37774,61,-537.4,-446.4,+0.8,not routed,not routed,,1 min 20 s,clock_tree.rst
+cts-03,as place-09,"SRAM wrapper gates ICGx4 beside the macro pin, taps through inverter pairs",clock tree,207259,251447,36609,60,-87.2,-16.8,+1.1,not routed,not routed,,2 min 3 s,clock_tree.rst
+grt-03,as place-09,"tree of cts-03, adjustment 0.15 on M2 to M4, 0 above",global route,207259,259419,37343,61,-70.6,-26.3,+2.7,195,not routed,,1 min 10 s,global_route.rst
+grt-05,as place-09,"tree of cts-03, 0.10 on M2 and M3, 0 above",global route,207259,259340,37334,61,-60.3,-21.4,+3.0,6,not routed,,1 min 6 s,global_route.rst
+grt-06,as place-09,"tree of cts-03, 0.05 on M2 and M3, 0 above",global route,207259,259536,37341,61,-53.3,-15.5,+1.8,1,not routed,,1 min 6 s,global_route.rst
+grt-07,as place-09,"tree of cts-03, 0.05 on M2, 0 above, 100 rounds",global route,207259,259481,37404,61,-65.0,-25.5,+4.0,1,not routed,,1 min 6 s,global_route.rst

@@ -1,0 +1,75 @@
+First clock tree
+================
+
+The tree was first built on the placement of run place-09 (207,259 synthesized cells, both corners
+loaded). The tree builder balances ``clk_core`` over 43,699 register pins and its timing repair runs
+after the tree in ``flow/clock_tree_done.tcl``, once the constraints have been read again with the
+tree built, so that the port delays count from the registers' mean arrival.
+
+SRAM clock gates
+----------------
+
+The 34 wrapper gates are taken off the tree before it is built and tapped onto it afterwards, onto the
+ungated tree net near the gate whose driver arrives closest to the register mean less 50 ps and the
+gate's own delay. In the first run the gates were the ICGx1 that synthesis left in the wrappers, up to
+60 um from their macro's clock pin. The macro clock pins then saw slews of 400 to 670 ps:
+
+.. code-block:: text
+
+   u_band_store.g_luma[3].u_luma.u_clock_gate.u_icg/GCLK   320.00  670.17 -350.17 (VIOLATED)
+   u_band_store.g_chroma[9].u_chroma.u_clock_gate.u_icg/GCLK  320.00  660.36 -340.36 (VIOLATED)
+
+A gate that slow took the tap search to the first levels of the tree (about 230 ps), so each gate's
+enable, launched from a register at the leaves, lost some 400 ps, and the worst setup endpoint after
+repair was a wrapper gate's ``ENA``. The gates are now sized to ICGx4 and placed beside the macro's clock
+pin, just outside the halo, before the tree is built.
+
+A second run failed in its own way. The tree now used inverter pairs, and the tap search, which
+followed buffers only, found 2 tree nets, so every gate went to the root (WNS -537 ps). The search
+now follows buffers and inverter pairs and keeps the nets of the clock's own polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner
+     - cts-01, ICGx1 in place
+     - cts-03, ICGx4 beside the pin
+   * - WNS after repair
+     - -218.1 ps
+     - -87.2 ps
+   * - TNS
+     - -81.7 ns
+     - -16.8 ns
+   * - hold (both corners)
+     - +1.8 ps
+     - +1.1 ps
+   * - register arrivals, least to most
+     - 636 to 655 ps (tree builder)
+     - 625 to 720 ps
+   * - SRAM clock pins ahead of the register mean
+     - -39 to +68 ps
+     - -46 to +69 ps (hook), 3 to 114 ps (report)
+   * - hold buffers
+     - 20,557
+     - 16,833
+   * - clock gate slew violations
+     - 34
+     - 0
+
+The figures of the hook and of the stage report differ because the hook reads arrivals midway between
+early and late, before repair, and the report reads the late arrival after repair.
+
+What is still open
+------------------
+
+- The lead of the SRAM clock pins spreads from about 0 to 110 ps, not the planned 50 ps. The tree has
+  no net near some wrappers at the arrival wanted, and the search has no delay cell to add. Hold into
+  the macros is met by the hold repair.
+- The three root gates (``u_back.u_lane_gate``, ``u_back.u_sao_gate``, ``u_egress.u_clock_gate``) are
+  clocked at about 330 ps, at the end of four levels, and the trees behind them add about 300 ps. Their
+  enables come from logic, not straight from a flop, so the hook moves no enable flop beside them
+  (FLW-0941). The RTL must give each a flop at the enable for the plan's early branch.
+- The registers behind the ports lie up to 80 ps from the mean (``u_egress.bready_flop``,
+  ``u_ingress.port_valid[4]``), against the window of 37 ps.
+- The wrapper gates' enables are checked at an early clock, so the gating checks of the SRAM wrappers
+  stay among the worst setup endpoints.
