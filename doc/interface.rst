@@ -338,7 +338,7 @@ The frame buffer then holds any subset of the writes of the pictures that were i
 Clear on ``rst_fabric_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the second ``clk_core`` edge after ``rst_fabric_n`` falls, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low, and the stitcher forgets all started writes, also in the middle of a drain. The fabric must be reset with it. ``rst_fabric_n`` resets the core domain as well, with the same effect at the links and the register port as ``rst_core_n``.
+From the second ``clk_core`` edge after ``rst_fabric_n`` falls, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low, and the stitcher forgets all started writes, also in the middle of a drain. The fabric must be reset with it. ``rst_fabric_n`` resets the core domain as well, with the same effect at the links and the register port as ``rst_core_n``. If ``rst_core_n`` is still asserted when ``rst_fabric_n`` is released, no drain follows, and ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` stay low until the core domain leaves reset.
 
 Resets
 ------

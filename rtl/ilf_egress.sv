@@ -413,11 +413,14 @@ module ilf_egress (
 
   // bready falls once a reset has nothing left to collect, so the B channel accepts
   // nothing while the logic behind it is in reset. A write can still enter the slice
-  // in the first cycles of a core reset, so bready waits four cycles first.
+  // in the first cycles of a core reset, so bready waits four cycles first. After
+  // fabric_rst no write can enter until front_clear falls, so the age starts full.
   logic [2:0] clear_age;
 
   always_ff @(posedge clk) begin
-    if (!front_clear || fabric_rst) begin
+    if (fabric_rst) begin
+      clear_age <= 3'd4;
+    end else if (!front_clear) begin
       clear_age <= 3'd0;
     end else if (!clear_age[2]) begin
       clear_age <= clear_age + 3'd1;
