@@ -68,7 +68,7 @@ module sorapiss_ilf (
   output logic [31:0]   scan_out
 );
 
-  localparam int LUMA_LANES = 4;
+  localparam int LUMA_LANES = 2;
 
   // RESET DISTRIBUTION
   // rst_core_n alone leaves the AXI slice running until it has drained, and the rest of
