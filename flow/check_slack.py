@@ -7,6 +7,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True)
 parser.add_argument("--pending", required=True)
 parser.add_argument("--stage", default="place", help="the stage whose summary line is read")
+parser.add_argument("--floor", type=float, help="only tell whether WNS is at least this many ps")
 args = parser.parse_args()
 
 summary = None
@@ -17,6 +18,10 @@ for line in open(args.report):
 if summary is None:
     sys.exit(f"check_slack: no summary line in {args.report}")
 wns, tns, hold = summary
+
+if args.floor is not None:
+    print(f"check_slack: WNS {wns:.1f} ps after {args.stage}, floor {args.floor:.1f} ps")
+    sys.exit(0 if wns >= args.floor else 1)
 
 listed = set()
 try:
