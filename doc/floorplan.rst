@@ -213,13 +213,13 @@ Scan
 After the floorplan every DFFHQN flop becomes the SDFH of the same drive, with ``scan_en`` on its SE pin.
 The first stages of the synchronizers stay plain flops, and the reset synchronizers' flops have an
 asynchronous set, which no scan flop has. After the first global placement the ``clk_core`` flops are
-cut into 31 horizontal bands of equal count, one chain each, which run east along the lower half of the
+cut into 39 horizontal bands of equal count, one chain each, which run east along the lower half of the
 band and back along the upper half, so that both ends lie near the scan pins on the west edge. The
-``clk_reg`` flops form chain 31. Since SDFH has only QN, each stage inverts the value that it shifts.
+``clk_reg`` flops form chain 39. Since SDFH has only QN, each stage inverts the value that it shifts.
 
-With 42,777 scan flops on 31 ``clk_core`` chains a chain holds up to 1,380 flops, over the limit of
-about 1,200. Chains of 1,200 would need 36 ports for ``clk_core``, and the port count is fixed by the
-interface specification, so this stands open in ``signoff/pending``.
+The first netlists had 32 scan ports, and with 42,777 scan flops on 31 ``clk_core`` chains a chain held
+up to 1,380 flops, over the limit of about 1,200. The interface now has 40 scan ports, so 39 chains of
+at most 1,200 serve up to 46,800 ``clk_core`` flops.
 
 Room for late changes
 ---------------------

@@ -116,9 +116,9 @@ Ports
      - scan shift enable, scan test mode; 0 in function
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 32
+     - 40
      - clk_core, clk_reg
-     - chains 0 to 30 on clk_core, chain 31 on clk_reg
+     - chains 0 to 38 on clk_core, chain 39 on clk_reg
 
 Ingress links
 -------------

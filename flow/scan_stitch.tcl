@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
-set core_chains 31
-set reg_chain 31
+set core_chains 39
+set reg_chain 39
 
 # CLOCK OF EACH FLOP
 # A flop belongs to the port at the root of its clock net, through clock gates, buffers and inverters.

@@ -64,8 +64,8 @@ module sorapiss_ilf (
   // SCAN
   input  logic          scan_en,
   input  logic          scan_mode,
-  input  logic [31:0]   scan_in,
-  output logic [31:0]   scan_out
+  input  logic [39:0]   scan_in,
+  output logic [39:0]   scan_out
 );
 
   localparam int LUMA_LANES = 2;

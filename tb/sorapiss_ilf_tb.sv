@@ -174,7 +174,7 @@ module sorapiss_ilf_tb;
   logic [39:0]  luma_high [2];
   int unsigned  last_progress = 0;
 
-  logic [31:0]  scan_out;
+  logic [39:0]  scan_out;
 
   // DUT
   sorapiss_ilf dut (
@@ -233,7 +233,7 @@ module sorapiss_ilf_tb;
     .reg_rdata     (reg_rdata),
     .scan_en       (1'b0),
     .scan_mode     (1'b0),
-    .scan_in       (32'd0),
+    .scan_in       (40'd0),
     .scan_out      (scan_out)
   );
 

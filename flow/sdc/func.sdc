@@ -55,10 +55,10 @@ set_output_delay {*}$at_reg -max 1800 $reg_outputs
 set_output_delay {*}$at_reg -min 0 $reg_outputs
 
 # SCAN PORTS
-# Chains 0 to 30 shift on clk_core and chain 31 on clk_reg.
+# Chains 0 to 38 shift on clk_core and chain 39 on clk_reg.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 31} {incr chain} {
+for {set chain 0} {$chain < 39} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -68,10 +68,10 @@ set_input_delay {*}$at_core -max 200 $core_scan_in
 set_input_delay {*}$at_core -min 0 $core_scan_in
 set_output_delay {*}$at_core -max 200 $core_scan_out
 set_output_delay {*}$at_core -min 0 $core_scan_out
-set_input_delay {*}$at_reg -max 1000 [get_ports {scan_in[31]}]
-set_input_delay {*}$at_reg -min 0 [get_ports {scan_in[31]}]
-set_output_delay {*}$at_reg -max 1000 [get_ports {scan_out[31]}]
-set_output_delay {*}$at_reg -min 0 [get_ports {scan_out[31]}]
+set_input_delay {*}$at_reg -max 1000 [get_ports {scan_in[39]}]
+set_input_delay {*}$at_reg -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$at_reg -max 1000 [get_ports {scan_out[39]}]
+set_output_delay {*}$at_reg -min 0 [get_ports {scan_out[39]}]
 
 # RESETS
 set reset_ports [get_ports {rst_core_n rst_reg_n rst_fabric_n}]

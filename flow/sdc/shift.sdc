@@ -29,10 +29,10 @@ set at_core [at_mean_arrival clk_core]
 set at_reg [at_mean_arrival clk_reg]
 
 # SCAN PORTS
-# Chains 0 to 30 shift on clk_core and chain 31 on clk_reg.
+# Chains 0 to 38 shift on clk_core and chain 39 on clk_reg.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 31} {incr chain} {
+for {set chain 0} {$chain < 39} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -42,10 +42,10 @@ set_input_delay {*}$at_core -max 1000 $core_scan_in
 set_input_delay {*}$at_core -min 0 $core_scan_in
 set_output_delay {*}$at_core -max 1000 $core_scan_out
 set_output_delay {*}$at_core -min 0 $core_scan_out
-set_input_delay {*}$at_reg -max 1000 [get_ports {scan_in[31]}]
-set_input_delay {*}$at_reg -min 0 [get_ports {scan_in[31]}]
-set_output_delay {*}$at_reg -max 1000 [get_ports {scan_out[31]}]
-set_output_delay {*}$at_reg -min 0 [get_ports {scan_out[31]}]
+set_input_delay {*}$at_reg -max 1000 [get_ports {scan_in[39]}]
+set_input_delay {*}$at_reg -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$at_reg -max 1000 [get_ports {scan_out[39]}]
+set_output_delay {*}$at_reg -min 0 [get_ports {scan_out[39]}]
 
 # FUNCTIONAL PORTS
 set core_inputs [get_ports {ing*_valid ing*_data[*] axi_awready axi_wready axi_bvalid axi_bid[*] axi_bresp[*]}]
