@@ -109,7 +109,9 @@ module ilf_band_store (
     end
   endfunction
 
-  logic          advance;
+  logic          advance;        // read stage, macros and both read-mux stages
+  logic          beat_free;      // beat register takes a beat or a bubble
+  logic          m2_leave;       // second stage hands on its step
   stream_state_t state;
 
   // CURRENT SEGMENT
@@ -665,12 +667,30 @@ module ilf_band_store (
   logic [121:0]  m2_side0;
   logic [121:0]  m2_side1;
   logic [59:0]   m2_chroma;
+  logic          m2_beat;
+  logic          m2_beat_next;
+
+  always_comb begin
+    if (advance) begin
+      m2_beat_next = m1_tag.luma | m1_tag.chroma_done;
+    end else if (beat_free) begin
+      m2_beat_next = 1'b0;
+    end else begin
+      m2_beat_next = m2_beat;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       m2_tag <= '0;
-    end else if (advance) begin
-      m2_tag <= m1_tag;
+      m2_beat <= 1'b0;
+    end else begin
+      m2_beat <= m2_beat_next;
+      if (advance) begin
+        m2_tag <= m1_tag;
+      end else if (beat_free) begin
+        m2_tag <= '0;
+      end
     end
   end
 
@@ -715,7 +735,7 @@ module ilf_band_store (
       seg_valid <= 1'b0;
       seg_sent <= 1'b0;
     end else begin
-      if (advance & m2_tag.desc) begin
+      if (m2_leave & m2_tag.desc) begin
         seg_valid <= 1'b1;
       end else if (seg_ready) begin
         seg_valid <= 1'b0;
@@ -734,12 +754,27 @@ module ilf_band_store (
   // BEAT REGISTER
   // A beat that holds carry rows of the next segment is copied into the carry banks,
   // luma first, before it is offered, so the beat cannot move during the copy.
+  // The stages ahead advance only when the second stage holds no beat or the beat
+  // register is empty, so row ready reaches the beat register and the second stage's
+  // tag but never the macro pins. A beat that leaves on row ready empties the second stage.
+  // The hold is its own flop, away from the beat register, to drive the wide fanout.
   logic beat_valid;
-  logic m2_beat;
+  logic beat_valid_next;
+  logic front_hold;
 
-  assign m2_beat   = m2_tag.luma | m2_tag.chroma_done;
-  assign row_valid = beat_valid & seg_sent & ~copy_write;
-  assign advance   = ~beat_valid | (row_valid & row_ready);
+  assign row_valid       = beat_valid & seg_sent & ~copy_write;
+  assign beat_free       = ~beat_valid | (row_valid & row_ready);
+  assign beat_valid_next = beat_free ? m2_beat : beat_valid;
+  assign advance         = ~front_hold;
+  assign m2_leave        = advance | beat_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      front_hold <= 1'b0;
+    end else begin
+      front_hold <= m2_beat_next & beat_valid_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -749,8 +784,8 @@ module ilf_band_store (
       row_last <= 1'b0;
       copy_luma_pending <= 1'b0;
       copy_chroma_pending <= 1'b0;
-    end else if (advance) begin
-      beat_valid <= m2_beat;
+    end else if (beat_free) begin
+      beat_valid <= beat_valid_next;
       row_luma_valid <= m2_tag.luma;
       row_chroma_valid <= m2_tag.chroma_done;
       row_last <= m2_tag.last;
@@ -765,12 +800,14 @@ module ilf_band_store (
 
   // Beat fields load through their own clock gates: the luma row, and each quarter of
   // the chroma row (Cb and Cr of either side), which a carry row fills at once.
+  // Quarters 1 and 2 come in steps without a beat and may load while a luma-only beat
+  // waits. Its chroma fields are not valid, so the beat does not change.
   logic       luma_clk;
   logic [3:0] quarter_clk;
 
   ilf_clock_gate u_luma_gate (
     .clk     (clk),
-    .en      (advance & m2_tag.luma),
+    .en      (beat_free & m2_tag.luma),
     .test_en (test_en),
     .gclk    (luma_clk)
   );
@@ -795,7 +832,7 @@ module ilf_band_store (
 
     ilf_clock_gate u_quarter_gate (
       .clk     (clk),
-      .en      (advance & (m2_tag.chroma_carry | (m2_tag.chroma_part & (m2_tag.quarter == 2'(q))))),
+      .en      (m2_leave & (m2_tag.chroma_carry | (m2_tag.chroma_part & (m2_tag.quarter == 2'(q))))),
       .test_en (test_en),
       .gclk    (quarter_clk[q])
     );

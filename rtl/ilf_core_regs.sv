@@ -87,13 +87,14 @@ module ilf_core_regs (
 
   // REQUEST CAPTURE
   // The address and data were held by the register end before the toggle moved, so
-  // they are taken here on the synchronized edge of the toggle.
+  // they are taken here on the synchronized edge of the toggle. The address is decoded
+  // on the way in, which leaves one gate between the capture and every register.
   logic        req_sync;
   logic        req_seen;
   logic        req_edge;
   logic        access;
   logic        access_we;
-  logic [15:2] access_addr;
+  logic [63:0] access_word;      // one-hot, zero outside 0x0100 to 0x01FF
   logic [31:0] access_wdata;
 
   ilf_sync u_req_sync (
@@ -118,23 +119,15 @@ module ilf_core_regs (
   always_ff @(posedge clk) begin
     if (req_edge) begin
       access_we    <= hold_we;
-      access_addr  <= hold_addr;
+      access_word  <= (hold_addr[15:8] == 8'h01) ? 64'd1 << hold_addr[7:2] : 64'd0;
       access_wdata <= hold_wdata;
     end
   end
 
   // DECODE
-  logic       in_map;
-  logic [5:0] word;
-  logic       write;
-
-  assign in_map = access_addr[15:8] == 8'h01;
-  assign word   = access_addr[7:2];
-  assign write  = access & access_we & in_map;
-
   logic [63:0] write_word;
 
-  assign write_word = write ? 64'd1 << word : 64'd0;
+  assign write_word = {64{access & access_we}} & access_word;
 
   // CONFIGURATION REGISTERS
   logic [3:0]       credit_field;
@@ -295,44 +288,33 @@ module ilf_core_regs (
 
   always_comb begin
     rdata = '0;
-    if (in_map) begin
-      case (word)
-        A_CTRL:              rdata = {31'd0, run};
-        A_LINK_EN:           rdata = {24'd0, link_en};
-        A_CREDIT_INIT:       rdata = {28'd0, credit_field};
-        A_PIC_SIZE:          rdata = {9'd0, pic_height, 9'd0, pic_width};
-        A_TILES:             rdata = {25'd0, tile_rows_m1, 1'b0, tile_cols_m1};
-        A_STRIDE:            rdata = {12'd0, stride[19:5], 5'd0};
-        A_Y_BASE0:           rdata = {y_base0[31:5], 5'd0};
-        A_Y_BASE0 + 6'd1:    rdata = {24'd0, y_base0[39:32]};
-        A_C_BASE0:           rdata = {c_base0[31:5], 5'd0};
-        A_C_BASE0 + 6'd1:    rdata = {24'd0, c_base0[39:32]};
-        A_Y_BASE1:           rdata = {y_base1[31:5], 5'd0};
-        A_Y_BASE1 + 6'd1:    rdata = {24'd0, y_base1[39:32]};
-        A_C_BASE1:           rdata = {c_base1[31:5], 5'd0};
-        A_C_BASE1 + 6'd1:    rdata = {24'd0, c_base1[39:32]};
-        A_PIC_CTRL:          rdata = {31'd0, pic_alf_on[0]};
-        A_PIC_CTRL + 6'd1:   rdata = {31'd0, pic_alf_on[1]};
-        A_COEF_STATE:        rdata = {30'd0, coef_loaded};
-        A_COEF_ADDR:         rdata = {23'd0, coef_addr};
-        A_COEF_DATA:         rdata = coef_data[0];
-        A_COEF_DATA + 6'd1:  rdata = coef_data[1];
-        A_COEF_DATA + 6'd2:  rdata = coef_data[2];
-        A_COEF_DATA + 6'd3:  rdata = coef_data[3];
-        A_STATUS:            rdata = {26'd0, oldest_tag, status_slots, status_busy};
-        A_ERR:               rdata = {21'd0, err};
-        A_PIC_DONE:          rdata = {16'd0, pic_done};
-        default: begin
-          for (int i = 0; i < 7; i++) begin
-            if (word == A_COL_BD + 6'(i)) begin
-              rdata = {26'd0, col_bd[i]};
-            end
-            if (word == A_ROW_BD + 6'(i)) begin
-              rdata = {26'd0, row_bd[i]};
-            end
-          end
-        end
-      endcase
+    rdata = rdata | ({32{access_word[A_CTRL]}} & {31'd0, run});
+    rdata = rdata | ({32{access_word[A_LINK_EN]}} & {24'd0, link_en});
+    rdata = rdata | ({32{access_word[A_CREDIT_INIT]}} & {28'd0, credit_field});
+    rdata = rdata | ({32{access_word[A_PIC_SIZE]}} & {9'd0, pic_height, 9'd0, pic_width});
+    rdata = rdata | ({32{access_word[A_TILES]}} & {25'd0, tile_rows_m1, 1'b0, tile_cols_m1});
+    rdata = rdata | ({32{access_word[A_STRIDE]}} & {12'd0, stride[19:5], 5'd0});
+    rdata = rdata | ({32{access_word[A_Y_BASE0]}} & {y_base0[31:5], 5'd0});
+    rdata = rdata | ({32{access_word[A_Y_BASE0 + 6'd1]}} & {24'd0, y_base0[39:32]});
+    rdata = rdata | ({32{access_word[A_C_BASE0]}} & {c_base0[31:5], 5'd0});
+    rdata = rdata | ({32{access_word[A_C_BASE0 + 6'd1]}} & {24'd0, c_base0[39:32]});
+    rdata = rdata | ({32{access_word[A_Y_BASE1]}} & {y_base1[31:5], 5'd0});
+    rdata = rdata | ({32{access_word[A_Y_BASE1 + 6'd1]}} & {24'd0, y_base1[39:32]});
+    rdata = rdata | ({32{access_word[A_C_BASE1]}} & {c_base1[31:5], 5'd0});
+    rdata = rdata | ({32{access_word[A_C_BASE1 + 6'd1]}} & {24'd0, c_base1[39:32]});
+    rdata = rdata | ({32{access_word[A_PIC_CTRL]}} & {31'd0, pic_alf_on[0]});
+    rdata = rdata | ({32{access_word[A_PIC_CTRL + 6'd1]}} & {31'd0, pic_alf_on[1]});
+    rdata = rdata | ({32{access_word[A_COEF_STATE]}} & {30'd0, coef_loaded});
+    rdata = rdata | ({32{access_word[A_COEF_ADDR]}} & {23'd0, coef_addr});
+    for (int i = 0; i < 4; i++) begin
+      rdata = rdata | ({32{access_word[A_COEF_DATA + 6'(i)]}} & coef_data[i]);
+    end
+    rdata = rdata | ({32{access_word[A_STATUS]}} & {26'd0, oldest_tag, status_slots, status_busy});
+    rdata = rdata | ({32{access_word[A_ERR]}} & {21'd0, err});
+    rdata = rdata | ({32{access_word[A_PIC_DONE]}} & {16'd0, pic_done});
+    for (int i = 0; i < 7; i++) begin
+      rdata = rdata | ({32{access_word[A_COL_BD + 6'(i)]}} & {26'd0, col_bd[i]});
+      rdata = rdata | ({32{access_word[A_ROW_BD + 6'(i)]}} & {26'd0, row_bd[i]});
     end
   end
 
