@@ -64,10 +64,34 @@ foreach inst [$block getInsts] {
   if {$out_net eq "NULL" || [llength [$out_net getITerms]] <= 1000} {
     continue
   }
+  # The flop has only an inverted output, so the enable may reach the gate through inverters or
+  # buffers; these move beside the gate with the flop.
   set enable_flop ""
-  foreach iterm [[[$inst findITerm ENA] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-      set enable_flop [$iterm getInst]
+  set between {}
+  set net [[$inst findITerm ENA] getNet]
+  for {set depth 0} {$depth < 4 && $enable_flop eq "" && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      set enable_flop $driver
+    } elseif {[regexp {^(INV|BUF|HB)} $master]} {
+      lappend between $driver
+      set net "NULL"
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    } else {
+      break
     }
   }
   lappend ::root_gates [list [$inst getName] [expr {$enable_flop eq "" ? "" : [$enable_flop getName]}]]
@@ -78,6 +102,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   $enable_flop setLocation [$box xMax] [$box yMin]
   $enable_flop setPlacementStatus PLACED
+  foreach cell $between {
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+  }
   utl::info FLW 942 "root gate [$inst getName], [llength [$out_net getITerms]] pins, enable flop [$enable_flop getName] beside it"
 }
 detailed_placement

@@ -73,3 +73,48 @@ What is still open
   ``u_ingress.port_valid[4]``), against the window of 37 ps.
 - The wrapper gates' enables are checked at an early clock, so the gating checks of the SRAM wrappers
   stay among the worst setup endpoints.
+
+Root gate enables
+-----------------
+
+The hook found no flop at the enables of the three root gates (FLW-0941). The RTL does give each a
+flop, but DFFHQN has only an inverted output, so synthesis puts an inverter between the flop and the
+gate's ENA pin, and the hook only looked at the net's driver. It now walks back through up to three
+inverters or buffers to the flop and moves the flop and those cells beside the gate, so the flop joins
+the gate's early branch after the tree (FLW-0942, FLW-0953). In cts-04 the three enable flops sit at
+about 320 ps, the gates' own arrival, where before the lane gate's enable was launched at 805 ps and
+checked at 310 ps (473.7 ps of setup skew, the worst path of the tree stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts of the two-lane netlist before
+     - cts-04
+     - grt-08
+   * - WNS
+     - -123.7 ps
+     - -158.5 ps
+     - -53.2 ps
+   * - TNS
+     - -63.7 ns
+     - -41.2 ns
+     - -13.0 ns
+   * - hold
+     - +1.7 ps
+     - +2.2 ps
+     - -2.3 ps
+   * - global route overflow
+     - 1 track
+     - 
+     - 0
+
+The netlist before is that of place-10, cts-04 and grt-08 are on place-11, which also carries the
+band store and register fixes. The worst endpoints of cts-04 are the lanes' and the ingress heads'
+RTL paths. After global routing the worst are link inputs (``ing2_data[11]`` to
+``u_ingress.port_data[267]``, -53.2 ps). Their registers are clocked 17 ps before the mean arrival at
+the slow corner and about 100 ps after it at the fast corner, since the mean is set by the 21,000
+registers behind the lane gate, whose tree is mostly cell delay and scales more between the corners
+than the wire-heavy branches to the ports. The hold repair fills the 100 ps at the fast corner with
+buffers on the inputs, and those cost setup at the slow corner. Two inputs still miss hold by up to
+2.3 ps.
