@@ -21,3 +21,7 @@ grt-03,as place-09,"tree of cts-03, adjustment 0.15 on M2 to M4, 0 above",global
 grt-05,as place-09,"tree of cts-03, 0.10 on M2 and M3, 0 above",global route,207259,259340,37334,61,-60.3,-21.4,+3.0,6,not routed,,1 min 6 s,global_route.rst
 grt-06,as place-09,"tree of cts-03, 0.05 on M2 and M3, 0 above",global route,207259,259536,37341,61,-53.3,-15.5,+1.8,1,not routed,,1 min 6 s,global_route.rst
 grt-07,as place-09,"tree of cts-03, 0.05 on M2, 0 above, 100 rounds",global route,207259,259481,37404,61,-65.0,-25.5,+4.0,1,not routed,,1 min 6 s,global_route.rst
+place-10,two luma lanes,as place-09,placement,185296,208321,31557,59,-207.8,-54.6,+18.6 (ideal clocks),not routed,not routed,8.1,1 min 37 s,lane_count.rst
+place-11,"two lanes, 40 scan chains, band store and core register fixes",as place-10,placement,184178,208079,31528,59,-264.4,-29.6,+20.4 (ideal clocks),not routed,not routed,8.1,3 min (4 threads),clock_tree.rst
+cts-04,as place-11,"cts-03, enable flops of the root gates found through their inverters",clock tree,184178,228518,33619,60,-158.5,-41.2,+2.2,not routed,not routed,,2 min (4 threads),clock_tree.rst
+grt-08,as place-11,tree of cts-04,global route,184178,236609,34399,61,-53.2,-13.0,-2.3,0,not routed,,2 min (4 threads),clock_tree.rst
