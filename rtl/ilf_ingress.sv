@@ -79,93 +79,106 @@ module ilf_ingress (
   end
 
   // TILE OF EACH LINK
-  // The geometry only changes while the stitcher is idle, so these are kept in flops.
+  // The geometry only changes while the stitcher is idle, so these are kept in flops and
+  // settle over two cycles. The bounds of each tile take bit 6 when the tile has no
+  // boundary on that side; that start never equals a CTU index and that end lies past
+  // every one.
   logic [LINKS-1:0][2:0] link_col;
   logic [LINKS-1:0][2:0] link_row;
   logic [LINKS-1:0]      link_used;
-  logic [6:0]            col_used;
-  logic [6:0]            row_used;
+  logic [LINKS-1:0][6:0] col_start;
+  logic [LINKS-1:0][6:0] col_end;
+  logic [LINKS-1:0][6:0] row_start;
+  logic [LINKS-1:0][6:0] row_end;
+  logic [6:0]            width;
+  logic [6:0]            height;
+  logic [7:0][5:0]       col_line;
+  logic [7:0][5:0]       row_line;
+
+  assign col_line = {6'd0, col_bd};
+  assign row_line = {6'd0, row_bd};
 
   always_ff @(posedge clk) begin
+    width  <= pic_width;
+    height <= pic_height;
     for (int k = 0; k < LINKS; k++) begin
       link_col[k]  <= 3'(k % (32'(tile_cols_m1) + 1));
       link_row[k]  <= 3'(k / (32'(tile_cols_m1) + 1));
-      link_used[k] <= k < (32'(tile_cols_m1) + 1) * (32'(tile_rows_m1) + 1);
-    end
-    for (int i = 0; i < 7; i++) begin
-      col_used[i] <= i < 32'(tile_cols_m1);
-      row_used[i] <= i < 32'(tile_rows_m1);
+      link_used[k] <= link_row[k] <= tile_rows_m1;
+      if (link_col[k] == 3'd0) begin
+        col_start[k] <= 7'h40;
+      end else begin
+        col_start[k] <= {1'b0, col_line[link_col[k] - 3'd1]};
+      end
+      if (link_col[k] == tile_cols_m1) begin
+        col_end[k] <= 7'h40;
+      end else begin
+        col_end[k] <= {1'b0, col_line[link_col[k]]};
+      end
+      if (link_row[k] == 3'd0) begin
+        row_start[k] <= 7'h40;
+      end else begin
+        row_start[k] <= {1'b0, row_line[link_row[k] - 3'd1]};
+      end
+      if (link_row[k] == tile_rows_m1) begin
+        row_end[k] <= 7'h40;
+      end else begin
+        row_end[k] <= {1'b0, row_line[link_row[k]]};
+      end
     end
   end
 
   // HEADER CHECK
   // Every word is checked as if it were a header before it is stored, and the result
   // travels with it. The segment must exist in the configured picture and the side
-  // must lie in the tile of the link.
-  logic [LINKS-1:0] foreign;
+  // must lie in the tile of the link. The boundary lists rise strictly, so a CTU lies
+  // in the tile exactly when it is within the tile's bounds, and a side's boundary is
+  // the tile's start or end edge.
+  logic [LINKS-1:0] header_ok;
 
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
       logic       side_bit;
       logic       orient_bit;
       logic [2:0] boundary;
-      logic [5:0] ctu_x;
-      logic [5:0] ctu_y;
-      logic       boundary_ok;
-      logic       on_boundary;
-      logic       in_picture;
-      logic [2:0] side_col;
-      logic [2:0] side_row;
-      logic [2:0] col_count;
-      logic [2:0] row_count;
-      logic [7:0][5:0] col_line;
-      logic [7:0][5:0] row_line;
+      logic [6:0] ctu_x;
+      logic [6:0] ctu_y;
+      logic       vertical_ok;
+      logic       horizontal_ok;
+      logic       kind_header;
 
       side_bit   = port_data[k][11];
       orient_bit = port_data[k][12];
       boundary   = port_data[k][15:13];
-      ctu_x      = port_data[k][21:16];
-      ctu_y      = port_data[k][27:22];
+      ctu_x      = {1'b0, port_data[k][21:16]};
+      ctu_y      = {1'b0, port_data[k][27:22]};
 
-      col_line = {6'd0, col_bd};
-      row_line = {6'd0, row_bd};
-      col_count = '0;
-      row_count = '0;
-      for (int i = 0; i < 7; i++) begin
-        col_count = col_count + 3'(col_used[i] & (col_bd[i] <= ctu_x));
-        row_count = row_count + 3'(row_used[i] & (row_bd[i] <= ctu_y));
-      end
+      vertical_ok = (boundary + 3'(side_bit) == link_col[k]) &
+                    (side_bit ? ctu_x == col_start[k] : ctu_x == col_end[k]) &
+                    (row_start[k][6] | (ctu_y >= row_start[k])) & (ctu_y < row_end[k]) &
+                    (ctu_y < height);
+      horizontal_ok = (boundary + 3'(side_bit) == link_row[k]) &
+                      (side_bit ? ctu_y == row_start[k] : ctu_y == row_end[k]) &
+                      (col_start[k][6] | (ctu_x >= col_start[k])) & (ctu_x < col_end[k]) &
+                      (ctu_x < width);
+      kind_header = (port_data[k][127:120] == 8'h10);
 
-      if (orient_bit) begin
-        boundary_ok = boundary < tile_rows_m1;
-        on_boundary = ctu_y == row_line[boundary];
-        in_picture  = {1'b0, ctu_x} < pic_width;
-        side_row    = boundary + 3'(side_bit);
-        side_col    = col_count;
-      end else begin
-        boundary_ok = boundary < tile_cols_m1;
-        on_boundary = ctu_x == col_line[boundary];
-        in_picture  = {1'b0, ctu_y} < pic_height;
-        side_col    = boundary + 3'(side_bit);
-        side_row    = row_count;
-      end
-
-      foreign[k] = ~(link_used[k] & boundary_ok & on_boundary & in_picture &
-                     (side_col == link_col[k]) & (side_row == link_row[k]));
+      header_ok[k] = link_used[k] & kind_header & (orient_bit ? horizontal_ok : vertical_ok);
     end
   end
 
   // FIFO STORAGE
-  // A word is kept as its kind and payload, with the header check in bit 124. Bits
-  // 123:120 must be zero, so a word that has any of them set is stored with kind 15,
-  // which matches no packet position. The head register holds the oldest word and feeds
-  // the crossbar, and seven entries behind it hold the rest, so a link holds 8 words.
-  // A word goes straight into an empty head, which keeps the latency of the old FIFO.
+  // A word is kept as its kind and payload, with bit 124 set unless it is a header that
+  // passed the check. Bits 123:120 must be zero, so a word that has any of them set is
+  // stored with kind 15, which matches no packet position. The head register holds the
+  // oldest word and feeds the crossbar, and seven entries behind it hold the rest, so a
+  // link holds 8 words. A word goes straight into an empty head, which keeps the
+  // latency of the old FIFO.
   localparam int ENTRIES = 7;
 
   logic [LINKS-1:0][ENTRIES-1:0][124:0] fifo_word;
   logic [LINKS-1:0][2:0]        write_ptr;
-  logic [LINKS-1:0][2:0]        read_ptr;
+  logic [LINKS-1:0][ENTRIES-1:0] read_ptr;      // one-hot
   logic [LINKS-1:0][3:0]        fill;            // words held, head included
   logic [LINKS-1:0][2:0]        queued;          // words in the entries
   logic [LINKS-1:0]             fifo_full;
@@ -181,9 +194,10 @@ module ilf_ingress (
 
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
-      fifo_full[k] = fill[k][3];
+      fill[k] = {1'b0, queued[k]} + {3'd0, head_valid[k]};
+      fifo_full[k] = (queued[k] == 3'(ENTRIES)) & head_valid[k];
       fifo_push[k] = port_valid[k] & ~fifo_full[k];
-      stored_word[k][124] = foreign[k];
+      stored_word[k][124] = ~header_ok[k];
       stored_word[k][119:0] = port_data[k][119:0];
       if (|port_data[k][123:120]) begin
         stored_word[k][123:120] = 4'hF;
@@ -233,15 +247,14 @@ module ilf_ingress (
     logic [124:0] entry_head;
 
     always_comb begin
-      entry_head = fifo_word[k][0];
-      for (int i = 1; i < ENTRIES; i++) begin
-        if (read_ptr[k] == 3'(i)) begin
-          entry_head = fifo_word[k][i];
-        end
+      entry_head = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_head = entry_head | ({125{read_ptr[k][i]}} & fifo_word[k][i]);
       end
     end
 
-    assign head_next = head_bypass[k] ? stored_word[k] : entry_head;
+    // The head gate stays shut when nothing loads, so the select needs no pop.
+    assign head_next = (queued[k] == 3'd0) ? stored_word[k] : entry_head;
 
     always_ff @(posedge head_clk) begin
       head_q <= head_next;
@@ -257,8 +270,7 @@ module ilf_ingress (
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr  <= '0;
-      read_ptr   <= '0;
-      fill       <= '0;
+      read_ptr   <= {LINKS{7'd1}};
       queued     <= '0;
       head_valid <= '0;
     end else begin
@@ -267,7 +279,7 @@ module ilf_ingress (
           write_ptr[k] <= wrap_next(write_ptr[k]);
         end
         if (entry_take[k]) begin
-          read_ptr[k] <= wrap_next(read_ptr[k]);
+          read_ptr[k] <= {read_ptr[k][ENTRIES-2:0], read_ptr[k][ENTRIES-1]};
         end
         if (entry_store[k] & ~entry_take[k]) begin
           queued[k] <= queued[k] + 3'd1;
@@ -275,11 +287,6 @@ module ilf_ingress (
           queued[k] <= queued[k] - 3'd1;
         end
         head_valid[k] <= head_load[k] | (head_valid[k] & ~fifo_pop[k]);
-        if (fifo_push[k] & ~fifo_pop[k]) begin
-          fill[k] <= fill[k] + 4'd1;
-        end else if (~fifo_push[k] & fifo_pop[k]) begin
-          fill[k] <= fill[k] - 4'd1;
-        end
       end
     end
   end
@@ -287,15 +294,17 @@ module ilf_ingress (
   // CREDITS
   // The core may hold at most the granted count less the words still in the FIFO,
   // so a credit leaves whenever that sum is below the count. The same rule makes the
-  // initial grant when the link is enabled, one pulse a cycle.
+  // initial grant when the link is enabled, one pulse a cycle. The pins have their own
+  // copy of the credit flops, so those can be placed beside them.
   logic [LINKS-1:0][3:0] credit_limit;
   logic [LINKS-1:0][3:0] held;
   logic [LINKS-1:0]      credit_next;
   logic [LINKS-1:0][4:0] committed;
+  logic [LINKS-1:0]      credit_sent;
 
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
-      committed[k] = {1'b0, held[k]} + {1'b0, fill[k]} + {4'd0, link_credit[k]};
+      committed[k] = {1'b0, held[k]} + {1'b0, fill[k]} + {4'd0, credit_sent[k]};
       credit_next[k] = link_on[k] & (committed[k] < {1'b0, credit_limit[k]});
     end
   end
@@ -305,17 +314,19 @@ module ilf_ingress (
       link_on      <= '0;
       credit_limit <= '0;
       link_credit  <= '0;
+      credit_sent  <= '0;
       held         <= '0;
     end else begin
       link_on     <= link_en & ~{LINKS{link_stop}};
       link_credit <= credit_next & ~{LINKS{link_stop}};
+      credit_sent <= credit_next & ~{LINKS{link_stop}};
       for (int k = 0; k < LINKS; k++) begin
         if (link_en[k] & ~link_on[k]) begin
           credit_limit[k] <= credit_init;
         end
-        if (link_credit[k] & ~port_valid[k]) begin
+        if (credit_sent[k] & ~port_valid[k]) begin
           held[k] <= held[k] + 4'd1;
-        end else if (~link_credit[k] & port_valid[k] & (held[k] != 4'd0)) begin
+        end else if (~credit_sent[k] & port_valid[k] & (held[k] != 4'd0)) begin
           held[k] <= held[k] - 4'd1;
         end
       end
@@ -344,6 +355,7 @@ module ilf_ingress (
   logic [LINKS-1:0][3:0]   slot;
   logic [LINKS-1:0][9:0]   slot_bank;           // chroma bank, and luma bank of side 0
   logic [LINKS-1:0][9:0]   luma_bank;           // luma bank of this side
+  logic [LINKS-1:0][3:0]   luma_slot;           // its index
   logic [LINKS-1:0]        fifo_ready;
   logic [LINKS-1:0]        at_header;
   logic [LINKS-1:0]        last_word;
@@ -362,7 +374,6 @@ module ilf_ingress (
       last_word[k] = (position[k] == POS_DATA) & (row[k] == 6'd63) & (quarter[k] == 2'd3);
 
       case (position[k])
-        POS_HEADER: expected_kind[k] = 4'd1;
         POS_SAO:    expected_kind[k] = 4'd2;
         POS_ALF:    expected_kind[k] = 4'd3;
         default:    expected_kind[k] = quarter[k][1] ? 4'd5 + {3'd0, quarter[k][0]} : 4'd4;
@@ -396,9 +407,9 @@ module ilf_ingress (
         default: dest_addr[k] = {3'd0, slot[k], side[k]};
       endcase
 
-      hdr_req[k] = fifo_ready[k] & at_header[k] & kind_ok[k] & ~head_word[k][124];
+      hdr_req[k] = fifo_ready[k] & at_header[k] & ~head_word[k][124];
       hdr_info[k] = head_word[k][27:0];
-      header_drop[k] = fifo_ready[k] & at_header[k] & (~kind_ok[k] | head_word[k][124]);
+      header_drop[k] = fifo_ready[k] & at_header[k] & head_word[k][124];
     end
   end
 
@@ -425,6 +436,7 @@ module ilf_ingress (
       slot      <= '0;
       slot_bank <= '0;
       luma_bank <= '0;
+      luma_slot <= '0;
     end else begin
       for (int k = 0; k < LINKS; k++) begin
         if (header_pop[k]) begin
@@ -434,8 +446,10 @@ module ilf_ingress (
           slot_bank[k] <= grant_bank0;
           if (head_word[k][11]) begin
             luma_bank[k] <= grant_bank1;
+            luma_slot[k] <= (hdr_slot == 4'd9) ? 4'd0 : hdr_slot + 4'd1;
           end else begin
             luma_bank[k] <= grant_bank0;
+            luma_slot[k] <= hdr_slot;
           end
         end else if (data_pop[k]) begin
           if (position[k] != POS_DATA) begin
@@ -454,24 +468,31 @@ module ilf_ingress (
     end
   end
 
-  // Words inside a packet are placed by position even when their kind disagrees.
+  // Words inside a packet are placed by position even when their kind disagrees. Each
+  // link flags its own error first, so the pulse comes a cycle later.
+  logic [LINKS-1:0] link_error;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      link_error <= '0;
       header_error <= 1'b0;
     end else begin
-      header_error <= |(header_drop | (data_pop & ~kind_ok));
+      link_error <= header_drop | (data_pop & ~kind_ok);
+      header_error <= |link_error;
     end
   end
 
   // CROSSBAR
   // Each destination takes the lowest requesting link. Its register may be refilled
   // when it is empty, or when no stream read waits at the bank, since the held word
-  // is then written in this cycle.
+  // is then written in this cycle. The data and address follow the lowest request
+  // alone, because the destination gate holds the register while it is not open.
   logic [DESTS-1:0]             xbar_valid;
   logic [DESTS-1:0]             xbar_accept;
   logic [DESTS-1:0]             xbar_busy;
   logic [DESTS-1:0]             xbar_open;
   logic [DESTS-1:0][LINKS-1:0]  request;
+  logic [DESTS-1:0][LINKS-1:0]  select;
   logic [DESTS-1:0][LINKS-1:0]  grant;
   logic [DESTS-1:0]             xbar_load;
   logic [DESTS-1:0][7:0]        xbar_addr_next;
@@ -491,20 +512,45 @@ module ilf_ingress (
       for (int k = 0; k < LINKS; k++) begin
         request[d][k] = dest[k][d];
       end
-      grant[d] = request[d] & ~(request[d] - 8'd1) & {LINKS{xbar_open[d]}};
+      select[d] = request[d] & ~(request[d] - 8'd1);
+      grant[d] = select[d] & {LINKS{xbar_open[d]}};
       xbar_load[d] = |grant[d];
       xbar_addr_next[d] = '0;
       xbar_data_next[d] = '0;
       for (int k = 0; k < LINKS; k++) begin
-        xbar_addr_next[d] = xbar_addr_next[d] | ({8{grant[d][k]}} & dest_addr[k]);
-        xbar_data_next[d] = xbar_data_next[d] | ({120{grant[d][k]}} & head_word[k][119:0]);
+        xbar_addr_next[d] = xbar_addr_next[d] | ({8{select[d][k]}} & dest_addr[k]);
+        xbar_data_next[d] = xbar_data_next[d] | ({120{select[d][k]}} & head_word[k][119:0]);
       end
     end
+  end
+
+  // POP
+  // A link wants one destination at most, so it pops when that one is open and no lower
+  // link wants it too. The links compare their slots for this instead of waiting for the
+  // grants, which keeps the FIFO pointers off the arbiters.
+  logic [LINKS-1:0] want_sao;
+  logic [LINKS-1:0] want_alf;
+  logic [LINKS-1:0] want_luma;
+  logic [LINKS-1:0] want_chroma;
+  logic [LINKS-1:0] dest_open;
+  logic [LINKS-1:0] blocked;
+
+  always_comb begin
     for (int k = 0; k < LINKS; k++) begin
-      data_pop[k] = 1'b0;
-      for (int d = 0; d < DESTS; d++) begin
-        data_pop[k] = data_pop[k] | grant[d][k];
+      want_sao[k]    = fifo_ready[k] & (position[k] == POS_SAO);
+      want_alf[k]    = fifo_ready[k] & (position[k] == POS_ALF);
+      want_luma[k]   = fifo_ready[k] & (position[k] == POS_DATA) & ~quarter[k][1];
+      want_chroma[k] = fifo_ready[k] & (position[k] == POS_DATA) & quarter[k][1];
+      dest_open[k] = (want_sao[k] & xbar_open[20]) | (want_alf[k] & xbar_open[21]) |
+                     (want_luma[k] & |(luma_bank[k] & xbar_open[9:0])) |
+                     (want_chroma[k] & |(slot_bank[k] & xbar_open[19:10]));
+      blocked[k] = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        blocked[k] = blocked[k] | (want_sao[j] & want_sao[k]) | (want_alf[j] & want_alf[k]) |
+                     (want_luma[j] & want_luma[k] & (luma_slot[j] == luma_slot[k])) |
+                     (want_chroma[j] & want_chroma[k] & (slot[j] == slot[k]));
       end
+      data_pop[k] = dest_open[k] & ~blocked[k];
     end
   end
 
@@ -579,6 +625,8 @@ module ilf_ingress (
   assign alf_wr_data    = alf_data;
 
   // SIDE COMPLETION
+  // The last word of a side goes to the chroma bank of its slot, so its grant there
+  // marks the pop.
   always_ff @(posedge clk) begin
     if (rst) begin
       side_done <= '0;
@@ -586,7 +634,7 @@ module ilf_ingress (
       side_done <= '0;
       for (int k = 0; k < LINKS; k++) begin
         for (int s = 0; s < 10; s++) begin
-          if (data_pop[k] & last_word[k] & slot_bank[k][s]) begin
+          if (grant[10 + s][k] & last_word[k]) begin
             side_done[2 * s + 32'(side[k])] <= 1'b1;
           end
         end

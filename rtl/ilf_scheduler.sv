@@ -105,8 +105,13 @@ module ilf_scheduler (
   logic [1:0]       hdr_stage;          // 0 pick, 1 compare, 2 decide, 3 grant
   logic [2:0]       hdr_link;
   logic [27:0]      hdr_word;
-  logic [2:0]       hdr_last_link;
+  logic [7:0]       hdr_waiting;
+  logic [7:0]       hdr_after;          // links after the last one served
+  logic [7:0]       hdr_later;
+  logic [7:0]       hdr_next;
+  logic [7:0]       hdr_choice;         // one-hot
   logic [2:0]       hdr_pick;
+  logic [27:0]      hdr_pick_word;
   logic             hdr_any;
 
   wire              h_tag    = hdr_word[10];
@@ -117,13 +122,35 @@ module ilf_scheduler (
   wire [5:0]        h_ctu_y  = hdr_word[27:22];
 
   // Round robin from the link after the last one served.
+  // A header stays at the head of its FIFO until it is granted, so the pick is made a
+  // cycle early from the requests less the one being popped, and kept in a register.
+  // The order changes at the decide stage, two cycles before the next pick, so the
+  // early pick already sees it.
   always_comb begin
-    hdr_any = |hdr_req;
+    hdr_waiting = hdr_req & ~hdr_grant;
+    hdr_later = hdr_waiting & hdr_after;
+    if (hdr_later != '0) begin
+      hdr_next = hdr_later & ~(hdr_later - 8'd1);
+    end else begin
+      hdr_next = hdr_waiting & ~(hdr_waiting - 8'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hdr_choice <= '0;
+    end else begin
+      hdr_choice <= hdr_next;
+    end
+  end
+
+  always_comb begin
+    hdr_any = |hdr_choice;
     hdr_pick = '0;
-    for (int n = 7; n >= 0; n--) begin
-      if (hdr_req[(32'(hdr_last_link) + 1 + n) % 8]) begin
-        hdr_pick = 3'((32'(hdr_last_link) + 1 + n) % 8);
-      end
+    hdr_pick_word = '0;
+    for (int k = 0; k < 8; k++) begin
+      hdr_pick = hdr_pick | ({3{hdr_choice[k]}} & 3'(k));
+      hdr_pick_word = hdr_pick_word | ({28{hdr_choice[k]}} & hdr_info[k]);
     end
   end
 
@@ -182,7 +209,7 @@ module ilf_scheduler (
     if (rst) begin
       hdr_stage <= '0;
       hdr_link <= '0;
-      hdr_last_link <= 3'd7;
+      hdr_after <= '0;
       hdr_grant <= '0;
       hdr_slot <= '0;
     end else begin
@@ -199,7 +226,9 @@ module ilf_scheduler (
         end
         2'd2: begin
           hdr_stage <= 2'd3;
-          hdr_last_link <= hdr_link;
+          for (int k = 0; k < 8; k++) begin
+            hdr_after[k] <= 3'(k) > hdr_link;
+          end
           if (d_hit | d_allocate) begin
             hdr_grant[hdr_link] <= 1'b1;
             hdr_slot <= d_slot_index;
@@ -214,7 +243,7 @@ module ilf_scheduler (
 
   always_ff @(posedge clk) begin
     if (hdr_stage == 2'd0) begin
-      hdr_word <= hdr_info[hdr_pick];
+      hdr_word <= hdr_pick_word;
     end
   end
 
@@ -222,7 +251,7 @@ module ilf_scheduler (
     if (hdr_stage == 2'd1) begin
       c_match <= match_now;
       c_newer <= newer_now;
-      c_in_window <= {1'b0, h_seq} < window_bound[h_tag];
+      c_in_window <= h_tag ? {1'b0, h_seq} < window_bound[1] : {1'b0, h_seq} < window_bound[0];
       c_reserved <= (h_tag == oldest_tag) & ({1'b0, h_seq} < reserve_bound[oldest_tag]);
       c_free_count <= free_count;
       c_free_first <= free_first;
