@@ -141,10 +141,16 @@ module ilf_back #(
       set_last[next_set]            <= seg_last;
       set_tag[next_set]             <= seg_tag;
       set_alf_on[next_set]          <= seg_alf_on;
-      set_ctu_x[6*next_set +: 6]    <= seg_ctu_x;
-      set_ctu_y[6*next_set +: 6]    <= seg_ctu_y;
-      set_alf[116*next_set +: 116]  <= seg_alf;
-      set_seg_id[3*next_set +: 3]   <= next_id;
+      // Constant slices, because the simulator misreads a part-select write at a variable
+      // position once the design is flattened.
+      for (int set = 0; set < 2; set++) begin
+        if (next_set == 1'(set)) begin
+          set_ctu_x[6*set +: 6]   <= seg_ctu_x;
+          set_ctu_y[6*set +: 6]   <= seg_ctu_y;
+          set_alf[116*set +: 116] <= seg_alf;
+          set_seg_id[3*set +: 3]  <= next_id;
+        end
+      end
     end
   end
 

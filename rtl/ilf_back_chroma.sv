@@ -29,7 +29,7 @@ module ilf_back_chroma (
   output logic         chroma_copy,
   output logic [7:0]   chroma_address,
   input  logic         luma_read_busy,
-  input  logic [123:0] chroma_word,     // two cycles after its read
+  input  logic [123:0] chroma_word,     // three cycles after its read
 
   // OUTPUT GROUPS
   input  logic [2:0]   group_free,
@@ -100,7 +100,8 @@ module ilf_back_chroma (
   logic         load_captured;
   logic [3:0]   read_index;
   logic         read_valid;
-  logic [3:0]   capture_index;
+  logic [3:0]   wait_index;
+  logic         wait_valid;
   logic         capture_valid;
   logic [239:0] filters [2];
   logic [111:0] cross_filters [2];
@@ -124,11 +125,13 @@ module ilf_back_chroma (
     if (rst) begin
       chroma_read   <= 1'b0;
       read_valid    <= 1'b0;
+      wait_valid    <= 1'b0;
       capture_valid <= 1'b0;
       load_index    <= 4'd0;
     end else begin
       read_valid    <= load_captured;
-      capture_valid <= read_valid;
+      wait_valid    <= read_valid;
+      capture_valid <= wait_valid;
       if (seg_start) begin
         load_index  <= 4'd0;
         chroma_read <= 1'b1;
@@ -152,45 +155,87 @@ module ilf_back_chroma (
       read_index <= load_index;
     end
     if (read_valid) begin
-      capture_index <= read_index;
+      wait_index <= read_index;
     end
   end
 
-  // CAPTURE
-  logic [28:0] capture_fields;
-  logic        capture_component;
-  logic [59:0] half_word;
-  logic [59:0] frame_filter;
-  logic [2:0]  cross_index;
+  // CAPTURE DECODE
+  // Selects and write enables of a word are decoded a cycle before the word arrives, so that the
+  // wide capture registers see only the word and a registered enable.
+  logic [28:0] wait_fields;
+  logic        wait_component;
+  logic [2:0]  wait_cross;
+  logic [3:0]  filter_write [2];
+  logic [3:0]  cross_write [2];
+  logic [3:0]  capture_select;   // lower, lower transposed, upper, upper transposed
+  logic [1:0]  capture_cross;
+  logic        capture_filter_on;
+  logic        capture_cross_on;
+  logic        capture_last;
 
-  assign capture_fields    = alf[29*capture_index[2:1] +: 29];
-  assign capture_component = capture_index[0];
-  assign half_word         = (capture_component ? capture_fields[11] : capture_fields[7]) ? chroma_word[123:64] : chroma_word[59:0];
-  assign cross_index       = capture_component ? capture_fields[19:17] : capture_fields[16:14];
+  assign wait_fields    = alf[29*wait_index[2:1] +: 29];
+  assign wait_component = wait_index[0];
+  assign wait_cross     = wait_component ? wait_fields[19:17] : wait_fields[16:14];
 
-  // A horizontal segment's frame is transposed: coefficients 0 and 4, 2 and 5 trade taps.
-  always_comb begin
-    frame_filter = half_word;
-    if (orient) begin
-      frame_filter[7:0]   = half_word[39:32];
-      frame_filter[39:32] = half_word[7:0];
-      frame_filter[23:16] = half_word[47:40];
-      frame_filter[47:40] = half_word[23:16];
-      frame_filter[49:48] = half_word[57:56];
-      frame_filter[57:56] = half_word[49:48];
-      frame_filter[53:52] = half_word[59:58];
-      frame_filter[59:58] = half_word[53:52];
+  always_ff @(posedge clk) begin
+    for (int component = 0; component < 2; component++) begin
+      for (int e = 0; e < 4; e++) begin
+        if (rst) begin
+          filter_write[component][e] <= 1'b0;
+          cross_write[component][e]  <= 1'b0;
+        end else begin
+          filter_write[component][e] <= wait_valid && !wait_index[3] && (wait_index[2:0] == 3'(2*e + component));
+          cross_write[component][e]  <= wait_valid && wait_index[3] && (wait_index[2:0] == 3'(2*e + component));
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      if (!capture_index[3]) begin
-        filters[capture_component][60*capture_index[2:1] +: 60] <= frame_filter;
-        filter_on[capture_component][capture_index[2:1]]        <= alf_on && (capture_component ? capture_fields[10] : capture_fields[6]);
-      end else begin
-        cross_filters[capture_component][28*capture_index[2:1] +: 28] <= chroma_word[28*2'(cross_index - 3'd1) +: 28];
-        cross_on[capture_component][capture_index[2:1]]               <= alf_on && (cross_index != 3'd0);
+    if (wait_valid) begin
+      capture_select    <= 4'b0001 << {wait_component ? wait_fields[11] : wait_fields[7], orient};
+      capture_cross     <= 2'(wait_cross - 3'd1);
+      capture_filter_on <= alf_on && (wait_component ? wait_fields[10] : wait_fields[6]);
+      capture_cross_on  <= alf_on && (wait_cross != 3'd0);
+      capture_last      <= (wait_index == 4'd15);
+    end
+  end
+
+  // CAPTURE
+  // A horizontal segment's frame is transposed: coefficients 0 and 4, 2 and 5 trade taps. The half
+  // and the transpose are chosen by one select level.
+  logic [59:0] frame_filter;
+
+  function automatic logic [59:0] transposed(input logic [59:0] half);
+    logic [59:0] result;
+    result        = half;
+    result[7:0]   = half[39:32];
+    result[39:32] = half[7:0];
+    result[23:16] = half[47:40];
+    result[47:40] = half[23:16];
+    result[49:48] = half[57:56];
+    result[57:56] = half[49:48];
+    result[53:52] = half[59:58];
+    result[59:58] = half[53:52];
+    return result;
+  endfunction
+
+  assign frame_filter = ({60{capture_select[0]}} & chroma_word[59:0]) |
+                        ({60{capture_select[1]}} & transposed(chroma_word[59:0])) |
+                        ({60{capture_select[2]}} & chroma_word[123:64]) |
+                        ({60{capture_select[3]}} & transposed(chroma_word[123:64]));
+
+  always_ff @(posedge clk) begin
+    for (int component = 0; component < 2; component++) begin
+      for (int e = 0; e < 4; e++) begin
+        if (filter_write[component][e]) begin
+          filters[component][60*e +: 60] <= frame_filter;
+          filter_on[component][e]        <= capture_filter_on;
+        end
+        if (cross_write[component][e]) begin
+          cross_filters[component][28*e +: 28] <= chroma_word[28*capture_cross +: 28];
+          cross_on[component][e]               <= capture_cross_on;
+        end
       end
     end
   end
@@ -200,7 +245,7 @@ module ilf_back_chroma (
       loading <= 1'b0;
     end else if (seg_start) begin
       loading <= 1'b1;
-    end else if (capture_valid && capture_index == 4'd15) begin
+    end else if (capture_valid && capture_last) begin
       loading <= 1'b0;
     end
   end
@@ -345,34 +390,46 @@ module ilf_back_chroma (
   logic [2:0]        gather_position;
   logic              start_row;
   logic              gather;
-  logic              group_first_row;
+  logic              group_opens;        // the next row opens an output group
   logic              rows_done;
 
-  assign group_first_row = (row == row_start) || !row[0];
   assign start_row = active && !loading && !row_busy && !rows_done && (luma_count >= 4'd4) && (chroma_count >= 4'd5) &&
-                     (!group_first_row || group_free != 3'd0);
+                     (!group_opens || group_free != 3'd0);
   assign gather          = start_row || row_busy;
   assign gather_position = row_busy ? position : 3'd0;
   assign row_done        = row_busy && position == 3'd5;
-  assign group_reserve   = start_row && group_first_row;
+
+  // The reservation reaches the output queue a cycle after the row starts; the next row start, and
+  // with it the next look at group_free, is at least six cycles later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_reserve <= 1'b0;
+    end else begin
+      group_reserve <= start_row && group_opens;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      row_busy  <= 1'b0;
-      position  <= 3'd0;
-      rows_done <= 1'b0;
-      row       <= 8'sd0;
+      row_busy    <= 1'b0;
+      position    <= 3'd0;
+      rows_done   <= 1'b0;
+      row         <= 8'sd0;
+      group_opens <= 1'b1;
     end else if (seg_start) begin
-      row       <= seg_first ? 8'sd0 : (seg_orient ? -8'sd3 : -8'sd2);
-      rows_done <= 1'b0;
+      row         <= seg_first ? 8'sd0 : (seg_orient ? -8'sd3 : -8'sd2);
+      rows_done   <= 1'b0;
+      group_opens <= 1'b1;
     end else if (start_row) begin
       row_busy <= 1'b1;
       position <= 3'd1;
     end else if (row_busy) begin
       position <= position + 3'd1;
       if (position == 3'd5) begin
-        row_busy <= 1'b0;
-        row      <= row + 8'sd1;
+        // The first row of a segment and every even row open a group.
+        row_busy    <= 1'b0;
+        row         <= row + 8'sd1;
+        group_opens <= row[0];
         if (row == row_end) begin
           rows_done <= 1'b1;
         end
@@ -469,18 +526,33 @@ module ilf_back_chroma (
   logic [2:0]        out_position;
   logic [3:0]        pair_index;
   logic signed [7:0] done_row;
+  logic signed [7:0] out_group_row;
+  logic              row0_inside;
+  logic              row1_inside;
+  logic              group_pair;
+  logic              group_last;
+
+  // The entry flags of a group are decoded with its last sample, to keep the segment constants off
+  // the paths into the output queue.
+  assign out_group_row = {out_row[7:1], 1'b0};
 
   assign out_row      = $signed(lane_tag[0][10:3]);
   assign out_position = lane_tag[0][2:0];
   assign pair_index   = orient ? {out_position, out_row[0]} : (out_row[0] ? 4'd6 + {1'b0, out_position} : {1'b0, out_position});
 
   always_ff @(posedge clk) begin
-    if (lane_valid[0]) begin
-      group_data[20*pair_index +: 10]      <= lane_value[0];
-      group_data[20*pair_index + 10 +: 10] <= lane_value[1];
+    // Constant slices, as in ilf_back.
+    for (int pair = 0; pair < 12; pair++) begin
+      if (lane_valid[0] && pair_index == 4'(pair)) begin
+        group_data[20*pair +: 20] <= {lane_value[1], lane_value[0]};
+      end
     end
     if (lane_valid[0] && out_position == 3'd5) begin
-      done_row <= out_row;
+      done_row    <= out_row;
+      row0_inside <= out_group_row >= row_start;
+      row1_inside <= out_group_row + 8'sd1 <= row_end;
+      group_pair  <= orient && (out_group_row[1:0] == 2'd0) && (out_group_row + 8'sd2 <= group_end);
+      group_last  <= (out_group_row == group_end);
     end
   end
 
@@ -495,16 +567,10 @@ module ilf_back_chroma (
   // GROUP ENTRY
   logic signed [7:0]  group_row;
   logic [11:0]        group_mask;
-  logic               row0_inside;
-  logic               row1_inside;
   logic [12:0]        group_x;
   logic [12:0]        group_y;
-  logic               group_pair;
 
   assign group_row   = {done_row[7:1], 1'b0};
-  assign row0_inside = group_row >= row_start;
-  assign row1_inside = group_row + 8'sd1 <= row_end;
-  assign group_pair  = orient && (group_row[1:0] == 2'd0) && (group_row + 8'sd2 <= group_end);
 
   always_comb begin
     for (int pair = 0; pair < 12; pair++) begin
@@ -524,20 +590,28 @@ module ilf_back_chroma (
   end
 
   assign group_push  = group_complete;
-  assign group_entry = {group_data, group_mask, group_x, group_y, group_pair, (group_row == group_end), id, orient, tag};
+  assign group_entry = {group_data, group_mask, group_x, group_y, group_pair, group_last, id, orient, tag};
 
   // SEGMENT END
+  // A copy of the active flag drives the idle and busy ports, so that it can be placed near the
+  // clock gate enable and away from the wide fanout of the original.
+  logic active_port;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      active <= 1'b0;
+      active      <= 1'b0;
+      active_port <= 1'b0;
     end else if (seg_start) begin
-      active <= 1'b1;
-    end else if (group_complete && group_row == group_end) begin
-      active <= 1'b0;
+      active      <= 1'b1;
+      active_port <= 1'b1;
+    end else if (group_complete && group_last) begin
+      active      <= 1'b0;
+      active_port <= 1'b0;
     end
   end
 
-  assign idle = !active;
-  assign busy = active || chroma_read || read_valid || capture_valid || group_complete;
+  // Coefficient loads and group pushes all fall inside an active segment, so the copy alone is busy.
+  assign idle = !active_port;
+  assign busy = active_port;
 
 endmodule

@@ -141,6 +141,8 @@ module ilf_back_luma #(
   logic signed [8:0] order_row;
   logic [1:0]        order_column;
   logic [1:0]        ordered;
+  logic              param_set;     // copies of order_set and the entry, for the parameter selects
+  logic [1:0]        param_entry;
   logic [LANES-1:0]  lane_free;
   logic [3:0]        pair_slot [4];
 
@@ -157,7 +159,10 @@ module ilf_back_luma #(
   logic              set_fixed;
   logic [4:0]        filter_set;
 
-  assign decide_lane = 2'(int'(order_column) % LANES);
+  logic signed [8:0] order_row_step;
+
+  assign order_row_step = order_row + 9'sd4;
+  assign decide_lane    = 2'(int'(order_column) % LANES);
   assign block_last  = (order_row == set_row_end[order_set] - 9'sd3) && (order_column == 2'd3);
   assign pair_left   = set_orient[order_set] && (order_row[2:0] == 3'd0) && (order_row + 9'sd4 <= set_row_end[order_set] - 9'sd3);
   assign pair_right  = set_orient[order_set] && (order_row[2:0] == 3'd4) && (order_row - 9'sd4 >= set_row_start[order_set]);
@@ -189,6 +194,8 @@ module ilf_back_luma #(
       order_row    <= 9'sd0;
       order_column <= 2'd0;
       ordered      <= 2'b00;
+      param_set    <= 1'b0;
+      param_entry  <= 2'd0;
     end else begin
       for (int set = 0; set < 2; set++) begin
         if (set_loaded[set]) begin
@@ -200,26 +207,32 @@ module ilf_back_luma #(
           order_active <= 1'b1;
           order_row    <= set_row_start[order_set];
           order_column <= 2'd0;
+          param_entry  <= {set_row_start[order_set][8], 1'b0};
         end
       end else if (decide) begin
-        order_column <= order_column + 2'd1;
+        order_column   <= order_column + 2'd1;
+        param_entry[0] <= order_column[1] ^ order_column[0];
         if (order_column == 2'd3) begin
-          order_row <= order_row + 9'sd4;
+          order_row      <= order_row_step;
+          param_entry[1] <= order_row_step[8];
         end
         if (block_last) begin
           order_active       <= 1'b0;
           ordered[order_set] <= 1'b1;
           order_set          <= !order_set;
+          param_set          <= !order_set;
         end
       end
     end
   end
 
   // BLOCK PARAMETERS
-  assign entry_side  = order_column[1];
-  assign entry_carry = order_row[8];
+  // The selects use local copies of the order position, because the order registers fan out to the
+  // far block columns.
+  assign entry_side  = param_entry[0];
+  assign entry_carry = param_entry[1];
   assign entry       = {entry_carry, entry_side};
-  assign entry_alf   = set_alf[116*order_set + 29*entry +: 29];
+  assign entry_alf   = set_alf[116*param_set + 29*entry +: 29];
   assign filter_set  = entry_alf[5:1];
   assign set_fixed   = (filter_set < 5'd16);
 
@@ -247,15 +260,16 @@ module ilf_back_luma #(
     end
   end
 
+  // Block parameters are taken every cycle to keep the decision off their inputs; only the values
+  // of a decided block are used, in the cycle after the decision. The address is the first word of
+  // the entry's APS, and the coefficient store adds the class.
   always_ff @(posedge clk) begin
-    if (decide) begin
-      luma_copy      <= set_tag[order_set];
-      luma_address   <= aps_base[order_set][entry] + {3'd0, class_head[order_column][6:2]};
-      luma_fixed     <= set_fixed;
-      fixed_set      <= filter_set[3:0];
-      fixed_class    <= class_head[order_column][6:2];
-      luma_transpose <= class_head[order_column][1:0];
-    end
+    luma_copy      <= set_tag[param_set];
+    luma_address   <= aps_base[param_set][entry];
+    luma_fixed     <= set_fixed;
+    fixed_set      <= filter_set[3:0];
+    fixed_class    <= class_head[order_column][6:2];
+    luma_transpose <= class_head[order_column][1:0];
   end
 
   // OUTPUT SLOT ALLOCATION
@@ -316,16 +330,20 @@ module ilf_back_luma #(
   logic [LANES-1:0] start_lane;
   logic [LANES-1:0] load_lane;
 
-  // The coefficient word of a block arrives two cycles after its start is decided.
+  // The coefficient word of a block arrives three cycles after its start is decided.
+  logic [LANES-1:0] read_lane;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       start_lane <= '0;
+      read_lane  <= '0;
       load_lane  <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         start_lane[lane] <= decide && (decide_lane == 2'(lane));
       end
-      load_lane <= start_lane;
+      read_lane <= start_lane;
+      load_lane <= read_lane;
     end
   end
 
@@ -333,15 +351,13 @@ module ilf_back_luma #(
   assign lane_load  = load_lane;
 
   always_ff @(posedge clk) begin
-    if (decide) begin
-      start_column    <= order_column;
-      start_row       <= order_row;
-      start_orient    <= set_orient[order_set];
-      start_vb_top    <= !set_orient[order_set] && !set_first[order_set];
-      start_vb_bottom <= !set_orient[order_set] && !set_last[order_set];
-      start_bypass    <= !(set_alf_on[order_set] && entry_alf[0]);
-      start_slot      <= block_slot;
-    end
+    start_column    <= order_column;
+    start_row       <= order_row;
+    start_orient    <= set_orient[param_set];
+    start_vb_top    <= !set_orient[param_set] && !set_first[param_set];
+    start_vb_bottom <= !set_orient[param_set] && !set_last[param_set];
+    start_bypass    <= !(set_alf_on[param_set] && entry_alf[0]);
+    start_slot      <= block_slot;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -448,6 +464,6 @@ module ilf_back_luma #(
     end
   end
 
-  assign busy = (|column_busy) || order_active || class_valid || (|lane_busy) || (|lane_start) || (|lane_load) || luma_read;
+  assign busy = (|column_busy) || order_active || class_valid || (|lane_busy) || (|lane_start) || (|read_lane) || (|lane_load) || luma_read;
 
 endmodule

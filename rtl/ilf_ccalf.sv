@@ -9,10 +9,10 @@ module ilf_ccalf (
 );
 
   // TERMS
-  // A negative term is held as the complement of its magnitude, and its +1 joins the partial sums,
-  // to keep the carry chain of the negation off the shift stage.
+  // A negative term is held as the complement of its magnitude, and the count of negative terms
+  // joins the partial sums, to keep the carry chain of the negation off the shift stage.
   logic signed [17:0] term [7];
-  logic [6:0]         negative;
+  logic [2:0]         negative_count;
   logic               stage1;
   logic               stage2;
 
@@ -35,31 +35,41 @@ module ilf_ccalf (
     end
   end
 
+  logic [2:0] negatives;
+
+  always_comb begin
+    negatives = 3'd0;
+    for (int k = 0; k < 7; k++) begin
+      negatives = negatives + {2'd0, codes[4*k + 3] && (codes[4*k +: 3] != 3'd0)};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (enable) begin
       for (int k = 0; k < 7; k++) begin
-        term[k]     <= scale(difference[k], codes[4*k +: 4]);
-        negative[k] <= codes[4*k + 3] && (codes[4*k +: 3] != 3'd0);
+        term[k] <= scale(difference[k], codes[4*k +: 4]);
       end
+      negative_count <= negatives;
     end
   end
 
   // PARTIAL SUMS
-  logic signed [20:0] partial [2];
+  // Three partial sums of at most three terms keep this stage short; the rounding offset rides
+  // with the negative count.
+  logic signed [20:0] partial [3];
 
   always_ff @(posedge clk) begin
     if (stage1) begin
-      partial[0] <= 21'(term[0]) + 21'(term[1]) + 21'(term[2]) + 21'(term[3]) +
-                    21'({1'b0, negative[0]}) + 21'({1'b0, negative[1]}) + 21'({1'b0, negative[2]}) + 21'({1'b0, negative[3]});
-      partial[1] <= 21'(term[4]) + 21'(term[5]) + 21'(term[6]) +
-                    21'({1'b0, negative[4]}) + 21'({1'b0, negative[5]}) + 21'({1'b0, negative[6]});
+      partial[0] <= 21'(term[0]) + 21'(term[1]) + 21'(term[2]);
+      partial[1] <= 21'(term[3]) + 21'(term[4]);
+      partial[2] <= 21'(term[5]) + 21'(term[6]) + 21'({1'b0, negative_count}) + 21'sd64;
     end
   end
 
   // ROUND AND CLIP
   logic signed [20:0] rounded;
 
-  assign rounded = (partial[0] + partial[1] + 21'sd64) >>> 7;
+  assign rounded = (partial[0] + partial[1] + partial[2]) >>> 7;
 
   always_ff @(posedge clk) begin
     if (stage2) begin

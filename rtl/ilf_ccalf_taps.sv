@@ -92,11 +92,10 @@ module ilf_ccalf_taps (
     end
   end
 
+  // Taken every cycle, to keep the gather decision off the tap muxes; only gathered values are used.
   always_ff @(posedge clk) begin
-    if (gather) begin
-      s1_luma   <= luma_tap;
-      s1_center <= luma_center;
-    end
+    s1_luma   <= luma_tap;
+    s1_center <= luma_center;
   end
 
   // STAGE 2: DIFFERENCES

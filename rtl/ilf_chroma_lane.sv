@@ -97,14 +97,13 @@ module ilf_chroma_lane (
     end
   end
 
+  // Taken every cycle, to keep the gather decision off the tap muxes; only gathered values are used.
   always_ff @(posedge clk) begin
-    if (gather) begin
-      s1_chroma      <= chroma_tap;
-      s1_wide_shift  <= (reach == 2'd0);
-      s1_entry       <= entry;
-      s1_tag         <= tag_in;
-      s1_clip        <= filters[60*entry + 48 +: 12];
-    end
+    s1_chroma     <= chroma_tap;
+    s1_wide_shift <= (reach == 2'd0);
+    s1_entry      <= entry;
+    s1_tag        <= tag_in;
+    s1_clip       <= filters[60*entry + 48 +: 12];
   end
 
   // STAGE 2: DIFFERENCES
@@ -230,18 +229,13 @@ module ilf_chroma_lane (
     end
   end
 
-  // STAGE 5: SUM, ROUND AND SHIFT
-  logic signed [22:0] total;
-  logic signed [22:0] rounded;
-  logic signed [15:0] s5_offset;
+  // STAGE 5: PARTIAL SUMS
+  logic signed [21:0] s5_partial [2];
   logic [9:0]         s5_center;
   logic               s5_valid;
+  logic               s5_wide_shift;
   logic [1:0]         s5_entry;
   logic [10:0]        s5_tag;
-
-  assign total   = 23'(s4_product[0]) + 23'(s4_product[1]) + 23'(s4_product[2]) +
-                   23'(s4_product[3]) + 23'(s4_product[4]) + 23'(s4_product[5]);
-  assign rounded = s4_wide_shift ? ((total + 23'sd512) >>> 10) : ((total + 23'sd64) >>> 7);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -253,22 +247,30 @@ module ilf_chroma_lane (
 
   always_ff @(posedge clk) begin
     if (s4_valid) begin
-      s5_offset <= filter_on[s4_entry] ? rounded[15:0] : 16'sd0;
-      s5_center <= s4_center;
-      s5_entry  <= s4_entry;
-      s5_tag    <= s4_tag;
+      for (int group = 0; group < 2; group++) begin
+        s5_partial[group] <= 22'(s4_product[3*group]) + 22'(s4_product[3*group + 1]) + 22'(s4_product[3*group + 2]);
+      end
+      s5_center     <= s4_center;
+      s5_wide_shift <= s4_wide_shift;
+      s5_entry      <= s4_entry;
+      s5_tag        <= s4_tag;
     end
   end
 
-  // STAGE 6: FILTERED SAMPLE
-  logic signed [16:0] filtered;
-  logic [9:0]         s6_value;
+  // STAGE 6: SUM, ROUND AND SHIFT
+  // The rounding offset joins the sum, so that only the shift follows the adder. The CCALF delta is
+  // taken here, three cycles after its enable.
+  logic signed [22:0] total;
+  logic signed [22:0] rounded;
+  logic signed [15:0] s6_offset;
+  logic [9:0]         s6_center;
   logic               s6_valid;
-  logic               s6_cross;
-  logic signed [9:0]  s6_delta;
+  logic [1:0]         s6_entry;
   logic [10:0]        s6_tag;
+  logic signed [9:0]  s6_delta;
 
-  assign filtered = 17'(s5_offset) + $signed({7'd0, s5_center});
+  assign total   = 23'(s5_partial[0]) + 23'(s5_partial[1]) + (s5_wide_shift ? 23'sd512 : 23'sd64);
+  assign rounded = s5_wide_shift ? (total >>> 10) : (total >>> 7);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -280,36 +282,64 @@ module ilf_chroma_lane (
 
   always_ff @(posedge clk) begin
     if (s5_valid) begin
-      if (filtered < 0) begin
-        s6_value <= 10'd0;
-      end else if (filtered > 17'sd1023) begin
-        s6_value <= 10'd1023;
-      end else begin
-        s6_value <= filtered[9:0];
-      end
-      s6_cross <= cross_on[s5_entry];
-      s6_delta <= cross_delta;
-      s6_tag   <= s5_tag;
+      s6_offset <= filter_on[s5_entry] ? rounded[15:0] : 16'sd0;
+      s6_center <= s5_center;
+      s6_entry  <= s5_entry;
+      s6_tag    <= s5_tag;
+      s6_delta  <= cross_delta;
     end
   end
 
-  // STAGE 7: CCALF ADD
-  logic signed [11:0] corrected;
+  // STAGE 7: FILTERED SAMPLE
+  logic signed [16:0] filtered;
+  logic [9:0]         s7_value;
+  logic               s7_valid;
+  logic               s7_cross;
+  logic signed [9:0]  s7_delta;
+  logic [10:0]        s7_tag;
 
-  assign corrected = $signed({2'b00, s6_value}) + 12'(s6_delta);
+  assign filtered = 17'(s6_offset) + $signed({7'd0, s6_center});
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
+      s7_valid <= 1'b0;
     end else begin
-      out_valid <= s6_valid;
+      s7_valid <= s6_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (s6_valid) begin
-      if (!s6_cross) begin
-        out_value <= s6_value;
+      if (filtered < 0) begin
+        s7_value <= 10'd0;
+      end else if (filtered > 17'sd1023) begin
+        s7_value <= 10'd1023;
+      end else begin
+        s7_value <= filtered[9:0];
+      end
+      s7_cross <= cross_on[s6_entry];
+      s7_delta <= s6_delta;
+      s7_tag   <= s6_tag;
+    end
+  end
+
+  // STAGE 8: CCALF ADD
+  logic signed [11:0] corrected;
+
+  assign corrected = $signed({2'b00, s7_value}) + 12'(s7_delta);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= s7_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s7_valid) begin
+      if (!s7_cross) begin
+        out_value <= s7_value;
       end else if (corrected < 0) begin
         out_value <= 10'd0;
       end else if (corrected > 12'sd1023) begin
@@ -317,7 +347,7 @@ module ilf_chroma_lane (
       end else begin
         out_value <= corrected[9:0];
       end
-      out_tag <= s6_tag;
+      out_tag <= s7_tag;
     end
   end
 

@@ -94,10 +94,13 @@ module ilf_classifier_column #(
   // GRADIENTS OF THE CENTRE ROW
   logic [11:0] gradient [4][4];   // direction, centre
 
+  // Both signs of the laplacian are formed side by side, so that no negation follows the adder.
   function automatic logic [11:0] laplacian(input logic [9:0] middle, input logic [9:0] first, input logic [9:0] second);
     logic signed [12:0] value;
-    value = $signed({2'b00, middle, 1'b0}) - $signed({3'b000, first}) - $signed({3'b000, second});
-    return (value < 0) ? 12'(-value) : 12'(value);
+    logic [11:0]        negated;
+    value   = $signed({2'b00, middle, 1'b0}) - $signed({3'b000, first}) - $signed({3'b000, second});
+    negated = {2'b00, first} + {2'b00, second} - {1'b0, middle, 1'b0};
+    return (value < 0) ? negated : 12'(value);
   endfunction
 
   always_comb begin

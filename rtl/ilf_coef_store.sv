@@ -11,10 +11,10 @@ module ilf_coef_store (
   input  logic [7:0]   coef_wr_addr,
   input  logic [127:0] coef_wr_data,
 
-  // LUMA FILTER READ, registered by the requester
+  // LUMA FILTER READ, from the requester's flops
   input  logic         luma_read,
   input  logic         luma_copy,
-  input  logic [7:0]   luma_address,
+  input  logic [7:0]   luma_address,     // first word of the APS, the class is added here
   input  logic         luma_fixed,
   input  logic [3:0]   fixed_set,
   input  logic [4:0]   fixed_class,
@@ -26,7 +26,7 @@ module ilf_coef_store (
   input  logic         chroma_read,
   input  logic         chroma_copy,
   input  logic [7:0]   chroma_address,
-  output logic [123:0] chroma_word      // two cycles after the read
+  output logic [123:0] chroma_word      // three cycles after the read
 );
 
   // WRITE REGISTER
@@ -52,20 +52,54 @@ module ilf_coef_store (
     end
   end
 
-  // MACROS
-  logic         read_copy;
+  // READ REQUEST
+  // The request is registered once more beside the macros, because its address, copy and the luma
+  // priority select arrive from the lanes on the far side of the block. The word therefore comes
+  // back one cycle later than the read input. The class of a luma read is added to its APS base
+  // after these flops.
+  logic         request_valid;
+  logic         request_luma;
+  logic         request_copy;
+  logic [7:0]   request_address;
+  logic         request_fixed;
+  logic [3:0]   request_set;
+  logic [4:0]   request_class;
+  logic [1:0]   request_transpose;
   logic [7:0]   read_address;
   logic [127:0] copy_word [2];
 
-  assign read_copy    = luma_read ? luma_copy : chroma_copy;
-  assign read_address = luma_read ? luma_address : chroma_address;
+  assign read_address = request_luma ? request_address + {3'd0, request_class} : request_address;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+      request_luma  <= 1'b0;
+    end else begin
+      request_valid <= luma_read || chroma_read;
+      request_luma  <= luma_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (luma_read || chroma_read) begin
+      request_copy    <= luma_read ? luma_copy : chroma_copy;
+      request_address <= luma_read ? luma_address : chroma_address;
+    end
+    if (luma_read) begin
+      request_fixed     <= luma_fixed;
+      request_set       <= fixed_set;
+      request_class     <= fixed_class;
+      request_transpose <= luma_transpose;
+    end
+  end
+
+  // MACROS
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
     logic write;
     logic read;
 
     assign write = write_valid && (write_copy == copy);
-    assign read  = (luma_read || chroma_read) && (read_copy == copy);
+    assign read  = request_valid && (request_copy == copy);
 
     ilf_sram_256x128 u_copy (
       .clk     (clk_mem),
@@ -83,13 +117,13 @@ module ilf_coef_store (
   logic [95:0] fixed_word;
 
   ilf_alf_fixed u_fixed (
-    .set_idx   (fixed_set),
-    .class_idx (fixed_class),
+    .set_idx   (request_set),
+    .class_idx (request_class),
     .coeff     (fixed_value)
   );
 
   always_ff @(posedge clk) begin
-    if (luma_read) begin
+    if (request_luma) begin
       fixed_word <= fixed_value;
     end
   end
@@ -100,12 +134,12 @@ module ilf_coef_store (
   logic [1:0] selected_transpose;
 
   always_ff @(posedge clk) begin
-    if (luma_read || chroma_read) begin
-      selected_copy <= read_copy;
+    if (request_valid) begin
+      selected_copy <= request_copy;
     end
-    if (luma_read) begin
-      selected_fixed     <= luma_fixed;
-      selected_transpose <= luma_transpose;
+    if (request_luma) begin
+      selected_fixed     <= request_fixed;
+      selected_transpose <= request_transpose;
     end
   end
 
@@ -123,7 +157,7 @@ module ilf_coef_store (
     if (rst) begin
       chroma_returned <= 1'b0;
     end else begin
-      chroma_returned <= chroma_read && !luma_read;
+      chroma_returned <= request_valid && !request_luma;
     end
   end
 

@@ -250,11 +250,21 @@ module ilf_luma_lane (
 
   // COEFFICIENT REGISTERS
   // Clip indexes are taken when a block's first sample is gathered, coefficients a cycle later
-  // when that sample reaches the multipliers.
+  // when that sample reaches the multipliers. A coefficient is held for the multipliers as four
+  // radix-4 digits of -2 to 2, each as negative, double and single selects.
   logic [95:0] coeff_fetched;
   logic [23:0] clip_fetched;
   logic [23:0] clip_active;
-  logic [95:0] coeff_multiply;
+  logic [2:0]  coeff_digit [12][4];
+
+  // Digit j from the coefficient bits 2j+1, 2j and 2j-1
+  function automatic logic [2:0] digit_select(input logic [2:0] bits);
+    logic [2:0] select;
+    select[2] = bits[2] && !(bits[1] && bits[0]);
+    select[1] = (bits[2] && !bits[1] && !bits[0]) || (!bits[2] && bits[1] && bits[0]);
+    select[0] = bits[1] ^ bits[0];
+    return select;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (coeff_load) begin
@@ -265,7 +275,12 @@ module ilf_luma_lane (
       clip_active <= clip_fetched;
     end
     if (s1_valid && s1_first) begin
-      coeff_multiply <= coeff_fetched;
+      for (int k = 0; k < 12; k++) begin
+        coeff_digit[k][0] <= digit_select({coeff_fetched[8*k +: 2], 1'b0});
+        for (int j = 1; j < 4; j++) begin
+          coeff_digit[k][j] <= digit_select(coeff_fetched[8*k + 2*j - 1 +: 3]);
+        end
+      end
     end
   end
 
@@ -324,8 +339,8 @@ module ilf_luma_lane (
   end
 
   // PIPELINE STAGE 4: PRODUCTS
-  // Each product is registered as two halves, by the low and the high coefficient nibble, and the
-  // halves meet in the adder tree of the next stage.
+  // Each product is registered as two halves, by the low and the high coefficient digit pair, and
+  // the halves meet in the adder tree of the next stage. Each half adds only two digit rows.
   logic signed [15:0] s4_low [12];
   logic signed [15:0] s4_high [12];
   logic [9:0]         s4_center;
@@ -334,6 +349,24 @@ module ilf_luma_lane (
   logic               s4_bypass;
   logic [3:0]         s4_index;
   logic               s4_last;
+
+  // A negative row is the complement, and its +1 is added with the half.
+  function automatic logic [15:0] digit_row(input logic [11:0] pair, input logic [2:0] select);
+    logic [15:0] magnitude;
+    magnitude = 16'd0;
+    if (select[0]) begin
+      magnitude = {{4{pair[11]}}, pair};
+    end
+    if (select[1]) begin
+      magnitude = {{3{pair[11]}}, pair, 1'b0};
+    end
+    return select[2] ? ~magnitude : magnitude;
+  endfunction
+
+  function automatic logic [15:0] digit_half(input logic [11:0] pair, input logic [2:0] low_select, input logic [2:0] high_select);
+    return digit_row(pair, low_select) + {digit_row(pair, high_select)[13:0], 2'b00} +
+           {13'd0, high_select[2], 1'b0, low_select[2]};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -346,8 +379,8 @@ module ilf_luma_lane (
   always_ff @(posedge clk) begin
     if (s3_valid) begin
       for (int k = 0; k < 12; k++) begin
-        s4_low[k]  <= 16'(s3_pair[k]) * $signed({12'd0, coeff_multiply[8*k +: 4]});
-        s4_high[k] <= 16'(s3_pair[k]) * 16'($signed(coeff_multiply[8*k + 4 +: 4]));
+        s4_low[k]  <= digit_half(s3_pair[k], coeff_digit[k][0], coeff_digit[k][1]);
+        s4_high[k] <= digit_half(s3_pair[k], coeff_digit[k][2], coeff_digit[k][3]);
       end
       s4_center     <= s3_center;
       s4_wide_shift <= s3_wide_shift;
@@ -357,8 +390,9 @@ module ilf_luma_lane (
     end
   end
 
-  // PIPELINE STAGE 5: PARTIAL SUMS
-  logic signed [21:0] s5_partial [3];
+  // PIPELINE STAGE 5: PAIR SUMS
+  // Each sum takes two products, four halves; two products never exceed 20 bits.
+  logic signed [19:0] s5_partial [6];
   logic [9:0]         s5_center;
   logic               s5_valid;
   logic               s5_wide_shift;
@@ -376,11 +410,9 @@ module ilf_luma_lane (
 
   always_ff @(posedge clk) begin
     if (s4_valid) begin
-      for (int group = 0; group < 3; group++) begin
-        s5_partial[group] <= (22'(s4_high[4*group]) <<< 4) + 22'(s4_low[4*group]) +
-                             (22'(s4_high[4*group + 1]) <<< 4) + 22'(s4_low[4*group + 1]) +
-                             (22'(s4_high[4*group + 2]) <<< 4) + 22'(s4_low[4*group + 2]) +
-                             (22'(s4_high[4*group + 3]) <<< 4) + 22'(s4_low[4*group + 3]);
+      for (int group = 0; group < 6; group++) begin
+        s5_partial[group] <= (20'(s4_high[2*group]) <<< 4) + 20'(s4_low[2*group]) +
+                             (20'(s4_high[2*group + 1]) <<< 4) + 20'(s4_low[2*group + 1]);
       end
       s5_center     <= s4_center;
       s5_wide_shift <= s4_wide_shift;
@@ -391,6 +423,7 @@ module ilf_luma_lane (
   end
 
   // PIPELINE STAGE 6: ROUND AND SHIFT
+  // The rounding offset joins the sum, so that only the shift follows the adder.
   logic signed [23:0] total;
   logic signed [23:0] rounded;
   logic signed [16:0] s6_offset;
@@ -399,8 +432,10 @@ module ilf_luma_lane (
   logic [3:0]         s6_index;
   logic               s6_last;
 
-  assign total   = 24'(s5_partial[0]) + 24'(s5_partial[1]) + 24'(s5_partial[2]);
-  assign rounded = s5_wide_shift ? ((total + 24'sd512) >>> 10) : ((total + 24'sd64) >>> 7);
+  assign total   = 24'(s5_partial[0]) + 24'(s5_partial[1]) + 24'(s5_partial[2]) +
+                   24'(s5_partial[3]) + 24'(s5_partial[4]) + 24'(s5_partial[5]) +
+                   (s5_wide_shift ? 24'sd512 : 24'sd64);
+  assign rounded = s5_wide_shift ? (total >>> 10) : (total >>> 7);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -447,9 +482,12 @@ module ilf_luma_lane (
     end
   end
 
+  // Constant slices, as in ilf_back.
   always_ff @(posedge clk) begin
-    if (s6_valid) begin
-      done_data[10*s6_index +: 10] <= result_clipped;
+    for (int index = 0; index < 16; index++) begin
+      if (s6_valid && s6_index == 4'(index)) begin
+        done_data[10*index +: 10] <= result_clipped;
+      end
     end
   end
 
