@@ -188,7 +188,7 @@ model:
 # pytest exits 5 when it finds no test, which is not a failure here.
 test:
 	python3 -m pytest -q tests model || [ $$? -eq 5 ]
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_test
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff_test
 
 clean:
 	rm -rf $(BUILD)

@@ -515,13 +515,13 @@ First-write latency, from the segment's last band word at the pin to its first W
      - 3
    * - classifier for the first block
      - 5
-   * - coefficient read and broadcast
-     - 2
+   * - coefficient read, request register and broadcast
+     - 3
    * - luma lane (multiply, sum, round, clip)
      - 6
    * - second block and the first half beat on W
      - 6
    * - total against the limit of 57
-     - 37
+     - 38
 
-The margin is 20 cycles. The testbench measures this figure as ``FIGURE segment_latency`` on a segment held in the farthest bank.
+The margin is 19 cycles. The testbench measures this figure as ``FIGURE segment_latency`` on a segment held in the farthest bank. The RTL does not meet the count yet: the workload run measures 86 cycles, and the stages have not yet been traced one by one against the table.
