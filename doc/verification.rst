@@ -109,3 +109,51 @@ Figures
 
 - ``cycles_per_block``: clk_core cycles per luma 4x4 block over the sustained part of the bursts, from the first to the last W beat of each burst, divided by the burst's luma blocks.
 - ``segment_latency``: clk_core cycles from the last band word of a segment at the pins to its first W beat, for the worst segment that found the stitcher idle, with the segment held in slot 9 (the farthest bank).
+
+Mutants
+-------
+
+The sign-off command's mutant check runs in ``make test``. On the RTL of commit 99ac4c0 without its
+timing changes to the ingress, scheduler and lanes (the last run of the check), the runs caught 26 of
+30 mutants drawn over all modules and 15 of 20 in control logic, against bars of 85% and 70%. These
+survived, and the table gives the test that each one asks for; the reasons have not yet been shown
+by a run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - test to add
+   * - 8
+     - ``ilf_scheduler.sv``, round-robin start of the header pick, bit 1 stuck at 0
+     - headers waiting on several links at once, in an order that tells the round-robin start
+   * - 26
+     - ``ilf_reset_sync.sv``, scan bypass of the register reset synchronizer stuck off
+     - none in function: ``scan_mode`` is 0 outside test; the scan shift simulation is to cover it
+   * - 28
+     - ``ilf_sram_256x64.sv``, clock of chroma macro 9 stuck at 0
+     - a checked segment with chroma held in slot 9
+   * - 29
+     - ``ilf_scheduler.sv``, orientation of slot 6 stuck at 0
+     - a horizontal segment held in slot 6
+   * - 90
+     - ``ilf_band_store.sv``, write enable of chroma bank 8 held off by a read
+     - a chroma write to bank 8 in a cycle that streams from it
+   * - 98
+     - ``ilf_scheduler.sv``, strip release stuck off
+     - several segments along one strip streamed while a later one waits
+   * - 100
+     - ``ilf_scheduler.sv``, reservation window rule stuck true
+     - a header beyond the reservation window
+   * - 107
+     - ``ilf_scheduler.sv``, age update of slot 1 stuck on
+     - several ready segments with slot 1 among them
+   * - 109
+     - ``ilf_classifier_column.sv``, a term of column 0's pending-row count stuck at 0
+     - a row of column 0 arriving alone, with no gradient pending
+
+Writes to a slice at a variable position (``x[N*i +: N] <= v``) are written as loops over constant
+slices. The mutant check simulates the design as Yosys reads and flattens it, and Verilator
+misreads the shift that Yosys writes for such a slice once it is flattened, so the check's run with
+no mutant failed before.

@@ -25,3 +25,6 @@ place-10,two luma lanes,as place-09,placement,185296,208321,31557,59,-207.8,-54.
 place-11,"two lanes, 40 scan chains, band store and core register fixes",as place-10,placement,184178,208079,31528,59,-264.4,-29.6,+20.4 (ideal clocks),not routed,not routed,8.1,3 min (4 threads),clock_tree.rst
 cts-04,as place-11,"cts-03, enable flops of the root gates found through their inverters",clock tree,184178,228518,33619,60,-158.5,-41.2,+2.2,not routed,not routed,,2 min (4 threads),clock_tree.rst
 grt-08,as place-11,tree of cts-04,global route,184178,236609,34399,61,-53.2,-13.0,-2.3,0,not routed,,2 min (4 threads),clock_tree.rst
+place-12,"ingress, scheduler and back-end timing fixes; constant-slice writes",as place-11,placement,188010,208891,31780,58,-193.7,-10.1,-3.6 (ideal clocks),not routed,not routed,5.5,3 min,rtl_timing.rst
+cts-05,as place-12,as cts-04,clock tree,188010,245918,35391,61,-81.0,-16.5,+0.8,not routed,not routed,,3 min,rtl_timing.rst
+grt-09,as place-12,tree of cts-05,global route,188010,247179,35486,61,-118.5,-18.9,-177.0,1,not routed,,9 min,rtl_timing.rst
