@@ -507,8 +507,8 @@ First-write latency, from the segment's last band word at the pin to its first W
      - cycles
    * - port register, FIFO, crossbar register, bank write
      - 4
-   * - completion detect and issue
-     - 3
+   * - completion detect (registered in the ingress) and issue
+     - 4
    * - stream reads of the carry and the first rows, with two read-mux registers
      - 8
    * - SAO and window write
@@ -522,6 +522,6 @@ First-write latency, from the segment's last band word at the pin to its first W
    * - second block and the first half beat on W
      - 6
    * - total against the limit of 57
-     - 38
+     - 39
 
-The margin is 19 cycles. The testbench measures this figure as ``FIGURE segment_latency`` on a segment held in the farthest bank. The RTL does not meet the count yet: the workload run measures 86 cycles, and the stages have not yet been traced one by one against the table.
+The margin is 18 cycles. The testbench measures this figure as ``FIGURE segment_latency`` on a segment held in the farthest bank. The RTL does not meet the count yet: the workload run measures 87 cycles, and the stages have not yet been traced one by one against the table.

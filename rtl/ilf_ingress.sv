@@ -2,6 +2,7 @@
 module ilf_ingress (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic [7:0]            link_rst,        // copies of rst, one a link
   input  logic                  link_stop,       // core reset ahead of rst, for the link pins
   input  logic                  test_en,
 
@@ -67,10 +68,12 @@ module ilf_ingress (
   logic [LINKS-1:0]         link_on;
 
   always_ff @(posedge clk) begin
-    if (rst | link_stop) begin
-      port_valid <= '0;
-    end else begin
-      port_valid <= link_valid & link_on;
+    for (int k = 0; k < LINKS; k++) begin
+      if (link_rst[k] | link_stop) begin
+        port_valid[k] <= 1'b0;
+      end else begin
+        port_valid[k] <= link_valid[k] & link_on[k];
+      end
     end
   end
 
@@ -80,9 +83,10 @@ module ilf_ingress (
 
   // TILE OF EACH LINK
   // The geometry only changes while the stitcher is idle, so these are kept in flops and
-  // settle over two cycles. The bounds of each tile take bit 6 when the tile has no
-  // boundary on that side; that start never equals a CTU index and that end lies past
-  // every one.
+  // settle over three cycles. The boundary lists are taken into local flops first,
+  // because the register block is far from the links. The bounds of each tile take
+  // bit 6 when the tile has no boundary on that side; that start never equals a CTU
+  // index and that end lies past every one.
   logic [LINKS-1:0][2:0] link_col;
   logic [LINKS-1:0][2:0] link_row;
   logic [LINKS-1:0]      link_used;
@@ -90,17 +94,18 @@ module ilf_ingress (
   logic [LINKS-1:0][6:0] col_end;
   logic [LINKS-1:0][6:0] row_start;
   logic [LINKS-1:0][6:0] row_end;
+  logic [LINKS-1:0][6:0] col_limit;             // lower of the tile end and the width
+  logic [LINKS-1:0][6:0] row_limit;             // lower of the tile end and the height
   logic [6:0]            width;
   logic [6:0]            height;
   logic [7:0][5:0]       col_line;
   logic [7:0][5:0]       row_line;
 
-  assign col_line = {6'd0, col_bd};
-  assign row_line = {6'd0, row_bd};
-
   always_ff @(posedge clk) begin
-    width  <= pic_width;
-    height <= pic_height;
+    width    <= pic_width;
+    height   <= pic_height;
+    col_line <= {6'd0, col_bd};
+    row_line <= {6'd0, row_bd};
     for (int k = 0; k < LINKS; k++) begin
       link_col[k]  <= 3'(k % (32'(tile_cols_m1) + 1));
       link_row[k]  <= 3'(k / (32'(tile_cols_m1) + 1));
@@ -112,8 +117,10 @@ module ilf_ingress (
       end
       if (link_col[k] == tile_cols_m1) begin
         col_end[k] <= 7'h40;
+        col_limit[k] <= width;
       end else begin
         col_end[k] <= {1'b0, col_line[link_col[k]]};
+        col_limit[k] <= {1'b0, col_line[link_col[k]]};
       end
       if (link_row[k] == 3'd0) begin
         row_start[k] <= 7'h40;
@@ -122,19 +129,24 @@ module ilf_ingress (
       end
       if (link_row[k] == tile_rows_m1) begin
         row_end[k] <= 7'h40;
+        row_limit[k] <= height;
       end else begin
         row_end[k] <= {1'b0, row_line[link_row[k]]};
+        row_limit[k] <= {1'b0, row_line[link_row[k]]};
       end
     end
   end
 
   // HEADER CHECK
-  // Every word is checked as if it were a header before it is stored, and the result
-  // travels with it. The segment must exist in the configured picture and the side
-  // must lie in the tile of the link. The boundary lists rise strictly, so a CTU lies
-  // in the tile exactly when it is within the tile's bounds, and a side's boundary is
-  // the tile's start or end edge.
-  logic [LINKS-1:0] header_ok;
+  // The word in the head register is checked as if it were a header, and the result is
+  // registered, so a header asks for its lookup a cycle after it reaches the head. The
+  // segment must exist in the configured picture and the side must lie in the tile of
+  // the link. The boundary lists rise strictly, so a CTU lies in the tile exactly when
+  // it is within the tile's bounds, and a side's boundary is the tile's start or end edge.
+  logic [LINKS-1:0]        header_ok;
+  logic [LINKS-1:0]        head_ok;
+  logic [LINKS-1:0]        head_checked;
+  logic [LINKS-1:0][123:0] head_word;
 
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
@@ -147,36 +159,33 @@ module ilf_ingress (
       logic       horizontal_ok;
       logic       kind_header;
 
-      side_bit   = port_data[k][11];
-      orient_bit = port_data[k][12];
-      boundary   = port_data[k][15:13];
-      ctu_x      = {1'b0, port_data[k][21:16]};
-      ctu_y      = {1'b0, port_data[k][27:22]};
+      side_bit   = head_word[k][11];
+      orient_bit = head_word[k][12];
+      boundary   = head_word[k][15:13];
+      ctu_x      = {1'b0, head_word[k][21:16]};
+      ctu_y      = {1'b0, head_word[k][27:22]};
 
       vertical_ok = (boundary + 3'(side_bit) == link_col[k]) &
                     (side_bit ? ctu_x == col_start[k] : ctu_x == col_end[k]) &
-                    (row_start[k][6] | (ctu_y >= row_start[k])) & (ctu_y < row_end[k]) &
-                    (ctu_y < height);
+                    (row_start[k][6] | (ctu_y >= row_start[k])) & (ctu_y < row_limit[k]);
       horizontal_ok = (boundary + 3'(side_bit) == link_row[k]) &
                       (side_bit ? ctu_y == row_start[k] : ctu_y == row_end[k]) &
-                      (col_start[k][6] | (ctu_x >= col_start[k])) & (ctu_x < col_end[k]) &
-                      (ctu_x < width);
-      kind_header = (port_data[k][127:120] == 8'h10);
+                      (col_start[k][6] | (ctu_x >= col_start[k])) & (ctu_x < col_limit[k]);
+      kind_header = (head_word[k][123:120] == 4'h1);
 
       header_ok[k] = link_used[k] & kind_header & (orient_bit ? horizontal_ok : vertical_ok);
     end
   end
 
   // FIFO STORAGE
-  // A word is kept as its kind and payload, with bit 124 set unless it is a header that
-  // passed the check. Bits 123:120 must be zero, so a word that has any of them set is
-  // stored with kind 15, which matches no packet position. The head register holds the
-  // oldest word and feeds the crossbar, and seven entries behind it hold the rest, so a
-  // link holds 8 words. A word goes straight into an empty head, which keeps the
-  // latency of the old FIFO.
+  // A word is kept as its kind and payload. Bits 123:120 must be zero, so a word that
+  // has any of them set is stored with kind 15, which matches no packet position and no
+  // header. The head register holds the oldest word and feeds the crossbar, and seven
+  // entries behind it hold the rest, so a link holds 8 words. A word goes straight into
+  // an empty head, which keeps the latency of the old FIFO.
   localparam int ENTRIES = 7;
 
-  logic [LINKS-1:0][ENTRIES-1:0][124:0] fifo_word;
+  logic [LINKS-1:0][ENTRIES-1:0][123:0] fifo_word;
   logic [LINKS-1:0][2:0]        write_ptr;
   logic [LINKS-1:0][ENTRIES-1:0] read_ptr;      // one-hot
   logic [LINKS-1:0][3:0]        fill;            // words held, head included
@@ -184,30 +193,22 @@ module ilf_ingress (
   logic [LINKS-1:0]             fifo_full;
   logic [LINKS-1:0]             fifo_push;
   logic [LINKS-1:0]             fifo_pop;
-  logic [LINKS-1:0][124:0]      stored_word;
+  logic [LINKS-1:0][123:0]      stored_word;
   logic [LINKS-1:0]             head_valid;
-  logic [LINKS-1:0][124:0]      head_word;
   logic [LINKS-1:0]             head_load;
-  logic [LINKS-1:0]             head_bypass;
-  logic [LINKS-1:0]             entry_take;
-  logic [LINKS-1:0]             entry_store;
 
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
       fill[k] = {1'b0, queued[k]} + {3'd0, head_valid[k]};
       fifo_full[k] = (queued[k] == 3'(ENTRIES)) & head_valid[k];
       fifo_push[k] = port_valid[k] & ~fifo_full[k];
-      stored_word[k][124] = ~header_ok[k];
       stored_word[k][119:0] = port_data[k][119:0];
       if (|port_data[k][123:120]) begin
         stored_word[k][123:120] = 4'hF;
       end else begin
         stored_word[k][123:120] = port_data[k][127:124];
       end
-      head_load[k]   = (~head_valid[k] | fifo_pop[k]) & ((queued[k] != 3'd0) | fifo_push[k]);
-      head_bypass[k] = head_load[k] & (queued[k] == 3'd0);
-      entry_take[k]  = head_load[k] & (queued[k] != 3'd0);
-      entry_store[k] = fifo_push[k] & ~head_bypass[k];
+      head_load[k] = (~head_valid[k] | fifo_pop[k]) & ((queued[k] != 3'd0) | fifo_push[k]);
     end
   end
 
@@ -217,7 +218,7 @@ module ilf_ingress (
   for (genvar k = 0; k < LINKS; k++) begin : g_link
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
       logic         entry_clk;
-      logic [124:0] entry_word;
+      logic [123:0] entry_word;
 
       ilf_clock_gate u_entry_gate (
         .clk     (clk),
@@ -234,8 +235,8 @@ module ilf_ingress (
     end
 
     logic         head_clk;
-    logic [124:0] head_next;
-    logic [124:0] head_q;
+    logic [123:0] head_next;
+    logic [123:0] head_q;
 
     ilf_clock_gate u_head_gate (
       .clk     (clk),
@@ -244,12 +245,12 @@ module ilf_ingress (
       .gclk    (head_clk)
     );
 
-    logic [124:0] entry_head;
+    logic [123:0] entry_head;
 
     always_comb begin
       entry_head = '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        entry_head = entry_head | ({125{read_ptr[k][i]}} & fifo_word[k][i]);
+        entry_head = entry_head | ({124{read_ptr[k][i]}} & fifo_word[k][i]);
       end
     end
 
@@ -263,9 +264,53 @@ module ilf_ingress (
     assign head_word[k] = head_q;
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_checked <= '0;
+    end else begin
+      head_checked <= ~head_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_ok <= header_ok;
+  end
+
   function automatic logic [2:0] wrap_next(input logic [2:0] pointer);
     return (pointer == 3'(ENTRIES - 1)) ? 3'd0 : pointer + 3'd1;
   endfunction
+
+  // The pop arrives late from the crossbar, so the FIFO state is worked out for both
+  // outcomes and the pop only selects one at the flops.
+  logic [LINKS-1:0][1:0][2:0]         write_after;
+  logic [LINKS-1:0][1:0][ENTRIES-1:0] read_after;
+  logic [LINKS-1:0][1:0][2:0]         queued_after;
+  logic [LINKS-1:0][1:0]              valid_after;
+
+  always_comb begin
+    for (int k = 0; k < LINKS; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        logic load;
+        logic take;
+        logic store;
+
+        load  = (~head_valid[k] | (p == 1)) & ((queued[k] != 3'd0) | fifo_push[k]);
+        take  = load & (queued[k] != 3'd0);
+        store = fifo_push[k] & ~(load & (queued[k] == 3'd0));
+
+        write_after[k][p] = store ? wrap_next(write_ptr[k]) : write_ptr[k];
+        read_after[k][p] = take ? {read_ptr[k][ENTRIES-2:0], read_ptr[k][ENTRIES-1]} : read_ptr[k];
+        if (store & ~take) begin
+          queued_after[k][p] = queued[k] + 3'd1;
+        end else if (~store & take) begin
+          queued_after[k][p] = queued[k] - 3'd1;
+        end else begin
+          queued_after[k][p] = queued[k];
+        end
+        valid_after[k][p] = load | (head_valid[k] & (p == 0));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -275,18 +320,10 @@ module ilf_ingress (
       head_valid <= '0;
     end else begin
       for (int k = 0; k < LINKS; k++) begin
-        if (entry_store[k]) begin
-          write_ptr[k] <= wrap_next(write_ptr[k]);
-        end
-        if (entry_take[k]) begin
-          read_ptr[k] <= {read_ptr[k][ENTRIES-2:0], read_ptr[k][ENTRIES-1]};
-        end
-        if (entry_store[k] & ~entry_take[k]) begin
-          queued[k] <= queued[k] + 3'd1;
-        end else if (~entry_store[k] & entry_take[k]) begin
-          queued[k] <= queued[k] - 3'd1;
-        end
-        head_valid[k] <= head_load[k] | (head_valid[k] & ~fifo_pop[k]);
+        write_ptr[k]  <= write_after[k][fifo_pop[k]];
+        read_ptr[k]   <= read_after[k][fifo_pop[k]];
+        queued[k]     <= queued_after[k][fifo_pop[k]];
+        head_valid[k] <= valid_after[k][fifo_pop[k]];
       end
     end
   end
@@ -310,17 +347,17 @@ module ilf_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      link_on      <= '0;
-      credit_limit <= '0;
-      link_credit  <= '0;
-      credit_sent  <= '0;
-      held         <= '0;
-    end else begin
-      link_on     <= link_en & ~{LINKS{link_stop}};
-      link_credit <= credit_next & ~{LINKS{link_stop}};
-      credit_sent <= credit_next & ~{LINKS{link_stop}};
-      for (int k = 0; k < LINKS; k++) begin
+    for (int k = 0; k < LINKS; k++) begin
+      if (link_rst[k]) begin
+        link_on[k]      <= 1'b0;
+        credit_limit[k] <= '0;
+        link_credit[k]  <= 1'b0;
+        credit_sent[k]  <= 1'b0;
+        held[k]         <= '0;
+      end else begin
+        link_on[k]     <= link_en[k] & ~link_stop;
+        link_credit[k] <= credit_next[k] & ~link_stop;
+        credit_sent[k] <= credit_next[k] & ~link_stop;
         if (link_en[k] & ~link_on[k]) begin
           credit_limit[k] <= credit_init;
         end
@@ -337,10 +374,12 @@ module ilf_ingress (
 
   // ERRORS
   always_ff @(posedge clk) begin
-    if (rst) begin
-      overflow <= '0;
-    end else begin
-      overflow <= port_valid & fifo_full;
+    for (int k = 0; k < LINKS; k++) begin
+      if (link_rst[k]) begin
+        overflow[k] <= 1'b0;
+      end else begin
+        overflow[k] <= port_valid[k] & fifo_full[k];
+      end
     end
   end
 
@@ -407,9 +446,9 @@ module ilf_ingress (
         default: dest_addr[k] = {3'd0, slot[k], side[k]};
       endcase
 
-      hdr_req[k] = fifo_ready[k] & at_header[k] & ~head_word[k][124];
+      hdr_req[k] = fifo_ready[k] & at_header[k] & head_checked[k] & head_ok[k];
       hdr_info[k] = head_word[k][27:0];
-      header_drop[k] = fifo_ready[k] & at_header[k] & head_word[k][124];
+      header_drop[k] = fifo_ready[k] & at_header[k] & head_checked[k] & ~head_ok[k];
     end
   end
 
@@ -424,6 +463,45 @@ module ilf_ingress (
     for (int b = 0; b < 10; b++) begin
       grant_bank0[b] = hdr_slot == 4'(b);
       grant_bank1[b] = hdr_slot == 4'((b + 9) % 10);
+    end
+  end
+
+  // SHARED SLOTS
+  // The pop compares the slots of every pair of links. The comparisons are made on the
+  // slot registers' next values and kept in flops, pair j < k at bit k * (k - 1) / 2 + j.
+  localparam int PAIRS = LINKS * (LINKS - 1) / 2;
+
+  logic [LINKS-1:0][3:0] slot_next;
+  logic [LINKS-1:0][3:0] luma_slot_next;
+  logic [PAIRS-1:0]      same_slot;
+  logic [PAIRS-1:0]      same_luma_slot;
+
+  always_comb begin
+    for (int k = 0; k < LINKS; k++) begin
+      slot_next[k] = slot[k];
+      luma_slot_next[k] = luma_slot[k];
+      if (header_pop[k]) begin
+        slot_next[k] = hdr_slot;
+        if (head_word[k][11]) begin
+          luma_slot_next[k] = (hdr_slot == 4'd9) ? 4'd0 : hdr_slot + 4'd1;
+        end else begin
+          luma_slot_next[k] = hdr_slot;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      same_slot <= '1;
+      same_luma_slot <= '1;
+    end else begin
+      for (int k = 1; k < LINKS; k++) begin
+        for (int j = 0; j < k; j++) begin
+          same_slot[k * (k - 1) / 2 + j] <= slot_next[j] == slot_next[k];
+          same_luma_slot[k * (k - 1) / 2 + j] <= luma_slot_next[j] == luma_slot_next[k];
+        end
+      end
     end
   end
 
@@ -442,14 +520,13 @@ module ilf_ingress (
         if (header_pop[k]) begin
           position[k] <= POS_SAO;
           side[k] <= head_word[k][11];
-          slot[k] <= hdr_slot;
+          slot[k] <= slot_next[k];
           slot_bank[k] <= grant_bank0;
+          luma_slot[k] <= luma_slot_next[k];
           if (head_word[k][11]) begin
             luma_bank[k] <= grant_bank1;
-            luma_slot[k] <= (hdr_slot == 4'd9) ? 4'd0 : hdr_slot + 4'd1;
           end else begin
             luma_bank[k] <= grant_bank0;
-            luma_slot[k] <= hdr_slot;
           end
         end else if (data_pop[k]) begin
           if (position[k] != POS_DATA) begin
@@ -486,14 +563,29 @@ module ilf_ingress (
   // Each destination takes the lowest requesting link. Its register may be refilled
   // when it is empty, or when no stream read waits at the bank, since the held word
   // is then written in this cycle. The data and address follow the lowest request
-  // alone, because the destination gate holds the register while it is not open.
+  // alone, because the destination gate holds the register while it is not open. They
+  // go through a tree of two-way selects, so the requests arrive late in it.
+  function automatic logic [127:0] lowest_word(input logic [LINKS-1:0] want,
+                                               input logic [LINKS-1:0][127:0] word);
+    logic [3:0][127:0] pair;
+    logic [1:0][127:0] quad;
+
+    for (int i = 0; i < 4; i++) begin
+      pair[i] = want[2 * i] ? word[2 * i] : word[2 * i + 1];
+    end
+    for (int i = 0; i < 2; i++) begin
+      quad[i] = (want[4 * i] | want[4 * i + 1]) ? pair[2 * i] : pair[2 * i + 1];
+    end
+    return (|want[3:0]) ? quad[0] : quad[1];
+  endfunction
+
   logic [DESTS-1:0]             xbar_valid;
   logic [DESTS-1:0]             xbar_accept;
   logic [DESTS-1:0]             xbar_busy;
   logic [DESTS-1:0]             xbar_open;
   logic [DESTS-1:0][LINKS-1:0]  request;
-  logic [DESTS-1:0][LINKS-1:0]  select;
-  logic [DESTS-1:0][LINKS-1:0]  grant;
+  logic [LINKS-1:0][127:0]      offer;          // address and data of each link
+  logic [DESTS-1:0][127:0]      taken;
   logic [DESTS-1:0]             xbar_load;
   logic [DESTS-1:0][7:0]        xbar_addr_next;
   logic [DESTS-1:0][119:0]      xbar_data_next;
@@ -507,20 +599,18 @@ module ilf_ingress (
   assign xbar_busy   = {alf_rd_busy, sao_rd_busy, chroma_rd_busy, luma_rd_busy};
 
   always_comb begin
+    for (int k = 0; k < LINKS; k++) begin
+      offer[k] = {dest_addr[k], head_word[k][119:0]};
+    end
     for (int d = 0; d < DESTS; d++) begin
       xbar_open[d] = ~xbar_valid[d] | ~xbar_busy[d];
       for (int k = 0; k < LINKS; k++) begin
         request[d][k] = dest[k][d];
       end
-      select[d] = request[d] & ~(request[d] - 8'd1);
-      grant[d] = select[d] & {LINKS{xbar_open[d]}};
-      xbar_load[d] = |grant[d];
-      xbar_addr_next[d] = '0;
-      xbar_data_next[d] = '0;
-      for (int k = 0; k < LINKS; k++) begin
-        xbar_addr_next[d] = xbar_addr_next[d] | ({8{select[d][k]}} & dest_addr[k]);
-        xbar_data_next[d] = xbar_data_next[d] | ({120{select[d][k]}} & head_word[k][119:0]);
-      end
+      xbar_load[d] = (|request[d]) & xbar_open[d];
+      taken[d] = lowest_word(request[d], offer);
+      xbar_addr_next[d] = taken[d][127:120];
+      xbar_data_next[d] = taken[d][119:0];
     end
   end
 
@@ -547,8 +637,8 @@ module ilf_ingress (
       blocked[k] = 1'b0;
       for (int j = 0; j < k; j++) begin
         blocked[k] = blocked[k] | (want_sao[j] & want_sao[k]) | (want_alf[j] & want_alf[k]) |
-                     (want_luma[j] & want_luma[k] & (luma_slot[j] == luma_slot[k])) |
-                     (want_chroma[j] & want_chroma[k] & (slot[j] == slot[k]));
+                     (want_luma[j] & want_luma[k] & same_luma_slot[k * (k - 1) / 2 + j]) |
+                     (want_chroma[j] & want_chroma[k] & same_slot[k * (k - 1) / 2 + j]);
       end
       data_pop[k] = dest_open[k] & ~blocked[k];
     end
@@ -625,16 +715,22 @@ module ilf_ingress (
   assign alf_wr_data    = alf_data;
 
   // SIDE COMPLETION
-  // The last word of a side goes to the chroma bank of its slot, so its grant there
-  // marks the pop.
+  // Only the last word of a side takes a link from data back to the header position,
+  // so that step marks the pop of the last word. It is found from the position flops in
+  // the next cycle, while the slot and side still hold, and the pulse is registered once
+  // more because the scheduler lies far from the links.
+  logic [LINKS-1:0] was_data;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      was_data <= '0;
       side_done <= '0;
     end else begin
       side_done <= '0;
       for (int k = 0; k < LINKS; k++) begin
+        was_data[k] <= position[k] == POS_DATA;
         for (int s = 0; s < 10; s++) begin
-          if (grant[10 + s][k] & last_word[k]) begin
+          if (was_data[k] & at_header[k] & slot_bank[k][s]) begin
             side_done[2 * s + 32'(side[k])] <= 1'b1;
           end
         end

@@ -100,9 +100,10 @@ module ilf_scheduler (
   end
 
   // HEADER PIPELINE
-  // One header at a time: pick a link, compare it with the table, then grant or refuse.
-  // A refused header stays at the head of its FIFO and is asked again later.
-  logic [1:0]       hdr_stage;          // 0 pick, 1 compare, 2 decide, 3 grant
+  // One header at a time: pick a link, fetch its word, compare it with the table, then
+  // grant or refuse. A refused header stays at the head of its FIFO and is asked again
+  // later.
+  logic [2:0]       hdr_stage;          // 0 pick, 1 fetch, 2 compare, 3 decide, 4 grant
   logic [2:0]       hdr_link;
   logic [27:0]      hdr_word;
   logic [7:0]       hdr_waiting;
@@ -112,6 +113,7 @@ module ilf_scheduler (
   logic [7:0]       hdr_choice;         // one-hot
   logic [2:0]       hdr_pick;
   logic [27:0]      hdr_pick_word;
+  logic [27:0]      hdr_pick_q;
   logic             hdr_any;
 
   wire              h_tag    = hdr_word[10];
@@ -127,12 +129,21 @@ module ilf_scheduler (
   // The order changes at the decide stage, two cycles before the next pick, so the
   // early pick already sees it.
   always_comb begin
+    logic later_seen;
+    logic waiting_seen;
+
     hdr_waiting = hdr_req & ~hdr_grant;
     hdr_later = hdr_waiting & hdr_after;
-    if (hdr_later != '0) begin
-      hdr_next = hdr_later & ~(hdr_later - 8'd1);
-    end else begin
-      hdr_next = hdr_waiting & ~(hdr_waiting - 8'd1);
+    later_seen = 1'b0;
+    waiting_seen = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      if (hdr_later != '0) begin
+        hdr_next[k] = hdr_later[k] & ~later_seen;
+      end else begin
+        hdr_next[k] = hdr_waiting[k] & ~waiting_seen;
+      end
+      later_seen = later_seen | hdr_later[k];
+      waiting_seen = waiting_seen | hdr_waiting[k];
     end
   end
 
@@ -215,17 +226,20 @@ module ilf_scheduler (
     end else begin
       hdr_grant <= '0;
       case (hdr_stage)
-        2'd0: begin
+        3'd0: begin
           if (hdr_any) begin
-            hdr_stage <= 2'd1;
+            hdr_stage <= 3'd1;
             hdr_link <= hdr_pick;
           end
         end
-        2'd1: begin
-          hdr_stage <= 2'd2;
+        3'd1: begin
+          hdr_stage <= 3'd2;
         end
-        2'd2: begin
-          hdr_stage <= 2'd3;
+        3'd2: begin
+          hdr_stage <= 3'd3;
+        end
+        3'd3: begin
+          hdr_stage <= 3'd4;
           for (int k = 0; k < 8; k++) begin
             hdr_after[k] <= 3'(k) > hdr_link;
           end
@@ -235,20 +249,27 @@ module ilf_scheduler (
           end
         end
         default: begin
-          hdr_stage <= 2'd0;
+          hdr_stage <= 3'd0;
         end
       endcase
     end
   end
 
+  // The links sit at two edges and the scheduler in the middle, so the picked word
+  // crosses in a register of its own before the fetch stage takes it. The header waits
+  // at its FIFO head until it is granted, so that word is still the picked one.
   always_ff @(posedge clk) begin
-    if (hdr_stage == 2'd0) begin
-      hdr_word <= hdr_pick_word;
+    hdr_pick_q <= hdr_pick_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (hdr_stage == 3'd1) begin
+      hdr_word <= hdr_pick_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (hdr_stage == 2'd1) begin
+    if (hdr_stage == 3'd2) begin
       c_match <= match_now;
       c_newer <= newer_now;
       c_in_window <= h_tag ? {1'b0, h_seq} < window_bound[1] : {1'b0, h_seq} < window_bound[0];
@@ -363,8 +384,8 @@ module ilf_scheduler (
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      allocate_now[s] = (hdr_stage == 2'd2) & d_allocate & d_slot[s];
-      arrive_now[s] = (hdr_stage == 2'd2) & (d_hit | d_allocate) & d_slot[s];
+      allocate_now[s] = (hdr_stage == 3'd3) & d_allocate & d_slot[s];
+      arrive_now[s] = (hdr_stage == 3'd3) & (d_hit | d_allocate) & d_slot[s];
       release_now[s] = release_slot & stream_slot[s];
     end
   end

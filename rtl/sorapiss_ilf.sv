@@ -165,8 +165,11 @@ module sorapiss_ilf (
   // same depth and release on the same edge. The egress also gets the drain request
   // through one more register, which keeps both edges synchronized. The link credits
   // and port registers take core_rst itself, because they must stop at the first edge.
+  // The link receivers take one more copy a link for the flops at their pins, which
+  // lie along two edges of the block.
   logic regs_reset;
   logic ingress_reset;
+  logic [7:0] link_reset;
   logic scheduler_reset;
   logic band_reset;
   logic back_reset;
@@ -176,6 +179,7 @@ module sorapiss_ilf (
   always_ff @(posedge clk_core) begin
     regs_reset      <= core_rst;
     ingress_reset   <= core_rst;
+    link_reset      <= {8{core_rst}};
     scheduler_reset <= core_rst;
     band_reset      <= core_rst;
     back_reset      <= core_rst;
@@ -324,6 +328,7 @@ module sorapiss_ilf (
   ilf_ingress u_ingress (
     .clk              (clk_core),
     .rst              (ingress_reset),
+    .link_rst         (link_reset),
     .link_stop        (core_rst),
     .test_en          (scan_en),
     .link_valid       (link_valid),
