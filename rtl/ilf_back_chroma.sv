@@ -67,31 +67,42 @@ module ilf_back_chroma (
   logic signed [7:0] chroma_avail_low;
   logic signed [7:0] chroma_avail_high;
 
+  // The row limits and the window pushes have their own copies of the segment flags, and the CCALF
+  // taps their own orientation, to keep the wide fanout of the originals off these paths.
+  logic              window_orient;
+  logic              window_first;
+  logic              window_last;
+  logic              cross_orient;
+
   always_comb begin
-    row_start         = first_seg ? 8'sd0 : (orient ? -8'sd3 : -8'sd2);
-    row_end           = last_seg ? 8'sd63 : (orient ? 8'sd60 : 8'sd61);
+    row_start         = window_first ? 8'sd0 : (window_orient ? -8'sd3 : -8'sd2);
+    row_end           = window_last ? 8'sd63 : (window_orient ? 8'sd60 : 8'sd61);
     group_end         = {row_end[7:1], 1'b0};
     luma_need_low     = 9'(row_start) * 9'sd2 - 9'sd1;
     luma_need_high    = 9'(row_end) * 9'sd2 + 9'sd2;
-    luma_avail_low    = first_seg ? 9'sd0 : luma_need_low;
-    luma_avail_high   = last_seg ? 9'sd127 : 9'sd126;
+    luma_avail_low    = window_first ? 9'sd0 : luma_need_low;
+    luma_avail_high   = window_last ? 9'sd127 : 9'sd126;
     chroma_need_high  = row_end + 8'sd2;
     // The first deblocked chroma row of a middle vertical segment is -3, so row -4 is padding.
-    chroma_avail_low  = first_seg ? 8'sd0 : (orient ? -8'sd5 : -8'sd3);
-    chroma_avail_high = last_seg ? 8'sd63 : 8'sd62;
+    chroma_avail_low  = window_first ? 8'sd0 : (window_orient ? -8'sd5 : -8'sd3);
+    chroma_avail_high = window_last ? 8'sd63 : 8'sd62;
   end
 
   always_ff @(posedge clk) begin
     if (seg_start) begin
-      orient    <= seg_orient;
-      first_seg <= seg_first;
-      last_seg  <= seg_last;
-      tag       <= seg_tag;
-      ctu_x     <= seg_ctu_x;
-      ctu_y     <= seg_ctu_y;
-      alf       <= seg_alf;
-      alf_on    <= seg_alf_on;
-      id        <= seg_id;
+      orient        <= seg_orient;
+      window_orient <= seg_orient;
+      window_first  <= seg_first;
+      window_last   <= seg_last;
+      cross_orient  <= seg_orient;
+      first_seg     <= seg_first;
+      last_seg      <= seg_last;
+      tag           <= seg_tag;
+      ctu_x         <= seg_ctu_x;
+      ctu_y         <= seg_ctu_y;
+      alf           <= seg_alf;
+      alf_on        <= seg_alf_on;
+      id            <= seg_id;
     end
   end
 
@@ -302,7 +313,7 @@ module ilf_back_chroma (
       end else if (luma_next > luma_avail_high) begin
         luma_push = 1'b1;
         luma_data = luma_newest;
-      end else if (first_seg) begin
+      end else if (window_first) begin
         luma_push = in_luma_valid;
       end else begin
         luma_push = 1'b1;
@@ -317,7 +328,7 @@ module ilf_back_chroma (
       end else if (chroma_next > chroma_avail_high) begin
         chroma_push = 1'b1;
         chroma_data = chroma_newest;
-      end else if (first_seg) begin
+      end else if (window_first) begin
         chroma_push = in_chroma_valid;
       end else begin
         chroma_push = 1'b1;
@@ -447,24 +458,26 @@ module ilf_back_chroma (
   assign entry  = {row[7], !across[3]};
 
   always_comb begin
-    reach      = 2'd2;
-    cross_mode = 2'd0;
+    reach = 2'd2;
     if (orient) begin
       if (across == -4'sd3 || across == -4'sd2) reach = 2'd0;
       if (across == -4'sd1) reach = 2'd1;
+    end else begin
+      if (!first_seg && row == -8'sd2) reach = 2'd0;
+      if (!first_seg && row == -8'sd1) reach = 2'd1;
+      if (!last_seg && row == 8'sd61) reach = 2'd0;
+      if (!last_seg && row == 8'sd60) reach = 2'd1;
+    end
+  end
+
+  always_comb begin
+    cross_mode = 2'd0;
+    if (cross_orient) begin
       if (across == -4'sd3) cross_mode = 2'd1;
       if (across == -4'sd2) cross_mode = 2'd2;
     end else begin
-      if (!first_seg && row == -8'sd2) begin
-        reach      = 2'd0;
-        cross_mode = 2'd2;
-      end
-      if (!first_seg && row == -8'sd1) reach = 2'd1;
-      if (!last_seg && row == 8'sd61) begin
-        reach      = 2'd0;
-        cross_mode = 2'd1;
-      end
-      if (!last_seg && row == 8'sd60) reach = 2'd1;
+      if (!first_seg && row == -8'sd2) cross_mode = 2'd2;
+      if (!last_seg && row == 8'sd61) cross_mode = 2'd1;
     end
   end
 
@@ -493,7 +506,7 @@ module ilf_back_chroma (
     .luma_rows  (luma_rows),
     .position   (gather_position),
     .cross_mode (cross_mode),
-    .orient     (orient),
+    .orient     (cross_orient),
     .difference (cross_difference)
   );
 

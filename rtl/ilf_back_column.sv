@@ -335,11 +335,11 @@ module ilf_back_column #(
   end
 
   // CLASSIFIER
-  // The block being summed keeps its end row and virtual-boundary cuts in registers, set as it begins.
+  // The block being summed keeps its end row and virtual-boundary cut in registers, set as it begins.
+  // The cut has a copy for each gradient direction, to keep its fanout off the block sums.
   logic              block_last;
   logic [8:0]        block_end_row;
-  logic              block_cut_top;
-  logic              block_cut_bottom;
+  logic [3:0]        block_cut;
   logic              block_begin;
   logic              begin_set;
   logic signed [8:0] begin_row;
@@ -379,16 +379,14 @@ module ilf_back_column #(
   always_ff @(posedge clk) begin
     if (block_begin) begin
       if (!block_active) begin
-        block_cut_top    <= !orient_copy[begin_set] && !first_copy[begin_set];
-        block_cut_bottom <= 1'b0;
-        block_end_row    <= 9'(row_start[begin_set] + 9'sd5);
-        block_last       <= 1'b0;
+        block_cut     <= {4{!orient_copy[begin_set] && !first_copy[begin_set]}};
+        block_end_row <= 9'(row_start[begin_set] + 9'sd5);
+        block_last    <= 1'b0;
       end else begin
-        block_cut_top    <= 1'b0;
         // The last block above a virtual boundary ends at row 123, whose gradient the flush step gives.
-        block_cut_bottom <= !orient_copy[block_set] && !last_copy[block_set] && (block_row == 9'sd116);
-        block_end_row    <= (!orient_copy[block_set] && !last_copy[block_set] && (block_row == 9'sd116)) ? 9'd123 : 9'(block_row + 9'sd9);
-        block_last       <= last_copy[block_set] ? (block_row == 9'sd120) : (block_row == 9'sd116);
+        block_cut     <= {4{!orient_copy[block_set] && !last_copy[block_set] && (block_row == 9'sd116)}};
+        block_end_row <= (!orient_copy[block_set] && !last_copy[block_set] && (block_row == 9'sd116)) ? 9'd123 : 9'(block_row + 9'sd9);
+        block_last    <= last_copy[block_set] ? (block_row == 9'sd120) : (block_row == 9'sd116);
       end
     end
   end
@@ -408,8 +406,7 @@ module ilf_back_column #(
     .set_last      (last_copy),
     .block_set     (block_set),
     .block_end_row (block_end_row),
-    .cut_top       (block_cut_top),
-    .cut_bottom    (block_cut_bottom),
+    .cut           (block_cut),
     .block_done    (block_done),
     .sums_valid    (sums_valid),
     .sums_taken    (sums_taken),

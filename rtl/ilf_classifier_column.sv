@@ -20,8 +20,7 @@ module ilf_classifier_column #(
   // PENDING BLOCK
   input  logic         block_set,
   input  logic [8:0]   block_end_row,  // last centre row of the block being summed
-  input  logic         cut_top,        // the block starts at a virtual boundary
-  input  logic         cut_bottom,     // the block ends at a virtual boundary
+  input  logic [3:0]   cut,            // per direction: the block starts or ends at a virtual boundary
   output logic         block_done,     // pulse: sums of the pending block are ready
 
   output logic         sums_valid,
@@ -92,15 +91,12 @@ module ilf_classifier_column #(
   end
 
   // GRADIENTS OF THE CENTRE ROW
-  logic [11:0] gradient [4][4];   // direction, centre
+  // A laplacian leaves this stage signed, and its magnitude is taken in the row sum, to keep the sign
+  // select off the adder.
+  logic signed [12:0] gradient [4][4];   // direction, centre
 
-  // Both signs of the laplacian are formed side by side, so that no negation follows the adder.
-  function automatic logic [11:0] laplacian(input logic [9:0] middle, input logic [9:0] first, input logic [9:0] second);
-    logic signed [12:0] value;
-    logic [11:0]        negated;
-    value   = $signed({2'b00, middle, 1'b0}) - $signed({3'b000, first}) - $signed({3'b000, second});
-    negated = {2'b00, first} + {2'b00, second} - {1'b0, middle, 1'b0};
-    return (value < 0) ? negated : 12'(value);
+  function automatic logic signed [12:0] laplacian(input logic [9:0] middle, input logic [9:0] first, input logic [9:0] second);
+    return $signed({2'b00, middle, 1'b0}) - $signed({3'b000, first}) - $signed({3'b000, second});
   endfunction
 
   always_comb begin
@@ -130,22 +126,24 @@ module ilf_classifier_column #(
         included = (k != 0);
         if (index == 3) left_index = index;
       end
-      gradient[0][k] = included ? laplacian(middle[index], middle[left_index], middle[right_index]) : 12'd0;
-      gradient[1][k] = included ? laplacian(middle[index], up[index], down[index]) : 12'd0;
-      gradient[2][k] = included ? laplacian(middle[index], up[left_index], down[right_index]) : 12'd0;
-      gradient[3][k] = included ? laplacian(middle[index], up[right_index], down[left_index]) : 12'd0;
+      gradient[0][k] = included ? laplacian(middle[index], middle[left_index], middle[right_index]) : 13'sd0;
+      gradient[1][k] = included ? laplacian(middle[index], up[index], down[index]) : 13'sd0;
+      gradient[2][k] = included ? laplacian(middle[index], up[left_index], down[right_index]) : 13'sd0;
+      gradient[3][k] = included ? laplacian(middle[index], up[right_index], down[left_index]) : 13'sd0;
     end
   end
 
-  // The laplacians are registered before they are summed, to keep the stage short.
-  logic        grad_valid;
-  logic [8:0]  grad_center_along;
-  logic        grad_center_set;
-  logic [11:0] grad_value [4][4];
-  logic        row_valid;
-  logic [8:0]  row_center_along;
-  logic        row_center_set;
-  logic [13:0] row_partial [4];
+  // The laplacians are registered before they are summed, to keep the stage short. Both stages load
+  // every cycle, to keep the valid flags off the adders.
+  logic               grad_valid;
+  logic [8:0]         grad_center_along;
+  logic               grad_center_set;
+  logic signed [12:0] grad_value [4][4];
+  logic               grad_negative [4][4];   // copy of the sign for the count
+  logic               row_valid;
+  logic [8:0]         row_center_along;
+  logic               row_center_set;
+  logic [13:0]        row_partial [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -157,15 +155,32 @@ module ilf_classifier_column #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_arrived) begin
-      grad_value <= gradient;
-    end
-    if (grad_valid) begin
-      for (int direction = 0; direction < 4; direction++) begin
-        row_partial[direction] <= 14'(grad_value[direction][0]) + 14'(grad_value[direction][1]) +
-                                  14'(grad_value[direction][2]) + 14'(grad_value[direction][3]);
+  // MAGNITUDE SUMS
+  // The magnitude of a negative laplacian is its complement plus one, and the ones are added as a count.
+  logic [11:0] magnitude [4][4];
+  logic [2:0]  negative_count [4];
+
+  always_comb begin
+    for (int direction = 0; direction < 4; direction++) begin
+      negative_count[direction] = 3'd0;
+      for (int k = 0; k < 4; k++) begin
+        magnitude[direction][k]   = grad_value[direction][k][11:0] ^ {12{grad_value[direction][k][12]}};
+        negative_count[direction] = negative_count[direction] + {2'b00, grad_negative[direction][k]};
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grad_value <= gradient;
+    for (int direction = 0; direction < 4; direction++) begin
+      for (int k = 0; k < 4; k++) begin
+        grad_negative[direction][k] <= gradient[direction][k][12];
+      end
+    end
+    for (int direction = 0; direction < 4; direction++) begin
+      row_partial[direction] <= 14'(magnitude[direction][0]) + 14'(magnitude[direction][1]) +
+                                14'(magnitude[direction][2]) + 14'(magnitude[direction][3]) +
+                                14'(negative_count[direction]);
     end
   end
 
@@ -227,7 +242,7 @@ module ilf_classifier_column #(
 
   always_comb begin
     for (int direction = 0; direction < 4; direction++) begin
-      oldest_pair[direction] = (cut_top || cut_bottom) ? 15'd0 : pair_sum[0][direction];
+      oldest_pair[direction] = cut[direction] ? 15'd0 : pair_sum[0][direction];
       block_sum[direction]   = 16'(oldest_pair[direction]) + 16'(pair_sum[1][direction]) +
                                16'(pair_sum[2][direction]) + 16'(new_pair[direction]);
     end
@@ -249,7 +264,7 @@ module ilf_classifier_column #(
       sum_along     <= block_sum[1];
       sum_diagonal0 <= block_sum[2];
       sum_diagonal1 <= block_sum[3];
-      sums_reduced  <= cut_top || cut_bottom || (block_orient && COLUMN < 2);
+      sums_reduced  <= cut[0] || (block_orient && COLUMN < 2);
       sums_orient   <= block_orient;
     end
   end

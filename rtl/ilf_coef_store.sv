@@ -56,19 +56,16 @@ module ilf_coef_store (
   // The request is registered once more beside the macros, because its address, copy and the luma
   // priority select arrive from the lanes on the far side of the block. The word therefore comes
   // back one cycle later than the read input. The class of a luma read is added to its APS base
-  // after these flops.
+  // after these flops, and each copy has its own address flops, because the two macros are placed
+  // apart.
   logic         request_valid;
   logic         request_luma;
   logic         request_copy;
-  logic [7:0]   request_address;
   logic         request_fixed;
   logic [3:0]   request_set;
   logic [4:0]   request_class;
   logic [1:0]   request_transpose;
-  logic [7:0]   read_address;
   logic [127:0] copy_word [2];
-
-  assign read_address = request_luma ? request_address + {3'd0, request_class} : request_address;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -82,8 +79,7 @@ module ilf_coef_store (
 
   always_ff @(posedge clk) begin
     if (luma_read || chroma_read) begin
-      request_copy    <= luma_read ? luma_copy : chroma_copy;
-      request_address <= luma_read ? luma_address : chroma_address;
+      request_copy <= luma_read ? luma_copy : chroma_copy;
     end
     if (luma_read) begin
       request_fixed     <= luma_fixed;
@@ -95,11 +91,26 @@ module ilf_coef_store (
 
   // MACROS
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
-    logic write;
-    logic read;
+    logic       write;
+    logic       read;
+    logic       copy_luma;
+    logic [7:0] copy_address;
+    logic [4:0] copy_class;
+    logic [7:0] read_address;
 
-    assign write = write_valid && (write_copy == copy);
-    assign read  = request_valid && (request_copy == copy);
+    always_ff @(posedge clk) begin
+      copy_luma <= luma_read;
+      if (luma_read || chroma_read) begin
+        copy_address <= luma_read ? luma_address : chroma_address;
+      end
+      if (luma_read) begin
+        copy_class <= fixed_class;
+      end
+    end
+
+    assign read_address = copy_luma ? copy_address + {3'd0, copy_class} : copy_address;
+    assign write        = write_valid && (write_copy == copy);
+    assign read         = request_valid && (request_copy == copy);
 
     ilf_sram_256x128 u_copy (
       .clk     (clk_mem),

@@ -236,16 +236,16 @@ module ilf_luma_lane (
     end
   end
 
+  // The stage registers load every cycle to keep the valid flags off the datapath; a stage's values
+  // are only used behind its valid flag.
   always_ff @(posedge clk) begin
-    if (gather) begin
-      s1_first      <= !block_started;
-      s1_tap        <= tap_value;
-      s1_wide_shift <= (reach == 2'd0);
-      s1_bypass     <= block_bypass;
-      // Picture raster order: horizontal segments swap along and across.
-      s1_index      <= block_orient ? {column_in_block, row_in_block} : sample;
-      s1_last       <= (sample == 4'd15);
-    end
+    s1_first      <= !block_started;
+    s1_tap        <= tap_value;
+    s1_wide_shift <= (reach == 2'd0);
+    s1_bypass     <= block_bypass;
+    // Picture raster order: horizontal segments swap along and across.
+    s1_index      <= block_orient ? {column_in_block, row_in_block} : sample;
+    s1_last       <= (sample == 4'd15);
   end
 
   // COEFFICIENT REGISTERS
@@ -325,17 +325,15 @@ module ilf_luma_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      for (int k = 0; k < 12; k++) begin
-        s3_pair[k] <= 12'(clip_difference($signed({1'b0, s1_tap[2*k + 1]}) - $signed({1'b0, s1_tap[0]}), clip_active[2*k +: 2])) +
-                      12'(clip_difference($signed({1'b0, s1_tap[2*k + 2]}) - $signed({1'b0, s1_tap[0]}), clip_active[2*k +: 2]));
-      end
-      s3_center     <= s1_tap[0];
-      s3_wide_shift <= s1_wide_shift;
-      s3_bypass     <= s1_bypass;
-      s3_index      <= s1_index;
-      s3_last       <= s1_last;
+    for (int k = 0; k < 12; k++) begin
+      s3_pair[k] <= 12'(clip_difference($signed({1'b0, s1_tap[2*k + 1]}) - $signed({1'b0, s1_tap[0]}), clip_active[2*k +: 2])) +
+                    12'(clip_difference($signed({1'b0, s1_tap[2*k + 2]}) - $signed({1'b0, s1_tap[0]}), clip_active[2*k +: 2]));
     end
+    s3_center     <= s1_tap[0];
+    s3_wide_shift <= s1_wide_shift;
+    s3_bypass     <= s1_bypass;
+    s3_index      <= s1_index;
+    s3_last       <= s1_last;
   end
 
   // PIPELINE STAGE 4: PRODUCTS
@@ -377,28 +375,35 @@ module ilf_luma_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      for (int k = 0; k < 12; k++) begin
-        s4_low[k]  <= digit_half(s3_pair[k], coeff_digit[k][0], coeff_digit[k][1]);
-        s4_high[k] <= digit_half(s3_pair[k], coeff_digit[k][2], coeff_digit[k][3]);
-      end
-      s4_center     <= s3_center;
-      s4_wide_shift <= s3_wide_shift;
-      s4_bypass     <= s3_bypass;
-      s4_index      <= s3_index;
-      s4_last       <= s3_last;
+    for (int k = 0; k < 12; k++) begin
+      s4_low[k]  <= digit_half(s3_pair[k], coeff_digit[k][0], coeff_digit[k][1]);
+      s4_high[k] <= digit_half(s3_pair[k], coeff_digit[k][2], coeff_digit[k][3]);
     end
+    s4_center     <= s3_center;
+    s4_wide_shift <= s3_wide_shift;
+    s4_bypass     <= s3_bypass;
+    s4_index      <= s3_index;
+    s4_last       <= s3_last;
   end
 
-  // PIPELINE STAGE 5: PAIR SUMS
-  // Each sum takes two products, four halves; two products never exceed 20 bits.
-  logic signed [19:0] s5_partial [6];
+  // PIPELINE STAGE 5: SUMS OF THREE HALVES
+  // With the halves ordered high 0, low 0, high 1, low 1 and so on, every sum takes one whole product
+  // and one half of another, so it never exceeds 20 bits.
+  logic signed [19:0] half_value [24];
+  logic signed [19:0] s5_partial [8];
   logic [9:0]         s5_center;
   logic               s5_valid;
   logic               s5_wide_shift;
   logic               s5_bypass;
   logic [3:0]         s5_index;
   logic               s5_last;
+
+  always_comb begin
+    for (int k = 0; k < 12; k++) begin
+      half_value[2*k]     = 20'(s4_high[k]) <<< 4;
+      half_value[2*k + 1] = 20'(s4_low[k]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -409,17 +414,14 @@ module ilf_luma_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (s4_valid) begin
-      for (int group = 0; group < 6; group++) begin
-        s5_partial[group] <= (20'(s4_high[2*group]) <<< 4) + 20'(s4_low[2*group]) +
-                             (20'(s4_high[2*group + 1]) <<< 4) + 20'(s4_low[2*group + 1]);
-      end
-      s5_center     <= s4_center;
-      s5_wide_shift <= s4_wide_shift;
-      s5_bypass     <= s4_bypass;
-      s5_index      <= s4_index;
-      s5_last       <= s4_last;
+    for (int group = 0; group < 8; group++) begin
+      s5_partial[group] <= half_value[3*group] + half_value[3*group + 1] + half_value[3*group + 2];
     end
+    s5_center     <= s4_center;
+    s5_wide_shift <= s4_wide_shift;
+    s5_bypass     <= s4_bypass;
+    s5_index      <= s4_index;
+    s5_last       <= s4_last;
   end
 
   // PIPELINE STAGE 6: ROUND AND SHIFT
@@ -432,8 +434,8 @@ module ilf_luma_lane (
   logic [3:0]         s6_index;
   logic               s6_last;
 
-  assign total   = 24'(s5_partial[0]) + 24'(s5_partial[1]) + 24'(s5_partial[2]) +
-                   24'(s5_partial[3]) + 24'(s5_partial[4]) + 24'(s5_partial[5]) +
+  assign total   = 24'(s5_partial[0]) + 24'(s5_partial[1]) + 24'(s5_partial[2]) + 24'(s5_partial[3]) +
+                   24'(s5_partial[4]) + 24'(s5_partial[5]) + 24'(s5_partial[6]) + 24'(s5_partial[7]) +
                    (s5_wide_shift ? 24'sd512 : 24'sd64);
   assign rounded = s5_wide_shift ? (total >>> 10) : (total >>> 7);
 
@@ -446,12 +448,10 @@ module ilf_luma_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (s5_valid) begin
-      s6_offset <= s5_bypass ? 17'sd0 : rounded[16:0];
-      s6_center <= s5_center;
-      s6_index  <= s5_index;
-      s6_last   <= s5_last;
-    end
+    s6_offset <= s5_bypass ? 17'sd0 : rounded[16:0];
+    s6_center <= s5_center;
+    s6_index  <= s5_index;
+    s6_last   <= s5_last;
   end
 
   // PIPELINE STAGE 7: ADD AND CLIP

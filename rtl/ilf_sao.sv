@@ -307,19 +307,18 @@ module ilf_sao (
     end
   end
 
+  // Loaded every cycle to keep the step enable off the offset paths; read only under stage_valid.
   always_ff @(posedge clk) begin
-    if (step) begin
-      stage_half          <= half;
-      stage_luma          <= beat_luma;
-      stage_chroma        <= beat_chroma;
-      stage_last          <= half && (flushing || (row_last && !last_seg));
-      stage_luma_center   <= luma_index_center;
-      stage_luma_offset   <= luma_offset;
-      stage_chroma_center <= chroma_index_center;
-      stage_chroma_offset <= chroma_offset;
-      stage_luma_along    <= luma_center_along;
-      stage_chroma_along  <= chroma_center_along;
-    end
+    stage_half          <= half;
+    stage_luma          <= beat_luma;
+    stage_chroma        <= beat_chroma;
+    stage_last          <= half && (flushing || (row_last && !last_seg));
+    stage_luma_center   <= luma_index_center;
+    stage_luma_offset   <= luma_offset;
+    stage_chroma_center <= chroma_index_center;
+    stage_chroma_offset <= chroma_offset;
+    stage_luma_along    <= luma_center_along;
+    stage_chroma_along  <= chroma_center_along;
   end
 
   // STAGE 2: OFFSET ADD
