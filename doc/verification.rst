@@ -53,8 +53,8 @@ Runs
      - random AW and W back-pressure and late B responses
      - AXI order
    * - ``+test=skew``
-     - one core far ahead, one stalled, credits of 1, full slot table
-     - R1, S6
+     - one core far ahead, one stalled, credits of 1, full slot table; then, after a core reset, slots 0 to 6 filled by four cores and the three oldest segments in the reserved slots; then the ``strips`` case on all seven strips
+     - R1, S6, slot and strip coverage
    * - ``+test=twopics``
      - two pictures in flight with a copy swap; the second with ALF off
      - R2
@@ -113,45 +113,39 @@ Figures
 Mutants
 -------
 
-The sign-off command's mutant check runs in ``make test``. On the RTL of commit 99ac4c0 without its
-timing changes to the ingress, scheduler and lanes (the last run of the check), the runs caught 26 of
-30 mutants drawn over all modules and 15 of 20 in control logic, against bars of 85% and 70%. These
-survived, and the table gives the test that each one asks for; the reasons have not yet been shown
-by a run:
+The sign-off command's mutant check runs in ``make test``. The last full run of the check, on the
+RTL of commit 99ac4c0 with the present bench, caught 29 of 30 mutants drawn over all modules and 17
+of 20 in control logic, against bars of 85% and 70%. The skew run's slot-fill pass (a horizontal
+segment in slot 6, the oldest segments in the reserved slots 7 to 9) and its strips pass (the
+``strips`` case, 21 vertical segments on all seven strips) were added for four survivors of the run
+before. These still survive:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - place
-     - test to add
-   * - 8
-     - ``ilf_scheduler.sv``, round-robin start of the header pick, bit 1 stuck at 0
-     - headers waiting on several links at once, in an order that tells the round-robin start
+     - status
    * - 26
      - ``ilf_reset_sync.sv``, scan bypass of the register reset synchronizer stuck off
-     - none in function: ``scan_mode`` is 0 outside test; the scan shift simulation is to cover it
-   * - 28
-     - ``ilf_sram_256x64.sv``, clock of chroma macro 9 stuck at 0
-     - a checked segment with chroma held in slot 9
-   * - 29
-     - ``ilf_scheduler.sv``, orientation of slot 6 stuck at 0
-     - a horizontal segment held in slot 6
-   * - 90
-     - ``ilf_band_store.sv``, write enable of chroma bank 8 held off by a read
-     - a chroma write to bank 8 in a cycle that streams from it
-   * - 98
-     - ``ilf_scheduler.sv``, strip release stuck off
-     - several segments along one strip streamed while a later one waits
+     - not reachable in function, because ``scan_mode`` is 0 outside test; the scan shift simulation
+       is to cover it
    * - 100
-     - ``ilf_scheduler.sv``, reservation window rule stuck true
-     - a header beyond the reservation window
+     - ``ilf_scheduler.sv``, reservation window rule in ``d_allocate`` stuck true
+     - not caught; the strips pass checks the rule, but no header beyond the window was looked up
+       with more than three slots free (see the weakness below)
    * - 107
      - ``ilf_scheduler.sv``, age update of slot 1 stuck on
-     - several ready segments with slot 1 among them
+     - not caught; it changes only which of two ready segments issues first, which the ports do not
+       show
    * - 109
      - ``ilf_classifier_column.sv``, a term of column 0's pending-row count stuck at 0
-     - a row of column 0 arriving alone, with no gradient pending
+     - not caught; the term looks redundant, which has not been proved
+
+A probe for mutant 100 found a weakness. With one core held back, the stream stalls about four
+segments past the oldest incomplete one: a segment is issued and stays in its stream while the
+segment behind it waits for issue, and the slots fill before a later header reaches the window. The
+cause has not been traced. It costs throughput with a stalled core and no function.
 
 Writes to a slice at a variable position (``x[N*i +: N] <= v``) are written as loops over constant
 slices. The mutant check simulates the design as Yosys reads and flattens it, and Verilator

@@ -67,6 +67,9 @@ RUNS = (
     Run("workload", Layout(8, 2, (2, 4, 6), (1,)), 112,
         "4 x 2 tiles, 14 segments, mostly fixed filter sets and one APS, for throughput and latency.",
         shape="fixed"),
+    Run("strips", Layout(8, 3, (1, 2, 3, 4, 5, 6, 7), ()), 113,
+        "Eight tile columns one CTU wide, 21 vertical segments on all seven strips, more than the "
+        "reservation window holds.", shape="fixed"),
 )
 
 

@@ -1193,6 +1193,113 @@ module sorapiss_ilf_tb;
       wait_case_done();
     join
     end_checks(32'h0);
+    fill_slots();
+    strips_pass();
+  endtask
+
+  // SLOT TABLE FILLED
+  // The picture is sent again after a core-domain reset. Cores whose first segment lies past the
+  // reserve start alone and stop once seven slots are taken. The held cores then bring the three oldest
+  // segments, which must take the reserved slots, so every slot and chroma bank holds a segment.
+  task automatic fill_slots();
+    logic [31:0] data;
+    logic        late [LINKS];
+    int unsigned start;
+    int unsigned most_slots;
+    pulse_resets(1'b1, 1'b0, 1'b0, core_min_ns, 0.0, 0.0);
+    core_reset_values();
+    wait (!drain_busy);
+    repeat (20) @(posedge clk_core);
+    restart_scoreboard();
+    credit_override = 8;
+    for (int k = 0; k < LINKS; k++) begin
+      late[k] = link_count[k] > 0 && link_words[k * LINK_WORDS][9:0] < 3;
+      link_start[k] = late[k] ? 32'hFFFF_FFFF : 0;
+    end
+    play_regs();
+    arm_links(0);
+
+    // EARLY CORES RUN INTO THE RESERVE
+    start = cycle;
+    forever begin
+      logic blocked;
+      repeat (100) @(posedge clk_core);
+      blocked = 1'b1;
+      for (int k = 0; k < LINKS; k++) begin
+        if (link_count[k] > 0 && !late[k] && link_index[k] != link_count[k] && link_idle[k] < 300) blocked = 1'b0;
+      end
+      if (blocked || cycle - start > 20000) break;
+    end
+    $display("INFO early cores stopped at cycle %0d", cycle);
+    reg_read(STATUS, data);
+    if (data[4:1] != 4'd7) fail($sformatf("STATUS shows %0d slots in use with the oldest segments held back, expected 7", data[4:1]));
+
+    // OLDEST SEGMENTS TAKE THE RESERVED SLOTS
+    for (int k = 0; k < LINKS; k++) begin
+      if (late[k]) link_start[k] = cycle;
+    end
+    most_slots = 0;
+    start = cycle;
+    while (most_slots < 10 && cycle - start < 3000) begin
+      reg_read(STATUS, data);
+      if (data[4:1] > most_slots) most_slots = data[4:1];
+    end
+    if (most_slots != 10) fail($sformatf("at most %0d slots in use after the oldest segments arrived, expected 10", most_slots));
+    $display("INFO slot table filled at cycle %0d", cycle);
+    wait_case_done();
+    end_checks(32'h0);
+  endtask
+
+  // SEVEN STRIPS
+  // The strips case is loaded in place of the first, with 21 segments on all seven strips. Core 0 is
+  // held until the others stop, so segment 0 stays open and P stays at 0. A header of seq 16 or more
+  // must then wait at the head of its FIFO, and its link can send no more than its credits.
+  localparam int unsigned WINDOW = 16;
+
+  task automatic strips_pass();
+    int unsigned start;
+    pulse_resets(1'b1, 1'b0, 1'b0, core_min_ns, 0.0, 0.0);
+    core_reset_values();
+    wait (!drain_busy);
+    repeat (20) @(posedge clk_core);
+    for (int k = 0; k < LINKS; k++) link_armed[k] = 1'b0;
+    expect_map.delete();
+    seg_by_key.delete();
+    seg_by_place.delete();
+    written_pairs = 0;
+    case_dir = "tests/cases/strips";
+    load_case();
+    credit_override = 0;
+    for (int k = 0; k < LINKS; k++) link_start[k] = (k == 0) ? 32'hFFFF_FFFF : 0;
+    play_regs();
+    arm_links(0);
+
+    // OTHER CORES RUN UNTIL THEY STOP
+    start = cycle;
+    forever begin
+      logic blocked;
+      repeat (100) @(posedge clk_core);
+      blocked = 1'b1;
+      for (int k = 1; k < LINKS; k++) begin
+        if (link_index[k] != link_count[k] && link_idle[k] < 400) blocked = 1'b0;
+      end
+      if (blocked || cycle - start > 40000) break;
+    end
+    for (int k = 1; k < LINKS; k++) begin
+      int unsigned packet;
+      int unsigned seq;
+      packet = link_index[k] / PACKET_WORDS;
+      if (link_index[k] == link_count[k]) continue;
+      seq = link_words[k * LINK_WORDS + packet * PACKET_WORDS][9:0];
+      if (seq >= WINDOW && link_index[k] > packet * PACKET_WORDS + link_limit[k]) begin
+        fail($sformatf("link %0d sent %0d words of seq %0d with segment 0 open", k,
+                       link_index[k] - packet * PACKET_WORDS, seq));
+      end
+    end
+    $display("INFO cores 1 to 7 stopped at cycle %0d, core 0 released", cycle);
+    link_start[0] = cycle;
+    wait_case_done();
+    end_checks(32'h0);
   endtask
 
   // WORKLOAD
