@@ -84,3 +84,75 @@ ingress registers into the luma band macros, whose clocks now come late. The tre
 tree stage was within its figures, so the cause lies in how the tree's nets were estimated at the
 tree stage against global routing; this is the next work on the clock tree, together with the RTL
 paths above.
+
+Second round
+------------
+
+The worst groups of place-12 went through a second round, again unit by unit with all 12 bench runs.
+
+- Ingress and scheduler: the picked header is registered near the links before the scheduler
+  compares it (one more stage in the header pipeline), the header check runs on the head word, each
+  link has its own reset copy and tile limits, the FIFO pointers are computed for both pop outcomes,
+  and side completion is registered once in the ingress, which adds one cycle of segment latency
+  (87).
+- Back end: stage 5 of the luma lane makes eight sums of three halves, the lane stages load every
+  cycle, the gradients register the signed laplacian and add magnitudes with a count of negatives,
+  the chroma path and the classifier columns get local copies of their orientation and cut flags, and
+  SAO's stage register and each coefficient macro's request get their own flops.
+
+The netlist went from 188,010 to 178,539 cells, since stages that load every cycle lose their enable
+muxes, and from 42,146 to 42,646 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - before (place-12, cts-05, grt-09)
+     - after (place-14, cts-06, grt-10)
+   * - placement WNS, TNS
+     - -193.7 ps, -10.1 ns
+     - -152.0 ps, -5.7 ns
+   * - placement failing endpoints
+     - 368
+     - 150
+   * - after the tree, WNS, TNS
+     - -81.0 ps, -16.5 ns
+     - -85.3 ps, -17.8 ns
+   * - global route WNS, TNS
+     - -118.5 ps, -18.9 ns
+     - -76.9 ps, -12.3 ns
+   * - hold at global route
+     - -177.0 ps
+     - +1.5 ps
+   * - global route overflow
+     - 1 track
+     - 0
+   * - register arrivals at global route
+     - 339 to 936 ps
+     - 306 to 813 ps
+
+The ingress and scheduler changes alone placed at -149.0 ps and -3.9 ns (place-13), and the back-end
+changes alone, in their own placement, at -90.3 ps and -3.1 ns. Together they placed at -152.0 ps.
+Paths whose logic did not change moved by up to 100 ps between these placements, so the worst figure
+of one placement says little; the TNS and the count of failing endpoints fell in every step.
+
+The clock tree of grt-10 kept its arrivals at global route, where that of grt-09 spread them to
+936 ps. The tree scripts did not change between the two, so the spread depends on the netlist and its
+placement, and its cause is still open. Keeping the clock nets on M4 to M7 at global route
+(``set_routing_layers -clock``) gave exactly the same figures on grt-09, so it was dropped.
+
+Worst groups of place-14:
+
+.. code-block:: text
+
+    worst ps   ends     tns ps  start group -> end group
+      -152.0      1       -152  u_band_store.seg_valid -> u_back.u_chroma.orient
+      -132.0     20      -1778  u_back.u_chroma.capture_select -> u_back.u_chroma.filters[*]
+      -127.1      5       -167  u_ingress.quarter -> u_ingress.g_bank[*].luma_q
+      -108.4      5       -261  u_ingress.read_ptr -> u_ingress.g_link[*].head_q
+      -106.4     45      -1414  u_ingress.g_link[*].head_q -> u_ingress.g_bank[*].luma_q
+   150 failing endpoints in 36 groups, tns -5681 ps
+
+Worst endpoints of grt-10 are the ingress heads' clock gates fed from the band store's bank
+selects (-76.9 ps), the lane gate's enable flop from its reset copy (-69.2 ps) and SAO's luma offsets
+(-53 ps).

@@ -28,3 +28,7 @@ grt-08,as place-11,tree of cts-04,global route,184178,236609,34399,61,-53.2,-13.
 place-12,"ingress, scheduler and back-end timing fixes; constant-slice writes",as place-11,placement,188010,208891,31780,58,-193.7,-10.1,-3.6 (ideal clocks),not routed,not routed,5.5,3 min,rtl_timing.rst
 cts-05,as place-12,as cts-04,clock tree,188010,245918,35391,61,-81.0,-16.5,+0.8,not routed,not routed,,3 min,rtl_timing.rst
 grt-09,as place-12,tree of cts-05,global route,188010,247179,35486,61,-118.5,-18.9,-177.0,1,not routed,,9 min,rtl_timing.rst
+place-13,"second round of ingress and scheduler fixes",as place-12,placement,not kept,208159,31848,not kept,-149.0,-3.9,+20.4 (ideal clocks),not routed,not routed,5.6,3 min (4 threads),rtl_timing.rst
+place-14,"second round of back-end fixes on place-13",as place-12,placement,178539,199638,31247,59,-152.0,-5.7,+20.4 (ideal clocks),not routed,not routed,5.8,1 min,rtl_timing.rst
+cts-06,as place-14,as cts-04,clock tree,178539,225841,33746,61,-85.3,-17.8,+0.9,not routed,not routed,,1 min,rtl_timing.rst
+grt-10,as place-14,tree of cts-06,global route,178539,236495,34618,61,-76.9,-12.3,+1.5,0,not routed,,2 min,rtl_timing.rst
