@@ -25,7 +25,10 @@ as it should. The bad inputs were made in ``build/flow/badcheck`` and are not ke
    * - ``flow/check_slack.py``
      - a placement with negative slack and an empty pending list
      - ``check_slack: negative slack, and /dev/null has no place_slack row``, exit 1
+   * - ``flow/check_slack.py --floor``, which gates detailed routing in CI
+     - the global route of grt-10 (WNS -76.9 ps) against the floor of -37 ps, and against -100 ps
+     - ``check_slack: WNS -76.9 ps after grt, floor -37.0 ps``, exit 1; exit 0 against -100 ps
 
 A row of ``signoff/pending`` turns the matching check of ``check_floorplan.py`` into ``PENDING``
-(``floorplan_scan`` does so now), and a row under a check that passes fails it, so that no stale row
+(none does so now), and a row under a check that passes fails it, so that no stale row
 stays.
