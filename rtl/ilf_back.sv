@@ -260,7 +260,8 @@ module ilf_back #(
   logic         chroma_read;
   logic         chroma_copy;
   logic [7:0]   chroma_address;
-  logic [123:0] chroma_word;
+  logic [2:0]   chroma_frame;
+  logic [59:0]  chroma_word;
 
   ilf_coef_store u_coef_store (
     .clk            (lane_clk),
@@ -283,6 +284,7 @@ module ilf_back #(
     .chroma_read    (chroma_read && !luma_read),
     .chroma_copy    (chroma_copy),
     .chroma_address (chroma_address),
+    .chroma_frame   (chroma_frame),
     .chroma_word    (chroma_word)
   );
 
@@ -370,6 +372,7 @@ module ilf_back #(
     .chroma_read     (chroma_read),
     .chroma_copy     (chroma_copy),
     .chroma_address  (chroma_address),
+    .chroma_frame    (chroma_frame),
     .luma_read_busy  (luma_read),
     .chroma_word     (chroma_word),
     .group_free      (group_free),

@@ -28,8 +28,9 @@ module ilf_back_chroma (
   output logic         chroma_read,
   output logic         chroma_copy,
   output logic [7:0]   chroma_address,
+  output logic [2:0]   chroma_frame,    // cross word, then half and transpose or cross filter
   input  logic         luma_read_busy,
-  input  logic [123:0] chroma_word,     // three cycles after its read
+  input  logic [59:0]  chroma_word,     // three cycles after its read, framed by the store
 
   // OUTPUT GROUPS
   input  logic [2:0]   group_free,
@@ -68,7 +69,9 @@ module ilf_back_chroma (
   logic signed [7:0] chroma_avail_high;
 
   // The row limits and the window pushes have their own copies of the segment flags, and the CCALF
-  // taps their own orientation, to keep the wide fanout of the originals off these paths.
+  // taps their own orientation, to keep the wide fanout of the originals off these paths. The lanes'
+  // orientation follows the window copy a cycle later, because the segment start is late and nothing
+  // reads it in the cycle after a start.
   logic              window_orient;
   logic              window_first;
   logic              window_last;
@@ -89,8 +92,8 @@ module ilf_back_chroma (
   end
 
   always_ff @(posedge clk) begin
+    orient <= window_orient;
     if (seg_start) begin
-      orient        <= seg_orient;
       window_orient <= seg_orient;
       window_first  <= seg_first;
       window_last   <= seg_last;
@@ -114,6 +117,7 @@ module ilf_back_chroma (
   logic [3:0]   wait_index;
   logic         wait_valid;
   logic         capture_valid;
+  logic [3:0]   next_index;
   logic [239:0] filters [2];
   logic [111:0] cross_filters [2];
   logic [3:0]   filter_on [2];
@@ -130,7 +134,23 @@ module ilf_back_chroma (
     return 8'd232 + {4'd0, component ? entry_fields[28:26] : entry_fields[25:23], 1'b0} + {7'd0, component};
   endfunction
 
+  // The store frames each word before its register near the macros: the half and the transpose of a
+  // filter word, or the cross filter of a CCALF word.
+  function automatic logic [2:0] word_frame(input logic [3:0] index, input logic [115:0] fields, input logic transpose);
+    logic [6:0] base;
+    logic       half;
+    logic [2:0] cross_index;
+    base        = 7'(29*index[2:1]);
+    half        = index[0] ? fields[base + 7'd11] : fields[base + 7'd7];
+    cross_index = index[0] ? fields[base + 7'd17 +: 3] : fields[base + 7'd14 +: 3];
+    if (!index[3]) begin
+      return {1'b0, half, transpose};
+    end
+    return {1'b1, 2'(cross_index - 3'd1)};
+  endfunction
+
   assign load_captured = chroma_read && !luma_read_busy;
+  assign next_index    = load_index + 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -159,8 +179,10 @@ module ilf_back_chroma (
     if (seg_start) begin
       chroma_copy    <= seg_tag;
       chroma_address <= word_address(4'd0, seg_alf);
+      chroma_frame   <= word_frame(4'd0, seg_alf, seg_orient);
     end else if (load_captured) begin
-      chroma_address <= word_address(load_index + 4'd1, alf);
+      chroma_address <= word_address(next_index, alf);
+      chroma_frame   <= word_frame(next_index, alf, window_orient);
     end
     if (load_captured) begin
       read_index <= load_index;
@@ -171,15 +193,13 @@ module ilf_back_chroma (
   end
 
   // CAPTURE DECODE
-  // Selects and write enables of a word are decoded a cycle before the word arrives, so that the
-  // wide capture registers see only the word and a registered enable.
+  // Write enables of a word are decoded a cycle before the word arrives, so that the wide capture
+  // registers see only the word and a registered enable.
   logic [28:0] wait_fields;
   logic        wait_component;
   logic [2:0]  wait_cross;
   logic [3:0]  filter_write [2];
   logic [3:0]  cross_write [2];
-  logic [3:0]  capture_select;   // lower, lower transposed, upper, upper transposed
-  logic [1:0]  capture_cross;
   logic        capture_filter_on;
   logic        capture_cross_on;
   logic        capture_last;
@@ -204,8 +224,6 @@ module ilf_back_chroma (
 
   always_ff @(posedge clk) begin
     if (wait_valid) begin
-      capture_select    <= 4'b0001 << {wait_component ? wait_fields[11] : wait_fields[7], orient};
-      capture_cross     <= 2'(wait_cross - 3'd1);
       capture_filter_on <= alf_on && (wait_component ? wait_fields[10] : wait_fields[6]);
       capture_cross_on  <= alf_on && (wait_cross != 3'd0);
       capture_last      <= (wait_index == 4'd15);
@@ -213,38 +231,15 @@ module ilf_back_chroma (
   end
 
   // CAPTURE
-  // A horizontal segment's frame is transposed: coefficients 0 and 4, 2 and 5 trade taps. The half
-  // and the transpose are chosen by one select level.
-  logic [59:0] frame_filter;
-
-  function automatic logic [59:0] transposed(input logic [59:0] half);
-    logic [59:0] result;
-    result        = half;
-    result[7:0]   = half[39:32];
-    result[39:32] = half[7:0];
-    result[23:16] = half[47:40];
-    result[47:40] = half[23:16];
-    result[49:48] = half[57:56];
-    result[57:56] = half[49:48];
-    result[53:52] = half[59:58];
-    result[59:58] = half[53:52];
-    return result;
-  endfunction
-
-  assign frame_filter = ({60{capture_select[0]}} & chroma_word[59:0]) |
-                        ({60{capture_select[1]}} & transposed(chroma_word[59:0])) |
-                        ({60{capture_select[2]}} & chroma_word[123:64]) |
-                        ({60{capture_select[3]}} & transposed(chroma_word[123:64]));
-
   always_ff @(posedge clk) begin
     for (int component = 0; component < 2; component++) begin
       for (int e = 0; e < 4; e++) begin
         if (filter_write[component][e]) begin
-          filters[component][60*e +: 60] <= frame_filter;
+          filters[component][60*e +: 60] <= chroma_word;
           filter_on[component][e]        <= capture_filter_on;
         end
         if (cross_write[component][e]) begin
-          cross_filters[component][28*e +: 28] <= chroma_word[28*capture_cross +: 28];
+          cross_filters[component][28*e +: 28] <= chroma_word[27:0];
           cross_on[component][e]               <= capture_cross_on;
         end
       end
@@ -544,6 +539,7 @@ module ilf_back_chroma (
   logic              row1_inside;
   logic              group_pair;
   logic              group_last;
+  logic signed [7:0] final_row;          // copy of row_end near the output queue
 
   // The entry flags of a group are decoded with its last sample, to keep the segment constants off
   // the paths into the output queue.
@@ -569,11 +565,16 @@ module ilf_back_chroma (
     end
   end
 
+  // The copy settles two cycles after a segment start, long before the first sample leaves the lanes.
+  always_ff @(posedge clk) begin
+    final_row <= row_end;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       group_complete <= 1'b0;
     end else begin
-      group_complete <= lane_valid[0] && (out_position == 3'd5) && (out_row[0] || out_row == row_end);
+      group_complete <= lane_valid[0] && (out_position == 3'd5) && (out_row[0] || out_row == final_row);
     end
   end
 

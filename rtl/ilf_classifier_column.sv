@@ -238,13 +238,26 @@ module ilf_classifier_column #(
 
   // A virtual-boundary cut drops the oldest pair: at the top the window starts at the second pair, and
   // at the bottom row 123 ends the newest pair.
+  // The newest pair enters as its two registered terms, and the five terms meet in three carry-save
+  // steps before one carry adder, to keep the cut and the row sum off a chain of adders.
   logic [14:0] oldest_pair [4];
+  logic [15:0] save_sum [3][4];
+  logic [15:0] save_carry [3][4];
+
+  function automatic logic [31:0] carry_save(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+  endfunction
 
   always_comb begin
     for (int direction = 0; direction < 4; direction++) begin
       oldest_pair[direction] = cut[direction] ? 15'd0 : pair_sum[0][direction];
-      block_sum[direction]   = 16'(oldest_pair[direction]) + 16'(pair_sum[1][direction]) +
-                               16'(pair_sum[2][direction]) + 16'(new_pair[direction]);
+      {save_carry[0][direction], save_sum[0][direction]} = carry_save(16'(oldest_pair[direction]), 16'(pair_sum[1][direction]),
+                                                                      16'(pair_sum[2][direction]));
+      {save_carry[1][direction], save_sum[1][direction]} = carry_save(save_sum[0][direction], save_carry[0][direction],
+                                                                      16'(pair_first[direction]));
+      {save_carry[2][direction], save_sum[2][direction]} = carry_save(save_sum[1][direction], save_carry[1][direction],
+                                                                      16'(row_partial[direction]));
+      block_sum[direction]   = save_sum[2][direction] + save_carry[2][direction];
     end
   end
 

@@ -26,7 +26,8 @@ module ilf_coef_store (
   input  logic         chroma_read,
   input  logic         chroma_copy,
   input  logic [7:0]   chroma_address,
-  output logic [123:0] chroma_word      // three cycles after the read
+  input  logic [2:0]   chroma_frame,    // cross word, then half and transpose or cross filter
+  output logic [59:0]  chroma_word      // three cycles after the read
 );
 
   // WRITE REGISTER
@@ -65,6 +66,7 @@ module ilf_coef_store (
   logic [3:0]   request_set;
   logic [4:0]   request_class;
   logic [1:0]   request_transpose;
+  logic [2:0]   request_frame;
   logic [127:0] copy_word [2];
 
   always_ff @(posedge clk) begin
@@ -86,6 +88,9 @@ module ilf_coef_store (
       request_set       <= fixed_set;
       request_class     <= fixed_class;
       request_transpose <= luma_transpose;
+    end
+    if (chroma_read) begin
+      request_frame <= chroma_frame;
     end
   end
 
@@ -143,6 +148,7 @@ module ilf_coef_store (
   logic       selected_copy;
   logic       selected_fixed;
   logic [1:0] selected_transpose;
+  logic [2:0] selected_frame;
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
@@ -151,6 +157,9 @@ module ilf_coef_store (
     if (request_luma) begin
       selected_fixed     <= request_fixed;
       selected_transpose <= request_transpose;
+    end
+    if (request_valid && !request_luma) begin
+      selected_frame <= request_frame;
     end
   end
 
@@ -161,8 +170,28 @@ module ilf_coef_store (
   assign read_word    = selected_copy ? copy_word[1] : copy_word[0];
 
   // CHROMA WORD REGISTER
-  // The chroma lanes sit far from the macros, so their word is registered here first.
-  logic chroma_returned;
+  // The chroma lanes sit far from the macros, so their word is registered here first. The half and
+  // transpose of a filter word, or the cross filter of a CCALF word, are selected before this
+  // register, so that the wide capture registers in the chroma path see only the word.
+  // A horizontal segment's frame is transposed: coefficients 0 and 4, 2 and 5 trade taps.
+  logic        chroma_returned;
+  logic [59:0] chroma_half;
+
+  function automatic logic [59:0] transposed(input logic [59:0] half);
+    logic [59:0] result;
+    result        = half;
+    result[7:0]   = half[39:32];
+    result[39:32] = half[7:0];
+    result[23:16] = half[47:40];
+    result[47:40] = half[23:16];
+    result[49:48] = half[57:56];
+    result[57:56] = half[49:48];
+    result[53:52] = half[59:58];
+    result[59:58] = half[53:52];
+    return result;
+  endfunction
+
+  assign chroma_half = selected_frame[1] ? read_word[123:64] : read_word[59:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -174,7 +203,13 @@ module ilf_coef_store (
 
   always_ff @(posedge clk) begin
     if (chroma_returned) begin
-      chroma_word <= read_word[123:0];
+      if (selected_frame[2]) begin
+        chroma_word <= 60'(read_word[28*selected_frame[1:0] +: 28]);
+      end else if (selected_frame[0]) begin
+        chroma_word <= transposed(chroma_half);
+      end else begin
+        chroma_word <= chroma_half;
+      end
     end
   end
   assign source_coeff = selected_fixed ? fixed_word : read_word[95:0];

@@ -153,7 +153,9 @@ module ilf_sao (
 
   // PARAMETERS OF THE NEXT STEP
   // The fields that a step uses are registered one cycle ahead, from the half and the centre rows that
-  // the step will see, to keep them off the sample path.
+  // the step will see, to keep them off the sample path. They are taken from the segment registers
+  // alone, to keep the late segment start off them. The fields loaded in the start cycle are stale, but
+  // the step after a start opens a beat with no rows held, which never reaches the stage register.
   typedef struct packed {
     logic [1:0]  sao_type;
     logic [4:0]  band_position;
@@ -166,8 +168,6 @@ module ilf_sao (
   logic         next_half;
   logic         next_luma_carry;
   logic         next_chroma_carry;
-  logic [371:0] next_params;
-  logic         next_orient;
 
   function automatic step_params_t component_fields(input logic [92:0] fields, input int component, input logic swap);
     step_params_t result;
@@ -186,14 +186,12 @@ module ilf_sao (
   assign next_half         = step ? !half : half;
   assign next_luma_carry   = (beat_end && !flushing && row_luma_valid) ? row_luma_along[8] : luma_center_along[8];
   assign next_chroma_carry = (beat_end && !flushing && row_chroma_valid) ? row_chroma_along[7] : chroma_center_along[7];
-  assign next_params       = seg_start ? seg_sao : sao_params;
-  assign next_orient       = seg_start ? seg_orient : orient;
 
   always_ff @(posedge clk) begin
-    luma_step <= component_fields(next_params[93*{next_luma_carry, next_half} +: 93], 0, next_orient);
+    luma_step <= component_fields(sao_params[93*{next_luma_carry, next_half} +: 93], 0, orient);
     for (int side = 0; side < 2; side++) begin
-      chroma_step[side] <= next_half ? component_fields(next_params[93*{next_chroma_carry, side[0]} +: 93], 2, next_orient)
-                                     : component_fields(next_params[93*{next_chroma_carry, side[0]} +: 93], 1, next_orient);
+      chroma_step[side] <= next_half ? component_fields(sao_params[93*{next_chroma_carry, side[0]} +: 93], 2, orient)
+                                     : component_fields(sao_params[93*{next_chroma_carry, side[0]} +: 93], 1, orient);
     end
   end
 
