@@ -156,3 +156,60 @@ Worst groups of place-14:
 Worst endpoints of grt-10 are the ingress heads' clock gates fed from the band store's bank
 selects (-76.9 ps), the lane gate's enable flop from its reset copy (-69.2 ps) and SAO's luma offsets
 (-53 ps).
+
+Third round
+-----------
+
+A third round changed the ingress (registered wants and destination vectors, one-hot crossbar
+selects, a narrow copy of the head for the check) and the back end (the chroma filter select moved
+ahead of the coefficient word register, local copies of the chroma orientation and last row, a
+carry-save block sum in the classifier columns, SAO's step fields from the segment registers
+alone). Each placed well in its own placement, the ingress changes at -80.7 ps and -4.1 ns. Together
+they placed at -208.3 ps and -58.1 ns (place-15), with the band store's busy flags into the new
+ingress registers as the worst groups, and the tree stage then found only three tree nets and left
+the SRAM clocks 266 to 461 ps early (cts-07). The ingress changes were not kept, and the back-end
+changes were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - place-14, cts-06, grt-10
+     - place-16, cts-08, grt-11
+   * - placement WNS, TNS
+     - -152.0 ps, -5.7 ns
+     - -146.7 ps, -6.0 ns
+   * - after the tree, WNS, TNS
+     - -85.3 ps, -17.8 ns
+     - -89.6 ps, -2.1 ns
+   * - global route WNS, TNS
+     - -76.9 ps, -12.3 ns
+     - -160.2 ps, -23.0 ns
+   * - hold at global route
+     - +1.5 ps
+     - -1.5 ps
+   * - global route overflow (last table, total)
+     - 0
+     - 9
+   * - register arrivals at global route
+     - 306 to 813 ps
+     - 534 to 975 ps
+
+The tree of grt-11 spread at global route as that of grt-09 did. Its worst endpoints are the enable
+pins of the ingress heads' clock gates, fed from ``u_band_store.p_param_read`` (-160.2 ps): a gate's
+enable is checked at the gate's own clock, which comes early, and the spread makes it earlier still.
+Two of the last three global routes show the spread, so it is the first thing to find before detailed
+routing. The credit outputs, whose flops carry nothing but the port, failed at placement only because
+the placer put them far from their pins (for ``ing6_credit`` 246 um away), so the port registers are
+to be placed beside their pins by the flow.
+
+Worst groups of place-16:
+
+.. code-block:: text
+
+    worst ps   ends     tns ps  start group -> end group
+      -146.7      1       -147  u_ingress.head_valid -> u_ingress.link_credit
+      -146.5      1       -147  u_ingress.head_valid -> u_ingress.credit_sent
+      -122.1      6       -326  u_ingress.g_link[*].head_q -> u_ingress.head_ok
+      -105.8      5       -207  u_ingress.position -> u_ingress.sao_data
+      -104.4     31      -1087  u_ingress.position -> u_ingress.g_dest[*].dest_addr_q

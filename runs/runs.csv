@@ -32,3 +32,8 @@ place-13,"second round of ingress and scheduler fixes",as place-12,placement,not
 place-14,"second round of back-end fixes on place-13",as place-12,placement,178539,199638,31247,59,-152.0,-5.7,+20.4 (ideal clocks),not routed,not routed,5.8,1 min,rtl_timing.rst
 cts-06,as place-14,as cts-04,clock tree,178539,225841,33746,61,-85.3,-17.8,+0.9,not routed,not routed,,1 min,rtl_timing.rst
 grt-10,as place-14,tree of cts-06,global route,178539,236495,34618,61,-76.9,-12.3,+1.5,0,not routed,,2 min,rtl_timing.rst
+place-15,"third round of ingress and back-end fixes",as place-14,placement,179207,203726,31643,not kept,-208.3,-58.1,+20.6 (ideal clocks),not routed,not routed,5.0,1 min,rtl_timing.rst
+cts-07,as place-15,as cts-04,clock tree,179207,245102,35502,not kept,-255.2,-139.3,-1.7,not routed,not routed,,2 min,rtl_timing.rst
+place-16,"third round of back-end fixes only",as place-14,placement,178887,199424,31190,58,-146.7,-6.0,+20.4 (ideal clocks),not routed,not routed,6.0,1 min,rtl_timing.rst
+cts-08,as place-16,as cts-04,clock tree,178887,226284,33756,61,-89.6,-2.1,+3.0,not routed,not routed,,1 min,rtl_timing.rst
+grt-11,as place-16,tree of cts-08,global route,178887,236473,34658,61,-160.2,-23.0,-1.5,9,not routed,,4 min,rtl_timing.rst
