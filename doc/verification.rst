@@ -113,12 +113,11 @@ Figures
 Mutants
 -------
 
-The sign-off command's mutant check runs in ``make test``. The last full run of the check, on the
-RTL of commit 99ac4c0 with the present bench, caught 29 of 30 mutants drawn over all modules and 17
-of 20 in control logic, against bars of 85% and 70%. The skew run's slot-fill pass (a horizontal
-segment in slot 6, the oldest segments in the reserved slots 7 to 9) and its strips pass (the
-``strips`` case, 21 vertical segments on all seven strips) were added for four survivors of the run
-before. These still survive:
+The sign-off command's mutant check runs in ``make test``. On the RTL of commit d90d2c7 the runs
+caught 29 of 30 mutants drawn over all modules and 15 of 20 in control logic, against bars of 85% and
+70% (the CI run of commit 23e81d0). The skew run's slot-fill pass (a horizontal segment in slot 6, the
+oldest segments in the reserved slots 7 to 9) and its strips pass (the ``strips`` case, 21 vertical
+segments on all seven strips) were added for four survivors of an earlier draw. These survive now:
 
 .. list-table::
    :header-rows: 1
@@ -130,19 +129,26 @@ before. These still survive:
      - ``ilf_reset_sync.sv``, scan bypass of the register reset synchronizer stuck off
      - not reachable in function, because ``scan_mode`` is 0 outside test; the scan shift simulation
        is to cover it
-   * - 100
+   * - 99
      - ``ilf_scheduler.sv``, reservation window rule in ``d_allocate`` stuck true
      - not caught; the strips pass checks the rule, but no header beyond the window was looked up
        with more than three slots free (see the weakness below)
-   * - 107
+   * - 102
+     - reset of the CCALF stage of chroma lane 0 stuck off
+     - not caught; a run that checks CCALF output right after a core reset is to be added
+   * - 105
      - ``ilf_scheduler.sv``, age update of slot 1 stuck on
      - not caught; it changes only which of two ready segments issues first, which the ports do not
        show
-   * - 109
+   * - 107
      - ``ilf_classifier_column.sv``, a term of column 0's pending-row count stuck at 0
      - not caught; the term looks redundant, which has not been proved
+   * - 109
+     - ``ilf_luma_lane.sv``, the load of lane 0's block parameters inverted
+     - not caught; a run in which lane 0 starts a block with other parameters while one is still in
+       flight is to be added
 
-A probe for mutant 100 found a weakness. With one core held back, the stream stalls about four
+A probe for mutant 99 found a weakness. With one core held back, the stream stalls about four
 segments past the oldest incomplete one: a segment is issued and stays in its stream while the
 segment behind it waits for issue, and the slots fill before a later header reaches the window. The
 cause has not been traced. It costs throughput with a stalled core and no function.
