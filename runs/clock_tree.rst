@@ -118,3 +118,53 @@ registers behind the lane gate, whose tree is mostly cell delay and scales more 
 than the wire-heavy branches to the ports. The hold repair fills the 100 ps at the fast corner with
 buffers on the inputs, and those cost setup at the slow corner. Two inputs still miss hold by up to
 2.3 ps.
+
+Tree on routed lengths
+----------------------
+
+In two of three global routes (grt-09, grt-11) the register arrivals spread from about 310 to 840 ps
+after the tree stage to 535 to 975 ps at global route, and hold and setup repair then fought each
+other in the packed rows. Two trials on the database of cts-08, timed with global route parasitics
+without repair, found the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - register arrivals
+   * - global route as in the flow
+     - 535 to 973 ps
+   * - clock nets held to M4 to M7 (``set_net_routing -layers``)
+     - 518 to 960 ps
+   * - tree evened out on the routed lengths (``repair_clock_tree``)
+     - 601 to 846 ps
+
+The router's layers are not the cause. Routed lengths are: once routed, ``clknet_7_1_0_clk_core``
+reaches a slew of 320 ps, which the tree builder's estimate did not show. ``flow/global_route_setup.tcl``
+now routes once, evens out the tree on the routed lengths and leaves the stage's own route and
+repair to follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grt-11
+     - grt-12
+   * - WNS, TNS
+     - -160.2 ps, -23.0 ns
+     - -74.6 ps, -2.0 ns
+   * - hold
+     - -1.5 ps
+     - +1.9 ps
+   * - register arrivals
+     - 534 to 975 ps
+     - 604 to 814 ps
+   * - port registers from the mean arrival
+     - up to 203.6 ps
+     - up to 21.5 ps
+   * - overflow (last table, total)
+     - 9
+     - 9
+
+The worst endpoints of grt-12 are the ingress's bank selects loaded from the scheduler's granted slot
+(``u_scheduler.hdr_slot`` to ``u_ingress.slot_bank``, -74.6 ps), an RTL path.

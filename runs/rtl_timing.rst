@@ -198,8 +198,8 @@ changes were:
 The tree of grt-11 spread at global route as that of grt-09 did. Its worst endpoints are the enable
 pins of the ingress heads' clock gates, fed from ``u_band_store.p_param_read`` (-160.2 ps): a gate's
 enable is checked at the gate's own clock, which comes early, and the spread makes it earlier still.
-Two of the last three global routes show the spread, so it is the first thing to find before detailed
-routing. The credit outputs, whose flops carry nothing but the port, failed at placement only because
+Two of the last three global routes showed the spread. Its cause, tree nets far longer once routed,
+and the fix are in ``clock_tree.rst`` (Tree on routed lengths). The credit outputs, whose flops carry nothing but the port, failed at placement only because
 the placer put them far from their pins (for ``ing6_credit`` 246 um away), so the port registers are
 to be placed beside their pins by the flow.
 

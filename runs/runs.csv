@@ -37,3 +37,4 @@ cts-07,as place-15,as cts-04,clock tree,179207,245102,35502,not kept,-255.2,-139
 place-16,"third round of back-end fixes only",as place-14,placement,178887,199424,31190,58,-146.7,-6.0,+20.4 (ideal clocks),not routed,not routed,6.0,1 min,rtl_timing.rst
 cts-08,as place-16,as cts-04,clock tree,178887,226284,33756,61,-89.6,-2.1,+3.0,not routed,not routed,,1 min,rtl_timing.rst
 grt-11,as place-16,tree of cts-08,global route,178887,236473,34658,61,-160.2,-23.0,-1.5,9,not routed,,4 min,rtl_timing.rst
+grt-12,as place-16,"tree of cts-08, evened out on a first global route",global route,178887,239161,34756,61,-74.6,-2.0,+1.9,9,not routed,,3 min,clock_tree.rst
