@@ -2,7 +2,9 @@
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := /usr/local/bin/laypnr
 EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
 THREADS := 8
+SIM_THREADS := 4
 
 # SYNTHESIS
 # $(1) output folder, $(2) sources, $(3) constraints
@@ -54,4 +56,11 @@ define prove_equal
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 2400" > $(1)/job.yaml
 	cd $(1) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+endef
+
+# SIMULATION
+# $(1) testbench top, $(2) sources, $(3) plusargs, $(4) log. The simulator runs in four states
+# and exits 1 on an error of the testbench.
+define simulate
+	$(SIM_TOOL) sim --top $(1) --seed 1 --threads $(SIM_THREADS) $(2) $(3) > $(4) 2>&1; status=$$?; cat $(4); exit $$status
 endef
