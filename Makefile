@@ -26,7 +26,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 include tools/flow.mk
 
-.PHONY: all lint rtl synth floorplan place cts grt route gds picture bumps triage check-floorplan check-grid equiv model test clean FORCE
+.PHONY: all lint rtl synth floorplan place cts grt route gds picture bumps triage check-floorplan check-grid equiv xcheck model test clean FORCE
 all: place
 
 # A stage's inputs file is rewritten only when the content of its inputs changes, so stages
@@ -180,6 +180,15 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).odb
 $(REPORTS)/%.png: $(BUILD)/def/%.def flow/picture.tcl
 	DEF=$< PNG=$@ LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(MACRO_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $@.log 2>&1
+
+# SIMULATION
+# No control output may be unknown once the resets have been held for their minimum lengths.
+# XCHECK_ARGS takes plusargs of the testbench, for example +skip_reset=fabric, which must fail.
+XCHECK_ARGS ?=
+
+xcheck:
+	mkdir -p $(BUILD)/xcheck
+	$(call simulate,xcheck_tb,$(CELL_MODELS) $(RTL_FILES) tb/xcheck_tb.sv,$(XCHECK_ARGS),$(BUILD)/xcheck/xcheck.log)
 
 # MODEL AND TESTS
 model:

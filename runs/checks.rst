@@ -25,6 +25,11 @@ as it should. The bad inputs were made in ``build/flow/badcheck`` and are not ke
    * - ``flow/check_slack.py``
      - a placement with negative slack and an empty pending list
      - ``check_slack: negative slack, and /dev/null has no place_slack row``, exit 1
+   * - ``make xcheck`` (``tb/xcheck_tb.sv``)
+     - ``XCHECK_ARGS=+skip_reset=fabric``, which leaves ``rst_fabric_n`` high
+     - ``xcheck FAIL: 403 unknown samples of the control outputs`` (``axi_bready`` unknown from
+       cycle 64), exit 1; with the three resets, ``xcheck PASS: no control output unknown in 403
+       clk_core cycles``
    * - ``flow/check_slack.py --floor``, which gates detailed routing in CI
      - the global route of grt-10 (WNS -76.9 ps) against the floor of -37 ps, and against -100 ps
      - ``check_slack: WNS -76.9 ps after grt, floor -37.0 ps``, exit 1; exit 0 against -100 ps
@@ -32,3 +37,7 @@ as it should. The bad inputs were made in ``build/flow/badcheck`` and are not ke
 A row of ``signoff/pending`` turns the matching check of ``check_floorplan.py`` into ``PENDING``
 (none does so now), and a row under a check that passes fails it, so that no stale row
 stays.
+
+The four-state check does not catch a missing ``rst_core_n`` or ``rst_reg_n``: ``rst_fabric_n`` also
+resets the core domain, and the register end clears itself while ``reg_req`` is low. It checks the
+outputs with the register port idle, so ``reg_rdata`` is in practice unchecked.
