@@ -28,7 +28,7 @@ module ilf_ingress (
   output logic [7:0]            hdr_req,
   output logic [7:0][27:0]      hdr_info,
   input  logic [7:0]            hdr_grant,
-  input  logic [3:0]            hdr_slot,
+  input  logic [7:0][3:0]       hdr_slot,        // granted slot, one copy per link
   output logic [19:0]           side_done,       // pulse, bit 2 * slot + side
 
   // BANK WRITES
@@ -455,14 +455,17 @@ module ilf_ingress (
   assign header_pop = hdr_grant;
   assign fifo_pop   = data_pop | header_drop | header_pop;
 
-  // Side 0 of slot s is in luma bank s and side 1 in bank s + 1.
-  logic [9:0] grant_bank0;
-  logic [9:0] grant_bank1;
+  // Side 0 of slot s is in luma bank s and side 1 in bank s + 1. Each link decodes its own copy
+  // of the granted slot, so that the selects are made beside the link and not at the scheduler.
+  logic [LINKS-1:0][9:0] grant_bank0;
+  logic [LINKS-1:0][9:0] grant_bank1;
 
   always_comb begin
-    for (int b = 0; b < 10; b++) begin
-      grant_bank0[b] = hdr_slot == 4'(b);
-      grant_bank1[b] = hdr_slot == 4'((b + 9) % 10);
+    for (int k = 0; k < LINKS; k++) begin
+      for (int b = 0; b < 10; b++) begin
+        grant_bank0[k][b] = hdr_slot[k] == 4'(b);
+        grant_bank1[k][b] = hdr_slot[k] == 4'((b + 9) % 10);
+      end
     end
   end
 
@@ -481,11 +484,11 @@ module ilf_ingress (
       slot_next[k] = slot[k];
       luma_slot_next[k] = luma_slot[k];
       if (header_pop[k]) begin
-        slot_next[k] = hdr_slot;
+        slot_next[k] = hdr_slot[k];
         if (head_word[k][11]) begin
-          luma_slot_next[k] = (hdr_slot == 4'd9) ? 4'd0 : hdr_slot + 4'd1;
+          luma_slot_next[k] = (hdr_slot[k] == 4'd9) ? 4'd0 : hdr_slot[k] + 4'd1;
         end else begin
-          luma_slot_next[k] = hdr_slot;
+          luma_slot_next[k] = hdr_slot[k];
         end
       end
     end
@@ -521,12 +524,12 @@ module ilf_ingress (
           position[k] <= POS_SAO;
           side[k] <= head_word[k][11];
           slot[k] <= slot_next[k];
-          slot_bank[k] <= grant_bank0;
+          slot_bank[k] <= grant_bank0[k];
           luma_slot[k] <= luma_slot_next[k];
           if (head_word[k][11]) begin
-            luma_bank[k] <= grant_bank1;
+            luma_bank[k] <= grant_bank1[k];
           end else begin
-            luma_bank[k] <= grant_bank0;
+            luma_bank[k] <= grant_bank0[k];
           end
         end else if (data_pop[k]) begin
           if (position[k] != POS_DATA) begin

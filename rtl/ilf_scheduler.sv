@@ -7,7 +7,7 @@ module ilf_scheduler (
   input  logic [7:0]        hdr_req,
   input  logic [7:0][27:0]  hdr_info,
   output logic [7:0]        hdr_grant,
-  output logic [3:0]        hdr_slot,
+  output logic [7:0][3:0]   hdr_slot,          // granted slot, one copy per link
   input  logic [19:0]       side_done,
   input  logic [7:0][3:0]   free_credit,
 
@@ -245,7 +245,11 @@ module ilf_scheduler (
           end
           if (d_hit | d_allocate) begin
             hdr_grant[hdr_link] <= 1'b1;
-            hdr_slot <= d_slot_index;
+            for (int k = 0; k < 8; k++) begin
+              if (hdr_link == 3'(k)) begin
+                hdr_slot[k] <= d_slot_index;
+              end
+            end
           end
         end
         default: begin

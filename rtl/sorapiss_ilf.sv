@@ -290,7 +290,7 @@ module sorapiss_ilf (
   logic [7:0]            hdr_req;
   logic [7:0][27:0]      hdr_info;
   logic [7:0]            hdr_grant;
-  logic [3:0]            hdr_slot;
+  logic [7:0][3:0]       hdr_slot;
   logic [19:0]           side_done;
   logic [9:0]            luma_wr_valid;
   logic [9:0][7:0]       luma_wr_addr;
