@@ -64,3 +64,9 @@ endef
 define simulate
 	$(SIM_TOOL) sim --top $(1) --seed 1 --threads $(SIM_THREADS) $(2) $(3) > $(4) 2>&1; status=$$?; cat $(4); exit $$status
 endef
+
+# $(1) testbench top, $(2) sources, $(3) log. A netlist runs on the kit's cell models with their
+# specify blocks off, and files without a time unit (the netlist, the SRAM models) get 1 ns.
+define simulate_netlist
+	$(SIM_TOOL) sim --top $(1) --seed 1 --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps $(2) > $(3) 2>&1; status=$$?; cat $(3); exit $$status
+endef
