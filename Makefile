@@ -26,7 +26,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 include tools/flow.mk
 
-.PHONY: all lint rtl synth floorplan place cts grt route gds picture bumps triage check-floorplan check-grid equiv xcheck model test clean FORCE
+.PHONY: all lint rtl synth floorplan place cts grt route gds picture bumps triage check-floorplan check-grid equiv scan-sim xcheck model test clean FORCE
 all: place
 
 # A stage's inputs file is rewritten only when the content of its inputs changes, so stages
@@ -175,6 +175,24 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).odb
 	ODB=$(RESULTS)/$(EQUIV_STAGE).odb NETLIST=$(EQUIV_DIR)/$(EQUIV_STAGE).v \
 	  $(call layout_script,flow/write_netlist.tcl,$(EQUIV_DIR)/write_netlist.log)
 	$(call prove_equal,$(EQUIV_DIR),$(abspath $(RTL_FILES)),$(EQUIV_DIR)/$(EQUIV_STAGE).v,$(BUILD)/synth/stages)
+
+# SCAN SHIFT
+# Every chain of a netlist of the flow (SCAN_STAGE, placement by default) is traced against the
+# stitching's listing, and a pattern is then shifted through all chains at once in the simulator.
+SCAN_DIR = $(BUILD)/scan
+SCAN_STAGE ?= 3_place
+KIT_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+              $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SRAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+
+scan-sim: $(RESULTS)/$(SCAN_STAGE).odb
+	mkdir -p $(SCAN_DIR)
+	SCAN_PORTS=keep ODB=$(RESULTS)/$(SCAN_STAGE).odb NETLIST=$(SCAN_DIR)/$(SCAN_STAGE).v \
+	  $(call layout_script,flow/write_netlist.tcl,$(SCAN_DIR)/write_netlist.log)
+	python3 flow/scan_shift.py --netlist $(SCAN_DIR)/$(SCAN_STAGE).v --top $(TOP) --chains $(LAYOUT_REPORTS)/scan_chains.txt \
+	  --models $(KIT_MODELS) $(SRAM_MODELS) --vt-models $(SCAN_DIR)/vt_models.v --testbench $(SCAN_DIR)/scan_shift_tb.sv
+	$(call simulate_netlist,scan_shift_tb,$(KIT_MODELS) $(SCAN_DIR)/vt_models.v $(SRAM_MODELS) \
+	  $(SCAN_DIR)/$(SCAN_STAGE).v $(SCAN_DIR)/scan_shift_tb.sv,$(SCAN_DIR)/scan_shift.log)
 
 # PICTURES
 $(REPORTS)/%.png: $(BUILD)/def/%.def flow/picture.tcl
