@@ -26,7 +26,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 include tools/flow.mk
 
-.PHONY: all lint rtl synth floorplan place cts grt route gds picture bumps triage check-floorplan check-grid equiv scan-sim xcheck model test clean FORCE
+.PHONY: all lint rtl synth floorplan place cts grt route gds picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test clean FORCE
 all: place
 
 # A stage's inputs file is rewritten only when the content of its inputs changes, so stages
@@ -110,6 +110,13 @@ check-grid: $(RESULTS)/3_place.odb
 	ODB=$(RESULTS)/3_place.odb $(call layout_script,flow/check_grid.tcl,$(REPORTS)/grid.rpt)
 	tail -1 $(REPORTS)/grid.rpt
 
+# At most a quarter of the standard cells may be SLVT. Taps, fillers and decaps are left out.
+CELLS_DEF ?= $(BUILD)/def/3_place.def
+SLVT_MAX ?= 25
+
+check-cells: $(RESULTS)/3_place.odb
+	python3 flow/check_cells.py --def $(CELLS_DEF) --max $(SLVT_MAX)
+
 # CLOCK TREE AND ROUTING
 # Each stage is timed at both corners from its own database; $(1) stage, $(2) database, $(3) constraints.
 LAYOUT_REPORTS := $(BUILD)/reports/asap7/$(TOP)/base
@@ -131,22 +138,24 @@ $(RESULTS)/4_cts.odb: $(BUILD)/cts.inputs
 
 cts: $(RESULTS)/4_cts.odb
 
-# The router leaves overflow in its database, so the last congestion table of the log is read, and
-# detailed routing starts only from a global route without overflow.
-grt_overflow = grep '^Total ' $(BUILD)/grt.log | tail -1 | awk '{print $$NF}'
+# The router leaves overflow in its database, so its log and last congestion report are read, and
+# detailed routing starts only from a global route without overflow. Reports of an earlier run are
+# removed first, since the last reroute writes one only where overflow is left.
+check_overflow = python3 flow/check_route.py --grt-log $(BUILD)/grt.log
 
 $(BUILD)/grt.inputs: $(RESULTS)/4_cts.odb FORCE
 	$(call inputs,$(RESULTS)/4_cts.odb flow/config.mk flow/global_route_setup.tcl tools/flow.mk,)
 
 $(RESULTS)/5_1_grt.odb: $(BUILD)/grt.inputs
+	rm -f $(LAYOUT_REPORTS)/congestion*.rpt
 	$(call layout,do-5_1_grt,$(BUILD)/grt.log)
 	$(call stage_report,grt,5_1_grt,5_1_grt)
-	@echo "grt: overflow `$(grt_overflow)`"
+	$(check_overflow) | head -1
 
 grt: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	@test "`$(grt_overflow)`" = 0 || { echo "global route overflows, detailed routing not started"; exit 1; }
+	@$(check_overflow) || { echo "global route overflows, detailed routing not started"; exit 1; }
 	$(call layout,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(BUILD)/route.log)
 	$(call stage_report,route,5_route,5_route)
 	@echo "route: `grep -c 'violation type' $(LAYOUT_REPORTS)/5_route_drc.rpt 2>/dev/null || echo 0` router violations"
@@ -207,6 +216,43 @@ XCHECK_ARGS ?=
 xcheck:
 	mkdir -p $(BUILD)/xcheck
 	$(call simulate,xcheck_tb,$(CELL_MODELS) $(RTL_FILES) tb/xcheck_tb.sv,$(XCHECK_ARGS),$(BUILD)/xcheck/xcheck.log)
+
+# POWER
+# Standard-cell power in an idle gap of the workload run must stay within 15% of that in a busy
+# stretch, macros left out of both. The bench dumps one window a run, and the activity of its
+# registers, clock gates and macro outputs is put on the netlist of POWER_STAGE at the typical
+# corner. The idle window starts 50 cycles into a gap of 400, so IDLE_CYCLES must stay below 350.
+POWER_DIR := $(BUILD)/power
+POWER_STAGE ?= 4_cts
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+IDLE_POWER_MAX ?= 0.15
+IDLE_CYCLES ?= 300
+BURST_CYCLES ?= 1000
+CORE_PERIOD_NS := 0.7407
+
+$(POWER_DIR)/obj/bench: $(CELL_MODELS) $(RTL_FILES) tb/ilf_link_bfm.sv tb/ilf_axi_bfm.sv tb/sorapiss_ilf_tb.sv
+	mkdir -p $(POWER_DIR)
+	verilator --binary --timing --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DPOWER_WINDOW --top-module sorapiss_ilf_tb -j $(SIM_THREADS) -CFLAGS -O1 \
+	  --Mdir $(POWER_DIR)/obj -o bench $^ > $(POWER_DIR)/build.log 2>&1 || { tail -20 $(POWER_DIR)/build.log; exit 1; }
+
+# $(1) window, $(2) its length in clk_core cycles
+define window_power
+	$(POWER_DIR)/obj/bench +test=workload +power_window=$(1) +power_cycles=$(2) +power_vcd=$(POWER_DIR)/$(1).vcd \
+	  > $(POWER_DIR)/$(1).log 2>&1 || { tail -20 $(POWER_DIR)/$(1).log; exit 1; }
+	grep "^POWER window" $(POWER_DIR)/$(1).log
+	python3 flow/vcd_activity.py --vcd $(POWER_DIR)/$(1).vcd --scope sorapiss_ilf_tb.dut --cycles $(2) \
+	  --period-ns $(CORE_PERIOD_NS) --out $(POWER_DIR)/$(1).activity
+	WINDOW=$(1) ACTIVITY=$(POWER_DIR)/$(1).activity ODB=$(RESULTS)/$(POWER_STAGE).odb SDC=flow/sdc/func.sdc \
+	  LIBS="$(TYPICAL_LIBS) $(MACRO_LIBS)" $(call layout_script,flow/window_power.tcl,$(POWER_DIR)/$(1).rpt)
+	grep "^window_power:" $(POWER_DIR)/$(1).rpt
+endef
+
+idle-power: $(POWER_DIR)/obj/bench $(RESULTS)/$(POWER_STAGE).odb
+	rm -f $(POWER_DIR)/idle.rpt $(POWER_DIR)/burst.rpt
+	$(call window_power,idle,$(IDLE_CYCLES))
+	$(call window_power,burst,$(BURST_CYCLES))
+	python3 flow/check_idle_power.py --idle $(POWER_DIR)/idle.rpt --burst $(POWER_DIR)/burst.rpt --max $(IDLE_POWER_MAX)
 
 # MODEL AND TESTS
 model:

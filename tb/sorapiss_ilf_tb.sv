@@ -166,6 +166,7 @@ module sorapiss_ilf_tb;
 
   // FIGURES
   int unsigned  burst_now = 0;
+  int unsigned  gap_start_cycle = 0;
   int unsigned  burst_first_w [MAX_BURSTS];
   int unsigned  burst_last_w [MAX_BURSTS];
   int unsigned  burst_luma [MAX_BURSTS];
@@ -1335,6 +1336,7 @@ module sorapiss_ilf_tb;
         if (data[4:0] == 5'd0) break;
         repeat (64) @(posedge clk_core);
       end
+      gap_start_cycle = cycle;
       if (b + 1 < bursts) repeat (400) @(posedge clk_core);
     end
     $display("FIGURE active_end_ns %0d", $rtoi($realtime));
@@ -2038,6 +2040,40 @@ module sorapiss_ilf_tb;
       finish_run();
     end
   end
+
+`ifdef POWER_WINDOW
+  // POWER WINDOWS
+  // The run stops at the end of the window, so the VCD holds that window alone. The idle window
+  // starts 50 cycles into the gap after burst 0, and the busy one 500 cycles after the first write
+  // of burst 1, when every lane is in use.
+  initial begin
+    string       window;
+    string       vcd_file;
+    int unsigned length;
+    int unsigned first;
+    wait (ready);
+    if (test_name == "workload" && $value$plusargs("power_window=%s", window)) begin
+      if (!$value$plusargs("power_cycles=%d", length)) length = 300;
+      if (!$value$plusargs("power_vcd=%s", vcd_file)) vcd_file = {window, ".vcd"};
+      if (window == "idle") begin
+        wait (gap_start_cycle != 0);
+        repeat (50) @(posedge clk_core);
+      end else if (window == "burst") begin
+        wait (burst_seen[1]);
+        repeat (500) @(posedge clk_core);
+      end else begin
+        $fatal(1, "unknown power window %s", window);
+      end
+      first = cycle;
+      $dumpfile(vcd_file);
+      $dumpvars(0, dut);
+      repeat (length) @(posedge clk_core);
+      $dumpflush;
+      $display("POWER window %s cycles %0d to %0d, burst %0d", window, first, cycle, burst_now);
+      $finish;
+    end
+  end
+`endif
 
   initial begin
     wait (ready);
