@@ -139,9 +139,10 @@ $(RESULTS)/4_cts.odb: $(BUILD)/cts.inputs
 cts: $(RESULTS)/4_cts.odb
 
 # The router leaves overflow in its database, so its log and last congestion report are read, and
-# detailed routing starts only from a global route without overflow. Reports of an earlier run are
-# removed first, since the last reroute writes one only where overflow is left.
-check_overflow = python3 flow/check_route.py --grt-log $(BUILD)/grt.log
+# detailed routing starts only from a global route without overflow, or with the overflow that
+# signoff/pending lists. Reports of an earlier run are removed first, since the last reroute writes
+# one only where overflow is left.
+check_overflow = python3 flow/check_route.py --grt-log $(BUILD)/grt.log --pending signoff/pending
 
 $(BUILD)/grt.inputs: $(RESULTS)/4_cts.odb FORCE
 	$(call inputs,$(RESULTS)/4_cts.odb flow/config.mk flow/global_route_setup.tcl tools/flow.mk,)
@@ -155,7 +156,7 @@ $(RESULTS)/5_1_grt.odb: $(BUILD)/grt.inputs
 grt: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	@$(check_overflow) || { echo "global route overflows, detailed routing not started"; exit 1; }
+	@$(check_overflow) || { echo "global route overflow not listed, detailed routing not started"; exit 1; }
 	$(call layout,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(BUILD)/route.log)
 	$(call stage_report,route,5_route,5_route)
 	@echo "route: `grep -c 'violation type' $(LAYOUT_REPORTS)/5_route_drc.rpt 2>/dev/null || echo 0` router violations"

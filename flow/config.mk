@@ -54,3 +54,6 @@ export SKIP_REPORT_METRICS = 1
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_setup.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+
+# DETAILED ROUTE
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl

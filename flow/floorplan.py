@@ -11,6 +11,7 @@ from pathlib import Path
 UTILIZATION = 0.55
 ASPECT = 3.0                     # width over height
 STACK_MARGIN = 5.0               # free rows above and below a two-high column
+STACK_GAP = 2.16                 # between the two macros of a column, so that their corner pins route
 CHANNEL = 12.0                   # pin-facing channel between macro pairs
 DIE_MARGIN = 2.16                # core inset from the die edge
 X_GRID = 0.432                   # common multiple of the site width and the M5 pitch
@@ -184,7 +185,7 @@ def main():
 
     # OUTLINE
     core_area = (cell_area + macro_area) / UTILIZATION
-    column_height = 2 * max(h for w, h in sizes.values())
+    column_height = 2 * max(h for w, h in sizes.values()) + STACK_GAP
     height = max(math.sqrt(core_area / ASPECT), column_height + 2 * STACK_MARGIN)
     height = snap_up(height, Y_GRID)
     width = snap_up(ASPECT * height, X_GRID)
@@ -222,6 +223,7 @@ def main():
             orient, banks = entry
             left = snap_up(x, X_GRID)
             stack_height = sum(sizes[macros[bank]["master"]][1] for bank in banks if bank in macros)
+            stack_height += STACK_GAP * (len(banks) - 1)
             y = column_y0 + (column_height - stack_height) / 2
             for bank in banks:
                 if bank not in macros:
@@ -232,7 +234,7 @@ def main():
                                 "x": round(left, 3), "y": round(snap(y, MACRO_Y_GRID), 3),
                                 "orient": orient, "width": w, "height": h})
                 placed.add(bank)
-                y += h
+                y += h + STACK_GAP
             x = left + macro_width
         regions.setdefault("walls", []).append([round(start, 3), round(x, 3)])
     missing = set(macros) - placed

@@ -38,3 +38,18 @@ place-16,"third round of back-end fixes only",as place-14,placement,178887,19942
 cts-08,as place-16,as cts-04,clock tree,178887,226284,33756,61,-89.6,-2.1,+3.0,not routed,not routed,,1 min,rtl_timing.rst
 grt-11,as place-16,tree of cts-08,global route,178887,236473,34658,61,-160.2,-23.0,-1.5,9,not routed,,4 min,rtl_timing.rst
 grt-12,as place-16,"tree of cts-08, evened out on a first global route",global route,178887,239161,34756,61,-74.6,-2.0,+1.9,9,not routed,,3 min,clock_tree.rst
+place-17,commit 2015e34 (granted slot per link),as place-16,placement,180391,200925,31340,58,-110.2,-1.5,+20.5 (ideal clocks),not routed,not routed,5.9,1 min,detailed_route.rst
+cts-09,as place-17,as cts-08,clock tree,180391,221645,33387,60,-43.9,-1.8,+2.4,not routed,not routed,,2 min,detailed_route.rst
+grt-13,as place-17,as grt-12,global route,180391,230857,34188,61,-12.9,-0.06,+3.8,0,not routed,,3 min,detailed_route.rst
+cts-10,commit f3d914b,"as cts-08, repair at high effort (experiment, not kept)",clock tree,178887,222135,33459,60,-52.7,-1.4,+9.4,not routed,not routed,,2 min,detailed_route.rst
+grt-14,as cts-10,"as grt-12, repair at high effort (experiment, not kept)",global route,178887,232403,34213,61,-130.0,-1.2,+4.9,2,not routed,,3 min,detailed_route.rst
+grt-15,as place-17,"placement density 0.64 (experiment, not kept)",global route,180391,231764,34138,61,-17.0,-0.18,+2.1,1,not routed,,5 min,detailed_route.rst
+route-01,as place-17,"detailed route from grt-13, macros of a column abutting",detailed route,180391,230857,34188,61,not extracted (49 shorts),not extracted,not extracted,0,74,,4 min,detailed_route.rst
+place-18,as place-17,2.16 um between the macros of a column,placement,180391,200083,31282,58,-115.3,-2.7,+20.4 (ideal clocks),not routed,not routed,5.4,1 min,detailed_route.rst
+cts-11,as place-18,as cts-08,clock tree,180391,224653,33683,60,-11.0,-0.29,+0.9,not routed,not routed,,2 min,detailed_route.rst
+grt-16,as place-18,as grt-12,global route,180391,232166,34337,61,-45.4,-2.2,-0.5,1,not routed,,3 min,detailed_route.rst
+route-02,as place-18,detailed route from grt-16,detailed route,180391,232166,34337,61,+16.8,0,-61.9,1,0,,2 min,detailed_route.rst
+route-03,as place-18,"as route-02, then timing repair on the extracted layout",detailed route,180391,232175,34336,61,+22.4,0,-53.1,1,0,,3 min,detailed_route.rst
+grt-17,as place-18,"pin channels of 14 um (experiment, not kept)",global route,180391,231731,34338,61,-61.9,-0.35,-1.4,1,not routed,,3 min,detailed_route.rst
+grt-18,as place-18,"no repair at global route (experiment, not kept)",global route,180391,224653,33634,60,-142.2,-26.4,-24.0,1,not routed,,2 min,detailed_route.rst
+grt-19,as place-18,"a whole global route after the repairs (experiment, not kept)",global route,180391,232166,34337,61,-45.4,-2.2,-0.5,6,not routed,,3 min,detailed_route.rst
