@@ -26,7 +26,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 include tools/flow.mk
 
-.PHONY: all lint rtl synth floorplan place cts grt route gds picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test clean FORCE
+.PHONY: all lint rtl synth floorplan place cts grt route gds views picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test clean FORCE
 all: place
 
 # A stage's inputs file is rewritten only when the content of its inputs changes, so stages
@@ -172,7 +172,30 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 
 gds: $(RESULTS)/6_final.gds
 
+# The committed picture of the routed layout is this one, scaled down.
 picture: $(REPORTS)/6_final.png
+	convert $< -resize 1200x -colors 16 runs/route.png
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, netlist, constraints, and Liberty and SPEF at each corner, one session a
+# corner. The timing views are written from constraints without the driving cells, which would
+# otherwise be counted into every arc of the model.
+VIEWS := $(BUILD)/views
+
+views: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp flow/sdc/func.sdc $(VIEWS)/$(TOP)_func.sdc
+	cp flow/sdc/shift.sdc $(VIEWS)/$(TOP)_shift.sdc
+	grep -v set_driving_cell flow/sdc/func.sdc > $(VIEWS)/model.sdc
+	CORNER=none DESIGN=$(TOP) VIEWS=$(VIEWS) ODB=$(RESULTS)/6_1_fill.odb LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  $(call layout_script,flow/write_views.tcl,$(VIEWS)/abstract.log)
+	CORNER=slow DESIGN=$(TOP) VIEWS=$(VIEWS) ODB=$(RESULTS)/6_1_fill.odb SDC=$(VIEWS)/model.sdc LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  $(call layout_script,flow/write_views.tcl,$(VIEWS)/slow.log)
+	CORNER=fast DESIGN=$(TOP) VIEWS=$(VIEWS) ODB=$(RESULTS)/6_1_fill.odb SDC=$(VIEWS)/model.sdc LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+	  $(call layout_script,flow/write_views.tcl,$(VIEWS)/fast.log)
+	rm $(VIEWS)/model.sdc
+	ls -l $(VIEWS)
 
 # EQUIVALENCE
 # A netlist of the flow (EQUIV_STAGE, placement by default) against the RTL, with the scan enable held low.
@@ -262,7 +285,7 @@ model:
 # pytest exits 5 when it finds no test, which is not a failure here.
 test:
 	python3 -m pytest -q tests model || [ $$? -eq 5 ]
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff_test
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_test
 
 clean:
 	rm -rf $(BUILD)

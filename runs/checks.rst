@@ -34,6 +34,24 @@ as it should. The bad inputs were made in ``build/flow/badcheck`` and are not ke
      - the global route of grt-10 (WNS -76.9 ps) against the floor of -37 ps, and against -100 ps
      - ``check_slack: WNS -76.9 ps after grt, floor -37.0 ps``, exit 1; exit 0 against -100 ps
 
+   * - ``flow/scan_shift.py`` and ``make scan-sim``
+     - a copy of the placed database with the scan inputs of flop 100 of chain 5 and flop 700 of
+       chain 6 swapped
+     - ``FAIL chain 5: reaches scan_in[6] instead of scan_in[5] after 1685 flops`` and the listing
+       differs, exit 1; the testbench alone on that netlist: ``scan shift: FAIL, 2 of 40 chains``,
+       exit 1
+   * - ``flow/check_cells.py`` (``make check-cells``)
+     - ``SLVT_MAX=1``, and a DEF with every ``_SL`` master renamed
+     - ``SLVT share 5.94% of 199999 standard cells, at most 1%: FAIL``, and ``11880 cells of 86
+       unknown masters``, exit 1
+   * - ``make idle-power``
+     - ``IDLE_CYCLES=0``; the clock-tree database of cts-08
+     - ``vcd_activity: a window of 0 cycles``, exit 1; ``idle / burst 0.173, at most 0.15: FAIL``
+       (a real miss), exit 1
+   * - ``flow/check_route.py --grt-log``
+     - the global route of grt-12, whose last reroute left 2 tracks, with no pending row
+     - ``check_route: 2 overflowing tracks after the last reroute``, ``not clean``, exit 1
+
 A row of ``signoff/pending`` turns the matching check of ``check_floorplan.py`` into ``PENDING``
 (none does so now), and a row under a check that passes fails it, so that no stale row
 stays.

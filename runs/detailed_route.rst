@@ -85,9 +85,9 @@ The two views disagree on the link input hold, so the sign-off run decides.
      - port registers from the mean
    * - grt-16
      - -45.4 ps
-     - -2.2 ns
-     - -0.5 ps
-     - 20.2 ps
+     - -1.5 ns
+     - +9.6 ps
+     - 24.6 ps
    * - route-02
      - +16.8 ps
      - 0

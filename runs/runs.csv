@@ -47,7 +47,7 @@ grt-15,as place-17,"placement density 0.64 (experiment, not kept)",global route,
 route-01,as place-17,"detailed route from grt-13, macros of a column abutting",detailed route,180391,230857,34188,61,not extracted (49 shorts),not extracted,not extracted,0,74,,4 min,detailed_route.rst
 place-18,as place-17,2.16 um between the macros of a column,placement,180391,200083,31282,58,-115.3,-2.7,+20.4 (ideal clocks),not routed,not routed,5.4,1 min,detailed_route.rst
 cts-11,as place-18,as cts-08,clock tree,180391,224653,33683,60,-11.0,-0.29,+0.9,not routed,not routed,,2 min,detailed_route.rst
-grt-16,as place-18,as grt-12,global route,180391,232166,34337,61,-45.4,-2.2,-0.5,1,not routed,,3 min,detailed_route.rst
+grt-16,as place-18,as grt-12,global route,180391,232166,34337,61,-45.4,-1.5,+9.6,1,not routed,,3 min,detailed_route.rst
 route-02,as place-18,detailed route from grt-16,detailed route,180391,232166,34337,61,+16.8,0,-61.9,1,0,,2 min,detailed_route.rst
 route-03,as place-18,"as route-02, then timing repair on the extracted layout",detailed route,180391,232175,34336,61,+22.4,0,-53.1,1,0,,3 min,detailed_route.rst
 grt-17,as place-18,"pin channels of 14 um (experiment, not kept)",global route,180391,231731,34338,61,-61.9,-0.35,-1.4,1,not routed,,3 min,detailed_route.rst

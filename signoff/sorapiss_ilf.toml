@@ -1,5 +1,7 @@
 include = ["signoff/sorapiss_ilf.limits.toml", "signoff/sorapiss_ilf.bumps.toml"]
 design = "design.json"
+# The flat layout holds about 230,000 cells, so every tool of the sign-off gets twice its time.
+patience = 2
 
 [files]
 synth = "build/flow/synth/synth.v"
@@ -79,6 +81,16 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "constant_output"
 names = ["axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot", "axi_wlast"]
 reason = "every write is a single 32-byte INCR beat with ID 0, so these AXI fields are fixed by the specification"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr", "axi_wdata"]
+reason = "writes are 32-byte aligned, so awaddr bits 4:0 are zero, and each 16-bit sample holds its 10-bit value with zeros above, so wdata bits 15:10 of every sample are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "reg_addr"]
+reason = "every write is issued with ID 0, so the B channel's ID is not needed, and the registers are 32-bit words, so address bits 1:0 are not decoded"
 
 # MACROS
 [[macro]]
