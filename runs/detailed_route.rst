@@ -98,3 +98,13 @@ The two views disagree on the link input hold, so the sign-off run decides.
      - 0
      - -53.1 ps
      - 46.2 ps
+
+Estimates from the extraction rules
+-----------------------------------
+
+Since the estimates and the extraction disagree so much on the clock wires, one run (route-04) had
+every stage estimate its wires from the kit's extraction rules, and the tree built on those. The
+register mean at the tree stage came to 489 ps, nearer the 352 ps of extraction, but the port
+registers were still 43 ps from the mean, the global route kept four overflowing tracks, and the
+detailed router still had 198 violations after ten rounds, so the run was stopped and the setting
+not kept.

@@ -53,3 +53,4 @@ route-03,as place-18,"as route-02, then timing repair on the extracted layout",d
 grt-17,as place-18,"pin channels of 14 um (experiment, not kept)",global route,180391,231731,34338,61,-61.9,-0.35,-1.4,1,not routed,,3 min,detailed_route.rst
 grt-18,as place-18,"no repair at global route (experiment, not kept)",global route,180391,224653,33634,60,-142.2,-26.4,-24.0,1,not routed,,2 min,detailed_route.rst
 grt-19,as place-18,"a whole global route after the repairs (experiment, not kept)",global route,180391,232166,34337,61,-45.4,-2.2,-0.5,6,not routed,,3 min,detailed_route.rst
+route-04,as place-18,"estimates from the extraction rules at every stage (experiment, not kept)",detailed route,180391,220955,33301,60,not extracted,not extracted,not extracted,4,198 after 10 rounds (stopped),,10 min,detailed_route.rst
