@@ -21,8 +21,9 @@ The core is a rectangle three times as wide as it is tall, sized for 55% utiliza
 - The core area is (cells + macros) / 0.55. Its height is the square root of a third of that, rounded up
   to 2.16 um (8 rows of 0.27 um and 45 M4 tracks of 0.048 um), and its width is three heights, rounded
   to 0.432 um (8 sites and 9 M5 tracks).
-- The height must also hold a two-high column of 168 um with 5 um of rows above and below it, so it is
-  never less than 178 um. The script stops if the columns leave less than 100 um of the width for logic.
+- The height must also hold a two-high column of 170.16 um (two macros of 84 um and a gap of 2.16 um
+  between them, which the pins at the macros' corners need to route) with 5 um of rows above and below
+  it, so it is never less than 180.16 um. The script stops if the columns leave less than 100 um of the width for logic.
 - The die is the core with 2.16 um on every side for the pins.
 
 The plan's estimate of 11,500 um2 of cells gave a core of about 534 by 178 um. The first synthesis of the
