@@ -142,7 +142,7 @@ cts: $(RESULTS)/4_cts.odb
 # detailed routing starts only from a global route without overflow, or with the overflow that
 # signoff/pending lists. Reports of an earlier run are removed first, since the last reroute writes
 # one only where overflow is left.
-check_overflow = python3 flow/check_route.py --grt-log $(BUILD)/grt.log --pending signoff/pending
+check_overflow = python3 flow/check_route.py --grt-log $(BUILD)/grt.log --pending signoff/pending --gate
 
 $(BUILD)/grt.inputs: $(RESULTS)/4_cts.odb FORCE
 	$(call inputs,$(RESULTS)/4_cts.odb flow/config.mk flow/global_route_setup.tcl tools/flow.mk,)

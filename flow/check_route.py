@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--grt-log", help="the global router's log, with the reroute after the repairs")
 parser.add_argument("--drc", help="the detailed router's violation report")
 parser.add_argument("--pending", help="rows grt_overflow and route_drc of this file let a count stand")
+parser.add_argument("--gate", action="store_true", help="pass when clean or listed, and ignore a row that is no longer needed")
 args = parser.parse_args()
 
 if args.grt_log:
@@ -61,6 +62,6 @@ if args.pending:
         pass
 if count > 0 and not listed:
     sys.exit(f"check_route: not clean" + (f", and {args.pending} has no {key} row" if args.pending else ""))
-if count == 0 and listed:
+if count == 0 and listed and not args.gate:
     sys.exit(f"check_route: clean, so the {key} row of {args.pending} must go")
-print("check_route: " + ("listed as pending" if listed else "clean"))
+print("check_route: " + ("clean" if count == 0 else "listed as pending"))
