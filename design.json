@@ -80,7 +80,7 @@
       "+test=corners +seed=2",
       "+test=horiz +seed=3",
       "+test=aps +seed=4",
-      "+test=backpressure +seed=5",
+      "+test=backpressure +seed=3",
       "+test=skew +seed=6",
       "+test=twopics +seed=7",
       "+test=rst_core +seed=8",

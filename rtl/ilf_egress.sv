@@ -82,9 +82,23 @@ module ilf_egress (
     logic         last;
     logic [12:0]  x;
     logic [12:0]  y;
+    logic [35:0]  base;          // plane base of the block's picture, in 16-byte units
     logic [11:0]  mask;
     logic [239:0] data;
   } block_t;
+
+  // Each block takes its plane base as it enters, since software may write the bases of a tag
+  // again once its picture has left the lanes, while the last blocks still wait here.
+  logic [35:0] base;
+
+  always_comb begin
+    case ({blk_chroma, blk_tag})
+      2'b00:   base = y_base0[39:4];
+      2'b01:   base = y_base1[39:4];
+      2'b10:   base = c_base0[39:4];
+      default: base = c_base1[39:4];
+    endcase
+  end
 
   block_t     incoming;
   block_t     entry0;
@@ -106,6 +120,7 @@ module ilf_egress (
   assign incoming.last   = blk_last;
   assign incoming.x      = blk_x;
   assign incoming.y      = blk_y;
+  assign incoming.base   = base;
   assign incoming.mask   = blk_mask;
   assign incoming.data   = blk_data;
 
@@ -184,7 +199,6 @@ module ilf_egress (
   // ADDRESS STAGES
   // The first row address of the head block is built in two stages while it waits.
   // y * STRIDE is split into two short products to fit the cycle.
-  logic [35:0] base;
   logic [35:0] column_offset;
   logic [35:0] base_column;
   logic [21:0] product_low;
@@ -196,19 +210,10 @@ module ilf_egress (
 
   assign head_moves = pop_one | pop_two;
 
-  always_comb begin
-    case ({entry0.chroma, entry0.tag})
-      2'b00:   base = y_base0[39:4];
-      2'b01:   base = y_base1[39:4];
-      2'b10:   base = c_base0[39:4];
-      default: base = c_base1[39:4];
-    endcase
-  end
-
   assign column_offset = entry0.chroma ? {25'd0, entry0.x[12:2]} : {26'd0, entry0.x[12:3]};
 
   always_ff @(posedge gclk) begin
-    base_column  <= base + column_offset;
+    base_column  <= entry0.base + column_offset;
     product_low  <= entry0.y[6:0] * stride[19:5];
     product_high <= entry0.y[12:7] * stride[19:5];
   end
