@@ -53,8 +53,8 @@ Runs
      - random AW and W back-pressure and late B responses
      - AXI order
    * - ``+test=skew``
-     - one core far ahead, one stalled, credits of 1, full slot table; then, after a core reset, slots 0 to 6 filled by four cores and the three oldest segments in the reserved slots; then the ``strips`` case on all seven strips
-     - R1, S6, slot and strip coverage
+     - one core far ahead, one stalled, credits of 1, full slot table; then, after a core reset, slots 0 to 6 filled by four cores and the three oldest segments in the reserved slots; then the ``strips`` case on all seven strips, core 7 alone first; then the ``strips`` case again with ``CTRL.RUN`` cleared until two segments are ready
+     - R1, S6, slot and strip coverage, reservation window, issue order
    * - ``+test=twopics``
      - two pictures in flight with a copy swap; the second with ALF off
      - R2
@@ -62,8 +62,8 @@ Runs
      - ``rst_core_n`` alone mid-traffic and mid-burst under W back-pressure, an access in the first cycle after; the picture is sent again
      - R3, R5
    * - ``+test=rst_reg``
-     - ``rst_reg_n`` alone with a register access in flight in each cycle of the handshake
-     - R4
+     - ``rst_reg_n`` alone with a register access in flight in each cycle of the handshake; then once more with ``scan_mode`` high
+     - R4, scan bypass
    * - ``+test=rst_min``
      - the three resets at their minimum lengths, alone and together, at each cycle of a register transfer
      - resets
@@ -103,6 +103,15 @@ Besides the review findings R1 to R10, these cases get a directed check inside t
    * - two tile rows starting together
      - the lower row's horizontal-segment sides arrive first; throughput is measured with the upper cores late
      - ``workload``
+   * - a header beyond the window with slots free
+     - core 7 of the ``strips`` case starts alone, so its header of seq 20 is looked up with eight slots free; it must wait, with two slots in use and no more words sent than its credits
+     - ``skew``
+   * - two segments ready together
+     - with ``CTRL.RUN`` cleared, segment 4 takes slot 0 and segment 5 slot 1, and segment 5 completes first; once RUN is set, the first luma write must be of segment 4
+     - ``skew``
+   * - ``rst_reg_n`` in scan mode
+     - ``scan_mode`` holds the synchronizer outputs low, so ``SCRATCH`` keeps its value across ``rst_reg_n``
+     - ``rst_reg``
 
 Figures
 -------
@@ -110,14 +119,82 @@ Figures
 - ``cycles_per_block``: clk_core cycles per luma 4x4 block over the sustained part of the bursts, from the first to the last W beat of each burst, divided by the burst's luma blocks.
 - ``segment_latency``: clk_core cycles from the last band word of a segment at the pins to its first W beat, for the worst segment that found the stitcher idle, with the segment held in slot 9 (the farthest bank).
 
+Coverage
+--------
+
+The sign-off command's coverage check runs the twelve runs with line coverage in Verilator. They
+reach 97.5% of the lines (3,431 of 3,519) and 95.5% of the branches (1,695 of 1,774), against a bar
+of 90% each. Every module not in the table below is covered in full. The figures did not move when
+the passes for the mutants below were added, because those passes steer control logic that the runs
+already reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - lines
+     - branches
+     - not reached
+   * - ``ilf_alf_fixed``
+     - 399 of 472 (84.5%)
+     - 395 of 467 (84.6%)
+     - 66 entries of the class-to-filter table, its ``default``, the ``!class_valid`` arm and the
+       coefficient rows of filters 6, 29, 54 and 61
+   * - ``ilf_back_chroma``
+     - 252 of 255 (98.8%)
+     - 143 of 144 (99.3%)
+     - the zero arm of the luma padding push (lines 313 to 315)
+   * - ``ilf_ccalf``
+     - 30 of 34 (88.2%)
+     - 12 of 14 (85.7%)
+     - both clips of the CCALF delta to -512 and 511
+   * - ``ilf_chroma_lane``
+     - 143 of 151 (94.7%)
+     - 60 of 64 (93.8%)
+     - the clips of the filtered and of the corrected sample to 0 and 1023
+
+The per-module figures are counted from the same coverage data, with a module's instances merged.
+These points cannot be reached:
+
+- ``ilf_alf_fixed.sv:414``, the ``default`` of the class-to-filter table, and
+  ``ilf_alf_fixed.sv:423``, the ``!class_valid`` arm. The classifier gives ``5 * D + A`` with ``D``
+  and ``A`` from 0 to 4, so the class never exceeds 24, and every set is listed for classes 0 to 24.
+- ``ilf_alf_fixed.sv:433``, ``456``, ``481`` and ``488``, the coefficients of filters 6, 29, 54 and
+  61. No entry of the class-to-filter table selects them.
+- ``ilf_back_chroma.sv:313`` to ``315``, the zero rows of the luma padding push. A segment that is
+  not first starts ``luma_next`` at ``luma_need_low``, which is its ``luma_avail_low``, and
+  ``luma_next`` only rises. A first segment takes the ``window_first`` arm above.
+
+The rest can be reached. The table entries need cases with fixed filter sets on blocks of those
+classes, and the clips need pictures with sharp edges near 0 and 1023 and large CCALF coefficients.
+Both are changes to ``model/gen_cases.py``.
+
 Mutants
 -------
 
 The sign-off command's mutant check runs in ``make test``. On the RTL of commit d90d2c7 the runs
-caught 29 of 30 mutants drawn over all modules and 15 of 20 in control logic, against bars of 85% and
-70% (the CI run of commit 23e81d0). The skew run's slot-fill pass (a horizontal segment in slot 6, the
-oldest segments in the reserved slots 7 to 9) and its strips pass (the ``strips`` case, 21 vertical
-segments on all seven strips) were added for four survivors of an earlier draw. These survive now:
+caught 29 of 30 mutants drawn over all modules and 15 of 20 in control logic (the CI run of commit
+23e81d0). The skew run's slot-fill and strips passes were added for four survivors of an earlier
+draw. On the RTL of commit 5116a52, with the passes below, the runs catch 30 of 30 and 17 of 20,
+against bars of 85% and 70%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - pass that catches it
+   * - 26
+     - ``ilf_reset_sync.sv:24``, the scan bypass of the register reset synchronizer stuck off
+     - ``rst_reg``: ``rst_reg_n`` with ``scan_mode`` high must leave ``SCRATCH`` as it was
+   * - 99
+     - ``ilf_scheduler.sv:209``, the window term of ``d_allocate`` stuck true
+     - ``skew``, strips pass: core 7 alone must stop at its header of seq 20 with two slots in use
+   * - 105
+     - ``ilf_scheduler.sv:459``, the age update of slot 1 against slot 0 stuck on
+     - ``skew``, issue-order pass: the first luma write after RUN is set must be of the older segment
+
+These survive:
 
 .. list-table::
    :header-rows: 1
@@ -125,28 +202,22 @@ segments on all seven strips) were added for four survivors of an earlier draw. 
    * - mutant
      - place
      - status
-   * - 26
-     - ``ilf_reset_sync.sv``, scan bypass of the register reset synchronizer stuck off
-     - not reachable in function, because ``scan_mode`` is 0 outside test; the scan shift simulation
-       is to cover it
-   * - 99
-     - ``ilf_scheduler.sv``, reservation window rule in ``d_allocate`` stuck true
-     - not caught; the strips pass checks the rule, but no header beyond the window was looked up
-       with more than three slots free (see the weakness below)
    * - 102
-     - reset of the CCALF stage of chroma lane 0 stuck off
-     - not caught; a run that checks CCALF output right after a core reset is to be added
-   * - 105
-     - ``ilf_scheduler.sv``, age update of slot 1 stuck on
-     - not caught; it changes only which of two ready segments issues first, which the ports do not
-       show
+     - ``ilf_luma_lane.sv:87``, the reset of ``block_started`` in luma lane 1 stuck off (the net is
+       shared with the CCALF stage of chroma lane 0, whose name the check reports)
+     - no test can catch it. ``block_started`` is read only while ``block_valid`` is set, and the
+       promote that sets ``block_valid`` clears it
    * - 107
-     - ``ilf_classifier_column.sv``, a term of column 0's pending-row count stuck at 0
-     - not caught; the term looks redundant, which has not been proved
+     - ``ilf_classifier_column.sv:205``, the ``row_valid`` term of column 0's ``rows_pending`` stuck
+       at 0
+     - not caught. The flush may then leave one cycle early, and its row reaches the sums five cycles
+       later. A test would need the flush of a set to wait on sums that no lane takes for five cycles.
+       Sweeps of about 100 seeds over eight runs found none
    * - 109
-     - ``ilf_luma_lane.sv``, the load of lane 0's block parameters inverted
-     - not caught; a run in which lane 0 starts a block with other parameters while one is still in
-       flight is to be added
+     - ``ilf_luma_lane.sv:129``, the promote of lane 0's ``block_vb_top`` inverted
+     - no test can catch it. ``block_vb_top`` then follows ``next_vb_top`` but keeps it at the promote.
+       It only matters in the first block row of a vertical segment that is not first on its strip,
+       and the next start in that lane is then of the same segment, with the same value
 
 A probe for mutant 99 found a weakness. With one core held back, the stream stalls about four
 segments past the oldest incomplete one: a segment is issued and stays in its stream while the
@@ -157,3 +228,29 @@ Writes to a slice at a variable position (``x[N*i +: N] <= v``) are written as l
 slices. The mutant check simulates the design as Yosys reads and flattens it, and Verilator
 misreads the shift that Yosys writes for such a slice once it is flattened, so the check's run with
 no mutant failed before.
+
+Findings
+--------
+
+The backpressure run moves the bases of tag 0 as soon as ``PIC_DONE`` counts the picture, which the
+specification allows, and expects the writes still pending then to keep their old addresses. With
+the run's former seed 5 no write was pending when the bases moved, so that check passed without
+being exercised. Seeds 3, 12, 21 and 23 leave writes pending, and the RTL of commit 5116a52 failed
+it:
+
+.. code-block:: text
+
+   +test=backpressure +seed=3
+   INFO tag 0 bases moved at cycle 13012 with 88 of 13752 samples still to be written
+   ERROR 9664000: write of 021f to 120104c930, which the case does not expect
+
+The scheduler ends a picture once its segments have left the lanes, but the egress took the base
+from the live register when a block reached the head of its queue, so blocks still queued used the
+new base. Each block now takes its plane base as it enters the egress queue, and the backpressure
+run uses seed 3, which moves the bases with 88 samples still to be written.
+
+In scan mode ``rst_reg_n`` still reaches the core end of the register handshake, because
+``u_reg_to_core`` has no bypass, while the register end stays out of reset. The core end then takes
+the held request toggle as a new edge and repeats the last core access. ``scan_mode`` is 0 in
+function, so this only concerns a test that pulses ``rst_reg_n`` in scan mode. In the rst_reg run
+the last core access before that pulse is a read, which a repeat leaves harmless.

@@ -175,6 +175,7 @@ module sorapiss_ilf_tb;
   logic [39:0]  luma_high [2];
   int unsigned  last_progress = 0;
 
+  logic         scan_mode = 1'b0;
   logic [39:0]  scan_out;
 
   // DUT
@@ -233,7 +234,7 @@ module sorapiss_ilf_tb;
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (40'd0),
     .scan_out      (scan_out)
   );
@@ -1196,6 +1197,7 @@ module sorapiss_ilf_tb;
     end_checks(32'h0);
     fill_slots();
     strips_pass();
+    issue_order_pass();
   endtask
 
   // SLOT TABLE FILLED
@@ -1255,10 +1257,40 @@ module sorapiss_ilf_tb;
   // The strips case is loaded in place of the first, with 21 segments on all seven strips. Core 0 is
   // held until the others stop, so segment 0 stays open and P stays at 0. A header of seq 16 or more
   // must then wait at the head of its FIFO, and its link can send no more than its credits.
+  // Core 7 starts alone, so its header of seq 20 is looked up with eight slots free and only the
+  // window keeps it out.
   localparam int unsigned WINDOW = 16;
 
-  task automatic strips_pass();
+  task automatic check_window(input int unsigned from_link);
+    for (int k = from_link; k < LINKS; k++) begin
+      int unsigned packet;
+      int unsigned seq;
+      packet = link_index[k] / PACKET_WORDS;
+      if (link_index[k] == link_count[k]) continue;
+      seq = link_words[k * LINK_WORDS + packet * PACKET_WORDS][9:0];
+      if (seq >= WINDOW && link_index[k] > packet * PACKET_WORDS + link_limit[k]) begin
+        fail($sformatf("link %0d sent %0d words of seq %0d with segment 0 open", k,
+                       link_index[k] - packet * PACKET_WORDS, seq));
+      end
+    end
+  endtask
+
+  task automatic wait_links_stopped(input int unsigned from_link, input int unsigned limit);
     int unsigned start;
+    start = cycle;
+    forever begin
+      logic blocked;
+      repeat (100) @(posedge clk_core);
+      blocked = 1'b1;
+      for (int k = from_link; k < LINKS; k++) begin
+        if (link_index[k] != link_count[k] && link_idle[k] < 400) blocked = 1'b0;
+      end
+      if (blocked || cycle - start > limit) break;
+    end
+  endtask
+
+  task automatic strips_pass();
+    logic [31:0] data;
     pulse_resets(1'b1, 1'b0, 1'b0, core_min_ns, 0.0, 0.0);
     core_reset_values();
     wait (!drain_busy);
@@ -1271,34 +1303,92 @@ module sorapiss_ilf_tb;
     case_dir = "tests/cases/strips";
     load_case();
     credit_override = 0;
-    for (int k = 0; k < LINKS; k++) link_start[k] = (k == 0) ? 32'hFFFF_FFFF : 0;
+    for (int k = 0; k < LINKS; k++) link_start[k] = (k == LINKS - 1) ? 0 : 32'hFFFF_FFFF;
     play_regs();
     arm_links(0);
 
+    // LAST CORE ALONE
+    wait_links_stopped(LINKS - 1, 10000);
+    check_window(LINKS - 1);
+    reg_read(STATUS, data);
+    if (data[4:1] != 4'd2) fail($sformatf("STATUS shows %0d slots in use with core 7 alone, expected 2", data[4:1]));
+    $display("INFO core 7 stopped alone at word %0d, cycle %0d", link_index[LINKS - 1], cycle);
+
     // OTHER CORES RUN UNTIL THEY STOP
-    start = cycle;
-    forever begin
-      logic blocked;
-      repeat (100) @(posedge clk_core);
-      blocked = 1'b1;
-      for (int k = 1; k < LINKS; k++) begin
-        if (link_index[k] != link_count[k] && link_idle[k] < 400) blocked = 1'b0;
-      end
-      if (blocked || cycle - start > 40000) break;
-    end
-    for (int k = 1; k < LINKS; k++) begin
-      int unsigned packet;
-      int unsigned seq;
-      packet = link_index[k] / PACKET_WORDS;
-      if (link_index[k] == link_count[k]) continue;
-      seq = link_words[k * LINK_WORDS + packet * PACKET_WORDS][9:0];
-      if (seq >= WINDOW && link_index[k] > packet * PACKET_WORDS + link_limit[k]) begin
-        fail($sformatf("link %0d sent %0d words of seq %0d with segment 0 open", k,
-                       link_index[k] - packet * PACKET_WORDS, seq));
-      end
-    end
+    for (int k = 1; k < LINKS - 1; k++) link_start[k] = cycle;
+    wait_links_stopped(1, 40000);
+    check_window(1);
     $display("INFO cores 1 to 7 stopped at cycle %0d, core 0 released", cycle);
     link_start[0] = cycle;
+    wait_case_done();
+    end_checks(32'h0);
+  endtask
+
+  // ISSUE ORDER
+  // The strips case is sent again with CTRL.RUN cleared. Segment 4 takes slot 0 and segment 5 slot 1,
+  // segment 5 completes first, then segment 4, whose header is the last one compared. Both are then
+  // ready when RUN is set, and segment 4, the older, must write first. Each core stops at a packet
+  // boundary, so no header waits to be compared again meanwhile.
+  logic        order_watch = 1'b0;
+  logic [39:0] order_addr;
+
+  always @(posedge clk_core) begin
+    if (order_watch && write_valid && write_strb != 32'd0 && write_addr >= luma_low[0] && write_addr < luma_high[0]) begin
+      order_addr = write_addr;
+      order_watch = 1'b0;
+    end
+  end
+
+  task automatic send_packets(input int unsigned link, input int unsigned packets);
+    int unsigned start;
+    for (int p = 0; p < packets; p++) packet_burst[link][p] = 0;
+    start = cycle;
+    wait (link_index[link] >= packets * PACKET_WORDS || cycle - start > 5000);
+    repeat (300) @(posedge clk_core);
+  endtask
+
+  task automatic issue_order_pass();
+    logic [31:0] data;
+    int unsigned stride;
+    int unsigned start;
+    int unsigned column;
+    pulse_resets(1'b1, 1'b0, 1'b0, core_min_ns, 0.0, 0.0);
+    core_reset_values();
+    wait (!drain_busy);
+    repeat (20) @(posedge clk_core);
+    restart_scoreboard();
+    for (int k = 0; k < LINKS; k++) begin
+      link_start[k] = 0;
+      for (int p = 0; p < MAX_PACKETS; p++) packet_burst[k][p] = 1;
+    end
+    open_burst = 0;
+    play_regs();
+    reg_write(CTRL, 32'h0);
+    arm_links(0);
+
+    // SEGMENT 5 COMPLETE BEFORE SEGMENT 4
+    send_packets(5, 2);
+    send_packets(6, 1);
+    send_packets(4, 2);
+    reg_read(STATUS, data);
+    if (data[4:1] != 4'd3) fail($sformatf("STATUS shows %0d slots in use with segments 3, 4 and 5 sent, expected 3", data[4:1]));
+
+    // OLDER SEGMENT FIRST
+    order_addr = '0;
+    order_watch = 1'b1;
+    reg_write(CTRL, 32'h1);
+    start = cycle;
+    wait (!order_watch || cycle - start > 5000);
+    stride = shadow[STRIDE][19:5] * 32;
+    column = ((order_addr - luma_low[0]) % stride) / 2;
+    if (order_watch) begin
+      fail("no luma write within 5000 cycles of setting CTRL.RUN with two segments ready");
+    end else if ((column + 64) / 128 != 5) begin
+      fail($sformatf("first luma write at column %0d after setting CTRL.RUN, not of segment 4, the older of two ready", column));
+    end
+    order_watch = 1'b0;
+    $display("INFO first luma write at column %0d, cycle %0d", column, cycle);
+    open_burst = 1;
     wait_case_done();
     end_checks(32'h0);
   endtask
@@ -1533,6 +1623,23 @@ module sorapiss_ilf_tb;
         end
       end
       if (i == 8) $display("INFO rst_reg_n with writes in flight done at cycle %0d", cycle);
+    end
+
+    // RESET BYPASSED IN SCAN MODE
+    // scan_mode holds every synchronizer output low, so rst_reg_n alone must leave SCRATCH as it was.
+    begin
+      logic [31:0] scratch;
+      scratch = next_random() | 32'h1;
+      reg_write(SCRATCH, scratch);
+      @(negedge clk_reg);
+      scan_mode = 1'b1;
+      pulse_resets(1'b0, 1'b1, 1'b0, 0.0, reg_min_ns, 0.0);
+      repeat (4) @(posedge clk_reg);
+      reg_expect(SCRATCH, 32'hFFFF_FFFF, scratch, "SCRATCH after rst_reg_n in scan mode");
+      @(negedge clk_reg);
+      scan_mode = 1'b0;
+      repeat (4) @(posedge clk_reg);
+      reg_expect(SCRATCH, 32'hFFFF_FFFF, scratch, "SCRATCH after scan mode");
     end
     wait_case_done();
     end_checks(32'h0);
