@@ -619,13 +619,39 @@ module ilf_band_store (
     end
   end
 
+  // A group register must hold zero while its banks are not selected, because the second
+  // stage ORs the groups. Its gate opens for a selected step and for the first step after
+  // one, which loads the zero. The second stage is gated the same way on the group flags.
+  // The flags are set in reset, to load zeros while reset is held.
+  logic [2:0] group_used;         // a bank of the group is selected in this step
+  logic [2:0] group_loaded;       // the group register may hold a word
+  logic       m2_loaded;          // the second stage may hold a word
+
+  always_comb begin
+    group_used = '0;
+    for (int b = 0; b < 10; b++) begin
+      group_used[b / 4] = group_used[b / 4] | sel_side0[b] | sel_side1[b] | sel_chroma[b];
+    end
+    group_used[2] = group_used[2] | sel_carry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_loaded <= '1;
+      m2_loaded <= 1'b1;
+    end else if (advance) begin
+      group_loaded <= group_used;
+      m2_loaded <= |group_loaded;
+    end
+  end
+
   // Each group register has its own clock gate, placed with it in its channel.
   logic [2:0] group_clk;
 
   for (genvar g = 0; g < 3; g++) begin : g_group
     ilf_clock_gate u_group_gate (
       .clk     (clk),
-      .en      (advance),
+      .en      (advance & (group_used[g] | group_loaded[g])),
       .test_en (test_en),
       .gclk    (group_clk[g])
     );
@@ -698,7 +724,7 @@ module ilf_band_store (
 
   ilf_clock_gate u_m2_gate (
     .clk     (clk),
-    .en      (advance),
+    .en      (advance & (m2_loaded | (|group_loaded))),
     .test_en (test_en),
     .gclk    (m2_clk)
   );

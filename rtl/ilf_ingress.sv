@@ -202,12 +202,19 @@ module ilf_ingress (
       fill[k] = {1'b0, queued[k]} + {3'd0, head_valid[k]};
       fifo_full[k] = (queued[k] == 3'(ENTRIES)) & head_valid[k];
       fifo_push[k] = port_valid[k] & ~fifo_full[k];
-      stored_word[k][119:0] = port_data[k][119:0];
-      if (|port_data[k][123:120]) begin
-        stored_word[k][123:120] = 4'hF;
-      end else begin
-        stored_word[k][123:120] = port_data[k][127:124];
+
+      // The cores drive anything on an idle link. The word is held at zero without valid to
+      // keep that off the FIFO, because an enable on the port register misses the link timing.
+      stored_word[k] = '0;
+      if (port_valid[k]) begin
+        stored_word[k][119:0] = port_data[k][119:0];
+        if (|port_data[k][123:120]) begin
+          stored_word[k][123:120] = 4'hF;
+        end else begin
+          stored_word[k][123:120] = port_data[k][127:124];
+        end
       end
+
       head_load[k] = (~head_valid[k] | fifo_pop[k]) & ((queued[k] != 3'd0) | fifo_push[k]);
     end
   end
