@@ -26,7 +26,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 include tools/flow.mk
 
-.PHONY: all lint rtl synth floorplan place cts grt route gds views picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test clean FORCE
+.PHONY: all lint rtl synth floorplan place cts grt route gds views signoff picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test clean FORCE
 all: place
 
 # A stage's inputs file is rewritten only when the content of its inputs changes, so stages
@@ -286,6 +286,20 @@ model:
 test:
 	python3 -m pytest -q tests model || [ $$? -eq 5 ]
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_test
+
+# FULL SIGN-OFF
+# The layout to GDS, the sign-off command in full, and the project's own checks on the same build.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_OUT) || status=1; \
+	for target in check-floorplan check-grid check-cells xcheck idle-power; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=5_route || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=5_route || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -92,6 +92,11 @@ what = "unread_input"
 names = ["axi_bid", "reg_addr"]
 reason = "every write is issued with ID 0, so the B channel's ID is not needed, and the registers are 32-bit words, so address bits 1:0 are not decoded"
 
+# REGISTERS
+[[retimed]]
+registers = ["*.u_gradients.grad_negative*"]
+reason = "grad_negative holds a copy of the sign bit of grad_value, so the two are equal registers whose loads the layout may serve from either; the equivalence proof of the routed netlist covers them"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
