@@ -122,7 +122,7 @@ check-cells: $(RESULTS)/3_place.odb
 LAYOUT_REPORTS := $(BUILD)/reports/asap7/$(TOP)/base
 
 define stage_report
-	STAGE=$(1) ODB=$(RESULTS)/$(2).odb SDC=$(RESULTS)/$(3).sdc DEF=$(BUILD)/def/$(2).def GUIDES=$(RESULTS)/route.guide \
+	STAGE=$(1) ODB=$(RESULTS)/$(2).odb SDC=$(or $(4),$(RESULTS)/$(3).sdc) DEF=$(BUILD)/def/$(2).def GUIDES=$(RESULTS)/route.guide \
 	  SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
 	  $(call layout_script,flow/stage_report.tcl,$(REPORTS)/$(1).rpt)
 	grep "^$(1):\|^clock:" $(REPORTS)/$(1).rpt
@@ -158,7 +158,7 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	@$(check_overflow) || { echo "global route overflow not listed, detailed routing not started"; exit 1; }
 	$(call layout,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(BUILD)/route.log)
-	$(call stage_report,route,5_route,5_route)
+	$(call stage_report,route,5_route,5_route,flow/sdc/func.sdc)
 	@echo "route: `grep -c 'violation type' $(LAYOUT_REPORTS)/5_route_drc.rpt 2>/dev/null || echo 0` router violations"
 
 route: $(RESULTS)/5_route.odb

@@ -59,21 +59,16 @@ detailed routing starts from it.
 Timing after routing
 --------------------
 
-The global route's estimate of the clock wires is far from the extraction. The register mean arrival
-reads 712 ps at global route and 352 ps once routed and extracted, and setup on the same layout went
-from -45.4 ps (grt-16) to +16.8 ps (route-02). The global route stage therefore reads about 60 ps
-pessimistic, and CI now starts detailed routing from a global route of at least -74 ps (10% of the
-period) in place of -37 ps.
-
-Hold moved the other way. The link port registers sit 46 ps after the register mean once extracted,
-and the input ports count from the mean with a minimum delay of 0, so hold from ``ing*_data`` to
-``u_ingress.port_data`` fails by up to 53 ps at the slow corner.
-
 A timing repair on the extracted layout now follows detailed routing, as a hook of the route stage
 (route-03). In its own view setup went from -26.4 to +0.5 ps and hold from -2.3 to +6.1 ps in one
-round of 17 s, with no new router violation. The stage report, which extracts the whole layout and
-times both corners from the written constraints, reads +22.4 ps setup and -53.1 ps hold after it.
-The two views disagree on the link input hold, so the sign-off run decides.
+round of 17 s, with no new router violation.
+
+The stage report first disagreed with both the repair and the sign-off. It extracted the layout after
+reading the constraints, and read a register mean arrival of 352 ps, setup of +22.4 ps and hold of
+-53.1 ps on the link inputs for route-03, where the sign-off's timing of the same layout gave +3.2 ps
+setup and +3.1 ps hold at the slow corner. The report now extracts first, writes and reads back the
+parasitics around the constraints, and takes the port delays from the extracted mean. It then reads
+a mean of 617 ps and the figures below, near the repair's own.
 
 .. list-table::
    :header-rows: 1
@@ -89,22 +84,35 @@ The two views disagree on the link input hold, so the sign-off run decides.
      - +9.6 ps
      - 24.6 ps
    * - route-02
-     - +16.8 ps
-     - 0
-     - -61.9 ps
-     - 46.2 ps
+     - -27.2 ps
+     - -0.59 ns
+     - -9.6 ps
+     - 30.2 ps
    * - route-03, repaired after routing
-     - +22.4 ps
-     - 0
-     - -53.1 ps
-     - 46.2 ps
+     - -6.1 ps
+     - -0.01 ns
+     - +0.2 ps
+     - 30.3 ps
+
+Routed and repaired timing came out about 40 ps better than at global route, so CI starts detailed
+routing from a global route of at least -74 ps (10% of the period) in place of -37 ps.
+
+RTL of the first full sign-off
+------------------------------
+
+The RTL of commit 39ee54d takes each egress block's plane base into the queue and gates the
+band-store read mux when idle. Its placement read -196.6 ps and -20.1 ns (place-19), with the worst
+paths in the classifier's gradient sums and the ingress heads, which the change did not touch; the
+placement of this design moves by about 100 ps from one netlist to the next. The tree stage repaired
+it to +1.5 ps (cts-12), the global route read -56.8 ps with no overflow (grt-20), and the routed and
+repaired layout -12.8 ps, -0.20 ns, hold +8.8 ps, port registers within 30.1 ps of the mean and no
+router violation (route-05).
 
 Estimates from the extraction rules
 -----------------------------------
 
-Since the estimates and the extraction disagree so much on the clock wires, one run (route-04) had
+While the first stage reports still read a mean of 352 ps after routing, one run (route-04) had
 every stage estimate its wires from the kit's extraction rules, and the tree built on those. The
-register mean at the tree stage came to 489 ps, nearer the 352 ps of extraction, but the port
-registers were still 43 ps from the mean, the global route kept four overflowing tracks, and the
-detailed router still had 198 violations after ten rounds, so the run was stopped and the setting
-not kept.
+port registers were still 43 ps from the mean at the tree stage, the global route kept four
+overflowing tracks, and the detailed router still had 198 violations after ten rounds, so the run
+was stopped and the setting not kept. Its premise fell with the corrected report.

@@ -48,9 +48,13 @@ route-01,as place-17,"detailed route from grt-13, macros of a column abutting",d
 place-18,as place-17,2.16 um between the macros of a column,placement,180391,200083,31282,58,-115.3,-2.7,+20.4 (ideal clocks),not routed,not routed,5.4,1 min,detailed_route.rst
 cts-11,as place-18,as cts-08,clock tree,180391,224653,33683,60,-11.0,-0.29,+0.9,not routed,not routed,,2 min,detailed_route.rst
 grt-16,as place-18,as grt-12,global route,180391,232166,34337,61,-45.4,-1.5,+9.6,1,not routed,,3 min,detailed_route.rst
-route-02,as place-18,detailed route from grt-16,detailed route,180391,232166,34337,61,+16.8,0,-61.9,1,0,,2 min,detailed_route.rst
-route-03,as place-18,"as route-02, then timing repair on the extracted layout",detailed route,180391,232175,34336,61,+22.4,0,-53.1,1,0,,3 min,detailed_route.rst
+route-02,as place-18,detailed route from grt-16,detailed route,180391,232166,34337,61,-27.2,-0.59,-9.6,1,0,,2 min,detailed_route.rst
+route-03,as place-18,"as route-02, then timing repair on the extracted layout",detailed route,180391,232175,34336,61,-6.1,-0.01,+0.2,1,0,,3 min,detailed_route.rst
 grt-17,as place-18,"pin channels of 14 um (experiment, not kept)",global route,180391,231731,34338,61,-61.9,-0.35,-1.4,1,not routed,,3 min,detailed_route.rst
 grt-18,as place-18,"no repair at global route (experiment, not kept)",global route,180391,224653,33634,60,-142.2,-26.4,-24.0,1,not routed,,2 min,detailed_route.rst
 grt-19,as place-18,"a whole global route after the repairs (experiment, not kept)",global route,180391,232166,34337,61,-45.4,-2.2,-0.5,6,not routed,,3 min,detailed_route.rst
 route-04,as place-18,"estimates from the extraction rules at every stage (experiment, not kept)",detailed route,180391,220955,33301,60,not extracted,not extracted,not extracted,4,198 after 10 rounds (stopped),,10 min,detailed_route.rst
+place-19,commit 39ee54d (base per egress block; idle gating),as place-18,placement,180232,202652,31578,58,-196.6,-20.1,-4.7 (ideal clocks),not routed,not routed,5.5,1 min,detailed_route.rst
+cts-12,as place-19,as cts-11,clock tree,180232,226859,34226,61,+1.5,0,+5.2,not routed,not routed,,2 min,detailed_route.rst
+grt-20,as place-19,as grt-16,global route,180232,234944,34679,61,-56.8,-2.4,+10.0,0,not routed,,3 min,detailed_route.rst
+route-05,as place-19,as route-03,detailed route,180232,234944,34674,61,-12.8,-0.20,+8.8,0,0,,3 min,detailed_route.rst
