@@ -294,9 +294,10 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_OUT) || status=1; \
-	for target in check-floorplan check-grid check-cells xcheck idle-power; do \
+	for target in check-floorplan check-grid xcheck idle-power; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-cells CELLS_DEF=$(BUILD)/def/6_final.def || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=5_route || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=5_route || status=1; \
 	exit $$status
