@@ -62,7 +62,13 @@ reason = "scan_mode bypasses the reset synchronizers while the chains shift, so 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_block.req_toggle", "u_core_regs.ack_toggle", "core_rst_flag"]
-reason = "register request and acknowledge toggles, and the core domain's reset state, each through a two-flop synchronizer"
+gated_by = ["u_core_to_reg.sync_stage2", "u_reset_echo.sync_stage2", "regs_reset", "u_core_regs.reset_wait"]
+reason = "register request and acknowledge toggles, and the core domain's reset state, each through a two-flop synchronizer; the toggle synchronizers are cleared synchronously while either end of the handshake is in reset, by that end's own reset or by the synchronized reset state of the other"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_to_reg.sync_stage2"]
+reason = "the register end's view of the core reset state returns to the core domain through a two-flop synchronizer, so that the core end waits until the register end has seen its reset"
 
 [[crossing]]
 scheme = "qualified"
