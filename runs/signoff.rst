@@ -5,7 +5,8 @@ We ran ``make signoff`` once on the layout of route-05 (RTL of commit 39ee54d, 2
 GDS of the flow's fill stage), with ``signoff run signoff/sorapiss_ilf.toml -j 4`` and both modes,
 ``func`` and ``shift``, at SS, TT and FF. The run fitted in memory: the command itself held about
 18 GB and the timing sessions about 5 GB each, with at least 10 GB of the machine's 47 GB left
-throughout. It took about two hours, most of it in the DRC deck and the mutants.
+throughout. It ran for nearly three hours before it was stopped, and the DRC deck and the mutants
+took about two of them.
 
 An earlier run on route-03 was stopped after an hour, because the RTL and bench in the work tree were
 changed while it ran, so its rtl and bench checks did not judge the layout's own sources. Its
@@ -68,8 +69,8 @@ at most 2.2 ps; they run from the pins on the west edge to the port registers, w
 30 ps from the mean.
 
 The clocks, sdc, constrained, exceptions, routing, goals, faults and record checks had not reported
-when these notes were written: the constraint audit at SS had run for over half an hour in each
-mode. They are not counted as passed. The goals check is expected to fail on the two pending
+after the constraint audit at SS had run for over an hour in each mode, and the run was stopped
+there. They are not counted as passed. The goals check is expected to fail on the two pending
 throughput and latency figures, which stand in ``signoff/pending``.
 
 Violation classes for closure
