@@ -82,7 +82,7 @@ bumps: $(BUILD)/plan/plan.tcl
 # PLACEMENT
 $(BUILD)/place.inputs: $(RESULTS)/2_floorplan.odb FORCE
 	$(call inputs,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/eco_room.tcl flow/first_placement.tcl \
-	  flow/global_placement_done.tcl flow/place_report.tcl tools/flow.mk,)
+	  flow/global_placement_done.tcl flow/placement_repair.tcl flow/place_report.tcl tools/flow.mk,)
 
 $(RESULTS)/3_place.odb: $(BUILD)/place.inputs
 	mkdir -p $(REPORTS)
@@ -125,7 +125,7 @@ define stage_report
 	STAGE=$(1) ODB=$(RESULTS)/$(2).odb SDC=$(or $(4),$(RESULTS)/$(3).sdc) DEF=$(BUILD)/def/$(2).def GUIDES=$(RESULTS)/route.guide \
 	  SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
 	  $(call layout_script,flow/stage_report.tcl,$(REPORTS)/$(1).rpt)
-	grep "^$(1):\|^clock:" $(REPORTS)/$(1).rpt
+	grep "^$(1):\|^clock:\|^scan_en:" $(REPORTS)/$(1).rpt
 endef
 
 $(BUILD)/cts.inputs: $(RESULTS)/3_place.odb FORCE
@@ -160,6 +160,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(call layout,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(BUILD)/route.log)
 	$(call stage_report,route,5_route,5_route,flow/sdc/func.sdc)
 	@echo "route: `grep -c 'violation type' $(LAYOUT_REPORTS)/5_route_drc.rpt 2>/dev/null || echo 0` router violations"
+	@grep -q "^scan_en: 0 SE pins" $(REPORTS)/route.rpt || { echo "scan enable pins over the slew limit"; exit 1; }
 
 route: $(RESULTS)/5_route.odb
 

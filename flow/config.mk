@@ -40,6 +40,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_placement_done.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/placement_repair.tcl
 
 # CLOCK TREE
 # The skew bound keeps the port registers inside the window about the mean arrival.

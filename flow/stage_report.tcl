@@ -44,6 +44,22 @@ report_worst_slack -min -digits 1
 report_clock_skew -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# SCAN ENABLE TREE
+# The functional constraints hold scan_en at 0, which leaves its tree without slews. Sign-off checks
+# them in both modes, so they are counted here with scan_en free.
+unset_case_analysis [get_ports scan_en]
+set over 0
+set worst_slew 0.0
+foreach pin [get_pins -quiet */SE] {
+  set slew [get_property $pin slew_max]
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  if {$slew > 320.0} {
+    incr over
+  }
+}
+puts [format "scan_en: %d SE pins over 320 ps at the slow corner, worst %.1f ps" $over $worst_slew]
+set_case_analysis 0 [get_ports scan_en]
+
 # CLOCK ARRIVALS
 # Register clock pins of clk_core at the slow corner, the SRAM clock pins and the clock gates.
 set block [ord::get_db_block]
