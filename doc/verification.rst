@@ -210,14 +210,33 @@ These survive:
    * - 107
      - ``ilf_classifier_column.sv:205``, the ``row_valid`` term of column 0's ``rows_pending`` stuck
        at 0
-     - not caught. The flush may then leave one cycle early, and its row reaches the sums five cycles
-       later. A test would need the flush of a set to wait on sums that no lane takes for five cycles.
-       Sweeps of about 100 seeds over eight runs found none
+     - no functional test can catch it. The flush can then leave while row 122, the last row read
+       before it, is in the row sum stage. Block end rows are 1 modulo 4 or 123, so no block ends in
+       that cycle, and every earlier block is already in ``sums_valid``, which the flush checks.
+       The sums, the classes and their order are unchanged. Only column 0's flush, its last class and
+       the next set's row stream move one or two cycles earlier, which shifts a few AXI handshakes
    * - 109
      - ``ilf_luma_lane.sv:129``, the promote of lane 0's ``block_vb_top`` inverted
      - no test can catch it. ``block_vb_top`` then follows ``next_vb_top`` but keeps it at the promote.
        It only matters in the first block row of a vertical segment that is not first on its strip,
        and the next start in that lane is then of the same segment, with the same value
+
+We probed mutant 107 with a copy of the testbench that also printed every AXI handshake. The flush
+only waits on the row sum stage when column 0's classifier waits for SAO at the end of a vertical
+segment with no class owed, so the lanes must have caught up with SAO. In none of the twelve runs
+does that happen. It does when W is held back for long, because the egress picks luma blocks before
+chroma groups, the chroma windows fill and SAO stalls behind them:
+
+- with W ready at 10 to 30% in the workload, aps, backpressure and twopics runs, the mutant's flush
+  left early up to twice a run, and the handshakes at the ports did not move
+- with W ready at 10 or 20% and opened to 100% from row 110 or 119 of column 0's stream to the end
+  of the set, W and AW handshakes near the end of the segment moved by a few cycles. The fabric model
+  draws its ready signals cycle by cycle, so in most of these runs the rest of the traffic differed
+  too, with writes in another order and run lengths up to 853 cycles apart
+
+Every run that passed without the mutant passed with it, with the same bytes written. Only a check
+of the exact cycle of each handshake would catch it. Such a check fails at every change of the RTL's
+timing, the open throughput and latency items included, so we have not added one.
 
 A probe for mutant 99 found a weakness. With one core held back, the stream stalls about four
 segments past the oldest incomplete one: a segment is issued and stays in its stream while the
