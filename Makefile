@@ -291,10 +291,11 @@ test:
 # FULL SIGN-OFF
 # The layout to GDS, the sign-off command in full, and the project's own checks on the same build.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_ARGS ?=
 
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for target in check-floorplan check-grid xcheck idle-power; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
