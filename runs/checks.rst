@@ -48,6 +48,10 @@ as it should. The bad inputs were made in ``build/flow/badcheck`` and are not ke
      - ``IDLE_CYCLES=0``; the clock-tree database of cts-08
      - ``vcd_activity: a window of 0 cycles``, exit 1; ``idle / burst 0.173, at most 0.15: FAIL``
        (a real miss), exit 1
+   * - the scan enable gate of ``make route`` (``flow/stage_report.tcl``)
+     - the routed database of route-05, before the enable tree was repaired
+     - ``scan_en: 142 SE pins over 320 ps at the slow corner, worst 494.4 ps`` and ``scan enable
+       pins over the slew limit``, exit 1; route-07 reads 0 pins, worst 292.7 ps
    * - ``flow/check_route.py --grt-log``
      - the global route of grt-12, whose last reroute left 2 tracks, with no pending row
      - ``check_route: 2 overflowing tracks after the last reroute``, ``not clean``, exit 1

@@ -58,3 +58,8 @@ place-19,commit 39ee54d (base per egress block; idle gating),as place-18,placeme
 cts-12,as place-19,as cts-11,clock tree,180232,226859,34226,61,+1.5,0,+5.2,not routed,not routed,,2 min,detailed_route.rst
 grt-20,as place-19,as grt-16,global route,180232,234944,34679,61,-56.8,-2.4,+10.0,0,not routed,,3 min,detailed_route.rst
 route-05,as place-19,as route-03,detailed route,180232,234944,34674,61,-12.8,-0.20,+8.8,0,0,,3 min,detailed_route.rst
+route-06,as place-19,"as route-05, with scan_en free in the repair after routing",detailed route,180232,234966,34676,61,-16.7,-0.21,+8.8,0,0,,3 min,placement_repair.rst
+place-20,commit e1c91ae (RTL of 39ee54d),"enable tree buffered and setup repaired after placement",placement,180232,202064,31496,59,-14.3,-0.01,-4.4 (ideal clocks),not routed,not routed,5.4,2 min,placement_repair.rst
+cts-13,as place-20,as cts-12,clock tree,180232,226124,33957,61,-42.6,-1.5,+5.1,not routed,not routed,,2 min,placement_repair.rst
+grt-21,as place-20,as grt-20,global route,180232,236393,34738,61,-61.7,-2.8,+2.6,0,not routed,,1 min,placement_repair.rst
+route-07,as place-20,as route-06,detailed route,180232,236417,34736,61,+2.1,0,-2.3,0,0,7.2,4 min,placement_repair.rst
