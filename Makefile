@@ -151,7 +151,7 @@ $(RESULTS)/5_1_grt.odb: $(BUILD)/grt.inputs
 	rm -f $(LAYOUT_REPORTS)/congestion*.rpt
 	$(call layout,do-5_1_grt,$(BUILD)/grt.log)
 	$(call stage_report,grt,5_1_grt,5_1_grt)
-	$(check_overflow) | head -1
+	$(check_overflow) || true
 
 grt: $(RESULTS)/5_1_grt.odb
 
