@@ -23,7 +23,9 @@ Changes
   ``scan_en`` free and a 20% slew margin, and then repairs setup on the placed netlist with ideal
   clocks. Hold still waits for the tree.
 - Every stage report after the tree now prints the ``scan_en`` line, and ``make route`` fails if any
-  SE pin is over the limit. That gate fails on route-05, as above.
+  SE pin is over the limit. That gate fails on route-05, as above. On the estimates of the tree stage the worst SE
+  pin of cts-13 reads 228.5 ps, and on the global route of grt-21 216 pins are over (382.6 ps); the
+  repair after detailed routing brings them back under the limit.
 
 Results
 -------

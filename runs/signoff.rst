@@ -1,5 +1,103 @@
-First full sign-off
-===================
+Full sign-off
+=============
+
+Second run, route-07
+--------------------
+
+We ran ``make signoff SIGNOFF_ARGS=--record`` on the layout of route-07 (RTL of commit 39ee54d, flow
+of commit e1c91ae, 236,417 cells routed). The tree matched commit 1e1ea97, whose later commits change
+only documents. The sign-off command ran every check in both modes, ``func`` and ``shift``, at SS, TT
+and FF, and ended in 3 hours 9 minutes at 4 jobs. The constraint audit behind clocks, sdc,
+constrained and exceptions took nearly two hours of it, and the DRC deck and the mutants ran beside
+it. The run held up to 16 GB in the command itself and about 5 GB in each timing session.
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench, coverage, crossings, equiv, grid, placement, lvs,
+         gatesim, rtl, power, macros, electrical, parasitics, corners, drc, mutants, ir,
+         exceptions, constrained, clocks, sdc, routing
+   OPEN  slack        41 of 42 items passed, 3136 s
+           fail setup/func/SS: -0.002354 ns (at least 0), ing2_data[52] to u_ingress.port_data[308]$_DFF_P_/D;
+           5 of 88911 endpoints miss, by 0.005471 ns in all
+   OPEN  goals        0 of 2 items passed
+           fail bench_cycles_per_block: 8.02 (at most 4)
+           fail bench_segment_latency: 87 (at most 57)
+   N/A   frozen, rebuilt, antenna, levels, faults, record
+   SIGNOFF OPEN sorapiss_ilf (not signed off): 26 passed; open: slack, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures and notes
+   * - slack
+     - open (pending)
+     - setup -2.4 ps at SS in ``func``, 5 of 88,911 ends, four link inputs into their port registers
+       and the enable of link 7's head clock gate; hold +2.2 ps at SS, +8.7 ps at TT, +4.9 ps at FF;
+       setup +92.5 ps at TT and +130.3 ps at FF; ``shift`` setup over 2.9 ns
+   * - goals
+     - open (pending)
+     - 8.02 cycles a block against 4.0 and a segment latency of 87 cycles against 57, both from the
+       workload run
+   * - electrical
+     - pass
+     - the scan enable tree is now repaired with ``scan_en`` free (``placement_repair.rst``)
+   * - clocks, sdc, constrained, exceptions
+     - pass
+     - 16 exceptions reach 464 ends; the resets are timed by ``set_max_delay`` alone
+   * - routing
+     - pass
+     - the router's rules, opens and shorts on every net, with no layer above M7
+   * - ir
+     - pass
+     - static drop 1.60% on VDD and 2.04% on VSS, against 3%
+   * - power
+     - pass
+     - 138.7 mW on the workload at TT, 70.6 mW of it in the macros
+   * - coverage, mutants
+     - pass
+     - 97.5% of lines and 95.5% of branches; 30 of 30 mutants and 17 of 20 in control logic (survivors
+       102, 107 and 109, ``doc/verification.rst``)
+   * - drc, lvs
+     - pass
+     - the deck ran on 261 of 1,302 windows, with 188,336 markers in 17 rules that stock blocks break
+       too, not judged; ASAP7 has no LVS deck, so the GDS's wires were traced to the cells' pins
+   * - rtl
+     - pass
+     - 755 of 132,884 compare points rest on 20,000 random cycles
+   * - faults
+     - N/A
+     - no project fault is listed, so this check judged nothing
+   * - record
+     - N/A
+     - the run wrote its 18 main figures to ``runs/signoff.csv`` (written by the sign-off command, not
+       by hand); later runs are compared against it
+
+The project's own checks in the same ``make signoff`` passed on the same build: floorplan and scan
+targets, supply pins, the four-state reset check, idle power (15.7 against 136.8 mW, 0.115), SLVT
+share (7.17% of 236,992 cells), the scan shift through all 40 chains of the routed netlist, and the
+equivalence of the routed netlist and the RTL.
+
+The routing check runs the router's rule check again on strips of the die read back from the DEF, at
+two tile sizes. Its strips showed up to about a hundred markers each (end-of-line keep-out, metal spacing,
+corner spacing and minimum width, mostly on M3 and M4), and the check passed. We have not traced how
+it judges those markers, and the flow's own rule check after routing reports none.
+
+Violation classes for closure
+-----------------------------
+
+- link input setup at SS, four ends up to 2.4 ps, against hold at FF of +4.9 ps on the same class of
+  path; the port registers sit 23.5 ps from the mean arrival and away from their pins
+- one clock gate enable at SS (-1.3 ps), link 7's head gate in the ingress
+- hold at the fast corner in the flow's own routed report (-2.3 ps), where the sign-off reads +4.9 ps
+- the tree stage's repair stops at -42.6 ps, since the miss is over 4% of the period, and global
+  routing reads -61.7 ps; detailed routing and its repair make it up
+- cell count 2.2 times the planned 82,000
+- throughput and segment latency goals
+
+First run, route-05
+-------------------
 
 We ran ``make signoff`` once on the layout of route-05 (RTL of commit 39ee54d, 234,944 cells routed,
 GDS of the flow's fill stage), with ``signoff run signoff/sorapiss_ilf.toml -j 4`` and both modes,
@@ -13,7 +111,7 @@ changed while it ran, so its rtl and bench checks did not judge the layout's own
 timing is quoted in ``detailed_route.rst`` only as the sign-off's view of that layout.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +171,8 @@ after the constraint audit at SS had run for over an hour in each mode, and the 
 there. They are not counted as passed. The goals check is expected to fail on the two pending
 throughput and latency figures, which stand in ``signoff/pending``.
 
-Violation classes for closure
------------------------------
+Violation classes at route-05
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - scan enable tree slew at SS (95 pins, up to 0.158 ns over)
 - link input setup at SS (6 ends, up to 2.2 ps)
@@ -82,3 +180,6 @@ Violation classes for closure
   the repairs of the tree and routing stages
 - port registers at 30.1 ps from the mean arrival, at the edge of the window
 - cell count (180,232 synthesized, 2.2 times the plan) and the throughput and latency goals
+
+A later run of only the eight unreported checks on route-05 was stopped after 100 minutes, in the
+after-census of its constraint audit, to free memory for the run on route-07, and so reported nothing.
