@@ -57,10 +57,19 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
 
+# Throughput: one luma 4x4 block with its chroma every 4 cycles with four luma lanes. The design is
+# built with LUMA_LANES = 2, the accepted lane count nearest the planned cell count, and two lanes
+# are accepted at half the throughput: one block every 8 cycles.
 [[goal]]
 figure = "bench_cycles_per_block"
-max = 4.0
+max = 8.0
 
 [[goal]]
 figure = "bench_segment_latency"
 max = 57
+
+# Outline fixed at RTL freeze: 55% utilization of the frozen netlist's cell and macro area on a
+# 3:1 core, die 613.44 x 207.36 um.
+[[goal]]
+figure = "die_area_um2"
+max = 127204
