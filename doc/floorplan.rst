@@ -26,36 +26,36 @@ The core is a rectangle three times as wide as it is tall, sized for 55% utiliza
   it, so it is never less than 180.16 um. The script stops if the columns leave less than 100 um of the width for logic.
 - The die is the core with 2.16 um on every side for the pins.
 
-The plan's estimate of 11,500 um2 of cells gave a core of about 534 by 178 um. The first synthesis of the
-RTL gave 211,000 cells and the last placed snapshot 201,000, with about 29,000 um2 of cells, so the outline
-grew:
+The plan's estimate of 11,500 um2 of cells gave a core of about 534 by 178 um. The RTL frozen at
+commit 39ee54d synthesizes to 180,232 cells with 26,992 um2 of cells (``README.rst``), so the outline
+grew. The planned cell count is corrected by unit in ``spec.rst`` (Size).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - plan
-     - current netlist
+     - frozen netlist
    * - cells
-     - about 82,000
-     - 201,064
+     - about 82,000 (about 50,000 at two lanes)
+     - 180,232
    * - cell area
      - 11,500 um2
-     - 29,028 um2
+     - 26,992 um2
    * - core
      - 534 x 178 um
-     - 622.08 x 207.36 um
+     - 609.12 x 203.04 um
    * - die
      - 
-     - 626.40 x 211.68 um
+     - 613.44 x 207.36 um
    * - utilization at the start
      - 55%
-     - 54.1%
+     - 54.8%
    * - rows above and below the columns
      - 5 um
-     - 19.7 um
+     - 14.3 um at the chroma columns of four macros, 16.4 um at the others
 
-The outline is fixed at RTL freeze. Until then it follows the netlist, and ``flow/check_floorplan.py``
+The outline is fixed at RTL freeze. Until then it followed the netlist, and ``flow/check_floorplan.py``
 holds it to 50 to 56% utilization and an aspect of 3.00 within 1%.
 
 Macro columns

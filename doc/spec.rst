@@ -525,3 +525,63 @@ First-write latency, from the segment's last band word at the pin to its first W
      - 39
 
 The margin is 18 cycles. The testbench measures this figure as ``FIGURE segment_latency`` on a segment held in the farthest bank. The RTL does not meet the count yet: the workload run measures 87 cycles, and the stages have not yet been traced one by one against the table.
+
+Size
+----
+
+The plan counted about 82,000 standard cells at four luma lanes and about 50,000 at two. Synthesis of
+the RTL measured far more, and the measured counts below take the place of the plan's. The RTL frozen
+at commit 39ee54d synthesizes to 180,232 cells with ``LUMA_LANES = 2`` (run place-20). The counts by
+unit are those of the first synthesis at both lane counts (commit 4bfb0fa, ``runs/lane_count.rst``),
+summed by module type. No count by unit is recorded for the frozen commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - four lanes
+     - two lanes
+     - reason for the size
+   * - ``ilf_luma_lane`` (all lanes)
+     - 50,990
+     - 27,375
+     - the only unit that follows the lane count
+   * - ``ilf_ingress``
+     - 32,546
+     - 32,516
+     - 8,192 flops of link FIFO storage with its read muxes, and the crossbar to 22 banks
+   * - ``ilf_classifier_column`` (four columns)
+     - 23,825
+     - 23,790
+     - does not follow the lane count
+   * - ``ilf_back_chroma``, ``ilf_chroma_lane``, ``ilf_ccalf``, ``ilf_ccalf_taps``
+     - 31,375
+     - 31,390
+     - does not follow the lane count
+   * - ``ilf_sao``
+     - 13,248
+     - 12,610
+     -
+   * - ``ilf_back_column`` (four columns)
+     - 12,121
+     - 12,429
+     -
+   * - ``ilf_back_out``
+     - 12,182
+     - 12,242
+     - the output stage, which does not follow the lane count
+   * - everything else
+     - 34,041
+     - 32,944
+     -
+   * - total
+     - 210,328
+     - 185,296
+     -
+
+The design is built with two lanes, the accepted value nearest the plan's 82,000, and is 2.2 times that
+figure at freeze. The lanes are about a quarter of the netlist. The rest of the excess lies in units
+whose size does not follow the lane count. No function was cut or added to move the count. The
+locked limit in ``signoff/sorapiss_ilf.limits.toml`` puts the planned size at 164,000 cells, and the
+sign-off's size check allows 1.5 times that, 246,000 cells, in the synthesized netlist
+(``runs/rtl_place.rst``).
