@@ -496,6 +496,8 @@ Throughput and latency
 
 A middle vertical segment holds 4 block columns by 32 block rows, 128 luma blocks. Each luma lane filters one luma sample a cycle, so with ``LUMA_LANES = 4`` a block takes 4 cycles and a segment 512. The design is built with ``LUMA_LANES = 2`` (``runs/lane_count.rst``), which takes 8 cycles a block and 1,024 a segment, half the planned throughput. The two chroma lanes filter 768 chroma samples a segment in 384 cycles. SAO reads one band row a cycle and runs ahead inside a burst. The egress sends 384 half beats a segment, one a cycle at most.
 
+Within a burst of ready segments the lanes go from one segment to the next without a gap, because the next block is decided and its coefficients are read while the lane still filters the current one. The sustained rate is then the lanes' rate. The fill before the first W beat and the drain after the last block are counted in the latency below.
+
 The lanes take the four block columns of a block row in turn (block pairs along the boundary for horizontal segments), so each SAO-output bank is read at most one cycle in four; SAO writes the bank through a short queue in the other cycles.
 
 First-write latency, from the segment's last band word at the pin to its first W beat, with no contention:

@@ -50,11 +50,11 @@ Runs
      - slices referencing all eight APS ids, eight chroma alternatives and CCALF filters
      - R10
    * - ``+test=backpressure``
-     - random AW and W back-pressure and late B responses
-     - AXI order
+     - random AW and W back-pressure and late B responses; then, after a core reset, the picture again with AW ready at 70% and W ready at 50%, which prints ``FIGURE backpressure_cycles_per_block``
+     - AXI order, throughput under back-pressure
    * - ``+test=skew``
-     - one core far ahead, one stalled, credits of 1, full slot table; then, after a core reset, slots 0 to 6 filled by four cores and the three oldest segments in the reserved slots; then the ``strips`` case on all seven strips, core 7 alone first; then the ``strips`` case again with ``CTRL.RUN`` cleared until two segments are ready
-     - R1, S6, slot and strip coverage, reservation window, issue order
+     - one core far ahead, one stalled, credits of 1, full slot table; then, after a core reset, slots 0 to 6 filled by four cores and the three oldest segments in the reserved slots; then the case again with full credits and the lower tile row held back, which prints ``FIGURE held_row_cycles_per_block``; then the ``strips`` case on all seven strips, core 7 alone first; then the ``strips`` case again with ``CTRL.RUN`` cleared until two segments are ready
+     - R1, S6, slot and strip coverage, reservation window, issue order, throughput with skewed rows
    * - ``+test=twopics``
      - two pictures in flight with a copy swap; the second with ALF off
      - R2
@@ -71,7 +71,7 @@ Runs
      - register map: reset values, read and write, W1C against a hardware set, a refused coefficient write
      - registers
    * - ``+test=workload``
-     - bursts of segments with idle gaps; prints ``FIGURE cycles_per_block`` and ``FIGURE segment_latency``
+     - bursts of segments with idle gaps; prints ``FIGURE cycles_per_block``, the span rate as INFO, and ``FIGURE segment_latency``
      - throughput, latency, R6, power activity
 
 Directed cases
@@ -103,6 +103,9 @@ Besides the review findings R1 to R10, these cases get a directed check inside t
    * - two tile rows starting together
      - the lower row's horizontal-segment sides arrive first; throughput is measured with the upper cores late
      - ``workload``
+   * - the lower tile row late (S6 turned around)
+     - cores 4 to 7 start 1,500 cycles after cores 0 to 3, so the upper row's sides of the horizontal segments take slots first; every sample equals the model, and the sustained rate is printed
+     - ``skew``
    * - a header beyond the window with slots free
      - core 7 of the ``strips`` case starts alone, so its header of seq 20 is looked up with eight slots free; it must wait, with two slots in use and no more words sent than its credits
      - ``skew``
@@ -116,8 +119,68 @@ Besides the review findings R1 to R10, these cases get a directed check inside t
 Figures
 -------
 
-- ``cycles_per_block``: clk_core cycles per luma 4x4 block over the sustained part of the bursts, from the first to the last W beat of each burst, divided by the burst's luma blocks.
+- ``cycles_per_block``: clk_core cycles per luma 4x4 block within the bursts. Each burst is counted from the last luma W beat of its first segment to its last luma W beat, over the luma blocks of its later segments, and the bursts are summed.
+- ``held_row_cycles_per_block`` and ``backpressure_cycles_per_block``: the same rate for the measured passes of the skew and backpressure runs, each pass taken as one burst.
 - ``segment_latency``: clk_core cycles from the last band word of a segment at the pins to its first W beat, for the worst segment that found the stitcher idle, with the segment held in slot 9 (the farthest bank).
+
+The workload run also prints the rate over the whole span of each burst, from its first to its last W beat over all its luma blocks, as an INFO line. That was the figure's former definition. It counts the fill before the first luma block and the drain after the last one, which the latency already covers, and gave 8.020 with two lanes. With the lanes never idle, the span of a burst of ``N`` blocks is about ``8 N`` cycles plus the drain less the lead of the first W beat, which is a chroma group. The drain is the longer of the two in most bursts, so the span rate comes out above 8.0. Both ends of the sustained count hold the drain of a segment's last block, so the difference cancels, and the count crosses every segment join in the burst.
+
+Throughput probe
+~~~~~~~~~~~~~~~~
+
+We probed the workload with a copy of the testbench that classified, for each luma lane in each cycle between the first and last W beat of a burst, whether the lane gathered a sample and, if not, what it waited for. Between the first and the last block of every burst both lanes gathered in every cycle, so no cycle was lost at segment joins, strip carries, the transpose of horizontal segments, coefficient reads, credit returns or SAO. The next block's order decision and coefficient read overlap the current block, which hides the one idle order cycle at a segment switch. The rest of each W span is the lead of the first W beat and the drain after the last sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - burst
+     - segments
+     - luma blocks
+     - W span
+     - lanes busy
+     - first lane sample to first W
+     - last lane sample to last W
+     - sustained rate
+   * - 0
+     - V, V, V
+     - 372
+     - 2,985
+     - 2,977
+     - 9
+     - 17
+     - 8.000
+   * - 1
+     - H, H, V
+     - 384
+     - 3,069
+     - 3,073
+     - 21
+     - 17
+     - 7.985
+   * - 2, 3
+     - H, H, V
+     - 388
+     - 3,113
+     - 3,105
+     - 9
+     - 17
+     - 7.985
+   * - 4
+     - H, H
+     - 260
+     - 2,091
+     - 2,081
+     - 9
+     - 19
+     - 7.985
+
+Rates below 8.0 are a measurement effect. The drain of a horizontal segment ends about two cycles later than that of a vertical one, so a burst that starts with a horizontal segment gains those cycles.
+
+With all 14 segments in one burst (``+burst=14``), which adds a join from a vertical to a horizontal segment, the lanes gathered in 14,327 of the 14,347 cycles of the W span, and the sustained rate was 8.001.
+
+The measured passes were probed the same way. With the lower row held 1,500 cycles, the lanes gathered in all but 20 cycles of the pass (fill and drain), giving 8.001. Held 4,000 cycles, the lanes ran out of work once the three upper vertical segments were done and idled for 1,033 cycles until the first horizontal segment was complete, which gave 8.621. That wait is set by the links, and the lanes ran without a gap after it. Under back-pressure the rate was 8.019 with W ready at 50%, 7.932 at 40% and 8.502 at 35%. Each block needs three half beats on W, so below about 37.5% W bounds the rate.
+
+The plusargs ``+row_hold=N``, ``+pass_aw_ready=P`` and ``+pass_w_ready=P`` set the hold and the ready percentages of these passes.
 
 Coverage
 --------

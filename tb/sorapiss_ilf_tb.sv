@@ -170,6 +170,9 @@ module sorapiss_ilf_tb;
   int unsigned  burst_first_w [MAX_BURSTS];
   int unsigned  burst_last_w [MAX_BURSTS];
   int unsigned  burst_luma [MAX_BURSTS];
+  int unsigned  luma_beat_burst [$];                        // every W beat with luma: burst, cycle, luma samples so far
+  int unsigned  luma_beat_cycle [$];
+  int unsigned  luma_beat_total [$];
   logic         burst_seen [MAX_BURSTS];
   logic [39:0]  luma_low [2];
   logic [39:0]  luma_high [2];
@@ -611,6 +614,8 @@ module sorapiss_ilf_tb;
   // SCOREBOARD
   always @(posedge clk_core) begin
     if (write_valid && !finishing && writes_judged) begin
+      int unsigned luma_before;
+      luma_before = burst_luma[burst_now];
       last_progress = cycle;
       last_w_cycle = write_w_cycle;
       if (write_strb != 32'd0) begin
@@ -645,6 +650,11 @@ module sorapiss_ilf_tb;
             if (byte_addr >= luma_low[t] && byte_addr < luma_high[t]) burst_luma[burst_now]++;
           end
         end
+      end
+      if (burst_luma[burst_now] != luma_before) begin
+        luma_beat_burst.push_back(burst_now);
+        luma_beat_cycle.push_back(write_w_cycle);
+        luma_beat_total.push_back(burst_luma[burst_now]);
       end
     end
     if (axi_bvalid && axi_bready === 1'b1 && axi_bresp != 2'b00) begin
@@ -1109,6 +1119,29 @@ module sorapiss_ilf_tb;
     end_checks(ERR_AXI);
     reg_write(ERR, ERR_AXI);
     reg_expect(ERR, 32'h7FF, 32'h0, "ERR after clearing AXI");
+    backpressure_pass();
+  endtask
+
+  // RATE UNDER BACK-PRESSURE
+  // The picture is sent again with AW and W ready drawn each cycle, no stalls and no error responses.
+  int unsigned pass_aw_ready = 70;
+  int unsigned pass_w_ready = 50;
+
+  task automatic backpressure_pass();
+    start_measured_pass();
+    void'($value$plusargs("pass_aw_ready=%d", pass_aw_ready));
+    void'($value$plusargs("pass_w_ready=%d", pass_w_ready));
+    aw_ready_percent = pass_aw_ready;
+    w_ready_percent = pass_w_ready;
+    b_delay_max = 16;
+    slverr_first = 32'hFFFF_FFFF;
+    slverr_last = 0;
+    play_regs();
+    arm_links(0);
+    wait_case_done();
+    end_checks(32'h0);
+    $display("INFO AW ready %0d%%, W ready %0d%%", pass_aw_ready, pass_w_ready);
+    report_pass("backpressure_cycles_per_block");
   endtask
 
   // BASES REWRITTEN AFTER THE PICTURE ENDS
@@ -1196,6 +1229,7 @@ module sorapiss_ilf_tb;
     join
     end_checks(32'h0);
     fill_slots();
+    held_row_pass();
     strips_pass();
     issue_order_pass();
   endtask
@@ -1251,6 +1285,29 @@ module sorapiss_ilf_tb;
     $display("INFO slot table filled at cycle %0d", cycle);
     wait_case_done();
     end_checks(32'h0);
+  endtask
+
+  // LOWER TILE ROW HELD BACK
+  // The skew case is sent again with full credits. The links of the lower tile row (cores 4 to 7) start
+  // late, so that the upper row runs ahead and its sides of the horizontal segments take slots first.
+  int unsigned row_hold = 1500;
+
+  task automatic held_row_pass();
+    int unsigned release_cycle;
+    start_measured_pass();
+    void'($value$plusargs("row_hold=%d", row_hold));
+    for (int k = 0; k < LINKS; k++) begin
+      link_start[k] = (k >= LINKS / 2) ? 32'hFFFF_FFFF : 0;
+    end
+    play_regs();
+    arm_links(0);
+    release_cycle = cycle + row_hold;
+    for (int k = LINKS / 2; k < LINKS; k++) link_start[k] = release_cycle;
+    wait_case_done();
+    end_checks(32'h0);
+    $display("INFO lower tile row held for %0d cycles, until cycle %0d", row_hold, release_cycle);
+    report_pass("held_row_cycles_per_block");
+    burst_now = 0;
   endtask
 
   // SEVEN STRIPS
@@ -1393,9 +1450,105 @@ module sorapiss_ilf_tb;
     end_checks(32'h0);
   endtask
 
+  // RATES
+  // The sustained rate of a burst runs from the last luma W beat of its first segment to its last luma
+  // beat, over the luma blocks of the later segments. Both ends then hold the same drain, and the fill
+  // of the first segment is left out, which segment_latency covers. The span rate runs from the first
+  // to the last W beat of the burst over all its luma blocks.
+  function automatic int first_done_segment(input int unsigned burst);
+    int first;
+    first = -1;
+    for (int s = 0; s < segments; s++) begin
+      if (seg_burst[s] == burst && seg_done_cycle[s] != 0 &&
+          (first < 0 || seg_done_cycle[s] < seg_done_cycle[first])) begin
+        first = s;
+      end
+    end
+    return first;
+  endfunction
+
+  // A segment holds 4 block columns by 32 block rows, one row fewer as the first of its strip and one
+  // more as the last.
+  function automatic int unsigned segment_blocks(input int unsigned segment);
+    logic last;
+    last = 1'b1;
+    for (int s = 0; s < segments; s++) begin
+      if (seg_predecessor[s] == int'(segment)) last = 1'b0;
+    end
+    return 4 * (32 - int'(seg_predecessor[segment] < 0) + int'(last));
+  endfunction
+
+  function automatic real sustained_rate(input int unsigned first, input int unsigned last);
+    int unsigned span;
+    int unsigned blocks;
+    span = 0;
+    blocks = 0;
+    for (int b = first; b <= last; b++) begin
+      int          segment;
+      int unsigned join_samples;
+      int unsigned join_cycle;
+      int unsigned end_cycle;
+      segment = first_done_segment(b);
+      if (segment < 0) continue;
+      join_samples = 16 * segment_blocks(segment);
+      join_cycle = 0;
+      end_cycle = 0;
+      foreach (luma_beat_burst[i]) begin
+        if (luma_beat_burst[i] == b) begin
+          if (join_cycle == 0 && luma_beat_total[i] >= join_samples) join_cycle = luma_beat_cycle[i];
+          end_cycle = luma_beat_cycle[i];
+        end
+      end
+      if (join_cycle == 0 || burst_luma[b] <= join_samples) continue;
+      span += end_cycle - join_cycle;
+      blocks += (burst_luma[b] - join_samples) / 16;
+    end
+    return (blocks == 0) ? 0.0 : real'(span) / real'(blocks);
+  endfunction
+
+  function automatic real span_rate(input int unsigned first, input int unsigned last);
+    int unsigned span;
+    int unsigned blocks;
+    span = 0;
+    blocks = 0;
+    for (int b = first; b <= last; b++) begin
+      if (!burst_seen[b] || burst_luma[b] < 16) continue;
+      span += burst_last_w[b] - burst_first_w[b] + 1;
+      blocks += burst_luma[b] / 16;
+    end
+    return (blocks == 0) ? 0.0 : real'(span) / real'(blocks);
+  endfunction
+
+  // MEASURED PASS
+  // The case is sent again after a core-domain reset. Its writes count as one burst of their own, the
+  // last one, so that the rate of the pass is kept apart from the earlier passes.
+  localparam int unsigned PASS_BURST = MAX_BURSTS - 1;
+
+  task automatic start_measured_pass();
+    pulse_resets(1'b1, 1'b0, 1'b0, core_min_ns, 0.0, 0.0);
+    core_reset_values();
+    wait (!drain_busy);
+    repeat (20) @(posedge clk_core);
+    restart_scoreboard();
+    credit_override = 8;
+    for (int s = 0; s < segments; s++) begin
+      seg_burst[s] = PASS_BURST;
+      seg_done_cycle[s] = 0;
+      seg_side_cycle[s][0] = 0;
+      seg_side_cycle[s][1] = 0;
+    end
+    burst_now = PASS_BURST;
+  endtask
+
+  task automatic report_pass(input string name);
+    $display("FIGURE %s %0.3f", name, sustained_rate(PASS_BURST, PASS_BURST));
+    $display("INFO %s over the whole span %0.3f, W from cycle %0d to %0d, %0d luma blocks", name,
+             span_rate(PASS_BURST, PASS_BURST), burst_first_w[PASS_BURST], burst_last_w[PASS_BURST],
+             burst_luma[PASS_BURST] / 16);
+  endtask
+
   // WORKLOAD
   task automatic run_workload();
-    int unsigned span_total;
     int unsigned luma_total;
     int unsigned worst_latency;
     int unsigned worst_any;
@@ -1434,7 +1587,6 @@ module sorapiss_ilf_tb;
     end_checks(32'h0);
 
     // THROUGHPUT AND LATENCY
-    span_total = 0;
     luma_total = 0;
     worst_latency = 0;
     worst_any = 0;
@@ -1443,7 +1595,6 @@ module sorapiss_ilf_tb;
       int first_segment;
       first_segment = -1;
       if (!burst_seen[b]) continue;
-      span_total += burst_last_w[b] - burst_first_w[b] + 1;
       luma_total += burst_luma[b];
       for (int s = 0; s < segments; s++) begin
         if (seg_burst[s] == b && (first_segment < 0 || seg_done_cycle[s] < seg_done_cycle[first_segment])) begin
@@ -1457,8 +1608,8 @@ module sorapiss_ilf_tb;
         latency = burst_first_w[b] - seg_done_cycle[first_segment];
         idle_start = seg_predecessor[first_segment] < 0 || seg_burst[seg_predecessor[first_segment]] != b;
         note = idle_start ? "" : " (its predecessor was in the burst)";
-        $display("INFO burst %0d: W from cycle %0d to %0d, %0d luma blocks, segment %0d done first at %0d, first W %0d cycles later%s",
-                 b, burst_first_w[b], burst_last_w[b], burst_luma[b] / 16, seg_key[first_segment],
+        $display("INFO burst %0d: W from cycle %0d to %0d, %0d luma blocks at %0.3f cycles a block after segment %0d, which was done first at %0d, first W %0d cycles later%s",
+                 b, burst_first_w[b], burst_last_w[b], burst_luma[b] / 16, sustained_rate(b, b), seg_key[first_segment],
                  seg_done_cycle[first_segment], latency, note);
         if (latency > worst_any) worst_any = latency;
         if (idle_start) begin
@@ -1468,7 +1619,8 @@ module sorapiss_ilf_tb;
       end
     end
     if (luma_total >= 16) begin
-      $display("FIGURE cycles_per_block %0.3f", real'(span_total) / (real'(luma_total) / 16.0));
+      $display("FIGURE cycles_per_block %0.3f", sustained_rate(0, bursts - 1));
+      $display("INFO cycles_per_block over the whole span %0.3f", span_rate(0, bursts - 1));
     end else begin
       fail("the workload wrote no luma block");
     end
