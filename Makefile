@@ -26,7 +26,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 include tools/flow.mk
 
-.PHONY: all lint rtl synth floorplan place cts grt route gds views signoff picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test clean FORCE
+.PHONY: all lint rtl synth floorplan place cts grt route gds views signoff picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test eco-sources eco-bench clean FORCE
 all: place
 
 # A stage's inputs file is rewritten only when the content of its inputs changes, so stages
@@ -287,6 +287,25 @@ model:
 test:
 	python3 -m pytest -q tests model || [ $$? -eq 5 ]
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_test
+
+# ECO REVISIONS
+# Revision N is the base sources with the patches of eco/rev1 to eco/revN applied in turn, in
+# build/eco/revN. Until each revision has its own sign-off configuration, its bench runs from a
+# copy of the base one that names the revision's design description.
+REV ?= 1
+ECO_DIR := build/eco/rev$(REV)
+
+eco-sources:
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb model tests $(ECO_DIR)
+	for rev in $$(seq 1 $(REV)); do \
+	  for patch in eco/rev$$rev/*.patch; do patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; done; \
+	done
+
+eco-bench: eco-sources
+	sed 's|^design = .*|design = "eco/rev$(REV)/design.json"|' signoff/$(TOP).toml > $(ECO_DIR)/signoff.toml
+	signoff run $(ECO_DIR)/signoff.toml --only design,bench --out $(ECO_DIR)/signoff -j 2
 
 # FULL SIGN-OFF
 # The layout to GDS, the sign-off command in full, and the project's own checks on the same build.

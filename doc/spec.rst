@@ -491,6 +491,41 @@ The scheduler keeps ten slots. A slot holds one segment: both sides, its chroma 
 - Stream: the front streams the segment's carry and band rows to SAO, and writes the segment's own carry rows and parameter words into the strip's carry area as it reads them.
 - Release: the slot is released after its last band word has been read. The segment's parameter words travel with the segment descriptor, so the lanes never read a released slot.
 
+Revision 1: low-credit issue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1 changes the issue order and nothing else. Allocation, the reservation, readiness, the stream and the release stay as above, and no port is added.
+
+We take a link's free export credits to be the credits that its core holds as the stitcher counts them: the pulses sent on ``ingK_credit`` less the words received. This is the per-link count that the ingress keeps in flops, from 0 to the granted count. The terms are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - meaning
+   * - low link
+     - a link whose free-credit count is 2 or less
+   * - low segment
+     - a segment with a low link among the links that have sent a header for one of its sides, whichever side
+   * - age order
+     - the base order: lower tag order first, then lower ``seq``
+
+A segment's low flag is registered, so it follows the credit counts one cycle late. The scheduler then issues as follows:
+
+1. It serves the oldest picture in flight if that picture has a ready segment, and the other picture otherwise.
+2. Within that picture, the oldest ready low segment issues, if there is one.
+3. Otherwise the oldest ready segment of that picture issues, as in the base.
+
+Ties do not occur, because the age order is total. Among several low segments the oldest goes first.
+
+Tag order stays the outer order. At most two pictures are in flight, and a segment issues only after its picture's copy is loaded. Picture N ends, and its copy is freed, only once all of its segments have left the lanes, and the cores may not start picture N + 2 before that. If a low segment of picture N + 1 could pass ready segments of picture N, the end of picture N and the load of the next copy would wait behind the younger picture. The starvation bound below would also be lost, because the window of picture N + 1 moves on as its own segments are released.
+
+The threshold of 2 is fixed for every ``CREDIT_INIT`` from 1 to 8. At a granted count of 1 or 2 every link is low all the time, so every ready segment qualifies and revision 1 issues in exactly the base order. From 3 to 8 a link is low while its core has at least ``CREDIT_INIT - 2`` credits spent and not yet returned. That happens when its words wait in its FIFO, usually behind a header that waits for a slot, and at small counts also while the core sends without gaps.
+
+The deadlock rule R1 of ``design_review.rst`` still holds. The reservation acts on allocation, which revision 1 does not touch, so the oldest unreleased segment can always take one of the three reserved slots. The qualifier never empties a request vector that holds a ready segment, because with no low segment ready every ready segment of the served picture stays in. A segment therefore issues whenever one is ready and the band store takes it, as in the base. Once the oldest unreleased segment has both sides and its predecessor has streamed, it is ready, and the low segments that may pass it are bounded as below and each frees its slot.
+
+Starvation bound: while a segment is ready, at most 15 segments issue ahead of it because they are low. Such a segment belongs to the same picture and is younger, since older segments would go first in the base too. ``P`` cannot pass an unreleased segment, and no header at or beyond ``P + 16`` takes a slot, so these segments have ``seq`` from ``seq + 1`` to ``seq + 15`` of the waiting one, and each issues once. In time this is at most 15 segments through the lanes, about 15,400 cycles at 1,024 cycles a middle segment when the AXI port is not back-pressured.
+
 Throughput and latency
 ----------------------
 

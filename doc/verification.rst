@@ -116,6 +116,31 @@ Besides the review findings R1 to R10, these cases get a directed check inside t
      - ``scan_mode`` holds the synchronizer outputs low, so ``SCRATCH`` keeps its value across ``rst_reg_n``
      - ``rst_reg``
 
+Revision 1
+----------
+
+The bench of revision 1 is the base bench with ``eco/rev1/bench.patch`` applied. ``make eco-bench REV=1`` builds the patched copy in ``build/eco/rev1`` and runs its twelve runs through the sign-off command with ``eco/rev1/design.json``. The cases are read from ``tests/cases`` at the project root, as in the base, because revision 1 does not change them.
+
+The reference model predicts the written data and not the issue order, so the bench checks the order itself at the pins. The back end keeps the issue order, so the first luma write of each segment gives it. Writes at a tile corner, which two segments share, are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - check
+     - run
+   * - starvation bound
+     - a segment first written after more than 15 younger segments of its picture fails the run (``spec.rst``, Revision 1); the run prints the largest count seen
+     - all
+   * - one core low while older segments of other cores are ready, at 2, 4 and 8 credits
+     - the ``strips`` case with ``CTRL.RUN`` cleared: segment 1 is ready from cores 1 and 2, segments 5 and 6 from cores 5, 6 and 7, and core 6 holds no credit because its header of seq 19 waits beyond the window; the idle cores must hold all their credits. Once RUN is set, the first writes must come from segments 5, 6 and 1 in that order at 4 and 8 credits, and 1, 5 and 6 at 2 credits
+     - ``skew``
+   * - deadlock with the rule active
+     - the skew phase (one core far ahead, one stalled) is repeated at 4 credits, where the core ahead turns low once its FIFO backs up; the base phase at 1 credit and the reserved-slot pass at 8 credits run as before
+     - ``skew``
+
+The skew run of revision 1 takes ``+max_cycles=400000``, because its passes take about 237,000 cycles.
+
 Figures
 -------
 
