@@ -285,7 +285,7 @@ The register port runs on ``clk_reg``. Registers below ``0x0100`` are in the ``c
    * - 0x0100
      - CTRL
      - RW
-     - bit 0 RUN (issue segments); bit 8 ALF_GATE, reserved for the clock-gating revision (reads 0, writes ignored)
+     - bit 0 RUN (issue segments); bit 8 ALF_GATE, from revision 2 (stop the filter arithmetic for ALF-off pictures, see Filter clock gate; reads 0 and writes ignored in the base revision and revision 1)
    * - 0x0104
      - LINK_EN
      - W1S
@@ -436,6 +436,31 @@ Crossings:
      - each domain
      - its own two-flop synchronizer
 
+Filter clock gate (revision 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SAO and the lanes each sit behind a root clock gate, with an enable flop on ``clk_core`` that is set one cycle ahead. The ALF-off pass-through runs through the lanes' registers: the segment sets, the SAO-output banks, the block columns and classifier, block order, each lane stage's centre sample and flags, chroma group assembly and the output queue. A bypassed luma block adds an offset of 0, and a bypassed chroma sample has ``filter_on`` and ``cross_on`` at 0, so neither uses the filter arithmetic. Revision 2 therefore moves the filter arithmetic onto a third gate beside the lanes' gate, and ``CTRL.ALF_GATE`` adds a term to that gate's copy of the lanes' enable. The filter leaf holds:
+
+- in each luma lane, the 24 outer taps, the coefficient and clip registers, the clipped pair sums, the product halves and the partial sums;
+- in each chroma lane, the 12 outer taps, the clip indexes, differences, CCALF codes, pair sums, coefficients, products and partial sums;
+- CCALF (``ilf_ccalf_taps`` and both ``ilf_ccalf``).
+
+The enables are computed in cycle ``n`` and act in cycle ``n + 1``. Reset opens all three gates.
+
+.. code-block:: none
+
+   lane_enable   = seg_valid | row_valid | sao_busy | lane_busy
+   alf_live      = (seg_valid & seg_alf_on) | |(set_valid & set_alf_on) | (chroma_busy & set_alf_on[!next_set])
+   filter_enable = lane_enable & (alf_live | !ALF_GATE)
+
+``alf_live`` is high while a segment of an ALF-on picture is offered to the back end or held in it. A segment set stays valid until the last luma block of its segment has left the lanes, and the chroma path holds the segment taken last, which is in the set before ``next_set``. This is the rule of design review finding R2: the term closes the gate only while no ALF-on block is issued or in the lanes. CTU ALF flags of 0 inside an ALF-on picture do not close it.
+
+- With ``ALF_GATE`` at 0, ``filter_enable`` equals ``lane_enable`` and revision 2 behaves as revision 1.
+- While the leaf is stopped, its registers keep stale values, which only bypassed samples see. A segment of an ALF-on picture opens the leaf in the cycle after it is offered, long before its first coefficient load, and every block loads its own taps, clip indexes and coefficients.
+- ``ALF_GATE`` is read every cycle and needs no picture boundary. It takes effect from the second ``clk_core`` cycle after the core end performs the write. A segment of an ALF-on picture keeps the leaf open from issue to its last block whatever the bit, so the gate first closes once only ALF-off segments are in the back end. In normal use that is at the boundary to an ALF-off picture, or at once for an ALF-off picture that is already in the lanes.
+
+The change adds one clock gate, two flops (the enable and ``ALF_GATE``) and about ten gates. No flop is added to the lanes. Their arithmetic registers move to the new leaf, and stage 1 keeps the centre sample (tap 0) on the lanes' leaf under its own name.
+
 Memories
 --------
 
@@ -529,39 +554,39 @@ Starvation bound: while a segment is ready, at most 15 segments issue ahead of i
 Throughput and latency
 ----------------------
 
-A middle vertical segment holds 4 block columns by 32 block rows, 128 luma blocks. Each luma lane filters one luma sample a cycle, so with ``LUMA_LANES = 4`` a block takes 4 cycles and a segment 512. The design is built with ``LUMA_LANES = 2`` (``runs/lane_count.rst``), which takes 8 cycles a block and 1,024 a segment, half the planned throughput. The two chroma lanes filter 768 chroma samples a segment in 384 cycles. SAO reads one band row a cycle and runs ahead inside a burst. The egress sends 384 half beats a segment, one a cycle at most.
+A middle vertical segment holds 4 block columns by 32 block rows, 128 luma blocks. Each luma lane filters one luma sample a cycle, so with ``LUMA_LANES = 4`` a block takes 4 cycles and a segment 512. The design is built with ``LUMA_LANES = 2`` (``runs/lane_count.rst``), which takes 8 cycles a block and 1,024 a segment, half the planned throughput. The two chroma lanes filter 768 chroma samples a segment in 384 cycles. SAO takes a band row in two cycles, half a row a cycle, and runs ahead inside a burst. The egress sends 384 half beats a segment, one a cycle at most.
 
 Within a burst of ready segments the lanes go from one segment to the next without a gap, because the next block is decided and its coefficients are read while the lane still filters the current one. The sustained rate is then the lanes' rate. The fill before the first W beat and the drain after the last block are counted in the latency below.
 
 The lanes take the four block columns of a block row in turn (block pairs along the boundary for horizontal segments), so each SAO-output bank is read at most one cycle in four; SAO writes the bank through a short queue in the other cycles.
 
-First-write latency, from the segment's last band word at the pin to its first W beat, with no contention:
+First-write latency, from the segment's last band word at the pin to its first W beat, with no contention. The count below is traced on the worst case of the workload run, a middle horizontal segment whose first write is its first chroma group pair:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - cycles
-   * - port register, FIFO, crossbar register, bank write
-     - 4
-   * - completion detect (registered in the ingress) and issue
-     - 4
-   * - stream reads of the carry and the first rows, with two read-mux registers
-     - 8
-   * - SAO and window write
+   * - port register, FIFO behind the header wait, crossbar register, bank write and completion detect
+     - 7
+   * - request and issue registers
+     - 2
+   * - parameter and carry reads, two read-mux registers, descriptor and SAO gate
+     - 6
+   * - 9 carry beats and own chroma rows 0 to 2 at one beat in two cycles, SAO, chroma windows, chroma lane and CCALF of the first group
+     - 48
+   * - second group of the pair
+     - 12
+   * - output queue to the egress
      - 3
-   * - classifier for the first block
+   * - egress to the first half beat on W
      - 5
-   * - coefficient read, request register and broadcast
-     - 3
-   * - luma lane (multiply, sum, round, clip)
-     - 6
-   * - second block and the first half beat on W
-     - 6
    * - total against the limit of 57
-     - 39
+     - 83
 
-The margin is 18 cycles. The testbench measures this figure as ``FIGURE segment_latency`` on a segment held in the farthest bank. The RTL does not meet the count yet: the workload run measures 87 cycles, and the stages have not yet been traced one by one against the table.
+The count exceeds the limit by 26 cycles. The row stream and SAO take two cycles a beat, so the carry and the first own rows alone need about 30 cycles after issue, and a luma block adds 16 cycles of its lane on top of its classification. Meeting the limit needs a faster SAO and row stream, which is a throughput change and not a latency fix. A chroma carry row rides on the following luma carry beat where the order allows, and a SAO row that has lost its bank to a read once takes the next cycle, so the stream does not stall behind the lanes' reads.
+
+The testbench measures this figure as ``FIGURE segment_latency``, the worst over the bursts of the workload run of the first segment to complete in each burst. The ``horiz`` run measures the first segment of the workload case in each of the ten slots, and the count is the same in every bank (69 cycles for that segment, which has no carry).
 
 Size
 ----

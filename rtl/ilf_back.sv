@@ -213,6 +213,7 @@ module ilf_back #(
   logic [31:0]  rd_addr;
   logic [399:0] rd_data;
   logic [35:0]  written_along;
+  logic [3:0]   write_waiting;
   logic [1:0]   set_complete;
   logic         sao_set;
 
@@ -240,6 +241,7 @@ module ilf_back #(
     .wr_row        (sao_out_luma),
     .wr_last       (sao_out_last),
     .written_along (written_along),
+    .write_waiting (write_waiting),
     .set_complete  (set_complete),
     .rd_valid      (rd_valid),
     .rd_set        (rd_set),
@@ -320,6 +322,7 @@ module ilf_back #(
     .rd_addr        (rd_addr),
     .rd_data        (rd_data),
     .written_along  (written_along),
+    .write_waiting  (write_waiting),
     .set_complete   (set_complete),
     .sao_set        (sao_set),
     .luma_read      (luma_read),

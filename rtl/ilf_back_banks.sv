@@ -17,6 +17,7 @@ module ilf_back_banks (
   // PROGRESS
   output logic [35:0]  written_along,  // per bank of the SAO set, 9 bits each
   output logic [1:0]   set_complete,
+  output logic [3:0]   write_waiting,  // a queued row waits for its macro
 
   // READS
   input  logic [3:0]   rd_valid,
@@ -37,6 +38,15 @@ module ilf_back_banks (
   // A full queue counts as free only when its macro sees no read at all this cycle, which leaves the
   // set compare of the read conflict out of the ready path into SAO and the row stream.
   assign wr_ready = &(~queue_full | ~rd_valid);
+  // WRITE PRIORITY
+  // A row that has lost its macro to a read once asks the column to hold its next read.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_waiting <= 4'd0;
+    end else begin
+      write_waiting <= queue_full & ~queue_pop;
+    end
+  end
 
   // WRITE QUEUES
   for (genvar j = 0; j < 4; j++) begin : g_queue

@@ -14,6 +14,7 @@ module ilf_back_column #(
 
   // BANK
   input  logic [8:0]   written_along,
+  input  logic         write_waiting,
   input  logic [1:0]   set_complete,
   input  logic         sao_set,
   output logic         rd_valid,
@@ -137,12 +138,14 @@ module ilf_back_column #(
   logic              data_set;
   logic [8:0]        data_along;
 
-  assign lane_issue = lane_active && (fetch_count + lane_in_flight < 2'd2) &&
+  // Reads give way to a queued SAO row for a cycle, so that SAO and the row stream never wait
+  // behind a run of reads for rows that are already written.
+  assign lane_issue = lane_active && !write_waiting && (fetch_count + lane_in_flight < 2'd2) &&
                       row_written(lane_next, lane_set, first_copy[lane_set], last_copy[lane_set], set_complete, sao_set, $signed(written_along));
   // The flush waits until every row before it has been summed, so that no other block can finish beside it.
   assign class_flush = flush_pending && !lane_issue && !request_class && !data_class && !rows_pending &&
                        !sums_valid && (class_owed < 2'd2);
-  assign class_issue = class_active && !flush_pending && !lane_issue && !sums_valid && (class_owed < 2'd2) &&
+  assign class_issue = class_active && !write_waiting && !flush_pending && !lane_issue && !sums_valid && (class_owed < 2'd2) &&
                        row_written(class_next, class_set, first_copy[class_set], last_copy[class_set], set_complete, sao_set, $signed(written_along));
 
   always_ff @(posedge clk) begin

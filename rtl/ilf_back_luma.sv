@@ -24,6 +24,7 @@ module ilf_back_luma #(
   output logic [31:0]  rd_addr,
   input  logic [399:0] rd_data,
   input  logic [35:0]  written_along,
+  input  logic [3:0]   write_waiting,
   input  logic [1:0]   set_complete,
   input  logic         sao_set,
 
@@ -97,6 +98,7 @@ module ilf_back_luma #(
       .set_first     (set_first),
       .set_last      (set_last),
       .written_along (written_along[9*j +: 9]),
+      .write_waiting (write_waiting[j]),
       .set_complete  (set_complete),
       .sao_set       (sao_set),
       .rd_valid      (rd_valid[j]),

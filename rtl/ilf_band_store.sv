@@ -169,6 +169,8 @@ module ilf_band_store (
   logic        carry_step;
   logic        rows_step;
   logic        carry_take_chroma;
+  logic        carry_merge;       // the chroma carry row rides on the next luma beat
+  logic        carry_held;        // a merged chroma carry row waits for its luma beat
   logic        carry_end;
   logic        save_write;
   logic        last_beat_taken;
@@ -209,6 +211,8 @@ module ilf_band_store (
       chroma_copy_from = 6'd61;
     end
     carry_take_chroma = (carry_chroma != 3'd6) & ((carry_luma == 4'd8) | ({1'b0, carry_chroma, 1'b0} <= {1'b0, carry_luma} + 5'd3));
+    carry_merge = carry_take_chroma & (carry_luma != 4'd8) &
+                  ~((carry_chroma != 3'd5) & ({1'b0, carry_chroma, 1'b0} + 5'd2 <= {1'b0, carry_luma} + 5'd3));
     carry_end = carry_take_chroma ? (carry_chroma == 3'd5) & (carry_luma == 4'd8) : (carry_luma == 4'd7) & (carry_chroma == 3'd6);
     last_beat_taken = row_valid & row_ready & row_last;
 
@@ -241,7 +245,7 @@ module ilf_band_store (
       n_carry_read = 1'b1;
       if (carry_take_chroma) begin
         n_carry_word = {1'b0, carry_chroma} + 4'd8;
-        n_tag.chroma_done = 1'b1;
+        n_tag.chroma_done = ~carry_merge;
         n_tag.chroma_carry = 1'b1;
         n_tag.chroma_along = {5'd0, carry_chroma} - 8'd6;
       end else begin
@@ -249,6 +253,7 @@ module ilf_band_store (
         n_tag.luma = 1'b1;
         n_tag.luma_carry = 1'b1;
         n_tag.luma_along = {5'd0, carry_luma} - 9'd8;
+        n_tag.chroma_done = carry_held;
       end
     end
 
@@ -281,6 +286,7 @@ module ilf_band_store (
     if (rst) begin
       state <= IDLE;
       second_param <= 1'b0;
+      carry_held <= 1'b0;
       carry_luma <= '0;
       carry_chroma <= '0;
       own_row <= '0;
@@ -313,6 +319,7 @@ module ilf_band_store (
         end
         CARRY: begin
           if (advance) begin
+            carry_held <= carry_merge;
             if (carry_take_chroma) begin
               carry_chroma <= carry_chroma + 3'd1;
             end else begin
@@ -784,9 +791,17 @@ module ilf_band_store (
   // register is empty, so row ready reaches the beat register and the second stage's
   // tag but never the macro pins. A beat that leaves on row ready empties the second stage.
   // The hold is its own flop, away from the beat register, to drive the wide fanout.
+  // A merged chroma carry row fills the chroma fields without a beat, so it also waits
+  // while the beat register holds a chroma row.
   logic beat_valid;
   logic beat_valid_next;
   logic front_hold;
+  logic merge_next;
+  logic chroma_beat_next;
+
+  assign merge_next       = advance ? m1_tag.chroma_carry & ~m1_tag.chroma_done
+                                    : ~beat_free & m2_tag.chroma_carry & ~m2_tag.chroma_done;
+  assign chroma_beat_next = beat_free ? m2_beat & m2_tag.chroma_done : beat_valid & row_chroma_valid;
 
   assign row_valid       = beat_valid & seg_sent & ~copy_write;
   assign beat_free       = ~beat_valid | (row_valid & row_ready);
@@ -798,7 +813,7 @@ module ilf_band_store (
     if (rst) begin
       front_hold <= 1'b0;
     end else begin
-      front_hold <= m2_beat_next & beat_valid_next;
+      front_hold <= (m2_beat_next & beat_valid_next) | (merge_next & chroma_beat_next);
     end
   end
 

@@ -196,6 +196,7 @@ module ilf_ingress (
   logic [LINKS-1:0][123:0]      stored_word;
   logic [LINKS-1:0]             head_valid;
   logic [LINKS-1:0]             head_load;
+  logic [LINKS-1:0]             head_fill;
 
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
@@ -215,7 +216,8 @@ module ilf_ingress (
         end
       end
 
-      head_load[k] = (~head_valid[k] | fifo_pop[k]) & ((queued[k] != 3'd0) | fifo_push[k]);
+      head_fill[k] = (queued[k] != 3'd0) | fifo_push[k];
+      head_load[k] = (~head_valid[k] | fifo_pop[k]) & head_fill[k];
     end
   end
 
@@ -245,9 +247,11 @@ module ilf_ingress (
     logic [123:0] head_next;
     logic [123:0] head_q;
 
+    // The pop comes late from the crossbar and the gate's clock pin sits early on the tree, so the
+    // gate opens whenever a word waits and the pop selects at the flops.
     ilf_clock_gate u_head_gate (
       .clk     (clk),
-      .en      (head_load[k]),
+      .en      (head_fill[k]),
       .test_en (test_en),
       .gclk    (head_clk)
     );
@@ -261,11 +265,12 @@ module ilf_ingress (
       end
     end
 
-    // The head gate stays shut when nothing loads, so the select needs no pop.
     assign head_next = (queued[k] == 3'd0) ? stored_word[k] : entry_head;
 
     always_ff @(posedge head_clk) begin
-      head_q <= head_next;
+      if (head_load[k]) begin
+        head_q <= head_next;
+      end
     end
 
     assign head_word[k] = head_q;

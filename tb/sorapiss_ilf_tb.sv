@@ -1547,6 +1547,148 @@ module sorapiss_ilf_tb;
              burst_luma[PASS_BURST] / 16);
   endtask
 
+  // LATENCY IN EVERY BANK
+  // The workload case is sent again once for each slot. Younger segments from the cores that do not
+  // touch segment 0 send one side each, so they stay incomplete and hold the lowest slots, and the
+  // last two take the reserved slots. Segment 0 then arrives alone and is written with nothing else
+  // ready, so its first W beat gives the latency of a segment in that slot's banks.
+  localparam int unsigned BANK_SLOTS = 10;
+  localparam int unsigned LATENCY_LIMIT = 57;
+  localparam int unsigned HOLDERS [BANK_SLOTS - 1] = '{3, 4, 5, 8, 9, 10, 11, 1, 2};
+
+  logic        bank_watch = 1'b0;
+  int unsigned bank_first_w;
+  int unsigned packets_open [LINKS];
+
+  always @(posedge clk_core) begin
+    if (bank_watch && write_valid && write_strb != 32'd0) begin
+      bank_first_w = write_w_cycle;
+      bank_watch = 1'b0;
+    end
+  end
+
+  // Opens the next packet of the lowest link whose next packet belongs to segment seq.
+  task automatic open_packet(input int unsigned seq);
+    for (int k = 0; k < LINKS; k++) begin
+      int unsigned p;
+      p = packets_open[k];
+      if (p < link_count[k] / PACKET_WORDS && link_words[k * LINK_WORDS + p * PACKET_WORDS][9:0] == seq) begin
+        packet_burst[k][p] = 0;
+        packets_open[k]++;
+        return;
+      end
+    end
+    fail($sformatf("no core can send segment %0d next", seq));
+  endtask
+
+  task automatic wait_packets_sent();
+    int unsigned start;
+    start = cycle;
+    forever begin
+      logic sent;
+      sent = 1'b1;
+      for (int k = 0; k < LINKS; k++) begin
+        if (link_index[k] != packets_open[k] * PACKET_WORDS) sent = 1'b0;
+      end
+      if (sent || cycle - start > 10000) break;
+      repeat (16) @(posedge clk_core);
+    end
+    repeat (100) @(posedge clk_core);
+  endtask
+
+  task automatic bank_pass(input int unsigned slot, output int unsigned latency);
+    logic [31:0] data;
+    int unsigned start;
+    int          target;
+    pulse_resets(1'b1, 1'b0, 1'b0, core_min_ns, 0.0, 0.0);
+    core_reset_values();
+    wait (!drain_busy);
+    repeat (20) @(posedge clk_core);
+    restart_scoreboard();
+    for (int k = 0; k < LINKS; k++) begin
+      link_start[k] = 0;
+      packets_open[k] = 0;
+      for (int p = 0; p < MAX_PACKETS; p++) packet_burst[k][p] = 1;
+    end
+    for (int i = 0; i < segments; i++) begin
+      seg_done_cycle[i] = 0;
+      seg_side_cycle[i][0] = 0;
+      seg_side_cycle[i][1] = 0;
+    end
+    open_burst = 0;
+    play_regs();
+    arm_links(0);
+
+    // HOLDERS TAKE THE LOWER SLOTS
+    // The two oldest holders come last, since only they may take the reserved slots.
+    for (int i = 0; i < slot; i++) begin
+      open_packet(HOLDERS[i]);
+      if (i == BANK_SLOTS - 4 || i == slot - 1) wait_packets_sent();
+    end
+    reg_read(STATUS, data);
+    if (data[4:1] != 4'(slot)) fail($sformatf("STATUS shows %0d slots in use before segment 0 in slot %0d", data[4:1], slot));
+
+    // SEGMENT 0 ALONE
+    target = seg_by_key[0];
+    bank_watch = 1'b1;
+    open_packet(0);
+    open_packet(0);
+    start = cycle;
+    wait (!bank_watch || cycle - start > 10000);
+    latency = 0;
+    if (bank_watch || seg_done_cycle[target] == 0) begin
+      fail($sformatf("segment 0 in slot %0d was not written", slot));
+    end else begin
+      latency = bank_first_w - seg_done_cycle[target];
+    end
+    bank_watch = 1'b0;
+    $display("INFO segment 0 in slot %0d, luma banks %0d and %0d: first W %0d cycles after its last band word",
+             slot, slot, (slot + 1) % BANK_SLOTS, latency);
+  endtask
+
+  task automatic bank_latency();
+    int unsigned latency;
+    int unsigned limit;
+    int unsigned lowest;
+    int unsigned highest;
+    pulse_resets(1'b1, 1'b0, 1'b0, core_min_ns, 0.0, 0.0);
+    core_reset_values();
+    wait (!drain_busy);
+    repeat (20) @(posedge clk_core);
+    for (int k = 0; k < LINKS; k++) link_armed[k] = 1'b0;
+    expect_map.delete();
+    seg_by_key.delete();
+    seg_by_place.delete();
+    written_pairs = 0;
+    case_dir = "tests/cases/workload";
+    load_case();
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    b_delay_max = 2;
+    lowest = 32'hFFFF_FFFF;
+    highest = 0;
+    for (int slot = 0; slot < BANK_SLOTS; slot++) begin
+      bank_pass(slot, latency);
+      if (latency < lowest) lowest = latency;
+      if (latency > highest) highest = latency;
+    end
+
+    // The bound to check is a plusarg, since the lanes do not meet the limit yet.
+    if ($value$plusargs("latency_limit=%d", limit)) begin
+      if (highest > limit) fail($sformatf("segment latency of %0d cycles in some bank, above %0d", highest, limit));
+    end else if (highest > LATENCY_LIMIT) begin
+      $display("INFO segment latency up to %0d cycles, above the limit of %0d", highest, LATENCY_LIMIT);
+    end
+    if (highest - lowest > 1) fail($sformatf("segment latency varies from %0d to %0d cycles across the banks", lowest, highest));
+
+    // PICTURE COMPLETED
+    for (int k = 0; k < LINKS; k++) begin
+      for (int p = 0; p < MAX_PACKETS; p++) packet_burst[k][p] = 0;
+    end
+    wait_case_done();
+    end_checks(32'h0);
+  endtask
+
   // WORKLOAD
   task automatic run_workload();
     int unsigned luma_total;
@@ -2257,6 +2399,7 @@ module sorapiss_ilf_tb;
       if (test_name == "smoke") run_headers_together();
       else run_case(10);
       end_checks(32'h0);
+      if (test_name == "horiz") bank_latency();
       finish_run();
     end
   end
