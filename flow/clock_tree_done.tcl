@@ -77,7 +77,7 @@ utl::info FLW 950 [format "clk_core: %d tree nets, register mean %.1f ps at the 
 # delay cells and the read paths as much again.
 set sram_lead 50.0
 set gate_delay 20.0
-set reach 40.0
+set reach 80.0
 proc pick_tap {taps x y target reach dbu} {
   set best ""
   set best_cost 1e9

@@ -38,6 +38,7 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/port_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_placement_done.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/placement_repair.tcl

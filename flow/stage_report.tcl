@@ -14,14 +14,16 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # Before routing the clock wires are taken as M5, like the tree builder took them. The routed layout
 # is extracted before its constraints are read, so that the port delays count from the extracted
 # mean arrival and not from the register that the flow's written constraints name for it. The
-# parasitics are read again after the loads that the constraints set.
+# parasitics are read again after the loads that the constraints set, once for each corner, since
+# a single read leaves the fast corner's hold a few picoseconds off the sign-off's.
 if {$stage eq "route"} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $::env(DEF).spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
-  read_spef $::env(DEF).spef
+  read_spef -corner slow $::env(DEF).spef
+  read_spef -corner fast $::env(DEF).spef
   file delete $::env(DEF).spef
 } else {
   read_sdc $::env(SDC)
