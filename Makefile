@@ -26,7 +26,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 include tools/flow.mk
 
-.PHONY: all lint rtl synth floorplan place cts grt route gds views signoff picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test eco-sources eco-bench clean FORCE
+.PHONY: all lint rtl synth floorplan place cts grt route gds views signoff picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test eco-sources eco-bench handoff clean FORCE
 all: place
 
 # A stage's inputs file is rewritten only when the content of its inputs changes, so stages
@@ -206,6 +206,26 @@ views: $(RESULTS)/6_final.gds
 	rm $(VIEWS)/model.sdc
 	ls -l $(VIEWS)
 
+# HAND-OFF
+# The views with the routed database, the sign-off's setup and hold reports of each mode and corner,
+# and the power of the workload's busy and idle windows on the routed database, in one folder. It
+# reads the sign-off's output, so it follows make signoff.
+HANDOFF := $(BUILD)/handoff
+
+handoff: views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/timing $(HANDOFF)/power
+	cp $(VIEWS)/* $(HANDOFF)/
+	cp $(RESULTS)/6_1_fill.odb $(HANDOFF)/$(TOP).odb
+	cp $(BUILD)/def/6_final.def $(HANDOFF)/$(TOP).def
+	for mode in func shift; do for corner in SS TT FF; do for check in setup hold; do \
+	  cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/$$check.rpt $(HANDOFF)/timing/$${mode}_$${corner}_$$check.rpt || exit 1; \
+	done; done; done
+	$(MAKE) --no-print-directory idle-power
+	cp $(POWER_DIR)/idle.rpt $(POWER_DIR)/burst.rpt $(HANDOFF)/power/
+	cp $(SIGNOFF_OUT)/power/power.log $(HANDOFF)/power/workload.log
+	ls -l $(HANDOFF) $(HANDOFF)/timing $(HANDOFF)/power
+
 # EQUIVALENCE
 # A netlist of the flow (EQUIV_STAGE, placement by default) against the RTL, with the scan enable held low.
 EQUIV_DIR = $(realpath build)/flow/equiv
@@ -255,8 +275,9 @@ xcheck:
 # stretch, macros left out of both. The bench dumps one window a run, and the activity of its
 # registers, clock gates and macro outputs is put on the netlist of POWER_STAGE at the typical
 # corner. The idle window starts 50 cycles into a gap of 400, so IDLE_CYCLES must stay below 350.
-POWER_DIR := $(BUILD)/power
-POWER_STAGE ?= 4_cts
+# The figure is taken on the routed database; CI takes it on the clock tree, before routing.
+POWER_DIR ?= $(BUILD)/power
+POWER_STAGE ?= 5_route
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 IDLE_POWER_MAX ?= 0.15
 IDLE_CYCLES ?= 300
