@@ -63,3 +63,19 @@ place-20,commit e1c91ae (RTL of 39ee54d),"enable tree buffered and setup repaire
 cts-13,as place-20,as cts-12,clock tree,180232,226124,33957,61,-42.6,-1.5,+5.1,not routed,not routed,,2 min,placement_repair.rst
 grt-21,as place-20,as grt-20,global route,180232,236393,34738,61,-61.7,-2.8,+2.6,0,not routed,,1 min,placement_repair.rst
 route-07,as place-20,as route-06,detailed route,180232,236417,34736,61,+2.1,0,-2.3,0,0,7.2,4 min,placement_repair.rst
+place-21,RTL of 39ee54d,"link and AXI port registers fenced at their pins",placement,180232,201939,31505,59,+18.8,0,+20.7 (ideal clocks),not routed,not routed,4.9,1 min 23 s,closure.rst
+grt-22,as place-21,as grt-21,global route,180232,233614,34467,61,-33.7,-0.77,+2.0,0,not routed,,6 min with the tree,closure.rst
+grt-23,commit 7b59889 without the latency changes (ingress head gates),"as grt-22, M7 straps at 0.288 um",global route,179499,231216,34376,61,-68.9,-0.67,+4.8,6 edges,not routed,,7 min from synthesis,closure.rst
+route-08,as grt-23,"as route-07, started past the overflow gate",detailed route (stopped in the repair),179499,,,,,,,,220 to 510 for 20 min,,30 min,closure.rst
+place-24,commit 7b59889,as grt-23,placement,180828,203675,31664,59,-27.7,-0.03,+21.2 (ideal clocks),not routed,not routed,5.7,2 min,closure.rst
+cts-15,as place-24,as cts-13,clock tree,180828,230083,34151,61,-82.9,-4.98,+4.0,not routed,not routed,,2 min,closure.rst
+grt-24,as place-24,as grt-22,global route,180828,238308,34828,61,+1.4,0,+4.9,0,not routed,,1 min,closure.rst
+route-09,as place-24,as route-07 (hold read once per corner in the report),detailed route,180828,238323,34829,61,-13.5,-1.94,+8.6,0,0,,3 min,closure.rst
+route-10,as place-24,"port hold chains removed before the routed repair",detailed route,180828,234710,34529,61,-16.7,-0.26,+8.7,0,0,,4 min,closure.rst
+cts-16,as place-24,"SRAM gate taps searched over 80 um",clock tree,180828,230188,34130,61,-83.5,-5.02,+1.1,not routed,not routed,,2 min,closure.rst
+grt-25,as place-24,as cts-16,global route,180828,234263,34463,61,+0.2,0,+7.0,0,not routed,,1 min,closure.rst
+route-11,as place-24,as route-10 with cts-16,detailed route,180828,230093,34147,61,+4.5,0,-11.4,0,0,,4 min,closure.rst
+place-25,as place-24,"AXI fence dropped",placement (stopped),180828,203521,31696,59,-107.1,-10.2,+20.5 (ideal clocks),not routed,not routed,5.2,2 min,closure.rst
+route-12,as place-24,"as route-11, repair hold margin 20 ps",detailed route (stopped in the repair),180828,,,,,,,,,,10 min,closure.rst
+route-13,as place-24,"as route-11, constraints read again on extracted wires in the repair",detailed route (stopped in the repair),180828,,,,,,,,,,8 min,closure.rst
+route-14,commit 4360730,"route-11 with the scripted hold stage on the routed database",detailed route,180828,231105,34219,61,+1.3,0,+3.2,0,0,,5 min,closure.rst

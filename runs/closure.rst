@@ -1,0 +1,145 @@
+Closure of the base revision
+============================
+
+The full sign-off of route-07 left slack (-2.4 ps at SS on four link inputs and one clock gate
+enable) and two goals open, with a flow that converged only in its last repair: -42.6 ps after the
+tree, -61.7 ps at global route and +2.1 ps after routing. These runs take each class in turn. The
+figures are the flow's own stage reports (slow corner for setup, fast for hold, 5% OCV, uncertainty,
+scan flops and clock gates). The sign-off of the result is in ``runs/signoff.rst``.
+
+Link inputs
+-----------
+
+In route-07 the port registers of a link stood anywhere from 11 to 308 um along the die, up to 150 um
+from their pins. The worst path of the sign-off shows the cost: 100 ps of wire and buffer from the pin
+to ``u_ingress.port_data[308]``, then an 82 ps hold buffer, against a capture clock 86 ps ahead of
+the reference register.
+
+.. code-block:: text
+
+   0.3700    1.0047 ^ input external delay
+   0.0520    1.0567 ^ ing2_data[52] (in)
+   0.0999    1.1566 ^ rebuffer19833/Y (BUFx4_ASAP7_75t_R)
+   0.0821    1.2386 ^ hold48655/Y (BUFx4_ASAP7_75t_R)
+                    -0.0024   slack (VIOLATED)
+
+``flow/port_regions.tcl`` now finds every register that a link's pins reach (through buffers and
+inverters) and fences it in a strip along the link's own pin segment, sized for 40% of its rows
+(2.7 um deep). The AXI slices' port registers get a strip along the east edge. The pins then follow
+the registers. place-21 came out at +18.8 ps against -14.3 ps for place-20. Without the AXI strip
+(place-25) the placement fell to -107.1 ps and -10.2 ns, on paths all over the lanes and the
+crossbar, so the strip stays and the run was stopped.
+
+With the registers at their pins a second cause showed. The hold buffers on the port inputs were put
+in at the tree stage, where the port registers read up to 120 ps from the mean, and after routing
+they held data 50 ps longer than the fast corner asked (route-09: seven BUFx2 on ``ing3_data[9]``,
+210 ps at SS, hold +53.9 ps at FF, setup -13.5 ps, TNS -1.9 ns). The routed repair hook now takes the
+hold buffers off the port inputs (5,666 in route-10, 6,239 in route-11) and lets the repair put back
+what the extracted layout needs.
+
+The repair times the port paths from the register that stood at the mean when the tree was built,
+while the report and the sign-off read the constraints after extraction. In route-11 the repair
+ended at +5.1 ps of hold in its own view and the report read -11.4 ps on ten link inputs. Two tries
+inside the repair did not converge and were stopped: a hold margin of 20 ps (route-12) and reading
+the constraints again on extracted wires (route-13). In both, each round was undone, with setup
+between -1 and -107 ps. ``flow/hold_eco.tcl`` is now a scripted stage on the routed database. It times the
+layout as the report does, and puts the smallest delay cell that covers the miss (BUFx2, HB1xp67 or
+HB2xp67) before each D pin within 5 ps of hold at the fast corner, where the slow corner's setup
+slack leaves room. The other cells are locked, the fillers are laid again, and only the touched nets
+are routed. In route-14 it added 1,012 cells in 40 seconds, with no router violation.
+
+Clock gate enables
+------------------
+
+The link head gates' enable carried the pop from the crossbar, through 13 levels, into a gate clocked
+257 ps ahead of the launching register (-1.3 ps in the sign-off, -33.7 ps at global route in
+grt-22). The head register now has its gate open whenever a word waits, which depends only on flops,
+and the pop selects at the flops. This costs one mux a bit, about 1,000 cells, and no flop. At global
+route in grt-22 these gates had enable slack under 20 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable slack ps (grt-22)
+     - after
+   * - link head gates (links 0, 3, 4, 5, 6, 7)
+     - -33.7 to +10.2
+     - enable from flops only
+   * - chroma SRAM gates 9 and 4, SAO-output bank set 0 bank 3
+     - -14.2 to +0.7
+     - unchanged, enable is the wrapper's ``ce_in``
+   * - FIFO entry gates (links 2 and 5), dest gate 0, group gate 2
+     - +5.5 to +18.8
+     - unchanged
+
+The SRAM, entry, destination and group gates were not changed. Their enables come from registers
+through short logic, and their slack after the routed repair is in the sign-off's report.
+
+Stage-to-stage loss
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement
+     - tree
+     - global route
+     - routed
+   * - route-07 (before)
+     - -14.3
+     - -42.6
+     - -61.7
+     - +2.1
+   * - route-14
+     - -27.7
+     - -83.5
+     - +0.2
+     - +1.3
+
+The global route now lands within 2 ps of the routed figure, and the CI floor before detailed
+routing moved from -74 ps to -15 ps. The tree stage still reads far worse (-83.5 ps, TNS -5.0 ns) on
+its own estimates. There the port registers read 108 to 120 ps from the mean, against 23 ps routed,
+and the clock tree skew reads 468 ps against 364 ps routed. We did not find the cause of that
+difference in this pass. The stage's figure stays listed in ``signoff/pending``.
+
+Stage report against sign-off
+-----------------------------
+
+The routed report read the SPEF once with both corners loaded, which left the fast corner's hold a
+few picoseconds off. It now reads it once for each corner, after the constraints, so the port delays
+count from the extracted mean as the sign-off counts them. The hold stage repairs to +5 ps in that
+view. The routed repair inside the router's hook still repairs in its own view (port delays from the
+tree stage's reference register), which read up to 16 ps more hold than the report on the link
+inputs in route-11.
+
+Layout
+------
+
+The south-east corner stays nearly empty (``runs/route.png``). The AXI pins span 23.7 to 183.7 um of
+the east edge, and the egress and its slices sit beside them. The lanes stay within reach of the
+coefficient column, whose read must reach 480 flop inputs in one cycle, and no unit's data flow leads
+into the corner. The egress now spreads from about 70 to 200 um up the east side.
+
+The SRAM clocks lead the register mean by 30.2 to 156.6 ps after routing (planned 50). At the tree
+stage the pre-SAO and coefficient macros lead by 27 to 60 ps. The SAO-output banks spread from
+-35 to +76 ps, since the tap search finds few ungated tree nets near that wall, and the tree's
+estimate and the extracted tree differ by about 90 ps in mean arrival. A search over 80 um (cts-16)
+in place of 40 um narrowed the routed spread from 11.9 to 171.7 ps to 30.2 to 156.6 ps. This stays
+open.
+
+Design-rule markers
+-------------------
+
+See ``runs/drc_markers.rst``. The M7 straps went from 0.544 to 0.288 um, which removes the V6.M7
+markers of the grid (about 25,000) and 43% of the V7.M8 ones. The rest of the deck's markers are in
+rules that the sign-off lists for a stock ASAP7 block, and most lie in the power grid's via stacks
+and in the kit's own cells.
+
+Not checked in this pass
+------------------------
+
+- Gate enable slack after the routed repair, gate by gate (only the sign-off's worst paths).
+- IR drop with the narrower M7 straps before the sign-off run.
+- The cause of the tree stage's estimates.
