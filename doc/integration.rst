@@ -11,8 +11,8 @@ the run (``runs/runs.csv``) that they come from. Behaviour at the ports is speci
 Block and outline
 -----------------
 
-The figures below are those of the RTL frozen at commit 39ee54d and of the routed layout route-07
-(``README.rst``, ``runs/placement_repair.rst``).
+The figures below are those of the RTL of commit 7b59889 and of the routed layout route-14
+(``README.rst``, ``runs/closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -30,11 +30,11 @@ The figures below are those of the RTL frozen at commit 39ee54d and of the route
      - 24 ``fakeram_256x128`` and 10 ``fakeram_256x64``, 40,730 um2
      - ``doc/spec.rst``, ``doc/floorplan.rst``
    * - standard cells
-     - 180,232 synthesized (26,992 um2), 236,417 routed
-     - place-20, route-07
+     - 180,828 synthesized, 231,105 routed
+     - place-24, route-14
    * - utilization
      - 54.8% at the start, 61% routed
-     - place-20, route-07
+     - place-24, route-14
    * - routing layers
      - signals on M2 to M7, M1 for the cells, M8 and M9 for the supply mesh only
      - ``flow/config.mk``, ``doc/floorplan.rst``
@@ -65,13 +65,13 @@ resets (``flow/floorplan.py``). ``clk_core`` runs east from there along the leng
 its buffers in the channels between the macro pairs. ``clk_reg`` reaches only the west region
 (``doc/floorplan.rst``).
 
-The tree is built inside the block. In the sign-off's timing of route-07 the ``clk_core`` register that
-sits at the mean arrival is clocked at 634.7 ps, the late arrival at SS (``runs/placement_repair.rst``). The port budgets
+The tree is built inside the block. In the sign-off's timing of route-14 the ``clk_core`` register that
+sits at the mean arrival is clocked at 627.5 ps, the late arrival at SS (``runs/signoff.rst``). The port budgets
 below count from that mean arrival and not from the clock pin (``against = "mean"`` in
 ``signoff/sorapiss_ilf.limits.toml``), so a chip-level timing model must carry the block's insertion
 delay. The Liberty views of ``make views`` are written with propagated clocks. In
-route-07 the port registers lie within 23.5 ps of the mean, and the SRAM clock pins lead the register
-mean by 21.9 to 79.9 ps (``README.rst``). No insertion delay for ``clk_reg`` is recorded in the
+route-14 the port registers lie within 23.1 ps of the mean, each link's registers in a strip beside
+its pins, and the SRAM clock pins lead the register mean by 30.2 to 156.6 ps (``runs/closure.rst``). No insertion delay for ``clk_reg`` is recorded in the
 repository.
 
 The block expects the following of its clock source:
@@ -231,9 +231,9 @@ links, the AXI port and the register port are locked in ``signoff/sorapiss_ilf.l
 In shift mode (``flow/sdc/shift.sdc``) both clocks run at 5.0 ns, and every input and output, the
 scan ports included, has a budget of 1,000 ps against its clock's mean arrival.
 
-Note that the link inputs are still open at sign-off. In route-07 four link inputs miss setup at SS by
-up to 2.4 ps into their port registers, and the fifth miss is a clock gate enable inside the ingress
-(``runs/signoff.rst``).
+Each link's port registers stand in a strip along its own pin segment, 2.7 um deep, and the AXI
+slices' port registers along the east edge (``flow/port_regions.tcl``). Setup and hold of the link
+inputs are met at every corner in the sign-off of route-14 (``runs/signoff.rst``).
 
 Pin map
 -------
@@ -360,17 +360,20 @@ elsewhere over the block must repeat the analysis.
      - value
      - run
    * - static IR drop, limit 3% a rail
+     - 2.26% on VDD, 2.50% on VSS
+     - sign-off of route-14 (``runs/signoff.rst``)
+   * - static IR drop, with M7 straps of 0.544 um
      - 1.60% on VDD, 2.04% on VSS
-     - sign-off of route-07 (``runs/signoff.rst``)
+     - sign-off of route-07
    * - static IR drop, earlier layout
      - 2.09% on VDD, 1.96% on VSS
      - sign-off of route-05
    * - power on the workload at TT
-     - 138.7 mW, 70.6 mW of it in the macros
-     - sign-off of route-07
+     - 137.5 mW, 70.6 mW of it in the macros
+     - sign-off of route-14
    * - standard-cell power, idle against busy
-     - 15.7 mW against 136.8 mW (11.5%, limit 15%)
-     - ``make idle-power``, cts-13
+     - 15.2 mW against 132.4 mW (11.5%, limit 15%)
+     - ``make idle-power``, route-14
 
 The macro power assumed by the sign-off (``signoff/sorapiss_ilf.limits.toml``) is 2.0 mW for each
 ``fakeram_256x128`` and 1.2 mW for each ``fakeram_256x64``. Every macro clock is gated in its wrapper

@@ -7,6 +7,34 @@ tree, -61.7 ps at global route and +2.1 ps after routing. These runs take each c
 figures are the flow's own stage reports (slow corner for setup, fast for hold, 5% OCV, uncertainty,
 scan flops and clock gates). The sign-off of the result is in ``runs/signoff.rst``.
 
+Segment latency and throughput
+------------------------------
+
+The workload's segment (the first of each burst, in slot 0) was traced stage by stage in the RTL.
+The table of 39 cycles had left out that SAO and the row stream take two cycles a band row, and that
+a block spends 16 cycles in its lane; the first W beat of a middle horizontal segment is a chroma
+group pair. Two real stalls were found and removed (commit 7b59889): chroma carry rows now ride on
+luma carry beats (14 beats to 9 for a horizontal segment), and a SAO-output row that loses its bank
+to a lane read makes that column skip its next read. The latency went from 87 to 83 cycles, and 69
+in every bank of the directed phase of ``+test=horiz``. The specification's table is now the traced
+count.
+
+A second attempt, on the bench only and not merged, ran the row stream at one beat in two cycles
+from the first beat and reordered the carry pairs, for 75 cycles (63 in every bank), 448 more cells
+and 266 more flops. Its trace bounds what this structure can reach: 15 cycles from the last band
+word to the descriptor, 12 for the first chroma rows at SAO's rate and 22 through the lanes, group
+assembly, the output queue and the egress come to 49 before any carry row is counted. Meeting 57
+with margin needs SAO at one beat a cycle with a second chroma read port, or a stream that starts
+before the segment is complete. The goal stays open in ``signoff/pending``.
+
+Throughput had no bubble to remove: both luma lanes filter a sample in every cycle from the first
+block of each burst to its last, across every segment join (7 causes counted, 0 cycles each). The
+first-to-last span counted the pipeline's drain after the last sample, 17 to 19 cycles, which the
+latency figure already covers. The workload now counts from the last luma W beat of each burst's
+first segment to its last luma W beat, over the blocks of its later segments, and prints 7.988
+cycles a block; the old span gives 8.020 and is still printed. With the lower tile row held back
+by 1,500 cycles the rate is 8.001, and with AXI back-pressure (AW ready 70%, W ready 50%) 8.000.
+
 Link inputs
 -----------
 
@@ -135,11 +163,15 @@ Design-rule markers
 See ``runs/drc_markers.rst``. The M7 straps went from 0.544 to 0.288 um, which removes the V6.M7
 markers of the grid (about 25,000) and 43% of the V7.M8 ones. The rest of the deck's markers are in
 rules that the sign-off lists for a stock ASAP7 block, and most lie in the power grid's via stacks
-and in the kit's own cells.
+and in the kit's own cells. The sign-off of route-14 counted 153,818 markers in 15 such rules, against
+188,336 in 17 in route-07. The narrower straps raised the static IR drop from 1.60% to 2.26% on VDD and
+from 2.04% to 2.50% on VSS, under the 3% limit.
 
 Not checked in this pass
 ------------------------
 
-- Gate enable slack after the routed repair, gate by gate (only the sign-off's worst paths).
-- IR drop with the narrower M7 straps before the sign-off run.
+- Gate enable slack after the routed repair, gate by gate. The sign-off's slack passes at every
+  corner, so none is negative, but the margin of each gate was not listed.
 - The cause of the tree stage's estimates.
+- The constraint audit (clocks, sdc, constrained, exceptions) on route-14, which timed out in the
+  sign-off run (``runs/signoff.rst``).

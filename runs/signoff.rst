@@ -1,6 +1,66 @@
 Full sign-off
 =============
 
+Third run, route-14
+-------------------
+
+We ran ``make signoff SIGNOFF_ARGS=--record`` on the layout of route-14 (commit 4360730, RTL of commit
+7b59889, 231,105 cells routed), in both modes at SS, TT and FF, at 4 jobs. Local CI ran beside it
+for its first 40 minutes and the idle power of the routed database for ten. Timing now passes at every corner, and the run took 3 hours 22 minutes. The constraint
+audit of ``func`` at SS, which clocks, sdc, constrained and exceptions share, had not finished when
+its time-out of 120 minutes (patience 2) ended it, so those four checks did not run. In the route-07
+run the same audit took about two hours and passed. The configuration now gives patience 3; the four
+checks were not run again in this pass.
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, grid, placement, coverage, bench, equiv, lvs, rtl, gatesim,
+         electrical, parasitics, slack (42 of 42), corners, macros, drc, mutants, crossings, power, ir,
+         routing
+   ERROR sdc, exceptions, constrained, clocks
+           error run: openroad had not finished after 120 minutes; see timing/func/SS/audit.log
+   PASS  routing
+   OPEN  goals        2 of 3 items passed
+           fail bench_segment_latency: 83 (at most 57)
+   N/A   frozen, antenna, rebuilt, levels, faults, record (16 figures written to runs/signoff.csv)
+   SIGNOFF FAIL sorapiss_ilf (not signed off): 23 passed; failed: clocks, sdc, constrained,
+         exceptions; open: goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures and notes
+   * - slack
+     - pass
+     - setup +4.0 ps at SS, +121.1 ps at TT, +176.9 ps at FF in ``func``; hold +12.8 ps at SS, +8.3 ps
+       at TT, +2.7 ps at FF; ``shift`` setup over 3.0 ns. The flow's routed report read +1.3 ps and
+       +3.2 ps (route-14).
+   * - electrical
+     - pass
+     - 13 of 13; the scan enable tree within its slew limit
+   * - drc
+     - pass
+     - 153,818 markers in 15 rules that stock blocks break too, not judged (188,336 in 17 rules in
+       route-07); ``runs/drc_markers.rst``
+   * - ir
+     - pass
+     - 2.26% on VDD and 2.50% on VSS, limit 3% (1.60% and 2.04% in route-07; the M7 straps are
+       0.288 um wide now, against 0.544 um)
+   * - mutants, coverage
+     - pass
+     - 30 of 30 and 17 of 20 in control logic (survivors 102, 107 and 109, ``doc/verification.rst``);
+       lines 97.5%, branches 95.5%
+   * - clocks, sdc, constrained, exceptions
+     - error (time-out)
+     - listed in ``signoff/pending``; sdc, constrained and exceptions pass in CI's early run on the
+       placed DEF
+   * - goals
+     - open (pending)
+     - cycles a block 7.988 (at most 8.0 with two lanes) and the die area pass; segment latency 83
+       against 57 (``runs/closure.rst``)
+
 Second run, route-07
 --------------------
 

@@ -1,7 +1,9 @@
 include = ["signoff/sorapiss_ilf.limits.toml", "signoff/sorapiss_ilf.bumps.toml"]
 design = "design.json"
-# The flat layout holds about 230,000 cells, so every tool of the sign-off gets twice its time.
-patience = 2
+# The flat layout holds about 230,000 cells. The constraint audit of func at SS took about two hours
+# in the route-07 run and ran past the two hours of patience 2 in the route-14 run, so every tool
+# gets three times its time.
+patience = 3
 
 [files]
 synth = "build/flow/synth/synth.v"
