@@ -19,10 +19,10 @@ Status
      - revision 2 (clock gating)
    * - RTL patch
      - done, ``eco/rev1/rtl.patch``
-     - done, ``eco/rev2/rtl.patch``, but see the open point below
+     - done, ``eco/rev2/rtl.patch``
    * - bench patch and design description
      - done, 12 runs pass
-     - done, 12 runs pass with the bit set, clear and switched
+     - done, 12 runs pass with the bit set, clear and switched, and across ALF-on and ALF-off pictures in both orders
    * - patch onto the routed database
      - not written
      - not written
@@ -31,7 +31,7 @@ Status
      - not written
    * - cells added and moved
      - not measured (the scheduler alone synthesizes to 151 more cells)
-     - not measured
+     - not measured alone (one flop and about 45 gates by count, nothing moved)
    * - power with and without ``CTRL.ALF_GATE``
      - not applicable
      - not measured
@@ -58,27 +58,46 @@ credits), a starvation check at 15 passes, and the design review's slot cases at
 Revision 2: filter clock gate for ALF-off pictures
 --------------------------------------------------
 
-``CTRL.ALF_GATE`` (bit 8, reset 0) adds a term to the enable of the filter lanes' clock so that it
-also closes for pictures with ALF disabled. The enable and the timing of the bit are in
-``spec.rst`` and ``interface.rst``.
+``CTRL.ALF_GATE`` (bit 8, reset 0) adds one term to the enable of the lanes' gate, ``u_lane_gate``. In the base that gate clocks only the filter arithmetic of luma, chroma and CCALF, and everything that an ALF-off sample passes through is on the pass-through gate beside it (``spec.rst``, Back-half clock gates). Closing the lanes' gate therefore leaves the output of ALF-off pictures as it is. The enable and the timing of the bit are in ``spec.rst`` and ``interface.rst``.
 
-The RTL was read for the ALF-off pass-through. Every sample of an ALF-off picture passes through
-registers on the lanes' gated clock: the segment sets, the SAO-output banks, the block columns and
-classifier, the block order, the full lane pipelines (luma adds an offset of 0, chroma runs with its
-filter flags clear), group assembly and the output queue. Closing the lanes' root gate itself would
-therefore stop the output of ALF-off pictures.
+The term is ``alf_live | !ALF_GATE`` and acts per segment. ``alf_live`` is high while a segment of an ALF-on picture is offered, held in a segment set or in the chroma path, or while a luma lane holds a block with its filter on. The lane flag covers a block that finishes after the block marked last in its segment, which the set alone would not.
 
-The revision 2 patch keeps the pass-through on the lanes' gate and moves the filter arithmetic (luma
-taps, coefficients, clips, products and partial sums, the chroma and CCALF arithmetic) onto a new gate
-beside it, whose enable carries the new term. It adds one clock gate, two flops and about ten gates of
-logic.
+The patch adds the ``ALF_GATE`` flop in ``ilf_core_regs`` with its port through the top, the term in ``ilf_back``, and a ``filtering`` output of each luma lane that ORs its stage valids without the bypass flag. No clock gate is added and no register changes its clock, so the ECO is one flop and about 45 gates on existing leaves.
 
 .. literalinclude:: ../eco/rev2/rtl.patch
    :language: diff
 
-Open point: in the routed base the arithmetic registers (about 5,000 flops) share clock leaves with
-the pass-through registers under the lanes' gate. Moving them to a new gate changes the clock tree
-below the lanes' gate, which the frozen clock tree of the ECO rules does not allow, and it cannot be
-done with new flops on existing leaves alone. The ECO needs either a relaxed ``[frozen]`` clock entry
-with its reason, or a different RTL change that keeps the pass-through clocked while the root gate
-closes, within 300 cells. This is not settled.
+The bench keeps the runs of revision 1 and changes three of them. ``corners`` runs the case ``twopics_back`` (an ALF-off picture followed by an ALF-on one, from ``model/gen_cases.py``) with the bit set, ``twopics`` (ALF-on, then ALF-off) changes the bit while each picture is in the lanes, and ``rst_core`` runs with the bit set. Both two-picture runs check that the first luma write of the second picture follows the last of the first within 40 cycles, so that segments of both pictures were in the back end together. The corners case itself runs in the base bench.
+
+``tb/gate_probe.sv`` is bound into ``ilf_back`` for a simulator run outside the sign-off bench. It counts the cycles in which the lanes' gate is closed and fails if it is closed while an ALF-on segment or a filtered block is in the back end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ALF-off alone in the back end
+     - lanes' gate closed then
+     - ALF-on in the back end
+     - gate closed then
+   * - ``twopics``, bit clear
+     - 4,096
+     - 0
+     - 4,157
+     - 0
+   * - ``twopics``, bit switched
+     - 4,096
+     - 2,207
+     - 4,157
+     - 0
+   * - ``twopics``, bit set
+     - 4,096
+     - 4,095
+     - 4,157
+     - 0
+   * - ``corners`` on ``twopics_back``, bit set
+     - 3,163
+     - 2,533
+     - 5,151
+     - 0
+
+Every run passed with its output equal to the case.

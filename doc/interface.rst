@@ -406,6 +406,8 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - Not allowed, and the outcome is unspecified.
    * - a clear of ``CTRL.RUN`` and a segment in progress
      - Issued segments complete, and no further segment issues until ``RUN`` is set.
+   * - a write of ``CTRL.ALF_GATE`` (revision 2) and segments in the back end
+     - The bit stops only the clock of the filter arithmetic and never changes an output. It is not held per picture or per segment. From the second ``clk_core`` cycle after the core end performs the write, the new value applies to every segment in the back end and to every segment offered later. With the bit set, the arithmetic stops in each cycle in which every segment that is offered, held in a segment set, in the chroma path or in a luma lane is ALF-off. An ALF-on segment keeps it running from its offer until its last block has left the lanes, whatever the bit. With two pictures in flight this holds segment by segment, so the arithmetic stops as soon as the last ALF-on segment of one picture has left, while the ALF-off segments of the next are in the lanes, and runs again when the next ALF-on segment is offered.
    * - two AXI writes to one byte
      - Free order. Within one picture only corner samples are written twice, with equal data. Two pictures meet only if software gives them the same frame buffer.
    * - a register access and a reset of the other domain

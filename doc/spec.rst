@@ -285,7 +285,7 @@ The register port runs on ``clk_reg``. Registers below ``0x0100`` are in the ``c
    * - 0x0100
      - CTRL
      - RW
-     - bit 0 RUN (issue segments); bit 8 ALF_GATE, from revision 2 (stop the filter arithmetic for ALF-off pictures, see Filter clock gate; reads 0 and writes ignored in the base revision and revision 1)
+     - bit 0 RUN (issue segments); bit 8 ALF_GATE, from revision 2 (stop the filter arithmetic for ALF-off pictures, see Back-half clock gates; reads 0 and writes ignored in the base revision and revision 1)
    * - 0x0104
      - LINK_EN
      - W1S
@@ -436,30 +436,48 @@ Crossings:
      - each domain
      - its own two-flop synchronizer
 
-Filter clock gate (revision 2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Back-half clock gates
+~~~~~~~~~~~~~~~~~~~~~
 
-SAO and the lanes each sit behind a root clock gate, with an enable flop on ``clk_core`` that is set one cycle ahead. The ALF-off pass-through runs through the lanes' registers: the segment sets, the SAO-output banks, the block columns and classifier, block order, each lane stage's centre sample and flags, chroma group assembly and the output queue. A bypassed luma block adds an offset of 0, and a bypassed chroma sample has ``filter_on`` and ``cross_on`` at 0, so neither uses the filter arithmetic. Revision 2 therefore moves the filter arithmetic onto a third gate beside the lanes' gate, and ``CTRL.ALF_GATE`` adds a term to that gate's copy of the lanes' enable. The filter leaf holds:
+The back half has three root clock gates on ``clk_core``. SAO has its own. The lanes have two: a pass-through gate for everything that an ALF-off sample passes through, and the lanes' gate for the filter arithmetic alone. Each enable is a flop that is computed in cycle ``n`` and acts in cycle ``n + 1``, and reset opens all three.
 
-- in each luma lane, the 24 outer taps, the coefficient and clip registers, the clipped pair sums, the product halves and the partial sums;
-- in each chroma lane, the 12 outer taps, the clip indexes, differences, CCALF codes, pair sums, coefficients, products and partial sums;
-- CCALF (``ilf_ccalf_taps`` and both ``ilf_ccalf``).
+.. list-table::
+   :header-rows: 1
 
-The enables are computed in cycle ``n`` and act in cycle ``n + 1``. Reset opens all three gates.
+   * - gate
+     - enable flop
+     - registers
+   * - ``u_sao_gate``
+     - ``sao_enable``
+     - SAO
+   * - ``u_pass_gate``
+     - ``pass_enable``
+     - segment sets, control of the SAO-output banks, block columns and their row streams, classifier and class queues, block order, coefficient store, each lane's block control, stage valids, flags and centre sample, the last-sample order, chroma row windows, coefficient load control and the ``filter_on`` and ``cross_on`` flags, group assembly and the output queue
+   * - ``u_lane_gate``
+     - ``lane_enable``
+     - in each luma lane the 24 outer taps, the coefficient and clip registers, pair sums, product halves, partial sums and the rounded offset; in each chroma lane the 12 outer taps, clip indexes, differences, CCALF codes, pair sums, coefficients, products, partial sums, offset and CCALF delta; the chroma coefficient words; CCALF (``ilf_ccalf_taps`` and both ``ilf_ccalf``)
 
 .. code-block:: none
 
-   lane_enable   = seg_valid | row_valid | sao_busy | lane_busy
-   alf_live      = (seg_valid & seg_alf_on) | |(set_valid & set_alf_on) | (chroma_busy & set_alf_on[!next_set])
-   filter_enable = lane_enable & (alf_live | !ALF_GATE)
+   sao_enable  = seg_valid | row_valid | sao_busy
+   pass_enable = seg_valid | row_valid | sao_busy | lane_busy
+   lane_enable = seg_valid | row_valid | sao_busy | lane_busy
 
-``alf_live`` is high while a segment of an ALF-on picture is offered to the back end or held in it. A segment set stays valid until the last luma block of its segment has left the lanes, and the chroma path holds the segment taken last, which is in the set before ``next_set``. This is the rule of design review finding R2: the term closes the gate only while no ALF-on block is issued or in the lanes. CTU ALF flags of 0 inside an ALF-on picture do not close it.
+A luma lane writes the delayed centre sample for a bypassed block (an ALF-off segment, or a CTU with its luma flag at 0), and a chroma lane writes it for a sample whose ``filter_on`` is 0 and adds CCALF only where ``cross_on`` is 1. The bypass flag and both on flags travel on the pass-through gate and are 0 for every sample of an ALF-off segment, so its output never reads a register of the lanes' gate. The block order waits for the class of every block, and the classifier therefore stays on the pass-through gate.
 
-- With ``ALF_GATE`` at 0, ``filter_enable`` equals ``lane_enable`` and revision 2 behaves as revision 1.
-- While the leaf is stopped, its registers keep stale values, which only bypassed samples see. A segment of an ALF-on picture opens the leaf in the cycle after it is offered, long before its first coefficient load, and every block loads its own taps, clip indexes and coefficients.
-- ``ALF_GATE`` is read every cycle and needs no picture boundary. It takes effect from the second ``clk_core`` cycle after the core end performs the write. A segment of an ALF-on picture keeps the leaf open from issue to its last block whatever the bit, so the gate first closes once only ALF-off segments are in the back end. In normal use that is at the boundary to an ALF-off picture, or at once for an ALF-off picture that is already in the lanes.
+Revision 2 adds ``CTRL.ALF_GATE`` and one term to ``lane_enable``:
 
-The change adds one clock gate, two flops (the enable and ``ALF_GATE``) and about ten gates. No flop is added to the lanes. Their arithmetic registers move to the new leaf, and stage 1 keeps the centre sample (tap 0) on the lanes' leaf under its own name.
+.. code-block:: none
+
+   lane_enable = (seg_valid | row_valid | sao_busy | lane_busy) & (alf_live | !ALF_GATE)
+   alf_live    = (seg_valid & seg_alf_on) | |(set_valid & set_alf_on)
+               | (chroma_busy & set_alf_on[!next_set]) | luma_filtering
+
+``alf_live`` is high while a segment of an ALF-on picture is offered to the back end or held in it. A segment set stays valid until the last luma block of its segment has been filled, and the chroma path holds the segment taken last, which is in the set before ``next_set``. ``luma_filtering`` is high while a luma lane holds a block with its filter on, from the block's start to its last offset, which covers a block that finishes after the last block of its segment. This is the rule of design review finding R2: the term closes the gate only while no ALF-on block is issued or in the arithmetic. CTU ALF flags of 0 inside an ALF-on picture do not close it.
+
+- With ``ALF_GATE`` at 0, ``lane_enable`` is that of the base and revision 2 behaves as revision 1.
+- While the lanes' gate is closed, its registers keep stale values, which only bypassed samples pass by. A segment of an ALF-on picture opens the gate in the cycle after it is offered, long before its first coefficient load, and every block loads its own taps, clip indexes and coefficients (see ``microarchitecture.rst``).
+- When ``ALF_GATE`` takes effect, and for which segments, is in ``interface.rst``.
 
 Memories
 --------

@@ -38,6 +38,7 @@ class Run:
     pictures: int = 1
     credit_init: int = None
     shape: str = "random"
+    alf_tags: tuple = (0,)
 
 
 RUNS = (
@@ -59,6 +60,9 @@ RUNS = (
     Run("twopics", Layout(2, 2, (1,), (1,)), 107,
         "Two pictures of 2 x 2 tiles: tag 0 with ALF on (coefficient copy 0), "
         "tag 1 with PIC_CTRL1.ALF_ON = 0, separate frame buffers.", pictures=2),
+    Run("twopics_back", Layout(2, 2, (1,), (1,)), 114,
+        "Two pictures of 2 x 2 tiles in the other order: tag 0 with PIC_CTRL0.ALF_ON = 0, "
+        "tag 1 with ALF on (coefficient copy 1), separate frame buffers.", pictures=2, alf_tags=(1,)),
     Run("rst_core", Layout(3, 2, (1,), (1,)), 108,
         "Corners layout; the testbench resets the core domain mid-traffic and sends the picture again."),
     Run("rst_reg", Layout(2, 1, (1,), ()), 109, "Smoke layout, for register-domain resets."),
@@ -115,7 +119,7 @@ def shape_fixed(rng, picture):
 
 def make_picture(rng, run, tag):
     busy = 0.35 if run.shape == "aps" else 1.0
-    picture = stimulus.random_picture(rng, run.layout, alf_on=(tag == 0), tag=tag, busy=busy)
+    picture = stimulus.random_picture(rng, run.layout, alf_on=(tag in run.alf_tags), tag=tag, busy=busy)
     if run.shape == "horiz":
         shape_horiz(rng, picture)
     elif run.shape == "aps":

@@ -57,10 +57,14 @@ module ilf_back #(
 );
 
   // ROOT CLOCK GATES
-  // Each enable is a flop on the free-running clock, set one cycle ahead; reset opens both gates.
+  // Each enable is a flop on the free-running clock, set one cycle ahead; reset opens every gate.
+  // The pass gate clocks all that an ALF-off sample passes through, and the lanes' gate only the
+  // filter arithmetic, whose registers no bypassed sample reads.
   logic sao_clk;
+  logic pass_clk;
   logic lane_clk;
   logic sao_enable;
+  logic pass_enable;
   logic lane_enable;
   logic sao_busy;
   logic lane_busy;
@@ -68,9 +72,11 @@ module ilf_back #(
   always_ff @(posedge clk) begin
     if (rst) begin
       sao_enable  <= 1'b1;
+      pass_enable <= 1'b1;
       lane_enable <= 1'b1;
     end else begin
       sao_enable  <= seg_valid || row_valid || sao_busy;
+      pass_enable <= seg_valid || row_valid || sao_busy || lane_busy;
       lane_enable <= seg_valid || row_valid || sao_busy || lane_busy;
     end
   end
@@ -80,6 +86,13 @@ module ilf_back #(
     .en      (sao_enable),
     .test_en (test_en),
     .gclk    (sao_clk)
+  );
+
+  ilf_clock_gate u_pass_gate (
+    .clk     (clk),
+    .en      (pass_enable),
+    .test_en (test_en),
+    .gclk    (pass_clk)
   );
 
   ilf_clock_gate u_lane_gate (
@@ -112,7 +125,7 @@ module ilf_back #(
   assign seg_ready  = sao_enable && sao_idle && chroma_idle && !set_valid[next_set];
   assign seg_accept = seg_valid && seg_ready;
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       next_set    <= 1'b0;
       release_set <= 1'b0;
@@ -134,7 +147,7 @@ module ilf_back #(
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge pass_clk) begin
     if (seg_accept) begin
       set_orient[next_set]          <= seg_orient;
       set_first[next_set]           <= seg_first;
@@ -220,7 +233,7 @@ module ilf_back #(
   assign sao_out_ready  = (!sao_out_luma_valid || bank_ready) && chroma_in_ready;
   assign sao_out_accept = sao_out_valid && sao_out_ready;
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       sao_set <= 1'b0;
     end else if (seg_accept) begin
@@ -229,7 +242,7 @@ module ilf_back #(
   end
 
   ilf_back_banks u_banks (
-    .clk           (lane_clk),
+    .clk           (pass_clk),
     .clk_mem       (clk),
     .rst           (rst),
     .test_en       (test_en),
@@ -266,7 +279,7 @@ module ilf_back #(
   logic [59:0]  chroma_word;
 
   ilf_coef_store u_coef_store (
-    .clk            (lane_clk),
+    .clk            (pass_clk),
     .clk_mem        (clk),
     .rst            (rst),
     .test_en        (test_en),
@@ -304,7 +317,8 @@ module ilf_back #(
   ilf_back_luma #(
     .LUMA_LANES (LUMA_LANES)
   ) u_luma (
-    .clk            (lane_clk),
+    .clk            (pass_clk),
+    .filter_clk     (lane_clk),
     .rst            (rst),
     .set_valid      (set_valid),
     .set_loaded     (set_loaded),
@@ -353,7 +367,8 @@ module ilf_back #(
   logic         chroma_busy;
 
   ilf_back_chroma u_chroma (
-    .clk             (lane_clk),
+    .clk             (pass_clk),
+    .filter_clk      (lane_clk),
     .rst             (rst),
     .seg_start       (seg_accept),
     .seg_orient      (seg_orient),
@@ -389,7 +404,7 @@ module ilf_back #(
   logic out_busy;
 
   ilf_back_out u_out (
-    .clk                 (lane_clk),
+    .clk                 (pass_clk),
     .rst                 (rst),
     .slot_next           (slot_next),
     .slot_after          (slot_after),

@@ -1,6 +1,7 @@
 // Chroma path behind SAO: row windows, coefficient load, the Cb and Cr lanes and group assembly.
 module ilf_back_chroma (
   input  logic         clk,
+  input  logic         filter_clk,      // filter arithmetic and its coefficients only
   input  logic         rst,
 
   // SEGMENT
@@ -231,16 +232,29 @@ module ilf_back_chroma (
   end
 
   // CAPTURE
-  always_ff @(posedge clk) begin
+  // The words go to the filter clock and the on flags stay with the pass-through, so an ALF-off
+  // segment clears the flags even while the words are not taken.
+  always_ff @(posedge filter_clk) begin
     for (int component = 0; component < 2; component++) begin
       for (int e = 0; e < 4; e++) begin
         if (filter_write[component][e]) begin
           filters[component][60*e +: 60] <= chroma_word;
-          filter_on[component][e]        <= capture_filter_on;
         end
         if (cross_write[component][e]) begin
           cross_filters[component][28*e +: 28] <= chroma_word[27:0];
-          cross_on[component][e]               <= capture_cross_on;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int component = 0; component < 2; component++) begin
+      for (int e = 0; e < 4; e++) begin
+        if (filter_write[component][e]) begin
+          filter_on[component][e] <= capture_filter_on;
+        end
+        if (cross_write[component][e]) begin
+          cross_on[component][e] <= capture_cross_on;
         end
       end
     end
@@ -495,7 +509,7 @@ module ilf_back_chroma (
   logic signed [10:0] cross_difference [7];
 
   ilf_ccalf_taps u_cross_taps (
-    .clk        (clk),
+    .clk        (filter_clk),
     .rst        (rst),
     .gather     (gather),
     .luma_rows  (luma_rows),
@@ -508,6 +522,7 @@ module ilf_back_chroma (
   for (genvar component = 0; component < 2; component++) begin : g_lane
     ilf_chroma_lane u_lane (
       .clk           (clk),
+      .filter_clk    (filter_clk),
       .rst           (rst),
       .gather        (gather),
       .chroma_rows   (component ? cr_rows : cb_rows),

@@ -3,6 +3,7 @@ module ilf_back_luma #(
   parameter int LUMA_LANES = 4
 ) (
   input  logic         clk,
+  input  logic         filter_clk,      // filter arithmetic of the lanes only
   input  logic         rst,
 
   // SETS
@@ -379,6 +380,7 @@ module ilf_back_luma #(
 
     ilf_luma_lane u_lane (
       .clk           (clk),
+      .filter_clk    (filter_clk),
       .rst           (rst),
       .start         (lane_start[lane]),
       .column        (start_column),

@@ -1,6 +1,7 @@
 // Chroma ALF lane of one component: 5x5 diamond with CCALF, one sample a cycle.
 module ilf_chroma_lane (
   input  logic         clk,
+  input  logic         filter_clk,     // filter arithmetic only
   input  logic         rst,
 
   // GATHER
@@ -82,7 +83,10 @@ module ilf_chroma_lane (
   end
 
   // STAGE 1: TAPS
-  logic [9:0]  s1_chroma [13];
+  // The outer taps, clip indexes, differences, CCALF, products and sums run on the filter clock. The
+  // centre sample and the flags stay on the pass-through clock, for bypassed samples.
+  logic [9:0]  s1_center;
+  logic [9:0]  s1_chroma [12];
   logic        s1_valid;
   logic        s1_wide_shift;
   logic [1:0]  s1_entry;
@@ -99,11 +103,15 @@ module ilf_chroma_lane (
 
   // Taken every cycle, to keep the gather decision off the tap muxes; only gathered values are used.
   always_ff @(posedge clk) begin
-    s1_chroma     <= chroma_tap;
+    s1_center     <= chroma_tap[0];
     s1_wide_shift <= (reach == 2'd0);
     s1_entry      <= entry;
     s1_tag        <= tag_in;
-    s1_clip       <= filters[60*entry + 48 +: 12];
+  end
+
+  always_ff @(posedge filter_clk) begin
+    s1_chroma <= chroma_tap[1:12];
+    s1_clip   <= filters[60*entry + 48 +: 12];
   end
 
   // STAGE 2: DIFFERENCES
@@ -146,16 +154,21 @@ module ilf_chroma_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (s1_valid) begin
       for (int tap = 0; tap < 12; tap++) begin
-        s2_diff[tap] <= clip_difference($signed({1'b0, s1_chroma[tap + 1]}) - $signed({1'b0, s1_chroma[0]}), s1_clip[2*(tap/2) +: 2]);
+        s2_diff[tap] <= clip_difference($signed({1'b0, s1_chroma[tap]}) - $signed({1'b0, s1_center}), s1_clip[2*(tap/2) +: 2]);
       end
-      s2_center     <= s1_chroma[0];
+      s2_codes <= cross_filters[28*s1_entry +: 28];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2_center     <= s1_center;
       s2_wide_shift <= s1_wide_shift;
       s2_entry      <= s1_entry;
       s2_tag        <= s1_tag;
-      s2_codes      <= cross_filters[28*s1_entry +: 28];
     end
   end
 
@@ -163,7 +176,7 @@ module ilf_chroma_lane (
   logic signed [9:0] cross_delta;
 
   ilf_ccalf u_ccalf (
-    .clk        (clk),
+    .clk        (filter_clk),
     .rst        (rst),
     .enable     (s2_valid),
     .difference (cross_difference),
@@ -188,16 +201,21 @@ module ilf_chroma_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (s2_valid) begin
       for (int k = 0; k < 6; k++) begin
         s3_pair[k] <= 12'(s2_diff[2*k]) + 12'(s2_diff[2*k + 1]);
       end
+      s3_coefficient <= filters[60*s2_entry +: 48];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
       s3_center     <= s2_center;
       s3_wide_shift <= s2_wide_shift;
       s3_entry      <= s2_entry;
       s3_tag        <= s2_tag;
-      s3_coefficient <= filters[60*s2_entry +: 48];
     end
   end
 
@@ -217,11 +235,16 @@ module ilf_chroma_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (s3_valid) begin
       for (int k = 0; k < 6; k++) begin
         s4_product[k] <= 20'(s3_pair[k]) * 20'($signed(s3_coefficient[8*k +: 8]));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid) begin
       s4_center     <= s3_center;
       s4_wide_shift <= s3_wide_shift;
       s4_entry      <= s3_entry;
@@ -245,11 +268,16 @@ module ilf_chroma_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (s4_valid) begin
       for (int group = 0; group < 2; group++) begin
         s5_partial[group] <= 22'(s4_product[3*group]) + 22'(s4_product[3*group + 1]) + 22'(s4_product[3*group + 2]);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s4_valid) begin
       s5_center     <= s4_center;
       s5_wide_shift <= s4_wide_shift;
       s5_entry      <= s4_entry;
@@ -265,6 +293,7 @@ module ilf_chroma_lane (
   logic signed [15:0] s6_offset;
   logic [9:0]         s6_center;
   logic               s6_valid;
+  logic               s6_filter;
   logic [1:0]         s6_entry;
   logic [10:0]        s6_tag;
   logic signed [9:0]  s6_delta;
@@ -280,17 +309,25 @@ module ilf_chroma_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (s5_valid) begin
-      s6_offset <= filter_on[s5_entry] ? rounded[15:0] : 16'sd0;
-      s6_center <= s5_center;
-      s6_entry  <= s5_entry;
-      s6_tag    <= s5_tag;
+      s6_offset <= rounded[15:0];
       s6_delta  <= cross_delta;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      s6_filter <= filter_on[s5_entry];
+      s6_center <= s5_center;
+      s6_entry  <= s5_entry;
+      s6_tag    <= s5_tag;
+    end
+  end
+
   // STAGE 7: FILTERED SAMPLE
+  // A sample without the filter, and every sample of an ALF-off segment, takes its centre sample,
+  // because the offset of a stopped filter clock is stale. CCALF is skipped the same way below.
   logic signed [16:0] filtered;
   logic [9:0]         s7_value;
   logic               s7_valid;
@@ -310,7 +347,9 @@ module ilf_chroma_lane (
 
   always_ff @(posedge clk) begin
     if (s6_valid) begin
-      if (filtered < 0) begin
+      if (!s6_filter) begin
+        s7_value <= s6_center;
+      end else if (filtered < 0) begin
         s7_value <= 10'd0;
       end else if (filtered > 17'sd1023) begin
         s7_value <= 10'd1023;
@@ -318,8 +357,13 @@ module ilf_chroma_lane (
         s7_value <= filtered[9:0];
       end
       s7_cross <= cross_on[s6_entry];
-      s7_delta <= s6_delta;
       s7_tag   <= s6_tag;
+    end
+  end
+
+  always_ff @(posedge filter_clk) begin
+    if (s6_valid) begin
+      s7_delta <= s6_delta;
     end
   end
 

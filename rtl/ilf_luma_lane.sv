@@ -1,6 +1,7 @@
 // Luma ALF lane: one 7x7 diamond sample a cycle from the sliding row window of its block column.
 module ilf_luma_lane (
   input  logic         clk,
+  input  logic         filter_clk,   // filter arithmetic only
   input  logic         rst,
 
   // BLOCK START
@@ -220,7 +221,10 @@ module ilf_luma_lane (
   end
 
   // PIPELINE STAGE 1
-  logic [9:0] s1_tap [25];
+  // The outer taps and all that is computed from them run on the filter clock. The centre sample and
+  // the flags, which a bypassed block uses alone, stay on the pass-through clock.
+  logic [9:0] s1_center;
+  logic [9:0] s1_tap [24];
   logic       s1_valid;
   logic       s1_wide_shift;
   logic       s1_bypass;
@@ -240,12 +244,16 @@ module ilf_luma_lane (
   // are only used behind its valid flag.
   always_ff @(posedge clk) begin
     s1_first      <= !block_started;
-    s1_tap        <= tap_value;
+    s1_center     <= tap_value[0];
     s1_wide_shift <= (reach == 2'd0);
     s1_bypass     <= block_bypass;
     // Picture raster order: horizontal segments swap along and across.
     s1_index      <= block_orient ? {column_in_block, row_in_block} : sample;
     s1_last       <= (sample == 4'd15);
+  end
+
+  always_ff @(posedge filter_clk) begin
+    s1_tap <= tap_value[1:24];
   end
 
   // COEFFICIENT REGISTERS
@@ -266,7 +274,7 @@ module ilf_luma_lane (
     return select;
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (coeff_load) begin
       coeff_fetched <= coeff_in;
       clip_fetched  <= clip_in;
@@ -324,12 +332,15 @@ module ilf_luma_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     for (int k = 0; k < 12; k++) begin
-      s3_pair[k] <= 12'(clip_difference($signed({1'b0, s1_tap[2*k + 1]}) - $signed({1'b0, s1_tap[0]}), clip_active[2*k +: 2])) +
-                    12'(clip_difference($signed({1'b0, s1_tap[2*k + 2]}) - $signed({1'b0, s1_tap[0]}), clip_active[2*k +: 2]));
+      s3_pair[k] <= 12'(clip_difference($signed({1'b0, s1_tap[2*k]}) - $signed({1'b0, s1_center}), clip_active[2*k +: 2])) +
+                    12'(clip_difference($signed({1'b0, s1_tap[2*k + 1]}) - $signed({1'b0, s1_center}), clip_active[2*k +: 2]));
     end
-    s3_center     <= s1_tap[0];
+  end
+
+  always_ff @(posedge clk) begin
+    s3_center     <= s1_center;
     s3_wide_shift <= s1_wide_shift;
     s3_bypass     <= s1_bypass;
     s3_index      <= s1_index;
@@ -374,11 +385,14 @@ module ilf_luma_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     for (int k = 0; k < 12; k++) begin
       s4_low[k]  <= digit_half(s3_pair[k], coeff_digit[k][0], coeff_digit[k][1]);
       s4_high[k] <= digit_half(s3_pair[k], coeff_digit[k][2], coeff_digit[k][3]);
     end
+  end
+
+  always_ff @(posedge clk) begin
     s4_center     <= s3_center;
     s4_wide_shift <= s3_wide_shift;
     s4_bypass     <= s3_bypass;
@@ -413,10 +427,13 @@ module ilf_luma_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     for (int group = 0; group < 8; group++) begin
       s5_partial[group] <= half_value[3*group] + half_value[3*group + 1] + half_value[3*group + 2];
     end
+  end
+
+  always_ff @(posedge clk) begin
     s5_center     <= s4_center;
     s5_wide_shift <= s4_wide_shift;
     s5_bypass     <= s4_bypass;
@@ -431,6 +448,7 @@ module ilf_luma_lane (
   logic signed [16:0] s6_offset;
   logic [9:0]         s6_center;
   logic               s6_valid;
+  logic               s6_bypass;
   logic [3:0]         s6_index;
   logic               s6_last;
 
@@ -447,14 +465,19 @@ module ilf_luma_lane (
     end
   end
 
+  always_ff @(posedge filter_clk) begin
+    s6_offset <= rounded[16:0];
+  end
+
   always_ff @(posedge clk) begin
-    s6_offset <= s5_bypass ? 17'sd0 : rounded[16:0];
+    s6_bypass <= s5_bypass;
     s6_center <= s5_center;
     s6_index  <= s5_index;
     s6_last   <= s5_last;
   end
 
   // PIPELINE STAGE 7: ADD AND CLIP
+  // A bypassed sample takes its centre sample; the offset of a stopped filter clock is stale.
   logic signed [17:0] result;
   logic [9:0]         result_clipped;
 
@@ -486,7 +509,7 @@ module ilf_luma_lane (
   always_ff @(posedge clk) begin
     for (int index = 0; index < 16; index++) begin
       if (s6_valid && s6_index == 4'(index)) begin
-        done_data[10*index +: 10] <= result_clipped;
+        done_data[10*index +: 10] <= s6_bypass ? s6_center : result_clipped;
       end
     end
   end

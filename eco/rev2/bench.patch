@@ -1,23 +1,23 @@
 diff --git a/tb/gate_probe.sv b/tb/gate_probe.sv
 new file mode 100644
-index 0000000..a16c5b6
+index 0000000..3449349
 --- /dev/null
 +++ b/tb/gate_probe.sv
 @@ -0,0 +1,54 @@
-+// Watch on the filter clock gate of revision 2, bound into ilf_back for a simulator run outside the sign-off bench.
++// Watch on the lanes' clock gate of revision 2, bound into ilf_back for a simulator run outside the sign-off bench.
 +module gate_probe (
 +  input logic       clk,
 +  input logic       rst,
-+  input logic       alf_gate,
++  input logic       pass_enable,
 +  input logic       lane_enable,
-+  input logic       filter_enable,
 +  input logic [1:0] set_valid,
 +  input logic [1:0] set_alf_on,
 +  input logic       chroma_busy,
-+  input logic       next_set
++  input logic       next_set,
++  input logic       luma_filtering
 +);
-+  int unsigned lane_open = 0;
-+  int unsigned filter_closed = 0;
++  int unsigned pass_open = 0;
++  int unsigned lane_closed = 0;
 +  int unsigned off_in_lanes = 0;
 +  int unsigned off_closed = 0;
 +  int unsigned on_in_lanes = 0;
@@ -25,41 +25,41 @@ index 0000000..a16c5b6
 +  logic on_live;
 +  logic off_live;
 +
-+  assign on_live  = (|(set_valid & set_alf_on)) || (chroma_busy && set_alf_on[!next_set]);
++  assign on_live  = (|(set_valid & set_alf_on)) || (chroma_busy && set_alf_on[!next_set]) || luma_filtering;
 +  assign off_live = (|(set_valid & ~set_alf_on)) || (chroma_busy && !set_alf_on[!next_set]);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst) begin
-+      if (lane_enable) lane_open++;
-+      if (lane_enable && !filter_enable) filter_closed++;
++      if (pass_enable) pass_open++;
++      if (pass_enable && !lane_enable) lane_closed++;
 +      if (off_live && !on_live) off_in_lanes++;
-+      if (off_live && !on_live && !filter_enable) off_closed++;
++      if (off_live && !on_live && !lane_enable) off_closed++;
 +      if (on_live) on_in_lanes++;
-+      if (on_live && !filter_enable) violations++;
++      if (on_live && !lane_enable) violations++;
 +    end
 +  end
 +
 +  final begin
-+    $display("PROBE lane gate open %0d cycles, filter gate closed with the lane gate open %0d cycles", lane_open, filter_closed);
-+    $display("PROBE ALF-off segments alone in the back end %0d cycles, filter gate closed in %0d of them", off_in_lanes, off_closed);
-+    $display("PROBE ALF-on segment in the back end %0d cycles, filter gate closed in %0d of them", on_in_lanes, violations);
-+    if (violations != 0) $error("the filter gate closed with an ALF-on segment in the back end");
++    $display("PROBE pass gate open %0d cycles, lanes' gate closed with the pass gate open %0d cycles", pass_open, lane_closed);
++    $display("PROBE ALF-off segments alone in the back end %0d cycles, lanes' gate closed in %0d of them", off_in_lanes, off_closed);
++    $display("PROBE ALF-on segment or filtered block in the back end %0d cycles, lanes' gate closed in %0d of them", on_in_lanes, violations);
++    if (violations != 0) $error("the lanes' gate closed with an ALF-on segment in the back end");
 +  end
 +endmodule
 +
 +bind ilf_back gate_probe u_gate_probe (
-+  .clk           (clk),
-+  .rst           (rst),
-+  .alf_gate      (alf_gate),
-+  .lane_enable   (lane_enable),
-+  .filter_enable (filter_enable),
-+  .set_valid     (set_valid),
-+  .set_alf_on    (set_alf_on),
-+  .chroma_busy   (chroma_busy),
-+  .next_set      (next_set)
++  .clk            (clk),
++  .rst            (rst),
++  .pass_enable    (pass_enable),
++  .lane_enable    (lane_enable),
++  .set_valid      (set_valid),
++  .set_alf_on     (set_alf_on),
++  .chroma_busy    (chroma_busy),
++  .next_set       (next_set),
++  .luma_filtering (luma_filtering)
 +);
 diff --git a/tb/sorapiss_ilf_tb.sv b/tb/sorapiss_ilf_tb.sv
-index 9f9bf44..864a207 100644
+index 2128374..004872c 100644
 --- a/tb/sorapiss_ilf_tb.sv
 +++ b/tb/sorapiss_ilf_tb.sv
 @@ -63,6 +63,8 @@ module sorapiss_ilf_tb;
@@ -71,7 +71,7 @@ index 9f9bf44..864a207 100644
    int unsigned seed = 1;
    int unsigned burst_size = 3;
    int unsigned max_cycles = 150000;
-@@ -914,6 +916,7 @@ module sorapiss_ilf_tb;
+@@ -1016,6 +1018,7 @@ module sorapiss_ilf_tb;
          for (int k = 0; k < LINKS; k++) newly_enabled[k] = data[k] && !link_enabled[k];
          enable_links(data[7:0]);
        end
@@ -79,7 +79,7 @@ index 9f9bf44..864a207 100644
        reg_write(addr, data);
        if (addr == LINK_EN) begin
          for (int k = 0; k < LINKS; k++) begin
-@@ -1068,7 +1071,7 @@ module sorapiss_ilf_tb;
+@@ -1170,7 +1173,7 @@ module sorapiss_ilf_tb;
      int unsigned quiet_start;
      int unsigned hold_start;
      wait (aw_count > 0);
@@ -88,7 +88,7 @@ index 9f9bf44..864a207 100644
      hold_start = cycle;
      wait (cycle - last_w_cycle > 300 || cycle - hold_start > 6000);
      if (cycle - last_w_cycle <= 300) fail("writes go on 6000 cycles after CTRL.RUN was cleared");
-@@ -1079,7 +1082,52 @@ module sorapiss_ilf_tb;
+@@ -1181,7 +1184,81 @@ module sorapiss_ilf_tb;
      end
      $display("INFO RUN cleared for %0d cycles, %0d of %0d samples written meanwhile", cycle - hold_start,
               written_pairs, expect_pairs);
@@ -109,7 +109,7 @@ index 9f9bf44..864a207 100644
 +
 +    // ALF-ON PICTURE IN THE LANES
 +    wait (written_pairs > 0);
-+    reg_write(CTRL, 32'h1);
+     reg_write(CTRL, 32'h1);
 +    repeat (300) @(posedge clk_core);
 +    reg_write(CTRL, 32'h101);
 +    reg_read(PIC_DONE, data);
@@ -120,7 +120,7 @@ index 9f9bf44..864a207 100644
 +      repeat (16) @(posedge clk_core);
 +      reg_read(PIC_DONE, data);
 +    end while (data[15:0] == 0);
-     reg_write(CTRL, 32'h1);
++    reg_write(CTRL, 32'h1);
 +    reg_write(CTRL, 32'h101);
 +
 +    // ALF-OFF PICTURE IN THE LANES
@@ -138,10 +138,39 @@ index 9f9bf44..864a207 100644
 +    if (toggles < 2) fail($sformatf("ALF_GATE changed %0d times with the ALF-off picture writing, expected 2 or more", toggles));
 +    $display("INFO ALF_GATE changed %0d times with the ALF-off picture writing", toggles);
 +    wait_case_done();
++  endtask
++
++  // PICTURES IN FLIGHT
++  // The first luma write of the second picture must follow the last of the first picture within 40
++  // cycles, far less than a segment takes from the back end's input to its output. The first segment
++  // of the second picture was then in the back end with the last one of the first, one of them
++  // ALF-on and the other ALF-off, with no gap between them.
++  int unsigned tag_first_w [2] = '{0, 0};
++  int unsigned tag_last_w [2] = '{0, 0};
++
++  always @(posedge clk_core) begin
++    if (write_valid && !finishing && writes_judged && write_strb != 32'd0) begin
++      for (int t = 0; t < 2; t++) begin
++        if (write_addr >= luma_low[t] && write_addr < luma_high[t]) begin
++          if (tag_first_w[t] == 0) tag_first_w[t] = write_w_cycle;
++          tag_last_w[t] = write_w_cycle;
++        end
++      end
++    end
++  end
++
++  task automatic pictures_overlap();
++    if (tag_first_w[1] == 0 || tag_first_w[1] > tag_last_w[0] + 40) begin
++      fail($sformatf("the second picture's luma started at cycle %0d, the first picture's ended at %0d",
++                     tag_first_w[1], tag_last_w[0]));
++    end else begin
++      $display("INFO the second picture's luma started %0d cycles after the first picture's ended",
++               tag_first_w[1] - tag_last_w[0]);
++    end
    endtask
  
    // BACK-PRESSURE
-@@ -1363,7 +1411,7 @@ module sorapiss_ilf_tb;
+@@ -1539,7 +1616,7 @@ module sorapiss_ilf_tb;
      end
      open_burst = 0;
      play_regs();
@@ -150,7 +179,7 @@ index 9f9bf44..864a207 100644
      arm_links(0);
  
      // SEGMENT 5 COMPLETE BEFORE SEGMENT 4
-@@ -1376,7 +1424,7 @@ module sorapiss_ilf_tb;
+@@ -1552,7 +1629,7 @@ module sorapiss_ilf_tb;
      // OLDER SEGMENT FIRST
      order_addr = '0;
      order_watch = 1'b1;
@@ -159,7 +188,7 @@ index 9f9bf44..864a207 100644
      start = cycle;
      wait (!order_watch || cycle - start > 5000);
      stride = shadow[STRIDE][19:5] * 32;
-@@ -1727,7 +1775,7 @@ module sorapiss_ilf_tb;
+@@ -2207,7 +2284,7 @@ module sorapiss_ilf_tb;
    function automatic logic [31:0] register_mask(input logic [15:0] addr);
      case (addr)
        SCRATCH: return 32'hFFFF_FFFF;
@@ -168,7 +197,7 @@ index 9f9bf44..864a207 100644
        CREDIT_INIT: return 32'hF;
        PIC_SIZE: return 32'h007F_007F;
        TILES: return 32'h77;
-@@ -2074,6 +2122,8 @@ module sorapiss_ilf_tb;
+@@ -2554,6 +2631,8 @@ module sorapiss_ilf_tb;
      void'($value$plusargs("burst=%d", burst_size));
      void'($value$plusargs("max_cycles=%d", max_cycles));
      void'($value$plusargs("error_limit=%d", error_limit));
@@ -177,7 +206,7 @@ index 9f9bf44..864a207 100644
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.7407;
      if (!$value$plusargs("reg_period_ns=%f", reg_period_ns)) reg_period_ns = 4.0;
-@@ -2091,6 +2141,10 @@ module sorapiss_ilf_tb;
+@@ -2571,6 +2650,10 @@ module sorapiss_ilf_tb;
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
@@ -188,11 +217,22 @@ index 9f9bf44..864a207 100644
      ready = 1'b1;
    end
  
-@@ -2103,6 +2157,7 @@ module sorapiss_ilf_tb;
+@@ -2583,8 +2666,10 @@ module sorapiss_ilf_tb;
        w_ready_percent = 90;
        b_delay_max = 12;
        if (test_name == "smoke") run_headers_together();
 +      else if (alf_gate_mode == "switch") run_alf_switch();
        else run_case(10);
        end_checks(32'h0);
++      if (pictures == 2) pictures_overlap();
+       if (test_name == "horiz") bank_latency();
        finish_run();
+     end
+@@ -2601,6 +2686,7 @@ module sorapiss_ilf_tb;
+       run_pause();
+       wait_case_done();
+       end_checks(32'h0);
++      if (pictures == 2) pictures_overlap();
+       finish_run();
+     end
+   end

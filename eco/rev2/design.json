@@ -77,7 +77,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=smoke",
-      "+test=corners +seed=2 +alf_gate=set",
+      "+test=corners +case=twopics_back +seed=2 +alf_gate=set",
       "+test=horiz +seed=3",
       "+test=aps +seed=4",
       "+test=backpressure +seed=3",
