@@ -130,7 +130,7 @@ endef
 
 $(BUILD)/cts.inputs: $(RESULTS)/3_place.odb FORCE
 	$(call inputs,$(RESULTS)/3_place.odb flow/config.mk flow/clock_tree_setup.tcl flow/clock_tree_done.tcl \
-	  flow/sdc/func.sdc tools/flow.mk,)
+	  flow/sdc/func.sdc flow/clock_taps.tcl tools/flow.mk,)
 
 $(RESULTS)/4_cts.odb: $(BUILD)/cts.inputs
 	$(call layout,do-cts,$(BUILD)/cts.log)
@@ -145,7 +145,7 @@ cts: $(RESULTS)/4_cts.odb
 check_overflow = python3 flow/check_route.py --grt-log $(BUILD)/grt.log --pending signoff/pending --gate
 
 $(BUILD)/grt.inputs: $(RESULTS)/4_cts.odb FORCE
-	$(call inputs,$(RESULTS)/4_cts.odb flow/config.mk flow/global_route_setup.tcl tools/flow.mk,)
+	$(call inputs,$(RESULTS)/4_cts.odb flow/config.mk flow/global_route_setup.tcl tools/global_route_hook.tcl tools/flow.mk,)
 
 $(RESULTS)/5_1_grt.odb: $(BUILD)/grt.inputs
 	rm -f $(LAYOUT_REPORTS)/congestion*.rpt

@@ -7,97 +7,29 @@ set ::clock_tree_built 1
 source $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# TREE NETS
-# Every net reached from the clock port through buffers and pairs of inverters carries the ungated
-# clock in its own polarity.
-proc ungated_tree_nets {root_net} {
-  set found [list $root_net]
-  set queue [list [list $root_net 0]]
-  while {[llength $queue] > 0} {
-    lassign [lindex $queue 0] net inverted
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[regexp {^(BUF|HB)} $master]} {
-        set next $inverted
-      } elseif {[regexp {^INV} $master]} {
-        set next [expr {!$inverted}]
-      } else {
-        continue
-      }
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          if {!$next} {
-            lappend found [$out getNet]
-          }
-          lappend queue [list [$out getNet] $next]
-        }
-      }
-    }
-  }
-  return $found
-}
+source $::env(FLOW_DIR)/clock_taps.tcl
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc late_arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
-set clock_net [[$block findBTerm clk_core] getNet]
-set tree_nets [ungated_tree_nets $clock_net]
-set taps {}
-foreach net $tree_nets {
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    continue
-  }
-  set location [$driver getAvgXY]
-  lappend taps [list $net "[[$driver getInst] getName]/[[$driver getMTerm] getName]" \
-    [lindex $location 1] [lindex $location 2]]
-}
+set tree_nets [ungated_tree_nets [[$block findBTerm clk_core] getNet]]
+set taps [tree_taps $block]
 estimate_parasitics -placement
-set mean [mean_clock_arrival clk_core slow]
+set mean [register_mean]
 utl::info FLW 950 [format "clk_core: %d tree nets, register mean %.1f ps at the slow corner" [llength $taps] $mean]
 
 # TAP SRAM CLOCK GATES
 # Each wrapper gate joins the tree net within reach whose driver arrives closest to the register
 # mean less the lead and the gate's own delay. The lead gives the macros' 50 ps input hold without
-# delay cells and the read paths as much again.
-set sram_lead 50.0
+# delay cells and the read paths as much again. The coefficient copies lead by 80 ps, because their
+# read must reach the coefficient registers of every lane within the cycle.
+proc sram_lead {gate_name} {
+  return [expr {[string match u_back.u_coef_store* $gate_name] ? 80.0 : 50.0}]
+}
 set gate_delay 20.0
 set reach 80.0
-proc pick_tap {taps x y target reach dbu} {
-  set best ""
-  set best_cost 1e9
-  foreach tap $taps {
-    lassign $tap net driver tap_x tap_y
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    set cost [expr {abs([late_arrival $driver] - $target) + max(0.0, $distance - $reach)}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-    }
-  }
-  return $best
-}
-
 foreach entry $::sram_gates {
   lassign $entry gate_name old_net
   set gate [$block findInst $gate_name]
   set box [$gate getBBox]
-  set net [pick_tap $taps [$box xCenter] [$box yCenter] [expr {$mean - $sram_lead - $gate_delay}] $reach $dbu]
+  set net [pick_tap $taps [$box xCenter] [$box yCenter] [expr {$mean - [sram_lead $gate_name] - $gate_delay}] $reach $dbu]
   [$gate findITerm CLK] connect $net
 }
 estimate_parasitics -placement
@@ -116,7 +48,7 @@ foreach entry $::sram_gates {
   }
   set own_delay [expr {[late_arrival $macro_pin] - [late_arrival $gate_name/CLK]}]
   set box [$gate getBBox]
-  set net [pick_tap $taps [$box xCenter] [$box yCenter] [expr {$mean - $sram_lead - $own_delay}] $reach $dbu]
+  set net [pick_tap $taps [$box xCenter] [$box yCenter] [expr {$mean - [sram_lead $gate_name] - $own_delay}] $reach $dbu]
   if {$net ne [$gate_pin getNet]} {
     $gate_pin disconnect
     $gate_pin connect $net

@@ -54,7 +54,7 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_setup.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/global_route_hook.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 
 # DETAILED ROUTE

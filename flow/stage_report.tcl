@@ -84,7 +84,7 @@ foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend macro_arrivals [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    lappend macro_arrivals [list [$inst getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]]
   } elseif {[string match ICG* $master]} {
     set out_net [[$inst findITerm GCLK] getNet]
     if {$out_net ne "NULL" && [llength [$out_net getITerms]] > 1000} {
@@ -102,10 +102,29 @@ puts [format "clock: %d register pins, mean %.1f ps, earliest %.1f, latest %.1f"
 foreach entry $gate_arrivals {
   puts [format "clock: root gate %s at %.1f ps" {*}$entry]
 }
-set leads [lmap time $macro_arrivals {expr {$mean - $time}}]
+set leads [lmap entry $macro_arrivals {expr {$mean - [lindex $entry 1]}}]
 if {[llength $leads] > 0} {
   puts [format "clock: %d SRAM clock pins lead the mean by %.1f to %.1f ps" [llength $leads] \
     [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
+
+# SRAM leads by group
+set groups {luma u_band_store.g_luma* chroma u_band_store.g_chroma* carry u_band_store.g_carry* \
+  parameters u_band_store.u_*_store* sao_output u_back.u_banks* coefficients u_back.u_coef_store*}
+foreach {group pattern} $groups {
+  set group_leads {}
+  foreach entry $macro_arrivals {
+    if {[string match $pattern [lindex $entry 0]]} {
+      lappend group_leads [expr {$mean - [lindex $entry 1]}]
+    }
+  }
+  if {[llength $group_leads] > 0} {
+    puts [format "clock: SRAM group %s, %d pins, lead %.1f to %.1f ps" $group [llength $group_leads] \
+      [tcl::mathfunc::min {*}$group_leads] [tcl::mathfunc::max {*}$group_leads]]
+  }
+}
+foreach entry $macro_arrivals {
+  puts [format "sram: %s lead %.1f ps" [lindex $entry 0] [expr {$mean - [lindex $entry 1]}]]
 }
 
 # PORT REGISTERS
