@@ -26,7 +26,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 include tools/flow.mk
 
-.PHONY: all lint rtl synth floorplan place cts grt route gds views signoff picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test eco-sources eco-bench handoff clean FORCE
+.PHONY: all lint rtl synth floorplan place cts grt route gds views signoff picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test white-box eco-sources eco-bench handoff clean FORCE
 all: place
 
 # A stage's inputs file is rewritten only when the content of its inputs changes, so stages
@@ -308,6 +308,32 @@ idle-power: $(POWER_DIR)/obj/bench $(RESULTS)/$(POWER_STAGE).odb
 	$(call window_power,burst,$(BURST_CYCLES))
 	python3 flow/check_idle_power.py --idle $(POWER_DIR)/idle.rpt --burst $(POWER_DIR)/burst.rpt --max $(IDLE_POWER_MAX)
 
+# WHITE-BOX CHECKS
+# Checks inside the lanes and the classifier columns, bound into the design, for behaviour that no
+# port shows (doc/verification.rst). The sign-off bench may not reach inside the design, so these
+# run in a build of their own over the same twelve runs.
+WHITE_BOX_DIR ?= $(BUILD)/white_box
+
+$(WHITE_BOX_DIR)/obj/bench: $(CELL_MODELS) $(RTL_FILES) tb/ilf_link_bfm.sv tb/ilf_axi_bfm.sv tb/sorapiss_ilf_tb.sv tb/ilf_white_box.sv
+	mkdir -p $(WHITE_BOX_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module sorapiss_ilf_tb -j $(SIM_THREADS) -CFLAGS -O1 \
+	  --Mdir $(WHITE_BOX_DIR)/obj -o bench $^ > $(WHITE_BOX_DIR)/build.log 2>&1 || { tail -20 $(WHITE_BOX_DIR)/build.log; exit 1; }
+
+white-box: $(WHITE_BOX_DIR)/obj/bench
+	rm -f $(WHITE_BOX_DIR)/run_*.log
+	python3 -c "import json; print('\\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | \
+	  awk '{print NR " " $$0}' | xargs -P 2 -L 1 sh -c 'n=$$0; $(WHITE_BOX_DIR)/obj/bench "$$@" > $(WHITE_BOX_DIR)/run_$$n.log 2>&1; true'
+	status=0; \
+	for log in $(WHITE_BOX_DIR)/run_*.log; do \
+	  if grep -q "^BENCH PASS" $$log && ! grep -q "Fatal\|Error" $$log; then echo "white-box: pass $$log"; \
+	  else echo "white-box: FAIL $$log"; grep -m 3 "Fatal\|Error" $$log; status=1; fi; \
+	done; \
+	grep -q "flush held by the row sum stage alone" $(WHITE_BOX_DIR)/run_*.log || \
+	  echo "white-box: note: no run reaches a flush held by the row sum stage alone, so the flush check is not exercised"; \
+	test $$(ls $(WHITE_BOX_DIR)/run_*.log | wc -l) -eq $$(python3 -c "import json; print(len(json.load(open('design.json'))['bench']['plusargs']))") || status=1; \
+	exit $$status
+
 # MODEL AND TESTS
 model:
 	bash model/murphi/run.sh
@@ -316,6 +342,7 @@ model:
 test:
 	python3 -m pytest -q tests model || [ $$? -eq 5 ]
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_test
+	$(MAKE) --no-print-directory white-box
 
 # ECO REVISIONS
 # Revision N is the base sources with the patches of eco/rev1 to eco/revN applied in turn, in

@@ -285,38 +285,106 @@ against bars of 85% and 70%.
      - ``ilf_scheduler.sv:459``, the age update of slot 1 against slot 0 stuck on
      - ``skew``, issue-order pass: the first luma write after RUN is set must be of the older segment
 
-These survive:
+Three mutants change nothing that the bench judges at the pins, so white-box checks catch them:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - place
-     - status
+     - check that catches it
    * - 102
      - ``ilf_luma_lane.sv:87``, the reset of ``block_started`` in luma lane 1 stuck off (the net is
        shared with the CCALF stage of chroma lane 0, whose name the check reports)
-     - no test can catch it. ``block_started`` is read only while ``block_valid`` is set, and the
-       promote that sets ``block_valid`` clears it
+     - lane reset state. ``block_started`` is read only while ``block_valid`` is set, and the
+       promote that sets ``block_valid`` clears it, so no output changes. From a start of zeros the
+       check fails the backpressure, horiz, regs, rst_core, rst_min and skew runs at their first
+       core reset after traffic, and from a start of all ones all twelve runs in the first cycles
    * - 107
      - ``ilf_classifier_column.sv:205``, the ``row_valid`` term of column 0's ``rows_pending`` stuck
        at 0
-     - no functional test can catch it. The flush can then leave while row 122, the last row read
-       before it, is in the row sum stage. Block end rows are 1 modulo 4 or 123, so no block ends in
-       that cycle, and every earlier block is already in ``sums_valid``, which the flush checks.
-       The sums, the classes and their order are unchanged. Only column 0's flush, its last class and
-       the next set's row stream move one or two cycles earlier, which shifts a few AXI handshakes
+     - classifier flush. The flush can then leave while row 122, the last row read before it, is in
+       the row sum stage. Block end rows are 1 modulo 4 or 123, so no block ends in that cycle, and
+       the sums, the classes and their order are unchanged. Only column 0's flush, its last class
+       and the next set's row stream move one or two cycles earlier. The check fails the
+       backpressure run at 4,005 ns
    * - 109
      - ``ilf_luma_lane.sv:129``, the promote of lane 0's ``block_vb_top`` inverted
-     - no test can catch it. ``block_vb_top`` then follows ``next_vb_top`` but keeps it at the promote.
+     - lane block record. ``block_vb_top`` then follows ``next_vb_top`` but keeps it at the promote.
        It only matters in the first block row of a vertical segment that is not first on its strip,
-       and the next start in that lane is then of the same segment, with the same value
+       and the next start in that lane is then of the same segment, with the same value. The check
+       fails the aps, backpressure, corners, horiz, rst_core, skew, twopics and workload runs, the
+       first time a block starts in lane 0 behind one with another ``vb_top``
 
-We probed mutant 107 with a copy of the testbench that also printed every AXI handshake. The flush
-only waits on the row sum stage when column 0's classifier waits for SAO at the end of a vertical
-segment with no class owed, so the lanes must have caught up with SAO. In none of the twelve runs
-does that happen. It does when W is held back for long, because the egress picks luma blocks before
-chroma groups, the chroma windows fill and SAO stalls behind them:
+These were seen by hand and not by the mutant check. Each mutant was written into a copy of the RTL
+outside ``rtl/`` (lane 1 or lane 0 alone through a parameter of the copy), and the twelve runs were
+run on it in Verilator with the white-box checks, as below. Typical failing lines:
+
+.. code-block:: text
+
+   102 rst_core: [6987000] %Fatal: ilf_white_box.sv:29: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_lane[1].u_lane.u_lane_check:
+       block controls not at their reset values: next_valid 0 next_ready 0 block_valid 0 block_started 1 sample 0
+   107 backpressure: [4005000] %Fatal: ilf_white_box.sv:67: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_column[0].u_column.u_flush_check:
+       flush left with rows in flight: read 00 gradients 00 row sum 1 sums waiting 0
+   109 workload: [7790000] %Fatal: ilf_white_box.sv:34: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_lane[0].u_lane.u_lane_check:
+       block record differs from its promote: column 2 row 120 orient 1 vb_top 1 vb_bottom 0 bypass 0 slot 10,
+       promoted column 2 row 120 orient 1 vb_top 0 vb_bottom 0 bypass 0 slot 10
+
+The mutant check was not run on this change, and it cannot see these checks, so it will still count
+all three as survivors and its figures stay at 30 of 30 and 17 of 20. It simulates the design as one
+flat module whose nets are renamed, so no check on an internal name can be built into its runs.
+Mutant 102 cannot be seen there at all. ``block_started`` reaches no port, because it is read only
+while ``block_valid`` is set and the promote that sets ``block_valid`` clears it. The mutant check
+starts its runs from all ones where they pass that way, so the lost reset leaves ``block_started``
+high until the first promote, and nothing reads it before then.
+
+White-box checks
+~~~~~~~~~~~~~~~~
+
+``tb/ilf_white_box.sv`` binds a checker into every instance of ``ilf_luma_lane`` and
+``ilf_back_column``. A failure is a ``$fatal`` in the checker's instance, which stops the run before
+``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - lane reset state (``ilf_lane_check``)
+     - in the cycle after a reset cycle, ``next_valid``, ``next_ready``, ``block_valid``,
+       ``block_started`` and ``sample`` are 0
+   * - lane block record (``ilf_lane_check``)
+     - while ``block_valid`` is set, the block's column, first row, orientation, ``vb_top``,
+       ``vb_bottom``, bypass and slot equal the ``next_`` values taken at its promote
+   * - classifier flush (``ilf_flush_check``)
+     - in the cycle that the flush step leaves (``class_flush``), no class read is in flight
+       (``request_class``, ``data_class``), no row is in the gradient or row sum stages
+       (``row_arrived``, ``grad_valid``, ``row_valid``) and ``sums_valid`` is low
+
+The flush check also prints an INFO line in each cycle in which the row sum stage alone holds a
+flush, to show that the runs reach that case. It is rare. On the RTL of commit a8997d7 only the
+backpressure run reaches it in Verilator, once, at 4,005 ns in columns 0 and 1. The case hangs on
+single cycles. In the simulator of ``tools/`` the same run ends one cycle earlier and never reaches
+it, so there the flush check does not catch mutant 107. A change of the back end's timing can lose
+it in Verilator too, so the INFO lines must be looked for after such a change. Holding W back in the
+measured backpressure pass (``+pass_w_ready=10`` to ``40``) adds at most one more.
+
+The file is not listed in ``design.json``. The sign-off's design check fails a bench that binds into
+the design or names a path through ``dut``, and the gate simulation and the mutant check build the
+bench around netlists in which these modules are not instantiated. It is compiled after the bench
+files in a build of its own by ``make white-box``, which ``make test`` runs, and run with the
+twelve runs of ``design.json``. The target prints a note when no run reaches the flush case above.
+With the lane record check written into all lanes of a copy of the RTL, the target failed eight of
+the twelve runs. All twelve pass on the RTL, from zeros and from all ones. The checks
+cost no time that the machine's noise does not hide. Two pairs of back-to-back passes took 20.4 and
+18.1 s of processor time in Verilator with the checks, against 19.0 and 21.2 s without them.
+
+We probed mutant 107 with a copy of the testbench that also printed every AXI handshake, before
+commit 7b59889 changed the RTL. The flush only waits on the row sum stage when column 0's
+classifier waits for SAO at the end of a vertical segment with no class owed, so the lanes must
+have caught up with SAO. In none of the twelve runs did that happen on that RTL. It did when W was
+held back for long, because the egress picks luma blocks before chroma groups, the chroma windows
+fill and SAO stalls behind them:
 
 - with W ready at 10 to 30% in the workload, aps, backpressure and twopics runs, the mutant's flush
   left early up to twice a run, and the handshakes at the ports did not move
@@ -326,8 +394,9 @@ chroma groups, the chroma windows fill and SAO stalls behind them:
   too, with writes in another order and run lengths up to 853 cycles apart
 
 Every run that passed without the mutant passed with it, with the same bytes written. Only a check
-of the exact cycle of each handshake would catch it. Such a check fails at every change of the RTL's
-timing, the open throughput and latency items included, so we have not added one.
+of the exact cycle of each handshake would catch it at the pins. Such a check fails at every change
+of the RTL's timing, the open throughput and latency items included, so the flush rule is checked
+inside the design instead.
 
 A probe for mutant 99 found a weakness. With one core held back, the stream stalls about four
 segments past the oldest incomplete one: a segment is issued and stays in its stream while the
