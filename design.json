@@ -78,7 +78,7 @@
     "plusargs": [
       "+test=smoke",
       "+test=corners +seed=2",
-      "+test=horiz +seed=3",
+      "+test=horiz +seed=3 +latency_limit=57",
       "+test=aps +seed=4",
       "+test=backpressure +seed=3",
       "+test=skew +seed=6",

@@ -46,7 +46,7 @@ Findings
      - The SAO-output double buffer held the first segment of a burst until SAO had filled a whole set, so its first write came near cycle 165. The latency table also left out the SAO input rows, the read-mux registers and beat assembly.
      - high
      - Lanes follow SAO inside one set, reading each bank at most one cycle in four while SAO writes through short queues. Half-beat egress, luma banks beside SAO, and a latency table recounted with written margin in ``spec.rst``.
-     - ``+test=workload`` (``segment_latency``, 83 cycles, still over the limit), the per-bank phase of ``+test=horiz`` (69 cycles in every bank), sign-off ``goals``
+     - the latency phase of ``+test=horiz`` (``segment_latency``, 54 cycles over every kind and bank), ``+test=workload`` (``workload_latency``, 53 cycles), sign-off ``goals``
    * - R7
      - Horizontal segments needed 16 writes per filtered band row, 16 cycles a block, and their first full beat came near cycle 87.
      - high

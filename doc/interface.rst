@@ -321,6 +321,7 @@ Each write is a single beat with the fixed address-channel fields of ``spec.rst`
 - At each edge, the larger of the AW and W transfer counts minus the B transfer count is at most the outstanding limit of ``spec.rst``.
 - ``axi_bready`` is high while the core domain is out of reset and during the drain. ``axi_bid`` is ignored. A response other than OKAY sets ``ERR.AXI`` and the write is not repeated.
 - The order of writes is free, within a segment, between segments and between pictures. The only bytes that one picture writes twice are the samples at a corner shared by a vertical and a horizontal segment, and both writes carry equal data, so the frame buffer does not depend on the order.
+- One half beat may be written by up to three writes with disjoint strobes: at the join of two horizontal segments, the predecessor's last chroma group and the first two groups of the segment can each go alone. Their order is free.
 - In revision 1 the order in which segments start to write follows the low-credit rule of ``spec.rst`` (Revision 1: low-credit issue). A segment that any of its cores fed, while that core now holds 2 credits or fewer at its port, starts ahead of older ready segments of its picture. At a granted count of 1 or 2 the order is that of the base. The credit count that decides is the stitcher's, one or two cycles behind the core's own count at the port, so a testbench should compare the order only while the counts are steady.
 - ``PIC_DONE`` counts a picture when its last block leaves the lanes, before its last writes have their B. ``STATUS`` bit 0 (busy) reads 1 while any write lacks its B.
 

@@ -256,7 +256,7 @@ The stitcher writes each output sample once a segment. Where a vertical and a ho
 
 Writes go out as 128-bit half beats: 16 bytes at a 16-byte aligned address, with strobes on the bytes that hold output samples. Each half beat is one AXI4 write of one beat: ``awlen = 0``, ``awsize = 5`` (32 bytes), ``awburst = INCR``, ``awid = 0``, ``awcache = 0011``, ``awprot = 000``, ``awaddr`` the 32-byte aligned address, ``wlast = 1``, and ``wstrb`` on the 16 bytes of the half. At most 16 writes are outstanding. ``bresp`` other than OKAY sets ``ERR.AXI``.
 
-A middle vertical segment sends 384 half beats (two a luma row, two a chroma row) and a middle horizontal segment 374; the first and last of a strip send fewer and more.
+A middle vertical segment sends 384 half beats (two a luma row, two a chroma row) and a middle horizontal segment 374, or 380 when its first two chroma groups go one at a time at the head of a burst; the first and last of a strip send fewer and more.
 
 Register map
 ------------
@@ -463,6 +463,8 @@ The back half has three root clock gates on ``clk_core``. SAO has its own. The l
    pass_enable = seg_valid | row_valid | sao_busy | lane_busy
    lane_enable = seg_valid | row_valid | sao_busy | lane_busy
 
+``sao_busy`` is high from the issue of a segment, while the band store streams it, to the end of its SAO.
+
 A luma lane writes the delayed centre sample for a bypassed block (an ALF-off segment, or a CTU with its luma flag at 0), and a chroma lane writes it for a sample whose ``filter_on`` is 0 and adds CCALF only where ``cross_on`` is 1. The bypass flag and both on flags travel on the pass-through gate and are 0 for every sample of an ALF-off segment, so its output never reads a register of the lanes' gate. The block order waits for the class of every block, and the classifier therefore stays on the pass-through gate.
 
 Revision 2 adds ``CTRL.ALF_GATE`` and one term to ``lane_enable``:
@@ -502,7 +504,7 @@ Every SRAM stands behind a wrapper that holds a clock gate opened only in cycles
    * - chroma 0 to 9
      - fakeram_256x64
      - 10
-     - slot ``s``: word ``side * 128 + comp * 64 + row``, 60 bits used
+     - slot ``s`` side 0 in bank ``s`` words 0 to 127, side 1 in bank ``(s+1) mod 10`` words 128 to 255; word ``side * 128 + comp * 64 + row``, 60 bits used
    * - SAO parameters
      - fakeram_256x128
      - 1
@@ -572,39 +574,87 @@ Starvation bound: while a segment is ready, at most 15 segments issue ahead of i
 Throughput and latency
 ----------------------
 
-A middle vertical segment holds 4 block columns by 32 block rows, 128 luma blocks. Each luma lane filters one luma sample a cycle, so with ``LUMA_LANES = 4`` a block takes 4 cycles and a segment 512. The design is built with ``LUMA_LANES = 2`` (``runs/lane_count.rst``), which takes 8 cycles a block and 1,024 a segment, half the planned throughput. The two chroma lanes filter 768 chroma samples a segment in 384 cycles. SAO takes a band row in two cycles, half a row a cycle, and runs ahead inside a burst. The egress sends 384 half beats a segment, one a cycle at most.
+A middle vertical segment holds 4 block columns by 32 block rows, 128 luma blocks. Each luma lane filters one luma sample a cycle, so with ``LUMA_LANES = 4`` a block takes 4 cycles and a segment 512. The design is built with ``LUMA_LANES = 2`` (``runs/lane_count.rst``), which takes 8 cycles a block and 1,024 a segment, half the planned throughput. The two chroma lanes filter 768 chroma samples a segment in 384 cycles. SAO takes a band row a cycle and runs ahead inside a burst. The egress sends 384 half beats a segment, one a cycle at most.
 
 Within a burst of ready segments the lanes go from one segment to the next without a gap, because the next block is decided and its coefficients are read while the lane still filters the current one. The sustained rate is then the lanes' rate. The fill before the first W beat and the drain after the last block are counted in the latency below.
 
-The lanes take the four block columns of a block row in turn (block pairs along the boundary for horizontal segments), so each SAO-output bank is read at most one cycle in four; SAO writes the bank through a short queue in the other cycles.
+The lanes take the four block columns of a block row in turn (block pairs along the boundary for horizontal segments), so each SAO-output bank is read at most one cycle in four; SAO writes the bank through a short queue in the other cycles, and the columns hold their reads of the set that SAO writes while it offers a row.
 
-First-write latency, from the segment's last band word at the pin to its first W beat, with no contention. The count below is traced on the worst case of the workload run, a middle horizontal segment whose first write is its first chroma group pair:
+First-write latency, from the segment's last band word at the pin to its first W beat, with no contention. The count below is traced on the worst kind of segment, a vertical segment with carry rows (middle or last of its strip), whose first write is its first chroma group (rows -2 and -1):
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - cycles
-   * - port register, FIFO behind the header wait, crossbar register, bank write and completion detect
-     - 7
+   * - port register, FIFO behind the header wait, crossbar pop and completion detect
+     - 6
    * - request and issue registers
      - 2
-   * - parameter and carry reads, two read-mux registers, descriptor and SAO gate
-     - 6
-   * - 9 carry beats and own chroma rows 0 to 2 at one beat in two cycles, SAO, chroma windows, chroma lane and CCALF of the first group
-     - 48
-   * - second group of the pair
+   * - parameter and carry parameter reads, two read-mux registers, descriptor (SAO gate open from issue)
+     - 5
+   * - sent flag, 8 carry beats and 4 own beats (chroma rows 0 and 1), one beat a cycle
      - 12
-   * - output queue to the egress
+   * - SAO of chroma row 0, window push and start of chroma row -2
      - 3
+   * - chroma rows -2 and -1 in the chroma lanes, CCALF and group assembly
+     - 20
+   * - output queue bypass to the egress
+     - 1
    * - egress to the first half beat on W
      - 5
    * - total against the limit of 57
-     - 83
+     - 54
 
-The count exceeds the limit by 26 cycles. The row stream and SAO take two cycles a beat, so the carry and the first own rows alone need about 30 cycles after issue, and a luma block adds 16 cycles of its lane on top of its classification. Meeting the limit needs a faster SAO and row stream, which is a throughput change and not a latency fix. A chroma carry row rides on the following luma carry beat where the order allows, and a SAO row that has lost its bank to a read once takes the next cycle, so the stream does not stall behind the lanes' reads.
+The other kinds differ after the descriptor:
 
-The testbench measures this figure as ``FIGURE segment_latency``, the worst over the bursts of the workload run of the first segment to complete in each burst. The ``horiz`` run measures the first segment of the workload case in each of the ten slots, and the count is the same in every bank (69 cycles for that segment, which has no carry).
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - first write
+     - descriptor to the start of its last chroma row
+     - that row to W
+     - cycles
+   * - vertical with carry rows
+     - group of rows -2 and -1
+     - 21 (12 beats, SAO, window, row -2 in the lanes)
+     - 20
+     - 54
+   * - first of its strip, either orientation
+     - group of rows 0 and 1, alone
+     - 20 (eight chroma coefficient words, row 0 in the lanes)
+     - 20
+     - 53
+   * - horizontal with carry rows
+     - group of rows -4 and -3, alone
+     - 19 (16 beats and SAO)
+     - 20
+     - 52
+
+The first group of a horizontal segment with carry rows holds only row -3, because row -4 is the predecessor's along 60. One chroma row then passes the lanes before its first write. In a first segment the stream delivers chroma row 3 eight beats after the descriptor, so the start of row 0 waits for the first half of the chroma coefficient load and not for the stream.
+
+Against the 83 cycles of the earlier structure (a horizontal segment with carry rows) the changes save:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cycles saved
+   * - row stream and SAO at one beat a cycle, chroma bands by side pair, coefficient load in order of use
+     - 15
+   * - first horizontal group alone at the head of a burst
+     - 12
+   * - output queue bypass and egress gate open from issue
+     - 2
+   * - SAO gate open from issue
+     - 1
+   * - completion detect from the pop
+     - 1
+
+A prefetch of the parameter words is not built. It could start once the predecessor has streamed and both sides' parameter words are written, and would save one cycle where the carry rows set the count, because the first beat needs the read stages anyway, and up to four on the first segment of a strip, whose coefficient load starts at the descriptor.
+
+The testbench measures the figure as ``FIGURE segment_latency`` in the ``horiz`` run, the worst over six kinds of segment of the ``workload`` and ``strips`` cases, each in every slot that the case allows, with nothing else ready (``verification.rst``). The ``workload`` run prints the worst first segment of its bursts as ``FIGURE workload_latency``.
 
 Size
 ----

@@ -44,8 +44,8 @@ Runs
      - 2 x 2 tiles, random parameters, vertical and horizontal boundaries, four-tile corners
      - R8
    * - ``+test=horiz``
-     - one column of tiles with horizontal boundaries, CTUs along a strip with different SAO types and ALF sets; then the ``workload`` case once for each slot, with segment 0 alone in that slot
-     - R7, R8, latency in every bank
+     - one column of tiles with horizontal boundaries, CTUs along a strip with different SAO types and ALF sets; then six kinds of segment (first, middle and last of a strip, both orientations, a corner among them) of the ``workload`` and ``strips`` cases, each alone in every slot that the case allows; prints ``FIGURE segment_latency`` and takes ``+latency_limit=57``
+     - R7, R8, latency by kind and bank
    * - ``+test=aps``
      - slices referencing all eight APS ids, eight chroma alternatives and CCALF filters
      - R10
@@ -71,7 +71,7 @@ Runs
      - register map: reset values, read and write, W1C against a hardware set, a refused coefficient write
      - registers
    * - ``+test=workload``
-     - bursts of segments with idle gaps; prints ``FIGURE cycles_per_block``, the span rate as INFO, and ``FIGURE segment_latency``
+     - bursts of segments with idle gaps; prints ``FIGURE cycles_per_block``, the span rate as INFO, and ``FIGURE workload_latency``
      - throughput, latency, R6, power activity
 
 Directed cases
@@ -112,8 +112,8 @@ Besides the review findings R1 to R10, these cases get a directed check inside t
    * - two segments ready together
      - with ``CTRL.RUN`` cleared, segment 4 takes slot 0 and segment 5 slot 1, and segment 5 completes first; once RUN is set, the first luma write must be of segment 4
      - ``skew``
-   * - latency in every bank
-     - after core resets, younger segments send one side each from the cores that do not touch segment 0, so they stay incomplete and hold slots 0 to ``s - 1`` (the two oldest last, in the reserved slots); segment 0 then takes slot ``s``, banks ``s`` and ``s + 1``. One INFO line a slot gives the cycles from its last band word to its first W beat. The run fails if the figure differs by more than one cycle between banks, or exceeds ``+latency_limit=N`` where that is given
+   * - latency by kind and bank
+     - each kind is measured after a core reset: the segments below a chosen seq are sent in full and written first, its predecessor among them, and the segments from that seq up to the measured one are held back, which keeps the reservation window low. Other segments then send one side each from links whose next packet is theirs, so they stay incomplete and hold slots 0 to ``s - 1``, those inside the window last. The measured segment then takes slot ``s``, banks ``s`` and ``s + 1``, with nothing else ready. The coefficient words are written once a case and kept across the core resets. One INFO line a slot gives the cycles from its last band word to its first W beat, and slots that the case cannot reach are listed. The run fails if a kind differs by more than one cycle between banks, is measured in no slot, or exceeds ``+latency_limit=N``
      - ``horiz``
    * - ``rst_reg_n`` in scan mode
      - ``scan_mode`` holds the synchronizer outputs low, so ``SCRATCH`` keeps its value across ``rst_reg_n``
@@ -149,7 +149,8 @@ Figures
 
 - ``cycles_per_block``: clk_core cycles per luma 4x4 block within the bursts. Each burst is counted from the last luma W beat of its first segment to its last luma W beat, over the luma blocks of its later segments, and the bursts are summed.
 - ``held_row_cycles_per_block`` and ``backpressure_cycles_per_block``: the same rate for the measured passes of the skew and backpressure runs, each pass taken as one burst.
-- ``segment_latency``: clk_core cycles from the last band word of a segment at the pins to its first W beat, for the worst segment that found the stitcher idle. Each burst starts with every slot free, so that segment is held in slot 0.
+- ``segment_latency``: clk_core cycles from the last band word of a segment at the pins to its first W beat, with nothing else ready, the worst of the kinds and slots of the ``horiz`` run.
+- ``workload_latency``: the same count for the worst first segment of a burst in the workload run that found the stitcher idle. Each burst starts with every slot free, so that segment is held in slot 0.
 
 The workload run also prints the rate over the whole span of each burst, from its first to its last W beat over all its luma blocks, as an INFO line. That was the figure's former definition. It counts the fill before the first luma block and the drain after the last one, which the latency already covers, and gave 8.020 with two lanes. With the lanes never idle, the span of a burst of ``N`` blocks is about ``8 N`` cycles plus the drain less the lead of the first W beat, which is a chroma group. The drain is the longer of the two in most bursts, so the span rate comes out above 8.0. Both ends of the sustained count hold the drain of a segment's last block, so the difference cancels, and the count crosses every segment join in the burst.
 

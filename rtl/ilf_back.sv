@@ -31,6 +31,8 @@ module ilf_back #(
   input  logic [119:0] row_cb,
   input  logic [119:0] row_cr,
   input  logic         row_last,
+  input  logic         stream_active,   // the front end streams an issued segment
+  input  logic         egress_idle,     // the egress writer holds no block and no write
 
   // STATUS
   output logic         seg_done,
@@ -53,7 +55,8 @@ module ilf_back #(
   output logic [12:0]  blk_y,
   output logic [239:0] blk_data,
   output logic [11:0]  blk_mask,
-  output logic         blk_last
+  output logic         blk_last,
+  output logic         blk_single
 );
 
   // ROOT CLOCK GATES
@@ -214,7 +217,8 @@ module ilf_back #(
     .busy             (sao_active)
   );
 
-  assign sao_busy = sao_active;
+  // A stream counts from issue, so that both gates are open when the descriptor is offered.
+  assign sao_busy = sao_active || stream_active;
   assign sao_idle = !sao_active;
 
   // SAO-OUTPUT BANKS
@@ -337,6 +341,7 @@ module ilf_back #(
     .rd_data        (rd_data),
     .written_along  (written_along),
     .write_waiting  (write_waiting),
+    .write_offer    (sao_out_valid && sao_out_luma_valid && chroma_in_ready),
     .set_complete   (set_complete),
     .sao_set        (sao_set),
     .luma_read      (luma_read),
@@ -363,7 +368,7 @@ module ilf_back #(
   logic [2:0]   group_free;
   logic         group_reserve;
   logic         group_push;
-  logic [284:0] group_entry;
+  logic [285:0] group_entry;
   logic         chroma_busy;
 
   ilf_back_chroma u_chroma (
@@ -419,6 +424,7 @@ module ilf_back #(
     .group_reserve       (group_reserve),
     .group_push          (group_push),
     .group_entry         (group_entry),
+    .egress_idle         (egress_idle),
     .blk_valid           (blk_valid),
     .blk_ready           (blk_ready),
     .blk_chroma          (blk_chroma),
@@ -429,6 +435,7 @@ module ilf_back #(
     .blk_data            (blk_data),
     .blk_mask            (blk_mask),
     .blk_last            (blk_last),
+    .blk_single          (blk_single),
     .seg_done            (seg_done),
     .seg_done_tag        (seg_done_tag),
     .busy                (out_busy)

@@ -37,7 +37,7 @@ module ilf_back_chroma (
   input  logic [2:0]   group_free,
   output logic         group_reserve,
   output logic         group_push,
-  output logic [284:0] group_entry,     // data, mask, then the 33-bit entry fields
+  output logic [285:0] group_entry,     // first group flag, data, mask, then the 33-bit entry fields
 
   output logic         busy
 );
@@ -111,14 +111,21 @@ module ilf_back_chroma (
   end
 
   // COEFFICIENT LOAD
-  logic [3:0]   load_index;
+  // The words load in order of use: the entries of the rows before along 0 first in a segment with
+  // carry rows, the own entries first in the first segment of a strip. A row starts once the half
+  // that holds its entries is captured. Word index bit 3 selects the cross filter word, bits 2:1 the
+  // entry and bit 0 the component; the load count walks filters then cross words of each half.
+  logic [3:0]   load_index;       // load count
   logic         load_captured;
   logic [3:0]   read_index;
+  logic [3:0]   read_count;
   logic         read_valid;
   logic [3:0]   wait_index;
+  logic [3:0]   wait_count;
   logic         wait_valid;
   logic         capture_valid;
   logic [3:0]   next_index;
+  logic         half_loaded;
   logic [239:0] filters [2];
   logic [111:0] cross_filters [2];
   logic [3:0]   filter_on [2];
@@ -150,8 +157,12 @@ module ilf_back_chroma (
     return {1'b1, 2'(cross_index - 3'd1)};
   endfunction
 
+  function automatic logic [3:0] load_word(input logic [3:0] count, input logic carry_first);
+    return {count[2], count[3] ^ carry_first, count[1:0]};
+  endfunction
+
   assign load_captured = chroma_read && !luma_read_busy;
-  assign next_index    = load_index + 4'd1;
+  assign next_index    = load_word(load_index + 4'd1, !first_seg);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -179,17 +190,19 @@ module ilf_back_chroma (
   always_ff @(posedge clk) begin
     if (seg_start) begin
       chroma_copy    <= seg_tag;
-      chroma_address <= word_address(4'd0, seg_alf);
-      chroma_frame   <= word_frame(4'd0, seg_alf, seg_orient);
+      chroma_address <= word_address(load_word(4'd0, !seg_first), seg_alf);
+      chroma_frame   <= word_frame(load_word(4'd0, !seg_first), seg_alf, seg_orient);
     end else if (load_captured) begin
       chroma_address <= word_address(next_index, alf);
       chroma_frame   <= word_frame(next_index, alf, window_orient);
     end
     if (load_captured) begin
-      read_index <= load_index;
+      read_index <= load_word(load_index, !first_seg);
+      read_count <= load_index;
     end
     if (read_valid) begin
       wait_index <= read_index;
+      wait_count <= read_count;
     end
   end
 
@@ -204,6 +217,7 @@ module ilf_back_chroma (
   logic        capture_filter_on;
   logic        capture_cross_on;
   logic        capture_last;
+  logic        capture_half;
 
   assign wait_fields    = alf[29*wait_index[2:1] +: 29];
   assign wait_component = wait_index[0];
@@ -227,7 +241,8 @@ module ilf_back_chroma (
     if (wait_valid) begin
       capture_filter_on <= alf_on && (wait_component ? wait_fields[10] : wait_fields[6]);
       capture_cross_on  <= alf_on && (wait_cross != 3'd0);
-      capture_last      <= (wait_index == 4'd15);
+      capture_last      <= (wait_count == 4'd15);
+      capture_half      <= (wait_count == 4'd7);
     end
   end
 
@@ -262,11 +277,18 @@ module ilf_back_chroma (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      loading <= 1'b0;
+      loading     <= 1'b0;
+      half_loaded <= 1'b0;
     end else if (seg_start) begin
-      loading <= 1'b1;
-    end else if (capture_valid && capture_last) begin
-      loading <= 1'b0;
+      loading     <= 1'b1;
+      half_loaded <= 1'b0;
+    end else if (capture_valid) begin
+      if (capture_last) begin
+        loading <= 1'b0;
+      end
+      if (capture_half) begin
+        half_loaded <= 1'b1;
+      end
     end
   end
 
@@ -413,7 +435,9 @@ module ilf_back_chroma (
   logic              group_opens;        // the next row opens an output group
   logic              rows_done;
 
-  assign start_row = active && !loading && !row_busy && !rows_done && (luma_count >= 4'd4) && (chroma_count >= 4'd5) &&
+  // Rows before along 0 use the carry entries, which the first half holds unless the segment is
+  // the first of its strip.
+  assign start_row = active && (!loading || (half_loaded && (row[7] != first_seg))) && !row_busy && !rows_done && (luma_count >= 4'd4) && (chroma_count >= 4'd5) &&
                      (!group_opens || group_free != 3'd0);
   assign gather          = start_row || row_busy;
   assign gather_position = row_busy ? position : 3'd0;
@@ -553,6 +577,7 @@ module ilf_back_chroma (
   logic              row0_inside;
   logic              row1_inside;
   logic              group_pair;
+  logic              group_first;
   logic              group_last;
   logic signed [7:0] final_row;          // copy of row_end near the output queue
 
@@ -576,6 +601,7 @@ module ilf_back_chroma (
       row0_inside <= out_group_row >= row_start;
       row1_inside <= out_group_row + 8'sd1 <= row_end;
       group_pair  <= orient && (out_group_row[1:0] == 2'd0) && (out_group_row + 8'sd2 <= group_end);
+      group_first <= out_group_row == {row_start[7:1], 1'b0};
       group_last  <= (out_group_row == group_end);
     end
   end
@@ -619,7 +645,7 @@ module ilf_back_chroma (
   end
 
   assign group_push  = group_complete;
-  assign group_entry = {group_data, group_mask, group_x, group_y, group_pair, group_last, id, orient, tag};
+  assign group_entry = {group_first, group_data, group_mask, group_x, group_y, group_pair, group_last, id, orient, tag};
 
   // SEGMENT END
   // A copy of the active flag drives the idle and busy ports, so that it can be placed near the

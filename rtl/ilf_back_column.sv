@@ -15,6 +15,7 @@ module ilf_back_column #(
   // BANK
   input  logic [8:0]   written_along,
   input  logic         write_waiting,
+  input  logic         write_offer,
   input  logic [1:0]   set_complete,
   input  logic         sao_set,
   output logic         rd_valid,
@@ -139,13 +140,16 @@ module ilf_back_column #(
   logic [8:0]        data_along;
 
   // Reads give way to a queued SAO row for a cycle, so that SAO and the row stream never wait
-  // behind a run of reads for rows that are already written.
-  assign lane_issue = lane_active && !write_waiting && (fetch_count + lane_in_flight < 2'd2) &&
+  // behind a run of reads for rows that are already written. Reads of the set that SAO writes
+  // also hold while SAO offers a row, because a read issued in the push cycle would meet the
+  // write in the next one. SAO then writes a row a cycle at the head of a segment.
+  assign lane_issue = lane_active && !write_waiting && !(write_offer && lane_set == sao_set) &&
+                      (fetch_count + lane_in_flight < 2'd2) &&
                       row_written(lane_next, lane_set, first_copy[lane_set], last_copy[lane_set], set_complete, sao_set, $signed(written_along));
   // The flush waits until every row before it has been summed, so that no other block can finish beside it.
   assign class_flush = flush_pending && !lane_issue && !request_class && !data_class && !rows_pending &&
                        !sums_valid && (class_owed < 2'd2);
-  assign class_issue = class_active && !write_waiting && !flush_pending && !lane_issue && !sums_valid && (class_owed < 2'd2) &&
+  assign class_issue = class_active && !write_waiting && !(write_offer && class_set == sao_set) && !flush_pending && !lane_issue && !sums_valid && (class_owed < 2'd2) &&
                        row_written(class_next, class_set, first_copy[class_set], last_copy[class_set], set_complete, sao_set, $signed(written_along));
 
   always_ff @(posedge clk) begin

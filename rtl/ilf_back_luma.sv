@@ -26,6 +26,7 @@ module ilf_back_luma #(
   input  logic [399:0] rd_data,
   input  logic [35:0]  written_along,
   input  logic [3:0]   write_waiting,
+  input  logic         write_offer,      // SAO offers a luma row to the set sao_set
   input  logic [1:0]   set_complete,
   input  logic         sao_set,
 
@@ -100,6 +101,7 @@ module ilf_back_luma #(
       .set_last      (set_last),
       .written_along (written_along[9*j +: 9]),
       .write_waiting (write_waiting[j]),
+      .write_offer   (write_offer),
       .set_complete  (set_complete),
       .sao_set       (sao_set),
       .rd_valid      (rd_valid[j]),

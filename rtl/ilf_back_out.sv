@@ -23,7 +23,8 @@ module ilf_back_out #(
   output logic [2:0]   group_free,
   input  logic         group_reserve,
   input  logic         group_push,
-  input  logic [284:0] group_entry,
+  input  logic [285:0] group_entry,
+  input  logic         egress_idle,
 
   // BLOCKS OUT
   output logic         blk_valid,
@@ -36,6 +37,7 @@ module ilf_back_out #(
   output logic [239:0] blk_data,
   output logic [11:0]  blk_mask,
   output logic         blk_last,
+  output logic         blk_single,            // a left chroma group that has no partner
   output logic         seg_done,
   output logic         seg_done_tag,
 
@@ -146,36 +148,43 @@ module ilf_back_out #(
   end
 
   // CHROMA QUEUE
-  logic [284:0] group_queue [CHROMA_DEPTH];
+  logic [285:0] group_queue [CHROMA_DEPTH];
   logic [1:0]   group_write;
   logic [1:0]   group_read;
   logic [2:0]   group_count;
   logic [2:0]   group_reserved;
   logic         group_pop;
+  logic         group_store;
+  logic         group_bypass;
+  logic [2:0]   group_count_next;
+  logic         group_held;           // the queue holds a group, a copy of group_count != 0
 
-  assign group_free   = 3'(CHROMA_DEPTH) - group_count - group_reserved;
+  assign group_free       = 3'(CHROMA_DEPTH) - group_count - group_reserved;
+  assign group_count_next = group_count + {2'd0, group_store} - {2'd0, group_pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       group_write    <= 2'd0;
       group_read     <= 2'd0;
       group_count    <= 3'd0;
+      group_held     <= 1'b0;
       group_reserved <= 3'd0;
     end else begin
-      if (group_push) begin
+      if (group_store) begin
         group_write <= 2'(wrap(4'(group_write), CHROMA_DEPTH));
       end
       if (group_pop) begin
         group_read <= 2'(wrap(4'(group_read), CHROMA_DEPTH));
       end
-      group_count    <= group_count + {2'd0, group_push} - {2'd0, group_pop};
+      group_count    <= group_count_next;
+      group_held     <= group_count_next != 3'd0;
       group_reserved <= group_reserved + {2'd0, group_reserve} - {2'd0, group_push};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < CHROMA_DEPTH; entry++) begin
-      if (group_push && group_write == 2'(entry)) begin
+      if (group_store && group_write == 2'(entry)) begin
         group_queue[entry] <= group_entry;
       end
     end
@@ -183,7 +192,9 @@ module ilf_back_out #(
 
   // PICK
   logic [INFO-1:0] luma_head;
-  logic [284:0]    group_head;
+  logic [285:0]    group_head;
+  logic            group_alone;
+  logic            pair_ready;
   logic            luma_ready;
   logic            group_ready;
   logic            take;
@@ -192,6 +203,7 @@ module ilf_back_out #(
   logic            pick_luma;
   logic            pick_group;
 
+  logic [285:0]    queue_head;
   logic [159:0]    luma_head_data;
   logic            head_filled;
   logic            second_filled;
@@ -201,7 +213,7 @@ module ilf_back_out #(
     luma_head_data = luma_data[0];
     head_filled    = luma_filled[0];
     second_filled  = luma_filled[0];
-    group_head     = group_queue[0];
+    queue_head     = group_queue[0];
     for (int slot = 1; slot < LUMA_DEPTH; slot++) begin
       if (luma_read == 4'(slot)) begin
         luma_head      = luma_info[slot];
@@ -216,14 +228,22 @@ module ilf_back_out #(
     end
     for (int entry = 1; entry < CHROMA_DEPTH; entry++) begin
       if (group_read == 2'(entry)) begin
-        group_head = group_queue[entry];
+        queue_head = group_queue[entry];
       end
     end
   end
 
   // A pair leaves only when both halves are present, so nothing can come between them.
-  assign luma_ready  = head_filled && (!luma_head[6] || second_filled);
-  assign group_ready = (group_count != 3'd0) && (!group_head[6] || group_count >= 3'd2);
+  // The first group of a segment leaves alone when its partner is not there yet and nothing
+  // waits for the port, so that the first write of a segment after idle does not wait for
+  // the rows of the second group. A group pushed into an empty queue may go straight to
+  // the block register. The choice between queue and entry is a flop, to keep the count
+  // off the pick.
+  assign group_head    = group_held ? queue_head : group_entry;
+  assign pair_ready    = group_held && queue_head[6] && (group_count >= 3'd2);
+  assign group_alone   = !group_head[6] || (!pair_ready && group_head[285] && egress_idle && !blk_valid);
+  assign luma_ready    = head_filled && (!luma_head[6] || second_filled);
+  assign group_ready   = (group_held || group_push) && (group_alone || pair_ready);
   assign take        = !blk_valid || blk_ready;
 
   always_comb begin
@@ -242,8 +262,10 @@ module ilf_back_out #(
     end
   end
 
-  assign luma_pop  = pick_luma;
-  assign group_pop = pick_group;
+  assign luma_pop     = pick_luma;
+  assign group_bypass = pick_group && !group_held;
+  assign group_pop    = pick_group && group_held;
+  assign group_store  = group_push && !group_bypass;
 
   // LAST OF A SEGMENT
   logic [2:0] luma_finished;
@@ -273,7 +295,7 @@ module ilf_back_out #(
         end
       end
       if (pick_group) begin
-        lock_group <= !lock_group && group_head[6];
+        lock_group <= !lock_group && !group_alone;
         if (group_head[5]) begin
           chroma_finished <= chroma_finished + 3'd1;
         end
@@ -296,6 +318,7 @@ module ilf_back_out #(
       blk_data   <= {80'd0, luma_head_data};
       blk_mask   <= 12'hFFF;
       blk_last   <= luma_last;
+      blk_single <= 1'b0;
     end else if (pick_group) begin
       blk_chroma <= 1'b1;
       blk_x      <= group_head[32:20];
@@ -305,6 +328,7 @@ module ilf_back_out #(
       blk_data   <= group_head[284:45];
       blk_mask   <= group_head[44:33];
       blk_last   <= group_last;
+      blk_single <= group_head[1] && group_alone && !group_head[21];
     end
   end
 

@@ -84,8 +84,8 @@ module ilf_band_store (
     logic       luma_carry;      // it comes from the carry banks
     logic [8:0] luma_along;
     logic       copy_luma;
-    logic       chroma_part;     // one quarter of an own chroma row
-    logic [1:0] quarter;         // bit 0 side, bit 1 component
+    logic       chroma_part;     // one component of an own chroma row, both sides
+    logic       component;       // 0 Cb, 1 Cr
     logic       chroma_done;     // a chroma row completes here
     logic       chroma_carry;
     logic [7:0] chroma_along;
@@ -115,8 +115,8 @@ module ilf_band_store (
   stream_state_t state;
 
   // CURRENT SEGMENT
-  logic [9:0] bank_side0;         // luma bank of side 0, also the chroma bank
-  logic [9:0] bank_side1;         // luma bank of side 1
+  logic [9:0] bank_side0;         // luma and chroma bank of side 0
+  logic [9:0] bank_side1;         // luma and chroma bank of side 1
   logic [3:0] cur_slot;
   logic [2:0] cur_strip;
 
@@ -158,19 +158,18 @@ module ilf_band_store (
   // READ SEQUENCER
   // The first step is taken on the issue edge. The two own parameter words are read
   // in the first two steps, beside the first carry or own rows, since they sit in other
-  // macros. Carry rows go first, chroma row c ahead of luma row 2c + 1. Own rows then
-  // take four steps per chroma row, since all four chroma words of a row sit in one bank.
+  // macros. Carry rows go first, one beat each, chroma row c ahead of luma row 2c + 1.
+  // Own rows then take two steps per chroma row: luma row 2r with Cb, then luma row
+  // 2r + 1 with Cr, each component read on both sides from the side pair of banks.
   logic [3:0]  carry_luma;        // luma carry row, along + 8
   logic [2:0]  carry_chroma;      // chroma carry row, along + 6
   logic [5:0]  own_row;
-  logic [1:0]  own_quarter;
+  logic        own_step;          // 0 Cb and luma row 2r, 1 Cr and luma row 2r + 1
   logic        start;
   logic        second_param;
   logic        carry_step;
   logic        rows_step;
   logic        carry_take_chroma;
-  logic        carry_merge;       // the chroma carry row rides on the next luma beat
-  logic        carry_held;        // a merged chroma carry row waits for its luma beat
   logic        carry_end;
   logic        save_write;
   logic        last_beat_taken;
@@ -178,7 +177,7 @@ module ilf_band_store (
   logic        p_luma_read;
   logic [6:0]  p_along;
   logic        p_chroma_read;
-  logic [7:0]  p_chroma_addr;
+  logic [6:0]  p_chroma_addr;
   logic        p_carry_read;
   logic [3:0]  p_carry_word;
   logic        p_param_read;
@@ -188,7 +187,7 @@ module ilf_band_store (
   logic        n_luma_read;
   logic [6:0]  n_along;
   logic        n_chroma_read;
-  logic [7:0]  n_chroma_addr;
+  logic [6:0]  n_chroma_addr;
   logic        n_carry_read;
   logic [3:0]  n_carry_word;
   logic        n_param_read;
@@ -211,8 +210,6 @@ module ilf_band_store (
       chroma_copy_from = 6'd61;
     end
     carry_take_chroma = (carry_chroma != 3'd6) & ((carry_luma == 4'd8) | ({1'b0, carry_chroma, 1'b0} <= {1'b0, carry_luma} + 5'd3));
-    carry_merge = carry_take_chroma & (carry_luma != 4'd8) &
-                  ~((carry_chroma != 3'd5) & ({1'b0, carry_chroma, 1'b0} + 5'd2 <= {1'b0, carry_luma} + 5'd3));
     carry_end = carry_take_chroma ? (carry_chroma == 3'd5) & (carry_luma == 4'd8) : (carry_luma == 4'd7) & (carry_chroma == 3'd6);
     last_beat_taken = row_valid & row_ready & row_last;
 
@@ -245,7 +242,7 @@ module ilf_band_store (
       n_carry_read = 1'b1;
       if (carry_take_chroma) begin
         n_carry_word = {1'b0, carry_chroma} + 4'd8;
-        n_tag.chroma_done = ~carry_merge;
+        n_tag.chroma_done = 1'b1;
         n_tag.chroma_carry = 1'b1;
         n_tag.chroma_along = {5'd0, carry_chroma} - 8'd6;
       end else begin
@@ -253,28 +250,25 @@ module ilf_band_store (
         n_tag.luma = 1'b1;
         n_tag.luma_carry = 1'b1;
         n_tag.luma_along = {5'd0, carry_luma} - 9'd8;
-        n_tag.chroma_done = carry_held;
       end
     end
 
     if (rows_step) begin
       n_chroma_read = 1'b1;
-      n_chroma_addr = {own_quarter[0], own_quarter[1], own_row};
+      n_chroma_addr = {own_step, own_row};
       n_tag.chroma_part = 1'b1;
-      n_tag.quarter = own_quarter;
+      n_tag.component = own_step;
       n_tag.chroma_along = {2'd0, own_row};
-      if (own_quarter == 2'd3) begin
+      if (own_step) begin
         n_tag.chroma_done = 1'b1;
         n_tag.copy_chroma = own_row >= chroma_copy_from;
       end
-      if ((own_quarter == 2'd0) | (own_quarter == 2'd3)) begin
-        n_luma_read = 1'b1;
-        n_along = {own_row, own_quarter[0]};
-        n_tag.luma = 1'b1;
-        n_tag.luma_along = {2'd0, own_row, own_quarter[0]};
-        n_tag.copy_luma = {own_row, own_quarter[0]} >= luma_copy_from;
-      end
-      if ((own_row == 6'd63) & (own_quarter == 2'd3)) begin
+      n_luma_read = 1'b1;
+      n_along = {own_row, own_step};
+      n_tag.luma = 1'b1;
+      n_tag.luma_along = {2'd0, own_row, own_step};
+      n_tag.copy_luma = {own_row, own_step} >= luma_copy_from;
+      if ((own_row == 6'd63) & own_step) begin
         n_tag.last = 1'b1;
         n_release = 1'b1;
       end
@@ -286,11 +280,10 @@ module ilf_band_store (
     if (rst) begin
       state <= IDLE;
       second_param <= 1'b0;
-      carry_held <= 1'b0;
       carry_luma <= '0;
       carry_chroma <= '0;
       own_row <= '0;
-      own_quarter <= '0;
+      own_step <= 1'b0;
     end else begin
       if (advance) begin
         second_param <= start;
@@ -308,18 +301,17 @@ module ilf_band_store (
           if (start) begin
             if (issue_first) begin
               state <= ROWS;
-              own_quarter <= 2'd1;
+              own_step <= 1'b1;
             end else begin
               state <= CARRY;
-              own_quarter <= 2'd0;
+              own_step <= 1'b0;
             end
           end else begin
-            own_quarter <= 2'd0;
+            own_step <= 1'b0;
           end
         end
         CARRY: begin
           if (advance) begin
-            carry_held <= carry_merge;
             if (carry_take_chroma) begin
               carry_chroma <= carry_chroma + 3'd1;
             end else begin
@@ -332,8 +324,8 @@ module ilf_band_store (
         end
         ROWS: begin
           if (advance) begin
-            own_quarter <= own_quarter + 2'd1;
-            if (own_quarter == 2'd3) begin
+            own_step <= ~own_step;
+            if (own_step) begin
               own_row <= own_row + 6'd1;
               if (own_row == 6'd63) begin
                 state <= DRAIN;
@@ -355,9 +347,20 @@ module ilf_band_store (
 
   assign save_write = state == SAVE;
 
+  // A side is complete once its last word has left the link FIFO, and that word may still wait in
+  // the ingress for its bank. It is written before the slot issues, because banks are read only
+  // while a segment streams, and a stream ends in DRAIN and SAVE without reads.
+  logic [3:0] issue_slot_side1;
+
+  assign issue_slot_side1 = (issue_slot == 4'd9) ? 4'd0 : issue_slot + 4'd1;
+
   always_ff @(posedge clk) begin
     if (~rst) begin
       assert (!(start & ~advance));
+      assert (!(start & luma_wr_valid[issue_slot] & ~luma_wr_addr[issue_slot][7]));
+      assert (!(start & luma_wr_valid[issue_slot_side1] & luma_wr_addr[issue_slot_side1][7]));
+      assert (!(start & chroma_wr_valid[issue_slot] & ~chroma_wr_addr[issue_slot][7]));
+      assert (!(start & chroma_wr_valid[issue_slot_side1] & chroma_wr_addr[issue_slot_side1][7]));
     end
   end
 
@@ -437,12 +440,12 @@ module ilf_band_store (
 
   always_comb begin
     for (int b = 0; b < 10; b++) begin
-      chroma_rd_busy[b] = p_chroma_read & bank_side0[b];
+      chroma_rd_busy[b] = p_chroma_read & (bank_side0[b] | bank_side1[b]);
       chroma_read_now[b] = advance & chroma_rd_busy[b];
       chroma_wr_accept[b] = ~chroma_read_now[b];
       chroma_ce[b] = chroma_read_now[b] | chroma_wr_valid[b];
       if (chroma_read_now[b]) begin
-        chroma_addr[b] = p_chroma_addr;
+        chroma_addr[b] = {bank_side1[b], p_chroma_addr};
       end else begin
         chroma_addr[b] = chroma_wr_addr[b];
       end
@@ -553,7 +556,8 @@ module ilf_band_store (
   stream_tag_t s_tag;
   logic [9:0]  sel_side0;
   logic [9:0]  sel_side1;
-  logic [9:0]  sel_chroma;
+  logic [9:0]  sel_chroma0;
+  logic [9:0]  sel_chroma1;
   logic        sel_carry;
 
   always_ff @(posedge clk) begin
@@ -561,13 +565,15 @@ module ilf_band_store (
       s_tag <= '0;
       sel_side0 <= '0;
       sel_side1 <= '0;
-      sel_chroma <= '0;
+      sel_chroma0 <= '0;
+      sel_chroma1 <= '0;
       sel_carry <= 1'b0;
     end else if (advance) begin
       s_tag <= p_tag;
       sel_side0 <= {10{p_luma_read}} & bank_side0;
       sel_side1 <= {10{p_luma_read}} & bank_side1;
-      sel_chroma <= {10{p_chroma_read}} & bank_side0;
+      sel_chroma0 <= {10{p_chroma_read}} & bank_side0;
+      sel_chroma1 <= {10{p_chroma_read}} & bank_side1;
       sel_carry <= p_carry_read;
     end
   end
@@ -600,10 +606,10 @@ module ilf_band_store (
   stream_tag_t            m1_tag;
   logic [2:0][121:0]      m1_side0;
   logic [2:0][121:0]      m1_side1;
-  logic [2:0][59:0]       m1_chroma;
+  logic [2:0][119:0]      m1_chroma;
   logic [2:0][121:0]      group_side0;
   logic [2:0][121:0]      group_side1;
-  logic [2:0][59:0]       group_chroma;
+  logic [2:0][119:0]      group_chroma;     // side 0 reversed in 59:0, side 1 in 119:60
 
   always_comb begin
     group_side0 = '0;
@@ -612,7 +618,8 @@ module ilf_band_store (
     for (int b = 0; b < 10; b++) begin
       group_side0[b / 4][119:0] = group_side0[b / 4][119:0] | ({120{sel_side0[b]}} & reverse12(luma_rdata[b][119:0]));
       group_side1[b / 4][119:0] = group_side1[b / 4][119:0] | ({120{sel_side1[b]}} & luma_rdata[b][119:0]);
-      group_chroma[b / 4] = group_chroma[b / 4] | ({60{sel_chroma[b]}} & chroma_rdata[b][59:0]);
+      group_chroma[b / 4][59:0] = group_chroma[b / 4][59:0] | ({60{sel_chroma0[b]}} & reverse6(chroma_rdata[b][59:0]));
+      group_chroma[b / 4][119:60] = group_chroma[b / 4][119:60] | ({60{sel_chroma1[b]}} & chroma_rdata[b][59:0]);
     end
     group_side0[2] = group_side0[2] | ({122{sel_carry}} & carry_rdata[0][121:0]);
     group_side1[2] = group_side1[2] | ({122{sel_carry}} & carry_rdata[1][121:0]);
@@ -637,7 +644,7 @@ module ilf_band_store (
   always_comb begin
     group_used = '0;
     for (int b = 0; b < 10; b++) begin
-      group_used[b / 4] = group_used[b / 4] | sel_side0[b] | sel_side1[b] | sel_chroma[b];
+      group_used[b / 4] = group_used[b / 4] | sel_side0[b] | sel_side1[b] | sel_chroma0[b] | sel_chroma1[b];
     end
     group_used[2] = group_used[2] | sel_carry;
   end
@@ -665,7 +672,7 @@ module ilf_band_store (
 
     logic [119:0] side0_word;
     logic [119:0] side1_word;
-    logic [59:0]  chroma_word;
+    logic [119:0] chroma_word;
 
     always_ff @(posedge group_clk[g]) begin
       side0_word <= group_side0[g][119:0];
@@ -699,7 +706,7 @@ module ilf_band_store (
   stream_tag_t   m2_tag;
   logic [121:0]  m2_side0;
   logic [121:0]  m2_side1;
-  logic [59:0]   m2_chroma;
+  logic [119:0]  m2_chroma;
   logic          m2_beat;
   logic          m2_beat_next;
 
@@ -784,54 +791,101 @@ module ilf_band_store (
   assign seg_sao = {carry_sao[1], carry_sao[0], own_sao[1], own_sao[0]};
   assign seg_alf = {carry_alf[1], carry_alf[0], own_alf[1], own_alf[0]};
 
-  // BEAT REGISTER
-  // A beat that holds carry rows of the next segment is copied into the carry banks,
-  // luma first, before it is offered, so the beat cannot move during the copy.
-  // The stages ahead advance only when the second stage holds no beat or the beat
-  // register is empty, so row ready reaches the beat register and the second stage's
-  // tag but never the macro pins. A beat that leaves on row ready empties the second stage.
-  // The hold is its own flop, away from the beat register, to drive the wide fanout.
-  // A merged chroma carry row fills the chroma fields without a beat, so it also waits
-  // while the beat register holds a chroma row.
-  logic beat_valid;
-  logic beat_valid_next;
-  logic front_hold;
-  logic merge_next;
-  logic chroma_beat_next;
+  // BEAT QUEUE
+  // The beat register offers the head beat, and a skid entry behind it takes the next
+  // beat while the head waits, so SAO can take a beat in every cycle. A beat that holds
+  // carry rows of the next segment is copied into the carry banks, luma first, before
+  // it is offered, so the beat cannot move during the copy. The stages ahead stop when
+  // the second stage will hold a beat and both entries will be full, so row ready
+  // reaches the queue and the second stage's tag but never the macro pins. The hold is
+  // its own flop, away from the queue, to drive the wide fanout.
+  typedef struct packed {
+    logic         luma_valid;
+    logic [8:0]   luma_along;
+    logic [239:0] luma;
+    logic         chroma_valid;
+    logic [7:0]   chroma_along;
+    logic [119:0] cb;
+    logic [119:0] cr;
+    logic         last;
+    logic         copy_luma;
+    logic         copy_chroma;
+  } beat_t;
 
-  assign merge_next       = advance ? m1_tag.chroma_carry & ~m1_tag.chroma_done
-                                    : ~beat_free & m2_tag.chroma_carry & ~m2_tag.chroma_done;
-  assign chroma_beat_next = beat_free ? m2_beat & m2_tag.chroma_done : beat_valid & row_chroma_valid;
+  beat_t        incoming;
+  beat_t        skid;
+  beat_t        head_next;
+  logic         beat_valid;
+  logic         skid_valid;
+  logic         skid_valid_next;
+  logic         beat_pop;
+  logic         beat_push;
+  logic         head_load;
+  logic         skid_load;
+  logic         front_hold;
+  logic [119:0] cb_words;
+
+  // The Cb words of an own chroma row wait here for the step that reads its Cr words.
+  logic cb_clk;
+
+  ilf_clock_gate u_cb_gate (
+    .clk     (clk),
+    .en      (m2_leave & m2_tag.chroma_part & ~m2_tag.component),
+    .test_en (test_en),
+    .gclk    (cb_clk)
+  );
+
+  always_ff @(posedge cb_clk) begin
+    cb_words <= m2_chroma;
+  end
+
+  assign incoming.luma_valid   = m2_tag.luma;
+  assign incoming.luma_along   = m2_tag.luma_along;
+  assign incoming.luma         = {m2_side1[119:0], m2_side0[119:0]};
+  assign incoming.chroma_valid = m2_tag.chroma_done;
+  assign incoming.chroma_along = m2_tag.chroma_along;
+  assign incoming.cb           = m2_tag.chroma_carry ? {m2_side1[59:0], m2_side0[59:0]} : cb_words;
+  assign incoming.cr           = m2_tag.chroma_carry ? {m2_side1[119:60], m2_side0[119:60]} : m2_chroma;
+  assign incoming.last         = m2_tag.last;
+  assign incoming.copy_luma    = m2_tag.luma & m2_tag.copy_luma;
+  assign incoming.copy_chroma  = m2_tag.chroma_done & m2_tag.copy_chroma;
 
   assign row_valid       = beat_valid & seg_sent & ~copy_write;
-  assign beat_free       = ~beat_valid | (row_valid & row_ready);
-  assign beat_valid_next = beat_free ? m2_beat : beat_valid;
+  assign beat_pop        = row_valid & row_ready;
+  assign beat_free       = ~skid_valid | beat_pop;
+  assign beat_push       = m2_beat & beat_free;
+  assign head_load       = (beat_pop | ~beat_valid) & (skid_valid | beat_push);
+  assign skid_load       = beat_push & (skid_valid ? beat_pop : beat_valid & ~beat_pop);
+  assign skid_valid_next = beat_pop ? skid_valid & beat_push : skid_valid | (beat_valid & beat_push);
+  assign head_next       = skid_valid ? skid : incoming;
   assign advance         = ~front_hold;
   assign m2_leave        = advance | beat_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       front_hold <= 1'b0;
+      beat_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      front_hold <= (m2_beat_next & beat_valid_next) | (merge_next & chroma_beat_next);
+      front_hold <= m2_beat_next & skid_valid_next;
+      beat_valid <= (beat_valid & ~beat_pop) | skid_valid | beat_push;
+      skid_valid <= skid_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_valid <= 1'b0;
       row_luma_valid <= 1'b0;
       row_chroma_valid <= 1'b0;
       row_last <= 1'b0;
       copy_luma_pending <= 1'b0;
       copy_chroma_pending <= 1'b0;
-    end else if (beat_free) begin
-      beat_valid <= beat_valid_next;
-      row_luma_valid <= m2_tag.luma;
-      row_chroma_valid <= m2_tag.chroma_done;
-      row_last <= m2_tag.last;
-      copy_luma_pending <= m2_tag.luma & m2_tag.copy_luma;
-      copy_chroma_pending <= m2_tag.chroma_done & m2_tag.copy_chroma;
+    end else if (head_load) begin
+      row_luma_valid <= head_next.luma_valid;
+      row_chroma_valid <= head_next.chroma_valid;
+      row_last <= head_next.last;
+      copy_luma_pending <= head_next.copy_luma;
+      copy_chroma_pending <= head_next.copy_chroma;
     end else if (copy_luma_pending) begin
       copy_luma_pending <= 1'b0;
     end else begin
@@ -839,62 +893,34 @@ module ilf_band_store (
     end
   end
 
-  // Beat fields load through their own clock gates: the luma row, and each quarter of
-  // the chroma row (Cb and Cr of either side), which a carry row fills at once.
-  // Quarters 1 and 2 come in steps without a beat and may load while a luma-only beat
-  // waits. Its chroma fields are not valid, so the beat does not change.
-  logic       luma_clk;
-  logic [3:0] quarter_clk;
+  // Each entry's rows load through its own clock gate.
+  logic head_clk;
+  logic skid_clk;
 
-  ilf_clock_gate u_luma_gate (
+  ilf_clock_gate u_head_gate (
     .clk     (clk),
-    .en      (beat_free & m2_tag.luma),
+    .en      (head_load),
     .test_en (test_en),
-    .gclk    (luma_clk)
+    .gclk    (head_clk)
   );
 
-  always_ff @(posedge luma_clk) begin
-    row_luma <= {m2_side1[119:0], m2_side0[119:0]};
-    row_luma_along <= m2_tag.luma_along;
+  ilf_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (skid_load),
+    .test_en (test_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    row_luma <= head_next.luma;
+    row_luma_along <= head_next.luma_along;
+    row_cb <= head_next.cb;
+    row_cr <= head_next.cr;
+    row_chroma_along <= head_next.chroma_along;
   end
 
-  for (genvar q = 0; q < 4; q++) begin : g_quarter
-    logic [59:0] own_part;
-    logic [59:0] carry_part;
-    logic [59:0] part;
-
-    if (q[0]) begin : g_side1
-      assign own_part = m2_chroma;
-      assign carry_part = m2_side1[60 * (q / 2) +: 60];
-    end else begin : g_side0
-      assign own_part = reverse6(m2_chroma);
-      assign carry_part = m2_side0[60 * (q / 2) +: 60];
-    end
-
-    ilf_clock_gate u_quarter_gate (
-      .clk     (clk),
-      .en      (m2_leave & (m2_tag.chroma_carry | (m2_tag.chroma_part & (m2_tag.quarter == 2'(q))))),
-      .test_en (test_en),
-      .gclk    (quarter_clk[q])
-    );
-
-    always_ff @(posedge quarter_clk[q]) begin
-      if (m2_tag.chroma_carry) begin
-        part <= carry_part;
-      end else begin
-        part <= own_part;
-      end
-    end
-
-    if (q < 2) begin : g_cb
-      assign row_cb[60 * q +: 60] = part;
-    end else begin : g_cr
-      assign row_cr[60 * (q - 2) +: 60] = part;
-    end
-  end
-
-  always_ff @(posedge quarter_clk[3]) begin
-    row_chroma_along <= m2_tag.chroma_along;
+  always_ff @(posedge skid_clk) begin
+    skid <= incoming;
   end
 
   // The carry banks serve one client a cycle: reads before the own rows, copies with

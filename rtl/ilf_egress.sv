@@ -16,6 +16,8 @@ module ilf_egress (
   input  logic [239:0] blk_data,
   input  logic [11:0]  blk_mask,
   input  logic         blk_last,
+  input  logic         blk_single,
+  input  logic         wake,           // a segment is streamed or in the back end
 
   // Bases and stride are multiples of 32 and their low bits are not read.
   // verilator lint_off UNUSEDSIGNAL
@@ -45,6 +47,7 @@ module ilf_egress (
   input  logic [1:0]   axi_bresp,
 
   output logic         drained,
+  output logic         idle,           // no block, job or write in flight, a cycle late
   output logic         axi_err
 );
 
@@ -117,7 +120,7 @@ module ilf_egress (
   assign incoming.chroma = blk_chroma;
   assign incoming.orient = blk_orient;
   assign incoming.tag    = blk_tag;
-  assign incoming.last   = blk_last;
+  assign incoming.last   = blk_last | blk_single;
   assign incoming.x      = blk_x;
   assign incoming.y      = blk_y;
   assign incoming.base   = base;
@@ -170,7 +173,7 @@ module ilf_egress (
   // PAIRING
   // A left block (luma x mod 8 = 0, horizontal chroma x mod 4 = 0) waits for the
   // next block, which is its partner or proves that it has none. A left block with
-  // blk_last goes out without waiting.
+  // blk_last or blk_single goes out without waiting.
   logic head_vertical_chroma;
   logic head_horizontal_chroma;
   logic head_left;
@@ -415,6 +418,7 @@ module ilf_egress (
   logic ready_flop;
   logic bready_flop;
   logic drained_flop;
+  logic idle_flop;
 
   // bready falls once a reset has nothing left to collect, so the B channel accepts
   // nothing while the logic behind it is in reset. A write can still enter the slice
@@ -435,17 +439,20 @@ module ilf_egress (
   // b_taken and error_pulse need no term here because the count stays above zero
   // until both have settled.
   assign busy = valid0 | job_active | ~outstanding_zero;
-  assign gate_en_next = blk_valid | busy | fabric_rst;
+  // wake opens the gate before the first block of a segment, which then needs no cycle to open it.
+  assign gate_en_next = blk_valid | busy | fabric_rst | wake;
 
   always_ff @(posedge clk) begin
     gate_en      <= gate_en_next;
     ready_flop   <= gate_en_next & ~front_clear & (count_next != 2'd3);
     bready_flop  <= ~fabric_rst & ~(front_clear & clear_age[2] & outstanding_zero);
     drained_flop <= fabric_rst | outstanding_zero;
+    idle_flop    <= ~busy;
   end
 
   assign blk_ready  = ready_flop;
   assign axi_bready = bready_flop;
   assign drained    = drained_flop;
+  assign idle       = idle_flop;
 
 endmodule

@@ -404,8 +404,8 @@ module ilf_ingress (
   logic [LINKS-1:0][5:0]   row;
   logic [LINKS-1:0]        side;
   logic [LINKS-1:0][3:0]   slot;
-  logic [LINKS-1:0][9:0]   slot_bank;           // chroma bank, and luma bank of side 0
-  logic [LINKS-1:0][9:0]   luma_bank;           // luma bank of this side
+  logic [LINKS-1:0][9:0]   slot_bank;           // luma bank of side 0
+  logic [LINKS-1:0][9:0]   luma_bank;           // luma and chroma bank of this side
   logic [LINKS-1:0][3:0]   luma_slot;           // its index
   logic [LINKS-1:0]        fifo_ready;
   logic [LINKS-1:0]        at_header;
@@ -438,7 +438,7 @@ module ilf_ingress (
           POS_ALF: dest[k][21] = 1'b1;
           POS_DATA: begin
             if (quarter[k][1]) begin
-              dest[k][19:10] = slot_bank[k];
+              dest[k][19:10] = luma_bank[k];
             end else begin
               dest[k][9:0] = luma_bank[k];
             end
@@ -467,7 +467,7 @@ module ilf_ingress (
   assign header_pop = hdr_grant;
   assign fifo_pop   = data_pop | header_drop | header_pop;
 
-  // Side 0 of slot s is in luma bank s and side 1 in bank s + 1. Each link decodes its own copy
+  // Side 0 of slot s is in luma and chroma bank s and side 1 in bank s + 1. Each link decodes its own copy
   // of the granted slot, so that the selects are made beside the link and not at the scheduler.
   logic [LINKS-1:0][9:0] grant_bank0;
   logic [LINKS-1:0][9:0] grant_bank1;
@@ -488,7 +488,6 @@ module ilf_ingress (
 
   logic [LINKS-1:0][3:0] slot_next;
   logic [LINKS-1:0][3:0] luma_slot_next;
-  logic [PAIRS-1:0]      same_slot;
   logic [PAIRS-1:0]      same_luma_slot;
 
   always_comb begin
@@ -508,12 +507,10 @@ module ilf_ingress (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      same_slot <= '1;
       same_luma_slot <= '1;
     end else begin
       for (int k = 1; k < LINKS; k++) begin
         for (int j = 0; j < k; j++) begin
-          same_slot[k * (k - 1) / 2 + j] <= slot_next[j] == slot_next[k];
           same_luma_slot[k * (k - 1) / 2 + j] <= luma_slot_next[j] == luma_slot_next[k];
         end
       end
@@ -648,12 +645,12 @@ module ilf_ingress (
       want_chroma[k] = fifo_ready[k] & (position[k] == POS_DATA) & quarter[k][1];
       dest_open[k] = (want_sao[k] & xbar_open[20]) | (want_alf[k] & xbar_open[21]) |
                      (want_luma[k] & |(luma_bank[k] & xbar_open[9:0])) |
-                     (want_chroma[k] & |(slot_bank[k] & xbar_open[19:10]));
+                     (want_chroma[k] & |(luma_bank[k] & xbar_open[19:10]));
       blocked[k] = 1'b0;
       for (int j = 0; j < k; j++) begin
         blocked[k] = blocked[k] | (want_sao[j] & want_sao[k]) | (want_alf[j] & want_alf[k]) |
                      (want_luma[j] & want_luma[k] & same_luma_slot[k * (k - 1) / 2 + j]) |
-                     (want_chroma[j] & want_chroma[k] & same_slot[k * (k - 1) / 2 + j]);
+                     (want_chroma[j] & want_chroma[k] & same_luma_slot[k * (k - 1) / 2 + j]);
       end
       data_pop[k] = dest_open[k] & ~blocked[k];
     end
@@ -730,22 +727,16 @@ module ilf_ingress (
   assign alf_wr_data    = alf_data;
 
   // SIDE COMPLETION
-  // Only the last word of a side takes a link from data back to the header position,
-  // so that step marks the pop of the last word. It is found from the position flops in
-  // the next cycle, while the slot and side still hold, and the pulse is registered once
-  // more because the scheduler lies far from the links.
-  logic [LINKS-1:0] was_data;
-
+  // A side is complete when its last word pops. The pulse is registered once, because
+  // the scheduler lies far from the links.
   always_ff @(posedge clk) begin
     if (rst) begin
-      was_data <= '0;
       side_done <= '0;
     end else begin
       side_done <= '0;
       for (int k = 0; k < LINKS; k++) begin
-        was_data[k] <= position[k] == POS_DATA;
         for (int s = 0; s < 10; s++) begin
-          if (was_data[k] & at_header[k] & slot_bank[k][s]) begin
+          if (data_pop[k] & last_word[k] & slot_bank[k][s]) begin
             side_done[2 * s + 32'(side[k])] <= 1'b1;
           end
         end

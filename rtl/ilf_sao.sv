@@ -1,4 +1,4 @@
-// SAO of the luma and chroma band rows of one segment, half a row beat a cycle.
+// SAO of the luma and chroma band rows of one segment, a row beat a cycle.
 module ilf_sao (
   input  logic         clk,
   input  logic         rst,
@@ -39,9 +39,10 @@ module ilf_sao (
   output logic         busy
 );
 
-  // A beat is read in two cycles from the input, which the sender holds until ready: the first
-  // half takes luma across -11 to -1 and Cb, the second luma 0 to 10 and Cr. The beat is
-  // taken at the end of the second half, and a new centre row joins the history then.
+  // A beat is taken in one step: the 22 luma samples across -11 to 10 and 10 samples each of Cb and
+  // Cr, from the centre row, the row above and the offered row. The offered row then joins the
+  // history. The step stage and the output register each hold a row and move on when the next
+  // one is free, so the unit takes a beat a cycle while its output drains.
 
   // SEGMENT STATE
   logic         active;
@@ -73,34 +74,28 @@ module ilf_sao (
   logic [1:0]   chroma_held;
   logic [7:0]   chroma_center_along;
 
-  // HALF STEPS
-  logic         half;            // second half of the beat in this cycle
-  logic         step;            // a half step runs this cycle
+  // STEPS
+  logic         step;            // a beat, or the flush, is taken this cycle
   logic         beat_luma;
   logic         beat_chroma;
-  logic         beat_end;
   logic         stage_valid;
-  logic         stage_half;
+  logic         stage_moves;
   logic         stage_luma;
   logic         stage_chroma;
   logic         stage_last;
-  logic         out_free;
 
   assign beat_luma   = flushing ? luma_held[0] : (row_luma_valid && luma_held[0]);
   assign beat_chroma = flushing ? chroma_held[0] : (row_chroma_valid && chroma_held[0]);
-  // A second half reaches the output register one cycle later, so it waits for the register to drain.
-  assign out_free  = !half || !out_valid || out_ready;
-  assign step      = gate_open && active && (flushing || (row_valid && !ending)) && out_free;
-  assign beat_end  = step && half;
-  assign row_ready = beat_end && !flushing;
-  assign busy      = active || out_valid || stage_valid;
+  assign stage_moves = !out_valid || out_ready;
+  assign step        = gate_open && active && (flushing || (row_valid && !ending)) && (!stage_valid || stage_moves);
+  assign row_ready   = step && !flushing;
+  assign busy        = active || out_valid || stage_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active      <= 1'b0;
       ending      <= 1'b0;
       flushing    <= 1'b0;
-      half        <= 1'b0;
       luma_held   <= 2'b00;
       chroma_held <= 2'b00;
     end else begin
@@ -111,9 +106,6 @@ module ilf_sao (
         chroma_held <= 2'b00;
       end
       if (step) begin
-        half <= !half;
-      end
-      if (beat_end) begin
         if (flushing) begin
           flushing <= 1'b0;
           active   <= 1'b0;
@@ -135,7 +127,7 @@ module ilf_sao (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_end && !flushing) begin
+    if (step && !flushing) begin
       if (row_luma_valid) begin
         luma_up           <= luma_center;
         luma_center       <= row_luma;
@@ -152,10 +144,10 @@ module ilf_sao (
   end
 
   // PARAMETERS OF THE NEXT STEP
-  // The fields that a step uses are registered one cycle ahead, from the half and the centre rows that
-  // the step will see, to keep them off the sample path. They are taken from the segment registers
-  // alone, to keep the late segment start off them. The fields loaded in the start cycle are stale, but
-  // the step after a start opens a beat with no rows held, which never reaches the stage register.
+  // The fields that a step uses are registered one cycle ahead, from the centre rows that the step
+  // will see, to keep them off the sample path. They are taken from the segment registers alone, to
+  // keep the late segment start off them. The fields loaded in the start cycle are stale, but the
+  // step after a start opens a segment with no rows held, which never reaches the stage register.
   typedef struct packed {
     logic [1:0]  sao_type;
     logic [4:0]  band_position;
@@ -163,9 +155,9 @@ module ilf_sao (
     logic [23:0] offsets;
   } step_params_t;
 
-  step_params_t luma_step;
-  step_params_t chroma_step [2];
-  logic         next_half;
+  step_params_t luma_step [2];
+  step_params_t cb_step [2];
+  step_params_t cr_step [2];
   logic         next_luma_carry;
   logic         next_chroma_carry;
 
@@ -183,100 +175,101 @@ module ilf_sao (
     return result;
   endfunction
 
-  assign next_half         = step ? !half : half;
-  assign next_luma_carry   = (beat_end && !flushing && row_luma_valid) ? row_luma_along[8] : luma_center_along[8];
-  assign next_chroma_carry = (beat_end && !flushing && row_chroma_valid) ? row_chroma_along[7] : chroma_center_along[7];
+  assign next_luma_carry   = (step && !flushing && row_luma_valid) ? row_luma_along[8] : luma_center_along[8];
+  assign next_chroma_carry = (step && !flushing && row_chroma_valid) ? row_chroma_along[7] : chroma_center_along[7];
 
   always_ff @(posedge clk) begin
-    luma_step <= component_fields(sao_params[93*{next_luma_carry, next_half} +: 93], 0, orient);
     for (int side = 0; side < 2; side++) begin
-      chroma_step[side] <= next_half ? component_fields(sao_params[93*{next_chroma_carry, side[0]} +: 93], 2, orient)
-                                     : component_fields(sao_params[93*{next_chroma_carry, side[0]} +: 93], 1, orient);
+      luma_step[side] <= component_fields(sao_params[93*{next_luma_carry, side[0]} +: 93], 0, orient);
+      cb_step[side]   <= component_fields(sao_params[93*{next_chroma_carry, side[0]} +: 93], 1, orient);
+      cr_step[side]   <= component_fields(sao_params[93*{next_chroma_carry, side[0]} +: 93], 2, orient);
     end
   end
 
-  // LUMA HALF: 11 SAMPLES
-  logic [9:0]   luma_row_above [13];
-  logic [9:0]   luma_row_center [13];
-  logic [9:0]   luma_row_below [13];
-  logic [109:0] luma_index_center;
-  logic [32:0]  luma_index;
+  // LUMA: 22 SAMPLES
+  logic [219:0] luma_index_center;
+  logic [65:0]  luma_index;
 
-  always_comb begin
-    for (int k = 0; k < 13; k++) begin
-      luma_row_above[k]  = half ? luma_up[10*(k + 11) +: 10] : luma_up[10*k +: 10];
-      luma_row_center[k] = half ? luma_center[10*(k + 11) +: 10] : luma_center[10*k +: 10];
-      luma_row_below[k]  = half ? row_luma[10*(k + 11) +: 10] : row_luma[10*k +: 10];
-    end
-  end
-
-  for (genvar i = 0; i < 11; i++) begin : g_luma
+  for (genvar i = 0; i < 22; i++) begin : g_luma
+    localparam int SIDE = (i < 11) ? 0 : 1;
     ilf_sao_sample u_sample (
-      .center        (luma_row_center[i + 1]),
-      .left          (luma_row_center[i]),
-      .right         (luma_row_center[i + 2]),
-      .up            (luma_row_above[i + 1]),
-      .down          (luma_row_below[i + 1]),
-      .up_left       (luma_row_above[i]),
-      .up_right      (luma_row_above[i + 2]),
-      .down_left     (luma_row_below[i]),
-      .down_right    (luma_row_below[i + 2]),
+      .center        (luma_center[10*(i + 1) +: 10]),
+      .left          (luma_center[10*i +: 10]),
+      .right         (luma_center[10*(i + 2) +: 10]),
+      .up            (luma_up[10*(i + 1) +: 10]),
+      .down          (row_luma[10*(i + 1) +: 10]),
+      .up_left       (luma_up[10*i +: 10]),
+      .up_right      (luma_up[10*(i + 2) +: 10]),
+      .down_left     (row_luma[10*i +: 10]),
+      .down_right    (row_luma[10*(i + 2) +: 10]),
       .up_valid      (luma_held[1]),
       .down_valid    (!flushing),
-      .sao_type      (luma_step.sao_type),
-      .band_position (luma_step.band_position),
-      .edge_class    (luma_step.edge_class),
+      .sao_type      (luma_step[SIDE].sao_type),
+      .band_position (luma_step[SIDE].band_position),
+      .edge_class    (luma_step[SIDE].edge_class),
       .offset_index  (luma_index[3*i +: 3])
     );
-    assign luma_index_center[10*i +: 10] = luma_row_center[i + 1];
+    assign luma_index_center[10*i +: 10] = luma_center[10*(i + 1) +: 10];
   end
 
-  // CHROMA HALF: 10 SAMPLES OF CB, THEN OF CR
-  logic [9:0]  chroma_row_above [12];
-  logic [9:0]  chroma_row_center [12];
-  logic [9:0]  chroma_row_below [12];
-  logic [99:0] chroma_index_center;
-  logic [29:0] chroma_index;
-
-  always_comb begin
-    for (int k = 0; k < 12; k++) begin
-      chroma_row_above[k]  = half ? cr_up[10*k +: 10] : cb_up[10*k +: 10];
-      chroma_row_center[k] = half ? cr_center[10*k +: 10] : cb_center[10*k +: 10];
-      chroma_row_below[k]  = half ? row_cr[10*k +: 10] : row_cb[10*k +: 10];
-    end
-  end
+  // CHROMA: 10 SAMPLES OF CB AND 10 OF CR
+  logic [99:0] cb_index_center;
+  logic [99:0] cr_index_center;
+  logic [29:0] cb_index;
+  logic [29:0] cr_index;
 
   for (genvar i = 0; i < 10; i++) begin : g_chroma
     localparam int SIDE = (i < 5) ? 0 : 1;
-    ilf_sao_sample u_sample (
-      .center        (chroma_row_center[i + 1]),
-      .left          (chroma_row_center[i]),
-      .right         (chroma_row_center[i + 2]),
-      .up            (chroma_row_above[i + 1]),
-      .down          (chroma_row_below[i + 1]),
-      .up_left       (chroma_row_above[i]),
-      .up_right      (chroma_row_above[i + 2]),
-      .down_left     (chroma_row_below[i]),
-      .down_right    (chroma_row_below[i + 2]),
+    ilf_sao_sample u_cb (
+      .center        (cb_center[10*(i + 1) +: 10]),
+      .left          (cb_center[10*i +: 10]),
+      .right         (cb_center[10*(i + 2) +: 10]),
+      .up            (cb_up[10*(i + 1) +: 10]),
+      .down          (row_cb[10*(i + 1) +: 10]),
+      .up_left       (cb_up[10*i +: 10]),
+      .up_right      (cb_up[10*(i + 2) +: 10]),
+      .down_left     (row_cb[10*i +: 10]),
+      .down_right    (row_cb[10*(i + 2) +: 10]),
       .up_valid      (chroma_held[1]),
       .down_valid    (!flushing),
-      .sao_type      (chroma_step[SIDE].sao_type),
-      .band_position (chroma_step[SIDE].band_position),
-      .edge_class    (chroma_step[SIDE].edge_class),
-      .offset_index  (chroma_index[3*i +: 3])
+      .sao_type      (cb_step[SIDE].sao_type),
+      .band_position (cb_step[SIDE].band_position),
+      .edge_class    (cb_step[SIDE].edge_class),
+      .offset_index  (cb_index[3*i +: 3])
     );
-    assign chroma_index_center[10*i +: 10] = chroma_row_center[i + 1];
+    ilf_sao_sample u_cr (
+      .center        (cr_center[10*(i + 1) +: 10]),
+      .left          (cr_center[10*i +: 10]),
+      .right         (cr_center[10*(i + 2) +: 10]),
+      .up            (cr_up[10*(i + 1) +: 10]),
+      .down          (row_cr[10*(i + 1) +: 10]),
+      .up_left       (cr_up[10*i +: 10]),
+      .up_right      (cr_up[10*(i + 2) +: 10]),
+      .down_left     (row_cr[10*i +: 10]),
+      .down_right    (row_cr[10*(i + 2) +: 10]),
+      .up_valid      (chroma_held[1]),
+      .down_valid    (!flushing),
+      .sao_type      (cr_step[SIDE].sao_type),
+      .band_position (cr_step[SIDE].band_position),
+      .edge_class    (cr_step[SIDE].edge_class),
+      .offset_index  (cr_index[3*i +: 3])
+    );
+    assign cb_index_center[10*i +: 10] = cb_center[10*(i + 1) +: 10];
+    assign cr_index_center[10*i +: 10] = cr_center[10*(i + 1) +: 10];
   end
 
   // STAGE REGISTER: CHOSEN OFFSETS
-  logic [109:0] stage_luma_center;
-  logic [65:0]  stage_luma_offset;
-  logic [99:0]  stage_chroma_center;
-  logic [59:0]  stage_chroma_offset;
+  logic [219:0] stage_luma_center;
+  logic [131:0] stage_luma_offset;
+  logic [99:0]  stage_cb_center;
+  logic [59:0]  stage_cb_offset;
+  logic [99:0]  stage_cr_center;
+  logic [59:0]  stage_cr_offset;
   logic [8:0]   stage_luma_along;
   logic [7:0]   stage_chroma_along;
-  logic [65:0]  luma_offset;
-  logic [59:0]  chroma_offset;
+  logic [131:0] luma_offset;
+  logic [59:0]  cb_offset;
+  logic [59:0]  cr_offset;
 
   function automatic logic [5:0] pick_offset(input logic [2:0] index, input logic [23:0] offsets);
     case (index)
@@ -289,39 +282,46 @@ module ilf_sao (
   endfunction
 
   always_comb begin
-    for (int i = 0; i < 11; i++) begin
-      luma_offset[6*i +: 6] = pick_offset(luma_index[3*i +: 3], luma_step.offsets);
+    for (int i = 0; i < 22; i++) begin
+      luma_offset[6*i +: 6] = pick_offset(luma_index[3*i +: 3], luma_step[i / 11].offsets);
     end
     for (int i = 0; i < 10; i++) begin
-      chroma_offset[6*i +: 6] = pick_offset(chroma_index[3*i +: 3], chroma_step[i / 5].offsets);
+      cb_offset[6*i +: 6] = pick_offset(cb_index[3*i +: 3], cb_step[i / 5].offsets);
+      cr_offset[6*i +: 6] = pick_offset(cr_index[3*i +: 3], cr_step[i / 5].offsets);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= 1'b0;
-    end else begin
-      stage_valid <= step && (beat_luma || beat_chroma);
+    end else if (step) begin
+      stage_valid <= beat_luma || beat_chroma;
+    end else if (stage_moves) begin
+      stage_valid <= 1'b0;
     end
   end
 
-  // Loaded every cycle to keep the step enable off the offset paths; read only under stage_valid.
+  // Loaded on every step to keep the output handshake off the offset paths; read only under stage_valid.
   always_ff @(posedge clk) begin
-    stage_half          <= half;
-    stage_luma          <= beat_luma;
-    stage_chroma        <= beat_chroma;
-    stage_last          <= half && (flushing || (row_last && !last_seg));
-    stage_luma_center   <= luma_index_center;
-    stage_luma_offset   <= luma_offset;
-    stage_chroma_center <= chroma_index_center;
-    stage_chroma_offset <= chroma_offset;
-    stage_luma_along    <= luma_center_along;
-    stage_chroma_along  <= chroma_center_along;
+    if (step) begin
+      stage_luma          <= beat_luma;
+      stage_chroma        <= beat_chroma;
+      stage_last          <= flushing || (row_last && !last_seg);
+      stage_luma_center   <= luma_index_center;
+      stage_luma_offset   <= luma_offset;
+      stage_cb_center     <= cb_index_center;
+      stage_cb_offset     <= cb_offset;
+      stage_cr_center     <= cr_index_center;
+      stage_cr_offset     <= cr_offset;
+      stage_luma_along    <= luma_center_along;
+      stage_chroma_along  <= chroma_center_along;
+    end
   end
 
   // STAGE 2: OFFSET ADD
-  logic [109:0] luma_result;
-  logic [99:0]  chroma_result;
+  logic [219:0] luma_result;
+  logic [99:0]  cb_result;
+  logic [99:0]  cr_result;
 
   function automatic logic [9:0] add_offset(input logic [9:0] sample, input logic [5:0] offset);
     logic signed [11:0] sum;
@@ -335,11 +335,12 @@ module ilf_sao (
   endfunction
 
   always_comb begin
-    for (int i = 0; i < 11; i++) begin
+    for (int i = 0; i < 22; i++) begin
       luma_result[10*i +: 10] = add_offset(stage_luma_center[10*i +: 10], stage_luma_offset[6*i +: 6]);
     end
     for (int i = 0; i < 10; i++) begin
-      chroma_result[10*i +: 10] = add_offset(stage_chroma_center[10*i +: 10], stage_chroma_offset[6*i +: 6]);
+      cb_result[10*i +: 10] = add_offset(stage_cb_center[10*i +: 10], stage_cb_offset[6*i +: 6]);
+      cr_result[10*i +: 10] = add_offset(stage_cr_center[10*i +: 10], stage_cr_offset[6*i +: 6]);
     end
   end
 
@@ -347,7 +348,7 @@ module ilf_sao (
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else if (stage_valid && stage_half) begin
+    end else if (stage_valid && stage_moves) begin
       out_valid <= 1'b1;
     end else if (out_ready) begin
       out_valid <= 1'b0;
@@ -374,25 +375,17 @@ module ilf_sao (
     end
   end
 
-  logic [109:0] first_luma;
-  logic [99:0]  first_cb;
-
   always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      if (!stage_half) begin
-        first_luma <= luma_result;
-        first_cb   <= chroma_result;
-      end else begin
-        out_luma          <= {luma_result, first_luma};
-        out_cb            <= first_cb;
-        out_cr            <= chroma_result;
-        out_luma_valid    <= stage_luma;
-        out_luma_along    <= stage_luma_along;
-        out_luma_side     <= ($signed(stage_luma_along) >= luma_need_low) && ($signed(stage_luma_along) <= luma_need_high);
-        out_chroma_valid  <= stage_chroma;
-        out_chroma_side   <= ($signed(stage_chroma_along) >= chroma_need_low) && ($signed(stage_chroma_along) <= chroma_need_high);
-        out_last          <= stage_last;
-      end
+    if (stage_valid && stage_moves) begin
+      out_luma          <= luma_result;
+      out_cb            <= cb_result;
+      out_cr            <= cr_result;
+      out_luma_valid    <= stage_luma;
+      out_luma_along    <= stage_luma_along;
+      out_luma_side     <= ($signed(stage_luma_along) >= luma_need_low) && ($signed(stage_luma_along) <= luma_need_high);
+      out_chroma_valid  <= stage_chroma;
+      out_chroma_side   <= ($signed(stage_chroma_along) >= chroma_need_low) && ($signed(stage_chroma_along) <= chroma_need_high);
+      out_last          <= stage_last;
     end
   end
 

@@ -525,6 +525,8 @@ module sorapiss_ilf (
   logic [239:0]  blk_data;
   logic [11:0]   blk_mask;
   logic          blk_last;
+  logic          blk_single;
+  logic          egress_idle;
 
   ilf_back #(
     .LUMA_LANES (LUMA_LANES)
@@ -554,6 +556,8 @@ module sorapiss_ilf (
     .row_cb           (row_cb),
     .row_cr           (row_cr),
     .row_last         (row_last),
+    .stream_active    (stream_busy),
+    .egress_idle      (egress_idle),
     .seg_done         (seg_done),
     .seg_done_tag     (seg_done_tag),
     .back_busy        (back_busy),
@@ -570,7 +574,8 @@ module sorapiss_ilf (
     .blk_y            (blk_y),
     .blk_data         (blk_data),
     .blk_mask         (blk_mask),
-    .blk_last         (blk_last)
+    .blk_last         (blk_last),
+    .blk_single       (blk_single)
   );
 
   // EGRESS
@@ -590,6 +595,8 @@ module sorapiss_ilf (
     .blk_data    (blk_data),
     .blk_mask    (blk_mask),
     .blk_last    (blk_last),
+    .blk_single  (blk_single),
+    .wake        (stream_busy | back_busy),
     .y_base0     (y_base0),
     .y_base1     (y_base1),
     .c_base0     (c_base0),
@@ -613,6 +620,7 @@ module sorapiss_ilf (
     .axi_bready  (axi_bready),
     .axi_bresp   (axi_bresp),
     .drained     (drained),
+    .idle        (egress_idle),
     .axi_err     (axi_err)
   );
 

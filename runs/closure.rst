@@ -35,6 +35,97 @@ first segment to its last luma W beat, over the blocks of its later segments, an
 cycles a block; the old span gives 8.020 and is still printed. With the lower tile row held back
 by 1,500 cycles the rate is 8.001, and with AXI back-pressure (AW ready 70%, W ready 50%) 8.000.
 
+The third attempt changed the back half's architecture (``doc/microarchitecture.rst``, Stream, SAO
+and first write). The row stream and SAO now take a beat a cycle, with the chroma bands spread over
+the chroma macros by side pair, a skid entry behind the beat register and SAO's sample units doubled.
+The first horizontal chroma group leaves alone at the head of a burst, a chroma group may bypass an
+empty output queue, the SAO and egress gates open from issue, the chroma coefficients load in order
+of use and a side is marked complete from the pop of its last word. The traced count is in the
+specification's latency table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - ``segment_latency`` (``horiz``, worst kind and slot)
+     - 69 (segment 0 only)
+     - 54
+   * - ``workload_latency`` (was ``segment_latency`` of the workload)
+     - 83
+     - 53
+   * - ``cycles_per_block``
+     - 7.988
+     - 7.985
+   * - ``held_row_cycles_per_block``
+     - 8.001
+     - 8.002
+   * - ``backpressure_cycles_per_block``
+     - 8.000
+     - 8.000
+   * - synthesized cells (registers)
+     - 179,286 (42,743)
+     - 182,818 (43,813)
+
+.. code-block:: text
+
+   INFO segment latency of vertical, first of its strip: 53 to 53 cycles over 10 slots
+   INFO segment latency of horizontal, first of its strip: 53 to 53 cycles over 10 slots
+   INFO segment latency of horizontal, middle, with carry: 52 to 52 cycles over 9 slots
+   INFO segment latency of vertical, last of its strip, with carry from across a tile corner: 54 to 54 cycles over 9 slots
+   INFO segment latency of horizontal, last of its strip, with carry: 52 to 52 cycles over 1 slots
+   INFO segment latency of vertical, middle, with carry: 54 to 54 cycles over 10 slots
+   FIGURE segment_latency 54
+
+The ``horiz`` run now fails above 57 (``+latency_limit=57``). The cases do not reach every slot for
+every kind: the last horizontal segment of the workload is its last segment, so no younger segment
+can hold a slot below it, and two other kinds lack younger segments on free links for slot 9. Those
+slots are listed as INFO lines. A seventh kind, segment 6 (a middle horizontal segment at a tile
+corner), gave 52 cycles in slots 0 to 6 like segment 4 and was dropped from the run to keep the
+bench of revision 1 near its 40 s (43 s with it). A first try that held every SAO-output read while SAO offered a
+row kept the latency at 53 but put the back-pressure rate at 8.010, because reads of the set that the
+lanes filter waited behind the next segment's rows. The hold now applies to the set that SAO writes.
+Without it, one-entry write queues lost two cycles to each pair of classifier reads at the head of a
+segment (58 in the workload).
+
+The changed units add about 6,300 cells: SAO's second half of sample units (2,936), the beat queue
+and the second chroma read path of the band store (2,445), the output queue's bypass and first-group
+flag (687) and the egress's single flag and idle flop (115). Units that did not change came out about
+2,800 cells smaller in the same synthesis, and a synthesis one step earlier gave 186,605, so the
+total moves by some thousands with the synthesis' own choices. Its estimate misses the clock by
+21 ps on the egress's W port path, whose logic did not change (2 ps before). Timed without wires
+on the synthesized netlists, the worst endpoints of the changed units are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - worst endpoint
+     - slack before (ps)
+     - slack after (ps)
+   * - SAO
+     - ``stage_luma_offset``, from the step parameters through a sample unit and the stage enable
+     - +30.3
+     - -43.3
+   * - output queue
+     - ``blk_data``, through the pick and the bypass select
+     - +47.9
+     - +23.2
+   * - egress
+     - ``left_data`` of the job
+     - -40.1
+     - -29.4
+   * - whole design
+     - a luma lane before, a luma lane after
+     - -110.2
+     - -47.9
+
+A first bypass took its select from the group count and put the output queue at -113.3 ps; the select
+is now a flop of its own. The stage register of SAO now loads only on a step, because a row must wait
+there while the output register is held, and that enable is what the SAO path gains. The band store,
+ingress and scheduler have no endpoint among the 3,000 worst. The layout was not rebuilt.
+
 Link inputs
 -----------
 

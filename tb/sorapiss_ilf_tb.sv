@@ -163,6 +163,7 @@ module sorapiss_ilf_tb;
   logic [31:0]  shadow [bit [15:0]];                         // core-domain values written by the case
   logic [31:0]  credit_init_value = 32'd8;
   int unsigned  credit_override = 0;
+  logic         replay_coefficients = 1'b1;   // the copies keep their words across a core reset
 
   // FIGURES
   int unsigned  burst_now = 0;
@@ -916,6 +917,7 @@ module sorapiss_ilf_tb;
       addr = reg_lines[i][47:32];
       data = reg_lines[i][31:0];
       if (addr == CREDIT_INIT && credit_override != 0) continue;
+      if (!replay_coefficients && addr >= COEF_ADDR && addr <= COEF_DATA3) continue;
       if (addr == LINK_EN) begin
         if (credit_override != 0) begin
           reg_write(CREDIT_INIT, credit_override);
@@ -1547,14 +1549,25 @@ module sorapiss_ilf_tb;
              burst_luma[PASS_BURST] / 16);
   endtask
 
-  // LATENCY IN EVERY BANK
-  // The workload case is sent again once for each slot. Younger segments from the cores that do not
-  // touch segment 0 send one side each, so they stay incomplete and hold the lowest slots, and the
-  // last two take the reserved slots. Segment 0 then arrives alone and is written with nothing else
-  // ready, so its first W beat gives the latency of a segment in that slot's banks.
+  // LATENCY BY KIND AND BANK
+  // Each kind of segment is measured once in each slot. The segments before it in export order are
+  // sent in full and written first, so its predecessor has streamed and the stitcher is idle.
+  // Younger segments from the cores that do not touch it then send one side each, so they stay
+  // incomplete and hold the lowest slots, the last two from the reserved window. The measured
+  // segment then arrives alone and is written with nothing else ready, so its first W beat gives
+  // the latency of that kind in that slot's banks.
   localparam int unsigned BANK_SLOTS = 10;
   localparam int unsigned LATENCY_LIMIT = 57;
-  localparam int unsigned HOLDERS [BANK_SLOTS - 1] = '{3, 4, 5, 8, 9, 10, 11, 1, 2};
+  localparam int unsigned KINDS = 6;
+  localparam string       KIND_CASE [KINDS] = '{"workload", "workload", "workload", "workload", "workload", "strips"};
+  localparam int unsigned KIND_SEQ [KINDS] = '{0, 3, 4, 5, 13, 7};
+  localparam string       KIND_NAME [KINDS] = '{
+    "vertical, first of its strip",
+    "horizontal, first of its strip",
+    "horizontal, middle, with carry",
+    "vertical, last of its strip, with carry from across a tile corner",
+    "horizontal, last of its strip, with carry",
+    "vertical, middle, with carry"};
 
   logic        bank_watch = 1'b0;
   int unsigned bank_first_w;
@@ -1567,12 +1580,16 @@ module sorapiss_ilf_tb;
     end
   end
 
+  function automatic int unsigned packet_seq(input int unsigned k, input int unsigned p);
+    return link_words[k * LINK_WORDS + p * PACKET_WORDS][9:0];
+  endfunction
+
   // Opens the next packet of the lowest link whose next packet belongs to segment seq.
   task automatic open_packet(input int unsigned seq);
     for (int k = 0; k < LINKS; k++) begin
       int unsigned p;
       p = packets_open[k];
-      if (p < link_count[k] / PACKET_WORDS && link_words[k * LINK_WORDS + p * PACKET_WORDS][9:0] == seq) begin
+      if (p < link_count[k] / PACKET_WORDS && packet_seq(k, p) == seq) begin
         packet_burst[k][p] = 0;
         packets_open[k]++;
         return;
@@ -1596,10 +1613,106 @@ module sorapiss_ilf_tb;
     repeat (100) @(posedge clk_core);
   endtask
 
-  task automatic bank_pass(input int unsigned slot, output int unsigned latency);
+  // Waits until no slot is in use, nothing is in the back end and every write has its response.
+  task automatic wait_stitcher_idle();
+    logic [31:0] data;
+    int unsigned start;
+    start = cycle;
+    forever begin
+      reg_read(STATUS, data);
+      if (data[0] == 1'b0 && outstanding == 0) break;
+      if (cycle - start > 40000) begin
+        fail("the stitcher stays busy for 40000 cycles after the segments before the measured one");
+        break;
+      end
+      repeat (64) @(posedge clk_core);
+    end
+  endtask
+
+  // PASS PLAN
+  // Segments from lowest up to the measured one are not sent, and every segment below lowest is
+  // sent in full first, its predecessor among them. Holders are one packet each, from links whose
+  // next packet belongs to another segment, no two of one segment. While more than three slots are
+  // free a header needs a seq below lowest + 16, and after that below lowest + 3, so holders above
+  // that window go first and the last three slots take segments inside it. The measured segment
+  // must then be next on both of its links, so the packets ahead of it there are held first. The
+  // lowest value that works is taken, which sends the fewest segments first.
+  logic        coefficients_kept;
+  int unsigned plan_lowest;
+  int unsigned plan_link [BANK_SLOTS];
+  int unsigned plan_seq [BANK_SLOTS];
+
+  function automatic logic plan_pass(input int unsigned seq, input int unsigned slot, input int predecessor);
+    int first;
+    first = predecessor + 1;
+    if (slot >= BANK_SLOTS - 3 && first < int'(seq) - 2) first = int'(seq) - 2;
+    for (int lowest = first; lowest <= int'(seq); lowest++) begin
+      int unsigned next [LINKS];
+      logic        held [int unsigned];
+      logic        feasible;
+      feasible = 1'b1;
+      for (int k = 0; k < LINKS; k++) begin
+        next[k] = 0;
+        while (next[k] < link_count[k] / PACKET_WORDS && packet_seq(k, next[k]) < lowest) next[k]++;
+        for (int p = next[k]; p < link_count[k] / PACKET_WORDS; p++) begin
+          if (packet_seq(k, p) < lowest) feasible = 1'b0;
+        end
+      end
+      for (int i = 0; i < slot && feasible; i++) begin
+        int found;
+        found = -1;
+        for (int pass = 0; pass < 3 && found < 0; pass++) begin
+          for (int k = 0; k < LINKS && found < 0; k++) begin
+            int unsigned other;
+            logic        windowed;
+            logic        ahead;
+            if (next[k] >= link_count[k] / PACKET_WORDS) continue;
+            other = packet_seq(k, next[k]);
+            windowed = other < lowest + 3;
+            ahead = 1'b0;
+            for (int p = next[k] + 1; p < link_count[k] / PACKET_WORDS; p++) begin
+              if (packet_seq(k, p) == seq) ahead = 1'b1;
+            end
+            if (other == seq || held.exists(other) || other >= lowest + 16) continue;
+            if (!windowed && i >= BANK_SLOTS - 3) continue;
+            // Packets ahead of the measured segment on its own links go first.
+            if (pass == 0 && !ahead) continue;
+            if (pass == 1 && windowed) continue;
+            if (pass == 2 && !windowed) continue;
+            found = k;
+          end
+        end
+        if (found < 0) begin
+          feasible = 1'b0;
+        end else begin
+          plan_seq[i] = packet_seq(found, next[found]);
+          plan_link[i] = found;
+          held[plan_seq[i]] = 1'b1;
+          next[found]++;
+        end
+      end
+      for (int k = 0; k < LINKS && feasible; k++) begin
+        for (int p = next[k]; p < link_count[k] / PACKET_WORDS; p++) begin
+          if (packet_seq(k, p) == seq && p != next[k]) feasible = 1'b0;
+        end
+      end
+      if (feasible) begin
+        plan_lowest = lowest;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic kind_pass(input int unsigned seq, input int unsigned slot, output int unsigned latency,
+                           output logic placed);
     logic [31:0] data;
     int unsigned start;
     int          target;
+    target = seg_by_key[seq];
+    latency = 0;
+    placed = plan_pass(seq, slot, seg_predecessor[target] < 0 ? -1 : int'(seg_key[seg_predecessor[target]] % 1024));
+    if (!placed) return;
     pulse_resets(1'b1, 1'b0, 1'b0, core_min_ns, 0.0, 0.0);
     core_reset_values();
     wait (!drain_busy);
@@ -1616,70 +1729,108 @@ module sorapiss_ilf_tb;
       seg_side_cycle[i][1] = 0;
     end
     open_burst = 0;
+    replay_coefficients = !coefficients_kept;
     play_regs();
+    replay_coefficients = 1'b1;
+    coefficients_kept = 1'b1;
     arm_links(0);
 
+    // EARLIER SEGMENTS
+    if (plan_lowest > 0) begin
+      for (int k = 0; k < LINKS; k++) begin
+        while (packets_open[k] < link_count[k] / PACKET_WORDS && packet_seq(k, packets_open[k]) < plan_lowest) begin
+          packet_burst[k][packets_open[k]] = 0;
+          packets_open[k]++;
+        end
+      end
+      wait_packets_sent();
+      wait_stitcher_idle();
+    end
+
     // HOLDERS TAKE THE LOWER SLOTS
-    // The two oldest holders come last, since only they may take the reserved slots.
     for (int i = 0; i < slot; i++) begin
-      open_packet(HOLDERS[i]);
+      packet_burst[plan_link[i]][packets_open[plan_link[i]]] = 0;
+      packets_open[plan_link[i]]++;
       if (i == BANK_SLOTS - 4 || i == slot - 1) wait_packets_sent();
     end
     reg_read(STATUS, data);
-    if (data[4:1] != 4'(slot)) fail($sformatf("STATUS shows %0d slots in use before segment 0 in slot %0d", data[4:1], slot));
+    if (data[4:1] != 4'(slot)) fail($sformatf("STATUS shows %0d slots in use before segment %0d in slot %0d", data[4:1], seq, slot));
+    if (slot > 0) begin
+      string held;
+      held = "";
+      for (int i = 0; i < slot; i++) held = {held, $sformatf(" %0d", plan_seq[i])};
+      $display("INFO segments below %0d sent first, slots 0 to %0d held by one side of segments%s", plan_lowest, slot - 1, held);
+    end
 
-    // SEGMENT 0 ALONE
-    target = seg_by_key[0];
+    // THE SEGMENT ALONE
     bank_watch = 1'b1;
-    open_packet(0);
-    open_packet(0);
+    open_packet(seq);
+    open_packet(seq);
     start = cycle;
     wait (!bank_watch || cycle - start > 10000);
-    latency = 0;
     if (bank_watch || seg_done_cycle[target] == 0) begin
-      fail($sformatf("segment 0 in slot %0d was not written", slot));
+      fail($sformatf("segment %0d in slot %0d was not written", seq, slot));
     end else begin
       latency = bank_first_w - seg_done_cycle[target];
     end
     bank_watch = 1'b0;
-    $display("INFO segment 0 in slot %0d, luma banks %0d and %0d: first W %0d cycles after its last band word",
-             slot, slot, (slot + 1) % BANK_SLOTS, latency);
   endtask
 
   task automatic bank_latency();
     int unsigned latency;
     int unsigned limit;
-    int unsigned lowest;
-    int unsigned highest;
-    pulse_resets(1'b1, 1'b0, 1'b0, core_min_ns, 0.0, 0.0);
-    core_reset_values();
-    wait (!drain_busy);
-    repeat (20) @(posedge clk_core);
-    for (int k = 0; k < LINKS; k++) link_armed[k] = 1'b0;
-    expect_map.delete();
-    seg_by_key.delete();
-    seg_by_place.delete();
-    written_pairs = 0;
-    case_dir = "tests/cases/workload";
-    load_case();
-    aw_ready_percent = 100;
-    w_ready_percent = 100;
-    b_delay_max = 2;
-    lowest = 32'hFFFF_FFFF;
-    highest = 0;
-    for (int slot = 0; slot < BANK_SLOTS; slot++) begin
-      bank_pass(slot, latency);
-      if (latency < lowest) lowest = latency;
-      if (latency > highest) highest = latency;
+    int unsigned worst;
+    logic        limited;
+    logic        placed;
+    worst = 0;
+    limited = $value$plusargs("latency_limit=%d", limit);
+    for (int kind = 0; kind < KINDS; kind++) begin
+      int unsigned lowest;
+      int unsigned highest;
+      int unsigned measured;
+      int unsigned kind_start;
+      measured = 0;
+      kind_start = cycle;
+      if (kind == 0 || KIND_CASE[kind] != KIND_CASE[kind - 1]) begin
+        pulse_resets(1'b1, 1'b0, 1'b0, core_min_ns, 0.0, 0.0);
+        core_reset_values();
+        wait (!drain_busy);
+        repeat (20) @(posedge clk_core);
+        for (int k = 0; k < LINKS; k++) link_armed[k] = 1'b0;
+        expect_map.delete();
+        seg_by_key.delete();
+        seg_by_place.delete();
+        written_pairs = 0;
+        case_dir = {"tests/cases/", KIND_CASE[kind]};
+        load_case();
+        coefficients_kept = 1'b0;
+        aw_ready_percent = 100;
+        w_ready_percent = 100;
+        b_delay_max = 2;
+      end
+      lowest = 32'hFFFF_FFFF;
+      highest = 0;
+      for (int slot = 0; slot < BANK_SLOTS; slot++) begin
+        kind_pass(KIND_SEQ[kind], slot, latency, placed);
+        if (!placed) begin
+          $display("INFO segment %0d of %s cannot be put into slot %0d: too few younger segments on free links", KIND_SEQ[kind], KIND_CASE[kind], slot);
+          continue;
+        end
+        measured++;
+        $display("INFO segment %0d of %s (%s) in slot %0d, luma and chroma banks %0d and %0d: first W %0d cycles after its last band word",
+                 KIND_SEQ[kind], KIND_CASE[kind], KIND_NAME[kind], slot, slot, (slot + 1) % BANK_SLOTS, latency);
+        if (latency < lowest) lowest = latency;
+        if (latency > highest) highest = latency;
+      end
+      $display("INFO segment latency of %s: %0d to %0d cycles over %0d slots, measured in %0d cycles", KIND_NAME[kind], lowest,
+               highest, measured, cycle - kind_start);
+      if (measured == 0) fail($sformatf("segment latency of %s measured in no slot", KIND_NAME[kind]));
+      if (highest - lowest > 1) fail($sformatf("segment latency of %s varies from %0d to %0d cycles across the banks", KIND_NAME[kind], lowest, highest));
+      if (limited && highest > limit) fail($sformatf("segment latency of %s is %0d cycles in some bank, above %0d", KIND_NAME[kind], highest, limit));
+      if (highest > worst) worst = highest;
     end
-
-    // The bound to check is a plusarg, since the lanes do not meet the limit yet.
-    if ($value$plusargs("latency_limit=%d", limit)) begin
-      if (highest > limit) fail($sformatf("segment latency of %0d cycles in some bank, above %0d", highest, limit));
-    end else if (highest > LATENCY_LIMIT) begin
-      $display("INFO segment latency up to %0d cycles, above the limit of %0d", highest, LATENCY_LIMIT);
-    end
-    if (highest - lowest > 1) fail($sformatf("segment latency varies from %0d to %0d cycles across the banks", lowest, highest));
+    if (!limited && worst > LATENCY_LIMIT) $display("INFO segment latency up to %0d cycles, above the limit of %0d", worst, LATENCY_LIMIT);
+    $display("FIGURE segment_latency %0d", worst);
 
     // PICTURE COMPLETED
     for (int k = 0; k < LINKS; k++) begin
@@ -1766,7 +1917,7 @@ module sorapiss_ilf_tb;
     end else begin
       fail("the workload wrote no luma block");
     end
-    $display("FIGURE segment_latency %0d", latency_seen ? worst_latency : worst_any);
+    $display("FIGURE workload_latency %0d", latency_seen ? worst_latency : worst_any);
   endtask
 
   // CORE-DOMAIN RESET MID-TRAFFIC
@@ -2366,6 +2517,8 @@ module sorapiss_ilf_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("burst=%d", burst_size));
+    // The latency passes of the horiz run send the workload and strips cases many times.
+    if (test_name == "horiz") max_cycles = 600000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("error_limit=%d", error_limit));
     if (!$value$plusargs("seed=%d", seed)) seed = 1;

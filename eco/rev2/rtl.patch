@@ -55,7 +55,7 @@ index 8b3d069..2746102 100644
 @@ -364,7 +377,6 @@ module ilf_back #(
    logic         group_reserve;
    logic         group_push;
-   logic [284:0] group_entry;
+   logic [285:0] group_entry;
 -  logic         chroma_busy;
  
    ilf_back_chroma u_chroma (
