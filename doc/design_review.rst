@@ -116,3 +116,113 @@ A second review read the plan as fixed above and found six more cases. These wer
      - ``+test=workload`` (two tile rows starting together), ``+test=skew``, ``link_slot.m``
 
 S5 and S6 are rated medium. S5 needs the reset edge to land in a narrow window, and ``rst_fabric_n`` recovers from it. S6 costs throughput but gives correct output.
+
+Third review
+------------
+
+After the first closure round the segment latency stood at 83 cycles, and the clock-gating revision
+could not be made on the base's gate structure. The proposed base changes (a back half at one beat a
+cycle, and the filter lanes' gate split from the pass-through) were reviewed for failing cases against
+the requirements, the specification and the latency trace. The findings below were taken into the
+design before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - R11
+     - Parameter reads at allocation return the slot's previous occupant, because a side's parameter
+       words follow its header. Reads at the first side's completion break the four-core wait at a
+       corner.
+     - Parameter reads stay after issue, which needs both sides delivered and the predecessor
+       streamed. An earlier start was not built.
+     - ``+test=horiz`` latency phase (corner segments in every slot), ``+test=skew`` (slot reused
+       with other parameters), ``+test=corners``
+   * - R12
+     - Keeping the carry rows' SAO output from the predecessor fails at every join, since SAO of row
+       -1 needs row 0 and a vertical predecessor never computes its last rows.
+     - Carry rows are streamed as deblocked rows, at the new rate.
+     - ``+test=horiz``, ``+test=corners`` (chroma and luma at each segment join)
+   * - R13
+     - One 256x64 macro cannot give a beat a cycle, since a chroma row needs four words every two
+       luma beats, and lane reads starve SAO's one-entry write queues at the head of a burst.
+     - Chroma bands spread by side pair (side 1 in the next bank), and the block columns hold their
+       reads of the set that SAO is writing while SAO offers a row.
+     - ``+test=horiz`` latency by kind in every slot (54 cycles at most), rate in ``+test=workload``,
+       ``skew`` and ``backpressure`` (7.985, 8.002, 8.000)
+   * - R14
+     - 57 is reached only with a single-group first write, and the output queue, egress and the
+       egress gate's wake cost about 8 cycles. Splitting a block across lanes is off the worst path.
+     - The first horizontal chroma group leaves alone at the head of a burst, an empty output queue
+       is bypassed, and the SAO and egress gates open from issue. No block is split.
+     - ``+test=horiz`` latency phase (first segment after idle), ``+test=workload``
+   * - R15
+     - With the classifier and the order's handshakes behind the filter gate, an ALF-off block is
+       never decided once the gate closes, and a bit captured at a picture boundary is wrong with
+       two pictures in flight.
+     - The classifier, the block order and every handshake are on the pass-through gate. The
+       revision's term is per segment (``alf_live``).
+     - revision 2 bench (``make eco-bench REV=2``): ALF-on to ALF-off and back with no gap, two
+       pictures in flight
+   * - R16
+     - Removing the scheduler's request register leaves the arbitration revision's pick no timing
+       room.
+     - The request register stays, and the cycles come from the ingress instead.
+     - the arbitration revision's routed timing (not yet run)
+
+The note of the new path was then reviewed once more, with the RTL read only to build cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - N1
+     - The latency by kind was a hand count, and a figure over 57 failed no run.
+     - The directed run measures each kind in every slot it reaches and fails over 57.
+     - ``+test=horiz +latency_limit=57``
+   * - N2
+     - A chroma group bypassing the output queue could overwrite a luma block held by W
+       back-pressure.
+     - The bypass takes the block register only when it is empty or taken in that cycle.
+     - ``+test=backpressure`` (every byte and strobe checked)
+   * - N3
+     - The first group goes alone only when the egress is idle, so the half-beat count of a middle
+       horizontal segment depends on timing, and up to three writes reach one half beat.
+     - The specification gives both counts, and the interface allows up to three writes with
+       disjoint strobes to one half beat, in any order.
+     - ``+test=horiz``, ``+test=workload`` (every byte and strobe checked)
+   * - N4
+     - Holding every column read while SAO offers a row stalls the lanes of segment N while SAO
+       writes segment N+1.
+     - Only the reads of the set that SAO writes are held.
+     - ``+test=backpressure`` rate (8.010 to 8.021 before, 8.000 after)
+   * - N5
+     - Opening the gates from issue left revision 2's filter enable without that term.
+     - The early opening comes through ``sao_busy``, which the revision's enable follows.
+     - ``make eco-bench REV=2``
+   * - N6
+     - The latency table did not account for every saving, and the horizontal figure holds only
+       because the chroma lanes skip the masked row -4.
+     - Tables per kind of segment, traced, with the masked row stated.
+     - ``+test=horiz`` latency phase
+   * - N7
+     - Both sides' parameter words cannot be read in one cycle of a single-port store.
+     - The text reads side 1 in the second step, as the RTL does.
+     - ``+test=corners``, ``+test=skew``
+   * - N8
+     - A parameter prefetch once the predecessor has streamed can read stale words at a corner.
+     - Not built. The condition is written as both sides' words written and the predecessor
+       streamed.
+     - none needed
+   * - N9
+     - A side completed on the pop of its last word could issue before that word reaches its bank.
+     - Assertions at issue that no word of the issued slot is still waiting in the ingress.
+     - every run (immediate assertions in the band store, which the simulator checks)
