@@ -79,3 +79,17 @@ place-25,as place-24,"AXI fence dropped",placement (stopped),180828,203521,31696
 route-12,as place-24,"as route-11, repair hold margin 20 ps",detailed route (stopped in the repair),180828,,,,,,,,,,10 min,closure.rst
 route-13,as place-24,"as route-11, constraints read again on extracted wires in the repair",detailed route (stopped in the repair),180828,,,,,,,,,,8 min,closure.rst
 route-14,commit 4360730,"route-11 with the scripted hold stage on the routed database",detailed route,180828,231105,34219,61,+1.3,0,+3.2,0,0,,5 min,closure.rst
+cts-17,as place-24,"tree stage against the register clock pins' own mean (commit 7c18d4d without the lead of 80 ps for the coefficients)",clock tree,180828,229544,34128,60,-85.1,-3.03,+3.9,not routed,not routed,,2 min,closure2.rst
+grt-26,as place-24,"cts-17, SRAM gates more than 20 ps off their lead tapped again after the first global route (not kept)",global route,180828,236564,34719,61,+3.1,0,+0.8,12,not routed,,1 min,closure2.rst
+grt-27,as place-24,"as grt-26, two tap passes with a global route between (not kept)",global route,180828,233059,34439,61,+3.4,0,+4.4,12,not routed,,1 min,closure2.rst
+grt-28,as place-24,"cts-17 without a second tap",global route,180828,237089,34762,61,-37.9,-0.07,+9.8,12,not routed,,1 min,closure2.rst
+place-26,commit 8eebb82,"filter lanes' gate split from the pass-through gate",placement,179286,204325,31732,58,-63.4,-0.46,+21.0,not routed,not routed,6.7,2 min,closure2.rst
+cts-18,commit 8eebb82,as cts-17 with the coefficient lead of 80 ps (flow of commit 7c18d4d),clock tree,179286,231240,34263,60,+0.6,0,+6.9,not routed,not routed,,2 min,closure2.rst
+grt-29,commit 8eebb82,as cts-18,global route,179286,244036,35495,61,-89.6,-20.84,-0.5,7,not routed,,1 min,closure2.rst
+cts-19,commit 8eebb82,flow of commit a8997d7 (route-14's),clock tree,179286,231084,34281,60,-5.4,-0.03,+10.0,not routed,not routed,,2 min,closure2.rst
+grt-30,commit 8eebb82,as cts-19,global route,179286,243442,35418,61,-153.6,-15.57,+0.6,6,not routed,,1 min,closure2.rst
+grt-31,commit 8eebb82,"grt-29 with clock nets above the leaves on M4 to M7 (no change, not kept)",global route,179286,244036,35495,61,-89.6,-20.84,-0.5,7,not routed,,1 min,closure2.rst
+place-27,commit abb7bc0,"back half at one beat a cycle",placement,182818,204966,32157,58,-60.2,-0.06,+20.9,not routed,not routed,6.3,2 min,closure2.rst
+cts-20,commit abb7bc0,as cts-18,clock tree,182818,232163,34758,60,-13.3,-0.24,+0.8,not routed,not routed,,2 min,closure2.rst
+grt-33,commit abb7bc0,as cts-20,global route,182818,242649,35585,61,-10.9,-0.16,+2.6,13 congested gcells,not routed,,1 min,closure2.rst
+route-15,commit abb7bc0,"grt-33, detailed routing started with its 13 congested gcells listed",detailed route,182818,238524,35262,61,-7.1,-0.03,+6.0,0,0,,6 min,closure2.rst

@@ -1,0 +1,183 @@
+Closure of the new base
+=======================
+
+The base changed twice after route-14: the filter lanes' root gate was split from a new pass-through
+gate (commit 8eebb82), and the back half was rebuilt to stream at one beat a cycle (commit abb7bc0,
+``runs/closure.rst``). These runs take the new RTL from synthesis towards GDS on the frozen outline.
+The figures are the flow's own stage reports, at the slow corner for setup and the fast one for
+hold, with 5% OCV, uncertainty, scan flops and clock gates.
+
+SRAM clock leads
+----------------
+
+Route-14's SRAM clocks led the register mean by 30.2 to 156.6 ps. The stage report now lists them by
+group. On route-14's routed database they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macros
+     - lead, ps
+     - wanted
+   * - luma bands
+     - 10
+     - 38.5 to 72.5
+     - 50 planned, for the macros' input hold
+   * - chroma bands
+     - 10
+     - 45.9 to 65.8
+     - 50 planned
+   * - carry
+     - 2
+     - 42.6 to 78.9
+     - 50 planned
+   * - SAO and ALF parameters
+     - 2
+     - 59.0 to 80.2
+     - 50 planned
+   * - SAO output
+     - 8
+     - 30.2 to 156.6
+     - 50 planned. The tree's result: set 0 took taps far up the tree (145 to 157 ps)
+   * - coefficients
+     - 2
+     - 81.0 to 86.6
+     - wanted. The read must reach the coefficient registers of every lane within the cycle
+
+The tree stage picked the taps against a register mean that the layout tool computed by a command of
+its own, and that mean lay about 50 ps before the mean of the register clock pins that the port
+budgets use. The stage now takes the mean of the register clock pins itself (``flow/clock_taps.tcl``)
+and gives the coefficient copies a lead of 80 ps and the other macros 50 ps.
+
+A second tap of every data macro more than 20 ps off its lead, after the first global route, was
+tried on route-14's placement (not kept). On the first global route the leads read -17 to +29 ps for
+17 macros, which were tapped again; after the stage's own global route the leads spread from -73.2
+to 67.0 ps (one pass) and -80.5 to 70.5 ps (two passes, each with a global route between). Each
+reroute moves the tree nets' arrivals by tens of picoseconds, so a tap chosen on one route does not
+hold on the next. Without the second tap, on the same placement, the leads came to -16.3 to 61.1 ps
+at global route, against 30.9 to 167.3 ps in route-14.
+
+The coefficient copies led by 54.6 to 57.6 ps in route-15 and the other macros by 11.5 to 91.7 ps
+(luma 20.3 to 91.7, chroma 30.6 to 63.9, carry 25.5 to 58.4, parameters 22.8 to 51.9, SAO output
+11.5 to 61.5). The spread fell from 126 to 80 ps, but the coefficient copies lead by less than the
+80 ps asked, and one luma macro by 91.7 ps. Trimming those needs a tap chosen on routed lengths that
+stays put, which the runs above did not find.
+
+Gate split (commit 8eebb82)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow
+     - WNS ps
+     - TNS ns
+     - hold ps
+     - overflow
+   * - place-26
+     - commit 7c18d4d
+     - -63.4
+     - -0.46
+     - +21.0
+     - not routed
+   * - cts-18
+     - commit 7c18d4d
+     - +0.6
+     - 0
+     - +6.9
+     - not routed
+   * - grt-29
+     - commit 7c18d4d
+     - -89.6
+     - -20.84
+     - -0.5
+     - 7
+   * - grt-30
+     - route-14's (commit a8997d7)
+     - -153.6
+     - -15.57
+     - +0.6
+     - 6
+
+Placement repeats exactly for the same netlist (route-14's RTL gave -27.7 ps again with the new
+flow), so -63.4 ps is the new netlist's. The tree stage closed (+0.6 ps), and the global route lost
+90 ps. Every unit's registers arrived 125 to 165 ps later at grt-29 than in route-14's global route,
+with spreads inside each unit as before, so the whole tree slowed and not one branch. The first
+global route read 4,473 overflowing track crossings after the design repair against 474 in route-14,
+the setup repair met a miss over 4% of the period and stopped short (2,843 failing ends, 776 left),
+and the hold repair then added 12,349 buffers against 3,346. The worst ends are the luma lanes' adder
+trees (s5_partial to s6_offset, 773 ps of logic) and the classifier, where the repair lacked the
+margin. Route-14's flow on the same netlist (grt-30) did worse, so the cause is in the netlist and not
+in the changed tree stage. Clock nets above the leaves kept on M4 to M7 (grt-31) gave the same
+figures to the tenth of a picosecond, and a run with the layout tool's effort raised through its
+environment gave them too; neither setting was seen to act, and neither was kept.
+
+Back half at one beat a cycle (commit abb7bc0)
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS ps
+     - TNS ns
+     - hold ps
+     - other
+   * - place-27
+     - -60.2
+     - -0.06
+     - +20.9
+     - one failing end, SLVT 6.3%
+   * - cts-20
+     - -13.3
+     - -0.24
+     - +0.8
+     - port registers 42.3 ps from the mean
+   * - grt-33
+     - -10.9
+     - -0.16
+     - +2.6
+     - 13 congested gcells after the last reroute, most along the north link strips
+   * - route-15
+     - -7.1
+     - -0.03
+     - +6.0
+     - 0 router violations, port registers 53.5 ps from the mean, 238,524 cells
+
+The global route came within the 15 ps floor, and its 13 congested gcells (one to three tracks
+over) lay along the links' port strips at the north edge, so detailed routing was started with them
+listed; it ended with no router violation. The hold stage found no end under 5 ps.
+
+Routing left nine link inputs failing, all into port registers:
+
+.. code-block:: text
+
+   ing1_data[112] -> u_ingress.port_data[240]   -7.1
+   ing6_valid     -> u_ingress.port_valid[6]    -5.2
+   ing3_data[118] -> u_ingress.port_data[502]   -5.0
+   ing1_data[71]  -> u_ingress.port_data[199]   -3.7
+
+The worst path carries three hold buffers (255 ps) ahead of its port register, whose clock comes
+through two leaf buffers in series and arrives late. The port registers of the links lie 53.5 ps from
+the register mean (u_ingress.port_valid[0]), against 23.1 ps in route-14 and the 30 ps allowed, so
+hold at the fast corner and setup at the slow one cannot both be met on those inputs. The tree gave
+the north strips a deeper branch than in route-14. This is the class to close next, at the tree
+stage, together with the SRAM leads above. The layout has not been through the sign-off.
+
+Power with the split gate
+-------------------------
+
+``make idle-power`` on route-15's routed database (the same bench windows and script as route-14's
+figure):
+
+.. code-block:: text
+
+   check_idle_power: idle     14.646 mW standard cells,   4.383 mW macros (not counted), 43368 of 43733 registers annotated
+   check_idle_power: burst   129.177 mW standard cells,  15.359 mW macros (not counted), 43368 of 43733 registers annotated
+   check_idle_power: idle / burst 0.113, at most 0.15: PASS
+
+Idle is 11.3% of full load, against 11.5% in route-14 (15.2 of 132.4 mW). In the base both gates
+carry the same busy term, so the split itself saves nothing yet; the saving comes with revision 2's
+term on the filter lanes' gate, which clocks 4,960 of the back half's flops.
