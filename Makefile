@@ -330,7 +330,7 @@ white-box: $(WHITE_BOX_DIR)/obj/bench
 	  else echo "white-box: FAIL $$log"; grep -m 3 "Fatal\|Error" $$log; status=1; fi; \
 	done; \
 	grep -q "flush held by the row sum stage alone" $(WHITE_BOX_DIR)/run_*.log || \
-	  echo "white-box: note: no run reaches a flush held by the row sum stage alone, so the flush check is not exercised"; \
+	  { echo "white-box: note: no run reaches a flush held by the row sum stage alone, so the flush check is not exercised"; status=1; }; \
 	test $$(ls $(WHITE_BOX_DIR)/run_*.log | wc -l) -eq $$(python3 -c "import json; print(len(json.load(open('design.json'))['bench']['plusargs']))") || status=1; \
 	exit $$status
 

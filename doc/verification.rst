@@ -47,8 +47,8 @@ Runs
      - one column of tiles with horizontal boundaries, CTUs along a strip with different SAO types and ALF sets; then six kinds of segment (first, middle and last of a strip, both orientations, a corner among them) of the ``workload`` and ``strips`` cases, each alone in every slot that the case allows; prints ``FIGURE segment_latency`` and takes ``+latency_limit=57``
      - R7, R8, latency by kind and bank
    * - ``+test=aps``
-     - slices referencing all eight APS ids, eight chroma alternatives and CCALF filters
-     - R10
+     - slices referencing all eight APS ids, eight chroma alternatives and CCALF filters; then, after a core reset, the picture again with AW ready at 70% and W ready at 15% (``+slow_w_ready=P``)
+     - R10, classifier flush held by the row sum stage
    * - ``+test=backpressure``
      - random AW and W back-pressure and late B responses; then, after a core reset, the picture again with AW ready at 70% and W ready at 50%, which prints ``FIGURE backpressure_cycles_per_block``
      - AXI order, throughput under back-pressure
@@ -307,8 +307,8 @@ Three mutants change nothing that the bench judges at the pins, so white-box che
      - classifier flush. The flush can then leave while row 122, the last row read before it, is in
        the row sum stage. Block end rows are 1 modulo 4 or 123, so no block ends in that cycle, and
        the sums, the classes and their order are unchanged. Only column 0's flush, its last class
-       and the next set's row stream move one or two cycles earlier. The check fails the
-       backpressure run at 4,005 ns
+       and the next set's row stream move one or two cycles earlier. The check fails the aps run at
+       28,100 ns, at the first vertical segment end of its pass with W held back
    * - 109
      - ``ilf_luma_lane.sv:129``, the promote of lane 0's ``block_vb_top`` inverted
      - lane block record. ``block_vb_top`` then follows ``next_vb_top`` but keeps it at the promote.
@@ -325,7 +325,7 @@ run on it in Verilator with the white-box checks, as below. Typical failing line
 
    102 rst_core: [6987000] %Fatal: ilf_white_box.sv:29: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_lane[1].u_lane.u_lane_check:
        block controls not at their reset values: next_valid 0 next_ready 0 block_valid 0 block_started 1 sample 0
-   107 backpressure: [4005000] %Fatal: ilf_white_box.sv:67: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_column[0].u_column.u_flush_check:
+   107 aps: [28100000] %Fatal: ilf_white_box.sv:67: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_column[0].u_column.u_flush_check:
        flush left with rows in flight: read 00 gradients 00 row sum 1 sums waiting 0
    109 workload: [7790000] %Fatal: ilf_white_box.sv:34: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_lane[0].u_lane.u_lane_check:
        block record differs from its promote: column 2 row 120 orient 1 vb_top 1 vb_bottom 0 bypass 0 slot 10,
@@ -363,18 +363,81 @@ White-box checks
        (``row_arrived``, ``grad_valid``, ``row_valid``) and ``sums_valid`` is low
 
 The flush check also prints an INFO line in each cycle in which the row sum stage alone holds a
-flush, to show that the runs reach that case. It is rare. On the RTL of commit a8997d7 only the
-backpressure run reaches it in Verilator, once, at 4,005 ns in columns 0 and 1. The case hangs on
-single cycles. In the simulator of ``tools/`` the same run ends one cycle earlier and never reaches
-it, so there the flush check does not catch mutant 107. A change of the back end's timing can lose
-it in Verilator too, so the INFO lines must be looked for after such a change. Holding W back in the
-measured backpressure pass (``+pass_w_ready=10`` to ``40``) adds at most one more.
+flush, to show that the runs reach that case. Besides the lanes waiting for SAO, it needs in
+column 0 a gap of at least two cycles between the reads of rows 122 and 123, so that the sums of the
+block ending at row 121 have been taken, and no class owed but that block's. On the RTL of commit
+a8997d7 only the backpressure run reached it in Verilator, once, at 4,005 ns in columns 0 and 1. In
+the simulator of ``tools/`` that run ended one cycle earlier and never reached it. The back half at
+one beat a cycle (commit abb7bc0) moved that run's timing, and then no run reached it.
+
+The aps run therefore sends its picture a second time, after a core reset, with AW ready at 70% and
+W ready at 15%. W then bounds the back end. As the probe below found on earlier RTL, the egress
+serves luma blocks first, the chroma windows fill and SAO stalls behind them, so the lanes catch up
+with SAO and column 0's classifier reaches the end of a vertical segment with no class owed. We did
+not trace this again on the current RTL. The aps case has three vertical segments that are not last
+on their strip, and on the RTL of commit abb7bc0 the pass reaches the case at all three in column 0
+(8 INFO lines in all):
+
+.. code-block:: text
+
+   run_4.log:INFO 28100000: ...g_column[0].u_column.u_flush_check: flush held by the row sum stage alone
+   run_4.log:INFO 28101000: ...g_column[1].u_column.u_flush_check: flush held by the row sum stage alone
+   run_4.log:INFO 30078000: ...g_column[0].u_column.u_flush_check: flush held by the row sum stage alone
+   run_4.log:INFO 30079000: ...g_column[1].u_column.u_flush_check: flush held by the row sum stage alone
+   run_4.log:INFO 32002000: ...g_column[0].u_column.u_flush_check: flush held by the row sum stage alone
+   run_4.log:INFO 32003000: ...g_column[1].u_column.u_flush_check: flush held by the row sum stage alone
+   run_4.log:INFO 32005000: ...g_column[2].u_column.u_flush_check: flush held by the row sum stage alone
+   run_4.log:INFO 32006000: ...g_column[3].u_column.u_flush_check: flush held by the row sum stage alone
+
+The case does not hang on one segment or one seed. With seeds 1, 2, 4, 5, 7 and 9 and W ready at
+15, 20, 25 and 30%, every one of the 24 runs reached it in column 0, at two or three segment ends
+at 15% and at one to three at the others. Started from all ones (``+verilator+rand+reset+1``), the
+aps run passes with the same eight INFO lines. We did not run the pass in the simulator of
+``tools/``. The backpressure run does not reach the case on this RTL. Its former seed 5 (see
+Findings) still reaches it in its first pass, and ``+pass_w_ready=15`` or ``20`` adds one segment
+end with seed 3.
+
+The pass lengthens the aps run in the sign-off bench from 20,101 to 46,217 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off bench in Verilator
+     - before
+     - after
+   * - aps run, processor time
+     - 0.7 s
+     - 2.1 s
+   * - twelve runs, processor time
+     - 22.2 s
+     - 25.1 and 25.7 s (two runs)
+
+The other runs did not change, and their times moved within the machine's noise.
+
+For mutant 107 we copied the RTL to ``build/mut107/rtl`` and changed line 205 of the copy's
+``ilf_classifier_column.sv`` to ``row_arrived || grad_valid || (COLUMN != 0 && row_valid)``, so that
+column 0 alone carries the mutant, and ran
+
+.. code-block:: text
+
+   make white-box WHITE_BOX_DIR=build/mut107/wb RTL_FILES="build/mut107/rtl/ilf_alf_fixed.sv ... build/mut107/rtl/sorapiss_ilf.sv"
+
+with the files in the order of ``design.json``. The aps run fails at its first hold and the other
+eleven pass. No INFO line is printed, because the run stops in that cycle, so the target also gives
+its note:
+
+.. code-block:: text
+
+   white-box: FAIL build/mut107/wb/run_4.log
+   [28100000] %Fatal: ilf_white_box.sv:67: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_column[0].u_column.u_flush_check: flush left with rows in flight: read 00 gradients 00 row sum 1 sums waiting 0
+   white-box: note: no run reaches a flush held by the row sum stage alone, so the flush check is not exercised
 
 The file is not listed in ``design.json``. The sign-off's design check fails a bench that binds into
 the design or names a path through ``dut``, and the gate simulation and the mutant check build the
 bench around netlists in which these modules are not instantiated. It is compiled after the bench
 files in a build of its own by ``make white-box``, which ``make test`` runs, and run with the
-twelve runs of ``design.json``. The target prints a note when no run reaches the flush case above.
+twelve runs of ``design.json``. The target fails, with a note, when no run reaches the flush case
+above, since the flush check is then not exercised.
 With the lane record check written into all lanes of a copy of the RTL, the target failed eight of
 the twelve runs. All twelve pass on the RTL, from zeros and from all ones. The checks
 cost no time that the machine's noise does not hide. Two pairs of back-to-back passes took 20.4 and

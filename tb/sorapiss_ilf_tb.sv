@@ -1146,6 +1146,27 @@ module sorapiss_ilf_tb;
     report_pass("backpressure_cycles_per_block");
   endtask
 
+  // PASS WITH W HELD BACK
+  // The picture is sent again with W ready low, so that SAO stalls behind full chroma windows and the
+  // luma lanes catch up with it. A classifier flush at the end of a vertical segment then waits on the
+  // row sum stage alone, which the white-box flush check needs to see.
+  int unsigned slow_w_ready = 15;
+
+  task automatic slow_w_pass();
+    start_measured_pass();
+    void'($value$plusargs("slow_w_ready=%d", slow_w_ready));
+    aw_ready_percent = 70;
+    w_ready_percent = slow_w_ready;
+    b_delay_max = 16;
+    slverr_first = 32'hFFFF_FFFF;
+    slverr_last = 0;
+    play_regs();
+    arm_links(0);
+    wait_case_done();
+    end_checks(32'h0);
+    $display("INFO pass with W ready %0d%% written", slow_w_ready);
+  endtask
+
   // BASES REWRITTEN AFTER THE PICTURE ENDS
   // Once PIC_DONE counts the picture, software may write the bases of its tag. AW is held off for the
   // last writes, so that some are still pending then and must keep their old addresses. AW opens briefly
@@ -2553,6 +2574,7 @@ module sorapiss_ilf_tb;
       else run_case(10);
       end_checks(32'h0);
       if (test_name == "horiz") bank_latency();
+      if (test_name == "aps") slow_w_pass();
       finish_run();
     end
   end
