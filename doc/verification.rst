@@ -53,8 +53,8 @@ Runs
      - random AW and W back-pressure and late B responses; then, after a core reset, the picture again with AW ready at 70% and W ready at 50%, which prints ``FIGURE backpressure_cycles_per_block``
      - AXI order, throughput under back-pressure
    * - ``+test=skew``
-     - one core far ahead, one stalled, credits of 1, full slot table; then, after a core reset, slots 0 to 6 filled by four cores and the three oldest segments in the reserved slots; then the case again with full credits and the lower tile row held back, which prints ``FIGURE held_row_cycles_per_block``; then the ``strips`` case on all seven strips, core 7 alone first; then the ``strips`` case again with ``CTRL.RUN`` cleared until two segments are ready
-     - R1, S6, slot and strip coverage, reservation window, issue order, throughput with skewed rows
+     - one core far ahead, one stalled, credits of 1, full slot table; then, after a core reset, slots 0 to 6 filled by four cores and the three oldest segments in the reserved slots; then the case again with full credits and the lower tile row held back, which prints ``FIGURE held_row_cycles_per_block``; then the ``strips`` case on all seven strips, core 7 alone first; then the ``strips`` case again with ``CTRL.RUN`` cleared until two segments are ready; then, without a reset, the ``strips`` case as a picture of tag 1, cores 0 and 1 first and then core 7 alone
+     - R1, S6, slot and strip coverage, reservation window of both tags, issue order, throughput with skewed rows
    * - ``+test=twopics``
      - two pictures in flight with a copy swap; the second with ALF off
      - R2
@@ -108,6 +108,9 @@ Besides the review findings R1 to R10, these cases get a directed check inside t
      - ``skew``
    * - a header beyond the window with slots free
      - core 7 of the ``strips`` case starts alone, so its header of seq 20 is looked up with eight slots free; it must wait, with two slots in use and no more words sent than its credits
+     - ``skew``
+   * - a header beyond the window of tag 1 with ``P`` above 0
+     - the ``strips`` case is sent as a picture of tag 1 after one of tag 0. Cores 0 and 1 send first, so segments 0, 7 and 14 are released and segment 1 stays open, which holds ``P`` of tag 1 at 1. Core 7 then starts alone and its header of seq 20 must wait, with five slots in use and no more words of seq 20 sent than its credits
      - ``skew``
    * - two segments ready together
      - with ``CTRL.RUN`` cleared, segment 4 takes slot 0 and segment 5 slot 1, and segment 5 completes first; once RUN is set, the first luma write must be of segment 4
@@ -268,7 +271,10 @@ The sign-off command's mutant check runs in ``make test``. On the RTL of commit 
 caught 29 of 30 mutants drawn over all modules and 15 of 20 in control logic (the CI run of commit
 23e81d0). The skew run's slot-fill and strips passes were added for four survivors of an earlier
 draw. On the RTL of commit 5116a52, with the passes below, the runs catch 30 of 30 and 17 of 20,
-against bars of 85% and 70%.
+against bars of 85% and 70%. On the RTL of commit c89956b the check reports mutant 32 as a survivor
+of the draw over all modules, and 102, 106 and 108 of the draw in control logic. Mutants 106 and
+108 are the former 107 and 109, on the same lines, renumbered by the RTL change, and 102 is
+unchanged. The skew run's second window pass was added for mutant 32.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +291,11 @@ against bars of 85% and 70%.
    * - 105
      - ``ilf_scheduler.sv:459``, the age update of slot 1 against slot 0 stuck on
      - ``skew``, issue-order pass: the first luma write after RUN is set must be of the older segment
+   * - 32
+     - ``ilf_scheduler.sv:544``, bit 3 of ``window_bound[1]`` inverted at the adder input where ``P``
+       of tag 1 steps
+     - ``skew``, second window pass: core 7 alone must stop at its header of seq 20 of tag 1 with
+       five slots in use
 
 Three mutants change nothing that the bench judges at the pins, so white-box checks catch them:
 
@@ -301,7 +312,7 @@ Three mutants change nothing that the bench judges at the pins, so white-box che
        promote that sets ``block_valid`` clears it, so no output changes. From a start of zeros the
        check fails the backpressure, horiz, regs, rst_core, rst_min and skew runs at their first
        core reset after traffic, and from a start of all ones all twelve runs in the first cycles
-   * - 107
+   * - 106
      - ``ilf_classifier_column.sv:205``, the ``row_valid`` term of column 0's ``rows_pending`` stuck
        at 0
      - classifier flush. The flush can then leave while row 122, the last row read before it, is in
@@ -309,7 +320,7 @@ Three mutants change nothing that the bench judges at the pins, so white-box che
        the sums, the classes and their order are unchanged. Only column 0's flush, its last class
        and the next set's row stream move one or two cycles earlier. The check fails the aps run at
        28,100 ns, at the first vertical segment end of its pass with W held back
-   * - 109
+   * - 108
      - ``ilf_luma_lane.sv:129``, the promote of lane 0's ``block_vb_top`` inverted
      - lane block record. ``block_vb_top`` then follows ``next_vb_top`` but keeps it at the promote.
        It only matters in the first block row of a vertical segment that is not first on its strip,
@@ -325,14 +336,14 @@ run on it in Verilator with the white-box checks, as below. Typical failing line
 
    102 rst_core: [6987000] %Fatal: ilf_white_box.sv:29: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_lane[1].u_lane.u_lane_check:
        block controls not at their reset values: next_valid 0 next_ready 0 block_valid 0 block_started 1 sample 0
-   107 aps: [28100000] %Fatal: ilf_white_box.sv:67: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_column[0].u_column.u_flush_check:
+   106 aps: [28100000] %Fatal: ilf_white_box.sv:67: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_column[0].u_column.u_flush_check:
        flush left with rows in flight: read 00 gradients 00 row sum 1 sums waiting 0
-   109 workload: [7790000] %Fatal: ilf_white_box.sv:34: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_lane[0].u_lane.u_lane_check:
+   108 workload: [7790000] %Fatal: ilf_white_box.sv:34: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_lane[0].u_lane.u_lane_check:
        block record differs from its promote: column 2 row 120 orient 1 vb_top 1 vb_bottom 0 bypass 0 slot 10,
        promoted column 2 row 120 orient 1 vb_top 0 vb_bottom 0 bypass 0 slot 10
 
-The mutant check was not run on this change, and it cannot see these checks, so it will still count
-all three as survivors and its figures stay at 30 of 30 and 17 of 20. It simulates the design as one
+The mutant check was not run on these changes, and it cannot see these checks, so it will still count
+all three as survivors. It simulates the design as one
 flat module whose nets are renamed, so no check on an internal name can be built into its runs.
 Mutant 102 cannot be seen there at all. ``block_started`` reaches no port, because it is read only
 while ``block_valid`` is set and the promote that sets ``block_valid`` clears it. The mutant check
@@ -414,7 +425,7 @@ The pass lengthens the aps run in the sign-off bench from 20,101 to 46,217 cycle
 
 The other runs did not change, and their times moved within the machine's noise.
 
-For mutant 107 we copied the RTL to ``build/mut107/rtl`` and changed line 205 of the copy's
+For mutant 106 (then numbered 107) we copied the RTL to ``build/mut107/rtl`` and changed line 205 of the copy's
 ``ilf_classifier_column.sv`` to ``row_arrived || grad_valid || (COLUMN != 0 && row_valid)``, so that
 column 0 alone carries the mutant, and ran
 
@@ -443,7 +454,7 @@ the twelve runs. All twelve pass on the RTL, from zeros and from all ones. The c
 cost no time that the machine's noise does not hide. Two pairs of back-to-back passes took 20.4 and
 18.1 s of processor time in Verilator with the checks, against 19.0 and 21.2 s without them.
 
-We probed mutant 107 with a copy of the testbench that also printed every AXI handshake, before
+We probed mutant 106 with a copy of the testbench that also printed every AXI handshake, before
 commit 7b59889 changed the RTL. The flush only waits on the row sum stage when column 0's
 classifier waits for SAO at the end of a vertical segment with no class owed, so the lanes must
 have caught up with SAO. In none of the twelve runs did that happen on that RTL. It did when W was
@@ -461,6 +472,48 @@ Every run that passed without the mutant passed with it, with the same bytes wri
 of the exact cycle of each handshake would catch it at the pins. Such a check fails at every change
 of the RTL's timing, the open throughput and latency items included, so the flush rule is checked
 inside the design instead.
+
+Mutant 32
+~~~~~~~~~
+
+``window_bound`` holds ``P + 16`` of each tag, flattened to 22 bits, so its bit 14 is bit 3 of
+``window_bound[1]``. With that input inverted, each step of ``P`` of tag 1 adds 1 to the bound with
+bit 3 flipped. The bound is then right at even ``P`` and wrong by 8 at odd ``P``. It is ``P + 24``
+at ``P`` of 1, 3, 5 and 7 and ``P + 8`` at ``P`` of 9, 11, 13 and 15, and the pattern repeats every
+16 steps. Tag 0 is not touched. The bound only decides whether a header of tag 1 may take a slot, so the mutant shows
+only in a picture of tag 1 with a header at ``P + 16`` or beyond while ``P`` stays at an odd value.
+The only pictures of tag 1 in the runs were those of the twopics run, which have four segments, so
+no run reached it.
+
+The second window pass of the skew run sends the ``strips`` case as a picture of tag 1 and holds
+``P`` at 1 (see Directed cases). With the mutant the bound is 25 in place of 17, so the header of
+seq 20 takes a sixth slot and core 7 sends the whole packet. Once ``P`` leaves 1 the bound is right
+again, and the picture completes with every sample right, so only the window check and the slot
+count see it.
+
+We copied the RTL to ``build/mut32/rtl`` and changed line 544 of the copy's ``ilf_scheduler.sv`` to
+``(t == 1) ? ((window_bound[t] ^ 11'd8) + 11'd1) : (window_bound[t] + 11'd1)``, then built the bench
+on the copy in Verilator and ran the twelve runs. The skew run fails and the other eleven pass:
+
+.. code-block:: text
+
+   INFO segments 0, 7 and 14 of tag 1 released by cycle 127118
+   ERROR 94787000: link 7 sent 259 words of seq 20 with segment 1 open
+   ERROR 94811000: STATUS shows 6 slots in use with core 7 of tag 1 stopped, expected 5
+   BENCH FAIL 2 errors, first: link 7 sent 259 words of seq 20 with segment 1 open
+
+On the RTL the pass prints the lines below and the run ends with ``BENCH PASS``. Core 7 stops at
+word 1,303, the header of seq 20 and seven words more on its eight credits.
+
+.. code-block:: text
+
+   INFO segments 0, 7 and 14 of tag 1 released by cycle 127118
+   INFO core 7 stopped at word 1303 of tag 1 with segment 1 open, cycle 128149
+
+The pass adds about 26,000 cycles to the skew run, from 120,911 to 147,178, so the run's watchdog
+limit is raised from 150,000 to 200,000 cycles in the testbench. In Verilator the skew run took
+7.5 s of processor time in place of 5.5 s, and the twelve runs 25.2 s in place of 22.9 s. The
+white-box build passes all twelve runs with the pass.
 
 A probe for mutant 99 found a weakness. With one core held back, the stream stalls about four
 segments past the oldest incomplete one: a segment is issued and stays in its stream while the

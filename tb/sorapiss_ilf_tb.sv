@@ -27,6 +27,7 @@ module sorapiss_ilf_tb;
   localparam logic [15:0] STRIDE = 16'h0160;
   localparam logic [15:0] Y_BASE0 = 16'h0170;
   localparam logic [15:0] C_BASE0 = 16'h0178;
+  localparam logic [15:0] PIC_CTRL0 = 16'h0190;
   localparam logic [15:0] COEF_STATE = 16'h01A0;
   localparam logic [15:0] COEF_ADDR = 16'h01B0;
   localparam logic [15:0] COEF_DATA0 = 16'h01B4;
@@ -164,6 +165,7 @@ module sorapiss_ilf_tb;
   logic [31:0]  credit_init_value = 32'd8;
   int unsigned  credit_override = 0;
   logic         replay_coefficients = 1'b1;   // the copies keep their words across a core reset
+  logic         reg_tag = 1'b0;               // tag whose bases, PIC_CTRL and copy the case writes
 
   // FIGURES
   int unsigned  burst_now = 0;
@@ -918,6 +920,12 @@ module sorapiss_ilf_tb;
       data = reg_lines[i][31:0];
       if (addr == CREDIT_INIT && credit_override != 0) continue;
       if (!replay_coefficients && addr >= COEF_ADDR && addr <= COEF_DATA3) continue;
+      if (reg_tag) begin
+        if (addr >= Y_BASE0 && addr < PIC_CTRL0) addr = addr + 16'h0010;
+        if (addr == PIC_CTRL0) addr = PIC_CTRL0 + 16'h0004;
+        if (addr == COEF_ADDR) data[8] = 1'b1;
+        if (addr == COEF_STATE) data = {data[30:0], 1'b0};
+      end
       if (addr == LINK_EN) begin
         if (credit_override != 0) begin
           reg_write(CREDIT_INIT, credit_override);
@@ -1255,6 +1263,7 @@ module sorapiss_ilf_tb;
     held_row_pass();
     strips_pass();
     issue_order_pass();
+    second_window_pass();
   endtask
 
   // SLOT TABLE FILLED
@@ -1341,16 +1350,17 @@ module sorapiss_ilf_tb;
   // window keeps it out.
   localparam int unsigned WINDOW = 16;
 
-  task automatic check_window(input int unsigned from_link);
+  // A link that has sent its last packet is judged on that packet.
+  task automatic check_window(input int unsigned from_link, input int unsigned lowest);
     for (int k = from_link; k < LINKS; k++) begin
       int unsigned packet;
       int unsigned seq;
-      packet = link_index[k] / PACKET_WORDS;
-      if (link_index[k] == link_count[k]) continue;
+      if (link_index[k] == 0) continue;
+      packet = (link_index[k] - 1) / PACKET_WORDS;
       seq = link_words[k * LINK_WORDS + packet * PACKET_WORDS][9:0];
-      if (seq >= WINDOW && link_index[k] > packet * PACKET_WORDS + link_limit[k]) begin
-        fail($sformatf("link %0d sent %0d words of seq %0d with segment 0 open", k,
-                       link_index[k] - packet * PACKET_WORDS, seq));
+      if (seq >= lowest + WINDOW && link_index[k] > packet * PACKET_WORDS + link_limit[k]) begin
+        fail($sformatf("link %0d sent %0d words of seq %0d with segment %0d open", k,
+                       link_index[k] - packet * PACKET_WORDS, seq, lowest));
       end
     end
   endtask
@@ -1389,7 +1399,7 @@ module sorapiss_ilf_tb;
 
     // LAST CORE ALONE
     wait_links_stopped(LINKS - 1, 10000);
-    check_window(LINKS - 1);
+    check_window(LINKS - 1, 0);
     reg_read(STATUS, data);
     if (data[4:1] != 4'd2) fail($sformatf("STATUS shows %0d slots in use with core 7 alone, expected 2", data[4:1]));
     $display("INFO core 7 stopped alone at word %0d, cycle %0d", link_index[LINKS - 1], cycle);
@@ -1397,7 +1407,7 @@ module sorapiss_ilf_tb;
     // OTHER CORES RUN UNTIL THEY STOP
     for (int k = 1; k < LINKS - 1; k++) link_start[k] = cycle;
     wait_links_stopped(1, 40000);
-    check_window(1);
+    check_window(1, 0);
     $display("INFO cores 1 to 7 stopped at cycle %0d, core 0 released", cycle);
     link_start[0] = cycle;
     wait_case_done();
@@ -1469,6 +1479,59 @@ module sorapiss_ilf_tb;
     order_watch = 1'b0;
     $display("INFO first luma write at column %0d, cycle %0d", column, cycle);
     open_burst = 1;
+    wait_case_done();
+    end_checks(32'h0);
+  endtask
+
+  // WINDOW OF THE SECOND PICTURE
+  // The strips case follows the issue order pass as a picture of tag 1, without a reset, so each
+  // link's words are repeated after its first copy with the tag set. Cores 0 and 1 go first, which
+  // releases segments 0, 7 and 14 and holds segment 1 open, so P of tag 1 stays at 1. Core 7 then
+  // starts alone and its header of seq 20 must wait, since it lies at P + 19.
+  task automatic second_window_pass();
+    logic [31:0] data;
+    int unsigned start;
+    restart_scoreboard();
+    for (int k = 0; k < LINKS; k++) begin
+      int unsigned count;
+      count = link_count[k];
+      link_start[k] = (k < 2) ? cycle : 32'hFFFF_FFFF;
+      for (int i = 0; i < count; i++) begin
+        link_words[k * LINK_WORDS + count + i] = link_words[k * LINK_WORDS + i];
+        if (i % PACKET_WORDS == 0) link_words[k * LINK_WORDS + count + i][10] = 1'b1;
+      end
+      for (int p = 0; p < count / PACKET_WORDS; p++) begin
+        packet_segment[k][count / PACKET_WORDS + p] = packet_segment[k][p];
+        packet_burst[k][count / PACKET_WORDS + p] = 0;
+      end
+    end
+    pictures = 2;
+    reg_tag = 1'b1;
+    play_regs();
+    reg_tag = 1'b0;
+    for (int k = 0; k < LINKS; k++) link_count[k] = 2 * link_count[k];
+
+    // CORES 0 AND 1
+    wait_links_stopped(0, 20000);
+    start = cycle;
+    forever begin
+      reg_read(STATUS, data);
+      if (data[4:1] == 4'd3 || cycle - start > 20000) break;
+      repeat (100) @(posedge clk_core);
+    end
+    if (data[4:1] != 4'd3) fail($sformatf("STATUS shows %0d slots in use with cores 0 and 1 sent, expected 3", data[4:1]));
+    $display("INFO segments 0, 7 and 14 of tag 1 released by cycle %0d", cycle);
+
+    // LAST CORE ALONE
+    link_start[LINKS - 1] = cycle;
+    wait_links_stopped(LINKS - 1, 10000);
+    check_window(LINKS - 1, 1);
+    reg_read(STATUS, data);
+    if (data[4:1] != 4'd5) fail($sformatf("STATUS shows %0d slots in use with core 7 of tag 1 stopped, expected 5", data[4:1]));
+    $display("INFO core 7 stopped at word %0d of tag 1 with segment 1 open, cycle %0d", link_index[LINKS - 1], cycle);
+
+    // OTHER CORES
+    for (int k = 2; k < LINKS - 1; k++) link_start[k] = cycle;
     wait_case_done();
     end_checks(32'h0);
   endtask
@@ -2538,8 +2601,10 @@ module sorapiss_ilf_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("burst=%d", burst_size));
-    // The latency passes of the horiz run send the workload and strips cases many times.
+    // The latency passes of the horiz run send the workload and strips cases many times, and the
+    // skew run sends the strips case three times.
     if (test_name == "horiz") max_cycles = 600000;
+    if (test_name == "skew") max_cycles = 200000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("error_limit=%d", error_limit));
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
