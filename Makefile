@@ -25,6 +25,7 @@ space := $(empty) $(empty)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 include tools/flow.mk
+include tools/eco.mk
 
 .PHONY: all lint rtl synth floorplan place cts grt route gds views signoff picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test white-box eco-sources eco-bench handoff clean FORCE
 all: place
@@ -352,7 +353,7 @@ REV ?= 1
 ECO_DIR := build/eco/rev$(REV)
 
 eco-sources:
-	rm -rf $(ECO_DIR)
+	rm -rf $(addprefix $(ECO_DIR)/,rtl tb model tests)
 	mkdir -p $(ECO_DIR)
 	cp -r rtl tb model tests $(ECO_DIR)
 	for rev in $$(seq 1 $(REV)); do \
@@ -362,6 +363,157 @@ eco-sources:
 eco-bench: eco-sources
 	sed 's|^design = .*|design = "eco/rev$(REV)/design.json"|' signoff/$(TOP).toml > $(ECO_DIR)/signoff.toml
 	signoff run $(ECO_DIR)/signoff.toml --only design,bench --out $(ECO_DIR)/signoff -j 2
+
+# ECO STAGE
+# The revision's RTL is synthesized as the base was, the registers whose next state changed are
+# found against the start's netlist, and their cones are copied into the start's routed database.
+# Only the new and resized cells are placed, the touched nets are routed again, and setup and hold
+# are repaired on the extracted layout. Revision 1 starts from the routed base and revision N from
+# the routed revision N-1, in build/eco/revN/flow.
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_RESULTS := $(ECO_FLOW)/results/asap7/$(TOP)/base
+ECO_REPORTS := $(ECO_FLOW)/reports
+ECO_LAYOUT_REPORTS := $(ECO_FLOW)/reports/asap7/$(TOP)/base
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/rev$(REV)/design.json"))["files"]))')
+
+ifeq ($(REV),1)
+ECO_START_FLOW ?= $(BUILD)
+else
+ECO_START_FLOW ?= build/eco/rev$(shell expr $(REV) - 1)/flow
+endif
+ECO_START_ODB ?= $(ECO_START_FLOW)/results/asap7/$(TOP)/base/6_1_fill.odb
+ECO_START_DEF ?= $(ECO_START_FLOW)/def/6_final.def
+ECO_START_NETLIST ?= $(ECO_START_FLOW)/synth/synth.v
+ECO_START_CHAINS ?= $(ECO_START_FLOW)/reports/asap7/$(TOP)/base/scan_chains.txt
+
+.PHONY: eco eco-synth eco-cones eco-patch eco-route eco-gds eco-equiv eco-compare eco-scan-sim
+
+$(ECO_FLOW)/synth/inputs: FORCE
+	@test -d $(ECO_DIR)/rtl || $(MAKE) --no-print-directory eco-sources REV=$(REV)
+	$(call inputs,$(ECO_RTL) flow/sdc/func.sdc tools/synth.tcl tools/flow.mk,$(TOP) $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE))
+
+$(ECO_FLOW)/synth/synth.v: $(ECO_FLOW)/synth/inputs
+	$(call synthesize,$(ECO_FLOW)/synth,$(ECO_RTL),flow/sdc/func.sdc)
+
+eco-synth: $(ECO_FLOW)/synth/synth.v
+
+# CONES
+# The start's netlist is written from its database, with the scan ports, so that the copied cones
+# reuse every net of the layout that already carries a function the revision needs. The start's
+# files are read, never made, so that the ECO cannot start a rebuild of the base. Every changed
+# register takes the revision's whole cone by default, as synthesis timed it; --cut-points instead
+# rewires the old logic where the two part, with fewer cells and longer paths.
+ECO_PATCH := $(ECO_FLOW)/patch
+ECO_PREFIX := eco$(REV)_
+ECO_CONES_ARGS ?=
+
+$(ECO_PATCH)/start.v: $(ECO_START_ODB)
+	mkdir -p $(ECO_PATCH)
+	SCAN_PORTS=keep ODB=$(ECO_START_ODB) NETLIST=$@ $(call layout_script,flow/write_netlist.tcl,$(ECO_PATCH)/start_netlist.log)
+
+$(ECO_PATCH)/patch.tcl: $(ECO_FLOW)/synth/synth.v $(ECO_PATCH)/start.v flow/eco_cones.py flow/scan_shift.py
+	python3 flow/eco_cones.py --base $(ECO_START_NETLIST) --revision $(ECO_FLOW)/synth/synth.v --layout $(ECO_PATCH)/start.v \
+	  --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --prefix $(ECO_PREFIX) $(ECO_CONES_ARGS) \
+	  --patch $@ --report $(ECO_PATCH)/cones.rpt
+
+eco-cones: $(ECO_PATCH)/patch.tcl
+
+# PATCH, PLACEMENT AND SIZING
+# The new cells are sized and buffered on placement estimates with every other cell held, and
+# only new and resized cells are placed.
+$(ECO_PATCH)/patched.odb: $(ECO_PATCH)/patch.tcl flow/eco_patch.tcl $(ECO_START_CHAINS)
+	mkdir -p $(ECO_LAYOUT_REPORTS)
+	ODB=$(ECO_START_ODB) PATCH=$(ECO_PATCH)/patch.tcl PREFIX=$(ECO_PREFIX) CHAINS_IN=$(ECO_START_CHAINS) \
+	  CHAINS_OUT=$(ECO_LAYOUT_REPORTS)/scan_chains.txt TOUCHED=$(ECO_PATCH)/touched_nets.txt \
+	  START_CELLS=$(ECO_PATCH)/start_cells.txt ODB_OUT=$@ $(call layout_script,flow/eco_patch.tcl,$(ECO_PATCH)/patch.log)
+	grep "FLW-0944\|FLW-0947" $(ECO_PATCH)/patch.log
+
+$(ECO_PATCH)/sized.odb: $(ECO_PATCH)/patched.odb $(ECO_SIZING_SCRIPT)
+	ODB=$< SDC=flow/sdc/func.sdc SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+	  DONT_USE="$(DONT_USE)" TOUCHED=$(ECO_PATCH)/touched_nets.txt START_CELLS=$(ECO_PATCH)/start_cells.txt \
+	  PREFIX=$(ECO_PREFIX) TOUCHED_OUT=$(ECO_PATCH)/touched_sized.txt ODB_OUT=$@ \
+	  $(call layout_script,$(ECO_SIZING_SCRIPT),$(ECO_PATCH)/sizing.log)
+	grep "FLW-095\|^wns\|^tns" $(ECO_PATCH)/sizing.log
+
+eco-patch: $(ECO_PATCH)/sized.odb
+
+# ROUTE
+drc_count = $$(cat $(1) 2>/dev/null | grep -c 'violation type')
+
+$(ECO_PATCH)/routed.odb: $(ECO_PATCH)/sized.odb flow/eco_route.tcl
+	ODB=$< TOUCHED=$(ECO_PATCH)/touched_sized.txt DRC_REPORT=$(ECO_LAYOUT_REPORTS)/eco_route_drc.rpt ODB_OUT=$@ \
+	  $(call layout_script,flow/eco_route.tcl,$(ECO_PATCH)/route.log)
+	@echo "eco route: $(call drc_count,$(ECO_LAYOUT_REPORTS)/eco_route_drc.rpt) router violations"
+
+eco-route: $(ECO_PATCH)/routed.odb
+
+# REPAIR
+# Setup and hold are repaired on the extracted layout with only new cells placed, their nets
+# routed again, and the hold ends then mended as the base's routed stage mends them.
+$(ECO_RESULTS)/5_route.odb: $(ECO_PATCH)/routed.odb $(ECO_REPAIR_SCRIPT) flow/hold_eco.tcl flow/stage_report.tcl flow/sdc/func.sdc
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_FLOW)/def
+	ODB=$< ODB_OUT=$(ECO_PATCH)/repaired.odb SDC=flow/sdc/func.sdc DRC_REPORT=$(ECO_LAYOUT_REPORTS)/5_route_drc.rpt \
+	  SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+	  $(call layout_script,$(ECO_REPAIR_SCRIPT),$(ECO_PATCH)/repair.log)
+	ODB=$(ECO_PATCH)/repaired.odb ODB_OUT=$@ SDC=flow/sdc/func.sdc DRC_REPORT=$(ECO_LAYOUT_REPORTS)/5_route_drc.rpt \
+	  SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+	  $(call layout_script,flow/hold_eco.tcl,$(ECO_PATCH)/hold_eco.log)
+	grep "FLW-0981\|FLW-0982" $(ECO_PATCH)/hold_eco.log
+	STAGE=route ODB=$@ SDC=flow/sdc/func.sdc DEF=$(ECO_FLOW)/def/5_route.def \
+	  SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+	  $(call layout_script,flow/stage_report.tcl,$(ECO_REPORTS)/route.rpt)
+	grep "^route:\|^clock:\|^scan_en:" $(ECO_REPORTS)/route.rpt
+	@echo "route: $(call drc_count,$(ECO_LAYOUT_REPORTS)/5_route_drc.rpt) router violations"
+
+# FILL, GDS AND CHANGES
+# The stock flow's last stages run on the ECO's folder as they ran on the base. Cells added and
+# moved are counted against the start, and against the base for a later revision.
+ECO_BASE_DEF ?= $(BUILD)/def/6_final.def
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	cp $(dir $(ECO_START_ODB))6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call eco_layout,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc,$(ECO_FLOW)/fill.log,$(ECO_FLOW))
+	ODB=$(ECO_RESULTS)/6_1_fill.odb DEF=$(ECO_RESULTS)/6_final.def $(call layout_script,flow/write_def.tcl,$(ECO_FLOW)/def/6_final.log)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FLOW)/def/6_final.def
+	$(call eco_layout,do-gds,$(ECO_FLOW)/gds.log,$(ECO_FLOW))
+	python3 flow/eco_changes.py --start $(ECO_START_DEF) --final $(ECO_FLOW)/def/6_final.def --out $(ECO_REPORTS)/changes_start
+	python3 flow/eco_changes.py --start $(ECO_BASE_DEF) --final $(ECO_FLOW)/def/6_final.def --out $(ECO_REPORTS)/changes_base
+	cp $(ECO_FLOW)/synth/synth.v $(ECO_RESULTS)/1_2_yosys.v
+
+eco-gds: $(ECO_RESULTS)/6_final.gds
+
+eco: eco-gds
+
+# CHECKS OF THE ECO
+# The equivalence proof takes the revision's sources with the hints of both syntheses, and the
+# scan shift traces the chains against the listing that the patch wrote.
+ECO_EQUIV_DIR = $(realpath build)/eco/rev$(REV)/flow/equiv
+
+eco-equiv: $(ECO_RESULTS)/5_route.odb
+	mkdir -p $(ECO_EQUIV_DIR)
+	ODB=$(ECO_RESULTS)/5_route.odb NETLIST=$(ECO_EQUIV_DIR)/5_route.v \
+	  $(call layout_script,flow/write_netlist.tcl,$(ECO_EQUIV_DIR)/write_netlist.log)
+	$(call eco_prove_equal,$(ECO_EQUIV_DIR),$(abspath $(ECO_RTL)),$(ECO_EQUIV_DIR)/5_route.v,$(ECO_START_FLOW)/synth/stages $(ECO_FLOW)/synth/stages)
+
+# Every register of the patched layout against the revision's netlist by random patterns, and the
+# changed registers by a SAT proof of their cones; a quick look ahead of the full proof.
+eco-compare: $(ECO_RESULTS)/5_route.odb
+	mkdir -p $(ECO_FLOW)/compare
+	SCAN_PORTS=keep ODB=$(ECO_RESULTS)/5_route.odb NETLIST=$(ECO_FLOW)/compare/5_route.v \
+	  $(call layout_script,flow/write_netlist.tcl,$(ECO_FLOW)/compare/write_netlist.log)
+	python3 flow/eco_compare.py --revision $(ECO_FLOW)/synth/synth.v --layout $(ECO_FLOW)/compare/5_route.v --top $(TOP) \
+	  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib))
+	python3 flow/eco_cone_proof.py --revision $(ECO_FLOW)/synth/synth.v --layout $(ECO_FLOW)/compare/5_route.v \
+	  --report $(ECO_PATCH)/cones.rpt --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --out $(ECO_FLOW)/compare/proof
+
+eco-scan-sim: $(ECO_RESULTS)/5_route.odb
+	mkdir -p $(ECO_FLOW)/scan
+	SCAN_PORTS=keep ODB=$(ECO_RESULTS)/5_route.odb NETLIST=$(ECO_FLOW)/scan/5_route.v \
+	  $(call layout_script,flow/write_netlist.tcl,$(ECO_FLOW)/scan/write_netlist.log)
+	python3 flow/scan_shift.py --netlist $(ECO_FLOW)/scan/5_route.v --top $(TOP) --chains $(ECO_LAYOUT_REPORTS)/scan_chains.txt \
+	  --models $(KIT_MODELS) $(SRAM_MODELS) --vt-models $(ECO_FLOW)/scan/vt_models.v --testbench $(ECO_FLOW)/scan/scan_shift_tb.sv
+	$(call simulate_netlist,scan_shift_tb,$(KIT_MODELS) $(ECO_FLOW)/scan/vt_models.v $(SRAM_MODELS) \
+	  $(ECO_FLOW)/scan/5_route.v $(ECO_FLOW)/scan/scan_shift_tb.sv,$(ECO_FLOW)/scan/scan_shift.log)
 
 # FULL SIGN-OFF
 # The layout to GDS, the sign-off command in full, and the project's own checks on the same build.

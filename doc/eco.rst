@@ -24,14 +24,14 @@ Status
      - done, 12 runs pass
      - done, 12 runs pass with the bit set, clear and switched, and across ALF-on and ALF-off pictures in both orders
    * - patch onto the routed database
-     - not written
-     - not written
+     - ``make eco REV=1``, run on route-14 (below)
+     - the same stage, not run
    * - sign-off configuration with ``[frozen]``
-     - not written
+     - ``signoff/sorapiss_ilf_rev1.toml``
      - not written
    * - cells added and moved
-     - not measured (the scheduler alone synthesizes to 151 more cells)
-     - not measured alone (one flop and about 45 gates by count, nothing moved)
+     - 1,084 added (over the 300 allowed) and 686 moved, against route-14
+     - not measured (one flop and about 45 gates by count in the RTL)
    * - power with and without ``CTRL.ALF_GATE``
      - not applicable
      - not measured
@@ -54,6 +54,96 @@ Synthesized alone at 740.7 ps, the scheduler grows from 4,630 to 4,781 cells (93
 and its issue pick from 638 to 683 ps. The bench adds directed runs at 2, 4 and 8 credits with a core
 held low, an order check on the first write of each segment (it fails on the base RTL at 4 and 8
 credits), a starvation check at 15 passes, and the design review's slot cases at 4 credits.
+
+The ECO stage
+-------------
+
+A revision is built on the routed database of its start by make targets, each of which also runs
+the ones before it. The start is the base for revision 1 and revision N-1 for revision N
+(``ECO_START_FLOW``), and the output goes to ``build/eco/revN/flow``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - step
+   * - ``eco-synth``
+     - the revision's RTL through the project's synthesis script and settings
+   * - ``eco-cones``
+     - registers whose next state changed, found by simulating the start's and the revision's
+       netlists from the same register, port and SRAM values (``flow/eco_cones.py``); their cones are
+       copied from the revision, and every net that the start's layout already builds with the same
+       gates is taken from it
+   * - ``eco-patch``
+     - the patch in the database, the old cones swept, new flops on the clock leaf and in the chain
+       of their nearest neighbour, only new cells placed, then the new cells sized and buffered
+       with every other cell held (``flow/eco_patch.tcl``, ``tools/eco_sizing.tcl``)
+   * - ``eco-route``
+     - incremental global route of the touched nets and detailed route (``flow/eco_route.tcl``)
+   * - ``eco``
+     - repair on the extracted layout with the clock tree locked, the hold stage of the base, the
+       routed stage report, fill, GDS, and the lists of cells added, removed, resized and moved
+       against the start and the base (``build/eco/revN/flow/reports/changes_*``)
+   * - ``eco-compare``, ``eco-equiv``, ``eco-scan-sim``
+     - the patched netlist against the revision's by simulation and by proof, and the scan shift
+
+Registers pair by their RTL name. Synthesis appends the kind of flop it inferred (``$_SDFFE_PP0P_``),
+and that part changes with unrelated edits. By default every changed register takes the revision's
+whole cone. ``ECO_CONES_ARGS=--cut-points`` keeps the old logic after a change and rewires it where it
+parts from the revision. It copies fewer cells, but in revision 1 the old pick logic then lay behind
+the new qualifier and setup missed by 445 ps, and the cut points rest on the simulation alone.
+
+A layout net is reused only where it has the same structure as the revision's net, with sizes,
+buffers and inverter pairs left out. An earlier version reused any net whose simulated patterns
+matched, and the sign-off's equivalence check then found 28 issue registers of revision 1 that
+differed on rare inputs the patterns had missed.
+
+Revision 1 on route-14
+^^^^^^^^^^^^^^^^^^^^^^
+
+The routed base lacks the 80 ``u_scheduler.contributors`` registers. The RTL keeps them for this
+revision, and synthesis keeps them, but the floorplan stage removed them as unread ("Removed 250
+unused instances"). Revision 1 reads them, so the stage adds them back with their cones, and the
+cell count cannot stay within the 300 allowed on this start. A new base should hold them with
+``set_dont_touch`` before the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-14
+     - revision 1
+   * - setup at SS, routed stage report
+     - +1.3 ps
+     - +1.6 ps
+   * - hold at FF
+     - +3.2 ps
+     - +5.3 ps
+   * - router violations
+     - 0
+     - 0
+   * - new flops
+     -
+     - 90 (10 ``slot_low``, 80 ``contributors``)
+   * - cells added, removed, resized, moved
+     -
+     - 1,084, 307, 220, 686 (limits 300 added, 2,317 moved)
+   * - scan shift
+     - pass
+     - pass, 40 chains
+
+Of the 1,084 cells added, 717 come from the patch (627 copied gates and 90 flops) and the rest from
+sizing and repair. The clock tree stays as it was apart from the 90 new sinks.
+
+``signoff run signoff/sorapiss_ilf_rev1.toml --only frozen,equiv,slack`` passes all three: frozen
+(ports, pins, outline and clock tree, the new flops excepted), equiv against the revision's netlist
+(42,782 registers), and slack at every corner (setup +6.2 ps at SS, hold +5.4 ps at FF). The goals
+were not run with it. Cells added miss their bound at 1,084, and cells moved meet theirs at 686.
+The sign-off's ``[frozen]`` has no item for macros, so they are not in ``keep``, and the change
+lists show no SRAM moved or resized. The prover of
+``make eco-equiv`` against the revision's RTL ended without an answer after 14 minutes (no relation
+found between the registers, suspects in ``u_egress.u_aw_slice``), while the SAT proof of the 119
+changed cones in ``make eco-compare`` and the sign-off's register-by-register check both pass.
 
 Revision 2: filter clock gate for ALF-off pictures
 --------------------------------------------------
