@@ -64,7 +64,7 @@ $(BUILD)/plan/plan.tcl: $(BUILD)/plan/inputs
 
 $(BUILD)/floorplan.inputs: $(BUILD)/plan/plan.tcl FORCE
 	$(call inputs,$(BUILD)/synth/synth.v $(BUILD)/plan/plan.tcl flow/config.mk flow/sdc/func.sdc \
-	  flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl tools/flow.mk,$(DONT_USE))
+	  flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/keep_registers.tcl tools/flow.mk,$(DONT_USE))
 
 $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.inputs
 	mkdir -p $(RESULTS) $(BUILD)/def

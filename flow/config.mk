@@ -28,6 +28,7 @@ export SDC_FILE = $(PROJECT_DIR)/flow/sdc/func.sdc
 # FLOORPLAN
 -include $(WORK_HOME)/plan/floorplan.mk
 export FLOORPLAN_PLAN = $(WORK_HOME)/plan/plan.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/keep_registers.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl

@@ -1,3 +1,11 @@
+# The registers kept for the late revisions are released once the dead logic is gone, since the
+# swap below replaces every flop.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [string match "u_scheduler.contributors*" [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 

@@ -181,3 +181,58 @@ figure):
 Idle is 11.3% of full load, against 11.5% in route-14 (15.2 of 132.4 mW). In the base both gates
 carry the same busy term, so the split itself saves nothing yet; the saving comes with revision 2's
 term on the filter lanes' gate, which clocks 4,960 of the back half's flops.
+
+Registers kept for the arbitration revision
+-------------------------------------------
+
+The ECO stage, tried with revision 1 on route-14, had to add 1,084 cells against the 300 allowed. The
+floorplan step's removal of dead logic had taken out the 80 ``u_scheduler.contributors`` registers
+and their logic (250 cells in route-14, 251 in route-15), because only the revision reads them,
+although the RTL marks them to be kept and synthesis keeps them. ``flow/keep_registers.tcl`` now marks
+them before that removal (``PRE_FLOORPLAN_TCL``), and the scan swap releases them, so the floorplan
+removes no cell. The same RTL then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS ps
+     - TNS ns
+     - hold ps
+     - other
+   * - place-28
+     - +30.1
+     - 0
+     - +21.5
+     - SLVT 6.5%
+   * - cts-21
+     - -11.3
+     - -0.14
+     - +1.5
+     - port registers 45.0 ps from the mean
+   * - grt-34
+     - -50.6
+     - -0.24
+     - +9.4
+     - 1 congested gcell, port registers 20.7 ps from the mean
+   * - route-16
+     - -11.1
+     - -0.16
+     - +5.3
+     - 0 router violations, port registers 16.6 ps from the mean, 239,207 cells
+
+The 251 cells moved placement by 90 ps, which shows again how far placement moves from one netlist
+to the next. The port registers now lie within the 30 ps window, but the link inputs still fail:
+
+.. code-block:: text
+
+   ing6_data[84] -> u_ingress.port_data[852]   -11.1
+   ing4_data[59] -> u_ingress.port_data[571]   -10.0
+   ing5_data[105] -> u_ingress.port_data[745]   -9.4
+
+The worst carries two hold buffers (208 ps at SS) between the pin and its register. Hold at the fast
+corner asks for them, and a buffer that gives a picosecond of hold at FF costs about two of setup at
+SS, so a capture clock later than the mean costs setup twice over. A port register clocked a little
+earlier than the mean, still inside the 30 ps window, would gain setup on these inputs. That is the
+next change, at the tree stage. Route-16 is the new base's layout for the ECO stage and the records
+below.

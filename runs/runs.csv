@@ -93,3 +93,7 @@ place-27,commit abb7bc0,"back half at one beat a cycle",placement,182818,204966,
 cts-20,commit abb7bc0,as cts-18,clock tree,182818,232163,34758,60,-13.3,-0.24,+0.8,not routed,not routed,,2 min,closure2.rst
 grt-33,commit abb7bc0,as cts-20,global route,182818,242649,35585,61,-10.9,-0.16,+2.6,13 congested gcells,not routed,,1 min,closure2.rst
 route-15,commit abb7bc0,"grt-33, detailed routing started with its 13 congested gcells listed",detailed route,182818,238524,35262,61,-7.1,-0.03,+6.0,0,0,,6 min,closure2.rst
+place-28,commit abb7bc0,"registers that the arbitration revision reads (u_scheduler.contributors) kept through the removal of dead logic",placement,182818,206103,32270,58,+30.1,0,+21.5,not routed,not routed,6.5,2 min,closure2.rst
+cts-21,commit abb7bc0,as place-28,clock tree,182818,233974,35069,60,-11.3,-0.14,+1.5,not routed,not routed,,2 min,closure2.rst
+grt-34,commit abb7bc0,as place-28,global route,182818,243553,35811,61,-50.6,-0.24,+9.4,1,not routed,,1 min,closure2.rst
+route-16,commit abb7bc0,"as place-28, detailed routing started from grt-34",detailed route,182818,239207,35474,61,-11.1,-0.16,+5.3,0,0,,9 min,closure2.rst
