@@ -389,7 +389,7 @@ ECO_START_CHAINS ?= $(ECO_START_FLOW)/reports/asap7/$(TOP)/base/scan_chains.txt
 .PHONY: eco eco-synth eco-cones eco-patch eco-route eco-gds eco-equiv eco-compare eco-scan-sim
 
 $(ECO_FLOW)/synth/inputs: FORCE
-	@test -d $(ECO_DIR)/rtl || $(MAKE) --no-print-directory eco-sources REV=$(REV)
+	@$(MAKE) --no-print-directory eco-sources REV=$(REV)
 	$(call inputs,$(ECO_RTL) flow/sdc/func.sdc tools/synth.tcl tools/flow.mk,$(TOP) $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE))
 
 $(ECO_FLOW)/synth/synth.v: $(ECO_FLOW)/synth/inputs

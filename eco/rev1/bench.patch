@@ -162,7 +162,7 @@ index ddd9014..1b41b8e 100644
      end
      arm_links(15);
      link_gap[ahead] = 0;
-@@ -1228,10 +1333,24 @@ module sorapiss_ilf_tb;
+@@ -1228,11 +1334,24 @@ module sorapiss_ilf_tb;
        wait_case_done();
      join
      end_checks(32'h0);
@@ -170,6 +170,7 @@ index ddd9014..1b41b8e 100644
 -    held_row_pass();
 -    strips_pass();
 -    issue_order_pass();
+-    second_window_pass();
 +  endtask
 +
 +  // At more than two credits the core that runs ahead is low once its FIFO backs up, so its
