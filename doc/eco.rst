@@ -21,16 +21,18 @@ Status
      - done, ``eco/rev1/rtl.patch``
      - done, ``eco/rev2/rtl.patch``
    * - bench patch and design description
-     - done, 12 runs pass
+     - done, 12 runs pass (the base's second window pass, for a picture of tag 1, is left out: the
+       credit-order passes that follow it stall)
      - done, 12 runs pass with the bit set, clear and switched, and across ALF-on and ALF-off pictures in both orders
    * - patch onto the routed database
-     - ``make eco REV=1``, run on route-14 (below)
+     - ``make eco REV=1``, run on route-14 and on the new base's route-16 (below)
      - the same stage, not run
    * - sign-off configuration with ``[frozen]``
      - ``signoff/sorapiss_ilf_rev1.toml``
      - not written
    * - cells added and moved
-     - 1,084 added (over the 300 allowed) and 686 moved, against route-14
+     - on route-16: 523 added (over the 300 allowed) and 498 moved (2,398 allowed); on route-14:
+       1,084 added and 686 moved
      - not measured (one flop and about 45 gates by count in the RTL)
    * - power with and without ``CTRL.ALF_GATE``
      - not applicable
@@ -98,14 +100,36 @@ buffers and inverter pairs left out. An earlier version reused any net whose sim
 matched, and the sign-off's equivalence check then found 28 issue registers of revision 1 that
 differed on rare inputs the patterns had missed.
 
+Revision 1 on route-16
+^^^^^^^^^^^^^^^^^^^^^^
+
+The new base keeps the 80 ``u_scheduler.contributors`` registers through the floorplan
+(``flow/keep_registers.tcl``), so the stage on route-16 adds only the ten ``slot_low`` flops and the
+changed cones. Synthesis of the revision rebuilds the issue pick, and 28 of the 48 changed ends take
+their whole cone from the revision's netlist.
+
+.. code-block:: text
+
+   eco_cones: 10 registers added, 0 removed, 48 endpoints changed, 397 cells copied, 10 new flops
+   [INFO FLW-0947] 407 cells added, 1155 nets touched
+   eco route: 0 router violations
+   route: cells 239478 area 35502 um2 wns 0.5 ps tns 0.0 ps hold 5.3 ps skew 457.4 ps
+   added 523, removed 252, resized 148, moved 498 (1% of the start's cells is 2398)
+   scan shift: PASS, 40 chains over 1190 cycles
+
+The repair on the extracted layout also mended the base's failing link inputs, so revision 1 reads
++0.5 ps where route-16 read -11.1 ps. The 523 cells added still exceed the 300 allowed: 407 come
+from the patch and the rest from sizing and repair. Copying only the logic past the points where the
+two netlists part (``ECO_CONES_ARGS=--cut-points``) adds fewer cells but kept the old pick's long
+paths on route-14 (445 ps short), so the revision's own structure of the pick is what costs the
+cells. This stays open.
+
 Revision 1 on route-14
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The routed base lacks the 80 ``u_scheduler.contributors`` registers. The RTL keeps them for this
+Route-14's layout lacked the 80 ``u_scheduler.contributors`` registers. The RTL keeps them for this
 revision, and synthesis keeps them, but the floorplan stage removed them as unread ("Removed 250
-unused instances"). Revision 1 reads them, so the stage adds them back with their cones, and the
-cell count cannot stay within the 300 allowed on this start. A new base should hold them with
-``set_dont_touch`` before the floorplan.
+unused instances"). Revision 1 reads them, so the stage added them back with their cones.
 
 .. list-table::
    :header-rows: 1

@@ -236,3 +236,20 @@ SS, so a capture clock later than the mean costs setup twice over. A port regist
 earlier than the mean, still inside the 30 ps window, would gain setup on these inputs. That is the
 next change, at the tree stage. Route-16 is the new base's layout for the ECO stage and the records
 below.
+
+On route-16 the idle window read 14.783 mW and the busy one 132.885 mW (11.1%), and the SRAM clocks
+led the register mean by 28.5 to 61.7 ps (luma), 33.4 to 73.1 (chroma), 49.4 to 56.8 (carry), 38.6
+to 58.7 (parameters), -1.2 to 99.5 (SAO output) and 98.5 to 106.7 ps (coefficients, against the 80
+ps asked). The routed netlists of placement, the tree and routing were each proved equivalent to
+the RTL (``make equiv EQUIV_STAGE=3_place``, ``4_cts``, ``5_route``), and the final layout has 14.5%
+SLVT cells of 239,782 (``make check-cells``).
+
+Revision 1 on route-16
+----------------------
+
+``make eco REV=1`` started from route-16 and ended in under four minutes with 0 router violations,
+setup +0.5 ps and hold +5.3 ps in the routed stage report, and the scan shift through all 40 chains.
+It added 523 cells (407 from the patch) against the 300 allowed, and moved 498 of the 2,398 allowed
+(``doc/eco.rst``). Its repair on the extracted layout also mended the base's link inputs, which
+shows that the base's -11.1 ps is within reach of the same repair run as a stage of its own on the
+routed base. That stage was not added in this pass.

@@ -11,22 +11,22 @@ def = "build/eco/rev1/flow/def/6_final.def"
 gds = "build/eco/rev1/flow/results/asap7/sorapiss_ilf/base/6_final.gds"
 
 # ECO
-# Revision 1 is an ECO on the routed base (route-14), whose DEF is the start. The new registers
-# join existing clock leaves, so they are new sinks of the frozen tree.
+# Revision 1 is an ECO on the routed base, whose DEF is the start. Its new registers join existing
+# clock leaves, so they are new sinks of the frozen tree.
 [frozen]
 start = "build/flow/def/6_final.def"
 keep = ["ports", "pins", "outline", "clock_tree"]
-except = ["u_scheduler.slot_low*", "u_scheduler.contributors*"]
-reason = "slot_low holds the low-credit flag of each slot, and contributors the links that sent each side of a slot, which the low-credit qualifier reads; the layout of the base dropped the contributors registers as unread, so the revision adds both as new flops on the clock leaves of their nearest neighbours"
+except = ["u_scheduler.slot_low*"]
+reason = "slot_low holds the low-credit flag of each slot, which the low-credit qualifier reads; the revision adds these ten flops on the clock leaves of their nearest neighbours"
 
-# The start holds 231,714 cells that carry logic, without taps and fillers; 1% of them may move.
+# The start holds 239,816 cells that carry logic, without taps and fillers; 1% of them may move.
 [[goal]]
 figure = "cells_added"
 max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 2317
+max = 2398
 
 # MODES
 [[mode]]
