@@ -157,7 +157,7 @@ $(RESULTS)/5_1_grt.odb: $(BUILD)/grt.inputs
 grt: $(RESULTS)/5_1_grt.odb
 
 $(BUILD)/route.inputs: $(RESULTS)/5_1_grt.odb FORCE
-	$(call inputs,$(RESULTS)/5_1_grt.odb tools/route_repair.tcl flow/hold_eco.tcl flow/stage_report.tcl flow/sdc/func.sdc,)
+	$(call inputs,$(RESULTS)/5_1_grt.odb tools/route_repair.tcl flow/hold_eco.tcl tools/eco_repair.tcl flow/stage_report.tcl flow/sdc/func.sdc,)
 
 $(RESULTS)/5_route.odb: $(BUILD)/route.inputs
 	@$(check_overflow) || { echo "global route overflow not listed, detailed routing not started"; exit 1; }
@@ -167,6 +167,10 @@ $(RESULTS)/5_route.odb: $(BUILD)/route.inputs
 	  $(call layout_script,flow/hold_eco.tcl,$(BUILD)/hold_eco.log)
 	grep "FLW-0981\|FLW-0982" $(BUILD)/hold_eco.log
 	mv $(RESULTS)/5_route_hold.odb $(RESULTS)/5_route.odb
+	ODB=$(RESULTS)/5_route.odb ODB_OUT=$(RESULTS)/5_route_repair.odb SDC=flow/sdc/func.sdc DRC_REPORT=$(LAYOUT_REPORTS)/5_route_drc.rpt \
+	  SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+	  $(call layout_script,$(ECO_REPAIR_SCRIPT),$(BUILD)/route_repair.log)
+	mv $(RESULTS)/5_route_repair.odb $(RESULTS)/5_route.odb
 	$(call stage_report,route,5_route,5_route,flow/sdc/func.sdc)
 	@echo "route: `grep -c 'violation type' $(LAYOUT_REPORTS)/5_route_drc.rpt 2>/dev/null || echo 0` router violations"
 	@grep -q "^scan_en: 0 SE pins" $(REPORTS)/route.rpt || { echo "scan enable pins over the slew limit"; exit 1; }
