@@ -25,14 +25,14 @@ Status
        credit-order passes that follow it stall)
      - done, 12 runs pass with the bit set, clear and switched, and across ALF-on and ALF-off pictures in both orders
    * - patch onto the routed database
-     - ``make eco REV=1``, run on route-14 and on the new base's route-16 (below)
+     - ``make eco REV=1``, run on route-14 and on the new base's route-16 and route-17 (below)
      - the same stage, not run
    * - sign-off configuration with ``[frozen]``
      - ``signoff/sorapiss_ilf_rev1.toml``
      - not written
    * - cells added and moved
-     - on route-16: 523 added (over the 300 allowed) and 498 moved (2,398 allowed); on route-14:
-       1,084 added and 686 moved
+     - on route-17: 519 added (over the 300 allowed) and 21 moved (2,398 allowed); on route-16: 523
+       and 498; on route-14: 1,084 and 686
      - not measured (one flop and about 45 gates by count in the RTL)
    * - power with and without ``CTRL.ALF_GATE``
      - not applicable
@@ -123,6 +123,19 @@ from the patch and the rest from sizing and repair. Copying only the logic past 
 two netlists part (``ECO_CONES_ARGS=--cut-points``) adds fewer cells but kept the old pick's long
 paths on route-14 (445 ps short), so the revision's own structure of the pick is what costs the
 cells. This stays open.
+
+On route-17, the base with its own repair stage after routing, the same stage gave:
+
+.. code-block:: text
+
+   route: cells 239476 area 35502 um2 wns 0.6 ps tns 0.0 ps hold 5.3 ps skew 457.2 ps
+   route: 0 router violations
+   added 519, removed 252, resized 92, moved 21 (1% of the start's cells is 2398)
+   scan shift: PASS, 40 chains over 1190 cycles
+
+``signoff run signoff/sorapiss_ilf_rev1.toml --only frozen,goals`` on route-16's revision passed
+frozen (5 of 5 items) and failed the goal on cells added (523, at most 300); cells moved passed. The
+goals of the bench and the die area need the rest of the sign-off, which was not run.
 
 Revision 1 on route-14
 ^^^^^^^^^^^^^^^^^^^^^^

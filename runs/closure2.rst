@@ -251,5 +251,46 @@ Revision 1 on route-16
 setup +0.5 ps and hold +5.3 ps in the routed stage report, and the scan shift through all 40 chains.
 It added 523 cells (407 from the patch) against the 300 allowed, and moved 498 of the 2,398 allowed
 (``doc/eco.rst``). Its repair on the extracted layout also mended the base's link inputs, which
-shows that the base's -11.1 ps is within reach of the same repair run as a stage of its own on the
-routed base. That stage was not added in this pass.
+showed that the base's -11.1 ps was within reach of the same repair run as a stage of its own on the
+routed base (route-17 below).
+
+Repair stage on the routed base (route-17)
+------------------------------------------
+
+``make route`` now runs, after the hold stage, the same repair on the extracted layout as the ECO
+stage (``tools/eco_repair.tcl``): the constraints are read after extraction, so the port delays count
+from the extracted mean as in the stage report and the sign-off, and the clock cells are locked. On
+route-16's database it resized 59 cells and added two hold buffers:
+
+.. code-block:: text
+
+   [INFO FLW-0960] 2236 clock cells locked
+       final |       0 |      59 |        0 |      0 |     0 |    -0.0% |    0.373 |        0.0 |      0 | u_ingress.port_data\[982\]$_DFF_P_/D
+   route: cells 239209 area 35472 um2 wns 0.5 ps tns 0.0 ps hold 5.3 ps skew 457.6 ps
+   0 router violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-16
+     - route-17
+   * - setup at SS
+     - -11.1 ps, TNS -0.16 ns
+     - +0.5 ps, TNS 0
+   * - hold at FF
+     - +5.3 ps
+     - +5.3 ps
+   * - port registers from the mean
+     - 16.6 ps
+     - 16.6 ps
+   * - router violations
+     - 0
+     - 0
+
+Route-17 meets timing in the flow's own routed report. The sign-off has not been run on it, and its
+slack check read route-14 2.7 ps different from the flow's report at the fast corner, so the margin
+at the sign-off is not known. On route-17 the final layout has 14.53% SLVT cells of 239,784, the
+idle window reads 14.780 mW against 132.882 mW busy (11.1%), and the routed netlist was proved
+equivalent to the RTL. Revision 1's ECO on route-17 added 519 cells and moved 21, with setup +0.6 ps
+and hold +5.3 ps after it (``doc/eco.rst``).

@@ -1,6 +1,68 @@
 Full sign-off
 =============
 
+Constraint audit on route-14
+----------------------------
+
+The four checks that share the constraint audit (clocks, sdc, constrained, exceptions) were run
+again on their own on route-14's layout with patience 3, while layout runs and simulations of this
+round shared the machine:
+``signoff run signoff/sorapiss_ilf.toml --only clocks,sdc,constrained,exceptions -j 2``.
+
+We read the audit's own table (``timing/MODE/SS/audit.tsv``) every two minutes to see where the time
+goes. The audit is one single-threaded timing session for each mode. It lists every register data
+pin (85,272) and the SDC's lines in about seven minutes, and then times every port of the design
+before and after the exceptions, twice each way (1,436 ports, four queries a port). That takes
+about 1 hour 50 minutes a mode at 20 to 35 ports a minute on the 231,000-cell routed netlist, and
+the census of port registers and timed ends that follows takes a few minutes more. The route-07
+audit (about two hours) and the route-14 one that timed out (past two hours, with a full sign-off at
+4 jobs and local CI beside it) did the same work. The cause is the port count times the per-query
+cost of the flat routed netlist, not a loop or a fault. In this run the modes ran one after the
+other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - audit start
+     - ports before the exceptions done
+     - ports after done
+     - end
+   * - func
+     - 15:00
+     - 16:01
+     - 17:09
+     - 17:09
+   * - shift
+     - 17:02
+     - 17:55
+     - 18:47
+     - 18:47
+
+The whole run took 4 hours 12 minutes; each audit ended inside its time-out of 180 minutes. Every
+item of sdc, constrained and exceptions passed. Their only failures are the pending rows, which the
+command asks to remove because nothing fails under them. Clocks passed 14 of 16 items:
+
+.. code-block:: text
+
+   FAIL  exceptions   3 of 4 items passed, 15116 s
+           fail pending/*: nothing fails under the pending row sorapiss_ilf:exceptions: remove the row
+   OPEN  clocks       14 of 16 items passed, 15116 s
+           fail slew/func/TT: 65.829 ps (at most 60), u_back.sao_enable$_SDFF_PP1_/CLK; 1 of 42658 pins over
+           fail slew/shift/TT: 65.829 ps (at most 60), u_back.sao_enable$_SDFF_PP1_/CLK; 1 of 42658 pins over
+   FAIL  constrained  19 of 20 items passed, 15116 s
+           fail pending/*: nothing fails under the pending row sorapiss_ilf:constrained: remove the row
+   FAIL  sdc          21 of 22 items passed, 15117 s
+           fail pending/*: nothing fails under the pending row sorapiss_ilf:sdc: remove the row
+   figures: timed_endpoints=1.7848e+05 exceptions=16 excepted_endpoints=464 max_delays_ns=11.222
+
+The clock slew miss is new to us: the clocks check had not run on route-14 before. The enable flop of
+the SAO gate is moved at the tree stage onto the gate's own tree net (``flow/clock_tree_done.tcl``,
+root gate enables), and that pin's clock slew reads 65.8 ps at TT in the sign-off, against a limit of
+60 ps. The flow's own extraction shows no register clock pin over 50 ps at the slow corner on
+route-14 or on route-17, so the flow does not see it. It stays open in ``signoff/pending`` for the
+new base, whose sign-off has not run. The rows of sdc, constrained and exceptions were removed.
+
 Third run, route-14
 -------------------
 
