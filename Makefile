@@ -27,7 +27,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 include tools/flow.mk
 include tools/eco.mk
 
-.PHONY: all lint rtl synth floorplan place cts grt route gds views signoff picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test white-box eco-sources eco-bench handoff clean FORCE
+.PHONY: all lint rtl synth floorplan place cts grt route clock-pin-slew gds views signoff picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test white-box eco-sources eco-bench handoff clean FORCE
 all: place
 
 # A stage's inputs file is rewritten only when the content of its inputs changes, so stages
@@ -157,11 +157,16 @@ $(RESULTS)/5_1_grt.odb: $(BUILD)/grt.inputs
 grt: $(RESULTS)/5_1_grt.odb
 
 $(BUILD)/route.inputs: $(RESULTS)/5_1_grt.odb FORCE
-	$(call inputs,$(RESULTS)/5_1_grt.odb tools/route_repair.tcl flow/hold_eco.tcl tools/eco_repair.tcl flow/stage_report.tcl flow/sdc/func.sdc,)
+	$(call inputs,$(RESULTS)/5_1_grt.odb tools/route_repair.tcl flow/clock_pin_repair.tcl flow/hold_eco.tcl tools/eco_repair.tcl flow/stage_report.tcl flow/clock_pin_slew.tcl flow/sdc/func.sdc,)
 
 $(RESULTS)/5_route.odb: $(BUILD)/route.inputs
 	@$(check_overflow) || { echo "global route overflow not listed, detailed routing not started"; exit 1; }
 	$(call layout,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(BUILD)/route.log)
+	ODB=$(RESULTS)/5_route.odb ODB_OUT=$(RESULTS)/5_route_clock.odb SDC=flow/sdc/func.sdc DRC_REPORT=$(LAYOUT_REPORTS)/5_route_drc.rpt \
+	  TYPICAL_LIBS="$(subst _SS_,_TT_,$(SLOW_LIBS)) $(MACRO_LIBS)" \
+	  $(call layout_script,flow/clock_pin_repair.tcl,$(BUILD)/clock_pin_repair.log)
+	grep "FLW-099[01]" $(BUILD)/clock_pin_repair.log
+	mv $(RESULTS)/5_route_clock.odb $(RESULTS)/5_route.odb
 	ODB=$(RESULTS)/5_route.odb ODB_OUT=$(RESULTS)/5_route_hold.odb SDC=flow/sdc/func.sdc DRC_REPORT=$(LAYOUT_REPORTS)/5_route_drc.rpt \
 	  SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
 	  $(call layout_script,flow/hold_eco.tcl,$(BUILD)/hold_eco.log)
@@ -174,8 +179,21 @@ $(RESULTS)/5_route.odb: $(BUILD)/route.inputs
 	$(call stage_report,route,5_route,5_route,flow/sdc/func.sdc)
 	@echo "route: `grep -c 'violation type' $(LAYOUT_REPORTS)/5_route_drc.rpt 2>/dev/null || echo 0` router violations"
 	@grep -q "^scan_en: 0 SE pins" $(REPORTS)/route.rpt || { echo "scan enable pins over the slew limit"; exit 1; }
+	ODB=$(RESULTS)/5_route.odb SDC=flow/sdc/func.sdc TYPICAL_LIBS="$(subst _SS_,_TT_,$(SLOW_LIBS)) $(MACRO_LIBS)" \
+	  $(call layout_script,flow/clock_pin_slew.tcl,$(REPORTS)/route_clock_pin_slew.rpt)
+	grep "^clock_pin_slew:" $(REPORTS)/route_clock_pin_slew.rpt | tail -4
+	@grep -q "^clock_pin_slew: .* 0 over" $(REPORTS)/route_clock_pin_slew.rpt || { echo "clock pins over the slew limit"; exit 1; }
 
 route: $(RESULTS)/5_route.odb
+
+# Clock-pin slew at the typical corner of a routed database (the route stage runs it too).
+SLEW_ODB ?= $(RESULTS)/5_route.odb
+SLEW_REPORT ?= $(REPORTS)/route_clock_pin_slew.rpt
+clock-pin-slew:
+	ODB=$(SLEW_ODB) SDC=flow/sdc/func.sdc TYPICAL_LIBS="$(subst _SS_,_TT_,$(SLOW_LIBS)) $(MACRO_LIBS)" \
+	  $(call layout_script,flow/clock_pin_slew.tcl,$(SLEW_REPORT))
+	grep "^clock_pin_slew:\|^clock_gate_slew:" $(SLEW_REPORT)
+	@grep -q "^clock_pin_slew: .* 0 over" $(SLEW_REPORT) || { echo "clock pins over the slew limit"; exit 1; }
 
 # The platform has no metal fill rules, so the final database is the routed one with filler cells.
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
@@ -523,10 +541,11 @@ eco-scan-sim: $(ECO_RESULTS)/5_route.odb
 # The layout to GDS, the sign-off command in full, and the project's own checks on the same build.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 4
 
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for target in check-floorplan check-grid xcheck idle-power; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \

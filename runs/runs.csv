@@ -98,3 +98,4 @@ cts-21,commit abb7bc0,as place-28,clock tree,182818,233974,35069,60,-11.3,-0.14,
 grt-34,commit abb7bc0,as place-28,global route,182818,243553,35811,61,-50.6,-0.24,+9.4,1,not routed,,1 min,closure2.rst
 route-16,commit abb7bc0,"as place-28, detailed routing started from grt-34",detailed route,182818,239207,35474,61,-11.1,-0.16,+5.3,0,0,,9 min,closure2.rst
 route-17,commit abb7bc0,"route-16 with the repair on the extracted layout as a stage after the hold stage, clock cells locked",detailed route,182818,239209,35472,61,+0.5,0,+5.3,0,0,,6 min,closure2.rst
+route-18,commit abb7bc0,"route-17 with a buffer of its own at each register clock pin over 55 ps at TT after detailed routing (the lanes' gate enable flop, 98.5 ps)",detailed route,182818,239210,35472,61,+0.5,0,+5.3,0,0,,6 min,closure2.rst
