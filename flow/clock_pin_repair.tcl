@@ -40,9 +40,11 @@ utl::info FLW 990 "[llength $slow_pins] register and SRAM clock pins over $targe
 
 if {[llength $slow_pins] > 0} {
   remove_fillers
+  set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
 
@@ -66,10 +68,8 @@ if {[llength $slow_pins] > 0} {
     utl::info FLW 991 [format "%s: %.1f ps, buffer %s on %s" $pin_name $slew $buffer [$old_net getName]]
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   check_placement
   set fillers {}

@@ -14,6 +14,9 @@ STACK_MARGIN = 5.0               # free rows above and below a two-high column
 STACK_GAP = 2.16                 # between the two macros of a column, so that their corner pins route
 CHANNEL = 12.0                   # pin-facing channel between macro pairs
 DIE_MARGIN = 2.16                # core inset from the die edge
+# The outline was sized by the rules above at the first RTL freeze (commit 39ee54d) and is held by
+# the locked die area since then, so later netlists are placed in it and are not sized again.
+FROZEN_CORE = (609.12, 203.04)   # width, height
 X_GRID = 0.432                   # common multiple of the site width and the M5 pitch
 Y_GRID = 2.16                    # common multiple of the row height and the M4 pitch
 MACRO_Y_GRID = 0.048             # M4 pitch, so the macro pins sit on tracks
@@ -184,11 +187,14 @@ def main():
     macro_area = sum(sizes[m["master"]][0] * sizes[m["master"]][1] for m in macros.values())
 
     # OUTLINE
-    core_area = (cell_area + macro_area) / UTILIZATION
     column_height = 2 * max(h for w, h in sizes.values()) + STACK_GAP
-    height = max(math.sqrt(core_area / ASPECT), column_height + 2 * STACK_MARGIN)
-    height = snap_up(height, Y_GRID)
-    width = snap_up(ASPECT * height, X_GRID)
+    if FROZEN_CORE:
+        width, height = FROZEN_CORE
+    else:
+        core_area = (cell_area + macro_area) / UTILIZATION
+        height = max(math.sqrt(core_area / ASPECT), column_height + 2 * STACK_MARGIN)
+        height = snap_up(height, Y_GRID)
+        width = snap_up(ASPECT * height, X_GRID)
 
     # COLUMNS
     macro_width = max(w for w, h in sizes.values())

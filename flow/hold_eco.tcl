@@ -64,9 +64,11 @@ utl::info FLW 981 "[llength $ends] ends under $margin ps of hold at the fast cor
 
 if {[llength $mended] > 0} {
   remove_fillers
+  set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
 
@@ -85,10 +87,8 @@ if {[llength $mended] > 0} {
     lappend touched [$iterm getNet]
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   check_placement
   set fillers {}

@@ -294,3 +294,59 @@ at the sign-off is not known. On route-17 the final layout has 14.53% SLVT cells
 idle window reads 14.780 mW against 132.882 mW busy (11.1%), and the routed netlist was proved
 equivalent to the RTL. Revision 1's ECO on route-17 added 519 cells and moved 21, with setup +0.6 ps
 and hold +5.3 ps after it (``doc/eco.rst``).
+
+Clock-pin slew after routing (route-18)
+---------------------------------------
+
+The constraint checks on route-14 failed the kit's clock-pin slew of 60 ps at TT on one pin, the SAO
+gate's enable flop. The flow moves the enable flop of each root gate onto the gate's own tree net at
+the tree stage (``flow/clock_tree_done.tcl``), so that the enable launches as early as the gate is
+clocked, and the flop stays where placement put it, beside the logic that feeds it. We now read the
+clock-pin slew of every register and SRAM at TT on the routed database after extraction
+(``flow/clock_pin_slew.tcl``, ``make clock-pin-slew``). On route-17 one pin was over:
+
+.. code-block:: text
+
+   clock_pin_slew: 98.5 ps u_back.lane_enable$_SDFF_PP1_/CLK (SDFHx1_ASAP7_75t_R)
+   clock_pin_slew: 50.2 ps u_back.u_banks.g_set\[0\].g_bank\[2\].u_bank.u_macro/clk (fakeram_256x128)
+   clock_pin_slew: 43847 register and SRAM clock pins at TT, 1 over 60 ps, worst 98.5 ps on u_back.lane_enable$_SDFF_PP1_/CLK
+
+The lanes' gate enable flop hangs about 150 um from its leaf buffer on ``clknet_leaf_1_clk_core``,
+which also drives the gate and one tree buffer. The same script read route-14's SAO enable flop at
+63.4 ps where the sign-off read 65.8 ps, so our extraction reads about 2.4 ps low here.
+
+``make route`` now runs a step after detailed routing (``flow/clock_pin_repair.tcl``) that gives each
+register or SRAM clock pin over 55 ps at TT a BUFx4 of its own at the pin, fed from the same net, and
+reroutes the two nets; the rest of the tree stays as it is. The hold stage and the repair on the
+extracted layout follow as before, and the route target fails if any pin is left over 60 ps. Run on
+route-17's global route, the step buffered one pin:
+
+.. code-block:: text
+
+   [INFO FLW-0990] 1 register and SRAM clock pins over 55.0 ps at the typical corner
+   [INFO FLW-0991] u_back.lane_enable$_SDFF_PP1_/CLK: 98.5 ps, buffer _00000000000824b7_p_Instance on clknet_leaf_1_clk_core
+   route: cells 239210 area 35472 um2 wns 0.5 ps tns 0.0 ps hold 5.3 ps skew 457.6 ps
+   clock_pin_slew: 43847 register and SRAM clock pins at TT, 0 over 60 ps, worst 50.2 ps on u_back.u_banks.g_set\[0\].g_bank\[2\].u_bank.u_macro/clk
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-17
+     - route-18
+   * - worst register or SRAM clock-pin slew at TT
+     - 98.5 ps (lanes' gate enable flop)
+     - 50.2 ps (an SAO-output SRAM)
+   * - setup at SS
+     - +0.5 ps
+     - +0.5 ps
+   * - hold at FF
+     - +5.3 ps
+     - +5.3 ps
+   * - router violations
+     - 0
+     - 0
+
+The clock gates' own clock pins read up to 90.9 ps on route-18 (the SAO-output banks' gates, which
+sit on their SRAM taps). The sign-off's clock-slew item did not list them on route-14, where they
+read up to 76.9 ps, so they are reported by the script but not held to the 60 ps.

@@ -99,3 +99,7 @@ grt-34,commit abb7bc0,as place-28,global route,182818,243553,35811,61,-50.6,-0.2
 route-16,commit abb7bc0,"as place-28, detailed routing started from grt-34",detailed route,182818,239207,35474,61,-11.1,-0.16,+5.3,0,0,,9 min,closure2.rst
 route-17,commit abb7bc0,"route-16 with the repair on the extracted layout as a stage after the hold stage, clock cells locked",detailed route,182818,239209,35472,61,+0.5,0,+5.3,0,0,,6 min,closure2.rst
 route-18,commit abb7bc0,"route-17 with a buffer of its own at each register clock pin over 55 ps at TT after detailed routing (the lanes' gate enable flop, 98.5 ps)",detailed route,182818,239210,35472,61,+0.5,0,+5.3,0,0,,6 min,closure2.rst
+place-29,commit abb7bc0,"as place-28 in the outline frozen at the first RTL freeze (core 609.12 x 203.04 um, 55.1% at the start); place-28 to route-18 had been sized again from the new netlist (615.60 x 205.20 um)",placement,182784,206626,32666,60,-27.9,-0.36,+21.1,not routed,not routed,6.6,2 min,closure2.rst
+cts-22,commit abb7bc0,as place-29,clock tree,182784,235749,35126,62,-0.8,-0.00,-25.2,not routed,not routed,,2 min,closure2.rst
+grt-35,commit abb7bc0,as place-29,global route,182784,243525,35776,62,-4.0,-0.01,+9.8,1,not routed,,1 min,closure2.rst
+route-19,commit abb7bc0,"as place-29; route stage with the clock-pin step, and cells locked for the hold and clock-pin steps freed again by list (taps had been freed and moved since route-16)",detailed route,182784,240142,35494,62,+0.4,0,+5.1,0,0,,7 min,closure2.rst
