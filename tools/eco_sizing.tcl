@@ -94,19 +94,19 @@ utl::info FLW 957 "[llength $hold_buffers] hold buffers of the placement estimat
 
 # PLACEMENT
 # New and resized cells are legalized with the rest locked.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
   if {[$inst getPlacementStatus] eq "PLACED" && !$changed && [dict exists $start_names $name]} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 remove_fillers
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement
 foreach inst $held {
