@@ -350,3 +350,66 @@ route-17's global route, the step buffered one pin:
 The clock gates' own clock pins read up to 90.9 ps on route-18 (the SAO-output banks' gates, which
 sit on their SRAM taps). The sign-off's clock-slew item did not list them on route-14, where they
 read up to 76.9 ps, so they are reported by the script but not held to the 60 ps.
+
+Outline and taps (route-19)
+---------------------------
+
+Two faults showed in the first minutes of the sign-off on route-18, and the run was stopped:
+
+.. code-block:: text
+
+   FAIL  placement    3 of 4 items passed, 130 s
+           fail taps: 124.69 um (at most 30), from u_ingress.port_data[284]$_DFF_P_ at (150.66, 204.66) to a tap; 3684 cells are too far
+
+- Taps. The floorplan leaves the tap cells locked. The hold stage and the new clock-pin step lock
+  every placed cell around their legalization and then freed every locked cell, taps included, so
+  the repair after them moved taps out of their rows (``TAP_TAPCELL_ROW_750_13328`` from y = 204.66 to
+  204.12 um). Since route-16 the hold stage had done this whenever it added a delay cell. Each step
+  now frees only the cells that it locked (also in the ECO's patch and sizing steps), and the final
+  DEF of route-19 has every tap FIXED where the floorplan put it.
+- Outline. ``flow/floorplan.py`` sized the core from each netlist's area at 55%. The outline was to
+  stay as frozen at the first RTL freeze, and the locked goal holds the die at 127,204 um2 at most,
+  but the new RTL's 27,472 um2 of cells made the core 615.60 by 205.20 um and the die 129,886 um2
+  from place-28 on. The check of the floorplan compares the DEF with the plan, so it did not see it.
+  The outline is now fixed at the frozen core of 609.12 by 203.04 um, where the new netlist starts
+  at 55.1%.
+
+The whole flow ran again from the floorplan in 13 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place-28 to route-18 (core 615.60 x 205.20 um)
+     - place-29 to route-19 (core 609.12 x 203.04 um)
+   * - setup at placement
+     - +30.1 ps
+     - -27.9 ps, TNS -0.36 ns
+   * - setup after the tree (estimates)
+     - -11.3 ps
+     - -0.8 ps
+   * - setup at global route
+     - -50.6 ps, TNS -0.24 ns
+     - -4.0 ps, TNS -0.01 ns
+   * - routed: setup at SS, hold at FF
+     - +0.5 ps, +5.3 ps
+     - +0.4 ps, +5.1 ps
+   * - routed cells, utilization
+     - 239,210, 61%
+     - 240,142, 62%
+   * - SLVT share of the final cells
+     - 14.5%
+     - 8.0% of 240,717
+   * - port registers from the mean
+     - 16.6 ps
+     - 33.3 ps (u_ingress.port_data[928])
+   * - worst register or SRAM clock-pin slew at TT
+     - 50.2 ps
+     - 54.7 ps (a luma SRAM; the clock-pin step buffered a carry SRAM at 58.0 ps)
+   * - router violations
+     - 0
+     - 0
+
+The global route now reads -4.0 ps, inside the 15 ps floor at which CI starts detailed routing, so
+CI routes the layout again. The port registers sit 33.3 ps from the mean, inside 5% of the period
+(37.0 ps) but over 30 ps.
