@@ -27,7 +27,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 include tools/flow.mk
 include tools/eco.mk
 
-.PHONY: all lint rtl synth floorplan place cts grt route clock-pin-slew gds views signoff picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test white-box eco-sources eco-bench handoff clean FORCE
+.PHONY: all lint rtl synth floorplan place cts grt route clock-pin-slew gds views signoff picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test white-box eco-sources eco-bench eco-white-box eco-gate-probe eco-power eco-test handoff clean FORCE
 all: place
 
 # A stage's inputs file is rewritten only when the content of its inputs changes, so stages
@@ -334,10 +334,13 @@ idle-power: $(POWER_DIR)/obj/bench $(RESULTS)/$(POWER_STAGE).odb
 # WHITE-BOX CHECKS
 # Checks inside the lanes and the classifier columns, bound into the design, for behaviour that no
 # port shows (doc/verification.rst). The sign-off bench may not reach inside the design, so these
-# run in a build of their own over the same twelve runs.
+# run in a build of their own over the same twelve runs. A revision's testbench folder and design
+# description go in WHITE_BOX_TB and WHITE_BOX_RUNS.
 WHITE_BOX_DIR ?= $(BUILD)/white_box
+WHITE_BOX_TB ?= tb
+WHITE_BOX_RUNS ?= design.json
 
-$(WHITE_BOX_DIR)/obj/bench: $(CELL_MODELS) $(RTL_FILES) tb/ilf_link_bfm.sv tb/ilf_axi_bfm.sv tb/sorapiss_ilf_tb.sv tb/ilf_white_box.sv
+$(WHITE_BOX_DIR)/obj/bench: $(CELL_MODELS) $(RTL_FILES) $(addprefix $(WHITE_BOX_TB)/,ilf_link_bfm.sv ilf_axi_bfm.sv sorapiss_ilf_tb.sv ilf_white_box.sv)
 	mkdir -p $(WHITE_BOX_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
 	  -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module sorapiss_ilf_tb -j $(SIM_THREADS) -CFLAGS -O1 \
@@ -345,7 +348,7 @@ $(WHITE_BOX_DIR)/obj/bench: $(CELL_MODELS) $(RTL_FILES) tb/ilf_link_bfm.sv tb/il
 
 white-box: $(WHITE_BOX_DIR)/obj/bench
 	rm -f $(WHITE_BOX_DIR)/run_*.log
-	python3 -c "import json; print('\\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | \
+	python3 -c "import json; print('\\n'.join(json.load(open('$(WHITE_BOX_RUNS)'))['bench']['plusargs']))" | \
 	  awk '{print NR " " $$0}' | xargs -P 2 -L 1 sh -c 'n=$$0; $(WHITE_BOX_DIR)/obj/bench "$$@" > $(WHITE_BOX_DIR)/run_$$n.log 2>&1; true'
 	status=0; \
 	for log in $(WHITE_BOX_DIR)/run_*.log; do \
@@ -354,7 +357,7 @@ white-box: $(WHITE_BOX_DIR)/obj/bench
 	done; \
 	grep -q "flush held by the row sum stage alone" $(WHITE_BOX_DIR)/run_*.log || \
 	  { echo "white-box: note: no run reaches a flush held by the row sum stage alone, so the flush check is not exercised"; status=1; }; \
-	test $$(ls $(WHITE_BOX_DIR)/run_*.log | wc -l) -eq $$(python3 -c "import json; print(len(json.load(open('design.json'))['bench']['plusargs']))") || status=1; \
+	test $$(ls $(WHITE_BOX_DIR)/run_*.log | wc -l) -eq $$(python3 -c "import json; print(len(json.load(open('$(WHITE_BOX_RUNS)'))['bench']['plusargs']))") || status=1; \
 	exit $$status
 
 # MODEL AND TESTS
@@ -369,8 +372,7 @@ test:
 
 # ECO REVISIONS
 # Revision N is the base sources with the patches of eco/rev1 to eco/revN applied in turn, in
-# build/eco/revN. Until each revision has its own sign-off configuration, its bench runs from a
-# copy of the base one that names the revision's design description.
+# build/eco/revN. Its bench runs from its own sign-off configuration.
 REV ?= 1
 ECO_DIR := build/eco/rev$(REV)
 
@@ -383,8 +385,99 @@ eco-sources:
 	done
 
 eco-bench: eco-sources
-	sed 's|^design = .*|design = "eco/rev$(REV)/design.json"|' signoff/$(TOP).toml > $(ECO_DIR)/signoff.toml
-	signoff run $(ECO_DIR)/signoff.toml --only design,bench --out $(ECO_DIR)/signoff -j 2
+	signoff run signoff/$(TOP)_rev$(REV).toml --only design,bench --out $(ECO_DIR)/signoff -j 2
+
+# REVISION CHECKS
+# The white-box checks of the revision's testbench over its twelve runs, its gate probe where it
+# has one, and the power of its routed database. ECO_RTL_DIR takes a changed copy of the
+# revision's RTL, with the files named as in its design description.
+ECO_RTL_DIR ?= $(ECO_DIR)/rtl
+ECO_CHECK_RTL = $(patsubst $(ECO_DIR)/rtl/%,$(ECO_RTL_DIR)/%,$(ECO_RTL))
+ECO_WHITE_BOX_DIR ?= $(ECO_DIR)/white_box
+
+eco-white-box: eco-sources
+	$(MAKE) --no-print-directory white-box RTL_FILES="$(ECO_CHECK_RTL)" WHITE_BOX_TB=$(ECO_DIR)/tb \
+	  WHITE_BOX_RUNS=eco/rev$(REV)/design.json WHITE_BOX_DIR=$(ECO_WHITE_BOX_DIR)
+
+# The gate probe is bound into ilf_back and counts the cycles in which the lanes' gate is closed.
+# A run fails when the gate closes on an ALF-on segment or a filtered block, when it closes beside
+# an open pass-through gate with the bit clear, or when it never closes on ALF-off segments alone
+# with the bit set or switched.
+GATE_PROBE_DIR ?= $(ECO_DIR)/gate_probe
+GATE_PROBE_RUNS := "clear +test=twopics +seed=7" \
+                   "switched +test=twopics +seed=7 +alf_gate=switch" \
+                   "set +test=twopics +seed=7 +alf_gate=set" \
+                   "back_set +test=corners +case=twopics_back +seed=2 +alf_gate=set"
+
+eco-gate-probe: eco-sources
+	test -f $(ECO_DIR)/tb/gate_probe.sv || { echo "eco-gate-probe: revision $(REV) has no gate probe"; exit 1; }
+	rm -rf $(GATE_PROBE_DIR)
+	mkdir -p $(GATE_PROBE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module sorapiss_ilf_tb -j $(SIM_THREADS) -CFLAGS -O1 \
+	  --Mdir $(GATE_PROBE_DIR)/obj -o bench $(CELL_MODELS) $(ECO_CHECK_RTL) \
+	  $(addprefix $(ECO_DIR)/tb/,ilf_link_bfm.sv ilf_axi_bfm.sv sorapiss_ilf_tb.sv gate_probe.sv) \
+	  > $(GATE_PROBE_DIR)/build.log 2>&1 || { tail -20 $(GATE_PROBE_DIR)/build.log; exit 1; }
+	printf '%s\n' $(GATE_PROBE_RUNS) | xargs -P 4 -L 1 sh -c \
+	  'name=$$0; $(GATE_PROBE_DIR)/obj/bench "$$@" +period_ns=$(CORE_PERIOD_NS) > $(GATE_PROBE_DIR)/$$name.log 2>&1; true'
+	python3 flow/check_gate_probe.py --clear clear --closing switched set back_set --logs $(GATE_PROBE_DIR) \
+	  --table $(GATE_PROBE_DIR)/probe.txt
+
+# Power of the revision's routed database, or of any routed database in ECO_POWER_ODB, by the
+# base's windows, with CTRL.ALF_GATE clear and set from revision 2 on (ECO_POWER_BITS). The twopics
+# run adds a window in its ALF-off picture. The idle limit is checked with the bit clear.
+ECO_POWER_DIR ?= $(ECO_DIR)/power
+ECO_POWER_ODB ?= $(ECO_RESULTS)/5_route.odb
+ALF_OFF_CYCLES ?= 1000
+ifeq ($(REV),1)
+ECO_POWER_BITS ?= clear
+ECO_POWER_WINDOWS ?= idle burst
+else
+ECO_POWER_BITS ?= clear set
+ECO_POWER_WINDOWS ?= idle burst alf_off
+endif
+
+# $(1) bit, $(2) window, $(3) run, $(4) its length in clk_core cycles
+define eco_window_power
+	mkdir -p $(ECO_POWER_DIR)/$(1)
+	$(ECO_POWER_DIR)/obj/bench $(3) $(if $(filter set,$(1)),+alf_gate=set) +power_window=$(2) \
+	  +power_cycles=$(4) +power_vcd=$(ECO_POWER_DIR)/$(1)/$(2).vcd > $(ECO_POWER_DIR)/$(1)/$(2).log 2>&1 || \
+	  { tail -20 $(ECO_POWER_DIR)/$(1)/$(2).log; exit 1; }
+	grep "^POWER window" $(ECO_POWER_DIR)/$(1)/$(2).log
+	python3 flow/vcd_activity.py --vcd $(ECO_POWER_DIR)/$(1)/$(2).vcd --scope sorapiss_ilf_tb.dut --cycles $(4) \
+	  --period-ns $(CORE_PERIOD_NS) --out $(ECO_POWER_DIR)/$(1)/$(2).activity
+	rm $(ECO_POWER_DIR)/$(1)/$(2).vcd
+	WINDOW=$(2) ACTIVITY=$(ECO_POWER_DIR)/$(1)/$(2).activity ODB=$(ECO_POWER_ODB) SDC=flow/sdc/func.sdc \
+	  LIBS="$(TYPICAL_LIBS) $(MACRO_LIBS)" $(call layout_script,flow/window_power.tcl,$(ECO_POWER_DIR)/$(1)/$(2).rpt)
+	grep "^window_power:" $(ECO_POWER_DIR)/$(1)/$(2).rpt
+
+endef
+
+window_run = $(if $(filter alf_off,$(1)),+test=twopics +seed=7,+test=workload)
+window_cycles = $(if $(filter idle,$(1)),$(IDLE_CYCLES),$(if $(filter burst,$(1)),$(BURST_CYCLES),$(ALF_OFF_CYCLES)))
+
+eco-power: eco-sources
+	test -f $(ECO_POWER_ODB) || { echo "eco-power: no routed database $(ECO_POWER_ODB)"; exit 1; }
+	rm -rf $(ECO_POWER_DIR)
+	mkdir -p $(ECO_POWER_DIR)
+	verilator --binary --timing --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DPOWER_WINDOW --top-module sorapiss_ilf_tb -j $(SIM_THREADS) -CFLAGS -O1 \
+	  --Mdir $(ECO_POWER_DIR)/obj -o bench $(CELL_MODELS) $(ECO_CHECK_RTL) \
+	  $(addprefix $(ECO_DIR)/tb/,ilf_link_bfm.sv ilf_axi_bfm.sv sorapiss_ilf_tb.sv) \
+	  > $(ECO_POWER_DIR)/build.log 2>&1 || { tail -20 $(ECO_POWER_DIR)/build.log; exit 1; }
+	$(foreach bit,$(ECO_POWER_BITS),$(foreach window,$(ECO_POWER_WINDOWS),$(call eco_window_power,$(bit),$(window),$(call window_run,$(window)),$(call window_cycles,$(window)))))
+	python3 flow/power_table.py --dir $(ECO_POWER_DIR) --bits $(ECO_POWER_BITS) --windows $(ECO_POWER_WINDOWS) \
+	  --database $(ECO_POWER_ODB) --out $(ECO_POWER_DIR)/power.txt
+	$(if $(and $(filter clear,$(ECO_POWER_BITS)),$(filter idle,$(ECO_POWER_WINDOWS)),$(filter burst,$(ECO_POWER_WINDOWS))),\
+	  python3 flow/check_idle_power.py --idle $(ECO_POWER_DIR)/clear/idle.rpt --burst $(ECO_POWER_DIR)/clear/burst.rpt --max $(IDLE_POWER_MAX))
+
+# The revision's own tests: its sign-off bench, the white-box checks and the gate probe.
+eco-test:
+	status=0; \
+	$(MAKE) --no-print-directory eco-bench REV=$(REV) || status=1; \
+	$(MAKE) --no-print-directory eco-white-box REV=$(REV) || status=1; \
+	if [ $(REV) -ge 2 ]; then $(MAKE) --no-print-directory eco-gate-probe REV=$(REV) || status=1; fi; \
+	exit $$status
 
 # ECO STAGE
 # The revision's RTL is synthesized as the base was, the registers whose next state changed are

@@ -21,22 +21,24 @@ Status
      - done, ``eco/rev1/rtl.patch``
      - done, ``eco/rev2/rtl.patch``
    * - bench patch and design description
-     - done, 12 runs pass (the base's second window pass, for a picture of tag 1, is left out: the
-       credit-order passes that follow it stall)
+     - done, 12 runs pass, with the base's second window pass back in the skew run
      - done, 12 runs pass with the bit set, clear and switched, and across ALF-on and ALF-off pictures in both orders
+   * - checks bound into the design
+     - ``make eco-white-box REV=1``, the base's white-box checks and the issue handshake, 12 runs pass
+     - ``make eco-gate-probe REV=2`` (in CI), four runs pass
    * - patch onto the routed database
      - ``make eco REV=1``, run on route-14 and on the new base's route-16 and route-17 (below)
      - the same stage, not run
    * - sign-off configuration with ``[frozen]``
      - ``signoff/sorapiss_ilf_rev1.toml``
-     - not written
+     - ``signoff/sorapiss_ilf_rev2.toml``, which ``signoff validate`` reads; not run
    * - cells added and moved
      - on route-17: 519 added (over the 300 allowed) and 21 moved (2,398 allowed); on route-16: 523
        and 498; on route-14: 1,084 and 686
      - not measured (one flop and about 45 gates by count in the RTL)
    * - power with and without ``CTRL.ALF_GATE``
      - not applicable
-     - not measured
+     - ``make eco-power REV=2``, tried on two routed databases of the base only (below)
 
 Neither revision is signed off. Both wait for the base revision to close (README).
 
@@ -56,6 +58,87 @@ Synthesized alone at 740.7 ps, the scheduler grows from 4,630 to 4,781 cells (93
 and its issue pick from 638 to 683 ps. The bench adds directed runs at 2, 4 and 8 credits with a core
 held low, an order check on the first write of each segment (it fails on the base RTL at 4 and 8
 credits), a starvation check at 15 passes, and the design review's slot cases at 4 credits.
+
+The second window pass
+^^^^^^^^^^^^^^^^^^^^^^
+
+The skew run of revision 1 sends the base's passes and then the credit-order passes at 2, 4 and 8
+credits. The second window pass of the base, a picture of tag 1 with its oldest segment held open,
+had been left out because the credit-order pass at 2 credits then stalled. We put it back after the
+issue-order pass and traced the stall in Verilator with a monitor of the scheduler's slots.
+
+The window pass sends the strips case once more as a picture of tag 1. To do so it copies each
+link's words after the first copy with the tag set, doubles ``link_count`` and sets ``pictures`` to
+2. None of this was undone when the pass ended. The credit-order pass then resets the core domain
+and writes the registers of tag 0 alone, so only coefficient copy 0 is loaded. Each link that had
+sent its single-picture words went on into the tag-1 copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event (seed 6)
+   * - 147,281
+     - core-domain reset of the credit-order pass at 2 credits
+   * - 169,079
+     - link 1 has sent the 1,554 words of its picture and goes on into the tag-1 copy, whose header
+       of seq 0 takes slot 6
+   * - 173,173
+     - slot 6 has both sides and its strip turn, but ``u_scheduler.request[6]`` stays low because
+       ``coef_loaded[1]`` is 0
+   * - 181,224
+     - the picture of tag 0 ends, ``oldest_tag`` becomes 1 and ``coef_loaded`` reads 00
+   * - 182,542
+     - the last link word; eight slots hold tag-1 segments that cannot become ready, every link but
+       link 0 is out of credits and seven headers wait
+   * - 192,544
+     - the watchdog stops the run after 10,000 cycles without a transfer
+
+The RTL is not at fault. A segment may only issue once its copy is loaded, and the bench never
+loads copy 1 in that pass. The same bench on the base RTL stalls in the same way, with its watchdog
+at cycle 192,571.
+The window pass now halves ``link_count`` and sets ``pictures`` back to 1 after its end checks. The
+tag-1 words beyond the count and the table entries of their packets stay, but nothing reads them.
+Nothing in the design needs undoing, since every later pass starts with a core-domain reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - skew run, seed 6
+     - before
+     - after
+   * - second window pass
+     - left out
+     - passes, core 7 stops at word 1,303 of tag 1
+   * - credit-order passes
+     - pass without the window pass, stall at 2 credits with it
+     - 1 5 6 at 2 credits, 5 6 1 at 4 and 8
+   * - cycles, Verilator time in the sign-off bench
+     -
+     - 264,247 cycles, 13.2 s
+
+All twelve runs pass in ``make eco-bench REV=1``.
+
+Issue handshake
+^^^^^^^^^^^^^^^
+
+``tb/ilf_white_box.sv`` of revision 1 adds ``ilf_issue_check``, bound into ``ilf_scheduler``. It
+fails when ``issue_valid & issue_ready`` is high in two consecutive cycles, and when
+``issue_valid`` is high in the cycle after a take. The band store leaves IDLE on every take and
+drops ``issue_ready`` in the next cycle, so a scheduler that keeps ``issue_valid`` high causes no
+double take with it, and only the second rule sees that fault. ``make eco-white-box REV=1`` runs the
+base's white-box checks and this one over the twelve runs of the revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the revision 1 RTL in ``build/mut``
+     - result of ``make eco-white-box REV=1 ECO_RTL_DIR=...``
+   * - ``issue_valid <= (|pick);`` (not dropped after a take)
+     - 12 of 12 runs fail at their first issue, "issue_valid high in the cycle after a take"; with
+       that rule taken out of the checker the 12 runs pass
+   * - the same, and the band store ready in CARRY and ROWS as well as IDLE
+     - 12 of 12 runs fail at their first issue, "issue taken in two consecutive cycles"
 
 The ECO stage
 -------------
@@ -196,7 +279,14 @@ The patch adds the ``ALF_GATE`` flop in ``ilf_core_regs`` with its port through 
 
 The bench keeps the runs of revision 1 and changes three of them. ``corners`` runs the case ``twopics_back`` (an ALF-off picture followed by an ALF-on one, from ``model/gen_cases.py``) with the bit set, ``twopics`` (ALF-on, then ALF-off) changes the bit while each picture is in the lanes, and ``rst_core`` runs with the bit set. Both two-picture runs check that the first luma write of the second picture follows the last of the first within 40 cycles, so that segments of both pictures were in the back end together. The corners case itself runs in the base bench.
 
-``tb/gate_probe.sv`` is bound into ``ilf_back`` for a simulator run outside the sign-off bench. It counts the cycles in which the lanes' gate is closed and fails if it is closed while an ALF-on segment or a filtered block is in the back end:
+``tb/gate_probe.sv`` is bound into ``ilf_back`` for a simulator run outside the sign-off bench. It
+counts the cycles in which the lanes' gate is closed, and prints the first cycle in which it is
+closed while an ALF-on segment or a filtered block is in the back end. ``make eco-gate-probe REV=2``
+builds the revision's bench with the probe and runs it four times. It fails a run that fails the
+bench or closes the gate on ALF-on work, a run with the bit clear in which the lanes' gate closes
+while the pass-through gate is open, and a run with the bit set or switched in which the gate never
+closes while ALF-off segments are alone in the back end. CI runs the target, which takes about a
+minute.
 
 .. list-table::
    :header-rows: 1
@@ -209,22 +299,90 @@ The bench keeps the runs of revision 1 and changes three of them. ``corners`` ru
    * - ``twopics``, bit clear
      - 4,096
      - 0
-     - 4,157
+     - 4,160
      - 0
    * - ``twopics``, bit switched
      - 4,096
      - 2,207
-     - 4,157
+     - 4,160
      - 0
    * - ``twopics``, bit set
      - 4,096
      - 4,095
-     - 4,157
+     - 4,160
      - 0
    * - ``corners`` on ``twopics_back``, bit set
-     - 3,163
-     - 2,533
+     - 3,169
+     - 2,510
      - 5,151
      - 0
 
-Every run passed with its output equal to the case.
+Every run passed with its output equal to the case. On copies of the RTL in ``build/mut`` the target
+fails as follows (``make eco-gate-probe REV=2 ECO_RTL_DIR=...``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - enable of ``u_lane_gate``
+     - result
+   * - ``... && !alf_gate`` (``alf_live`` dropped)
+     - the three runs with the bit set or switched fail. The probe reports the gate closed on ALF-on
+       work at 3,060 ns (11,078 ns in ``back_set``), ahead of the bench's first wrong sample at
+       3,090 ns (11,115 ns). The run with the bit clear passes.
+   * - ``... && (alf_live || alf_gate)`` (the bit inverted)
+     - the output is right in every run, but the target fails three of them. With the bit clear the
+       gate is closed for 4,105 cycles, and with it set in ``twopics`` and ``back_set`` it never
+       closes on ALF-off segments.
+
+Power
+^^^^^
+
+``make eco-power REV=2`` takes the base's windows of the workload run (idle, 300 cycles, and busy,
+1,000 cycles) and adds 1,000 cycles of the ALF-off picture of the twopics run, from 300 cycles after
+its first luma write. Each window is run with the bit clear and set, its activity is put on a routed
+database at the typical corner as ``make idle-power`` does, and the target writes
+``build/eco/rev2/power/power.txt``. It then applies the 15% idle limit to the windows with the bit
+clear. The database is ``ECO_POWER_ODB``, by default the revision's own routed one, which has not
+been built yet. We tried the target with the revision 2 bench on two routed databases of the base,
+route-18 and route-19 (``runs/closure2.rst``):
+
+.. code-block:: text
+
+   make eco-power REV=2 ECO_POWER_ODB=<base>/results/asap7/sorapiss_ilf/base/5_route.odb ECO_POWER_DIR=build/eco/rev2/power_base
+
+.. list-table::
+   :header-rows: 1
+
+   * - window, standard cells at TT
+     - route-18, bit clear
+     - route-18, bit set
+     - route-19, bit clear
+     - route-19, bit set
+   * - idle
+     - 14.783 mW
+     - 14.783 mW
+     - 15.269 mW
+     - 15.269 mW
+   * - workload, busy
+     - 132.885 mW
+     - 132.885 mW
+     - 131.146 mW
+     - 131.146 mW
+   * - ALF-off picture
+     - 108.195 mW
+     - 87.212 mW
+     - 107.896 mW
+     - 87.088 mW
+   * - idle / busy
+     - 0.111
+     - 0.111
+     - 0.116
+     - 0.116
+
+Route-18 is route-17 with one clock-pin buffer, and its idle and busy windows repeat route-17's
+figures of ``make idle-power`` (14.780 and 132.882 mW) to within 0.003 mW. The idle limit holds with
+the bit clear on both. The base layouts have no ``ALF_GATE`` flop or term, so only the activity
+comes from revision 2. The revision changes nothing but the enable of the lanes' gate, so the 19%
+drop in the ALF-off picture is what the bit should save there. The workload is ALF-on throughout,
+and in the idle gap the base's enable has already closed the lanes' gate, so neither changes with
+the bit.

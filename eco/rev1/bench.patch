@@ -1,8 +1,55 @@
+diff --git a/tb/ilf_white_box.sv b/tb/ilf_white_box.sv
+index c476525..48431b9 100644
+--- a/tb/ilf_white_box.sv
++++ b/tb/ilf_white_box.sv
+@@ -77,6 +77,31 @@ module ilf_flush_check (
+ 
+ endmodule
+ 
++// ISSUE HANDSHAKE
++// The scheduler drops issue_valid in the cycle after a take, so that a slot cannot be issued twice
++// before its issued flag is set. The band store also leaves IDLE on every take, which hides a
++// scheduler that keeps issue_valid, so that rule is checked on its own.
++module ilf_issue_check (
++  input  logic clk,
++  input  logic rst,
++  input  logic issue_valid,
++  input  logic issue_ready
++);
++
++  logic took = 1'b0;
++
++  always_ff @(posedge clk) begin
++    took <= !rst && issue_valid && issue_ready;
++    if (!rst && took && issue_valid && issue_ready) begin
++      $fatal(1, "issue taken in two consecutive cycles");
++    end
++    if (!rst && took && issue_valid) begin
++      $fatal(1, "issue_valid high in the cycle after a take");
++    end
++  end
++
++endmodule
++
+ // BINDS
+ bind ilf_luma_lane ilf_lane_check u_lane_check (
+   .clk           (clk),
+@@ -105,3 +130,10 @@ bind ilf_back_column ilf_flush_check u_flush_check (
+   .row_valid     (u_gradients.row_valid),
+   .sums_valid    (sums_valid)
+ );
++
++bind ilf_scheduler ilf_issue_check u_issue_check (
++  .clk         (clk),
++  .rst         (rst),
++  .issue_valid (issue_valid),
++  .issue_ready (issue_ready)
++);
 diff --git a/tb/sorapiss_ilf_tb.sv b/tb/sorapiss_ilf_tb.sv
-index ddd9014..1b41b8e 100644
+index 669a145..01ba936 100644
 --- a/tb/sorapiss_ilf_tb.sv
 +++ b/tb/sorapiss_ilf_tb.sv
-@@ -102,6 +102,15 @@ module sorapiss_ilf_tb;
+@@ -103,6 +103,15 @@ module sorapiss_ilf_tb;
    int           seg_by_place [int unsigned];
    int unsigned  seg_place [MAX_SEGMENTS];
  
@@ -18,7 +65,7 @@ index ddd9014..1b41b8e 100644
    // LINKS
    logic         link_valid [LINKS];
    logic [127:0] link_data [LINKS];
-@@ -337,6 +346,8 @@ module sorapiss_ilf_tb;
+@@ -340,6 +349,8 @@ module sorapiss_ilf_tb;
      #0.001;
      total = total_errors();
      $display("FIGURE cycles %0d", cycle - run_start_cycle);
@@ -27,7 +74,7 @@ index ddd9014..1b41b8e 100644
      if (total == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -632,6 +643,7 @@ module sorapiss_ilf_tb;
+@@ -635,6 +646,7 @@ module sorapiss_ilf_tb;
            logic [15:0] value;
            bit [31:0] entry;
            byte_addr = write_addr + 40'(2 * i);
@@ -35,7 +82,7 @@ index ddd9014..1b41b8e 100644
            pair = byte_addr[39:1];
            value = write_data[16*i +: 16];
            if (!expect_map.exists(pair)) begin
-@@ -748,6 +760,7 @@ module sorapiss_ilf_tb;
+@@ -751,6 +763,7 @@ module sorapiss_ilf_tb;
      expect_pairs = expect_map.num();
  
      // SEGMENTS FROM THE HEADERS
@@ -43,7 +90,7 @@ index ddd9014..1b41b8e 100644
      links_used = 0;
      segments = 0;
      pictures = 0;
-@@ -875,6 +888,85 @@ module sorapiss_ilf_tb;
+@@ -878,6 +891,85 @@ module sorapiss_ilf_tb;
    task automatic restart_scoreboard();
      foreach (expect_map[pair]) expect_map[pair][31:16] = 16'd0;
      written_pairs = 0;
@@ -129,7 +176,7 @@ index ddd9014..1b41b8e 100644
    endtask
  
    task automatic power_up(input logic at_minimum);
-@@ -1185,6 +1277,19 @@ module sorapiss_ilf_tb;
+@@ -1216,6 +1308,20 @@ module sorapiss_ilf_tb;
  
    // SKEWED CORES
    task automatic run_skew();
@@ -138,6 +185,7 @@ index ddd9014..1b41b8e 100644
 +    held_row_pass();
 +    strips_pass();
 +    issue_order_pass();
++    second_window_pass();
 +    credit_order_pass(2);
 +    credit_order_pass(4);
 +    credit_order_pass(8);
@@ -149,7 +197,7 @@ index ddd9014..1b41b8e 100644
      int unsigned active [$];
      int unsigned ahead;
      int unsigned stalled;
-@@ -1195,10 +1300,10 @@ module sorapiss_ilf_tb;
+@@ -1226,10 +1332,10 @@ module sorapiss_ilf_tb;
      stalled = ahead;
      while (stalled == ahead && active.size() > 1) stalled = active[random_below(active.size())];
      $display("INFO core %0d runs ahead, core %0d stalls", ahead, stalled);
@@ -162,7 +210,7 @@ index ddd9014..1b41b8e 100644
      end
      arm_links(15);
      link_gap[ahead] = 0;
-@@ -1228,11 +1334,24 @@ module sorapiss_ilf_tb;
+@@ -1259,11 +1365,24 @@ module sorapiss_ilf_tb;
        wait_case_done();
      join
      end_checks(32'h0);
@@ -192,8 +240,21 @@ index ddd9014..1b41b8e 100644
    endtask
  
    // SLOT TABLE FILLED
-@@ -1547,6 +1666,73 @@ module sorapiss_ilf_tb;
-              burst_luma[PASS_BURST] / 16);
+@@ -1534,6 +1653,12 @@ module sorapiss_ilf_tb;
+     for (int k = 2; k < LINKS - 1; k++) link_start[k] = cycle;
+     wait_case_done();
+     end_checks(32'h0);
++
++    // BACK TO ONE PICTURE
++    // The passes after this one reset the core domain and load only copy 0, so the links must not
++    // send the tag-1 copy again. Its segments would take slots and never become ready.
++    for (int k = 0; k < LINKS; k++) link_count[k] = link_count[k] / 2;
++    pictures = 1;
+   endtask
+ 
+   // RATES
+@@ -1924,6 +2049,73 @@ module sorapiss_ilf_tb;
+     end_checks(32'h0);
    endtask
  
 +  // LOW-CREDIT ORDER

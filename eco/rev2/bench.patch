@@ -1,9 +1,9 @@
 diff --git a/tb/gate_probe.sv b/tb/gate_probe.sv
 new file mode 100644
-index 0000000..3449349
+index 0000000..e3436f7
 --- /dev/null
 +++ b/tb/gate_probe.sv
-@@ -0,0 +1,54 @@
+@@ -0,0 +1,57 @@
 +// Watch on the lanes' clock gate of revision 2, bound into ilf_back for a simulator run outside the sign-off bench.
 +module gate_probe (
 +  input logic       clk,
@@ -35,7 +35,10 @@ index 0000000..3449349
 +      if (off_live && !on_live) off_in_lanes++;
 +      if (off_live && !on_live && !lane_enable) off_closed++;
 +      if (on_live) on_in_lanes++;
-+      if (on_live && !lane_enable) violations++;
++      if (on_live && !lane_enable) begin
++        if (violations == 0) $display("PROBE first closed cycle with ALF-on work in the back end at %0t", $time);
++        violations++;
++      end
 +    end
 +  end
 +
@@ -59,10 +62,10 @@ index 0000000..3449349
 +  .luma_filtering (luma_filtering)
 +);
 diff --git a/tb/sorapiss_ilf_tb.sv b/tb/sorapiss_ilf_tb.sv
-index 2128374..004872c 100644
+index 01ba936..4e0e271 100644
 --- a/tb/sorapiss_ilf_tb.sv
 +++ b/tb/sorapiss_ilf_tb.sv
-@@ -63,6 +63,8 @@ module sorapiss_ilf_tb;
+@@ -64,6 +64,8 @@ module sorapiss_ilf_tb;
    string       test_name = "smoke";
    string       case_name = "";
    string       case_dir = "";
@@ -71,7 +74,7 @@ index 2128374..004872c 100644
    int unsigned seed = 1;
    int unsigned burst_size = 3;
    int unsigned max_cycles = 150000;
-@@ -1016,6 +1018,7 @@ module sorapiss_ilf_tb;
+@@ -1026,6 +1028,7 @@ module sorapiss_ilf_tb;
          for (int k = 0; k < LINKS; k++) newly_enabled[k] = data[k] && !link_enabled[k];
          enable_links(data[7:0]);
        end
@@ -79,7 +82,7 @@ index 2128374..004872c 100644
        reg_write(addr, data);
        if (addr == LINK_EN) begin
          for (int k = 0; k < LINKS; k++) begin
-@@ -1170,7 +1173,7 @@ module sorapiss_ilf_tb;
+@@ -1180,7 +1183,7 @@ module sorapiss_ilf_tb;
      int unsigned quiet_start;
      int unsigned hold_start;
      wait (aw_count > 0);
@@ -88,7 +91,7 @@ index 2128374..004872c 100644
      hold_start = cycle;
      wait (cycle - last_w_cycle > 300 || cycle - hold_start > 6000);
      if (cycle - last_w_cycle <= 300) fail("writes go on 6000 cycles after CTRL.RUN was cleared");
-@@ -1181,7 +1184,81 @@ module sorapiss_ilf_tb;
+@@ -1191,7 +1194,81 @@ module sorapiss_ilf_tb;
      end
      $display("INFO RUN cleared for %0d cycles, %0d of %0d samples written meanwhile", cycle - hold_start,
               written_pairs, expect_pairs);
@@ -170,7 +173,7 @@ index 2128374..004872c 100644
    endtask
  
    // BACK-PRESSURE
-@@ -1539,7 +1616,7 @@ module sorapiss_ilf_tb;
+@@ -1572,7 +1649,7 @@ module sorapiss_ilf_tb;
      end
      open_burst = 0;
      play_regs();
@@ -179,7 +182,7 @@ index 2128374..004872c 100644
      arm_links(0);
  
      // SEGMENT 5 COMPLETE BEFORE SEGMENT 4
-@@ -1552,7 +1629,7 @@ module sorapiss_ilf_tb;
+@@ -1585,7 +1662,7 @@ module sorapiss_ilf_tb;
      // OLDER SEGMENT FIRST
      order_addr = '0;
      order_watch = 1'b1;
@@ -188,7 +191,7 @@ index 2128374..004872c 100644
      start = cycle;
      wait (!order_watch || cycle - start > 5000);
      stride = shadow[STRIDE][19:5] * 32;
-@@ -2207,7 +2284,7 @@ module sorapiss_ilf_tb;
+@@ -2448,7 +2525,7 @@ module sorapiss_ilf_tb;
    function automatic logic [31:0] register_mask(input logic [15:0] addr);
      case (addr)
        SCRATCH: return 32'hFFFF_FFFF;
@@ -197,8 +200,8 @@ index 2128374..004872c 100644
        CREDIT_INIT: return 32'hF;
        PIC_SIZE: return 32'h007F_007F;
        TILES: return 32'h77;
-@@ -2554,6 +2631,8 @@ module sorapiss_ilf_tb;
-     void'($value$plusargs("burst=%d", burst_size));
+@@ -2799,6 +2876,8 @@ module sorapiss_ilf_tb;
+     if (test_name == "skew") max_cycles = 200000;
      void'($value$plusargs("max_cycles=%d", max_cycles));
      void'($value$plusargs("error_limit=%d", error_limit));
 +    void'($value$plusargs("alf_gate=%s", alf_gate_mode));
@@ -206,7 +209,7 @@ index 2128374..004872c 100644
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.7407;
      if (!$value$plusargs("reg_period_ns=%f", reg_period_ns)) reg_period_ns = 4.0;
-@@ -2571,6 +2650,10 @@ module sorapiss_ilf_tb;
+@@ -2816,6 +2895,10 @@ module sorapiss_ilf_tb;
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
@@ -217,7 +220,7 @@ index 2128374..004872c 100644
      ready = 1'b1;
    end
  
-@@ -2583,8 +2666,10 @@ module sorapiss_ilf_tb;
+@@ -2828,8 +2911,10 @@ module sorapiss_ilf_tb;
        w_ready_percent = 90;
        b_delay_max = 12;
        if (test_name == "smoke") run_headers_together();
@@ -226,9 +229,9 @@ index 2128374..004872c 100644
        end_checks(32'h0);
 +      if (pictures == 2) pictures_overlap();
        if (test_name == "horiz") bank_latency();
+       if (test_name == "aps") slow_w_pass();
        finish_run();
-     end
-@@ -2601,6 +2686,7 @@ module sorapiss_ilf_tb;
+@@ -2847,6 +2932,7 @@ module sorapiss_ilf_tb;
        run_pause();
        wait_case_done();
        end_checks(32'h0);
@@ -236,3 +239,38 @@ index 2128374..004872c 100644
        finish_run();
      end
    end
+@@ -2879,24 +2965,29 @@ module sorapiss_ilf_tb;
+   // POWER WINDOWS
+   // The run stops at the end of the window, so the VCD holds that window alone. The idle window
+   // starts 50 cycles into the gap after burst 0, and the busy one 500 cycles after the first write
+-  // of burst 1, when every lane is in use.
++  // of burst 1, when every lane is in use. The ALF-off window of the twopics run starts 300 cycles
++  // after the first luma write of its second picture, which is ALF-off, when the first picture has
++  // left the back end.
+   initial begin
+     string       window;
+     string       vcd_file;
+     int unsigned length;
+     int unsigned first;
+     wait (ready);
+-    if (test_name == "workload" && $value$plusargs("power_window=%s", window)) begin
++    if (test_name inside {"workload", "twopics"} && $value$plusargs("power_window=%s", window)) begin
+       if (!$value$plusargs("power_cycles=%d", length)) length = 300;
+       if (!$value$plusargs("power_vcd=%s", vcd_file)) vcd_file = {window, ".vcd"};
+-      if (window == "idle") begin
++      if (window == "idle" && test_name == "workload") begin
+         wait (gap_start_cycle != 0);
+         repeat (50) @(posedge clk_core);
+-      end else if (window == "burst") begin
++      end else if (window == "burst" && test_name == "workload") begin
+         wait (burst_seen[1]);
+         repeat (500) @(posedge clk_core);
++      end else if (window == "alf_off" && test_name == "twopics") begin
++        wait (tag_first_w[1] != 0);
++        repeat (300) @(posedge clk_core);
+       end else begin
+-        $fatal(1, "unknown power window %s", window);
++        $fatal(1, "unknown power window %s for test %s", window, test_name);
+       end
+       first = cycle;
+       $dumpfile(vcd_file);
