@@ -30,26 +30,35 @@ time_routed
 # tree was built, so a few port inputs come out short at the fast corner in the final reading. Each
 # end under the margin gets the smallest delay cell before its D pin that covers the miss at the
 # fast corner, where the slow corner's setup slack pays for it with room left. The delays are those
-# of each cell driving one D pin (fast corner, slow corner).
+# of each cell driving one D pin (fast corner, slow corner). SRAM inputs get a wider margin: their
+# timing views are typical only, and the sign-off read a carry SRAM's write data of route-19 5.8 ps
+# shorter than this reading (-0.7 ps against +5.1 ps or more here).
 set margin 5.0
+set macro_margin 12.0
 set delay_cells {
   {BUFx2_ASAP7_75t_R 11.0 31.0}
   {HB1xp67_ASAP7_75t_R 13.0 40.0}
   {HB2xp67_ASAP7_75t_R 20.0 55.0}
 }
 set ends {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 -slack_max $macro_margin] {
   set pin [get_property $path endpoint]
-  lappend ends [list [get_full_name $pin] [get_property $path slack]]
+  set end_margin $margin
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getType] eq "BLOCK"} {
+    set end_margin $macro_margin
+  }
+  if {[get_property $path slack] < $end_margin} {
+    lappend ends [list [get_full_name $pin] [get_property $path slack] $end_margin]
+  }
 }
 set mended {}
 foreach entry $ends {
-  lassign $entry pin_name hold_slack
+  lassign $entry pin_name hold_slack end_margin
   set setup_slack [get_property [get_pins $pin_name] slack_max]
   set chosen ""
   foreach cell $delay_cells {
     lassign $cell master fast_delay slow_delay
-    if {$hold_slack + $fast_delay >= $margin && $setup_slack - $slow_delay >= 5.0} {
+    if {$hold_slack + $fast_delay >= $end_margin && $setup_slack - $slow_delay >= 5.0} {
       set chosen $master
       break
     }
@@ -60,7 +69,7 @@ foreach entry $ends {
   }
   lappend mended [list $pin_name $chosen]
 }
-utl::info FLW 981 "[llength $ends] ends under $margin ps of hold at the fast corner, [llength $mended] to mend"
+utl::info FLW 981 "[llength $ends] ends under $margin ps of hold at the fast corner ($macro_margin ps at SRAM inputs), [llength $mended] to mend"
 
 if {[llength $mended] > 0} {
   remove_fillers
