@@ -27,7 +27,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 include tools/flow.mk
 include tools/eco.mk
 
-.PHONY: all lint rtl synth floorplan place cts grt route clock-pin-slew gds views signoff picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test white-box eco-sources eco-bench eco-white-box eco-gate-probe eco-power eco-test handoff clean FORCE
+.PHONY: all lint rtl synth floorplan place cts grt route clock-pin-slew gds signoff picture bumps triage check-floorplan check-grid check-cells equiv scan-sim xcheck idle-power model test white-box eco-sources eco-bench eco-white-box eco-gate-probe eco-power eco-test clean FORCE
 all: place
 
 # A stage's inputs file is rewritten only when the content of its inputs changes, so stages
@@ -207,47 +207,6 @@ gds: $(RESULTS)/6_final.gds
 # The committed picture of the routed layout is this one, scaled down.
 picture: $(REPORTS)/6_final.png
 	convert $< -resize 1200x -colors 16 runs/route.png
-
-# HAND-OFF VIEWS
-# GDS, LEF abstract, netlist, constraints, and Liberty and SPEF at each corner, one session a
-# corner. The timing views are written from constraints without the driving cells, which would
-# otherwise be counted into every arc of the model.
-VIEWS := $(BUILD)/views
-
-views: $(RESULTS)/6_final.gds
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp flow/sdc/func.sdc $(VIEWS)/$(TOP)_func.sdc
-	cp flow/sdc/shift.sdc $(VIEWS)/$(TOP)_shift.sdc
-	grep -v set_driving_cell flow/sdc/func.sdc > $(VIEWS)/model.sdc
-	CORNER=none DESIGN=$(TOP) VIEWS=$(VIEWS) ODB=$(RESULTS)/6_1_fill.odb LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
-	  $(call layout_script,flow/write_views.tcl,$(VIEWS)/abstract.log)
-	CORNER=slow DESIGN=$(TOP) VIEWS=$(VIEWS) ODB=$(RESULTS)/6_1_fill.odb SDC=$(VIEWS)/model.sdc LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
-	  $(call layout_script,flow/write_views.tcl,$(VIEWS)/slow.log)
-	CORNER=fast DESIGN=$(TOP) VIEWS=$(VIEWS) ODB=$(RESULTS)/6_1_fill.odb SDC=$(VIEWS)/model.sdc LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
-	  $(call layout_script,flow/write_views.tcl,$(VIEWS)/fast.log)
-	rm $(VIEWS)/model.sdc
-	ls -l $(VIEWS)
-
-# HAND-OFF
-# The views with the routed database, the sign-off's setup and hold reports of each mode and corner,
-# and the power of the workload's busy and idle windows on the routed database, in one folder. It
-# reads the sign-off's output, so it follows make signoff.
-HANDOFF := $(BUILD)/handoff
-
-handoff: views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/timing $(HANDOFF)/power
-	cp $(VIEWS)/* $(HANDOFF)/
-	cp $(RESULTS)/6_1_fill.odb $(HANDOFF)/$(TOP).odb
-	cp $(BUILD)/def/6_final.def $(HANDOFF)/$(TOP).def
-	for mode in func shift; do for corner in SS TT FF; do for check in setup hold; do \
-	  cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/$$check.rpt $(HANDOFF)/timing/$${mode}_$${corner}_$$check.rpt || exit 1; \
-	done; done; done
-	$(MAKE) --no-print-directory idle-power
-	cp $(POWER_DIR)/idle.rpt $(POWER_DIR)/burst.rpt $(HANDOFF)/power/
-	cp $(SIGNOFF_OUT)/power/power.log $(HANDOFF)/power/workload.log
-	ls -l $(HANDOFF) $(HANDOFF)/timing $(HANDOFF)/power
 
 # EQUIVALENCE
 # A netlist of the flow (EQUIV_STAGE, placement by default) against the RTL, with the scan enable held low.
@@ -630,6 +589,184 @@ eco-scan-sim: $(ECO_RESULTS)/5_route.odb
 	$(call simulate_netlist,scan_shift_tb,$(KIT_MODELS) $(ECO_FLOW)/scan/vt_models.v $(SRAM_MODELS) \
 	  $(ECO_FLOW)/scan/5_route.v $(ECO_FLOW)/scan/scan_shift_tb.sv,$(ECO_FLOW)/scan/scan_shift.log)
 
+# HAND-OFF
+# The hand-off of the base (make handoff) or of revision N (make handoff REV=N) is written from the
+# final database of its flow folder into build/handoff/NAME. The flow folder is read and never
+# made, so a missing input stops the target; HANDOFF_FLOW may name a folder built elsewhere.
+ifeq ($(origin REV),file)
+HANDOFF_NAME := base
+HANDOFF_MAKER := make gds
+HANDOFF_FLOW ?= $(BUILD)
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
+HANDOFF_POWER ?= $(POWER_DIR)
+UTIL_STAGES ?= 2_floorplan 3_place 4_cts 5_1_grt 5_route
+else
+HANDOFF_NAME := rev$(REV)
+HANDOFF_MAKER := make eco REV=$(REV)
+HANDOFF_FLOW ?= $(ECO_FLOW)
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_rev$(REV)
+HANDOFF_POWER ?= $(ECO_POWER_DIR)
+UTIL_STAGES ?= 5_route
+endif
+HANDOFF_RESULTS = $(HANDOFF_FLOW)/results/asap7/$(TOP)/base
+HANDOFF_ODB = $(HANDOFF_RESULTS)/6_1_fill.odb
+HANDOFF := build/handoff/$(HANDOFF_NAME)
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_CORNERS := SS TT FF
+CORNER_LIBS_SS = $(SLOW_LIBS) $(MACRO_LIBS)
+CORNER_LIBS_TT = $(TYPICAL_LIBS) $(MACRO_LIBS)
+CORNER_LIBS_FF = $(FAST_LIBS) $(MACRO_LIBS)
+
+# The files committed under handoff/NAME, which the sign-off compares with a rebuild. The abstract
+# is committed once, since no revision moves a pin, and the constraints are those of flow/sdc.
+HANDOFF_COMMITTED = $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib.gz) clock.rpt utilization.rpt \
+  $(if $(filter rev%,$(HANDOFF_NAME)),changes_start.txt changes_start_added.txt changes_start_moved.txt)
+
+# $(1) files, $(2) what makes them
+define require
+	@for file in $(1); do test -s $$file || { echo "hand-off: $$file is missing ($(2))"; exit 1; }; done
+endef
+
+.PHONY: views timing-report clock-report utilization handoff-views handoff handoff-commit
+
+# VIEWS
+# The abstract and the netlist in one session, and the timing view and parasitics of each corner in
+# a session of its own, from constraints without the driving cells, which would otherwise be counted
+# into every arc of the model. The writer's name and version are taken off the first line of the
+# abstract and the models, so that the committed copies follow the design and not the tool, and
+# the models are compressed without a file name or time, so that a rebuild gives the same bytes.
+define corner_view
+	CORNER=$(1) DESIGN=$(TOP) VIEWS=$(HANDOFF) ODB=$(HANDOFF_ODB) SDC=$(HANDOFF_LOGS)/model.sdc LIBS="$(CORNER_LIBS_$(1))" \
+	  $(call layout_script,flow/write_views.tcl,$(HANDOFF_LOGS)/view_$(1).log)
+	sed -i '1{/generated-by/d}' $(HANDOFF)/$(TOP)_$(1).lib
+	gzip -n -9 -c $(HANDOFF)/$(TOP)_$(1).lib > $(HANDOFF)/$(TOP)_$(1).lib.gz
+
+endef
+
+views:
+	$(call require,$(HANDOFF_ODB) $(HANDOFF_RESULTS)/6_final.gds,$(HANDOFF_MAKER) in $(HANDOFF_FLOW))
+	mkdir -p $(HANDOFF_LOGS)
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp flow/sdc/func.sdc $(HANDOFF)/$(TOP)_func.sdc
+	cp flow/sdc/shift.sdc $(HANDOFF)/$(TOP)_shift.sdc
+	grep -v set_driving_cell flow/sdc/func.sdc > $(HANDOFF_LOGS)/model.sdc
+	CORNER=none DESIGN=$(TOP) VIEWS=$(HANDOFF) ODB=$(HANDOFF_ODB) LIBS="$(CORNER_LIBS_SS)" \
+	  $(call layout_script,flow/write_views.tcl,$(HANDOFF_LOGS)/abstract.log)
+	sed -i '1{/generated-by/d}' $(HANDOFF)/$(TOP).lef
+	$(foreach corner,$(HANDOFF_CORNERS),$(call corner_view,$(corner)))
+	ls -l $(HANDOFF)
+
+# TIMING
+# Worst setup and hold paths of each mode and corner on the corner's parasitics of the views, for
+# a database that has no sign-off output.
+define corner_timing
+	MODE=$(2) CORNER=$(1) ODB=$(HANDOFF_ODB) SPEF=$(HANDOFF)/$(TOP)_$(1).spef SDC=flow/sdc/$(2).sdc OUT_DIR=$(HANDOFF)/timing \
+	  LIBS="$(CORNER_LIBS_$(1))" $(call layout_script,flow/timing_report.tcl,$(HANDOFF_LOGS)/timing_$(2)_$(1).log)
+	grep "^timing:" $(HANDOFF_LOGS)/timing_$(2)_$(1).log
+
+endef
+
+timing-report:
+	$(call require,$(HANDOFF_ODB) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef),make views)
+	rm -rf $(HANDOFF)/timing
+	mkdir -p $(HANDOFF)/timing
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(call corner_timing,$(corner),$(mode))))
+	grep -h "^timing:" $(HANDOFF_LOGS)/timing_*.log > $(HANDOFF)/timing/summary.rpt
+
+# CLOCK FIGURES
+# Insertion delay and skew of the ungated tree and of each root gate's branch, the SRAM clock leads
+# by group, and the worst clock-pin slew of each, on extracted parasitics of a routed database at SS
+# and at FF, one session a corner.
+CLOCK_ODB ?= $(HANDOFF_ODB)
+CLOCK_DIR ?= $(HANDOFF)/clock
+
+define corner_clock
+	CORNER=$(1) ODB=$(CLOCK_ODB) SDC=flow/sdc/func.sdc OUT_DIR=$(CLOCK_DIR) LIBS="$(CORNER_LIBS_$(1))" \
+	  $(call layout_script,flow/clock_report.tcl,$(CLOCK_DIR)/clock_$(1).log)
+
+endef
+
+clock-report:
+	$(call require,$(CLOCK_ODB),a routed database)
+	mkdir -p $(CLOCK_DIR)
+	$(foreach corner,SS FF,$(call corner_clock,$(corner)))
+	grep -h "^clock_report:" $(CLOCK_DIR)/clock_SS.log $(CLOCK_DIR)/clock_FF.log > $(CLOCK_DIR)/clock.rpt
+	cat $(CLOCK_DIR)/clock.rpt
+
+# UTILIZATION
+# Cells of each kind against the core, the core less the macros and the core less the macros'
+# halos, at each stage of the flow folder (the revisions have the routed stage only).
+define stage_utilization
+	STAGE=$(1) ODB=$(HANDOFF_RESULTS)/$(1).odb $(call layout_script,flow/utilization.tcl,$(HANDOFF_LOGS)/utilization_$(1).log)
+	grep "^utilization:" $(HANDOFF_LOGS)/utilization_$(1).log >> $(HANDOFF)/utilization.rpt
+
+endef
+
+utilization:
+	$(call require,$(foreach stage,$(UTIL_STAGES),$(HANDOFF_RESULTS)/$(stage).odb),$(HANDOFF_MAKER) in $(HANDOFF_FLOW))
+	mkdir -p $(HANDOFF_LOGS)
+	rm -f $(HANDOFF)/utilization.rpt
+	$(foreach stage,$(UTIL_STAGES),$(call stage_utilization,$(stage)))
+	cat $(HANDOFF)/utilization.rpt
+
+# HAND-OFF FOLDER
+# The views with the database, its DEF, timing, clock and utilization figures, the power reports
+# that exist, and for a revision the cells added and moved. The timing comes from the sign-off's
+# output folder when it holds every report and is newer than the database, and from timing-report
+# otherwise; the folder's README says which, and which power figures were not measured.
+HANDOFF_CHANGES = $(foreach list,start start_added start_moved start_removed start_resized base base_added base_moved, \
+  $(HANDOFF_FLOW)/reports/changes_$(list).txt)
+SIGNOFF_TIMING = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold, \
+  $(HANDOFF_SIGNOFF)/timing/$(mode)/$(corner)/$(check).rpt)))
+
+# The committed part is quick to build, so the full sign-off builds it first.
+handoff-views: views clock-report utilization
+	cp $(CLOCK_DIR)/clock.rpt $(HANDOFF)/clock.rpt
+	$(if $(filter rev%,$(HANDOFF_NAME)),$(call require,$(HANDOFF_CHANGES),make eco REV=$(REV)))
+	$(if $(filter rev%,$(HANDOFF_NAME)),rm -rf $(HANDOFF)/changes && mkdir -p $(HANDOFF)/changes && \
+	  cp $(HANDOFF_CHANGES) $(HANDOFF)/changes/ && cp $(HANDOFF)/changes/changes_start*.txt $(HANDOFF)/)
+
+handoff: handoff-views
+	$(call require,$(HANDOFF_FLOW)/def/6_final.def,$(HANDOFF_MAKER) in $(HANDOFF_FLOW))
+	cp $(HANDOFF_ODB) $(HANDOFF)/$(TOP).odb
+	cp $(HANDOFF_FLOW)/def/6_final.def $(HANDOFF)/$(TOP).def
+	rm -rf $(HANDOFF)/power
+	mkdir -p $(HANDOFF)/power
+	if ls $(SIGNOFF_TIMING) > /dev/null 2>&1 && [ $(firstword $(SIGNOFF_TIMING)) -nt $(HANDOFF_ODB) ]; then \
+	  rm -rf $(HANDOFF)/timing; mkdir -p $(HANDOFF)/timing; \
+	  for mode in func shift; do for corner in $(HANDOFF_CORNERS); do for check in setup hold; do \
+	    cp $(HANDOFF_SIGNOFF)/timing/$$mode/$$corner/$$check.rpt $(HANDOFF)/timing/$${mode}_$${corner}_$$check.rpt || exit 1; \
+	  done; done; done; \
+	  echo "sign-off output $(HANDOFF_SIGNOFF)/timing" > $(HANDOFF_LOGS)/timing_source; \
+	else \
+	  $(MAKE) --no-print-directory timing-report || exit 1; \
+	  echo "flow/timing_report.tcl on the parasitics of the views" > $(HANDOFF_LOGS)/timing_source; \
+	fi
+	if [ -d $(HANDOFF_POWER) ]; then cd $(HANDOFF_POWER) && find . \( -name '*.rpt' -o -name power.txt \) -print0 | \
+	  xargs -0 -r cp --parents -t $(CURDIR)/$(HANDOFF)/power; fi
+	if [ -s $(HANDOFF_SIGNOFF)/power/power.log ]; then cp $(HANDOFF_SIGNOFF)/power/power.log $(HANDOFF)/power/workload.log; fi
+	{ echo "Hand-off of $(HANDOFF_NAME) from $(HANDOFF_FLOW)"; \
+	  echo "timing: `cat $(HANDOFF_LOGS)/timing_source`"; \
+	  for report in idle burst alf_off; do \
+	    found=`cd $(HANDOFF_POWER) 2>/dev/null && find . -name $$report.rpt | sort`; \
+	    if [ -z "$$found" ]; then echo "power: $$report not measured"; fi; \
+	    for file in $$found; do \
+	      if [ $(HANDOFF_POWER)/$$file -ot $(HANDOFF_ODB) ]; then echo "power: $$file is older than the database"; \
+	      else echo "power: $$file from $(HANDOFF_POWER)"; fi; \
+	    done; \
+	  done; \
+	  if [ -s $(HANDOFF)/power/workload.log ]; then echo "power: workload from $(HANDOFF_SIGNOFF)"; else echo "power: workload not measured"; fi; \
+	} > $(HANDOFF)/README
+	cat $(HANDOFF)/README
+	ls -l $(HANDOFF) $(HANDOFF)/timing $(HANDOFF)/power
+
+# The committed part of a hand-off, renewed from the last build
+handoff-commit:
+	$(call require,$(addprefix $(HANDOFF)/,$(TOP).lef $(HANDOFF_COMMITTED)),make handoff)
+	mkdir -p handoff/$(HANDOFF_NAME)
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED)) handoff/$(HANDOFF_NAME)/
+	cp $(HANDOFF)/$(TOP).lef handoff/
+
 # FULL SIGN-OFF
 # The layout to GDS, the sign-off command in full, and the project's own checks on the same build.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
@@ -637,6 +774,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 
 signoff: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory handoff-views
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for target in check-floorplan check-grid xcheck idle-power; do \

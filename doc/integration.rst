@@ -4,15 +4,15 @@ Integration notes
 Sorapiss-ILF (top ``sorapiss_ilf``) is the cross-tile SAO and ALF stitcher of the 16-core VVC decoder.
 It takes the boundary bands of eight cores over credit links and writes the filtered samples to the
 frame buffer through an AXI4 write master. It is one flat ASAP7 block with 34 SRAM macros, clocked at
-1.35 GHz. These notes give what a chip team needs to place and connect it. Figures name the file or
-the run (``runs/runs.csv``) that they come from. Behaviour at the ports is specified in ``spec.rst`` and
-``interface.rst``, and is not repeated here.
+1.35 GHz. These notes give what a chip team needs to place and connect it. Behaviour at the ports is
+specified in ``spec.rst`` and ``interface.rst``, and is not repeated here.
+
+Three routed databases are handed off: the base (route-19 of ``runs/runs.csv``) and revisions 1 and 2,
+which are ECOs on it (``eco.rst``). Each figure below names the database and the command that gave
+it. Where no database is named, the figure is that of the base.
 
 Block and outline
 -----------------
-
-The figures below are those of the RTL of commit 7b59889 and of the routed layout route-14
-(``README.rst``, ``runs/closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -22,19 +22,16 @@ The figures below are those of the RTL of commit 7b59889 and of the routed layou
      - source
    * - die
      - 613.44 x 207.36 um, the core inset by 2.16 um on every side
-     - ``README.rst``, ``doc/floorplan.rst``
+     - ``doc/floorplan.rst``, DEF of route-19
    * - core
-     - 609.12 x 203.04 um, aspect 3:1
-     - ``README.rst``
+     - 609.12 x 203.04 um (123,675.7 um2), aspect 3:1
+     - ``doc/floorplan.rst``, ``make utilization``
    * - macros
-     - 24 ``fakeram_256x128`` and 10 ``fakeram_256x64``, 40,730 um2
-     - ``doc/spec.rst``, ``doc/floorplan.rst``
+     - 24 ``fakeram_256x128`` and 10 ``fakeram_256x64``, 40,729.9 um2
+     - ``doc/spec.rst``, ``make utilization``
    * - standard cells
-     - 180,828 synthesized, 231,105 routed
-     - place-24, route-14
-   * - utilization
-     - 54.8% at the start, 61% routed
-     - place-24, route-14
+     - 182,784 synthesized, 240,717 in the routed base without taps, fillers and decaps
+     - route-19, ``make utilization``
    * - routing layers
      - signals on M2 to M7, M1 for the cells, M8 and M9 for the supply mesh only
      - ``flow/config.mk``, ``doc/floorplan.rst``
@@ -42,7 +39,69 @@ The figures below are those of the RTL of commit 7b59889 and of the routed layou
 The macros stand in columns across the block. From west to east there is the register block with the
 clock entry and the link receivers, then the pre-SAO wall of 10 macro columns, SAO, the SAO-output wall,
 the lanes with the coefficient column, and the egress writer at the east edge (``doc/floorplan.rst``).
-The outline is derived from the netlist by ``flow/floorplan.py`` and is fixed at RTL freeze.
+The outline was frozen at the first RTL freeze and is held by ``flow/floorplan.py``. Route-17 and
+route-18 were laid out on a core of 615.60 x 205.20 um, which broke the locked die area, and their
+databases are not handed off (``runs/closure2.rst``).
+
+Utilization
+~~~~~~~~~~~
+
+``make utilization`` (``flow/utilization.tcl``) counts the cells of each stage database against the
+core. Logic cells are every standard cell other than taps, fillers and decaps, so they include clock,
+repair and hold buffers. The macros' halos are the 2 um keep-outs of the macro placer
+(``MACRO_PLACE_HALO``), taken as their union inside the core (48,162.9 um2 with the macros), which
+leaves 75,512.8 um2 for cells. The sign-off's own utilization counts the cells' bounding box and is not
+the same figure.
+
+.. list-table:: Base, route-19
+   :header-rows: 1
+
+   * - stage
+     - logic cells
+     - logic area (um2)
+     - logic, % of core less macros
+     - logic, % of core less halos
+     - all standard cells, % of core less halos
+     - logic and macros, % of core
+   * - floorplan
+     - 183,263
+     - 30,688.8
+     - 37.00
+     - 40.64
+     - 41.26
+     - 57.75
+   * - placement
+     - 207,201
+     - 32,690.9
+     - 39.41
+     - 43.29
+     - 43.92
+     - 59.37
+   * - clock tree
+     - 236,324
+     - 35,151.2
+     - 42.38
+     - 46.55
+     - 47.17
+     - 61.35
+   * - global route
+     - 244,100
+     - 35,801.5
+     - 43.16
+     - 47.41
+     - 48.03
+     - 61.88
+   * - detailed route
+     - 240,717
+     - 35,518.8
+     - 42.82
+     - 47.04
+     - 99.77
+     - 61.65
+
+The 16,136 taps (470.5 um2) are placed with the floorplan. The routed stage adds 102,953 fillers
+(2,131.6 um2) and 161,418 decaps (37,218.5 um2), which fill the rows. The routed revisions read 42.94%
+(revision 1) and 42.97% (revision 2) of the core less macros for their logic cells.
 
 Clocks
 ------
@@ -65,14 +124,11 @@ resets (``flow/floorplan.py``). ``clk_core`` runs east from there along the leng
 its buffers in the channels between the macro pairs. ``clk_reg`` reaches only the west region
 (``doc/floorplan.rst``).
 
-The tree is built inside the block. In the sign-off's timing of route-14 the ``clk_core`` register that
-sits at the mean arrival is clocked at 627.5 ps, the late arrival at SS (``runs/signoff.rst``). The port budgets
-below count from that mean arrival and not from the clock pin (``against = "mean"`` in
-``signoff/sorapiss_ilf.limits.toml``), so a chip-level timing model must carry the block's insertion
-delay. The Liberty views of ``make views`` are written with propagated clocks. In
-route-14 the port registers lie within 23.1 ps of the mean, each link's registers in a strip beside
-its pins, and the SRAM clock pins lead the register mean by 30.2 to 156.6 ps (``runs/closure.rst``). No insertion delay for ``clk_reg`` is recorded in the
-repository.
+The tree is built inside the block. The port budgets below count from the mean register clock
+arrival and not from the clock pin (``against = "mean"`` in ``signoff/sorapiss_ilf.limits.toml``), so
+a chip-level timing model must carry the block's insertion delay. The Liberty views of the hand-off
+are written with propagated clocks and the extracted wires. In route-19 the port registers lie within
+33.3 ps of the mean (``runs/closure2.rst``).
 
 The block expects the following of its clock source:
 
@@ -85,6 +141,171 @@ The block expects the following of its clock source:
   constraints set no limit on the clock slew at the pin.
 - Both clocks running while any reset is asserted. The minimum reset lengths are counted in cycles of
   both clocks, and the AXI drain runs on ``clk_core`` during ``rst_core_n``.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-report`` (``flow/clock_report.tcl``) times a routed database at SS and at FF, one corner a
+session, on extracted parasitics and with the functional constraints, as the routed stage report
+does. Arrivals are late arrivals of the rising edge at the register clock pins, with the 5% late
+derate of the constraints. Each register is put in the branch of the outermost clock gate above it,
+or in the ungated tree. The four root gates of the back end and the egress have branches of over
+1,000 registers and are listed alone. The 96 smaller gates (link entries, band store and bank heads)
+are counted together. The four flops that drive a root gate's enable stand beside their gates, high on
+the tree, and are listed apart.
+
+.. list-table:: Base, route-19, ``clk_core`` (arrival min / mean / max in ps)
+   :header-rows: 1
+
+   * - registers
+     - pins
+     - SS arrival
+     - SS skew
+     - FF arrival
+     - FF skew
+     - gate clock pin, SS / FF
+   * - all
+     - 43,641
+     - 308.5 / 603.1 / 649.4
+     - 340.9
+     - 188.1 / 354.0 / 382.9
+     - 194.8
+     -
+   * - all but the four enable flops
+     - 43,637
+     - 566.4 / 603.1 / 649.4
+     - 83.0
+     - 332.7 / 354.0 / 382.9
+     - 50.2
+     -
+   * - ungated tree
+     - 4,061
+     - 567.6 / 600.5 / 618.3
+     - 50.8
+     - 338.2 / 351.8 / 362.1
+     - 23.9
+     -
+   * - behind ``u_back.u_pass_gate``
+     - 16,923
+     - 590.8 / 611.3 / 630.1
+     - 39.4
+     - 342.0 / 356.2 / 369.4
+     - 27.4
+     - 301.6 / 181.8
+   * - behind ``u_back.u_lane_gate``
+     - 4,960
+     - 583.5 / 600.9 / 619.4
+     - 35.9
+     - 342.0 / 354.6 / 364.6
+     - 22.6
+     - 315.2 / 193.0
+   * - behind ``u_back.u_sao_gate``
+     - 2,685
+     - 595.1 / 600.6 / 606.6
+     - 11.5
+     - 353.9 / 359.4 / 364.2
+     - 10.3
+     - 418.2 / 257.4
+   * - behind ``u_egress.u_clock_gate``
+     - 1,925
+     - 596.4 / 604.4 / 614.9
+     - 18.5
+     - 348.5 / 355.5 / 361.6
+     - 13.1
+     - 417.2 / 256.7
+   * - behind the 96 smaller gates
+     - 13,083
+     - 566.4 / 594.5 / 649.4
+     - 83.0
+     - 332.7 / 350.3 / 382.9
+     - 50.2
+     -
+   * - enable flops of the root gates
+     - 4
+     - 308.5 / 415.7 / 614.7
+     - 306.2
+     - 188.1 / 248.4 / 348.9
+     - 160.8
+     -
+
+``clk_reg`` reaches 172 registers at 447.2 / 452.8 / 455.0 ps (7.8 ps of skew) at SS and 247.8 /
+264.9 / 268.6 ps (20.8 ps) at FF.
+
+The skew of the routed stage report (340.9 ps on route-19, 457.6 ps on route-18) is the spread of
+all ``clk_core`` register pins, from the earliest to the latest, and not a skew between registers
+that share a path. Its earliest pin is the pass-through gate's enable flop
+(``u_back.pass_enable``), which is clocked at 308.5 ps beside its gate. Without the four enable flops
+the spread is 83.0 ps at SS. Inside each root gate's branch the skew is 11.5 to 39.4 ps at SS, and
+the branches' registers are clocked 182 to 310 ps after their gates. The widest skew inside one
+smaller gate's branch is 47.2 ps (``u_ingress.g_dest[7].u_dest_gate``, 128 registers).
+
+SRAM clock pins lead the ``clk_core`` register mean by the following (ps). The groups are those of
+the stage report.
+
+.. list-table:: Base, route-19
+   :header-rows: 1
+
+   * - group
+     - macros
+     - lead at SS
+     - lead at FF
+   * - luma bands
+     - 10
+     - 0.1 to 51.8
+     - -11.5 to 33.2
+   * - chroma bands
+     - 10
+     - 24.6 to 66.6
+     - 24.5 to 43.9
+   * - carry
+     - 2
+     - 1.3 to 42.1
+     - -4.2 to 25.5
+   * - SAO and ALF parameters
+     - 2
+     - 32.8 to 84.4
+     - 30.5 to 49.1
+   * - SAO output
+     - 8
+     - 21.7 to 67.7
+     - 6.4 to 30.8
+   * - coefficients
+     - 2
+     - 44.8 to 73.0
+     - 28.2 to 44.4
+
+The worst clock-pin slews are these (ps). The kit's limit of 60 ps applies at TT, where the routed
+stage reads 54.7 ps at worst (a luma SRAM, ``make clock-pin-slew``).
+
+.. list-table:: Base, route-19
+   :header-rows: 1
+
+   * - clock pins
+     - SS
+     - FF
+   * - registers of the ungated tree
+     - 41.9
+     - 27.6
+   * - registers behind the pass-through, lanes', SAO and egress gates
+     - 37.0, 47.0, 37.3, 37.0
+     - 23.9, 34.7, 28.7, 26.1
+   * - registers behind the smaller gates
+     - 48.4
+     - 40.2
+   * - enable flops of the root gates
+     - 37.5
+     - 32.8
+   * - ``clk_reg`` registers
+     - 25.3
+     - 14.4
+   * - SRAMs: luma, chroma, carry, parameters, SAO output, coefficients
+     - 84.6, 82.9, 79.7, 78.1, 82.7, 78.6
+     - 39.7, 38.0, 36.0, 34.7, 38.0, 34.9
+
+The revisions add flops on existing leaves of the ungated tree (the ten ``slot_low`` flops of
+revision 1 and the ``ALF_GATE`` flop of revision 2) and leave the tree as it was. Their arrivals,
+skews and leads lie within 1.2 ps of the base's, and the worst slew in the ungated tree rises from
+41.9 to 44.8 ps at SS (``handoff/rev1/clock.rpt``, ``handoff/rev2/clock.rpt``).
 
 Resets
 ------
@@ -232,8 +453,8 @@ In shift mode (``flow/sdc/shift.sdc``) both clocks run at 5.0 ns, and every inpu
 scan ports included, has a budget of 1,000 ps against its clock's mean arrival.
 
 Each link's port registers stand in a strip along its own pin segment, 2.7 um deep, and the AXI
-slices' port registers along the east edge (``flow/port_regions.tcl``). Setup and hold of the link
-inputs are met at every corner in the sign-off of route-14 (``runs/signoff.rst``).
+slices' port registers along the east edge (``flow/port_regions.tcl``). Setup and hold against
+these budgets are met in both modes at SS, TT and FF on all three databases (Hand-off, Timing).
 
 Pin map
 -------
@@ -368,12 +589,24 @@ elsewhere over the block must repeat the analysis.
    * - static IR drop, earlier layout
      - 2.09% on VDD, 1.96% on VSS
      - sign-off of route-05
+   * - static IR drop of the base and the revisions
+     - not measured
+     -
    * - power on the workload at TT
      - 137.5 mW, 70.6 mW of it in the macros
-     - sign-off of route-14
-   * - standard-cell power, idle against busy
-     - 15.2 mW against 132.4 mW (11.5%, limit 15%)
-     - ``make idle-power``, route-14
+     - sign-off of route-14; not measured on route-19 or the revisions
+   * - standard-cell power at TT, idle against busy
+     - 15.27 mW against 131.15 mW (11.6%, limit 15%), macros 4.38 and 15.37 mW beside them
+     - ``make idle-power``, route-19
+   * - the same, revision 1
+     - 15.31 mW against 131.83 mW (11.6%)
+     - ``make eco-power REV=1`` on its routed database
+   * - the same, revision 2 with ``CTRL.ALF_GATE`` clear or set
+     - 15.32 mW against 131.87 mW (11.6%)
+     - ``make eco-power REV=2`` on its routed database
+   * - standard-cell power at TT in 1,000 cycles of an ALF-off picture, revision 2
+     - 108.13 mW with ``CTRL.ALF_GATE`` clear, 87.29 mW with it set (19.3% less), macros 12.76 mW
+     - ``make eco-power REV=2`` on its routed database
 
 The macro power assumed by the sign-off (``signoff/sorapiss_ilf.limits.toml``) is 2.0 mW for each
 ``fakeram_256x128`` and 1.2 mW for each ``fakeram_256x64``. Every macro clock is gated in its wrapper
@@ -399,7 +632,8 @@ Scan
      - 40 each
      - chains 0 to 38 on ``clk_core``, chain 39 on ``clk_reg``
 
-There are 40 chains, of up to 1,086 flops each in place-20 (``README.rst``). The ``clk_core`` flops
+There are 40 chains. In route-19 chains 0 to 38 hold 1,118 or 1,119 flops each and chain 39 holds
+168 (``scan_chains.txt`` of the layout's reports). The ``clk_core`` flops
 are cut into 39 horizontal bands of equal count, and each chain runs east and back so that both ends
 lie near the scan pins on the west edge. The first stages of the synchronizers and the reset
 synchronizers' flops are not scanned. Each stage inverts the value that it shifts, since the scan flop
@@ -410,46 +644,213 @@ the shift constraints, chain 39 on ``clk_reg`` and the others on ``clk_core``. T
 do not reach the flops (``flow/sdc/shift.sdc``). ``make scan-sim`` shifts a pattern through all 40
 chains of the routed netlist, and it passes (``runs/signoff.rst``).
 
-Hand-off views
---------------
+Revisions
+---------
 
-``make views`` runs the flow to GDS and writes the views from the final database after fill into
-``build/flow/views``. ``flow/write_views.tcl`` writes the abstract and the netlist in one session, and
-the timing view and parasitics of each corner in a session of its own.
+Two late revisions follow as ECOs (``eco.rst``): revision 1 on the routed base and revision 2 on the
+routed revision 1. Ports, pins, macros and the clock tree are the same in all three databases. The
+abstract of each revision equals the base's byte for byte, which the sign-off proves through
+``[[rebuilt]]``, and the new flops join existing clock leaves.
+
+Revision 1 changes the order in which ready segments issue, and nothing at the ports. The credit rule
+is as follows (``spec.rst``, Revision 1: low-credit issue):
+
+- A link is low while its free-credit count, the credit pulses sent less the words received as the
+  stitcher counts them, is 2 or less. The threshold is fixed for every ``CREDIT_INIT``.
+- A segment is low when a low link has sent a header for either of its sides. The flag is registered,
+  so it follows the credit counts one cycle late.
+- The oldest picture in flight with a ready segment is served first. Within it the oldest ready low
+  segment issues, and otherwise the oldest ready segment, as in the base.
+- At a granted count of 1 or 2 every link is low, and the order is that of the base. While a segment
+  is ready, at most 15 low segments issue ahead of it.
+
+The core's side of the link is unchanged. A testbench that checks the write order should compare it
+only while the credit counts are steady, because the stitcher's count lags the core's by one or two
+cycles (``interface.rst``, AXI write master).
+
+Revision 2 adds ``CTRL.ALF_GATE`` (``0x0100`` bit 8, reset 0, in the ``clk_core`` domain), which stops
+the clock of the filter lanes' arithmetic while only ALF-off segments are in the back end. In the base
+and in revision 1 the bit reads 0 and writes to it are ignored. The bit never changes an output, and
+is not held per picture or per segment. From the second ``clk_core`` cycle after the core end performs
+the write, the new value applies to every segment in the back end and to every segment offered later.
+With the bit set, an ALF-on segment keeps the arithmetic running from its offer until its last block
+has left the lanes (``interface.rst``, Requests that meet). With the bit at 0, revision 2 behaves as
+revision 1. With it set, the standard cells take 87.29 mW in an ALF-off picture against 108.13 mW
+with it clear (Power).
+
+Both ECOs were built on route-19 by ``make eco REV=1`` and ``make eco REV=2``. The figures below are
+those of their routed stage reports and of ``build/eco/revN/flow/reports/changes_*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (route-19)
+     - revision 1
+     - revision 2
+   * - setup at SS, hold at FF, routed stage report
+     - +0.4 ps, +5.1 ps
+     - +1.2 ps, +7.0 ps
+     - +2.5 ps, +7.0 ps
+   * - cells of the routed stage
+     - 240,142
+     - 241,231
+     - 241,441
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - new flops
+     -
+     - 10 (``u_scheduler.slot_low``)
+     - 1 (``u_core_regs.alf_gate``)
+   * - cells added, removed, resized, moved against the start
+     -
+     - 1,353, 264, 113, 52
+     - 223, 13, 247, 114
+   * - cells added, removed, resized, moved against the base
+     -
+     - 1,353, 264, 113, 52
+     - 1,576, 277, 348, 155
+   * - limits of the revision's sign-off (1% of the start's cells for moves)
+     -
+     - 300 added, 2,407 moved
+     - 300 added, 2,418 moved
+
+Revision 1 adds more than the 300 cells allowed. Its patch holds 406 cells, and the sizing of the new
+cells with every other cell held added 945 buffers, to mend the -385.8 ps that the copied cones read
+on placement estimates (``build/eco/rev1/flow/patch/sizing.log``). That stays open. Neither revision
+has been through the sign-off.
+
+Hand-off
+--------
+
+``make handoff`` writes the hand-off of the base, and ``make handoff REV=N`` that of revision N, into
+``build/handoff/base`` and ``build/handoff/revN``. It reads the final database after fill of
+``build/flow`` or ``build/eco/revN/flow`` (``HANDOFF_FLOW`` names another folder) and never starts the
+flow. A missing input stops it with the file's name. Each timing view and its parasitics are written
+in a session of their own, from the functional constraints without their driving cells, because
+these would otherwise be counted into every arc of the model.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
-   * - ``sorapiss_ilf.gds``
-     - layout, the final GDS with fill
-   * - ``sorapiss_ilf.lef``
-     - abstract, with the occupied layers bloated
+     - built by
+     - size, base
+   * - ``sorapiss_ilf.odb``, ``sorapiss_ilf.def``
+     - final database and its DEF
+     - copies of the flow's ``6_1_fill.odb`` and ``6_final.def``
+     - 569 MB, 334 MB
    * - ``sorapiss_ilf.v``
      - netlist without tap, filler and decap cells
+     - ``make views`` (``flow/write_views.tcl``)
+     - 51.5 MB
+   * - ``sorapiss_ilf.gds``
+     - layout with fill
+     - copy of the flow's ``6_final.gds``
+     - 382 MB
+   * - ``sorapiss_ilf.lef``
+     - abstract, with the occupied layers blocked
+     - ``make views``
+     - 252 kB
+   * - ``sorapiss_ilf_SS.spef``, ``_TT``, ``_FF``
+     - extracted parasitics, one session a corner
+     - ``make views``
+     - 425 MB each
+   * - ``sorapiss_ilf_SS.lib``, ``_TT``, ``_FF``, and ``.lib.gz``
+     - timing model of functional mode at each corner, with propagated clocks and extracted wires
+     - ``make views``
+     - 4.0 MB each, 1.0 MB compressed
    * - ``sorapiss_ilf_func.sdc``, ``sorapiss_ilf_shift.sdc``
-     - the block's constraints of both modes
-   * - ``sorapiss_ilf_slow.lib``, ``sorapiss_ilf_fast.lib``
-     - timing models at SS and FF, functional mode, propagated clocks
-   * - ``sorapiss_ilf_slow.spef``, ``sorapiss_ilf_fast.spef``
-     - extracted parasitics, written in the session of each corner
+     - constraints of both modes
+     - copies of ``flow/sdc``
+     - 4 kB each
+   * - ``timing/MODE_CORNER_setup.rpt``, ``_hold.rpt``
+     - the 20 worst paths of each mode and corner, and a summary
+     - the sign-off's reports where its output folder holds all of them, otherwise
+       ``make timing-report`` (``flow/timing_report.tcl``) on the parasitics above; ``README``
+       says which
+     - 1.9 MB in all
+   * - ``clock.rpt``
+     - clock figures at SS and FF
+     - ``make clock-report`` (``flow/clock_report.tcl``)
+     - 7 kB
+   * - ``utilization.rpt``
+     - cells against the core at each stage
+     - ``make utilization`` (``flow/utilization.tcl``)
+     - 2 kB
+   * - ``power/``
+     - power reports, where they exist: the idle and busy windows, for revision 2 also the ALF-off
+       window, each with ``CTRL.ALF_GATE`` clear and set, and the sign-off's workload power as
+       ``workload.log``
+     - ``make idle-power`` (base), ``make eco-power REV=N`` and the sign-off's power check;
+       ``README`` names those not measured and those older than the database
+     - 7 kB (base), 22 kB (revision 2)
+   * - ``changes_start*.txt``, ``changes/``
+     - a revision's counts and lists of cells added, removed, resized and moved, against its start
+       and against the base
+     - ``make eco REV=N``
+     - 0.2 MB, revision 1
 
-The timing models are written from the functional constraints without their driving cells, because
-these would otherwise be counted into every arc of the model. There is no typical-corner model and no
-model of shift mode.
+``make handoff-views`` builds the LEF, the Liberty, the clock and utilization reports and a
+revision's change lists alone, in about a minute, and ``make signoff`` runs it first.
+``make handoff-commit`` copies these into ``handoff/`` (``handoff/README.rst``), and the sign-off
+proves each committed file equal to the one just built. ``signoff run ... --only rebuilt`` passed
+8, 11 and 11 items on the three databases, and failed on a committed clock report changed by 0.1 ps.
 
-Revisions
----------
+The Liberty is committed compressed, without a file name or time in the header, and the abstract
+and the models lose the first line, which names the program that wrote them. There is no timing
+model of shift mode. Every file of the hand-off came out the same byte for byte when built twice.
+The database, DEF, GDS, netlist and parasitics are too large to commit and are rebuilt by
+``make handoff``.
 
-Two late revisions follow as ECOs on the routed base:
+Timing
+~~~~~~
 
-- Revision 1 changes the segment arbitration. The oldest ready segment of a core with two or fewer free
-  export credits issues first.
-- Revision 2 adds ``CTRL.ALF_GATE`` (bit 8, reset 0), which closes the root clock gate of the filter
-  lanes for pictures with ALF off.
+No sign-off has yet run on these databases, so the timing reports come from
+``flow/timing_report.tcl``, one mode and corner a session on the corner's parasitics of the views,
+with the constraints of the mode (ps).
 
-Ports, pins, macros and the clock tree are unchanged by both. The floorplan keeps room for the added
-cells near the scheduler and near the lanes' root clock gate (``doc/floorplan.rst``). The figures of
-the revised layouts (timing, cells, power and IR drop) are not yet given, and the figures in these
-notes are those of the base.
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - base (route-19)
+     - revision 1
+     - revision 2
+   * - ``func`` SS, setup and hold
+     - +1.6, +15.1
+     - +2.5, +20.1
+     - +2.5, +19.6
+   * - ``func`` TT
+     - +119.5, +9.1
+     - +121.0, +16.3
+     - +120.9, +16.0
+   * - ``func`` FF
+     - +159.3, +5.1
+     - +159.7, +7.0
+     - +160.8, +7.0
+   * - ``shift`` SS
+     - +3,031.7, +15.1
+     - +3,034.0, +20.1
+     - +3,011.1, +19.6
+   * - ``shift`` TT
+     - +3,323.0, +9.1
+     - +3,324.7, +16.3
+     - +3,322.0, +16.0
+   * - ``shift`` FF
+     - +3,466.9, +5.1
+     - +3,466.2, +7.0
+     - +3,465.4, +7.0
+
+The worst hold ends are the same in both modes. They lie between two entries of a link FIFO in the
+base (``u_ingress.g_link[3].g_entry``), and between a link FIFO entry and a band bank register in the
+revisions. Each session picks its own register at the mean arrival for the port budgets, as the
+sign-off does, so a figure can differ by a few picoseconds from the routed stage report, which times
+both corners in one session. On route-18 this script read -2.2 ps of hold at FF on a link input
+where the stage report read +5.3 ps. The sign-off read -0.7 ps of hold on route-19 at a carry
+SRAM's write data, where this script and the stage report read over +5 ps, and the hold stage of
+route-20 keeps 12 ps at SRAM inputs for that (commit f8d2329). Route-19's hand-off therefore does
+not stand for a signed-off layout, and route-20's is built by the same commands.

@@ -18,4 +18,7 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef ${prefix}_$::env(CORNER).spef
+
+# The timer sees no wire of the extraction until the SPEF is read back.
+read_spef ${prefix}_$::env(CORNER).spef
 write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) ${prefix}_$::env(CORNER).lib

@@ -105,6 +105,42 @@ reason = "every write is issued with ID 0, so the B channel's ID is not needed, 
 registers = ["*.u_gradients.grad_negative*"]
 reason = "grad_negative holds a copy of the sign bit of grad_value, so the two are equal registers whose loads the layout may serve from either; the equivalence proof of the routed netlist covers them"
 
+# HAND-OFF
+# The committed abstract, constraints, timing models and figures equal the ones that make
+# handoff-views writes from this layout. The abstract and constraints are shared by every
+# revision, since none moves a pin.
+[[rebuilt]]
+committed = "handoff/sorapiss_ilf.lef"
+built = "build/handoff/base/sorapiss_ilf.lef"
+
+[[rebuilt]]
+committed = "flow/sdc/func.sdc"
+built = "build/handoff/base/sorapiss_ilf_func.sdc"
+
+[[rebuilt]]
+committed = "flow/sdc/shift.sdc"
+built = "build/handoff/base/sorapiss_ilf_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/base/sorapiss_ilf_SS.lib.gz"
+built = "build/handoff/base/sorapiss_ilf_SS.lib.gz"
+
+[[rebuilt]]
+committed = "handoff/base/sorapiss_ilf_TT.lib.gz"
+built = "build/handoff/base/sorapiss_ilf_TT.lib.gz"
+
+[[rebuilt]]
+committed = "handoff/base/sorapiss_ilf_FF.lib.gz"
+built = "build/handoff/base/sorapiss_ilf_FF.lib.gz"
+
+[[rebuilt]]
+committed = "handoff/base/clock.rpt"
+built = "build/handoff/base/clock.rpt"
+
+[[rebuilt]]
+committed = "handoff/base/utilization.rpt"
+built = "build/handoff/base/utilization.rpt"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
