@@ -71,6 +71,52 @@ foreach inst $held {
 }
 utl::info FLW 955 "$free cells free for repair, [llength $held] held"
 
+# CHANGED ENDPOINTS
+# A revision's own patch is repaired for its changed endpoints alone. The start misses by hundreds
+# of picoseconds elsewhere on placement estimates where it meets on the routed layout, and repairing
+# against those buffers long nets that the routed layout does not need. The repair on the extracted
+# layout then mends what the new loads cost the start's own paths.
+set held_nets {}
+if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
+  set kept {}
+  set file [open $::env(ENDPOINTS) r]
+  while {[gets $file name] >= 0} {
+    dict set kept $name 1
+  }
+  close $file
+  set others {}
+  foreach pin [all_registers -data_pins] {
+    if {![dict exists $kept [string map {\\ {}} [get_full_name $pin]]]} {
+      lappend others $pin
+    }
+  }
+  set_false_path -to $others
+  set_false_path -to [all_outputs]
+  utl::info FLW 958 "[dict size $kept] endpoints repaired, [llength $others] set aside"
+
+  # Buffers go on the patch's own nets and the touched ones only. The start's logic ahead of the
+  # bound pins is timed on estimates here, and its buffering is better left to the extracted repair.
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set own 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $start_names [[$iterm getInst] getName]]} {
+        set own 1
+        break
+      }
+    }
+    if {!$own && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  utl::info FLW 959 "[llength $held_nets] nets held"
+  report_wns -digits 1
+  report_tns -digits 1
+}
+
 # REPAIR
 repair_design -slew_margin 15
 # Cells keep their places and the clock tree stays; the new cones may be rebuilt.
@@ -111,6 +157,9 @@ foreach inst $locked {
 check_placement
 foreach inst $held {
   unset_dont_touch [sta::db_inst_to_sta $inst]
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 
 # Every net of a cell that is new, resized or moved is routed again.

@@ -7,9 +7,9 @@ THREADS := 8
 SIM_THREADS := 4
 
 # SYNTHESIS
-# $(1) output folder, $(2) sources, $(3) constraints
+# $(1) output folder, $(2) sources, $(3) constraints, $(4) top module if not the design's
 define synthesize
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_THREADS=$(THREADS) \
+	SYNTH_TOP=$(or $(4),$(TOP)) SYNTH_OUT=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
 	$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 	grep -h "FLOW-040\|FLOW-042" $(1)/synth.log || true
