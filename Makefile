@@ -460,7 +460,7 @@ ECO_START_DEF ?= $(ECO_START_FLOW)/def/6_final.def
 ECO_START_NETLIST ?= $(ECO_START_FLOW)/synth/synth.v
 ECO_START_CHAINS ?= $(ECO_START_FLOW)/reports/asap7/$(TOP)/base/scan_chains.txt
 
-.PHONY: eco eco-synth eco-cones eco-patch eco-route eco-gds eco-equiv eco-compare eco-scan-sim
+.PHONY: eco eco-synth eco-cones eco-patch eco-route eco-gds eco-equiv eco-compare eco-scan-sim eco-form-check
 
 $(ECO_FLOW)/synth/inputs: FORCE
 	@$(MAKE) --no-print-directory eco-sources REV=$(REV)
@@ -485,10 +485,30 @@ $(ECO_PATCH)/start.v: $(ECO_START_ODB)
 	mkdir -p $(ECO_PATCH)
 	SCAN_PORTS=keep ODB=$(ECO_START_ODB) NETLIST=$@ $(call layout_script,flow/write_netlist.tcl,$(ECO_PATCH)/start_netlist.log)
 
+# A revision that gives its own patch (eco/revN/patch.sv, with its clock in patch.sdc) has it
+# synthesized alone and bound to the start's pins by eco/revN/patch.map. The revision's full
+# netlist is still made, for the proofs and the sign-off.
+ECO_PATCH_SOURCE := $(wildcard eco/rev$(REV)/patch.sv)
+ECO_PATCH_TOP = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(ECO_PATCH_SOURCE) | head -1)
+
+ifneq ($(ECO_PATCH_SOURCE),)
+$(ECO_PATCH)/source/inputs: FORCE
+	$(call inputs,$(ECO_PATCH_SOURCE) eco/rev$(REV)/patch.sdc tools/synth.tcl tools/flow.mk,$(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE))
+
+$(ECO_PATCH)/source/synth.v: $(ECO_PATCH)/source/inputs
+	$(call synthesize,$(ECO_PATCH)/source,$(ECO_PATCH_SOURCE),eco/rev$(REV)/patch.sdc,$(ECO_PATCH_TOP))
+
+$(ECO_PATCH)/patch.tcl: $(ECO_PATCH)/source/synth.v eco/rev$(REV)/patch.map $(ECO_FLOW)/synth/synth.v $(ECO_PATCH)/start.v \
+  flow/eco_patch_map.py flow/eco_cones.py flow/scan_shift.py
+	python3 flow/eco_patch_map.py --netlist $(ECO_PATCH)/source/synth.v --netlist-top $(ECO_PATCH_TOP) --map eco/rev$(REV)/patch.map \
+	  --layout $(ECO_PATCH)/start.v --revision $(ECO_FLOW)/synth/synth.v --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --prefix $(ECO_PREFIX) \
+	  --patch $@ --report $(ECO_PATCH)/patch.rpt --endpoints $(ECO_PATCH)/endpoints.txt
+else
 $(ECO_PATCH)/patch.tcl: $(ECO_FLOW)/synth/synth.v $(ECO_PATCH)/start.v flow/eco_cones.py flow/scan_shift.py
 	python3 flow/eco_cones.py --base $(ECO_START_NETLIST) --revision $(ECO_FLOW)/synth/synth.v --layout $(ECO_PATCH)/start.v \
 	  --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --prefix $(ECO_PREFIX) $(ECO_CONES_ARGS) \
 	  --patch $@ --report $(ECO_PATCH)/cones.rpt
+endif
 
 eco-cones: $(ECO_PATCH)/patch.tcl
 
@@ -505,7 +525,7 @@ $(ECO_PATCH)/patched.odb: $(ECO_PATCH)/patch.tcl flow/eco_patch.tcl $(ECO_START_
 $(ECO_PATCH)/sized.odb: $(ECO_PATCH)/patched.odb $(ECO_SIZING_SCRIPT)
 	ODB=$< SDC=flow/sdc/func.sdc SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
 	  DONT_USE="$(DONT_USE)" TOUCHED=$(ECO_PATCH)/touched_nets.txt START_CELLS=$(ECO_PATCH)/start_cells.txt \
-	  PREFIX=$(ECO_PREFIX) TOUCHED_OUT=$(ECO_PATCH)/touched_sized.txt ODB_OUT=$@ \
+	  PREFIX=$(ECO_PREFIX) TOUCHED_OUT=$(ECO_PATCH)/touched_sized.txt ENDPOINTS=$(if $(ECO_PATCH_SOURCE),$(ECO_PATCH)/endpoints.txt) ODB_OUT=$@ \
 	  $(call layout_script,$(ECO_SIZING_SCRIPT),$(ECO_PATCH)/sizing.log)
 	grep "FLW-095\|^wns\|^tns" $(ECO_PATCH)/sizing.log
 
@@ -578,7 +598,22 @@ eco-compare: $(ECO_RESULTS)/5_route.odb
 	python3 flow/eco_compare.py --revision $(ECO_FLOW)/synth/synth.v --layout $(ECO_FLOW)/compare/5_route.v --top $(TOP) \
 	  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib))
 	python3 flow/eco_cone_proof.py --revision $(ECO_FLOW)/synth/synth.v --layout $(ECO_FLOW)/compare/5_route.v \
-	  --report $(ECO_PATCH)/cones.rpt --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --out $(ECO_FLOW)/compare/proof
+	  --report $(ECO_PATCH)/$(if $(ECO_PATCH_SOURCE),patch.rpt,cones.rpt) --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --out $(ECO_FLOW)/compare/proof
+
+# FORM CHECK
+# A revision may keep an earlier RTL form of itself as a diff against the base (reference.diff).
+# The unit that it changes is synthesized alone from both forms and proved equal from reset with
+# the registers free, since the two forms hold different registers.
+ECO_FORM_REFERENCE := eco/rev$(REV)/reference.diff
+ECO_FORM_UNIT ?= ilf_scheduler
+ECO_FORM_DIR = $(realpath build)/eco/rev$(REV)/form
+
+eco-form-check: eco-sources
+	rm -rf $(ECO_FORM_DIR)
+	mkdir -p $(ECO_FORM_DIR)/reference
+	cp -r rtl $(ECO_FORM_DIR)/reference
+	patch -s -p1 -d $(ECO_FORM_DIR)/reference < $(ECO_FORM_REFERENCE)
+	$(call eco_form_check,$(ECO_FORM_DIR),$(ECO_FORM_UNIT),$(ECO_FORM_DIR)/reference/rtl/$(ECO_FORM_UNIT).sv,$(abspath $(ECO_DIR))/rtl/$(ECO_FORM_UNIT).sv)
 
 eco-scan-sim: $(ECO_RESULTS)/5_route.odb
 	mkdir -p $(ECO_FLOW)/scan

@@ -18,7 +18,8 @@ Status
      - revision 1 (arbitration)
      - revision 2 (clock gating)
    * - RTL patch
-     - done, ``eco/rev1/rtl.patch``
+     - done, ``eco/rev1/rtl.patch`` (registered issue mask), proved equal to the first form
+       (``eco/rev1/reference.diff``) by ``make eco-form-check``
      - done, ``eco/rev2/rtl.patch``
    * - bench patch and design description
      - done, 12 runs pass, with the base's second window pass back in the skew run
@@ -27,14 +28,15 @@ Status
      - ``make eco-white-box REV=1``, the base's white-box checks and the issue handshake, 12 runs pass
      - ``make eco-gate-probe REV=2`` (in CI), four runs pass
    * - patch onto the routed database
-     - ``make eco REV=1``, run on route-14 and on the new base's route-16 and route-17 (below)
-     - the same stage, not run
+     - ``make eco REV=1`` with the revision's own patch (``eco/rev1/patch.sv`` and ``patch.map``) on
+       route-18; copied cones on route-14, route-16 and route-17 (below)
+     - the same stage with copied cones, not run
    * - sign-off configuration with ``[frozen]``
      - ``signoff/sorapiss_ilf_rev1.toml``
      - ``signoff/sorapiss_ilf_rev2.toml``, which ``signoff validate`` reads; not run
    * - cells added and moved
-     - on route-17: 519 added (over the 300 allowed) and 21 moved (2,398 allowed); on route-16: 523
-       and 498; on route-14: 1,084 and 686
+     - on route-18 with the own patch: 178 added and 32 moved (300 and 2,398 allowed); with copied
+       cones on route-17: 519 and 21; on route-16: 523 and 498; on route-14: 1,084 and 686
      - not measured (one flop and about 45 gates by count in the RTL)
    * - power with and without ``CTRL.ALF_GATE``
      - not applicable
@@ -48,15 +50,30 @@ Revision 1: low-credit issue
 The base scheduler issues the oldest ready segment. Revision 1 first serves the oldest ready segment
 that a core with two or fewer free export credits feeds, and otherwise the oldest ready segment. The
 rule, its ties, the picture order and the starvation bound are in ``spec.rst`` (Revision 1:
-low-credit issue). The change is a qualifier on the scheduler's request vector ahead of the
-age-ordered pick, with ten new flops that hold each slot's low-credit flag.
+low-credit issue).
+
+The change is a mask on the scheduler's request vector. The base pick stays as it is, and each of
+its request inputs becomes ``request & mask``. The mask is held in ten flops and computed a cycle
+ahead from the next state of the request, issued, tag and ``oldest_tag`` registers and from the
+present contributors and free credits, so the low-credit terms and their OR trees over the slots
+stay off the pick path. A slot is in the mask when it is a low slot of the served picture, or when
+that picture has no low slot ready.
 
 .. literalinclude:: ../eco/rev1/rtl.patch
    :language: diff
 
-Synthesized alone at 740.7 ps, the scheduler grows from 4,630 to 4,781 cells (935 to 945 registers),
-and its issue pick from 638 to 683 ps. The bench adds directed runs at 2, 4 and 8 credits with a core
-held low, an order check on the first write of each segment (it fails on the base RTL at 4 and 8
+The first form of the revision put a combinational qualifier ahead of the pick, with ten flops for
+each slot's low flag. Its diff is kept as ``eco/rev1/reference.diff``. The mask holds exactly the
+value that the qualifier computed from the same state, so both forms issue in the same cycles.
+``make eco-form-check REV=1`` synthesizes the scheduler of each form alone and proves them equal
+from reset with the registers free, which is a sequential proof, since the two forms hold different
+registers. The reset is held for two cycles because the first form's low flags have none. The
+proof passes for all 82 outputs and 936 registers of each form in about 3.5 minutes.
+
+Built for area with no constraints, the scheduler has 4,921 cells in the first form and 5,016 in
+the mask form, both with 936 registers. The revision's bench gives the same figures with either
+form (23,231 cycles, segment latency 54). The bench adds directed runs at 2, 4 and 8 credits with a
+core held low, an order check on the first write of each segment (it fails on the base RTL at 4 and 8
 credits), a starvation check at 15 passes, and the design review's slot cases at 4 credits.
 
 The second window pass
@@ -158,7 +175,8 @@ the ones before it. The start is the base for revision 1 and revision N-1 for re
      - registers whose next state changed, found by simulating the start's and the revision's
        netlists from the same register, port and SRAM values (``flow/eco_cones.py``); their cones are
        copied from the revision, and every net that the start's layout already builds with the same
-       gates is taken from it
+       gates is taken from it; a revision with its own patch has it synthesized alone and bound to
+       the start's pins instead (``flow/eco_patch_map.py``, below)
    * - ``eco-patch``
      - the patch in the database, the old cones swept, new flops on the clock leaf and in the chain
        of their nearest neighbour, only new cells placed, then the new cells sized and buffered
@@ -171,6 +189,9 @@ the ones before it. The start is the base for revision 1 and revision N-1 for re
        against the start and the base (``build/eco/revN/flow/reports/changes_*``)
    * - ``eco-compare``, ``eco-equiv``, ``eco-scan-sim``
      - the patched netlist against the revision's by simulation and by proof, and the scan shift
+   * - ``eco-form-check``
+     - the unit that a revision changes, proved equal to an earlier form of the revision
+       (``eco/revN/reference.diff``)
 
 Registers pair by their RTL name. Synthesis appends the kind of flop it inferred (``$_SDFFE_PP0P_``),
 and that part changes with unrelated edits. By default every changed register takes the revision's
@@ -182,6 +203,161 @@ A layout net is reused only where it has the same structure as the revision's ne
 buffers and inverter pairs left out. An earlier version reused any net whose simulated patterns
 matched, and the sign-off's equivalence check then found 28 issue registers of revision 1 that
 differed on rare inputs the patterns had missed.
+
+A revision's own patch
+^^^^^^^^^^^^^^^^^^^^^^
+
+A revision can give the difference to its start as a small module of its own (``eco/revN/patch.sv``,
+with its clock in ``patch.sdc``) and a map (``patch.map``) that binds each port to a pin of the
+start's layout. The stage then synthesizes the module alone with the project's synthesis script,
+adds its cells and flops, and moves the cut loads onto its outputs. The start's logic stays as the
+layout built it, and no cone is copied. The map names a scope, and then one port a line with the
+kind of binding and a register by its RTL name. A port written ``name[*]`` binds bit ``i`` to the
+register of the same index (``request_next[*]`` to ``u_scheduler.request[*]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - the port takes
+   * - ``d``
+     - the net on the register's D pin, which is its next state
+   * - ``q``, ``qn``
+     - the net on its Q or QN pin; the scan flops have QN only, so the patch reads complements
+   * - ``clock``
+     - the clock root of that flop; each new flop takes the clock leaf and the chain of the nearest
+       flop of the scope under that root
+   * - ``cut_q``, ``cut_qn``
+     - an output: every load of the register's Q or QN net moves onto it, except scan inputs and
+       buffers that lead to scan inputs alone
+
+New flops take the names that the revision's synthesis gives the same registers, so the proofs
+and the sign-off pair them. The sizing before routing then repairs the patch's changed endpoints
+alone (the new flops and the registers behind the cut loads), and only the patch's own nets and the
+touched ones take buffers. With the whole layout timed on placement estimates, the start reads
+hundreds of picoseconds short where its routed layout meets, and repairing against that added 255
+buffers on the start's request logic in revision 1. The repair on the extracted layout and the
+hold stage follow as for copied cones. Revisions without a patch source keep the cone copy.
+
+Revision 2 suits the cone copy. Its change lands on the D inputs of the lanes' enable flop and the
+control read data, and the map cuts only at register outputs.
+
+Revision 1 with its own patch on route-18
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``eco/rev1/patch.sv`` holds the mask logic, the ten mask flops and one OR gate a slot on the
+request's QN net (``request_n | ~mask``, the complement of ``request & mask``). It reads the D pins
+of the request, issued, tag and ``oldest_tag`` flops, and the QN pins of the contributors and of the
+ingress's credit counts (``u_ingress.held``). The mask formula is factored so that the late next
+requests pass an OR tree over the slots and one gate, and its boundary delays are the routed base's
+arrivals at those pins. Synthesized alone it has 134 gates and 10 flops, and 13 pins of the pick
+move onto its outputs.
+
+.. code-block:: text
+
+   eco_patch_map: 164 port bits bound, 10 new flops, 134 cells, 13 pins cut
+   [INFO FLW-0947] 144 cells added, 308 nets touched
+   [INFO FLW-0958] 38 endpoints repaired, 135471 set aside
+   eco route: 0 router violations
+   [INFO FLW-0981] 0 ends under 5.0 ps of hold at the fast corner, 0 to mend
+   route: cells 239388 area 35496 um2 wns 0.5 ps tns 0.0 ps hold 5.3 ps skew 457.6 ps
+   route: 0 router violations
+   added 178, removed 0, resized 222, moved 32 (1% of the start's cells is 2398)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-18
+     - copied cones on route-17
+     - own patch on route-18
+   * - setup at SS, routed stage report
+     - +0.5 ps
+     - +0.6 ps
+     - +0.5 ps
+   * - hold at FF
+     - +5.3 ps
+     - +5.3 ps
+     - +5.3 ps
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - cells added, removed, resized, moved
+     -
+     - 519, 252, 92, 21
+     - 178, 0, 222, 32
+   * - worst register clock pin slew at TT
+     - 50.2 ps
+     -
+     - 50.2 ps
+
+Of the 178 cells added, the patch gives 116 gates that stay as synthesized and the 10 flops. The
+rest come from the sizing on placement estimates:
+
+- 29 gates (``remap*``) that rebuild 18 of the patch's gates for speed,
+- 21 buffers (``rebuffer*``): 14 on the patch's own nets (7 of them on one net that reaches all ten
+  slots), 5 on the bound D nets of request and tag flops, and 2 each on the QN nets of credit counts
+  and contributors, which now also cross to the patch,
+- 2 buffers for slew (``load_slew*``).
+
+The layout read -111.5 ps after the incremental route. The repair on the extracted layout closed
+that in three rounds without adding a cell: it resized 196 cells, 149 of them to another threshold
+voltage. The hold stage found nothing to mend. No start cell was removed, and the 32 moved cells
+made room for new and resized ones in the legalization.
+
+``make eco-scan-sim REV=1`` shifts through all 40 chains in 1,191 cycles, the new flops included.
+``signoff run signoff/sorapiss_ilf_rev1.toml --only frozen,goals,equiv,slack`` did not finish in one
+run here, since a full sign-off of the base shared the machine and the memory. Its checks were run
+in parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - frozen
+     - pass, 5 of 5 items (ports, pins, outline, clock tree with the ten mask flops excepted)
+   * - goals
+     - cells added 178 (at most 300) and cells moved 32 (at most 2,398) pass; the bench and die area
+       goals need the checks that were not run
+   * - equiv
+     - pass, 6 of 6 items, against the revision's netlist with ``scan_en`` at 0
+   * - slack, func (from the check's reports)
+     - setup +4.2 ps at SS, +115.2 at TT, +165.4 at FF; hold +10.4 ps at SS, +6.0 at TT, -2.9 at FF
+   * - slack, shift
+     - setup and hold met at SS; TT not reached, so the check gave no verdict
+
+The two hold misses at FF are link inputs (``ing1_data[75]`` to ``u_ingress.port_data[203]``, -2.9
+ps, and ``ing5_data[105]`` to ``port_data[745]``, -1.5 ps). No cell of these paths or of their clock
+branches is in the change lists, and the routed stage report and the hold stage read them above
+their 5 ps margin. Whether the base's own sign-off reads the same misses was not checked.
+
+``make eco-equiv REV=1`` ended without an answer after 11 minutes, as on route-14. The prover found
+no relation between the registers and named suspects in ``u_egress`` and ``u_egress.u_aw_slice``,
+which the revision does not touch. With the base's synthesis hints alone and a 25-minute budget it
+ended the same way after 22 minutes, with the same suspects. A run with the resets named was cut
+short and is not counted. The sign-off's register-by-register check above passes, and
+``make eco-compare REV=1`` proves the next state of the 38 changed registers (the ten mask flops and
+the 28 issue registers behind the cut pins) equal to the revision's netlist by SAT, cut at registers:
+
+.. code-block:: text
+
+   eco_compare: 0 endpoints differ, 0 missing from the layout
+   eco_cone_proof: 38 registers, 685 leaves, 1534 and 1708 cells: proved equal
+
+The same stage on route-20, the base as it now stands, adds 165 cells and moves 29, with setup
++1.8 ps, hold +5.1 ps, 0 router violations and the scan shift through all 40 chains. On route-20 a
+hold buffer sits between a request flop and the scan input that follows it. The first run moved
+that buffer onto the patch output with the pick's loads, and chain 25 then stopped at the patch's
+OR gate in the shift simulation. The cut now leaves such buffers on the register's output, which
+changes nothing on route-18.
+
+Two earlier runs of this patch show why the sizing is held to the patch. Repaired against every
+endpoint on placement estimates, it added 255 buffers (416 cells in all), most of them on the
+start's strip and request logic ahead of the bound D pins. Without a setup repair before routing,
+the credit path read -529 ps routed (an inverter of the patch driving ten slots across the
+scheduler), and the repair on the extracted layout did not gain on it.
 
 Revision 1 on route-16
 ^^^^^^^^^^^^^^^^^^^^^^

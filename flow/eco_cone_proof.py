@@ -87,7 +87,7 @@ def main():
     parser = argparse.ArgumentParser(description="SAT proof of the changed registers' next states.")
     parser.add_argument("--revision", required=True)
     parser.add_argument("--layout", required=True)
-    parser.add_argument("--report", required=True, help="the cones report of eco_cones.py")
+    parser.add_argument("--report", required=True, help="the report of eco_cones.py or eco_patch_map.py, with the changed endpoints")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--out", required=True, help="folder for the cones, the script and the log")

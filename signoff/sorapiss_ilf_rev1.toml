@@ -16,8 +16,8 @@ gds = "build/eco/rev1/flow/results/asap7/sorapiss_ilf/base/6_final.gds"
 [frozen]
 start = "build/flow/def/6_final.def"
 keep = ["ports", "pins", "outline", "clock_tree"]
-except = ["u_scheduler.slot_low*"]
-reason = "slot_low holds the low-credit flag of each slot, which the low-credit qualifier reads; the revision adds these ten flops on the clock leaves of their nearest neighbours"
+except = ["u_scheduler.mask*"]
+reason = "mask holds each slot's issue mask, computed a cycle ahead from the next state of the slot table and the links' free credits; the revision adds these ten flops on the clock leaves of their nearest scheduler flops"
 
 # The start holds 239,816 cells that carry logic, without taps and fillers; 1% of them may move.
 [[goal]]

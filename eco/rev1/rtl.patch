@@ -1,5 +1,5 @@
 diff --git a/rtl/ilf_scheduler.sv b/rtl/ilf_scheduler.sv
-index dd6b982..67fbe57 100644
+index dd6b982..4ce0888 100644
 --- a/rtl/ilf_scheduler.sv
 +++ b/rtl/ilf_scheduler.sv
 @@ -66,9 +66,7 @@ module ilf_scheduler (
@@ -13,74 +13,205 @@ index dd6b982..67fbe57 100644
  
    // Slot i is older than slot j when older[i][j] is set, for i < j; the rest is its complement.
    logic [SLOTS-1:0][SLOTS-1:0] older;
-@@ -293,7 +291,8 @@ module ilf_scheduler (
+@@ -293,8 +291,15 @@ module ilf_scheduler (
    end
  
    // ISSUE
 -  // The request vector holds every ready slot; the pick takes the oldest of them.
-+  // The request vector holds every ready slot. The qualifier keeps the low-credit ones
-+  // of the picture that the pick will serve, and the pick takes the oldest of what is left.
++  // The request vector holds every ready slot. The issue mask keeps the low-credit ones of the
++  // picture that the pick will serve, and the pick takes the oldest of what is left.
    logic [SLOTS-1:0]      request;
++  logic [SLOTS-1:0]      request_next;
++  logic [SLOTS-1:0]      issued_next;
++  logic [SLOTS-1:0]      tag_next;
++  logic                  oldest_tag_next;
++  logic [SLOTS-1:0]      mask;
++  logic [SLOTS-1:0]      offered;
    logic [SLOTS-1:0]      pick;
    logic [STRIPS-1:0]     progress_tag;
-@@ -331,12 +330,58 @@ module ilf_scheduler (
+   logic [STRIPS-1:0][5:0] progress_along;
+@@ -321,22 +326,28 @@ module ilf_scheduler (
      end
    end
  
-+  // LOW-CREDIT QUALIFIER
-+  // A link is low at two free credits or fewer, and a slot is low when any of its
-+  // contributors is. The slot flags are registered so that the credit counts, which
-+  // come from the link edges, stay off the pick path.
+-  always_ff @(posedge clk) begin
+-    if (rst) begin
+-      request <= '0;
+-    end else begin
+-      for (int s = 0; s < SLOTS; s++) begin
+-        request[s] <= valid[s] & ~issued[s] & (&(done[s] | side_done[2 * s +: 2])) & run & coef_loaded[tag[s]] & strip_turn[s];
++  always_comb begin
++    for (int s = 0; s < SLOTS; s++) begin
++      if (rst) begin
++        request_next[s] = 1'b0;
++      end else begin
++        request_next[s] = valid[s] & ~issued[s] & (&(done[s] | side_done[2 * s +: 2])) & run & coef_loaded[tag[s]] & strip_turn[s];
+       end
+     end
+   end
+ 
++  always_ff @(posedge clk) begin
++    request <= request_next;
++  end
++
++  assign offered = request & mask;
++
+   always_comb begin
+     for (int i = 0; i < SLOTS; i++) begin
+-      pick[i] = request[i] & ~issued[i];
++      pick[i] = offered[i] & ~issued[i];
+       for (int j = 0; j < SLOTS; j++) begin
+         if (j != i) begin
+-          pick[i] = pick[i] & (~request[j] | issued[j] | is_older(older, i, j));
++          pick[i] = pick[i] & (~offered[j] | issued[j] | is_older(older, i, j));
+         end
+       end
+     end
+@@ -394,10 +405,23 @@ module ilf_scheduler (
+     end
+   end
+ 
++  always_comb begin
++    for (int s = 0; s < SLOTS; s++) begin
++      if (rst | release_now[s]) begin
++        issued_next[s] = 1'b0;
++      end else begin
++        issued_next[s] = issued[s] | (issue_take & (issue_slot == 4'(s)));
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    issued <= issued_next;
++  end
++
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       valid <= '0;
+-      issued <= '0;
+       done <= '0;
+       contributors <= '0;
+       stream_slot <= '0;
+@@ -410,16 +434,12 @@ module ilf_scheduler (
+       for (int s = 0; s < SLOTS; s++) begin
+         if (release_now[s]) begin
+           valid[s] <= 1'b0;
+-          issued[s] <= 1'b0;
+           done[s] <= '0;
+           contributors[s] <= '0;
+         end else begin
+           if (allocate_now[s]) begin
+             valid[s] <= 1'b1;
+           end
+-          if (issue_take & (issue_slot == 4'(s))) begin
+-            issued[s] <= 1'b1;
+-          end
+           if (arrive_now[s]) begin
+             contributors[s][hdr_link] <= 1'b1;
+           end
+@@ -429,10 +449,16 @@ module ilf_scheduler (
+     end
+   end
+ 
++  always_comb begin
++    for (int s = 0; s < SLOTS; s++) begin
++      tag_next[s] = allocate_now[s] ? h_tag : tag[s];
++    end
++  end
++
+   always_ff @(posedge clk) begin
++    tag <= tag_next;
+     for (int s = 0; s < SLOTS; s++) begin
+       if (allocate_now[s]) begin
+-        tag[s] <= h_tag;
+         seq[s] <= h_seq;
+         orient[s] <= h_orient;
+         strip[s] <= c_strip;
+@@ -553,20 +579,36 @@ module ilf_scheduler (
+   // PICTURE END
+   // A picture ends when the lanes have finished all its segments; its copy is then freed
+   // and the other picture becomes the oldest.
++  logic picture_done;
++
++  assign picture_done = seg_done & (left_lanes[seg_done_tag] == picture_segments);
++
++  always_comb begin
++    if (rst) begin
++      oldest_tag_next = 1'b0;
++    end else if (picture_done) begin
++      oldest_tag_next = ~seg_done_tag;
++    end else begin
++      oldest_tag_next = oldest_tag;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    oldest_tag <= oldest_tag_next;
++  end
++
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       left_lanes <= '0;
+-      oldest_tag <= 1'b0;
+       pic_end <= 1'b0;
+       pic_end_tag <= 1'b0;
+     end else begin
+       pic_end <= 1'b0;
+       if (seg_done) begin
+-        if (left_lanes[seg_done_tag] == picture_segments) begin
++        if (picture_done) begin
+           left_lanes[seg_done_tag] <= '0;
+           pic_end <= 1'b1;
+           pic_end_tag <= seg_done_tag;
+-          oldest_tag <= ~seg_done_tag;
+         end else begin
+           left_lanes[seg_done_tag] <= left_lanes[seg_done_tag] + 10'd1;
+         end
+@@ -574,6 +616,47 @@ module ilf_scheduler (
+     end
+   end
+ 
++  // ISSUE MASK
++  // A link is low at two free credits or fewer, and a slot is low when any of its contributors
++  // is. The mask keeps the low-credit slots of the picture that the pick will serve, or every
++  // slot of a picture with no low one ready. It is computed a cycle ahead from the next state of
++  // the slot table, so that the credit counts and the OR trees over the slots stay off the pick.
 +  logic [7:0]       link_low;
-+  logic [SLOTS-1:0] slot_low;
-+  logic [SLOTS-1:0] eligible;
-+  logic [SLOTS-1:0] in_oldest;
-+  logic [1:0]       low_ready;        // a low ready slot of each tag
-+  logic             low_oldest;
-+  logic             low_younger;
-+  logic [SLOTS-1:0] qualified;
++  logic [SLOTS-1:0] slot_low_next;
++  logic [SLOTS-1:0] eligible_next;
++  logic [SLOTS-1:0] in_oldest_next;
++  logic [1:0]       low_ready_next;     // a low eligible slot of each tag
++  logic             low_oldest_next;
++  logic             low_younger_next;
++  logic [SLOTS-1:0] mask_next;
 +
 +  always_comb begin
 +    for (int k = 0; k < 8; k++) begin
 +      link_low[k] = free_credit[k] <= 4'd2;
 +    end
-+  end
-+
-+  always_ff @(posedge clk) begin
 +    for (int s = 0; s < SLOTS; s++) begin
-+      slot_low[s] <= |(contributors[s] & link_low);
++      slot_low_next[s] = |(contributors[s] & link_low);
++      eligible_next[s] = request_next[s] & ~issued_next[s];
++      in_oldest_next[s] = tag_next[s] == oldest_tag_next;
 +    end
-+  end
-+
-+  // Both tags are summed and the oldest one is selected last, which keeps the tag compare
-+  // off the pick path. Every slot of the oldest picture is older than every slot of the
-+  // other, so the slots of the oldest picture can stay in the set when it has no low one.
-+  always_comb begin
++    low_ready_next[0] = |(eligible_next & slot_low_next & ~tag_next);
++    low_ready_next[1] = |(eligible_next & slot_low_next & tag_next);
++    low_oldest_next = low_ready_next[oldest_tag_next];
++    low_younger_next = low_ready_next[~oldest_tag_next];
 +    for (int s = 0; s < SLOTS; s++) begin
-+      eligible[s] = request[s] & ~issued[s];
-+      in_oldest[s] = tag[s] == oldest_tag;
-+    end
-+    low_ready[0] = |(eligible & slot_low & ~tag);
-+    low_ready[1] = |(eligible & slot_low & tag);
-+    low_oldest = low_ready[oldest_tag];
-+    low_younger = low_ready[~oldest_tag];
-+    for (int s = 0; s < SLOTS; s++) begin
-+      if (low_oldest) begin
-+        qualified[s] = eligible[s] & slot_low[s] & in_oldest[s];
++      if (low_oldest_next) begin
++        mask_next[s] = slot_low_next[s] & in_oldest_next[s];
 +      end else begin
-+        qualified[s] = eligible[s] & (slot_low[s] | in_oldest[s] | ~low_younger);
++        mask_next[s] = slot_low_next[s] | in_oldest_next[s] | ~low_younger_next;
 +      end
 +    end
 +  end
 +
-   always_comb begin
-     for (int i = 0; i < SLOTS; i++) begin
--      pick[i] = request[i] & ~issued[i];
-+      pick[i] = qualified[i];
-       for (int j = 0; j < SLOTS; j++) begin
-         if (j != i) begin
--          pick[i] = pick[i] & (~request[j] | issued[j] | is_older(older, i, j));
-+          pick[i] = pick[i] & (~qualified[j] | is_older(older, i, j));
-         end
-       end
-     end
++  // The mask has no reset of its own: the next request is clear in reset, which sets every bit.
++  always_ff @(posedge clk) begin
++    mask <= mask_next;
++  end
++
+   // STATUS
+   always_ff @(posedge clk) begin
+     if (rst) begin
