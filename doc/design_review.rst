@@ -226,3 +226,60 @@ The note of the new path was then reviewed once more, with the RTL read only to 
      - A side completed on the pop of its last word could issue before that word reaches its bank.
      - Assertions at issue that no word of the issued slot is still waiting in the ingress.
      - every run (immediate assertions in the band store, which the simulator checks)
+
+Revision 1 review
+-----------------
+
+Revision 1 was first built with the low-credit qualifier ahead of the age-ordered pick. Its ECO then
+rebuilt the pick, and the cells added went over the bound. The new form keeps the qualifier off the
+pick path: the qualifier's mask is computed a cycle ahead from the next state of the registers that it
+reads and held in ten flops, and the pick sees ``request & mask`` in place of ``request``. The form
+and the requirements alone were reviewed before the RTL, with cases worked by hand and two small
+models (every flag vector of four and five slots, and both forms in lockstep over about 1.4 million
+cycles at every granted count from 1 to 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - The form named the D inputs of the tag and ``oldest_tag`` registers as their next state. A
+       register that loads only on allocation, or one behind an inferred clock gate, has the header
+       bus or its own complement there. With a ready slot of the oldest picture and a low ready slot
+       of the younger one, the mask then admits only the younger slot, which breaks the picture order.
+     - The revision writes each next state as an expression (``tag_next`` is the header's tag on
+       allocation and the present tag otherwise, ``oldest_tag_next`` flips on the end of the oldest
+       picture). The patch reads the D pins of those registers in the layout, which carry the next
+       state because synthesis infers no clock gate there and every such register is a plain flop
+       behind its feedback multiplexer.
+     - ``make eco-form-check REV=1`` (sequential proof of the new form against the first from
+       reset), the sign-off's ``equiv`` on the ECO's netlist
+   * - V2
+     - The form said that the mask holds what the ``slot_low`` flags held. It does not: with no
+       ready segment, or only segments that are not low, the mask is all ones whatever the flags
+       are. A check that counts issues made because a segment was low cannot read it from the mask,
+       and no flop of the new form corresponds to ``slot_low`` in an equivalence check against the
+       first form.
+     - The specification and ``eco.rst`` describe the mask as the qualifier's result. The new form
+       is compared with the first form by simulation of both side by side, and the ECO's netlist
+       with the new form's RTL by proof.
+     - ``make eco-form-check REV=1``
+   * - V3
+     - The planned assertion, no issue in two cycles running, holds by construction in every form
+       and cannot see a wrong mask.
+     - Two more assertions in the revision's bench: the qualified set equals the qualifier's formula
+       on the present state every cycle, and the qualified set is never empty while a segment is
+       ready (R1).
+     - ``make eco-white-box REV=1`` (``ilf_mask_check`` and ``ilf_issue_check`` over the 12 runs);
+       each fails on a copy of the RTL with the fault put in (``doc/eco.rst``)
+
+The review found no fault in a credit crossing the threshold in the cycle of a take or the cycle
+before, a segment made ready in the cycle before a take, the pick changing under back-pressure, both
+pictures in flight with ``oldest_tag`` changing in a take cycle, a reset of either domain, the
+starvation bound of 15 (at most 12 in its lockstep model) or R1. It noted that the issued register's next state, and
+not its present value, must feed the mask: with the present value a take of the only low segment
+leaves the qualified set empty for a cycle, and the next segment issues a cycle late.

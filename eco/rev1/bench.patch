@@ -1,8 +1,7 @@
 diff --git a/tb/ilf_white_box.sv b/tb/ilf_white_box.sv
-index c476525..48431b9 100644
 --- a/tb/ilf_white_box.sv
 +++ b/tb/ilf_white_box.sv
-@@ -77,6 +77,31 @@ module ilf_flush_check (
+@@ -77,6 +77,85 @@
  
  endmodule
  
@@ -31,10 +30,64 @@ index c476525..48431b9 100644
 +
 +endmodule
 +
++// Revision 1's issue mask against the qualifier's rule on the present state, with the slots' low
++// flags kept here as the first form registered them, and the rule R1 that a ready slot is never
++// masked out of the pick when it is the only kind left.
++module ilf_mask_check (
++  input  logic                  clk,
++  input  logic                  rst,
++  input  logic [9:0]            request,
++  input  logic [9:0]            issued,
++  input  logic [9:0]            mask,
++  input  logic [9:0]            tag,
++  input  logic                  oldest_tag,
++  input  logic [9:0][7:0]       contributors,
++  input  logic [7:0][3:0]       free_credit
++);
++
++  logic [9:0] slot_low = '0;
++  logic [7:0] link_low;
++  logic [9:0] eligible;
++  logic [9:0] in_oldest;
++  logic [9:0] rule;
++  logic       low_oldest;
++  logic       low_younger;
++
++  always_comb begin
++    for (int k = 0; k < 8; k++) begin
++      link_low[k] = free_credit[k] <= 4'd2;
++    end
++    eligible = request & ~issued;
++    low_oldest = 1'b0;
++    low_younger = 1'b0;
++    for (int s = 0; s < 10; s++) begin
++      in_oldest[s] = tag[s] == oldest_tag;
++      low_oldest = low_oldest | (eligible[s] & slot_low[s] & in_oldest[s]);
++      low_younger = low_younger | (eligible[s] & slot_low[s] & ~in_oldest[s]);
++    end
++    for (int s = 0; s < 10; s++) begin
++      rule[s] = low_oldest ? slot_low[s] & in_oldest[s] : slot_low[s] | in_oldest[s] | ~low_younger;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    for (int s = 0; s < 10; s++) begin
++      slot_low[s] <= |(contributors[s] & link_low);
++    end
++    if (!rst && (eligible & mask) != (eligible & rule)) begin
++      $fatal(1, "issue mask %b differs from the rule %b on ready slots %b", mask, rule, eligible);
++    end
++    if (!rst && (eligible != '0) && ((eligible & mask) == '0)) begin
++      $fatal(1, "ready slots %b all masked out of the pick", eligible);
++    end
++  end
++
++endmodule
++
  // BINDS
  bind ilf_luma_lane ilf_lane_check u_lane_check (
    .clk           (clk),
-@@ -105,3 +130,10 @@ bind ilf_back_column ilf_flush_check u_flush_check (
+@@ -105,3 +184,22 @@
    .row_valid     (u_gradients.row_valid),
    .sums_valid    (sums_valid)
  );
@@ -45,11 +98,22 @@ index c476525..48431b9 100644
 +  .issue_valid (issue_valid),
 +  .issue_ready (issue_ready)
 +);
++
++bind ilf_scheduler ilf_mask_check u_mask_check (
++  .clk          (clk),
++  .rst          (rst),
++  .request      (request),
++  .issued       (issued),
++  .mask         (mask),
++  .tag          (tag),
++  .oldest_tag   (oldest_tag),
++  .contributors (contributors),
++  .free_credit  (free_credit)
++);
 diff --git a/tb/sorapiss_ilf_tb.sv b/tb/sorapiss_ilf_tb.sv
-index 669a145..01ba936 100644
 --- a/tb/sorapiss_ilf_tb.sv
 +++ b/tb/sorapiss_ilf_tb.sv
-@@ -103,6 +103,15 @@ module sorapiss_ilf_tb;
+@@ -103,6 +103,15 @@
    int           seg_by_place [int unsigned];
    int unsigned  seg_place [MAX_SEGMENTS];
  
@@ -65,7 +129,7 @@ index 669a145..01ba936 100644
    // LINKS
    logic         link_valid [LINKS];
    logic [127:0] link_data [LINKS];
-@@ -340,6 +349,8 @@ module sorapiss_ilf_tb;
+@@ -340,6 +349,8 @@
      #0.001;
      total = total_errors();
      $display("FIGURE cycles %0d", cycle - run_start_cycle);
@@ -74,7 +138,7 @@ index 669a145..01ba936 100644
      if (total == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -635,6 +646,7 @@ module sorapiss_ilf_tb;
+@@ -635,6 +646,7 @@
            logic [15:0] value;
            bit [31:0] entry;
            byte_addr = write_addr + 40'(2 * i);
@@ -82,7 +146,7 @@ index 669a145..01ba936 100644
            pair = byte_addr[39:1];
            value = write_data[16*i +: 16];
            if (!expect_map.exists(pair)) begin
-@@ -751,6 +763,7 @@ module sorapiss_ilf_tb;
+@@ -751,6 +763,7 @@
      expect_pairs = expect_map.num();
  
      // SEGMENTS FROM THE HEADERS
@@ -90,7 +154,7 @@ index 669a145..01ba936 100644
      links_used = 0;
      segments = 0;
      pictures = 0;
-@@ -878,6 +891,85 @@ module sorapiss_ilf_tb;
+@@ -878,6 +891,85 @@
    task automatic restart_scoreboard();
      foreach (expect_map[pair]) expect_map[pair][31:16] = 16'd0;
      written_pairs = 0;
@@ -176,7 +240,7 @@ index 669a145..01ba936 100644
    endtask
  
    task automatic power_up(input logic at_minimum);
-@@ -1216,6 +1308,20 @@ module sorapiss_ilf_tb;
+@@ -1216,6 +1308,20 @@
  
    // SKEWED CORES
    task automatic run_skew();
@@ -197,7 +261,7 @@ index 669a145..01ba936 100644
      int unsigned active [$];
      int unsigned ahead;
      int unsigned stalled;
-@@ -1226,10 +1332,10 @@ module sorapiss_ilf_tb;
+@@ -1226,10 +1332,10 @@
      stalled = ahead;
      while (stalled == ahead && active.size() > 1) stalled = active[random_below(active.size())];
      $display("INFO core %0d runs ahead, core %0d stalls", ahead, stalled);
@@ -210,7 +274,7 @@ index 669a145..01ba936 100644
      end
      arm_links(15);
      link_gap[ahead] = 0;
-@@ -1259,11 +1365,24 @@ module sorapiss_ilf_tb;
+@@ -1259,11 +1365,24 @@
        wait_case_done();
      join
      end_checks(32'h0);
@@ -240,7 +304,7 @@ index 669a145..01ba936 100644
    endtask
  
    // SLOT TABLE FILLED
-@@ -1534,6 +1653,12 @@ module sorapiss_ilf_tb;
+@@ -1534,6 +1653,12 @@
      for (int k = 2; k < LINKS - 1; k++) link_start[k] = cycle;
      wait_case_done();
      end_checks(32'h0);
@@ -253,10 +317,11 @@ index 669a145..01ba936 100644
    endtask
  
    // RATES
-@@ -1924,6 +2049,73 @@ module sorapiss_ilf_tb;
+@@ -1923,6 +2048,73 @@
+     wait_case_done();
      end_checks(32'h0);
    endtask
- 
++
 +  // LOW-CREDIT ORDER
 +  // The strips case is sent again with CTRL.RUN cleared. Segment 1 completes from cores 1 and 2,
 +  // segments 5 and 6 from cores 5, 6 and 7, and core 6 then runs on to its header of seq 19,
@@ -323,7 +388,6 @@ index 669a145..01ba936 100644
 +    wait_case_done();
 +    end_checks(32'h0);
 +  endtask
-+
+ 
    // WORKLOAD
    task automatic run_workload();
-     int unsigned luma_total;
