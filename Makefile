@@ -757,7 +757,9 @@ SIGNOFF_TIMING = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$
 # The committed part is quick to build, so the full sign-off builds it first.
 handoff-views: views clock-report utilization
 	cp $(CLOCK_DIR)/clock.rpt $(HANDOFF)/clock.rpt
-	$(if $(filter rev%,$(HANDOFF_NAME)),$(call require,$(HANDOFF_CHANGES),make eco REV=$(REV)))
+	@# A change list may be empty (no cell removed), so only its presence is required.
+	$(if $(filter rev%,$(HANDOFF_NAME)),@for file in $(HANDOFF_CHANGES); do test -e $$file || \
+	  { echo "hand-off: $$file is missing (make eco REV=$(REV))"; exit 1; }; done)
 	$(if $(filter rev%,$(HANDOFF_NAME)),rm -rf $(HANDOFF)/changes && mkdir -p $(HANDOFF)/changes && \
 	  cp $(HANDOFF_CHANGES) $(HANDOFF)/changes/ && cp $(HANDOFF)/changes/changes_start*.txt $(HANDOFF)/)
 

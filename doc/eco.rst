@@ -25,24 +25,33 @@ Status
      - done, 12 runs pass, with the base's second window pass back in the skew run
      - done, 12 runs pass with the bit set, clear and switched, and across ALF-on and ALF-off pictures in both orders
    * - checks bound into the design
-     - ``make eco-white-box REV=1``, the base's white-box checks and the issue handshake, 12 runs pass
+     - ``make eco-white-box REV=1``, the base's white-box checks, the issue handshake and the mask
+       check against the rule and R1 (``ilf_mask_check``), 12 runs pass; a copy with the mask stuck at
+       all ones fails the mask check in 3 of the 12 runs
      - ``make eco-gate-probe REV=2`` (in CI), four runs pass
    * - patch onto the routed database
      - ``make eco REV=1`` with the revision's own patch (``eco/rev1/patch.sv`` and ``patch.map``) on
-       route-18; copied cones on route-14, route-16 and route-17 (below)
-     - the same stage with copied cones, not run
+       route-20, the base of record, and before it on route-18; copied cones on route-14, route-16
+       and route-17 (below)
+     - ``make eco REV=2`` with copied cones on revision 1's routed database of route-20
    * - sign-off configuration with ``[frozen]``
      - ``signoff/sorapiss_ilf_rev1.toml``
      - ``signoff/sorapiss_ilf_rev2.toml``, which ``signoff validate`` reads; not run
    * - cells added and moved
-     - on route-18 with the own patch: 178 added and 32 moved (300 and 2,398 allowed); with copied
-       cones on route-17: 519 and 21; on route-16: 523 and 498; on route-14: 1,084 and 686
-     - not measured (one flop and about 45 gates by count in the RTL)
+     - on route-20 with the own patch: 165 added, 0 removed, 202 resized and 29 moved (300 and 2,407
+       allowed); on route-18: 178 and 32; with copied cones on route-17: 519 and 21; on route-16: 523
+       and 498; on route-14: 1,084 and 686
+     - on revision 1 of route-20: 276 added, 13 removed, 235 resized and 72 moved (300 and 2,409
+       allowed); against the base 441, 13, 436 and 101. The patch itself is 71 cells (one flop and
+       70 copied cells), and the rest is the sizing and repair after it
    * - power with and without ``CTRL.ALF_GATE``
      - not applicable
      - ``make eco-power REV=2``, tried on two routed databases of the base only (below)
 
-Neither revision is signed off. Both wait for the base revision to close (README).
+Neither revision is signed off. Both were routed on route-20 with 0 router violations, setup +1.8 ps
+at SS and hold +5.1 ps (revision 1) and +5.0 ps (revision 2) at FF in the routed stage report, and
+the scan shift through all 40 chains (``make eco-scan-sim``). Revision 1's sign-off checks run alone
+are in the README; the full runs of both have not been made.
 
 Revision 1: low-credit issue
 ----------------------------

@@ -413,3 +413,22 @@ The whole flow ran again from the floorplan in 13 minutes:
 The global route now reads -4.0 ps, inside the 15 ps floor at which CI starts detailed routing, so
 CI routes the layout again. The port registers sit 33.3 ps from the mean, inside 5% of the period
 (37.0 ps) but over 30 ps.
+
+Hold at SRAM inputs (route-20)
+------------------------------
+
+The sign-off read route-19's write data into the carry SRAM ``g_carry[1]`` at -0.7 ps of hold at FF,
+where the flow's reports read more than their 5 ps margin (``runs/signoff.rst``). The clock-pin step
+had given that SRAM's clock pin a buffer of its own (58.0 ps of slew at TT), which delays its clock by
+about 37 ps. The hold stage after routing now keeps 12 ps at SRAM inputs and 5 ps at registers
+(``flow/hold_eco.tcl``). Route-20 is route-19's stage with that change: the same detailed routing,
+then 17 delay cells before SRAM inputs.
+
+.. code-block:: text
+
+   [INFO FLW-0981] 17 ends under 5.0 ps of hold at the fast corner (12.0 ps at SRAM inputs), 17 to mend
+   route: cells 240158 area 35495 um2 wns 0.4 ps tns 0.0 ps hold 5.1 ps skew 340.9 ps
+   clock_pin_slew: 43847 register and SRAM clock pins at TT, 0 over 60 ps, worst 54.7 ps on u_band_store.g_luma\[0\].u_luma.u_macro/clk
+
+The sign-off's slack check on route-20 passes every item (setup +8.7 ps at SS, hold +5.8 ps at FF),
+and the SLVT share of the final layout is 7.96% of 240,733 cells.

@@ -103,3 +103,4 @@ place-29,commit abb7bc0,"as place-28 in the outline frozen at the first RTL free
 cts-22,commit abb7bc0,as place-29,clock tree,182784,235749,35126,62,-0.8,-0.00,-25.2,not routed,not routed,,2 min,closure2.rst
 grt-35,commit abb7bc0,as place-29,global route,182784,243525,35776,62,-4.0,-0.01,+9.8,1,not routed,,1 min,closure2.rst
 route-19,commit abb7bc0,"as place-29; route stage with the clock-pin step, and cells locked for the hold and clock-pin steps freed again by list (taps had been freed and moved since route-16)",detailed route,182784,240142,35494,62,+0.4,0,+5.1,0,0,,7 min,closure2.rst
+route-20,commit abb7bc0,"as route-19, with the hold stage after routing keeping 12 ps at SRAM inputs (17 delay cells)",detailed route,182784,240158,35495,62,+0.4,0,+5.1,0,0,7.96,8 min,closure2.rst

@@ -19,14 +19,15 @@ keep = ["ports", "pins", "outline", "clock_tree"]
 except = ["u_scheduler.mask*"]
 reason = "mask holds each slot's issue mask, computed a cycle ahead from the next state of the slot table and the links' free credits; the revision adds these ten flops on the clock leaves of their nearest scheduler flops"
 
-# The start holds 239,816 cells that carry logic, without taps and fillers; 1% of them may move.
+# The start, route-20, holds 240,767 cells that carry logic, without taps and fillers; 1% of them
+# may move.
 [[goal]]
 figure = "cells_added"
 max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 2398
+max = 2407
 
 # MODES
 [[mode]]

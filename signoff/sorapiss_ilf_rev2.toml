@@ -19,7 +19,7 @@ keep = ["ports", "pins", "outline", "clock_tree"]
 except = ["u_core_regs.alf_gate*"]
 reason = "alf_gate holds CTRL.ALF_GATE, which adds its term to the enable of the lanes' clock gate; the revision adds this one flop on the clock leaf of its nearest neighbour"
 
-# Revision 1's routed layout on route-17 holds 240,085 cells that carry logic, without taps and
+# Revision 1's routed layout on route-20 holds 240,932 cells that carry logic, without taps and
 # fillers; 1% of them may move.
 [[goal]]
 figure = "cells_added"
@@ -27,7 +27,7 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 2400
+max = 2409
 
 # MODES
 [[mode]]
@@ -130,3 +130,52 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# HAND-OFF
+# The committed abstract, constraints, timing models and figures equal the ones that make
+# handoff-views REV=2 writes from this layout. The abstract and constraints are shared by every
+# revision, since none moves a pin.
+
+[[rebuilt]]
+committed = "handoff/sorapiss_ilf.lef"
+built = "build/handoff/rev2/sorapiss_ilf.lef"
+
+[[rebuilt]]
+committed = "flow/sdc/func.sdc"
+built = "build/handoff/rev2/sorapiss_ilf_func.sdc"
+
+[[rebuilt]]
+committed = "flow/sdc/shift.sdc"
+built = "build/handoff/rev2/sorapiss_ilf_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/rev2/sorapiss_ilf_SS.lib.gz"
+built = "build/handoff/rev2/sorapiss_ilf_SS.lib.gz"
+
+[[rebuilt]]
+committed = "handoff/rev2/sorapiss_ilf_TT.lib.gz"
+built = "build/handoff/rev2/sorapiss_ilf_TT.lib.gz"
+
+[[rebuilt]]
+committed = "handoff/rev2/sorapiss_ilf_FF.lib.gz"
+built = "build/handoff/rev2/sorapiss_ilf_FF.lib.gz"
+
+[[rebuilt]]
+committed = "handoff/rev2/clock.rpt"
+built = "build/handoff/rev2/clock.rpt"
+
+[[rebuilt]]
+committed = "handoff/rev2/utilization.rpt"
+built = "build/handoff/rev2/utilization.rpt"
+
+[[rebuilt]]
+committed = "handoff/rev2/changes_start.txt"
+built = "build/handoff/rev2/changes_start.txt"
+
+[[rebuilt]]
+committed = "handoff/rev2/changes_start_added.txt"
+built = "build/handoff/rev2/changes_start_added.txt"
+
+[[rebuilt]]
+committed = "handoff/rev2/changes_start_moved.txt"
+built = "build/handoff/rev2/changes_start_moved.txt"
