@@ -7,9 +7,15 @@ frame buffer through an AXI4 write master. It is one flat ASAP7 block with 34 SR
 1.35 GHz. These notes give what a chip team needs to place and connect it. Behaviour at the ports is
 specified in ``spec.rst`` and ``interface.rst``, and is not repeated here.
 
-Three routed databases are handed off: the base (route-19 of ``runs/runs.csv``) and revisions 1 and 2,
-which are ECOs on it (``eco.rst``). Each figure below names the database and the command that gave
+Three routed databases are handed off: the base and revisions 1 and 2, which are ECOs on it
+(``eco.rst``). The base is route-20, which is route-19 of ``runs/runs.csv`` with 17 hold delay cells
+added at SRAM inputs after routing. Each figure below names the database and the command that gave
 it. Where no database is named, the figure is that of the base.
+
+Route-20 is not signed off. Its full sign-off has not run. Its slack and electrical checks passed in a
+run of those checks alone, and the constraint audit (clocks, sdc, constrained, exceptions) was
+running on it when these notes were written (see ``runs/signoff.rst`` for its result). Neither
+revision has been through the sign-off.
 
 Block and outline
 -----------------
@@ -22,7 +28,7 @@ Block and outline
      - source
    * - die
      - 613.44 x 207.36 um, the core inset by 2.16 um on every side
-     - ``doc/floorplan.rst``, DEF of route-19
+     - ``doc/floorplan.rst``, DEF of route-20
    * - core
      - 609.12 x 203.04 um (123,675.7 um2), aspect 3:1
      - ``doc/floorplan.rst``, ``make utilization``
@@ -30,8 +36,8 @@ Block and outline
      - 24 ``fakeram_256x128`` and 10 ``fakeram_256x64``, 40,729.9 um2
      - ``doc/spec.rst``, ``make utilization``
    * - standard cells
-     - 182,784 synthesized, 240,717 in the routed base without taps, fillers and decaps
-     - route-19, ``make utilization``
+     - 182,784 synthesized, 240,733 in the routed base without taps, fillers and decaps
+     - ``runs/runs.csv``, ``make utilization`` on route-20
    * - routing layers
      - signals on M2 to M7, M1 for the cells, M8 and M9 for the supply mesh only
      - ``flow/config.mk``, ``doc/floorplan.rst``
@@ -53,7 +59,7 @@ repair and hold buffers. The macros' halos are the 2 um keep-outs of the macro p
 leaves 75,512.8 um2 for cells. The sign-off's own utilization counts the cells' bounding box and is not
 the same figure.
 
-.. list-table:: Base, route-19
+.. list-table:: Base, route-20, ``make utilization``
    :header-rows: 1
 
    * - stage
@@ -92,16 +98,18 @@ the same figure.
      - 48.03
      - 61.88
    * - detailed route
-     - 240,717
-     - 35,518.8
+     - 240,733
+     - 35,520.0
      - 42.82
      - 47.04
      - 99.77
      - 61.65
 
-The 16,136 taps (470.5 um2) are placed with the floorplan. The routed stage adds 102,953 fillers
-(2,131.6 um2) and 161,418 decaps (37,218.5 um2), which fill the rows. The routed revisions read 42.94%
-(revision 1) and 42.97% (revision 2) of the core less macros for their logic cells.
+The floorplan, placement, clock tree and global route stages are those of place-29, cts-22 and
+grt-35, which route-19 and route-20 share. The 16,136 taps (470.5 um2) are placed with the floorplan.
+The routed stage of route-20 adds 102,948 fillers (2,131.5 um2) and 161,414 decaps (37,217.4 um2),
+which fill the rows. The utilization of the revisions on route-20 has not been reported, since their
+hand-off has not been built yet.
 
 Clocks
 ------
@@ -127,8 +135,8 @@ its buffers in the channels between the macro pairs. ``clk_reg`` reaches only th
 The tree is built inside the block. The port budgets below count from the mean register clock
 arrival and not from the clock pin (``against = "mean"`` in ``signoff/sorapiss_ilf.limits.toml``), so
 a chip-level timing model must carry the block's insertion delay. The Liberty views of the hand-off
-are written with propagated clocks and the extracted wires. In route-19 the port registers lie within
-33.3 ps of the mean (``runs/closure2.rst``).
+are written with propagated clocks and the extracted wires. In route-20 the port registers lie within
+33.3 ps of the mean at SS (routed stage report, ``build/flow/reports/route.rpt``).
 
 The block expects the following of its clock source:
 
@@ -154,7 +162,7 @@ or in the ungated tree. The four root gates of the back end and the egress have 
 are counted together. The four flops that drive a root gate's enable stand beside their gates, high on
 the tree, and are listed apart.
 
-.. list-table:: Base, route-19, ``clk_core`` (arrival min / mean / max in ps)
+.. list-table:: Base, route-20, ``make clock-report``, ``clk_core`` (arrival min / mean / max in ps)
    :header-rows: 1
 
    * - registers
@@ -222,16 +230,16 @@ the tree, and are listed apart.
      -
    * - enable flops of the root gates
      - 4
-     - 308.5 / 415.7 / 614.7
-     - 306.2
+     - 308.5 / 415.7 / 614.8
+     - 306.3
      - 188.1 / 248.4 / 348.9
      - 160.8
      -
 
-``clk_reg`` reaches 172 registers at 447.2 / 452.8 / 455.0 ps (7.8 ps of skew) at SS and 247.8 /
+``clk_reg`` reaches 172 registers at 447.2 / 452.8 / 455.1 ps (7.8 ps of skew) at SS and 247.9 /
 264.9 / 268.6 ps (20.8 ps) at FF.
 
-The skew of the routed stage report (340.9 ps on route-19, 457.6 ps on route-18) is the spread of
+The skew of the routed stage report (340.9 ps on route-20) is the spread of
 all ``clk_core`` register pins, from the earliest to the latest, and not a skew between registers
 that share a path. Its earliest pin is the pass-through gate's enable flop
 (``u_back.pass_enable``), which is clocked at 308.5 ps beside its gate. Without the four enable flops
@@ -242,7 +250,7 @@ smaller gate's branch is 47.2 ps (``u_ingress.g_dest[7].u_dest_gate``, 128 regis
 SRAM clock pins lead the ``clk_core`` register mean by the following (ps). The groups are those of
 the stage report.
 
-.. list-table:: Base, route-19
+.. list-table:: Base, route-20, ``make clock-report``
    :header-rows: 1
 
    * - group
@@ -259,8 +267,8 @@ the stage report.
      - 24.5 to 43.9
    * - carry
      - 2
-     - 1.3 to 42.1
-     - -4.2 to 25.5
+     - 1.3 to 39.6
+     - -4.2 to 24.2
    * - SAO and ALF parameters
      - 2
      - 32.8 to 84.4
@@ -275,9 +283,10 @@ the stage report.
      - 28.2 to 44.4
 
 The worst clock-pin slews are these (ps). The kit's limit of 60 ps applies at TT, where the routed
-stage reads 54.7 ps at worst (a luma SRAM, ``make clock-pin-slew``).
+stage of route-20 reads 54.7 ps at worst over 43,847 register and SRAM clock pins (a luma SRAM,
+``make clock-pin-slew``).
 
-.. list-table:: Base, route-19
+.. list-table:: Base, route-20, ``make clock-report``
    :header-rows: 1
 
    * - clock pins
@@ -302,10 +311,38 @@ stage reads 54.7 ps at worst (a luma SRAM, ``make clock-pin-slew``).
      - 84.6, 82.9, 79.7, 78.1, 82.7, 78.6
      - 39.7, 38.0, 36.0, 34.7, 38.0, 34.9
 
-The revisions add flops on existing leaves of the ungated tree (the ten ``slot_low`` flops of
-revision 1 and the ``ALF_GATE`` flop of revision 2) and leave the tree as it was. Their arrivals,
-skews and leads lie within 1.2 ps of the base's, and the worst slew in the ungated tree rises from
-41.9 to 44.8 ps at SS (``handoff/rev1/clock.rpt``, ``handoff/rev2/clock.rpt``).
+The revisions add flops on existing clock leaves (the ten ``u_scheduler.mask`` flops of revision 1
+and the ``u_core_regs.alf_gate`` flop of revision 2) and leave the tree as it was. Their clock
+reports have not been written on route-20 yet. The clock figures of their routed stage reports at SS
+are these (``build/flow/reports/route.rpt`` and ``build/eco/revN/flow/reports/route.rpt``).
+
+.. list-table:: Routed stage reports at SS (ps)
+   :header-rows: 1
+
+   * - figure
+     - base (route-20)
+     - revision 1
+     - revision 2
+   * - ``clk_core`` register pins
+     - 43,641
+     - 43,651
+     - 43,652
+   * - arrival earliest / mean / latest
+     - 308.5 / 603.1 / 649.4
+     - 308.5 / 603.2 / 649.4
+     - 308.6 / 603.4 / 649.4
+   * - skew
+     - 340.9
+     - 340.9
+     - 340.8
+   * - SRAM clock pins' lead on the mean
+     - 0.1 to 84.4
+     - 0.2 to 84.4
+     - 0.4 to 84.6
+   * - port registers from the mean, at most
+     - 33.3
+     - 33.4
+     - 33.6
 
 Resets
 ------
@@ -453,8 +490,9 @@ In shift mode (``flow/sdc/shift.sdc``) both clocks run at 5.0 ns, and every inpu
 scan ports included, has a budget of 1,000 ps against its clock's mean arrival.
 
 Each link's port registers stand in a strip along its own pin segment, 2.7 um deep, and the AXI
-slices' port registers along the east edge (``flow/port_regions.tcl``). Setup and hold against
-these budgets are met in both modes at SS, TT and FF on all three databases (Hand-off, Timing).
+slices' port registers along the east edge (``flow/port_regions.tcl``). On route-20 the sign-off's
+slack check meets setup and hold against these budgets in both modes (Hand-off, Timing). The
+revisions have so far been timed only by their routed stage reports (Revisions).
 
 Pin map
 -------
@@ -581,32 +619,26 @@ elsewhere over the block must repeat the analysis.
      - value
      - run
    * - static IR drop, limit 3% a rail
-     - 2.26% on VDD, 2.50% on VSS
-     - sign-off of route-14 (``runs/signoff.rst``)
-   * - static IR drop, with M7 straps of 0.544 um
-     - 1.60% on VDD, 2.04% on VSS
-     - sign-off of route-07
-   * - static IR drop, earlier layout
-     - 2.09% on VDD, 1.96% on VSS
-     - sign-off of route-05
-   * - static IR drop of the base and the revisions
+     - 1.91% on VDD, 2.07% on VSS
+     - sign-off of route-19 (``runs/signoff.rst``); route-20 adds 17 delay cells to it
+   * - static IR drop of the revisions
      - not measured
      -
    * - power on the workload at TT
      - 137.5 mW, 70.6 mW of it in the macros
-     - sign-off of route-14; not measured on route-19 or the revisions
-   * - standard-cell power at TT, idle against busy
-     - 15.27 mW against 131.15 mW (11.6%, limit 15%), macros 4.38 and 15.37 mW beside them
-     - ``make idle-power``, route-19
-   * - the same, revision 1
-     - 15.31 mW against 131.83 mW (11.6%)
-     - ``make eco-power REV=1`` on its routed database
-   * - the same, revision 2 with ``CTRL.ALF_GATE`` clear or set
-     - 15.32 mW against 131.87 mW (11.6%)
-     - ``make eco-power REV=2`` on its routed database
-   * - standard-cell power at TT in 1,000 cycles of an ALF-off picture, revision 2
-     - 108.13 mW with ``CTRL.ALF_GATE`` clear, 87.29 mW with it set (19.3% less), macros 12.76 mW
-     - ``make eco-power REV=2`` on its routed database
+     - sign-off of route-14; not measured on route-20 or the revisions
+   * - base: standard-cell power at TT, idle against busy
+     - 15.269 mW against 131.146 mW (11.6%, limit 15%)
+     - ``make idle-power`` on route-20
+   * - revision 2: idle against busy
+     - 15.302 mW against 131.208 mW (11.7%), the same with ``CTRL.ALF_GATE`` clear or set
+     - ``make eco-power REV=2`` on revision 2's routed database of route-20
+   * - revision 2: 1,000 cycles of an ALF-off picture
+     - 107.953 mW with ``CTRL.ALF_GATE`` clear, 87.145 mW with it set
+     - the same run
+
+The idle and busy windows come from the workload run, which is ALF-on, so the bit changes neither.
+Revision 1's power has not been measured.
 
 The macro power assumed by the sign-off (``signoff/sorapiss_ilf.limits.toml``) is 2.0 mW for each
 ``fakeram_256x128`` and 1.2 mW for each ``fakeram_256x64``. Every macro clock is gated in its wrapper
@@ -632,25 +664,27 @@ Scan
      - 40 each
      - chains 0 to 38 on ``clk_core``, chain 39 on ``clk_reg``
 
-There are 40 chains. In route-19 chains 0 to 38 hold 1,118 or 1,119 flops each and chain 39 holds
-168 (``scan_chains.txt`` of the layout's reports). The ``clk_core`` flops
-are cut into 39 horizontal bands of equal count, and each chain runs east and back so that both ends
-lie near the scan pins on the west edge. The first stages of the synchronizers and the reset
-synchronizers' flops are not scanned. Each stage inverts the value that it shifts, since the scan flop
-has only an inverted output (``flow/scan_stitch.tcl``).
+There are 40 chains, stitched at placement, which route-20 shares with route-19. Chains 0 to 38 hold
+1,118 or 1,119 flops each and chain 39 holds 168 (``scan_chains.txt`` of the layout's reports). The
+``clk_core`` flops are cut into 39 horizontal bands of equal count, and each chain runs east and back
+so that both ends lie near the scan pins on the west edge. The first stages of the synchronizers and
+the reset synchronizers' flops are not scanned. Each stage inverts the value that it shifts, since the
+scan flop has only an inverted output (``flow/scan_stitch.tcl``).
 
 To shift, ``scan_en`` and ``scan_mode`` are held at 1 and both clocks run at the 5.0 ns (200 MHz) of
-the shift constraints, chain 39 on ``clk_reg`` and the others on ``clk_core``. The clock gates are then held open by their test enable, and the resets
-do not reach the flops (``flow/sdc/shift.sdc``). ``make scan-sim`` shifts a pattern through all 40
-chains of the routed netlist, and it passes (``runs/signoff.rst``).
+the shift constraints, chain 39 on ``clk_reg`` and the others on ``clk_core``. The clock gates are
+then held open by their test enable, and the resets do not reach the flops (``flow/sdc/shift.sdc``).
+``make scan-sim`` shifts a pattern through all 40 chains of the routed netlist. It passed in the
+earlier sign-offs (``runs/signoff.rst``) and has not been run on route-20. ``make eco-scan-sim REV=1``
+shifts through all 40 chains of revision 1 on route-20 and passes (Revisions).
 
 Revisions
 ---------
 
 Two late revisions follow as ECOs (``eco.rst``): revision 1 on the routed base and revision 2 on the
-routed revision 1. Ports, pins, macros and the clock tree are the same in all three databases. The
-abstract of each revision equals the base's byte for byte, which the sign-off proves through
-``[[rebuilt]]``, and the new flops join existing clock leaves.
+routed revision 1. Ports, pins, macros and the clock tree are the same in all three databases, and
+the new flops join existing clock leaves. The abstract of each revision is to equal the base's byte
+for byte, which the sign-off proves through ``[[rebuilt]]`` once it runs on the revisions.
 
 Revision 1 changes the order in which ready segments issue, and nothing at the ports. The credit rule
 is as follows (``spec.rst``, Revision 1: low-credit issue):
@@ -675,52 +709,61 @@ is not held per picture or per segment. From the second ``clk_core`` cycle after
 the write, the new value applies to every segment in the back end and to every segment offered later.
 With the bit set, an ALF-on segment keeps the arithmetic running from its offer until its last block
 has left the lanes (``interface.rst``, Requests that meet). With the bit at 0, revision 2 behaves as
-revision 1. With it set, the standard cells take 87.29 mW in an ALF-off picture against 108.13 mW
-with it clear (Power).
+revision 1. With it set, the standard cells took 87.145 mW in an ALF-off picture against 107.953 mW
+with it clear, on revision 2's routed database (Power).
 
-Both ECOs were built on route-19 by ``make eco REV=1`` and ``make eco REV=2``. The figures below are
-those of their routed stage reports and of ``build/eco/revN/flow/reports/changes_*``.
+Revision 1 was built on route-20 by ``make eco REV=1`` with its own patch (``eco/rev1/patch.sv`` and
+``patch.map``), which adds the mask logic and its ten flops to the scheduler and copies no cone
+(``eco.rst``, A revision's own patch). Revision 2 was being built on the routed revision 1 by
+``make eco REV=2`` when these notes were written. Its routed stage report and change lists were out,
+and only those are quoted here. The figures below are those of the routed stage reports
+(``build/flow/reports/route.rpt``, ``build/eco/revN/flow/reports/route.rpt``) and of
+``build/eco/revN/flow/reports/changes_start.txt`` and ``changes_base.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - base (route-19)
+     - base (route-20)
      - revision 1
      - revision 2
    * - setup at SS, hold at FF, routed stage report
      - +0.4 ps, +5.1 ps
-     - +1.2 ps, +7.0 ps
-     - +2.5 ps, +7.0 ps
+     - +1.8 ps, +5.1 ps
+     - +1.8 ps, +5.0 ps
    * - cells of the routed stage
-     - 240,142
-     - 241,231
-     - 241,441
+     - 240,158
+     - 240,323
+     - 240,586
    * - router violations
+     - not recorded in ``runs/runs.csv``
      - 0
-     - 0
-     - 0
+     - build still running
    * - new flops
      -
-     - 10 (``u_scheduler.slot_low``)
+     - 10 (``u_scheduler.mask``)
      - 1 (``u_core_regs.alf_gate``)
    * - cells added, removed, resized, moved against the start
      -
-     - 1,353, 264, 113, 52
-     - 223, 13, 247, 114
+     - 165, 0, 202, 29
+     - 276, 13, 235, 72
    * - cells added, removed, resized, moved against the base
      -
-     - 1,353, 264, 113, 52
-     - 1,576, 277, 348, 155
+     - 165, 0, 202, 29
+     - 441, 13, 436, 101
    * - limits of the revision's sign-off (1% of the start's cells for moves)
      -
      - 300 added, 2,407 moved
-     - 300 added, 2,418 moved
+     - 300 added, 2,409 moved
+   * - scan shift through the 40 chains
+     - not run on route-20
+     - pass, ``make eco-scan-sim REV=1``
+     - build still running
 
-Revision 1 adds more than the 300 cells allowed. Its patch holds 406 cells, and the sizing of the new
-cells with every other cell held added 945 buffers, to mend the -385.8 ps that the copied cones read
-on placement estimates (``build/eco/rev1/flow/patch/sizing.log``). That stays open. Neither revision
-has been through the sign-off.
+The start of revision 1 is route-20 with 240,767 cells by the count of the change lists, and the
+start of revision 2 is revision 1 with 240,932. Against its start, each revision stays within the
+300 cells that may be added and the cells that may be moved. Neither revision has been through the
+sign-off, so these figures are the layout tool's alone.
 
 Hand-off
 --------
@@ -787,18 +830,20 @@ these would otherwise be counted into every arc of the model.
        ``workload.log``
      - ``make idle-power`` (base), ``make eco-power REV=N`` and the sign-off's power check;
        ``README`` names those not measured and those older than the database
-     - 7 kB (base), 22 kB (revision 2)
+     - 7 kB (base)
    * - ``changes_start*.txt``, ``changes/``
      - a revision's counts and lists of cells added, removed, resized and moved, against its start
        and against the base
      - ``make eco REV=N``
-     - 0.2 MB, revision 1
+     -
 
 ``make handoff-views`` builds the LEF, the Liberty, the clock and utilization reports and a
 revision's change lists alone, in about a minute, and ``make signoff`` runs it first.
 ``make handoff-commit`` copies these into ``handoff/`` (``handoff/README.rst``), and the sign-off
-proves each committed file equal to the one just built. ``signoff run ... --only rebuilt`` passed
-8, 11 and 11 items on the three databases, and failed on a committed clock report changed by 0.1 ps.
+proves each committed file equal to the one just built. The hand-off of route-20 is committed under
+``handoff/base``. That of the revisions on route-20 has not been built, and the check of the
+committed files (``[[rebuilt]]``) has not run on any of the three databases, since it is part of the
+full sign-off.
 
 The Liberty is committed compressed, without a file name or time in the header, and the abstract
 and the models lose the first line, which names the program that wrote them. There is no timing
@@ -809,48 +854,34 @@ The database, DEF, GDS, netlist and parasitics are too large to commit and are r
 Timing
 ~~~~~~
 
-No sign-off has yet run on these databases, so the timing reports come from
-``flow/timing_report.tcl``, one mode and corner a session on the corner's parasitics of the views,
-with the constraints of the mode (ps).
+The full sign-off of route-20 has not run. Its slack and electrical checks were run alone, with the
+four checks of the constraint audit, by ``signoff run signoff/sorapiss_ilf.toml --only
+slack,electrical,clocks,sdc,constrained,exceptions``. The slack check passed 42 of 42 items and the
+electrical check passed. The constraint audit (clocks, sdc, constrained, exceptions) was still
+running on route-20 when these notes were written, and ``runs/signoff.rst`` gives its result.
 
-.. list-table::
+.. list-table:: Route-20, worst slack of the sign-off's slack check
    :header-rows: 1
 
-   * - mode and corner
-     - base (route-19)
-     - revision 1
-     - revision 2
-   * - ``func`` SS, setup and hold
-     - +1.6, +15.1
-     - +2.5, +20.1
-     - +2.5, +19.6
-   * - ``func`` TT
-     - +119.5, +9.1
-     - +121.0, +16.3
-     - +120.9, +16.0
-   * - ``func`` FF
-     - +159.3, +5.1
-     - +159.7, +7.0
-     - +160.8, +7.0
-   * - ``shift`` SS
-     - +3,031.7, +15.1
-     - +3,034.0, +20.1
-     - +3,011.1, +19.6
-   * - ``shift`` TT
-     - +3,323.0, +9.1
-     - +3,324.7, +16.3
-     - +3,322.0, +16.0
-   * - ``shift`` FF
-     - +3,466.9, +5.1
-     - +3,466.2, +7.0
-     - +3,465.4, +7.0
+   * - mode
+     - setup
+     - hold at FF
+   * - ``func``
+     - +8.7 ps at SS
+     - +5.8 ps
+   * - ``shift``
+     - +3.07 ns at SS
+     - +5.8 ps
 
-The worst hold ends are the same in both modes. They lie between two entries of a link FIFO in the
-base (``u_ingress.g_link[3].g_entry``), and between a link FIFO entry and a band bank register in the
-revisions. Each session picks its own register at the mean arrival for the port budgets, as the
-sign-off does, so a figure can differ by a few picoseconds from the routed stage report, which times
-both corners in one session. On route-18 this script read -2.2 ps of hold at FF on a link input
-where the stage report read +5.3 ps. The sign-off read -0.7 ps of hold on route-19 at a carry
-SRAM's write data, where this script and the stage report read over +5 ps, and the hold stage of
-route-20 keeps 12 ps at SRAM inputs for that (commit f8d2329). Route-19's hand-off therefore does
-not stand for a signed-off layout, and route-20's is built by the same commands.
+The sign-off read -0.7 ps of hold at FF on route-19 at a carry SRAM's write data, where the routed
+stage report read over +5 ps. The hold stage after routing now keeps 12 ps at SRAM inputs (commit
+f8d2329), which gave route-20 its 17 delay cells, and the sign-off's slack check reads +5.8 ps of hold
+at FF on it. The revisions have not been timed by the sign-off, and their only timing figures are
+those of their routed stage reports (Revisions).
+
+The timing reports of a hand-off come from the sign-off's output folder when it holds all of them,
+and otherwise from ``flow/timing_report.tcl``, one mode and corner a session on the corner's
+parasitics of the views, with the constraints of the mode. Each session picks its own register at
+the mean arrival for the port budgets, as the sign-off does, so a figure can differ by a few
+picoseconds from the routed stage report, which times both corners in one session. Figures of
+``flow/timing_report.tcl`` on route-20 and on the revisions are not given here.
