@@ -1,6 +1,152 @@
 Full sign-off
 =============
 
+Revisions on route-20, checks alone
+-----------------------------------
+
+``signoff run signoff/sorapiss_ilf_revN.toml --only frozen,goals,equiv,slack -j 2`` on each
+revision's routed database (commit 7779ecf), each with its own output folder:
+
+.. code-block:: text
+
+   revision 1
+   PASS  frozen       5 of 5 items passed, 334 s
+   PASS  equiv        6 of 6 items passed, 669 s
+   PASS  slack        42 of 42 items passed, 1633 s
+   ERROR goals        2 of 5 items passed, 0 s
+   figures: period_ns=0.7407 setup_slack_ns=0.009487 hold_slack_ns=0.005747
+
+   revision 2
+   PASS  frozen       5 of 5 items passed, 330 s
+   PASS  equiv        6 of 6 items passed, 673 s
+   PASS  slack        42 of 42 items passed, 1634 s
+   ERROR goals        2 of 5 items passed, 0 s
+   figures: period_ns=0.7407 setup_slack_ns=0.006496 hold_slack_ns=0.006224
+
+The two goals that pass are cells added (165 and 276, at most 300) and cells moved (29 and 72, at
+most 2,407 and 2,409). The other three, the bench's cycles per block and segment latency and the die
+area, are measured by checks that these runs left out, so they report no figure; they come with the
+full runs, which have not been made. ``runs/signoff.csv`` still holds the record of the last full run
+that wrote one (route-14).
+
+Route-19, stopped
+-----------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on route-19 (RTL of commit abb7bc0, flow of commit
+60d8d13) from 20:32 with 4 jobs and patience 3, beside layout runs of the revisions. A first start on
+route-18 had been stopped after two minutes, when placement failed on taps that the route stage had
+moved, and the die was found over its locked area (``runs/closure2.rst``).
+
+These checks had reported when the run was stopped at 22:22:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, bench (16 of 16), placement, equiv, coverage, crossings,
+         grid, lvs, gatesim (24 of 24), rtl, power, macros, electrical (13 of 13), parasitics,
+         corners, ir, drc, mutants
+   N/A   rebuilt, frozen, antenna
+   FAIL  slack        40 of 42 items passed, 3254 s
+           fail hold/func/FF: -0.000695 ns (at least 0), u_band_store.row_luma[126]$_DFF_P_/QN to u_band_store.g_carry[1].u_carry.u_macro/wd_in[6]; 1 of 91226 endpoints miss, by 0.000695 ns in all
+           fail hold/shift/FF: -0.000695 ns (at least 0), u_band_store.row_luma[126]$_DFF_P_/QN to u_band_store.g_carry[1].u_carry.u_macro/wd_in[6]; 1 of 91225 endpoints miss, by 0.000695 ns in all
+
+.. list-table:: Worst slack in the sign-off's reports of route-19 (ns)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +0.0081
+     - +0.1071
+     - +0.1476
+     - +0.0189
+     - +0.0119
+     - -0.0007
+   * - shift
+     - +3.0669
+     - +3.3467
+     - +3.4816
+     - +0.0189
+     - +0.0119
+     - -0.0007
+
+Static IR drop was 1.91% on VDD and 2.07% on VSS (3% allowed), and the DRC deck and the mutants
+passed (survivors 102, 106 and 108, which the white-box checks catch).
+
+The constraint audit, which clocks, sdc, constrained and exceptions share, ran for both modes side
+by side from 21:22. At 22:16 a memory guard of ours, written to keep the run alive while other runs
+shared the machine, killed the audit of ``func``: it stopped the largest process outside the run's
+process group, and the sign-off starts its tools in groups of their own. The four checks
+could then not pass, and the run was stopped; it wrote no verdict and no ``report.json``. The guard is
+not used again. The audit itself ran about twice as fast as on route-14 (925 of 1,436 ports timed
+before the exceptions in 38 minutes).
+
+The hold miss is at a carry SRAM's write data. The route stage's clock-pin step had buffered that
+SRAM's clock pin (58.0 ps of slew at TT in the flow's reading), which delays the SRAM's clock by
+about 37 ps, and the hold stage and repair after it read the path at more than their 5 ps margin.
+The sign-off's reading is 5.8 ps lower on this SRAM input. The hold stage now keeps 12 ps at SRAM
+inputs, which added 17 delay cells (route-20, ``runs/closure2.rst``). The failing checks and the
+audit's four were run again on route-20 with ``--only`` (below); the full run on route-20 is the next
+one.
+
+Route-20, failing checks again
+------------------------------
+
+``signoff run signoff/sorapiss_ilf.toml --only slack,electrical,clocks,sdc,constrained,exceptions
+--out build/signoff_fix -j 4`` on route-20 (flow of commit f8d2329) from 22:23:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1619 s
+   PASS  slack        42 of 42 items passed, 1622 s
+
+.. list-table:: Worst slack in the sign-off's reports of route-20 (ns)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +0.0087
+     - +0.1077
+     - +0.1476
+     - +0.0189
+     - +0.0119
+     - +0.0058
+   * - shift
+     - +3.0669
+     - +3.3467
+     - +3.4816
+     - +0.0189
+     - +0.0119
+     - +0.0058
+
+The constraint audit of both modes ran side by side and ended after 2 hours 14 minutes:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 8026 s
+   PASS  clocks       16 of 16 items passed, 8027 s
+   PASS  constrained  19 of 19 items passed, 8027 s
+   PASS  sdc          21 of 21 items passed, 8028 s
+   figures: period_ns=0.7407 setup_slack_ns=0.008706 hold_slack_ns=0.005751 timed_endpoints=1.8309e+05 exceptions=16 excepted_endpoints=464 max_delays_ns=11.222
+   SIGNOFF PARTIAL sorapiss_ilf (not signed off): 6 passed
+
+The clocks check reads the port registers 33.6 ps from the mean and a worst clock-pin slew of
+43.4 ps at TT, so the enable flop's slew that failed on route-14 is gone. Every check that failed or
+did not report on route-19 has now passed on route-20, and the other checks ran on route-19, which
+route-20 differs from by 17 delay cells. The full run on route-20 with ``--record`` is still to be
+made; until it passes, the design is not signed off.
+
+
 Constraint audit on route-14
 ----------------------------
 
