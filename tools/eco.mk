@@ -9,36 +9,6 @@ define eco_layout
 	  WORK_HOME=$(abspath $(3)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_TOOL) DONT_USE_CELLS="$(DONT_USE)" $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-# The proof of an ECO's netlist, as prove_equal, with the hints of several syntheses: most of
-# the layout still has the start's structure and the copied cones have the revision's.
-# $(1) folder, $(2) sources, $(3) netlist, $(4) hint folders
-define eco_prove_equal
-	rm -rf $(1)/in $(1)/job.yaml $(1)/report.json
-	mkdir -p $(1)/in
-	cp $(3) $(1)/in/net.v
-	count=0; for dir in $(4); do count=$$((count + 1)); cp -r $$dir $(1)/in/stages$$count; done
-	$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: '$(TOP)'" \
-	  "verilog_design2_top: '$(TOP)'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))]" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "clock: ['clk_core', 'clk_reg']" \
-	  "control_rule: off" \
-	  "constants: {scan_en: 0}" \
-	  "hints: [$$(cd $(1) && ls -d in/stages* | sed "s/.*/'&'/" | paste -sd, -)]" \
-	  "report_json: report.json" \
-	  "threads: $(THREADS)" \
-	  "budget_wall_s: 2400" > $(1)/job.yaml
-	cd $(1) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
-endef
-
 # Two forms of one unit, each synthesized alone, proved equal from two reset cycles with the
 # registers free. $(1) folder, $(2) unit, $(3) reference form, $(4) revision form
 define eco_form_check
