@@ -105,7 +105,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 	  --config flow/config.mk --chains $(BUILD)/reports/asap7/$(TOP)/base/scan_chains.txt \
 	  --sizes $(subst $(space),$(comma),$(CELL_LEFS) $(MACRO_LEFS)) \
 	  --bumps signoff/$(TOP).bumps.toml --planned-bumps $(BUILD)/plan/bumps.toml \
-	  --eco-room $(BUILD)/reports/asap7/$(TOP)/base/eco_room.txt --pending signoff/pending
+	  --eco-room $(BUILD)/reports/asap7/$(TOP)/base/eco_room.txt
 
 check-grid: $(RESULTS)/3_place.odb
 	ODB=$(RESULTS)/3_place.odb $(call layout_script,flow/check_grid.tcl,$(REPORTS)/grid.rpt)
@@ -140,10 +140,10 @@ $(RESULTS)/4_cts.odb: $(BUILD)/cts.inputs
 cts: $(RESULTS)/4_cts.odb
 
 # The router leaves overflow in its database, so its log and last congestion report are read, and
-# detailed routing starts only from a global route without overflow, or with the overflow that
-# signoff/pending lists. Reports of an earlier run are removed first, since the last reroute writes
-# one only where overflow is left.
-check_overflow = python3 flow/check_route.py --grt-log $(BUILD)/grt.log --pending signoff/pending --gate
+# detailed routing starts only from a global route whose overflow is within the floor that
+# flow/stage_floors.txt keeps. Reports of an earlier run are removed first, since the last reroute
+# writes one only where overflow is left.
+check_overflow = python3 flow/check_route.py --grt-log $(BUILD)/grt.log --floors flow/stage_floors.txt
 
 $(BUILD)/grt.inputs: $(RESULTS)/4_cts.odb FORCE
 	$(call inputs,$(RESULTS)/4_cts.odb flow/config.mk flow/global_route_setup.tcl tools/global_route_hook.tcl tools/flow.mk,)
@@ -160,7 +160,7 @@ $(BUILD)/route.inputs: $(RESULTS)/5_1_grt.odb FORCE
 	$(call inputs,$(RESULTS)/5_1_grt.odb tools/route_repair.tcl flow/clock_pin_repair.tcl flow/hold_eco.tcl tools/eco_repair.tcl flow/stage_report.tcl flow/clock_pin_slew.tcl flow/sdc/func.sdc,)
 
 $(RESULTS)/5_route.odb: $(BUILD)/route.inputs
-	@$(check_overflow) || { echo "global route overflow not listed, detailed routing not started"; exit 1; }
+	@$(check_overflow) || { echo "global route overflow over its floor, detailed routing not started"; exit 1; }
 	$(call layout,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(BUILD)/route.log)
 	ODB=$(RESULTS)/5_route.odb ODB_OUT=$(RESULTS)/5_route_clock.odb SDC=flow/sdc/func.sdc DRC_REPORT=$(LAYOUT_REPORTS)/5_route_drc.rpt \
 	  TYPICAL_LIBS="$(subst _SS_,_TT_,$(SLOW_LIBS)) $(MACRO_LIBS)" \
@@ -460,7 +460,7 @@ ECO_START_DEF ?= $(ECO_START_FLOW)/def/6_final.def
 ECO_START_NETLIST ?= $(ECO_START_FLOW)/synth/synth.v
 ECO_START_CHAINS ?= $(ECO_START_FLOW)/reports/asap7/$(TOP)/base/scan_chains.txt
 
-.PHONY: eco eco-synth eco-cones eco-patch eco-route eco-gds eco-equiv eco-compare eco-scan-sim eco-form-check
+.PHONY: eco eco-synth eco-cones eco-patch eco-route eco-gds eco-compare eco-scan-sim eco-form-check
 
 $(ECO_FLOW)/synth/inputs: FORCE
 	@$(MAKE) --no-print-directory eco-sources REV=$(REV)
@@ -579,15 +579,8 @@ eco-gds: $(ECO_RESULTS)/6_final.gds
 eco: eco-gds
 
 # CHECKS OF THE ECO
-# The equivalence proof takes the revision's sources with the hints of both syntheses, and the
-# scan shift traces the chains against the listing that the patch wrote.
-ECO_EQUIV_DIR = $(realpath build)/eco/rev$(REV)/flow/equiv
-
-eco-equiv: $(ECO_RESULTS)/5_route.odb
-	mkdir -p $(ECO_EQUIV_DIR)
-	ODB=$(ECO_RESULTS)/5_route.odb NETLIST=$(ECO_EQUIV_DIR)/5_route.v \
-	  $(call layout_script,flow/write_netlist.tcl,$(ECO_EQUIV_DIR)/write_netlist.log)
-	$(call eco_prove_equal,$(ECO_EQUIV_DIR),$(abspath $(ECO_RTL)),$(ECO_EQUIV_DIR)/5_route.v,$(ECO_START_FLOW)/synth/stages $(ECO_FLOW)/synth/stages)
+# The sign-off's equiv and rtl checks prove the revision's final netlist against its synthesized
+# netlist and its RTL; the scan shift traces the chains against the listing that the patch wrote.
 
 # Every register of the patched layout against the revision's netlist by random patterns, and the
 # changed registers by a SAT proof of their cones; a quick look ahead of the full proof.
@@ -805,22 +798,45 @@ handoff-commit:
 	cp $(HANDOFF)/$(TOP).lef handoff/
 
 # FULL SIGN-OFF
-# The layout to GDS, the sign-off command in full, and the project's own checks on the same build.
-SIGNOFF_OUT ?= build/signoff/$(TOP)
+# The layout to GDS, its hand-off views, the sign-off command in full on its configuration, and
+# the project's own checks on the same build: for the base (make signoff) the floorplan, grid,
+# four-state reset, idle power, SLVT share, scan shift and equivalence of the routed netlist; for
+# revision N (make signoff REV=N) the ECO database built on the base or on revision N-1, the scan
+# shift and SLVT share of its routed netlist, and its power by the base's windows (from revision 2
+# on with CTRL.ALF_GATE clear and set, and the ALF-off picture). The sign-off's equiv and rtl
+# checks prove a revision's final netlist against its synthesized netlist and its RTL.
+ifeq ($(origin REV),file)
+SIGNOFF_NAME := $(TOP)
+SIGNOFF_GDS := $(RESULTS)/6_final.gds
+SIGNOFF_VIEWS := handoff-views
+else
+SIGNOFF_NAME := $(TOP)_rev$(REV)
+SIGNOFF_GDS := $(ECO_RESULTS)/6_final.gds
+SIGNOFF_VIEWS := handoff-views REV=$(REV)
+endif
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 
-signoff: $(RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory handoff-views
+signoff: $(SIGNOFF_GDS)
+	$(MAKE) --no-print-directory $(SIGNOFF_VIEWS)
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(if $(filter $(TOP),$(SIGNOFF_NAME)),$(signoff_base_checks),$(signoff_revision_checks)) \
+	exit $$status
+
+signoff_base_checks = \
 	for target in check-floorplan check-grid xcheck idle-power; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-cells CELLS_DEF=$(BUILD)/def/6_final.def || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=5_route || status=1; \
-	$(MAKE) --no-print-directory equiv EQUIV_STAGE=5_route || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=5_route || status=1;
+
+signoff_revision_checks = \
+	$(MAKE) --no-print-directory eco-scan-sim REV=$(REV) || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_DEF=$(ECO_FLOW)/def/6_final.def || status=1; \
+	$(MAKE) --no-print-directory eco-power REV=$(REV) || status=1;
 
 clean:
 	rm -rf $(BUILD)

@@ -8,8 +8,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--grt-log", help="the global router's log, with the reroute after the repairs")
 parser.add_argument("--drc", help="the detailed router's violation report")
-parser.add_argument("--pending", help="rows grt_overflow and route_drc of this file let a count stand")
-parser.add_argument("--gate", action="store_true", help="pass when clean or listed, and ignore a row that is no longer needed")
+parser.add_argument("--floors", help="the flow's stage floors; a row grt_overflow or route_drc lets a count up to it stand")
 args = parser.parse_args()
 
 if args.grt_log:
@@ -54,14 +53,15 @@ elif args.drc:
 else:
     sys.exit("check_route: give --grt-log or --drc")
 
-listed = False
-if args.pending:
-    try:
-        listed = any(line.split() and line.split()[0] == key for line in open(args.pending))
-    except FileNotFoundError:
-        pass
-if count > 0 and not listed:
-    sys.exit(f"check_route: not clean" + (f", and {args.pending} has no {key} row" if args.pending else ""))
-if count == 0 and listed and not args.gate:
-    sys.exit(f"check_route: clean, so the {key} row of {args.pending} must go")
-print("check_route: " + ("clean" if count == 0 else "listed as pending"))
+floor = 0
+if args.floors:
+    for number, line in enumerate(open(args.floors), 1):
+        fields = line.split()
+        if fields and not fields[0].startswith("#") and fields[0] == key:
+            try:
+                floor = int(fields[1])
+            except (IndexError, ValueError):
+                sys.exit(f"check_route: {args.floors}:{number}: the {key} row has no whole-number floor")
+if count > floor:
+    sys.exit(f"check_route: {count} is over the floor of {floor}" + (f" ({key} in {args.floors})" if args.floors else ""))
+print(f"check_route: {count}, floor {floor}: " + ("clean" if count == 0 else "within its floor"))
