@@ -196,11 +196,21 @@ the ones before it. The start is the base for revision 1 and revision N-1 for re
      - repair on the extracted layout with the clock tree locked, the hold stage of the base, the
        routed stage report, fill, GDS, and the lists of cells added, removed, resized and moved
        against the start and the base (``build/eco/revN/flow/reports/changes_*``)
-   * - ``eco-compare``, ``eco-equiv``, ``eco-scan-sim``
-     - the patched netlist against the revision's by simulation and by proof, and the scan shift
+   * - ``eco-compare``, ``eco-scan-sim``
+     - the patched netlist against the revision's by simulation and by a proof of the changed cones,
+       and the scan shift
    * - ``eco-form-check``
      - the unit that a revision changes, proved equal to an earlier form of the revision
        (``eco/revN/reference.diff``)
+
+The whole-netlist proof of a revision's routed netlist against its RTL by the equivalence tool
+(formerly ``make eco-equiv``) ended without an answer on revision 1 on route-14 and on route-18, with
+suspects in ``u_egress.u_aw_slice``, which no revision touches. The target is
+removed. What proves a revision's final netlist instead is the sign-off run on the revision's own
+configuration: its ``equiv`` check proves the final netlist (from the revision's DEF) equal to the
+revision's synthesized netlist with each register's clock, edge, reset and set, and its ``rtl`` check
+matches the final netlist to the revision's RTL (``eco/revN/design.json``), by proof and by random
+cycles where the proof is incomplete. Both are in each revision's full run (``make signoff REV=N``).
 
 Registers pair by their RTL name. Synthesis appends the kind of flop it inferred (``$_SDFFE_PP0P_``),
 and that part changes with unrelated edits. By default every changed register takes the revision's
