@@ -8,9 +8,11 @@ without the checks it names fails, since an excerpt of a run that did not finish
 """
 import argparse
 import json
+import os
 import sys
+import textwrap
 
-KEPT = ["ir", "clocks", "sdc", "constrained", "exceptions", "mutants", "coverage", "goals", "electrical", "rebuilt", "frozen"]
+KEPT = ["ir", "clocks", "constrained", "exceptions", "mutants", "coverage", "goals", "rebuilt", "frozen", "record"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True, help="report.json of the run")
@@ -27,7 +29,15 @@ checks = report["checks"]
 figures = report["figures"]
 lines = [args.title, "-" * len(args.title), ""]
 if args.text:
-    lines += [args.text, ""]
+    lines += textwrap.wrap(args.text, 100) + [""]
+# The run's own folder is named by its absolute path in the items; the record names it OUT.
+folder = os.path.dirname(os.path.abspath(args.report))
+
+
+def short(text, width):
+    return text.replace(folder, "OUT")[:width]
+
+
 lines += [".. code-block:: text", ""]
 order = sorted(checks, key=lambda name: (checks[name].get("seconds") or 0))
 for name in order:
@@ -37,13 +47,16 @@ for name in order:
     status = check["status"].upper()
     seconds = check.get("seconds")
     when = f", {seconds:.0f} s" if isinstance(seconds, (int, float)) else ""
-    summary = f"{passed} of {len(items)} items passed{when}" if items else (check.get("reason") or check.get("text") or "")
+    notes = check.get("notes", [])
+    summary = f"{passed} of {len(items)} items passed{when}" if items else (check.get("reason") or (notes[0] if notes else ""))
+    if not items and notes:
+        notes = notes[1:]
     lines.append(f"   {status:<5} {name:<12} {summary}")
     for item in items:
         if item["status"] != "pass":
-            lines.append(f"           {item['status']} {item['name']}: {item['text'][:300]}")
-    for note in check.get("notes", [])[:4]:
-        lines.append(f"           note: {note[:200]}")
+            lines.append(f"           {item['status']} {item['name']}: {short(item['text'], 300)}")
+    for note in notes[:4]:
+        lines.append(f"           note: {short(note, 200)}")
 not_run = report.get("not_run") or []
 if not_run:
     lines.append(f"   not run: {', '.join(not_run)}")
@@ -71,10 +84,11 @@ if kept:
     lines += ["Items of the checks kept in full:", "", ".. code-block:: text", ""]
     for name in kept:
         for item in checks[name]["items"]:
-            lines.append(f"   {name}: {item['status']} {item['name']}: {item['text'][:240]}")
+            lines.append(f"   {name}: {item['status']} {item['name']}: {short(item['text'], 240)}")
     lines.append("")
 
-main = {key: value for key, value in figures.items() if not any(part in key for part in ("_func_", "_shift_"))}
+main = {key: value for key, value in figures.items()
+        if not any(part in key for part in ("_func_", "_shift_", "bench_min_", "bench_max_", "wire_length_M", "wire_length_Pad"))}
 lines += ["Figures of the run:", "", ".. code-block:: text", ""]
 for key in sorted(main):
     lines.append(f"   {key} = {main[key]}")
