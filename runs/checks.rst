@@ -55,10 +55,23 @@ as it should. The bad inputs were made in ``build/flow/badcheck`` and are not ke
    * - ``flow/check_route.py --grt-log``
      - the global route of grt-12, whose last reroute left 2 tracks, with no pending row
      - ``check_route: 2 overflowing tracks after the last reroute``, ``not clean``, exit 1
+   * - ``flow/check_slack.py --floors`` (the stage floors of ``flow/stage_floors.txt``)
+     - route-20's placement report against a floors file with ``place_slack -20``; and a floors file
+       whose floor is ``abc``
+     - ``place_slack -27.9 ps, floor -20.0 ps: BELOW its floor``, exit 1; ``floor 'abc' is not a
+       number``, exit 1. Against the committed floors every stage of route-20 passes (placement
+       -27.9 ps within -40, the tree's estimates -0.8 and -25.2 ps within -15 and -40, global
+       route -4.0 ps within -15, routed +0.4 and +5.1 ps met)
+   * - ``flow/check_route.py --grt-log --floors``
+     - route-20's global route (1 overflowing track) against a floors file with ``grt_overflow 0``,
+       and with no floors file
+     - ``check_route: 1 is over the floor of 0``, exit 1, both times; with the committed floor of 10
+       it passes
 
-A row of ``signoff/pending`` turns the matching check of ``check_floorplan.py`` into ``PENDING``
-(none does so now), and a row under a check that passes fails it, so that no stale row
-stays.
+The stage figures before routing were rows of ``signoff/pending`` until the sign-off's release runs;
+they are floors of the flow's plan now, and ``signoff/pending`` is gone. ``check_floorplan.py`` still
+takes an optional ``--pending`` file, whose row turns the matching check into ``PENDING`` and fails
+once that check passes; ``make check-floorplan`` gives it none.
 
 The four-state check does not catch a missing ``rst_core_n`` or ``rst_reg_n``: ``rst_fabric_n`` also
 resets the core domain, and the register end clears itself while ``reg_req`` is low. It checks the
