@@ -16,3 +16,20 @@ sorapiss_ilf,power_mw,138.491
 sorapiss_ilf,setup_slack_ns,0.008706
 sorapiss_ilf,synth_cells,182784
 sorapiss_ilf,wire_length_um,2.51228e+06
+sorapiss_ilf_rev1,bench_active_end_ns,17109
+sorapiss_ilf_rev1,bench_active_start_ns,3113
+sorapiss_ilf_rev1,bench_backpressure_cycles_per_block,7.93
+sorapiss_ilf_rev1,bench_cycles,23231
+sorapiss_ilf_rev1,bench_cycles_per_block,7.985
+sorapiss_ilf_rev1,bench_held_row_cycles_per_block,8.002
+sorapiss_ilf_rev1,bench_segment_latency,54
+sorapiss_ilf_rev1,bench_workload_latency,53
+sorapiss_ilf_rev1,cell_area_um2,35541.1
+sorapiss_ilf_rev1,core_area_um2,123676
+sorapiss_ilf_rev1,die_area_um2,127203
+sorapiss_ilf_rev1,hold_slack_ns,0.005747
+sorapiss_ilf_rev1,period_ns,0.7407
+sorapiss_ilf_rev1,power_mw,138.52
+sorapiss_ilf_rev1,setup_slack_ns,0.009487
+sorapiss_ilf_rev1,synth_cells,185981
+sorapiss_ilf_rev1,wire_length_um,2.5154e+06

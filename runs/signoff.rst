@@ -404,6 +404,106 @@ Figures of the run:
    workload_energy_nj = 2397.2516877094777
    workload_ns = 17309.775
 
+Revision 1, the record (without the constraint audit)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sorapiss_ilf_rev1.toml -j 4 --only
+bench,size,placement,slack,power,routing,parasitics --record`` on revision 1's database of the same
+build, from 06:07 to 07:00 (53 minutes), after the base's release run had passed every check of the
+layout. All seven pass; 17 rows of sorapiss_ilf_rev1 were added to runs/signoff.csv. The constrained
+and exceptions figures are still to be recorded for revision 1, as for the base.
+
+.. code-block:: text
+
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  bench        16 of 16 items passed, 89 s
+   PASS  placement    4 of 4 items passed, 94 s
+   PASS  power        4 of 4 items passed, 1866 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram_256x128, fakeram_256x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  parasitics   3 of 3 items passed, 2185 s
+   PASS  slack        42 of 42 items passed, 2188 s
+           note: paths that touch fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  routing      5 of 5 items passed, 3189 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, ir, drc, lvs, corners, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults
+   verdict: SIGNOFF PARTIAL (release: False, signoff 1.6d)
+
+.. list-table:: Worst slack by mode and corner (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +9.5
+     - +109.5
+     - +148.0
+     - +18.9
+     - +11.9
+     - +5.7
+   * - shift
+     - +3067.0
+     - +3346.7
+     - +3481.6
+     - +18.9
+     - +11.9
+     - +5.7
+
+Figures of the run:
+
+.. code-block:: text
+
+   bench_active_end_ns = 17109.0
+   bench_active_start_ns = 3113.0
+   bench_backpressure_cycles_per_block = 7.93
+   bench_cycles = 23231.0
+   bench_cycles_per_block = 7.985
+   bench_held_row_cycles_per_block = 8.002
+   bench_segment_latency = 54.0
+   bench_workload_latency = 53.0
+   cell_area_um2 = 35541.0828
+   clock_power_mw = 17.778621203513595
+   combinational_power_mw = 13.669565802160424
+   core_area_um2 = 123675.7248
+   core_height_um = 203.04
+   core_width_um = 609.12
+   die_area_um2 = 127202.9184
+   die_height_um = 207.36
+   die_width_um = 613.44
+   hold_slack_ns = 0.005747
+   internal_power_mw = 51.9840520434828
+   leakage_power_mw = 4.700816971141921
+   logic_cells = 184917
+   macro_area_um2 = 40729.92
+   macro_power_mw = 70.65514016954697
+   pad_power_mw = 0.0
+   period_clk_core_ns = 0.7407
+   period_clk_reg_ns = 4.0
+   period_ns = 0.7407
+   placed_cells = 240898
+   power_mw = 138.52003137477698
+   registers = 43823
+   router_violations = 0
+   rtl_simulation_s = 35.917
+   sequential_power_mw = 36.41670419956278
+   setup_slack_ns = 0.009487
+   switching_power_mw = 21.83516233094465
+   synth_cells = 185981
+   utilisation_pct = 62.050599407524146
+   vias = 2673250
+   wire_capacitance_FF_pf = 463.0846791447462
+   wire_capacitance_SS_pf = 463.0846791447462
+   wire_capacitance_TT_pf = 463.0846791447462
+   wire_length_um = 2515396.034
+   workload_energy_nj = 2397.7505760903305
+   workload_ns = 17309.775
+
 Revisions on route-20, checks alone
 -----------------------------------
 
