@@ -12,10 +12,13 @@ Three routed databases are handed off: the base and revisions 1 and 2, which are
 added at SRAM inputs after routing. Each figure below names the database and the command that gave
 it. Where no database is named, the figure is that of the base.
 
-Route-20 is not signed off. Its full sign-off has not run. Its slack and electrical checks passed in a
-run of those checks alone, and the constraint audit (clocks, sdc, constrained, exceptions) was
-running on it when these notes were written (see ``runs/signoff.rst`` for its result). Neither
-revision has been through the sign-off.
+Route-20 is not signed off yet. Its first release run of the sign-off (``make signoff
+SIGNOFF_ARGS=--release``, route-20 release run 1 of ``runs/signoff.rst``) passed every check of the
+layout, its timing, power, constraints and bench, and failed only ``record``, for four figures of the
+constraint audit that ``runs/signoff.csv`` did not yet hold. The figures quoted below from the
+sign-off are that run's. Revision 1 has been through the sign-off's record run without the
+constraint audit, and revision 2 through its frozen, goals, equiv and slack checks alone; neither has
+had a release run (Revisions).
 
 Block and outline
 -----------------
@@ -313,8 +316,11 @@ stage of route-20 reads 54.7 ps at worst over 43,847 register and SRAM clock pin
 
 The revisions add flops on existing clock leaves (the ten ``u_scheduler.mask`` flops of revision 1
 and the ``u_core_regs.alf_gate`` flop of revision 2) and leave the tree as it was. Their clock
-reports have not been written on route-20 yet. The clock figures of their routed stage reports at SS
-are these (``build/flow/reports/route.rpt`` and ``build/eco/revN/flow/reports/route.rpt``).
+reports (``make clock-report REV=N``) are committed as ``handoff/rev1/clock.rpt`` and
+``handoff/rev2/clock.rpt`` and differ from the base's by at most 4.3 ps in any group's arrival
+figure (the latest ungated register of revision 2, 622.6 against 618.3 ps at SS). The clock figures
+of their routed stage reports at SS are these (``build/flow/reports/route.rpt`` and
+``build/eco/revN/flow/reports/route.rpt``).
 
 .. list-table:: Routed stage reports at SS (ps)
    :header-rows: 1
@@ -619,14 +625,17 @@ elsewhere over the block must repeat the analysis.
      - value
      - run
    * - static IR drop, limit 3% a rail
-     - 1.91% on VDD, 2.07% on VSS
-     - sign-off of route-19 (``runs/signoff.rst``); route-20 adds 17 delay cells to it
+     - 1.91% on VDD (13.4 mV), 2.07% on VSS (14.5 mV)
+     - route-20 release run 1 (``runs/signoff.rst``)
    * - static IR drop of the revisions
-     - not measured
+     - not measured yet (part of their release runs)
      -
    * - power on the workload at TT
-     - 137.5 mW, 70.6 mW of it in the macros
-     - sign-off of route-14; not measured on route-20 or the revisions
+     - 138.49 mW
+     - route-20 release run 1
+   * - revision 1: power on the workload at TT
+     - 138.52 mW
+     - revision 1's record run (``runs/signoff.rst``)
    * - base: standard-cell power at TT, idle against busy
      - 15.269 mW against 131.146 mW (11.6%, limit 15%)
      - ``make idle-power`` on route-20
@@ -638,7 +647,7 @@ elsewhere over the block must repeat the analysis.
      - the same run
 
 The idle and busy windows come from the workload run, which is ALF-on, so the bit changes neither.
-Revision 1's power has not been measured.
+Revision 1's idle and busy windows have not been measured; its workload power is the sign-off's.
 
 The macro power assumed by the sign-off (``signoff/sorapiss_ilf.limits.toml``) is 2.0 mW for each
 ``fakeram_256x128`` and 1.2 mW for each ``fakeram_256x64``. Every macro clock is gated in its wrapper
@@ -674,9 +683,9 @@ scan flop has only an inverted output (``flow/scan_stitch.tcl``).
 To shift, ``scan_en`` and ``scan_mode`` are held at 1 and both clocks run at the 5.0 ns (200 MHz) of
 the shift constraints, chain 39 on ``clk_reg`` and the others on ``clk_core``. The clock gates are
 then held open by their test enable, and the resets do not reach the flops (``flow/sdc/shift.sdc``).
-``make scan-sim`` shifts a pattern through all 40 chains of the routed netlist. It passed in the
-earlier sign-offs (``runs/signoff.rst``) and has not been run on route-20. ``make eco-scan-sim REV=1``
-shifts through all 40 chains of revision 1 on route-20 and passes (Revisions).
+``make scan-sim`` shifts a pattern through all 40 chains of the routed netlist, and passed on
+route-20 after its release run 1 (``make signoff`` runs it). ``make eco-scan-sim REV=1`` and
+``REV=2`` shift through all 40 chains of each revision on route-20 and pass (Revisions).
 
 Revisions
 ---------
@@ -714,9 +723,9 @@ with it clear, on revision 2's routed database (Power).
 
 Revision 1 was built on route-20 by ``make eco REV=1`` with its own patch (``eco/rev1/patch.sv`` and
 ``patch.map``), which adds the mask logic and its ten flops to the scheduler and copies no cone
-(``eco.rst``, A revision's own patch). Revision 2 was being built on the routed revision 1 by
-``make eco REV=2`` when these notes were written. Its routed stage report and change lists were out,
-and only those are quoted here. The figures below are those of the routed stage reports
+(``eco.rst``, A revision's own patch). Revision 2 was built on the routed revision 1 by
+``make eco REV=2``. Both were rebuilt the same, cell for cell, from a clean clone of commit effe7fb.
+The figures below are those of the routed stage reports
 (``build/flow/reports/route.rpt``, ``build/eco/revN/flow/reports/route.rpt``) and of
 ``build/eco/revN/flow/reports/changes_start.txt`` and ``changes_base.txt``.
 
@@ -736,9 +745,9 @@ and only those are quoted here. The figures below are those of the routed stage 
      - 240,323
      - 240,586
    * - router violations
-     - not recorded in ``runs/runs.csv``
+     - 0 (``check_drc`` of the route stage's log)
      - 0
-     - build still running
+     - 0 (the ECO's routing log, ``patch/route.log`` and ``hold_eco.log``)
    * - new flops
      -
      - 10 (``u_scheduler.mask``)
@@ -756,14 +765,17 @@ and only those are quoted here. The figures below are those of the routed stage 
      - 300 added, 2,407 moved
      - 300 added, 2,409 moved
    * - scan shift through the 40 chains
-     - not run on route-20
+     - pass, ``make scan-sim`` after route-20 release run 1
      - pass, ``make eco-scan-sim REV=1``
-     - build still running
+     - pass, ``make eco-scan-sim REV=2``
 
 The start of revision 1 is route-20 with 240,767 cells by the count of the change lists, and the
 start of revision 2 is revision 1 with 240,932. Against its start, each revision stays within the
-300 cells that may be added and the cells that may be moved. Neither revision has been through the
-sign-off, so these figures are the layout tool's alone.
+300 cells that may be added and the cells that may be moved. These figures are the layout tool's. The
+sign-off's figures of the revisions so far come from runs of some of its checks: revision 1's record
+run (bench, size, placement, slack, power, routing and parasitics all pass; setup +9.5 ps at SS, hold
++5.7 ps at FF, 138.52 mW) and revision 2's run of frozen, goals, equiv and slack alone (all pass;
+setup +6.5 ps, hold +6.2 ps). Neither has had a release run yet (``runs/signoff.rst``).
 
 Hand-off
 --------
@@ -840,10 +852,10 @@ these would otherwise be counted into every arc of the model.
 ``make handoff-views`` builds the LEF, the Liberty, the clock and utilization reports and a
 revision's change lists alone, in about a minute, and ``make signoff`` runs it first.
 ``make handoff-commit`` copies these into ``handoff/`` (``handoff/README.rst``), and the sign-off
-proves each committed file equal to the one just built. The hand-off of route-20 is committed under
-``handoff/base``. That of the revisions on route-20 has not been built, and the check of the
-committed files (``[[rebuilt]]``) has not run on any of the three databases, since it is part of the
-full sign-off.
+proves each committed file equal to the one just built. The hand-offs of route-20 and of both
+revisions on it are committed under ``handoff/``. The check of the committed files (``[[rebuilt]]``)
+passed 8 of 8 for the base in route-20 release run 1; for the revisions it is part of their release
+runs, which have not been made yet.
 
 The Liberty is committed compressed, without a file name or time in the header, and the abstract
 and the models lose the first line, which names the program that wrote them. There is no timing
@@ -854,11 +866,9 @@ The database, DEF, GDS, netlist and parasitics are too large to commit and are r
 Timing
 ~~~~~~
 
-The full sign-off of route-20 has not run. Its slack and electrical checks were run alone, with the
-four checks of the constraint audit, by ``signoff run signoff/sorapiss_ilf.toml --only
-slack,electrical,clocks,sdc,constrained,exceptions``. The slack check passed 42 of 42 items and the
-electrical check passed. The constraint audit (clocks, sdc, constrained, exceptions) was still
-running on route-20 when these notes were written, and ``runs/signoff.rst`` gives its result.
+Route-20's release run 1 of the sign-off timed it in both modes at every corner: the slack check
+passed 42 of 42 items, and electrical, clocks (16 of 16), sdc (21 of 21), constrained (19 of 19) and
+exceptions passed (``runs/signoff.rst``).
 
 .. list-table:: Route-20, worst slack of the sign-off's slack check
    :header-rows: 1
@@ -876,8 +886,9 @@ running on route-20 when these notes were written, and ``runs/signoff.rst`` give
 The sign-off read -0.7 ps of hold at FF on route-19 at a carry SRAM's write data, where the routed
 stage report read over +5 ps. The hold stage after routing now keeps 12 ps at SRAM inputs (commit
 f8d2329), which gave route-20 its 17 delay cells, and the sign-off's slack check reads +5.8 ps of hold
-at FF on it. The revisions have not been timed by the sign-off, and their only timing figures are
-those of their routed stage reports (Revisions).
+at FF on it. The sign-off's slack check on the revisions, run without the rest of the release run,
+read setup +9.5 ps and hold +5.7 ps on revision 1, and +6.5 ps and +6.2 ps on revision 2
+(Revisions).
 
 The timing reports of a hand-off come from the sign-off's output folder when it holds all of them,
 and otherwise from ``flow/timing_report.tcl``, one mode and corner a session on the corner's
