@@ -10,11 +10,15 @@ sorapiss_ilf,bench_workload_latency,53
 sorapiss_ilf,cell_area_um2,35520
 sorapiss_ilf,core_area_um2,123676
 sorapiss_ilf,die_area_um2,127203
+sorapiss_ilf,excepted_endpoints,464
+sorapiss_ilf,exceptions,16
 sorapiss_ilf,hold_slack_ns,0.005751
+sorapiss_ilf,max_delays_ns,11.2221
 sorapiss_ilf,period_ns,0.7407
 sorapiss_ilf,power_mw,138.491
 sorapiss_ilf,setup_slack_ns,0.008706
 sorapiss_ilf,synth_cells,182784
+sorapiss_ilf,timed_endpoints,183093
 sorapiss_ilf,wire_length_um,2.51228e+06
 sorapiss_ilf_rev1,bench_active_end_ns,17109
 sorapiss_ilf_rev1,bench_active_start_ns,3113
@@ -27,9 +31,13 @@ sorapiss_ilf_rev1,bench_workload_latency,53
 sorapiss_ilf_rev1,cell_area_um2,35541.1
 sorapiss_ilf_rev1,core_area_um2,123676
 sorapiss_ilf_rev1,die_area_um2,127203
+sorapiss_ilf_rev1,excepted_endpoints,464
+sorapiss_ilf_rev1,exceptions,16
 sorapiss_ilf_rev1,hold_slack_ns,0.005747
+sorapiss_ilf_rev1,max_delays_ns,11.2221
 sorapiss_ilf_rev1,period_ns,0.7407
 sorapiss_ilf_rev1,power_mw,138.52
 sorapiss_ilf_rev1,setup_slack_ns,0.009487
 sorapiss_ilf_rev1,synth_cells,185981
+sorapiss_ilf_rev1,timed_endpoints,183133
 sorapiss_ilf_rev1,wire_length_um,2.5154e+06
