@@ -12,11 +12,10 @@ Three routed databases are handed off: the base and revisions 1 and 2, which are
 added at SRAM inputs after routing. Each figure below names the database and the command that gave
 it. Where no database is named, the figure is that of the base.
 
-Route-20 is not signed off yet. Its first release run of the sign-off (``make signoff
-SIGNOFF_ARGS=--release``, route-20 release run 1 of ``runs/signoff.rst``) passed every check of the
-layout, its timing, power, constraints and bench, and failed only ``record``, for four figures of the
-constraint audit that ``runs/signoff.csv`` did not yet hold. The figures quoted below from the
-sign-off are that run's. Revision 1 has been through the sign-off's record run without the
+Route-20 is signed off: its release run 2 of the sign-off (``make signoff SIGNOFF_ARGS=--release``
+at commit 7a4f50d, ``runs/signoff.rst``) gave SIGNOFF PASS. Its release run 1 had failed only
+``record``, for four figures of the constraint audit that ``runs/signoff.csv`` did not yet hold, and
+both runs read the same figures; those quoted below from the sign-off name release run 1. Revision 1 has been through the sign-off's record run without the
 constraint audit, and revision 2 through its frozen, goals, equiv and slack checks alone; neither has
 had a release run (Revisions).
 
