@@ -12,6 +12,12 @@ Three routed databases are handed off: the base and revisions 1 and 2, which are
 added at SRAM inputs after routing. Each figure below names the database and the command that gave
 it. Where no database is named, the figure is that of the base.
 
+Setup at SS, hold at FF, power and IR drop below are estimates, as are those of any database that
+later replaces these, because the SRAM macros have only a typical timing view. That view stands in
+at every corner with a 10% derate on the macros' cell delays from the constraints, while the setup
+and hold checks at their pins keep the typical values. The macros' power is a fixed figure for each
+macro, not a measurement (Power).
+
 Route-20 is signed off: its release run 2 of the sign-off (``make signoff SIGNOFF_ARGS=--release``
 at commit 7a4f50d, ``runs/signoff.rst``) gave SIGNOFF PASS. Its release run 1 had failed only
 ``record``, for four figures of the constraint audit that ``runs/signoff.csv`` did not yet hold, and
@@ -380,7 +386,8 @@ Order:
   the slice's state.
 - If ``rst_core_n`` is still asserted when ``rst_fabric_n`` is released, no drain follows.
 
-A reset of one domain alone does the following (``doc/spec.rst``, ``doc/interface.rst``):
+A reset of one domain alone does the following (``doc/spec.rst``, ``doc/interface.rst``, whose reset
+table gives the edge at which each port acts after the fall):
 
 .. list-table::
    :header-rows: 1
@@ -388,28 +395,34 @@ A reset of one domain alone does the following (``doc/spec.rst``, ``doc/interfac
    * - reset alone
      - effect
    * - ``rst_core_n``
-     - The links stop at the next ``clk_core`` edge (credits low, ``ingK_valid`` ignored), and FIFO
-       contents and partial packets are discarded. The AXI slice starts no write later than 3 cycles
-       after the fall, completes every started write and collects every B, and then resets. The core
-       domain stays in reset until the drain has ended, which with a stalled fabric lasts until the
-       fabric responds or ``rst_fabric_n`` is asserted. ``clk_reg`` registers keep their values, and a
-       core-domain access waits for its ``reg_ack`` until the core domain is out of reset.
+     - The links stop (credits low, ``ingK_valid`` ignored), and FIFO contents and partial packets are
+       discarded. The AXI slice starts no write after the edge of the reset table, completes every
+       started write and collects every B, and then resets. The core domain stays in reset until the
+       drain has ended, which with a stalled fabric lasts until the fabric responds or
+       ``rst_fabric_n`` is asserted. ``clk_reg`` registers keep their values, and a core-domain
+       access waits for its ``reg_ack`` until the core domain is out of reset.
    * - ``rst_reg_n``
-     - An access in flight is dropped without ``reg_ack`` and must be repeated. Core-domain registers
-       keep their values, and the links and the AXI port are unaffected.
+     - An access in flight that has no ``reg_ack`` by the edge of the reset table is dropped and must
+       be repeated. Core-domain registers keep their values, and the links and the AXI port are
+       unaffected.
    * - ``rst_fabric_n``
-     - ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low from the second ``clk_core`` edge, and
-       started writes are forgotten. Links and register port behave as for ``rst_core_n``.
+     - ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are sampled low from the edge of the reset
+       table, and started writes are forgotten. Links and register port behave as for ``rst_core_n``.
 
-Each core's export port must be held in reset while ``rst_core_n`` is asserted, and must be out of
-reset before software sets that core's ``LINK_EN`` bit. After a reset of the core domain, software
-writes the core-domain registers and the coefficient copies again and sets ``LINK_EN`` last. Each core
-then starts again with the first packet of a tag-0 picture. ``RST_STATUS`` bit 0 shows the core domain's
-reset state a few ``clk_reg`` cycles late.
+Each core's export port must be held in reset while ``rst_core_n`` or ``rst_fabric_n`` is asserted,
+and must be out of reset before software sets that core's ``LINK_EN`` bit. After a reset of the core
+domain, software writes the core-domain registers and the coefficient copies again and sets
+``LINK_EN`` last. Each core then starts again with the first packet of a tag-0 picture.
+``RST_STATUS`` bit 0 shows the core domain's reset state a few ``clk_reg`` cycles late.
 
 The reset inputs have no budget. They are bounded by ``set_max_delay`` of two ``clk_core`` periods
 (1,481.4 ps) from the pin to the synchronizers, with no hold check, because the shortest reset lasts 8
-``clk_core`` cycles (``flow/sdc/func.sdc``, ``runs/reset_bound.rst``). The reset pins expect a
+``clk_core`` cycles (``flow/sdc/func.sdc``, ``runs/reset_bound.rst``). A fall therefore reaches a
+``clk_core`` synchronizer before the third ``clk_core`` edge after it, and the credit, AXI and
+unit-reset flops behind it, timed as clocked paths from the synchronizer, act at the fourth edge at
+the latest. The bound is shorter than a ``clk_reg`` period, so a fall of ``rst_reg_n`` reaches its
+synchronizer before the second ``clk_reg`` edge and clears ``reg_ack`` at the third. These give the
+edge counts of the reset table in ``doc/interface.rst``. The reset pins expect a
 ``BUFx2_ASAP7_75t_R`` driver.
 
 Links

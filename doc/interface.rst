@@ -185,7 +185,7 @@ Initial grant
 
 - Writing 1 to a bit that is already set grants nothing. Only a reset of the core domain clears a ``LINK_EN`` bit.
 - A later write of ``CREDIT_INIT`` changes nothing for a link that is already enabled.
-- Software writes ``CREDIT_INIT`` first, and sets ``LINK_EN[k]`` only after core ``k``'s export port has left reset. Links ``NC * NR`` to 7 stay disabled and their ``ingK_valid`` is tied low.
+- Each core's export port is held in reset while ``rst_core_n`` or ``rst_fabric_n`` is asserted. Software writes ``CREDIT_INIT`` first, and sets ``LINK_EN[k]`` only after core ``k``'s export port has left reset. Links ``NC * NR`` to 7 stay disabled and their ``ingK_valid`` is tied low.
 
 Errors
 ~~~~~~
@@ -301,9 +301,9 @@ The registers of a domain return to their reset values with its reset. ``CREDIT_
    * - a core address in flight when ``rst_core_n`` or ``rst_fabric_n`` is asserted
      - One ``reg_ack``. Either the core end performed the access before the reset reached it, and it is acknowledged with that result (the reset then clears a written value), or it is performed and acknowledged after the core domain leaves reset.
    * - any access while ``rst_reg_n`` is asserted or its release is still in the synchronizer
-     - Not accepted. ``reg_ack`` and ``reg_rdata`` stay low.
-   * - an access in flight when ``rst_reg_n`` is asserted
-     - Dropped with no ``reg_ack``. The core end has performed it once or not at all, and the requester repeats it after the reset.
+     - ``reg_ack`` and ``reg_rdata`` are sampled low from ``clk_reg`` edge 4 after the fall of ``rst_reg_n`` at its pin (edges numbered as in Resets) until the release has passed the synchronizer, and no access is accepted. An acknowledge sampled at edge 3 or earlier completes its access, and the requester does not repeat that access.
+   * - an access in flight that has no ``reg_ack`` by edge 3 of ``rst_reg_n``
+     - Dropped. The core end has performed it once or not at all, and the requester repeats it after the reset.
    * - a request held from the first cycle after a reset ends
      - Accepted once the domain that serves it is out of reset, and performed once.
 
@@ -325,13 +325,13 @@ Each write is a single beat with the fixed address-channel fields of ``spec.rst`
 - In revision 1 the order in which segments start to write follows the low-credit rule of ``spec.rst`` (Revision 1: low-credit issue). A segment that any of its cores fed, while that core now holds 2 credits or fewer at its port, starts ahead of older ready segments of its picture. At a granted count of 1 or 2 the order is that of the base. The credit count that decides is the stitcher's, one or two cycles behind the core's own count at the port, so a testbench should compare the order only while the counts are steady.
 - ``PIC_DONE`` counts a picture when its last block leaves the lanes, before its last writes have their B. ``STATUS`` bit 0 (busy) reads 1 while any write lacks its B.
 
-A write is started once its ``axi_awvalid`` or its ``axi_wvalid`` has been asserted.
+A write starts at the edge at which it enters the AXI slices, address and data together. Its ``axi_awvalid`` and ``axi_wvalid`` are first sampled high at the next edge, or, where an earlier write of that channel still waits for its ready, at the edge after that write's transfer.
 
 Drain on ``rst_core_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- No write is started later than 3 ``clk_core`` cycles after ``rst_core_n`` falls.
-- Each started write is completed with its own data and strobes. Its AW and its W beat are presented until accepted. A write is started once it has entered the AXI slice, which happens for address and data together.
+- No write starts after the edge that the reset table gives (Resets).
+- Each started write is completed with its own data and strobes. Its AW and its W beat are presented until accepted.
 - ``axi_bready`` stays high until all started writes have their B. Then ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low until the core domain leaves reset.
 - With a fabric that is always ready, the drain ends within the minimum length of ``rst_core_n``. With a stalled fabric it lasts until the fabric responds or ``rst_fabric_n`` is asserted, and the core domain stays in reset meanwhile, even after ``rst_core_n`` has risen.
 
@@ -340,7 +340,7 @@ The frame buffer then holds any subset of the writes of the pictures that were i
 Clear on ``rst_fabric_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the second ``clk_core`` edge after ``rst_fabric_n`` falls, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low, and the stitcher forgets all started writes, also in the middle of a drain. The fabric must be reset with it. ``rst_fabric_n`` resets the core domain as well, with the same effect at the links and the register port as ``rst_core_n``. If ``rst_core_n`` is still asserted when ``rst_fabric_n`` is released, no drain follows, and ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` stay low until the core domain leaves reset.
+From the edge that the reset table gives (Resets), ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are sampled low, and the stitcher forgets all started writes, also in the middle of a drain. The fabric must be reset with it. ``rst_fabric_n`` resets the core domain as well, with the same effect at the links and the register port as ``rst_core_n``. If ``rst_core_n`` is still asserted when ``rst_fabric_n`` is released, no drain follows, and ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` stay low until the core domain leaves reset.
 
 Resets
 ------
@@ -348,6 +348,8 @@ Resets
 The minimum length of each reset is in the reset table of ``spec.rst`` (Clocks, resets and crossings). At power-up all three resets are asserted together. Each port's outputs are undefined until the resets of the logic behind it have been applied for their minimum length. A ``rst_core_n`` alone is valid only after a ``rst_fabric_n`` since power-up, because the drain trusts the AXI slice's state.
 
 The core domain is in reset from the assertion of ``rst_core_n`` or ``rst_fabric_n`` until both are high, their release has passed the synchronizer and any drain has ended. ``RST_STATUS`` bit 0 shows this state a few ``clk_reg`` cycles late at either end.
+
+The table counts edges from the fall of a reset at its pin. Edge 1 is the first rising edge of ``clk_core`` (of ``clk_reg`` for ``rst_reg_n``) after that fall, and a signal is counted at the edge at which the other side samples it. Each count is the latest that the constraints allow (``integration.rst``, Resets), and a port can act earlier.
 
 .. list-table::
    :header-rows: 1
@@ -358,19 +360,19 @@ The core domain is in reset from the assertion of ``rst_core_n`` or ``rst_fabric
      - register port
      - registers
    * - ``rst_core_n``
-     - From the first ``clk_core`` edge after assertion, ``ingK_credit`` is low and ``ingK_valid`` is ignored. FIFO contents, unsent credits and partial packets are discarded. After the reset the links stay disabled until ``LINK_EN`` is set again.
-     - Drained, then idle.
+     - ``ingK_credit`` can be sampled high up to edge 4 and is sampled low from edge 5. A word is taken up to edge 3, and ``ingK_valid`` is ignored from edge 4. FIFO contents, unsent credits and partial packets are discarded. After the reset the links stay disabled until ``LINK_EN`` is set again.
+     - A write can start up to edge 5 and not later, so a new write's ``axi_awvalid`` or ``axi_wvalid`` is first sampled high at edge 6 at the latest, unless it waits behind an earlier write of its channel (Writes). The started writes are drained, and the port is then idle.
      - ``clk_reg`` addresses are served. Core addresses wait as in the register port table.
      - Core-domain registers return to their reset values and ``clk_reg`` registers keep theirs.
    * - ``rst_fabric_n``
      - As for ``rst_core_n``.
-     - Cleared at once.
+     - ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are sampled low from edge 5, and started writes are forgotten.
      - As for ``rst_core_n``.
      - As for ``rst_core_n``.
    * - ``rst_reg_n``
      - Unaffected.
      - Unaffected.
-     - No access is accepted, and an access in flight is dropped.
+     - ``reg_ack`` is sampled low from ``clk_reg`` edge 4. An access in flight with no ``reg_ack`` by edge 3 is dropped (Register port).
      - ``clk_reg`` registers return to their reset values and core-domain registers keep theirs.
 
 After a reset of the core domain, software writes the core-domain registers and the coefficient copies again, and sets ``LINK_EN`` last. Each core starts again with the first packet of a picture with tag 0, and a picture that was in flight is sent again in full.

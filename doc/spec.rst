@@ -133,7 +133,7 @@ Each link ``k`` has ``ingK_valid``, ``ingK_data[127:0]`` into the block and ``in
 - After that, one pulse is returned for each word that leaves the link's FIFO (8 entries).
 - A word that arrives with the FIFO full is dropped and sets ``ERR.LINK_OVF[k]``.
 
-The core's export port must be held in reset while ``rst_core_n`` is asserted, and must be out of reset before software sets ``LINK_EN[k]``.
+The core's export port must be held in reset while ``rst_core_n`` or ``rst_fabric_n`` is asserted, and must be out of reset before software sets ``LINK_EN[k]``.
 
 Word formats
 ~~~~~~~~~~~~
@@ -337,7 +337,7 @@ The register port runs on ``clk_reg``. Registers below ``0x0100`` are in the ``c
    * - 0x01B0
      - COEF_ADDR
      - RW
-     - 7:0 word address, bit 8 copy
+     - 7:0 word address, bit 8 copy; hardware never changes it (a COEF_DATA3 write does not advance it)
    * - 0x01B4 to 0x01C0
      - COEF_DATA0 to 3
      - RW
@@ -345,7 +345,7 @@ The register port runs on ``clk_reg``. Registers below ``0x0100`` are in the ``c
    * - 0x01D0
      - STATUS
      - RO
-     - bit 0 busy (a slot in use, a segment in the back end, or an AXI write without its response), 4:1 slots in use (0 to 10), 5 picture tag of the oldest picture
+     - bit 0 busy (a slot in use, a segment in the back end, or an AXI write without its response), 4:1 slots in use (0 to 10), 5 picture tag of the oldest picture in flight, or of the next picture while none is in flight
    * - 0x01D4
      - ERR
      - W1C
@@ -367,7 +367,7 @@ Coefficient word formats (copy ``t``, 248 words):
    * - ``aps * 25 + class`` (0 to 199)
      - luma filter of APS id ``aps`` for ``class`` after merging: coefficient ``k`` (0 to 11, signed 8-bit) at bits ``8k+7:8k``, clip index ``k`` at bits ``96+2k+1:96+2k``
    * - ``200 + aps * 4 + alt / 2``
-     - chroma alternative ``alt`` in half ``alt % 2`` (bits ``64h+59:64h``): coefficients 0 to 5 signed 8-bit at bits 47:0, clip indexes at 59:48
+     - chroma alternative ``alt`` in half ``alt % 2`` (bits ``64h+59:64h``): coefficient ``k`` (0 to 5, signed 8-bit) at bits ``8k+7:8k`` and clip index ``k`` at bits ``48+2k+1:48+2k`` of the half
    * - ``232 + aps * 2 + comp``
      - CCALF filters 0 to 3 of component ``comp`` (0 Cb, 1 Cr), filter ``f`` at bits ``28f+27:28f``: coefficient ``k`` (0 to 6) as a 4-bit code at ``4k+3:4k``, bit 3 the sign, bits 2:0 ``m``, value 0 for ``m = 0`` and ``2^(m-1)`` otherwise
 
