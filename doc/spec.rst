@@ -96,7 +96,7 @@ A segment can therefore issue only once both of its sides have arrived and its p
 Picture edges
 ~~~~~~~~~~~~~
 
-The across range never reaches a picture edge, since a tile boundary lies at least one CTU inside the picture. Along the boundary, the first and last segment of a strip meet the picture edge, and the rules of H.266 apply there (SAO edge offset is not applied where a neighbour lies outside the picture; ALF and CCALF pad by clamping positions into the picture; there is no virtual boundary at the picture bottom).
+The across range never reaches a picture edge, since a tile boundary lies at least one CTU inside the picture. Along the boundary, the first and last segment of a strip meet the picture edge, and the rules of H.266 apply there (SAO edge offset is not applied where a neighbour lies outside the picture; ALF and CCALF pad by clamping positions into the picture). Since the picture height is a whole number of CTUs, the bottom CTU row has its ALF virtual boundary like every other CTU row.
 
 Filtering
 ---------
@@ -114,7 +114,7 @@ The parts, as the stitcher implements them:
 - A CTU whose ALF flag is 0 passes SAO output through for that component. CCALF is added only where its index is not 0. A picture whose ``PIC_CTRL.ALF_ON`` is 0 passes SAO output through for all components.
 - Fixed filter sets 0 to 15 use the 64 fixed filters and the class-to-filter map of H.266 clause 7.4.3.18, with clip index 0. These are a constant table in logic.
 
-Details at the virtual boundary, as the model implements them (rows are counted inside the CTU, 0 to 127 for luma and 0 to 63 for chroma, and there is no virtual boundary in the bottom CTU row of the picture):
+Details at the virtual boundary, as the model implements them (rows are counted inside the CTU, 0 to 127 for luma and 0 to 63 for chroma, and every CTU row of the picture, the bottom one included, has the boundary):
 
 - Classification: a block whose 8x8 window crosses the boundary sums only the rows on its own side (window rows -2 to 3 for the block just above it, 0 to 5 for the block just below it) and scales the activity by 96 in place of 64. The Laplacian at row 123 takes row 123 in place of row 124, and the one at row 124 takes row 124 in place of row 123.
 - Luma filter: the vertical tap offsets (1, 2, 3) shrink symmetrically, to (1, 2, 2) at rows 121 and 126, (1, 1, 1) at rows 122 and 125 and (0, 0, 0) at rows 123 and 124, where the rounding shift is 10.

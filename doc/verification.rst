@@ -26,7 +26,12 @@ Each case is a folder ``tests/cases/NAME/`` made by ``model/gen_cases.py``. All 
 
 ``regs.hex`` configures the picture, loads the coefficient words that the case uses into their copies (``COEF_ADDR``, ``COEF_DATA0`` to ``COEF_DATA3``), marks the copies loaded, sets ``CTRL.RUN`` and finally ``LINK_EN``. A case with two pictures holds both in the link files, one after the other, with tags 0 and 1 and separate frame-buffer bases.
 
-The testbench checks that every address of ``expect.hex`` is written with its value, that no other byte is written (strobes low for the rest), that every AXI write is a legal single-beat write with ``wlast``, and that every credit and word count adds up at the end.
+The testbench checks that every address of ``expect.hex`` is written with its value, that no other byte is written (strobes low for the rest), that every AXI write is a legal single-beat write with ``wlast``, and that every credit and word count adds up at the end. A wrong or unexpected write is reported with the plane, the picture position and the tag of its sample, for example ``Cb (61, 60) of tag 0``.
+
+Model tests
+-----------
+
+``python3 -m pytest -q tests model`` runs the model's own tests in ``tests/model/``. Besides the single filters and the packing, ``test_reference.py`` holds a sample-by-sample form of H.266 clauses 8.8.5.2 to 8.8.5.7, written without the model's array helpers, with ``applyAlfLineBufBoundary`` derived as the clauses derive it. It is compared with the model on a 2 x 3 CTU picture and on the smoke layout, whose only CTU row is the bottom one. ``test_filters.py`` checks the tap offsets and rounding shifts of luma, chroma and CCALF at the virtual boundary of a bottom CTU row with a single spike each, and ``test_cases.py`` checks that every CTU of the smoke case has luma, Cb and Cr ALF and both CCALF filters on.
 
 Runs
 ----
@@ -38,8 +43,8 @@ Runs
      - what it does
      - covers
    * - ``+test=smoke``
-     - two tiles side by side, one picture
-     - basic path
+     - two tiles side by side, one picture with every ALF and CCALF filter on; then, without a reset, four more pictures that switch between this geometry and that of the ``geometry`` case
+     - basic path, virtual boundary of the bottom CTU row, geometry changes
    * - ``+test=corners``
      - 2 x 2 tiles, random parameters, vertical and horizontal boundaries, four-tile corners
      - R8
@@ -68,7 +73,7 @@ Runs
      - the three resets at their minimum lengths, alone and together, at each cycle of a register transfer
      - resets
    * - ``+test=regs``
-     - register map: reset values, read and write, W1C against a hardware set, a refused coefficient write
+     - register map: reset values, read and write, W1C against a hardware set, busy with responses held back, a refused coefficient write
      - registers
    * - ``+test=workload``
      - bursts of segments with idle gaps; prints ``FIGURE cycles_per_block``, the span rate as INFO, and ``FIGURE workload_latency``
@@ -121,6 +126,15 @@ Besides the review findings R1 to R10, these cases get a directed check inside t
    * - ``rst_reg_n`` in scan mode
      - ``scan_mode`` holds the synchronizer outputs low, so ``SCRATCH`` keeps its value across ``rst_reg_n``
      - ``rst_reg``
+   * - ALF virtual boundary in the bottom CTU row
+     - the smoke picture is one CTU row high and every CTU has luma, Cb and Cr ALF and CCALF on, so the samples next to the bottom row's boundary (luma rows 121 to 126, chroma rows 60 to 63) are compared with the model in every component
+     - ``smoke``
+   * - geometry written between pictures
+     - after the smoke picture (2 x 1 CTUs, strip 0 alone, tag 0), the ``geometry`` case (4 x 2 CTUs, 3 x 2 tiles, strips 0 to 2, ALF off) is sent as tag 1, the smoke case as tags 0 and 1, and the ``geometry`` case as tag 0, each after the previous picture has ended and without a reset. Each picture is appended to the words that the links have sent, with its registers rewritten while the stitcher is idle, so strips 1 and 2 come to each geometry picture from a picture of the other tag that left them unused. Every write is compared with the model, and each picture must end (all link words sent, ``PIC_DONE`` counting it, every sample written, ``STATUS`` idle) within 3,000 cycles a segment of its links being armed, or the run stops with the picture, ``PIC_DONE``, ``STATUS`` and the first samples not written
+     - ``smoke``
+   * - busy with writes awaiting their B
+     - after a core reset the regs case is sent again with the fabric always ready, and the fabric holds back every response from the last eight samples on. 200 cycles after the last W beat, with the picture counted in ``PIC_DONE``, ``STATUS`` must read busy, and it must read idle once the responses are let through. A failure gives the number of writes that await their B. The fabric model holds the responses through its ``b_hold`` input, which is low in every other pass
+     - ``regs``
 
 Revision 1
 ----------
@@ -274,7 +288,10 @@ draw. On the RTL of commit 5116a52, with the passes below, the runs catch 30 of 
 against bars of 85% and 70%. On the RTL of commit c89956b the check reports mutant 32 as a survivor
 of the draw over all modules, and 102, 106 and 108 of the draw in control logic. Mutants 106 and
 108 are the former 107 and 109, on the same lines, renumbered by the RTL change, and 102 is
-unchanged. The skew run's second window pass was added for mutant 32.
+unchanged. The skew run's second window pass was added for mutant 32. On the present RTL, with the
+virtual boundary of the bottom CTU row, the runs catch 30 of 30 and 18 of 20, and 102 and 106
+survive. The rst_core run now catches 108, since a last segment's rows below its virtual boundary
+give ``block_vb_top`` a second use.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +330,7 @@ Three mutants change nothing that the bench judges at the pins, so white-box che
        check fails the backpressure, horiz, regs, rst_core, rst_min and skew runs at their first
        core reset after traffic, and from a start of all ones all twelve runs in the first cycles
    * - 106
-     - ``ilf_classifier_column.sv:205``, the ``row_valid`` term of column 0's ``rows_pending`` stuck
+     - ``ilf_classifier_column.sv:204``, the ``row_valid`` term of column 0's ``rows_pending`` stuck
        at 0
      - classifier flush. The flush can then leave while row 122, the last row read before it, is in
        the row sum stage. Block end rows are 1 modulo 4 or 123, so no block ends in that cycle, and
@@ -321,10 +338,9 @@ Three mutants change nothing that the bench judges at the pins, so white-box che
        and the next set's row stream move one or two cycles earlier. The check fails the aps run at
        28,100 ns, at the first vertical segment end of its pass with W held back
    * - 108
-     - ``ilf_luma_lane.sv:129``, the promote of lane 0's ``block_vb_top`` inverted
-     - lane block record. ``block_vb_top`` then follows ``next_vb_top`` but keeps it at the promote.
-       It only matters in the first block row of a vertical segment that is not first on its strip,
-       and the next start in that lane is then of the same segment, with the same value. The check
+     - ``ilf_luma_lane.sv:130``, the promote of lane 0's ``block_vb_top`` inverted
+     - lane block record, and the rst_core run of the bench. ``block_vb_top`` then follows
+       ``next_vb_top`` but keeps it at the promote. The check
        fails the aps, backpressure, corners, horiz, rst_core, skew, twopics and workload runs, the
        first time a block starts in lane 0 behind one with another ``vb_top``
 
@@ -386,8 +402,10 @@ W ready at 15%. W then bounds the back end. As the probe below found on earlier 
 serves luma blocks first, the chroma windows fill and SAO stalls behind them, so the lanes catch up
 with SAO and column 0's classifier reaches the end of a vertical segment with no class owed. We did
 not trace this again on the current RTL. The aps case has three vertical segments that are not last
-on their strip, and on the RTL of commit abb7bc0 the pass reaches the case at all three in column 0
-(8 INFO lines in all):
+on their strip, and the pass reaches the case at all three in column 0. The classifier now also
+flushes after row 123 of a last segment, before its rows below the virtual boundary, and the pass
+reaches the case there once more, in columns 0 and 1 (10 INFO lines in all, 8 on the RTL of commit
+abb7bc0):
 
 .. code-block:: text
 
@@ -399,12 +417,14 @@ on their strip, and on the RTL of commit abb7bc0 the pass reaches the case at al
    run_4.log:INFO 32003000: ...g_column[1].u_column.u_flush_check: flush held by the row sum stage alone
    run_4.log:INFO 32005000: ...g_column[2].u_column.u_flush_check: flush held by the row sum stage alone
    run_4.log:INFO 32006000: ...g_column[3].u_column.u_flush_check: flush held by the row sum stage alone
+   run_4.log:INFO 33837000: ...g_column[0].u_column.u_flush_check: flush held by the row sum stage alone
+   run_4.log:INFO 33837000: ...g_column[1].u_column.u_flush_check: flush held by the row sum stage alone
 
 The case does not hang on one segment or one seed. With seeds 1, 2, 4, 5, 7 and 9 and W ready at
 15, 20, 25 and 30%, every one of the 24 runs reached it in column 0, at two or three segment ends
 at 15% and at one to three at the others. Started from all ones (``+verilator+rand+reset+1``), the
-aps run passes with the same eight INFO lines. We did not run the pass in the simulator of
-``tools/``. The backpressure run does not reach the case on this RTL. Its former seed 5 (see
+aps run passes with the same ten INFO lines. We did not run the pass in the simulator of
+``tools/``. The backpressure run reaches the case once, in column 1 at the flush of a last segment. Its former seed 5 (see
 Findings) still reaches it in its first pass, and ``+pass_w_ready=15`` or ``20`` adds one segment
 end with seed 3.
 

@@ -42,7 +42,9 @@ class Run:
 
 
 RUNS = (
-    Run("smoke", Layout(2, 1, (1,), ()), 101, "Two tiles side by side, one vertical segment."),
+    Run("smoke", Layout(2, 1, (1,), ()), 101,
+        "Two tiles side by side, one vertical segment, every CTU with luma, Cb and Cr ALF and "
+        "both CCALF filters on.", shape="all_on"),
     Run("corners", Layout(3, 2, (1,), (1,)), 102,
         "2 x 2 tiles with a four-tile corner at CTU (1, 1), random parameters."),
     Run("horiz", Layout(3, 2, (), (1,)), 103,
@@ -74,6 +76,10 @@ RUNS = (
     Run("strips", Layout(8, 3, (1, 2, 3, 4, 5, 6, 7), ()), 113,
         "Eight tile columns one CTU wide, 21 vertical segments on all seven strips, more than the "
         "reservation window holds.", shape="fixed"),
+    Run("geometry", Layout(4, 2, (1, 3), (1,)), 115,
+        "3 x 2 tiles on 4 x 2 CTUs, 8 segments on three strips, PIC_CTRL0.ALF_ON = 0, sent between "
+        "smoke pictures without a reset, so that strips 1 and 2 follow pictures that do not use them.",
+        alf_tags=()),
 )
 
 
@@ -117,6 +123,14 @@ def shape_fixed(rng, picture):
             params.chroma_aps = params.cc_cb_aps = params.cc_cr_aps = 2
 
 
+def shape_all_on(rng, picture):
+    for row in picture.ctus:
+        for params in row:
+            params.luma_on = params.cb_on = params.cr_on = 1
+            params.cc_cb = params.cc_cb or int(rng.integers(1, 5))
+            params.cc_cr = params.cc_cr or int(rng.integers(1, 5))
+
+
 def make_picture(rng, run, tag):
     busy = 0.35 if run.shape == "aps" else 1.0
     picture = stimulus.random_picture(rng, run.layout, alf_on=(tag in run.alf_tags), tag=tag, busy=busy)
@@ -126,6 +140,8 @@ def make_picture(rng, run, tag):
         shape_aps(rng, picture)
     elif run.shape == "fixed":
         shape_fixed(rng, picture)
+    elif run.shape == "all_on":
+        shape_all_on(rng, picture)
     return picture
 
 

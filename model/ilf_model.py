@@ -319,8 +319,14 @@ def sao_plane(plane, ctu_size, ctu_params):
 # LUMA CLASSIFICATION
 
 def luma_vb_active(rows, picture_height):
-    """applyAlfLineBufBoundary of the CTU holding each luma row: no virtual boundary in the bottom CTU row."""
-    return rows // CTU < (picture_height // CTU) - 1
+    """applyAlfLineBufBoundary of the CTU holding each luma row (H.266 clause 8.8.5.2).
+
+    It is 0 only in a bottom CTU row that ends within CtbSizeY - 4 rows of its top. Pictures here
+    are whole CTUs, so every CTU row, the bottom one included, has its virtual boundary.
+    """
+    ctb_top = np.asarray(rows) // CTU * CTU
+    bottom_row = ctb_top + CTU >= picture_height
+    return np.logical_or(np.logical_not(bottom_row), picture_height - ctb_top > CTU - 4)
 
 
 def classify(sao_luma):
@@ -429,7 +435,7 @@ def luma_row_offsets(height):
 
 def chroma_row_offsets(height_c):
     rows = np.arange(height_c)
-    vb = rows // CTU_C < (height_c // CTU_C) - 1
+    vb = luma_vb_active(2 * rows, 2 * height_c)
     position = rows % CTU_C
     offsets = np.tile(np.array([1, 2]), (height_c, 1))
     offsets[vb & ((position == CTU_C - 1) | (position == CTU_C - 4))] = (1, 1)

@@ -50,7 +50,6 @@ module ilf_back_chroma (
   logic              loading;
   logic              orient;
   logic              first_seg;
-  logic              last_seg;
   logic              tag;
   logic [5:0]        ctu_x;
   logic [5:0]        ctu_y;
@@ -100,7 +99,6 @@ module ilf_back_chroma (
       window_last   <= seg_last;
       cross_orient  <= seg_orient;
       first_seg     <= seg_first;
-      last_seg      <= seg_last;
       tag           <= seg_tag;
       ctu_x         <= seg_ctu_x;
       ctu_y         <= seg_ctu_y;
@@ -496,10 +494,12 @@ module ilf_back_chroma (
       if (across == -4'sd3 || across == -4'sd2) reach = 2'd0;
       if (across == -4'sd1) reach = 2'd1;
     end else begin
-      if (!first_seg && row == -8'sd2) reach = 2'd0;
-      if (!first_seg && row == -8'sd1) reach = 2'd1;
-      if (!last_seg && row == 8'sd61) reach = 2'd0;
-      if (!last_seg && row == 8'sd60) reach = 2'd1;
+      // Rows 62 and 63 of a CTU are -2 and -1 at the top of a segment and 62 and 63 at the bottom of
+      // a last one, so the low bits name both.
+      if (row[5:0] == 6'd60) reach = 2'd1;
+      if (row[5:0] == 6'd61) reach = 2'd0;
+      if (row[5:0] == 6'd62) reach = 2'd0;
+      if (row[5:0] == 6'd63) reach = 2'd1;
     end
   end
 
@@ -509,8 +509,8 @@ module ilf_back_chroma (
       if (across == -4'sd3) cross_mode = 2'd1;
       if (across == -4'sd2) cross_mode = 2'd2;
     end else begin
-      if (!first_seg && row == -8'sd2) cross_mode = 2'd2;
-      if (!last_seg && row == 8'sd61) cross_mode = 2'd1;
+      if (row[5:0] == 6'd61) cross_mode = 2'd1;
+      if (row[5:0] == 6'd62) cross_mode = 2'd2;
     end
   end
 

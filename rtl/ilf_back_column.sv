@@ -188,12 +188,14 @@ module ilf_back_column #(
           class_next   <= stream_start[class_set];
         end
       end else if (class_issue) begin
-        class_next <= class_next + 9'sd1;
+        class_next    <= class_next + 9'sd1;
+        // Row 123 of a vertical set is followed by the flush step, which in a last segment leaves
+        // before row 124 is read.
+        flush_pending <= !orient_copy[class_set] && (class_next == 9'sd123);
         if (class_next == stream_end[class_set]) begin
           class_active              <= 1'b0;
           class_streamed[class_set] <= 1'b1;
           class_set                 <= !class_set;
-          flush_pending             <= !orient_copy[class_set] && !last_copy[class_set];
         end
       end
     end
@@ -229,7 +231,7 @@ module ilf_back_column #(
     end else if (class_issue || class_flush) begin
       rd_set        <= class_set;
       rd_addr       <= row_address(class_next, first_copy[class_set], last_copy[class_set]);
-      request_set   <= class_flush ? !class_set : class_set;
+      request_set   <= (class_flush && !class_active) ? !class_set : class_set;
       request_along <= class_next;
     end
     data_set   <= request_set;
@@ -390,9 +392,10 @@ module ilf_back_column #(
         block_end_row <= 9'(row_start[begin_set] + 9'sd5);
         block_last    <= 1'b0;
       end else begin
-        // The last block above a virtual boundary ends at row 123, whose gradient the flush step gives.
-        block_cut     <= {4{!orient_copy[block_set] && !last_copy[block_set] && (block_row == 9'sd116)}};
-        block_end_row <= (!orient_copy[block_set] && !last_copy[block_set] && (block_row == 9'sd116)) ? 9'd123 : 9'(block_row + 9'sd9);
+        // The blocks on either side of a virtual boundary are cut. The one above ends at row 123,
+        // whose gradient the flush step gives.
+        block_cut     <= {4{!orient_copy[block_set] && ((block_row == 9'sd116) || (block_row == 9'sd120))}};
+        block_end_row <= (!orient_copy[block_set] && (block_row == 9'sd116)) ? 9'd123 : 9'(block_row + 9'sd9);
         block_last    <= last_copy[block_set] ? (block_row == 9'sd120) : (block_row == 9'sd116);
       end
     end
@@ -409,8 +412,6 @@ module ilf_back_column #(
     .row_along     (data_along),
     .row_data      (rd_data),
     .set_orient    (orient_copy),
-    .set_first     (first_copy),
-    .set_last      (last_copy),
     .block_set     (block_set),
     .block_end_row (block_end_row),
     .cut           (block_cut),

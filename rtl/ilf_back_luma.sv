@@ -359,8 +359,8 @@ module ilf_back_luma #(
     start_column    <= order_column;
     start_row       <= order_row;
     start_orient    <= set_orient[param_set];
-    start_vb_top    <= !set_orient[param_set] && !set_first[param_set];
-    start_vb_bottom <= !set_orient[param_set] && !set_last[param_set];
+    start_vb_top    <= !set_orient[param_set] && (!set_first[param_set] || set_last[param_set]);
+    start_vb_bottom <= !set_orient[param_set];
     start_bypass    <= !(set_alf_on[param_set] && entry_alf[0]);
     start_slot      <= block_slot;
   end

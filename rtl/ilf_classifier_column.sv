@@ -14,8 +14,6 @@ module ilf_classifier_column #(
 
   // SETS
   input  logic [1:0]   set_orient,
-  input  logic [1:0]   set_first,
-  input  logic [1:0]   set_last,
 
   // PENDING BLOCK
   input  logic         block_set,
@@ -53,10 +51,11 @@ module ilf_classifier_column #(
   end
 
   // Rows beyond a virtual boundary are replaced as they move in: the row above the first row below it
-  // repeats that row, and the flush step after row 123 repeats row 123.
+  // repeats that row, and the flush step after row 123 repeats row 123. The first row below it is
+  // along -4 at the top of a segment and 124 in a last one, and the low bits name both.
   logic pad_next;
 
-  assign pad_next = !set_orient[down_set] && !set_first[down_set] && (down_along == 9'h1FC);
+  assign pad_next = !set_orient[down_set] && (down_along[6:0] == 7'd124);
 
   always_ff @(posedge clk) begin
     if (row_in) begin

@@ -47,6 +47,7 @@ module ilf_egress (
   input  logic [1:0]   axi_bresp,
 
   output logic         drained,
+  output logic         busy,           // a block, job or write in flight
   output logic         idle,           // no block, job or write in flight, a cycle late
   output logic         axi_err
 );
@@ -68,7 +69,6 @@ module ilf_egress (
   logic gclk;
   logic gate_en;
   logic gate_en_next;
-  logic busy;
 
   ilf_clock_gate u_clock_gate (
     .clk     (clk),

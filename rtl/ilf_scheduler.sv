@@ -38,6 +38,7 @@ module ilf_scheduler (
   input  logic              seg_done,
   input  logic              seg_done_tag,
   input  logic              back_busy,
+  input  logic              egress_busy,
 
   // STATUS
   output logic              status_busy,
@@ -464,12 +465,16 @@ module ilf_scheduler (
   end
 
   // STRIP PROGRESS
-  // A strip belongs to one picture until its last segment has streamed.
+  // A strip belongs to one picture until its last segment has streamed. A strip that the
+  // tiles leave unused moves on at each picture end instead, so that it stays at the next
+  // picture's tag when software changes the tiles between pictures.
   logic [STRIPS-1:0] strip_release;
+  logic [STRIPS-1:0] strip_unused;
 
   always_comb begin
     for (int k = 0; k < STRIPS; k++) begin
       strip_release[k] = release_slot & (stream_strip == 3'(k));
+      strip_unused[k] = 4'(k) >= {1'b0, tile_cols_m1} + {1'b0, tile_rows_m1};
     end
   end
 
@@ -486,6 +491,8 @@ module ilf_scheduler (
           end else begin
             progress_along[k] <= progress_along[k] + 6'd1;
           end
+        end else if (pic_end & strip_unused[k]) begin
+          progress_tag[k] <= ~progress_tag[k];
         end
       end
     end
@@ -580,7 +587,7 @@ module ilf_scheduler (
       status_busy <= 1'b0;
       status_slots <= '0;
     end else begin
-      status_busy <= (|valid) | stream_busy | back_busy;
+      status_busy <= (|valid) | stream_busy | back_busy | egress_busy;
       status_slots <= 4'(SLOTS) - free_count;
     end
   end

@@ -389,6 +389,7 @@ module sorapiss_ilf (
   logic          seg_done;
   logic          seg_done_tag;
   logic          back_busy;
+  logic          egress_busy;
 
   ilf_scheduler u_scheduler (
     .clk          (clk_core),
@@ -421,6 +422,7 @@ module sorapiss_ilf (
     .seg_done     (seg_done),
     .seg_done_tag (seg_done_tag),
     .back_busy    (back_busy),
+    .egress_busy  (egress_busy),
     .status_busy  (status_busy),
     .status_slots (status_slots),
     .oldest_tag   (oldest_tag),
@@ -620,6 +622,7 @@ module sorapiss_ilf (
     .axi_bready  (axi_bready),
     .axi_bresp   (axi_bresp),
     .drained     (drained),
+    .busy        (egress_busy),
     .idle        (egress_idle),
     .axi_err     (axi_err)
   );

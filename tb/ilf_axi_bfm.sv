@@ -12,6 +12,7 @@ module ilf_axi_bfm (
   input  int unsigned  w_ready_percent,
   input  logic         w_stall,
   input  int unsigned  b_delay_max,
+  input  logic         b_hold,            // no response is presented while set
   input  int unsigned  slverr_first,      // responses numbered from 1 in this range get SLVERR
   input  int unsigned  slverr_last,
   input  logic         summarize,         // print the count of each kind of error
@@ -330,7 +331,7 @@ module ilf_axi_bfm (
     end else begin
       awready <= next_random() % 100 < aw_ready_percent;
       wready <= !w_stall && next_random() % 100 < w_ready_percent;
-      if (b_ready_cycle.size() > 0 && b_ready_cycle[0] <= cycle) begin
+      if (!b_hold && b_ready_cycle.size() > 0 && b_ready_cycle[0] <= cycle) begin
         bvalid <= 1'b1;
         bresp <= b_resp_queue[0];
       end else begin

@@ -136,6 +136,7 @@ module sorapiss_ilf_tb;
   int unsigned  w_ready_percent = 100;
   logic         w_stall = 1'b0;
   int unsigned  b_delay_max = 4;
+  logic         b_hold = 1'b0;
   int unsigned  slverr_first = 0;
   int unsigned  slverr_last = 0;
   logic         write_valid;
@@ -292,6 +293,7 @@ module sorapiss_ilf_tb;
     .w_ready_percent  (w_ready_percent),
     .w_stall          (w_stall),
     .b_delay_max      (b_delay_max),
+    .b_hold           (b_hold),
     .slverr_first     (slverr_first),
     .slverr_last      (slverr_last),
     .summarize        (finishing),
@@ -614,6 +616,45 @@ module sorapiss_ilf_tb;
     end
   end
 
+  // SAMPLE NAMES
+  // A frame-buffer byte is named by its plane, picture position and tag, under the bases and geometry
+  // written last.
+  function automatic string sample_name(input logic [39:0] byte_addr);
+    int unsigned stride;
+    int unsigned chroma_rows;
+    int unsigned tags;
+    int unsigned tag;
+    logic [39:0] offset;
+    string       name;
+    stride = shadow.exists(STRIDE) ? shadow[STRIDE][19:5] * 32 : 0;
+    chroma_rows = shadow.exists(PIC_SIZE) ? shadow[PIC_SIZE][22:16] * 64 : 0;
+    name = "";
+    tags = 0;
+    for (int t = 0; t < 2 && stride != 0; t++) begin
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [39:0] chroma_low;
+      low = shadow.exists(C_BASE0 + 16 * t) ? shadow[C_BASE0 + 16 * t] : 0;
+      high = shadow.exists(C_BASE0 + 16 * t + 4) ? shadow[C_BASE0 + 16 * t + 4] : 0;
+      chroma_low = {high[7:0], low[31:5], 5'd0};
+      if (byte_addr >= luma_low[t] && byte_addr < luma_high[t]) begin
+        offset = byte_addr - luma_low[t];
+        name = $sformatf("luma (%0d, %0d)", (offset % stride) / 2, offset / stride);
+      end else if (byte_addr >= chroma_low && byte_addr < chroma_low + 40'(chroma_rows) * stride) begin
+        offset = byte_addr - chroma_low;
+        name = $sformatf("%s (%0d, %0d)", offset[1] ? "Cr" : "Cb", (offset % stride) / 4, offset / stride);
+      end else begin
+        continue;
+      end
+      tag = t;
+      tags++;
+    end
+    // A case sent as tag 1 keeps the bases of tag 0, so both tags hold the byte and neither is named.
+    if (tags == 1) return $sformatf("%s of tag %0d at %h", name, tag, byte_addr);
+    if (tags == 2) return $sformatf("%s at %h", name, byte_addr);
+    return $sformatf("byte %h", byte_addr);
+  endfunction
+
   // SCOREBOARD
   always @(posedge clk_core) begin
     if (write_valid && !finishing && writes_judged) begin
@@ -638,15 +679,15 @@ module sorapiss_ilf_tb;
           pair = byte_addr[39:1];
           value = write_data[16*i +: 16];
           if (!expect_map.exists(pair)) begin
-            fail($sformatf("write of %h to %h, which the case does not expect", value, byte_addr));
+            fail($sformatf("write of %0d to %s, which the case does not expect", value, sample_name(byte_addr)));
           end else begin
             entry = expect_map[pair];
             if (entry[15:0] !== value) begin
-              fail($sformatf("write of %h to %h, expected %h", value, byte_addr, entry[15:0]));
+              fail($sformatf("%s written %0d, expected %0d", sample_name(byte_addr), value, entry[15:0]));
             end
             if (entry[31:16] == 0) written_pairs++;
             entry[31:16] = entry[31:16] + 1;
-            if (entry[31:16] > max_writes) fail($sformatf("sample at %h written %0d times", byte_addr, entry[31:16]));
+            if (entry[31:16] > max_writes) fail($sformatf("%s written %0d times", sample_name(byte_addr), entry[31:16]));
             expect_map[pair] = entry;
           end
           for (int t = 0; t < 2; t++) begin
@@ -1024,7 +1065,7 @@ module sorapiss_ilf_tb;
       fail($sformatf("%0d of %0d expected samples were written", written_pairs, expect_pairs));
       foreach (expect_map[pair]) begin
         if (expect_map[pair][31:16] == 0 && shown < 8) begin
-          $display("  not written: %h (expected %h)", {pair, 1'b0}, expect_map[pair][15:0]);
+          $display("  not written: %s (expected %0d)", sample_name({pair, 1'b0}), expect_map[pair][15:0]);
           shown++;
         end
       end
@@ -1080,6 +1121,105 @@ module sorapiss_ilf_tb;
     if (data[4:1] != 4'd1) fail($sformatf("STATUS shows %0d slots in use for one segment whose headers met", data[4:1]));
     $display("INFO both headers in cycle %0d, STATUS %h", header_cycle[0], data);
     wait_case_done();
+  endtask
+
+  // GEOMETRY CHANGED BETWEEN PICTURES
+  // The smoke picture (2 x 1 CTUs, strip 0 alone, tag 0) is followed without a reset by the geometry
+  // case (4 x 2 CTUs, strips 0 to 2) as tag 1, by the smoke case as tags 0 and 1, and by the geometry
+  // case again as tag 0. Each picture starts once the one before has ended, so its geometry registers
+  // are written with the stitcher idle. Every geometry picture follows a picture of the other tag that
+  // left strips 1 and 2 unused.
+  localparam int unsigned SEGMENT_LIMIT = 3000;             // clk_core cycles a segment, from arming to the end
+
+  task automatic geometry_pass();
+    string order [4] = '{"geometry", "smoke", "smoke", "geometry"};
+    foreach (order[i]) begin
+      append_picture(order[i]);
+      wait_picture_end();
+      end_checks(32'h0);
+    end
+    $display("INFO %0d pictures on two geometries ended at cycle %0d", pictures, cycle);
+  endtask
+
+  // The case's single picture is sent as the next picture of the run, with the tag that follows and
+  // behind the words that the links have already sent.
+  task automatic append_picture(input string name);
+    int unsigned sent [LINKS];
+    int unsigned earlier;
+    logic        tag;
+    earlier = pictures;
+    tag = earlier % 2;
+    for (int k = 0; k < LINKS; k++) begin
+      sent[k] = link_index[k];
+      link_armed[k] = 1'b0;
+      link_start[k] = 0;
+    end
+    expect_map.delete();
+    seg_by_key.delete();
+    seg_by_place.delete();
+    written_pairs = 0;
+    case_dir = {"tests/cases/", name};
+    load_case();
+    for (int k = 0; k < LINKS; k++) begin
+      int count;
+      count = link_count[k];
+      if (sent[k] + count > LINK_WORDS) begin
+        fail($sformatf("link %0d cannot hold %0d more words behind the %0d it has sent", k, count, sent[k]));
+        finish_run();
+      end
+      for (int i = count - 1; i >= 0; i--) begin
+        link_words[k * LINK_WORDS + sent[k] + i] = link_words[k * LINK_WORDS + i];
+        if (i % PACKET_WORDS == 0) link_words[k * LINK_WORDS + sent[k] + i][10] = tag;
+      end
+      for (int p = count / PACKET_WORDS - 1; p >= 0; p--) begin
+        packet_segment[k][sent[k] / PACKET_WORDS + p] = packet_segment[k][p];
+        packet_burst[k][sent[k] / PACKET_WORDS + p] = packet_burst[k][p];
+      end
+      link_count[k] = sent[k] + count;
+    end
+    pictures = earlier + 1;
+    reg_tag = tag;
+    play_regs();
+    reg_tag = 1'b0;
+    arm_links(10);
+    $display("INFO picture %0d: case %s as tag %0d, %0d segments, links armed at cycle %0d", earlier, name, tag,
+             segments, cycle);
+  endtask
+
+  // A picture must have sent every link word, be counted in PIC_DONE, have written every sample and
+  // leave STATUS idle within SEGMENT_LIMIT cycles a segment of its links being armed. A picture that
+  // hangs stops the run.
+  task automatic wait_picture_end();
+    logic [31:0] done;
+    logic [31:0] status;
+    int unsigned start;
+    int unsigned limit;
+    start = cycle;
+    limit = SEGMENT_LIMIT * segments;
+    forever begin
+      int unsigned words_left;
+      words_left = 0;
+      for (int k = 0; k < LINKS; k++) words_left += link_count[k] - link_index[k];
+      reg_read(PIC_DONE, done);
+      reg_read(STATUS, status);
+      if (words_left == 0 && done[15:0] == pictures && status[0] == 1'b0 && written_pairs == expect_pairs) break;
+      if (cycle - start > limit) begin
+        int unsigned shown;
+        fail($sformatf("picture %0d (%s, tag %0d) not ended %0d cycles after its links were armed: PIC_DONE %0d, STATUS %h, %0d link words unsent, %0d of %0d samples written",
+                       pictures - 1, case_dir, (pictures - 1) % 2, limit, done[15:0], status, words_left,
+                       written_pairs, expect_pairs));
+        shown = 0;
+        foreach (expect_map[pair]) begin
+          if (expect_map[pair][31:16] == 0 && shown < 4) begin
+            $display("  not written: %s", sample_name({pair, 1'b0}));
+            shown++;
+          end
+        end
+        finish_run();
+      end
+      repeat (64) @(posedge clk_core);
+    end
+    $display("INFO picture %0d ended within %0d cycles of its links being armed", pictures - 1, cycle - start);
   endtask
 
   // CTRL.RUN CLEARED MID-PICTURE
@@ -2390,6 +2530,7 @@ module sorapiss_ilf_tb;
     slverr_last = 0;
     reg_write(ERR, ERR_AXI);
     end_checks(32'h0);
+    busy_pass();
 
     // COEFFICIENT WRITE REFUSED
     reg_write(COEF_STATE, 32'h2);
@@ -2414,6 +2555,46 @@ module sorapiss_ilf_tb;
     header_error(1, {4'h1, 4'h0, 92'h0, 6'd0, 6'd1, 3'd5, 1'b0, 1'b1, 1'b0, 10'd0}, "a header on boundary 5 of a two-tile picture");
 
     link_overflow();
+  endtask
+
+  // BUSY UNTIL THE LAST RESPONSE
+  // The picture is sent again after a core reset with the fabric always ready, and the responses are
+  // held back from the last eight samples on. Once the picture has ended and its last W beat has gone,
+  // STATUS must read busy while writes await their B, and idle after the last B.
+  task automatic busy_pass();
+    logic [31:0] data;
+    int unsigned awaiting;
+    int unsigned start;
+    pulse_resets(1'b1, 1'b0, 1'b0, core_min_ns, 0.0, 0.0);
+    core_reset_values();
+    wait (!drain_busy);
+    repeat (20) @(posedge clk_core);
+    restart_scoreboard();
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    play_regs();
+    arm_links(0);
+    start = cycle;
+    wait (expect_pairs - written_pairs <= 8 || cycle - start > 20000);
+    b_hold = 1'b1;
+    wait (written_pairs == expect_pairs || cycle - start > 20000);
+    repeat (200) @(posedge clk_core);
+    awaiting = outstanding;
+    reg_read(STATUS, data);
+    if (awaiting == 0) begin
+      fail("no write awaits its B with the responses held back, so STATUS busy is not judged");
+    end else if (data[0] !== 1'b1) begin
+      fail($sformatf("STATUS busy 0 with %0d writes awaiting B, 200 cycles after the last W beat (STATUS %h)", awaiting, data));
+    end
+    reg_expect(PIC_DONE, 32'hFFFF, pictures, "PIC_DONE with the last responses held back");
+    $display("INFO STATUS %h with %0d writes awaiting B at cycle %0d", data, awaiting, cycle);
+    b_hold = 1'b0;
+    wait (outstanding == 0);
+    repeat (20) @(posedge clk_core);
+    reg_read(STATUS, data);
+    if (data[0] !== 1'b0) fail($sformatf("STATUS busy 1 after the last B (STATUS %h)", data));
+    wait_case_done();
+    end_checks(32'h0);
   endtask
 
   // Copy 0 is loaded, so every word of it that the case uses is written again with other data and
@@ -2640,6 +2821,7 @@ module sorapiss_ilf_tb;
       end_checks(32'h0);
       if (test_name == "horiz") bank_latency();
       if (test_name == "aps") slow_w_pass();
+      if (test_name == "smoke") geometry_pass();
       finish_run();
     end
   end

@@ -129,7 +129,7 @@ diff --git a/tb/sorapiss_ilf_tb.sv b/tb/sorapiss_ilf_tb.sv
    // LINKS
    logic         link_valid [LINKS];
    logic [127:0] link_data [LINKS];
-@@ -340,6 +349,8 @@
+@@ -342,6 +351,8 @@
      #0.001;
      total = total_errors();
      $display("FIGURE cycles %0d", cycle - run_start_cycle);
@@ -138,7 +138,7 @@ diff --git a/tb/sorapiss_ilf_tb.sv b/tb/sorapiss_ilf_tb.sv
      if (total == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -635,6 +646,7 @@
+@@ -676,6 +687,7 @@
            logic [15:0] value;
            bit [31:0] entry;
            byte_addr = write_addr + 40'(2 * i);
@@ -146,7 +146,7 @@ diff --git a/tb/sorapiss_ilf_tb.sv b/tb/sorapiss_ilf_tb.sv
            pair = byte_addr[39:1];
            value = write_data[16*i +: 16];
            if (!expect_map.exists(pair)) begin
-@@ -751,6 +763,7 @@
+@@ -792,6 +804,7 @@
      expect_pairs = expect_map.num();
  
      // SEGMENTS FROM THE HEADERS
@@ -154,7 +154,7 @@ diff --git a/tb/sorapiss_ilf_tb.sv b/tb/sorapiss_ilf_tb.sv
      links_used = 0;
      segments = 0;
      pictures = 0;
-@@ -878,6 +891,85 @@
+@@ -919,6 +932,85 @@
    task automatic restart_scoreboard();
      foreach (expect_map[pair]) expect_map[pair][31:16] = 16'd0;
      written_pairs = 0;
@@ -240,7 +240,7 @@ diff --git a/tb/sorapiss_ilf_tb.sv b/tb/sorapiss_ilf_tb.sv
    endtask
  
    task automatic power_up(input logic at_minimum);
-@@ -1216,6 +1308,20 @@
+@@ -1356,6 +1448,20 @@
  
    // SKEWED CORES
    task automatic run_skew();
@@ -261,7 +261,7 @@ diff --git a/tb/sorapiss_ilf_tb.sv b/tb/sorapiss_ilf_tb.sv
      int unsigned active [$];
      int unsigned ahead;
      int unsigned stalled;
-@@ -1226,10 +1332,10 @@
+@@ -1366,10 +1472,10 @@
      stalled = ahead;
      while (stalled == ahead && active.size() > 1) stalled = active[random_below(active.size())];
      $display("INFO core %0d runs ahead, core %0d stalls", ahead, stalled);
@@ -274,7 +274,7 @@ diff --git a/tb/sorapiss_ilf_tb.sv b/tb/sorapiss_ilf_tb.sv
      end
      arm_links(15);
      link_gap[ahead] = 0;
-@@ -1259,11 +1365,24 @@
+@@ -1399,11 +1505,24 @@
        wait_case_done();
      join
      end_checks(32'h0);
@@ -304,7 +304,7 @@ diff --git a/tb/sorapiss_ilf_tb.sv b/tb/sorapiss_ilf_tb.sv
    endtask
  
    // SLOT TABLE FILLED
-@@ -1534,6 +1653,12 @@
+@@ -1674,6 +1793,12 @@
      for (int k = 2; k < LINKS - 1; k++) link_start[k] = cycle;
      wait_case_done();
      end_checks(32'h0);
@@ -317,7 +317,7 @@ diff --git a/tb/sorapiss_ilf_tb.sv b/tb/sorapiss_ilf_tb.sv
    endtask
  
    // RATES
-@@ -1923,6 +2048,73 @@
+@@ -2063,6 +2188,73 @@
      wait_case_done();
      end_checks(32'h0);
    endtask

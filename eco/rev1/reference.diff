@@ -1,8 +1,8 @@
 diff --git a/rtl/ilf_scheduler.sv b/rtl/ilf_scheduler.sv
-index dd6b982..67fbe57 100644
+index 0257478..d830b53 100644
 --- a/rtl/ilf_scheduler.sv
 +++ b/rtl/ilf_scheduler.sv
-@@ -66,9 +66,7 @@ module ilf_scheduler (
+@@ -67,9 +67,7 @@ module ilf_scheduler (
    logic [SLOTS-1:0][5:0]   ctu_x;
    logic [SLOTS-1:0][5:0]   ctu_y;
    logic [SLOTS-1:0][1:0]   done;
@@ -13,7 +13,7 @@ index dd6b982..67fbe57 100644
  
    // Slot i is older than slot j when older[i][j] is set, for i < j; the rest is its complement.
    logic [SLOTS-1:0][SLOTS-1:0] older;
-@@ -293,7 +291,8 @@ module ilf_scheduler (
+@@ -294,7 +292,8 @@ module ilf_scheduler (
    end
  
    // ISSUE
@@ -23,7 +23,7 @@ index dd6b982..67fbe57 100644
    logic [SLOTS-1:0]      request;
    logic [SLOTS-1:0]      pick;
    logic [STRIPS-1:0]     progress_tag;
-@@ -331,12 +330,58 @@ module ilf_scheduler (
+@@ -332,12 +331,58 @@ module ilf_scheduler (
      end
    end
  

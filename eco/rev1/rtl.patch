@@ -1,8 +1,8 @@
 diff --git a/rtl/ilf_scheduler.sv b/rtl/ilf_scheduler.sv
-index dd6b982..4ce0888 100644
+index 0257478..de9c252 100644
 --- a/rtl/ilf_scheduler.sv
 +++ b/rtl/ilf_scheduler.sv
-@@ -66,9 +66,7 @@ module ilf_scheduler (
+@@ -67,9 +67,7 @@ module ilf_scheduler (
    logic [SLOTS-1:0][5:0]   ctu_x;
    logic [SLOTS-1:0][5:0]   ctu_y;
    logic [SLOTS-1:0][1:0]   done;
@@ -13,7 +13,7 @@ index dd6b982..4ce0888 100644
  
    // Slot i is older than slot j when older[i][j] is set, for i < j; the rest is its complement.
    logic [SLOTS-1:0][SLOTS-1:0] older;
-@@ -293,8 +291,15 @@ module ilf_scheduler (
+@@ -294,8 +292,15 @@ module ilf_scheduler (
    end
  
    // ISSUE
@@ -30,7 +30,7 @@ index dd6b982..4ce0888 100644
    logic [SLOTS-1:0]      pick;
    logic [STRIPS-1:0]     progress_tag;
    logic [STRIPS-1:0][5:0] progress_along;
-@@ -321,22 +326,28 @@ module ilf_scheduler (
+@@ -322,22 +327,28 @@ module ilf_scheduler (
      end
    end
  
@@ -67,7 +67,7 @@ index dd6b982..4ce0888 100644
          end
        end
      end
-@@ -394,10 +405,23 @@ module ilf_scheduler (
+@@ -395,10 +406,23 @@ module ilf_scheduler (
      end
    end
  
@@ -92,7 +92,7 @@ index dd6b982..4ce0888 100644
        done <= '0;
        contributors <= '0;
        stream_slot <= '0;
-@@ -410,16 +434,12 @@ module ilf_scheduler (
+@@ -411,16 +435,12 @@ module ilf_scheduler (
        for (int s = 0; s < SLOTS; s++) begin
          if (release_now[s]) begin
            valid[s] <= 1'b0;
@@ -109,7 +109,7 @@ index dd6b982..4ce0888 100644
            if (arrive_now[s]) begin
              contributors[s][hdr_link] <= 1'b1;
            end
-@@ -429,10 +449,16 @@ module ilf_scheduler (
+@@ -430,10 +450,16 @@ module ilf_scheduler (
      end
    end
  
@@ -127,7 +127,7 @@ index dd6b982..4ce0888 100644
          seq[s] <= h_seq;
          orient[s] <= h_orient;
          strip[s] <= c_strip;
-@@ -553,20 +579,36 @@ module ilf_scheduler (
+@@ -560,20 +586,36 @@ module ilf_scheduler (
    // PICTURE END
    // A picture ends when the lanes have finished all its segments; its copy is then freed
    // and the other picture becomes the oldest.
@@ -167,7 +167,7 @@ index dd6b982..4ce0888 100644
          end else begin
            left_lanes[seg_done_tag] <= left_lanes[seg_done_tag] + 10'd1;
          end
-@@ -574,6 +616,47 @@ module ilf_scheduler (
+@@ -581,6 +623,47 @@ module ilf_scheduler (
      end
    end
  

@@ -62,7 +62,7 @@ index 0000000..e3436f7
 +  .luma_filtering (luma_filtering)
 +);
 diff --git a/tb/sorapiss_ilf_tb.sv b/tb/sorapiss_ilf_tb.sv
-index 01ba936..4e0e271 100644
+index 1d4b537..c5435e3 100644
 --- a/tb/sorapiss_ilf_tb.sv
 +++ b/tb/sorapiss_ilf_tb.sv
 @@ -64,6 +64,8 @@ module sorapiss_ilf_tb;
@@ -74,7 +74,7 @@ index 01ba936..4e0e271 100644
    int unsigned seed = 1;
    int unsigned burst_size = 3;
    int unsigned max_cycles = 150000;
-@@ -1026,6 +1028,7 @@ module sorapiss_ilf_tb;
+@@ -1067,6 +1069,7 @@ module sorapiss_ilf_tb;
          for (int k = 0; k < LINKS; k++) newly_enabled[k] = data[k] && !link_enabled[k];
          enable_links(data[7:0]);
        end
@@ -82,7 +82,7 @@ index 01ba936..4e0e271 100644
        reg_write(addr, data);
        if (addr == LINK_EN) begin
          for (int k = 0; k < LINKS; k++) begin
-@@ -1180,7 +1183,7 @@ module sorapiss_ilf_tb;
+@@ -1320,7 +1323,7 @@ module sorapiss_ilf_tb;
      int unsigned quiet_start;
      int unsigned hold_start;
      wait (aw_count > 0);
@@ -91,7 +91,7 @@ index 01ba936..4e0e271 100644
      hold_start = cycle;
      wait (cycle - last_w_cycle > 300 || cycle - hold_start > 6000);
      if (cycle - last_w_cycle <= 300) fail("writes go on 6000 cycles after CTRL.RUN was cleared");
-@@ -1191,7 +1194,81 @@ module sorapiss_ilf_tb;
+@@ -1331,7 +1334,81 @@ module sorapiss_ilf_tb;
      end
      $display("INFO RUN cleared for %0d cycles, %0d of %0d samples written meanwhile", cycle - hold_start,
               written_pairs, expect_pairs);
@@ -173,7 +173,7 @@ index 01ba936..4e0e271 100644
    endtask
  
    // BACK-PRESSURE
-@@ -1572,7 +1649,7 @@ module sorapiss_ilf_tb;
+@@ -1712,7 +1789,7 @@ module sorapiss_ilf_tb;
      end
      open_burst = 0;
      play_regs();
@@ -182,7 +182,7 @@ index 01ba936..4e0e271 100644
      arm_links(0);
  
      // SEGMENT 5 COMPLETE BEFORE SEGMENT 4
-@@ -1585,7 +1662,7 @@ module sorapiss_ilf_tb;
+@@ -1725,7 +1802,7 @@ module sorapiss_ilf_tb;
      // OLDER SEGMENT FIRST
      order_addr = '0;
      order_watch = 1'b1;
@@ -191,7 +191,7 @@ index 01ba936..4e0e271 100644
      start = cycle;
      wait (!order_watch || cycle - start > 5000);
      stride = shadow[STRIDE][19:5] * 32;
-@@ -2448,7 +2525,7 @@ module sorapiss_ilf_tb;
+@@ -2588,7 +2665,7 @@ module sorapiss_ilf_tb;
    function automatic logic [31:0] register_mask(input logic [15:0] addr);
      case (addr)
        SCRATCH: return 32'hFFFF_FFFF;
@@ -200,7 +200,7 @@ index 01ba936..4e0e271 100644
        CREDIT_INIT: return 32'hF;
        PIC_SIZE: return 32'h007F_007F;
        TILES: return 32'h77;
-@@ -2799,6 +2876,8 @@ module sorapiss_ilf_tb;
+@@ -2980,6 +3057,8 @@ module sorapiss_ilf_tb;
      if (test_name == "skew") max_cycles = 200000;
      void'($value$plusargs("max_cycles=%d", max_cycles));
      void'($value$plusargs("error_limit=%d", error_limit));
@@ -209,7 +209,7 @@ index 01ba936..4e0e271 100644
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.7407;
      if (!$value$plusargs("reg_period_ns=%f", reg_period_ns)) reg_period_ns = 4.0;
-@@ -2816,6 +2895,10 @@ module sorapiss_ilf_tb;
+@@ -2997,6 +3076,10 @@ module sorapiss_ilf_tb;
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
@@ -220,7 +220,7 @@ index 01ba936..4e0e271 100644
      ready = 1'b1;
    end
  
-@@ -2828,8 +2911,10 @@ module sorapiss_ilf_tb;
+@@ -3009,8 +3092,10 @@ module sorapiss_ilf_tb;
        w_ready_percent = 90;
        b_delay_max = 12;
        if (test_name == "smoke") run_headers_together();
@@ -230,8 +230,8 @@ index 01ba936..4e0e271 100644
 +      if (pictures == 2) pictures_overlap();
        if (test_name == "horiz") bank_latency();
        if (test_name == "aps") slow_w_pass();
-       finish_run();
-@@ -2847,6 +2932,7 @@ module sorapiss_ilf_tb;
+       if (test_name == "smoke") geometry_pass();
+@@ -3029,6 +3114,7 @@ module sorapiss_ilf_tb;
        run_pause();
        wait_case_done();
        end_checks(32'h0);
@@ -239,7 +239,7 @@ index 01ba936..4e0e271 100644
        finish_run();
      end
    end
-@@ -2879,24 +2965,29 @@ module sorapiss_ilf_tb;
+@@ -3061,24 +3147,29 @@ module sorapiss_ilf_tb;
    // POWER WINDOWS
    // The run stops at the end of the window, so the VCD holds that window alone. The idle window
    // starts 50 cycles into the gap after burst 0, and the busy one 500 cycles after the first write

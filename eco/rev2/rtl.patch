@@ -1,5 +1,5 @@
 diff --git a/rtl/ilf_back.sv b/rtl/ilf_back.sv
-index 8b3d069..2746102 100644
+index aca7cd6..93a57fe 100644
 --- a/rtl/ilf_back.sv
 +++ b/rtl/ilf_back.sv
 @@ -5,6 +5,7 @@ module ilf_back #(
@@ -10,7 +10,7 @@ index 8b3d069..2746102 100644
  
    // SEGMENT DESCRIPTORS
    input  logic         seg_valid,
-@@ -68,6 +69,7 @@ module ilf_back #(
+@@ -71,6 +72,7 @@ module ilf_back #(
    logic lane_enable;
    logic sao_busy;
    logic lane_busy;
@@ -18,7 +18,7 @@ index 8b3d069..2746102 100644
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -77,7 +79,7 @@ module ilf_back #(
+@@ -80,7 +82,7 @@ module ilf_back #(
      end else begin
        sao_enable  <= seg_valid || row_valid || sao_busy;
        pass_enable <= seg_valid || row_valid || sao_busy || lane_busy;
@@ -27,7 +27,7 @@ index 8b3d069..2746102 100644
      end
    end
  
-@@ -167,6 +169,16 @@ module ilf_back #(
+@@ -170,6 +172,16 @@ module ilf_back #(
      end
    end
  
@@ -44,7 +44,7 @@ index 8b3d069..2746102 100644
    // SAO
    logic         sao_out_valid;
    logic         sao_out_ready;
-@@ -356,6 +368,7 @@ module ilf_back #(
+@@ -361,6 +373,7 @@ module ilf_back #(
      .fill_valid     (fill_valid),
      .fill_slot      (fill_slot),
      .fill_data      (fill_data),
@@ -52,7 +52,7 @@ index 8b3d069..2746102 100644
      .busy           (luma_busy)
    );
  
-@@ -364,7 +377,6 @@ module ilf_back #(
+@@ -369,7 +382,6 @@ module ilf_back #(
    logic         group_reserve;
    logic         group_push;
    logic [285:0] group_entry;
@@ -61,10 +61,10 @@ index 8b3d069..2746102 100644
    ilf_back_chroma u_chroma (
      .clk             (pass_clk),
 diff --git a/rtl/ilf_back_luma.sv b/rtl/ilf_back_luma.sv
-index 6a4b660..c43cbe8 100644
+index 193fdd3..5b024a1 100644
 --- a/rtl/ilf_back_luma.sv
 +++ b/rtl/ilf_back_luma.sv
-@@ -50,6 +50,7 @@ module ilf_back_luma #(
+@@ -51,6 +51,7 @@ module ilf_back_luma #(
    output logic [3:0]   fill_slot,
    output logic [159:0] fill_data,
  
@@ -72,7 +72,7 @@ index 6a4b660..c43cbe8 100644
    output logic         busy
  );
  
-@@ -319,6 +320,7 @@ module ilf_back_luma #(
+@@ -321,6 +322,7 @@ module ilf_back_luma #(
    logic [LANES-1:0] lane_last_next;
    logic [LANES-1:0] lane_last_blocked;
    logic [LANES-1:0] lane_busy;
@@ -80,7 +80,7 @@ index 6a4b660..c43cbe8 100644
    logic [LANES-1:0] lane_row_end;
    logic [1:0]       lane_column [LANES];
    logic [1:0]       start_column;
-@@ -403,6 +405,7 @@ module ilf_back_luma #(
+@@ -405,6 +407,7 @@ module ilf_back_luma #(
        .finishing     (lane_finishing[lane]),
        .done_slot     (lane_slot[lane]),
        .done_data     (lane_data[lane]),
@@ -88,7 +88,7 @@ index 6a4b660..c43cbe8 100644
        .busy          (lane_busy[lane])
      );
    end
-@@ -468,6 +471,7 @@ module ilf_back_luma #(
+@@ -470,6 +473,7 @@ module ilf_back_luma #(
      end
    end
  
@@ -137,7 +137,7 @@ index f4e5016..c768171 100644
      rdata = rdata | ({32{access_word[A_CREDIT_INIT]}} & {28'd0, credit_field});
      rdata = rdata | ({32{access_word[A_PIC_SIZE]}} & {9'd0, pic_height, 9'd0, pic_width});
 diff --git a/rtl/ilf_luma_lane.sv b/rtl/ilf_luma_lane.sv
-index 4b43176..f821205 100644
+index 8d7187f..0a03a39 100644
 --- a/rtl/ilf_luma_lane.sv
 +++ b/rtl/ilf_luma_lane.sv
 @@ -33,6 +33,7 @@ module ilf_luma_lane (
@@ -148,7 +148,7 @@ index 4b43176..f821205 100644
    output logic         busy
  );
  
-@@ -521,6 +522,9 @@ module ilf_luma_lane (
+@@ -523,6 +524,9 @@ module ilf_luma_lane (
      end
    end
  
@@ -159,7 +159,7 @@ index 4b43176..f821205 100644
  
  endmodule
 diff --git a/rtl/sorapiss_ilf.sv b/rtl/sorapiss_ilf.sv
-index 4cbb20f..110fc5b 100644
+index 8af0d6e..2339283 100644
 --- a/rtl/sorapiss_ilf.sv
 +++ b/rtl/sorapiss_ilf.sv
 @@ -195,6 +195,7 @@ module sorapiss_ilf (
@@ -178,7 +178,7 @@ index 4cbb20f..110fc5b 100644
      .link_en       (link_en),
      .credit_init   (credit_init),
      .pic_width     (pic_width),
-@@ -532,6 +534,7 @@ module sorapiss_ilf (
+@@ -536,6 +538,7 @@ module sorapiss_ilf (
      .clk              (clk_core),
      .rst              (back_reset),
      .test_en          (scan_en),

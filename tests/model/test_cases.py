@@ -44,3 +44,18 @@ def test_cases_rebuild_from_their_own_files():
             if run.name in ("corners", "horiz", "aps"):
                 gen_cases.generate(run, pathlib.Path(folder) / run.name)
                 assert case_check.check_case(pathlib.Path(folder) / run.name) == []
+
+
+def test_smoke_case_filters_every_component():
+    # The smoke run compares the rows at the bottom CTU row's virtual boundary, which needs every filter on.
+    case = pathlib.Path(__file__).resolve().parents[1] / "cases" / "smoke"
+    links = [read(case / f"link{k}.hex") for k in range(8)]
+    registers = {register >> 32: register & 0xFFFFFFFF for register in read(case / "regs.hex")}
+
+    alf_words = [word for words in links for word in words if word >> 124 == 3]
+    assert len(alf_words) == 2
+    for word in alf_words:
+        assert word & 1 and (word >> 6) & 1 and (word >> 10) & 1
+        assert (word >> 14) & 7 and (word >> 17) & 7
+    assert registers[0x010C] == 0x0001_0002 and registers[0x0110] == 0x01 and registers[0x0120] == 1
+    assert registers[0x0190] == 1

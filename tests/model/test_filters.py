@@ -7,6 +7,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
 from alf_tables import ALF_CLASS_TO_FILT_MAP, ALF_FIX_FILT_COEFF, fixed_filter  # noqa: E402
 from ilf_model import (  # noqa: E402
+    CHROMA_TAPS,
     LUMA_TAPS,
     AlfAps,
     CtuParams,
@@ -18,6 +19,7 @@ from ilf_model import (  # noqa: E402
     ccalf_code,
     ccalf_delta,
     ccalf_value,
+    chroma_row_offsets,
     classify,
     luma_row_offsets,
     sao_plane,
@@ -133,7 +135,46 @@ def test_virtual_boundary_rows():
     assert offsets[120].tolist() == [1, 2, 3] and offsets[121].tolist() == [1, 2, 2]
     assert offsets[122].tolist() == [1, 1, 1] and offsets[125].tolist() == [1, 1, 1]
     assert offsets[126].tolist() == [1, 2, 2] and offsets[127].tolist() == [1, 2, 3]
-    assert offsets[251].tolist() == [1, 2, 3] and shift[251] == 7
+    assert offsets[250].tolist() == [1, 1, 1] and offsets[251].tolist() == [0, 0, 0] and shift[251] == 10
+
+
+# A picture of one CTU row: that row is the bottom one and has its virtual boundary too, since it is a
+# whole CTU.
+
+def test_luma_boundary_in_the_bottom_ctu_row():
+    offsets, shift = luma_row_offsets(128)
+    coeff, clip = single_tap(0, 64, shape=(128, 8))
+    result = apply_taps(spike(128, 8, 124, 4), coeff, clip, LUMA_TAPS, offsets, shift)
+    # Tap 0 is (0, 3). Row 121 reads rows 119 and 123 and misses the spike; row 127 reads row 124.
+    assert result[121, 4] == 100 and result[127, 4] == 200
+    assert [offsets[row].tolist() for row in range(120, 128)] == [
+        [1, 2, 3], [1, 2, 2], [1, 1, 1], [0, 0, 0], [0, 0, 0], [1, 1, 1], [1, 2, 2], [1, 2, 3]]
+    assert shift[123] == 10 and shift[124] == 10 and shift[122] == 7
+
+
+def test_chroma_boundary_in_the_bottom_ctu_row():
+    # Tap 0 is (0, 2). Row 60 reads rows 59 and 61 and misses a spike at row 62, which row 63 reads in
+    # place of row 61.
+    offsets, shift = chroma_row_offsets(64)
+    coeff = np.zeros((64, 8, 6), np.int64)
+    coeff[..., 0] = 64
+    clip = np.full((64, 8, 6), 1024, np.int64)
+    result = apply_taps(spike(64, 8, 62, 4), coeff, clip, CHROMA_TAPS, offsets, shift)
+    assert result[60, 4] == 100 and result[63, 4] == 200
+    assert [offsets[row].tolist() for row in range(59, 64)] == [[1, 2], [1, 1], [0, 0], [0, 0], [1, 1]]
+    assert shift[61] == 10 and shift[62] == 10 and shift[60] == 7
+
+
+def test_ccalf_boundary_in_the_bottom_ctu_row():
+    # Tap 6 is (0, +2) on luma. Chroma row 61 (luma 122) takes it from luma row 123, and chroma row 62
+    # (luma 124) from its own row, so neither sees a spike at luma row 124.
+    luma = spike(128, 128, 124, 64)
+    aps = AlfAps()
+    aps.cc_codes[0, 0, 6] = ccalf_code(-64)
+    picture = one_ctu_picture(luma, CtuParams(cc_cb=1), [aps] + [AlfAps() for _ in range(7)])
+    delta, _ = ccalf_delta(picture, luma, 1)
+    assert delta[61, 32] == 0 and delta[62, 32] == 0
+    assert np.count_nonzero(delta) == 0
 
 
 def test_transpose_mapping():
@@ -178,7 +219,11 @@ def test_classification_of_stripes():
     classes, transpose = classify(stripes(True))
     assert (classes[1:-1, 1:-1] == 23).all() and (transpose[1:-1, 1:-1] == 3).all()
     classes, transpose = classify(stripes(False))
-    assert (classes[1:-1, 1:-1] == 23).all() and (transpose[1:-1, 1:-1] == 2).all()
+    assert (classes[1:30, 1:-1] == 23).all() and (transpose[1:-1, 1:-1] == 2).all()
+    # The block above the virtual boundary keeps rows 118 to 123, and the Laplacian of row 123 takes
+    # row 123 in place of 124: sumV = 4 x (200 + 0 + 200 + 0 + 200 + 100) = 2800, scaled by 96 to
+    # activity 16, clipped to 15, avgVar 4, so class 4 + 20. The block below keeps its 23.
+    assert (classes[30, 1:-1] == 24).all() and (classes[31, 1:-1] == 23).all()
     classes, transpose = classify(np.full((128, 128), 512))
     assert (classes == 0).all() and (transpose == 3).all()
 

@@ -25,9 +25,17 @@ class Plane:
         return int(self.array[clamp(y, 0, self.height - 1), clamp(x, 0, self.width - 1)])
 
 
+def line_buffer_boundary(y, height):
+    """applyAlfLineBufBoundary of the CTB that holds luma row y.
+
+    It is 0 only where the CTB is the bottom one and ends within CtbSizeY - 4 rows of its top.
+    """
+    top = y - y % 128
+    return not (top + 128 >= height and height - top <= 128 - 4)
+
+
 def block_class(sao, x4, y4):
-    ctu_rows = sao.height // 128
-    boundary = y4 // 128 < ctu_rows - 1
+    boundary = line_buffer_boundary(y4, sao.height)
     if boundary and y4 % 128 == 120:
         min_y, max_y, scale = -2, 3, 96
     elif boundary and y4 % 128 == 124:
@@ -41,7 +49,7 @@ def block_class(sao, x4, y4):
                 continue
             x, y = x4 + j, y4 + i
             up, down = y - 1, y + 1
-            if 0 <= y < sao.height and y // 128 < ctu_rows - 1:
+            if 0 <= y < sao.height and line_buffer_boundary(y, sao.height):
                 if y % 128 == 123:
                     down = y
                 if y % 128 == 124:
@@ -79,7 +87,7 @@ def luma_sample(picture, sao, x, y):
     idx = ALF_TRANSPOSE_IDX[transpose]
     f = [int(coeff[filt_idx][idx[j]]) for j in range(12)]
     c = [int(clip[filt_idx][idx[j]]) for j in range(12)]
-    boundary = y // 128 < sao.height // 128 - 1
+    boundary = line_buffer_boundary(y, sao.height)
     position = y % 128
     if boundary and position in (123, 124):
         y1, y2, y3 = 0, 0, 0
@@ -119,7 +127,7 @@ def chroma_sample(picture, sao, sao_luma, x, y, component):
         aps = picture.aps[params.chroma_aps]
         f = [int(v) for v in aps.chroma_coeff[alt]]
         c = [ALF_CLIP_10BIT[int(v)] for v in aps.chroma_clip[alt]]
-        boundary = y // 64 < sao.height // 64 - 1
+        boundary = line_buffer_boundary(2 * y, 2 * sao.height)
         position = y % 64
         if boundary and position in (61, 62):
             y1, y2 = 0, 0
@@ -145,7 +153,7 @@ def chroma_sample(picture, sao, sao_luma, x, y, component):
         return value
     f = [ccalf_value(int(code)) for code in picture.aps[aps_id].cc_codes[component - 1][index - 1]]
     xl, yl = 2 * x, 2 * y
-    boundary = yl // 128 < sao_luma.height // 128 - 1
+    boundary = line_buffer_boundary(yl, sao_luma.height)
     position = yl % 128
     if boundary and position in (123, 124):
         m1, p1, p2 = 0, 0, 0
@@ -180,10 +188,32 @@ def test_whole_picture_against_samplewise_equations():
         for x in cols:
             assert filtered["y"][y, x] == luma_sample(picture, sao, x, y), (x, y)
 
-    rows_c = list(range(0, 3)) + list(range(58, 67)) + list(range(122, 131)) + list(range(189, 192))
+    rows_c = list(range(0, 3)) + list(range(58, 67)) + list(range(122, 131)) + list(range(186, 192))
     cols_c = list(range(0, 3)) + list(range(61, 67)) + list(range(125, 128))
     for component, name in ((1, "cb"), (2, "cr")):
         chroma = Plane(filtered["sao_" + name])
         for y in rows_c:
             for x in cols_c:
+                assert filtered[name][y, x] == chroma_sample(picture, chroma, sao, x, y, component), (name, x, y)
+
+
+def test_bottom_ctu_row_of_a_one_row_picture():
+    # The smoke layout: its one CTU row is the bottom one, and every CTU has each filter on.
+    rng = np.random.default_rng(101)
+    picture = stimulus.random_picture(rng, Layout(2, 1, (1,), ()))
+    for row in picture.ctus:
+        for params in row:
+            params.luma_on = params.cb_on = params.cr_on = 1
+            params.cc_cb = params.cc_cb or 1
+            params.cc_cr = params.cc_cr or 4
+    filtered = filter_picture(picture)
+    sao = Plane(filtered["sao_y"])
+
+    for y in range(114, 128):
+        for x in range(118, 138):
+            assert filtered["y"][y, x] == luma_sample(picture, sao, x, y), ("y", x, y)
+    for component, name in ((1, "cb"), (2, "cr")):
+        chroma = Plane(filtered["sao_" + name])
+        for y in range(56, 64):
+            for x in range(58, 70):
                 assert filtered[name][y, x] == chroma_sample(picture, chroma, sao, x, y, component), (name, x, y)
