@@ -45,12 +45,29 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v t
 rtl lint:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $(TOP) $(RTL_FILES) $(CELL_MODELS)
 
+# LAYOUT SOURCES
+# The base layout is built from the RTL as it stood at its netlist freeze (commit abb7bc0). The
+# mends of rtl/ since then are the patch eco/rev0/rtl.patch, which the flow takes out again from a
+# copy of rtl/ before synthesis.
+FROZEN := $(BUILD)/frozen
+FROZEN_PATCH := eco/rev0/rtl.patch
+FLOW_RTL_FILES := $(addprefix $(FROZEN)/,$(RTL_FILES))
+
+$(FROZEN)/inputs: FORCE
+	$(call inputs,$(RTL_FILES) $(FROZEN_PATCH),)
+
+$(FROZEN)/sources: $(FROZEN)/inputs
+	rm -rf $(FROZEN)/rtl
+	cp -r rtl $(FROZEN)/rtl
+	patch -s -R -p1 -d $(FROZEN) < $(FROZEN_PATCH)
+	touch $@
+
 # SYNTHESIS
-$(BUILD)/synth/inputs: FORCE
-	$(call inputs,$(RTL_FILES) flow/sdc/func.sdc tools/synth.tcl tools/flow.mk,$(TOP) $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE))
+$(BUILD)/synth/inputs: $(FROZEN)/sources FORCE
+	$(call inputs,$(FLOW_RTL_FILES) flow/sdc/func.sdc tools/synth.tcl tools/flow.mk,$(TOP) $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE))
 
 $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs
-	$(call synthesize,$(BUILD)/synth,$(RTL_FILES),flow/sdc/func.sdc)
+	$(call synthesize,$(BUILD)/synth,$(FLOW_RTL_FILES),flow/sdc/func.sdc)
 
 synth: $(BUILD)/synth/synth.v
 
@@ -209,7 +226,8 @@ picture: $(REPORTS)/6_final.png
 	convert $< -resize 1200x -colors 16 runs/route.png
 
 # EQUIVALENCE
-# A netlist of the flow (EQUIV_STAGE, placement by default) against the RTL, with the scan enable held low.
+# A netlist of the flow (EQUIV_STAGE, placement by default) against the RTL that the flow synthesized,
+# with the scan enable held low.
 EQUIV_DIR = $(realpath build)/flow/equiv
 
 EQUIV_STAGE ?= 3_place
@@ -218,7 +236,7 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).odb
 	mkdir -p $(EQUIV_DIR)
 	ODB=$(RESULTS)/$(EQUIV_STAGE).odb NETLIST=$(EQUIV_DIR)/$(EQUIV_STAGE).v \
 	  $(call layout_script,flow/write_netlist.tcl,$(EQUIV_DIR)/write_netlist.log)
-	$(call prove_equal,$(EQUIV_DIR),$(abspath $(RTL_FILES)),$(EQUIV_DIR)/$(EQUIV_STAGE).v,$(BUILD)/synth/stages)
+	$(call prove_equal,$(EQUIV_DIR),$(abspath $(FLOW_RTL_FILES)),$(EQUIV_DIR)/$(EQUIV_STAGE).v,$(BUILD)/synth/stages)
 
 # SCAN SHIFT
 # Every chain of a netlist of the flow (SCAN_STAGE, placement by default) is traced against the
@@ -331,7 +349,8 @@ test:
 
 # ECO REVISIONS
 # Revision N is the base sources with the patches of eco/rev1 to eco/revN applied in turn, in
-# build/eco/revN. Its bench runs from its own sign-off configuration.
+# build/eco/revN. Its bench runs from its own sign-off configuration. Revision 0 is the base sources
+# alone, whose ECO brings the mends of rtl/ onto the flow's routed layout.
 REV ?= 1
 ECO_DIR := build/eco/rev$(REV)
 
@@ -388,7 +407,7 @@ eco-gate-probe: eco-sources
 ECO_POWER_DIR ?= $(ECO_DIR)/power
 ECO_POWER_ODB ?= $(ECO_RESULTS)/5_route.odb
 ALF_OFF_CYCLES ?= 1000
-ifeq ($(REV),1)
+ifneq ($(filter 0 1,$(REV)),)
 ECO_POWER_BITS ?= clear
 ECO_POWER_WINDOWS ?= idle burst
 else
@@ -448,9 +467,13 @@ ECO_FLOW := $(ECO_DIR)/flow
 ECO_RESULTS := $(ECO_FLOW)/results/asap7/$(TOP)/base
 ECO_REPORTS := $(ECO_FLOW)/reports
 ECO_LAYOUT_REPORTS := $(ECO_FLOW)/reports/asap7/$(TOP)/base
+ifeq ($(REV),0)
+ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+else
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/rev$(REV)/design.json"))["files"]))')
+endif
 
-ifeq ($(REV),1)
+ifneq ($(filter 0 1,$(REV)),)
 ECO_START_FLOW ?= $(BUILD)
 else
 ECO_START_FLOW ?= build/eco/rev$(shell expr $(REV) - 1)/flow
