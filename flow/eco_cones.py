@@ -418,6 +418,7 @@ def main():
     added = sorted(key for key in revision_registers if key not in layout_names)
     removed = sorted(key for key in base_registers - revision_registers if key in layout_names)
     changed = []
+    by_support = []
     for end, bit in revision_ends.items():
         if end.rsplit("/", 1)[0] in added:
             changed.append(end)
@@ -428,9 +429,13 @@ def main():
         new = revision.evaluate(bit)
         if old != new:
             changed.append(end)
-        elif not trusted(new) and base.support(base_ends[end]) != revision.support(bit):
+        elif base.support(base_ends[end]) != revision.support(bit):
+            # Equal patterns over other leaves: a wide OR or AND can hide a new term on every
+            # pattern (a STATUS term beside 32 others did), so a changed support counts as a change.
             changed.append(end)
+            by_support.append(end)
     changed.sort()
+    print(f"eco_cones: {len(changed)} endpoints changed, {len(by_support)} of them by their support alone")
 
     # NETS OF THE LAYOUT
     # A revision net is taken from the layout, rather than copied, where the layout has a net of
