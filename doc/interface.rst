@@ -301,7 +301,7 @@ The registers of a domain return to their reset values with its reset. ``CREDIT_
    * - a core address in flight when ``rst_core_n`` or ``rst_fabric_n`` is asserted
      - One ``reg_ack``. Either the core end performed the access before the reset reached it, and it is acknowledged with that result (the reset then clears a written value), or it is performed and acknowledged after the core domain leaves reset.
    * - any access while ``rst_reg_n`` is asserted or its release is still in the synchronizer
-     - ``reg_ack`` and ``reg_rdata`` are sampled low from ``clk_reg`` edge 4 after the fall of ``rst_reg_n`` at its pin (edges numbered as in Resets) until the release has passed the synchronizer, and no access is accepted. An acknowledge sampled at edge 3 or earlier completes its access, and the requester does not repeat that access.
+     - ``reg_ack`` and ``reg_rdata`` are sampled low from ``clk_reg`` edge 4 after the fall of ``rst_reg_n`` at its pin (edges numbered as in Resets) until the release has passed the synchronizer, and no access is accepted. An acknowledge sampled at edge 3 or earlier completes its access, and the requester does not repeat that access. A read acknowledged at the edge at which the reset reaches the port's flops can carry zero data, because the reset is asserted asynchronously and reaches ``reg_ack`` and ``reg_rdata`` by paths of different delay.
    * - an access in flight that has no ``reg_ack`` by edge 3 of ``rst_reg_n``
      - Dropped. The core end has performed it once or not at all, and the requester repeats it after the reset.
    * - a request held from the first cycle after a reset ends
