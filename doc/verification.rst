@@ -330,7 +330,7 @@ Three mutants change nothing that the bench judges at the pins, so white-box che
        check fails the backpressure, horiz, regs, rst_core, rst_min and skew runs at their first
        core reset after traffic, and from a start of all ones all twelve runs in the first cycles
    * - 106
-     - ``ilf_classifier_column.sv:204``, the ``row_valid`` term of column 0's ``rows_pending`` stuck
+     - ``ilf_classifier_column.sv:207``, the ``row_valid`` term of column 0's ``rows_pending`` stuck
        at 0
      - classifier flush. The flush can then leave while row 122, the last row read before it, is in
        the row sum stage. Block end rows are 1 modulo 4 or 123, so no block ends in that cycle, and

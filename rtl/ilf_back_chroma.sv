@@ -488,18 +488,23 @@ module ilf_back_chroma (
   assign across = $signed({1'b0, gather_position}) - 4'sd3;
   assign entry  = {row[7], !across[3]};
 
+  // Rows 62 and 63 of a CTU lie below its virtual boundary, at the top of a segment as rows -2 and
+  // -1 and at the bottom of a last one as 62 and 63. The boundary decode reads both as -2 and -1.
+  // boundary_row is kept as a net of its own, so that an ECO of a layout can take it as a cut point.
+  (* keep *) logic signed [7:0] boundary_row;
+
+  assign boundary_row = (row[5:1] == 5'b11111) ? {2'b11, row[5:0]} : row;
+
   always_comb begin
     reach = 2'd2;
     if (orient) begin
       if (across == -4'sd3 || across == -4'sd2) reach = 2'd0;
       if (across == -4'sd1) reach = 2'd1;
     end else begin
-      // Rows 62 and 63 of a CTU are -2 and -1 at the top of a segment and 62 and 63 at the bottom of
-      // a last one, so the low bits name both.
-      if (row[5:0] == 6'd60) reach = 2'd1;
-      if (row[5:0] == 6'd61) reach = 2'd0;
-      if (row[5:0] == 6'd62) reach = 2'd0;
-      if (row[5:0] == 6'd63) reach = 2'd1;
+      if (boundary_row == -8'sd2) reach = 2'd0;
+      if (boundary_row == -8'sd1) reach = 2'd1;
+      if (boundary_row == 8'sd61) reach = 2'd0;
+      if (boundary_row == 8'sd60) reach = 2'd1;
     end
   end
 
@@ -509,8 +514,8 @@ module ilf_back_chroma (
       if (across == -4'sd3) cross_mode = 2'd1;
       if (across == -4'sd2) cross_mode = 2'd2;
     end else begin
-      if (row[5:0] == 6'd61) cross_mode = 2'd1;
-      if (row[5:0] == 6'd62) cross_mode = 2'd2;
+      if (boundary_row == -8'sd2) cross_mode = 2'd2;
+      if (boundary_row == 8'sd61) cross_mode = 2'd1;
     end
   end
 

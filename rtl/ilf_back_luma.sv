@@ -357,7 +357,9 @@ module ilf_back_luma #(
 
   always_ff @(posedge clk) begin
     start_column    <= order_column;
-    start_row       <= order_row;
+    // Rows 124 to 127 of a last segment lie below its virtual boundary, as rows -4 to -1 do at the
+    // top of a segment, and a lane decodes its boundary rows from the first row alone.
+    start_row       <= (order_row == 9'sd124) ? -9'sd4 : order_row;
     start_orient    <= set_orient[param_set];
     start_vb_top    <= !set_orient[param_set] && (!set_first[param_set] || set_last[param_set]);
     start_vb_bottom <= !set_orient[param_set];

@@ -52,10 +52,13 @@ module ilf_classifier_column #(
 
   // Rows beyond a virtual boundary are replaced as they move in: the row above the first row below it
   // repeats that row, and the flush step after row 123 repeats row 123. The first row below it is
-  // along -4 at the top of a segment and 124 in a last one, and the low bits name both.
-  logic pad_next;
+  // along -4 at the top of a segment and 124 in a last one, and the pad decode reads both as -4.
+  // boundary_along is kept as a net of its own, so that an ECO of a layout can take it as a cut point.
+  (* keep *) logic [8:0] boundary_along;
+  logic                  pad_next;
 
-  assign pad_next = !set_orient[down_set] && (down_along[6:0] == 7'd124);
+  assign boundary_along = (down_along[6:0] == 7'd124) ? 9'h1FC : down_along;
+  assign pad_next       = !set_orient[down_set] && (boundary_along == 9'h1FC);
 
   always_ff @(posedge clk) begin
     if (row_in) begin

@@ -7,10 +7,10 @@ module ilf_luma_lane (
   // BLOCK START
   input  logic         start,
   input  logic [1:0]   column,
-  input  logic [8:0]   first_row,    // along position of the block's first row
+  input  logic [8:0]   first_row,    // along position of the block's first row, -4 for row 124
   input  logic         orient,
-  input  logic         vb_top,       // the segment holds rows 124 to 126 of a CTU, below a virtual boundary
-  input  logic         vb_bottom,    // the segment holds rows 121 to 123, above one
+  input  logic         vb_top,
+  input  logic         vb_bottom,
   input  logic         bypass,
   input  logic [3:0]   slot,
   output logic         can_start,
@@ -166,12 +166,10 @@ module ilf_luma_lane (
         default:     reach = 2'd3;
       endcase
     end else begin
-      // Rows 124 to 126 of a CTU are along -4 to -2 at the top of a segment and 124 to 126 at the
-      // bottom of a last one, so the low bits name both.
       if (block_vb_top) begin
-        if (along[6:0] == 7'd124) reach = 2'd0;
-        if (along[6:0] == 7'd125) reach = 2'd1;
-        if (along[6:0] == 7'd126) reach = 2'd2;
+        if (along == 9'h1FC) reach = 2'd0;
+        if (along == 9'h1FD) reach = 2'd1;
+        if (along == 9'h1FE) reach = 2'd2;
       end
       if (block_vb_bottom) begin
         if (along == 9'd123) reach = 2'd0;

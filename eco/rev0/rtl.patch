@@ -1,5 +1,5 @@
 diff --git a/rtl/ilf_back_chroma.sv b/rtl/ilf_back_chroma.sv
-index e6821f0..bcda855 100644
+index e6821f0..d5d21da 100644
 --- a/rtl/ilf_back_chroma.sv
 +++ b/rtl/ilf_back_chroma.sv
 @@ -50,7 +50,6 @@ module ilf_back_chroma (
@@ -18,7 +18,20 @@ index e6821f0..bcda855 100644
        tag           <= seg_tag;
        ctu_x         <= seg_ctu_x;
        ctu_y         <= seg_ctu_y;
-@@ -496,10 +494,12 @@ module ilf_back_chroma (
+@@ -490,16 +488,23 @@ module ilf_back_chroma (
+   assign across = $signed({1'b0, gather_position}) - 4'sd3;
+   assign entry  = {row[7], !across[3]};
+ 
++  // Rows 62 and 63 of a CTU lie below its virtual boundary, at the top of a segment as rows -2 and
++  // -1 and at the bottom of a last one as 62 and 63. The boundary decode reads both as -2 and -1.
++  // boundary_row is kept as a net of its own, so that an ECO of a layout can take it as a cut point.
++  (* keep *) logic signed [7:0] boundary_row;
++
++  assign boundary_row = (row[5:1] == 5'b11111) ? {2'b11, row[5:0]} : row;
++
+   always_comb begin
+     reach = 2'd2;
+     if (orient) begin
        if (across == -4'sd3 || across == -4'sd2) reach = 2'd0;
        if (across == -4'sd1) reach = 2'd1;
      end else begin
@@ -26,23 +39,21 @@ index e6821f0..bcda855 100644
 -      if (!first_seg && row == -8'sd1) reach = 2'd1;
 -      if (!last_seg && row == 8'sd61) reach = 2'd0;
 -      if (!last_seg && row == 8'sd60) reach = 2'd1;
-+      // Rows 62 and 63 of a CTU are -2 and -1 at the top of a segment and 62 and 63 at the bottom of
-+      // a last one, so the low bits name both.
-+      if (row[5:0] == 6'd60) reach = 2'd1;
-+      if (row[5:0] == 6'd61) reach = 2'd0;
-+      if (row[5:0] == 6'd62) reach = 2'd0;
-+      if (row[5:0] == 6'd63) reach = 2'd1;
++      if (boundary_row == -8'sd2) reach = 2'd0;
++      if (boundary_row == -8'sd1) reach = 2'd1;
++      if (boundary_row == 8'sd61) reach = 2'd0;
++      if (boundary_row == 8'sd60) reach = 2'd1;
      end
    end
  
-@@ -509,8 +509,8 @@ module ilf_back_chroma (
+@@ -509,8 +514,8 @@ module ilf_back_chroma (
        if (across == -4'sd3) cross_mode = 2'd1;
        if (across == -4'sd2) cross_mode = 2'd2;
      end else begin
 -      if (!first_seg && row == -8'sd2) cross_mode = 2'd2;
 -      if (!last_seg && row == 8'sd61) cross_mode = 2'd1;
-+      if (row[5:0] == 6'd61) cross_mode = 2'd1;
-+      if (row[5:0] == 6'd62) cross_mode = 2'd2;
++      if (boundary_row == -8'sd2) cross_mode = 2'd2;
++      if (boundary_row == 8'sd61) cross_mode = 2'd1;
      end
    end
  
@@ -100,12 +111,17 @@ index d0a69b4..a65db05 100644
      .block_end_row (block_end_row),
      .cut           (block_cut),
 diff --git a/rtl/ilf_back_luma.sv b/rtl/ilf_back_luma.sv
-index 0649627..193fdd3 100644
+index 0649627..d6e984a 100644
 --- a/rtl/ilf_back_luma.sv
 +++ b/rtl/ilf_back_luma.sv
-@@ -359,8 +359,8 @@ module ilf_back_luma #(
+@@ -357,10 +357,12 @@ module ilf_back_luma #(
+ 
+   always_ff @(posedge clk) begin
      start_column    <= order_column;
-     start_row       <= order_row;
+-    start_row       <= order_row;
++    // Rows 124 to 127 of a last segment lie below its virtual boundary, as rows -4 to -1 do at the
++    // top of a segment, and a lane decodes its boundary rows from the first row alone.
++    start_row       <= (order_row == 9'sd124) ? -9'sd4 : order_row;
      start_orient    <= set_orient[param_set];
 -    start_vb_top    <= !set_orient[param_set] && !set_first[param_set];
 -    start_vb_bottom <= !set_orient[param_set] && !set_last[param_set];
@@ -115,7 +131,7 @@ index 0649627..193fdd3 100644
      start_slot      <= block_slot;
    end
 diff --git a/rtl/ilf_classifier_column.sv b/rtl/ilf_classifier_column.sv
-index 7b11866..a8d382f 100644
+index 7b11866..123bce5 100644
 --- a/rtl/ilf_classifier_column.sv
 +++ b/rtl/ilf_classifier_column.sv
 @@ -14,8 +14,6 @@ module ilf_classifier_column #(
@@ -127,17 +143,22 @@ index 7b11866..a8d382f 100644
  
    // PENDING BLOCK
    input  logic         block_set,
-@@ -53,10 +51,11 @@ module ilf_classifier_column #(
+@@ -53,10 +51,14 @@ module ilf_classifier_column #(
    end
  
    // Rows beyond a virtual boundary are replaced as they move in: the row above the first row below it
 -  // repeats that row, and the flush step after row 123 repeats row 123.
-+  // repeats that row, and the flush step after row 123 repeats row 123. The first row below it is
-+  // along -4 at the top of a segment and 124 in a last one, and the low bits name both.
-   logic pad_next;
- 
+-  logic pad_next;
+-
 -  assign pad_next = !set_orient[down_set] && !set_first[down_set] && (down_along == 9'h1FC);
-+  assign pad_next = !set_orient[down_set] && (down_along[6:0] == 7'd124);
++  // repeats that row, and the flush step after row 123 repeats row 123. The first row below it is
++  // along -4 at the top of a segment and 124 in a last one, and the pad decode reads both as -4.
++  // boundary_along is kept as a net of its own, so that an ECO of a layout can take it as a cut point.
++  (* keep *) logic [8:0] boundary_along;
++  logic                  pad_next;
++
++  assign boundary_along = (down_along[6:0] == 7'd124) ? 9'h1FC : down_along;
++  assign pad_next       = !set_orient[down_set] && (boundary_along == 9'h1FC);
  
    always_ff @(posedge clk) begin
      if (row_in) begin
@@ -162,36 +183,18 @@ index 881d1de..d0b5fe0 100644
    ilf_clock_gate u_clock_gate (
      .clk     (clk),
 diff --git a/rtl/ilf_luma_lane.sv b/rtl/ilf_luma_lane.sv
-index 4b43176..8d7187f 100644
+index 4b43176..931d125 100644
 --- a/rtl/ilf_luma_lane.sv
 +++ b/rtl/ilf_luma_lane.sv
-@@ -9,8 +9,8 @@ module ilf_luma_lane (
+@@ -7,7 +7,7 @@ module ilf_luma_lane (
+   // BLOCK START
+   input  logic         start,
    input  logic [1:0]   column,
-   input  logic [8:0]   first_row,    // along position of the block's first row
+-  input  logic [8:0]   first_row,    // along position of the block's first row
++  input  logic [8:0]   first_row,    // along position of the block's first row, -4 for row 124
    input  logic         orient,
--  input  logic         vb_top,
--  input  logic         vb_bottom,
-+  input  logic         vb_top,       // the segment holds rows 124 to 126 of a CTU, below a virtual boundary
-+  input  logic         vb_bottom,    // the segment holds rows 121 to 123, above one
-   input  logic         bypass,
-   input  logic [3:0]   slot,
-   output logic         can_start,
-@@ -166,10 +166,12 @@ module ilf_luma_lane (
-         default:     reach = 2'd3;
-       endcase
-     end else begin
-+      // Rows 124 to 126 of a CTU are along -4 to -2 at the top of a segment and 124 to 126 at the
-+      // bottom of a last one, so the low bits name both.
-       if (block_vb_top) begin
--        if (along == 9'h1FC) reach = 2'd0;
--        if (along == 9'h1FD) reach = 2'd1;
--        if (along == 9'h1FE) reach = 2'd2;
-+        if (along[6:0] == 7'd124) reach = 2'd0;
-+        if (along[6:0] == 7'd125) reach = 2'd1;
-+        if (along[6:0] == 7'd126) reach = 2'd2;
-       end
-       if (block_vb_bottom) begin
-         if (along == 9'd123) reach = 2'd0;
+   input  logic         vb_top,
+   input  logic         vb_bottom,
 diff --git a/rtl/ilf_scheduler.sv b/rtl/ilf_scheduler.sv
 index dd6b982..0257478 100644
 --- a/rtl/ilf_scheduler.sv

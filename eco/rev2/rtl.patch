@@ -61,7 +61,7 @@ index aca7cd6..93a57fe 100644
    ilf_back_chroma u_chroma (
      .clk             (pass_clk),
 diff --git a/rtl/ilf_back_luma.sv b/rtl/ilf_back_luma.sv
-index 193fdd3..5b024a1 100644
+index d6e984a..36ec041 100644
 --- a/rtl/ilf_back_luma.sv
 +++ b/rtl/ilf_back_luma.sv
 @@ -51,6 +51,7 @@ module ilf_back_luma #(
@@ -80,7 +80,7 @@ index 193fdd3..5b024a1 100644
    logic [LANES-1:0] lane_row_end;
    logic [1:0]       lane_column [LANES];
    logic [1:0]       start_column;
-@@ -405,6 +407,7 @@ module ilf_back_luma #(
+@@ -407,6 +409,7 @@ module ilf_back_luma #(
        .finishing     (lane_finishing[lane]),
        .done_slot     (lane_slot[lane]),
        .done_data     (lane_data[lane]),
@@ -88,7 +88,7 @@ index 193fdd3..5b024a1 100644
        .busy          (lane_busy[lane])
      );
    end
-@@ -470,6 +473,7 @@ module ilf_back_luma #(
+@@ -472,6 +475,7 @@ module ilf_back_luma #(
      end
    end
  
@@ -137,7 +137,7 @@ index f4e5016..c768171 100644
      rdata = rdata | ({32{access_word[A_CREDIT_INIT]}} & {28'd0, credit_field});
      rdata = rdata | ({32{access_word[A_PIC_SIZE]}} & {9'd0, pic_height, 9'd0, pic_width});
 diff --git a/rtl/ilf_luma_lane.sv b/rtl/ilf_luma_lane.sv
-index 8d7187f..0a03a39 100644
+index 931d125..42f5996 100644
 --- a/rtl/ilf_luma_lane.sv
 +++ b/rtl/ilf_luma_lane.sv
 @@ -33,6 +33,7 @@ module ilf_luma_lane (
@@ -148,7 +148,7 @@ index 8d7187f..0a03a39 100644
    output logic         busy
  );
  
-@@ -523,6 +524,9 @@ module ilf_luma_lane (
+@@ -521,6 +522,9 @@ module ilf_luma_lane (
      end
    end
  
