@@ -221,9 +221,16 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 
 gds: $(RESULTS)/6_final.gds
 
-# The committed picture of the routed layout is this one, scaled down.
-picture: $(REPORTS)/6_final.png
-	convert $< -resize 1200x -colors 16 runs/route.png
+# The committed picture is that of the base's routed layout with its ECO, scaled down.
+PICTURE_DEF := build/eco/rev0/flow/def/6_final.def
+
+picture: flow/picture.tcl
+	test -s $(PICTURE_DEF) || { echo "picture: $(PICTURE_DEF) is missing (make eco REV=0)"; exit 1; }
+	mkdir -p build/picture
+	DEF=$(PICTURE_DEF) PNG=build/picture/6_final.png \
+	  LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(MACRO_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > build/picture/picture.log 2>&1
+	convert build/picture/6_final.png -resize 1200x -colors 16 runs/route.png
 
 # EQUIVALENCE
 # A netlist of the flow (EQUIV_STAGE, placement by default) against the RTL that the flow synthesized,
@@ -461,8 +468,9 @@ eco-test:
 # The revision's RTL is synthesized as the base was, the registers whose next state changed are
 # found against the start's netlist, and their cones are copied into the start's routed database.
 # Only the new and resized cells are placed, the touched nets are routed again, and setup and hold
-# are repaired on the extracted layout. Revision 1 starts from the routed base and revision N from
-# the routed revision N-1, in build/eco/revN/flow.
+# are repaired on the extracted layout. Revision 0 is the base's own ECO, which brings the mends of
+# rtl/ since the netlist freeze onto the flow's routed layout, and is the base that is handed off.
+# Revision 1 starts from revision 0 and revision N from revision N-1, each in build/eco/revN/flow.
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_RESULTS := $(ECO_FLOW)/results/asap7/$(TOP)/base
 ECO_REPORTS := $(ECO_FLOW)/reports
@@ -473,7 +481,7 @@ else
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/rev$(REV)/design.json"))["files"]))')
 endif
 
-ifneq ($(filter 0 1,$(REV)),)
+ifeq ($(REV),0)
 ECO_START_FLOW ?= $(BUILD)
 else
 ECO_START_FLOW ?= build/eco/rev$(shell expr $(REV) - 1)/flow
@@ -527,10 +535,15 @@ $(ECO_PATCH)/patch.tcl: $(ECO_PATCH)/source/synth.v eco/rev$(REV)/patch.map $(EC
 	  --layout $(ECO_PATCH)/start.v --revision $(ECO_FLOW)/synth/synth.v --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --prefix $(ECO_PREFIX) \
 	  --patch $@ --report $(ECO_PATCH)/patch.rpt --endpoints $(ECO_PATCH)/endpoints.txt
 else
-$(ECO_PATCH)/patch.tcl: $(ECO_FLOW)/synth/synth.v $(ECO_PATCH)/start.v flow/eco_cones.py flow/scan_shift.py
+# A revision may list register pins whose loads in the changed cones take a revision net instead
+# (eco/revN/leaf_cuts.txt), so that a changed decode is cut at its inputs and the logic behind it
+# stays in place.
+ECO_LEAF_CUTS := $(wildcard eco/rev$(REV)/leaf_cuts.txt)
+
+$(ECO_PATCH)/patch.tcl: $(ECO_FLOW)/synth/synth.v $(ECO_PATCH)/start.v flow/eco_cones.py flow/scan_shift.py $(ECO_LEAF_CUTS)
 	python3 flow/eco_cones.py --base $(ECO_START_NETLIST) --revision $(ECO_FLOW)/synth/synth.v --layout $(ECO_PATCH)/start.v \
 	  --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --prefix $(ECO_PREFIX) $(ECO_CONES_ARGS) \
-	  --patch $@ --report $(ECO_PATCH)/cones.rpt
+	  $(if $(ECO_LEAF_CUTS),--leaf-cuts $(ECO_LEAF_CUTS)) --patch $@ --report $(ECO_PATCH)/cones.rpt
 endif
 
 eco-cones: $(ECO_PATCH)/patch.tcl
@@ -584,8 +597,12 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_PATCH)/routed.odb $(ECO_REPAIR_SCRIPT) flow/ho
 
 # FILL, GDS AND CHANGES
 # The stock flow's last stages run on the ECO's folder as they ran on the base. Cells added and
-# moved are counted against the start, and against the base for a later revision.
+# moved are counted against the start, and for a later revision against the base (revision 0).
+ifeq ($(REV),0)
 ECO_BASE_DEF ?= $(BUILD)/def/6_final.def
+else
+ECO_BASE_DEF ?= build/eco/rev0/flow/def/6_final.def
+endif
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	cp $(dir $(ECO_START_ODB))6_final.sdc $(ECO_RESULTS)/5_route.sdc
@@ -642,22 +659,23 @@ eco-scan-sim: $(ECO_RESULTS)/5_route.odb
 
 # HAND-OFF
 # The hand-off of the base (make handoff) or of revision N (make handoff REV=N) is written from the
-# final database of its flow folder into build/handoff/NAME. The flow folder is read and never
-# made, so a missing input stops the target; HANDOFF_FLOW may name a folder built elsewhere.
+# final database of its flow folder into build/handoff/NAME. The base's database is its own ECO
+# (revision 0) on the flow's routed layout. The flow folder is read and never made, so a missing
+# input stops the target; HANDOFF_FLOW may name a folder built elsewhere.
 ifeq ($(origin REV),file)
 HANDOFF_NAME := base
-HANDOFF_MAKER := make gds
-HANDOFF_FLOW ?= $(BUILD)
+HANDOFF_MAKER := make eco REV=0
+HANDOFF_FLOW ?= build/eco/rev0/flow
 HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
-HANDOFF_POWER ?= $(POWER_DIR)
-UTIL_STAGES ?= 2_floorplan 3_place 4_cts 5_1_grt 5_route
+HANDOFF_POWER ?= build/eco/rev0/power
+UTIL_ODBS ?= $(addprefix $(RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb) $(HANDOFF_FLOW)/results/asap7/$(TOP)/base/5_route.odb
 else
 HANDOFF_NAME := rev$(REV)
 HANDOFF_MAKER := make eco REV=$(REV)
 HANDOFF_FLOW ?= $(ECO_FLOW)
 HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_rev$(REV)
 HANDOFF_POWER ?= $(ECO_POWER_DIR)
-UTIL_STAGES ?= 5_route
+UTIL_ODBS ?= $(HANDOFF_FLOW)/results/asap7/$(TOP)/base/5_route.odb
 endif
 HANDOFF_RESULTS = $(HANDOFF_FLOW)/results/asap7/$(TOP)/base
 HANDOFF_ODB = $(HANDOFF_RESULTS)/6_1_fill.odb
@@ -671,7 +689,7 @@ CORNER_LIBS_FF = $(FAST_LIBS) $(MACRO_LIBS)
 # The files committed under handoff/NAME, which the sign-off compares with a rebuild. The abstract
 # is committed once, since no revision moves a pin, and the constraints are those of flow/sdc.
 HANDOFF_COMMITTED = $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib.gz) clock.rpt utilization.rpt \
-  $(if $(filter rev%,$(HANDOFF_NAME)),changes_start.txt changes_start_added.txt changes_start_moved.txt)
+  changes_start.txt changes_start_added.txt changes_start_moved.txt
 
 # $(1) files, $(2) what makes them
 define require
@@ -746,18 +764,19 @@ clock-report:
 
 # UTILIZATION
 # Cells of each kind against the core, the core less the macros and the core less the macros'
-# halos, at each stage of the flow folder (the revisions have the routed stage only).
+# halos, at each stage of the flow and at the routed ECO for the base, and at the routed stage for a
+# revision.
 define stage_utilization
-	STAGE=$(1) ODB=$(HANDOFF_RESULTS)/$(1).odb $(call layout_script,flow/utilization.tcl,$(HANDOFF_LOGS)/utilization_$(1).log)
-	grep "^utilization:" $(HANDOFF_LOGS)/utilization_$(1).log >> $(HANDOFF)/utilization.rpt
+	STAGE=$(basename $(notdir $(1))) ODB=$(1) $(call layout_script,flow/utilization.tcl,$(HANDOFF_LOGS)/utilization_$(basename $(notdir $(1))).log)
+	grep "^utilization:" $(HANDOFF_LOGS)/utilization_$(basename $(notdir $(1))).log >> $(HANDOFF)/utilization.rpt
 
 endef
 
 utilization:
-	$(call require,$(foreach stage,$(UTIL_STAGES),$(HANDOFF_RESULTS)/$(stage).odb),$(HANDOFF_MAKER) in $(HANDOFF_FLOW))
+	$(call require,$(UTIL_ODBS),make gds and $(HANDOFF_MAKER))
 	mkdir -p $(HANDOFF_LOGS)
 	rm -f $(HANDOFF)/utilization.rpt
-	$(foreach stage,$(UTIL_STAGES),$(call stage_utilization,$(stage)))
+	$(foreach odb,$(UTIL_ODBS),$(call stage_utilization,$(odb)))
 	cat $(HANDOFF)/utilization.rpt
 
 # HAND-OFF FOLDER
@@ -774,10 +793,9 @@ SIGNOFF_TIMING = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$
 handoff-views: views clock-report utilization
 	cp $(CLOCK_DIR)/clock.rpt $(HANDOFF)/clock.rpt
 	@# A change list may be empty (no cell removed), so only its presence is required.
-	$(if $(filter rev%,$(HANDOFF_NAME)),@for file in $(HANDOFF_CHANGES); do test -e $$file || \
-	  { echo "hand-off: $$file is missing (make eco REV=$(REV))"; exit 1; }; done)
-	$(if $(filter rev%,$(HANDOFF_NAME)),rm -rf $(HANDOFF)/changes && mkdir -p $(HANDOFF)/changes && \
-	  cp $(HANDOFF_CHANGES) $(HANDOFF)/changes/ && cp $(HANDOFF)/changes/changes_start*.txt $(HANDOFF)/)
+	@for file in $(HANDOFF_CHANGES); do test -e $$file || { echo "hand-off: $$file is missing ($(HANDOFF_MAKER))"; exit 1; }; done
+	rm -rf $(HANDOFF)/changes && mkdir -p $(HANDOFF)/changes && \
+	  cp $(HANDOFF_CHANGES) $(HANDOFF)/changes/ && cp $(HANDOFF)/changes/changes_start*.txt $(HANDOFF)/
 
 handoff: handoff-views
 	$(call require,$(HANDOFF_FLOW)/def/6_final.def,$(HANDOFF_MAKER) in $(HANDOFF_FLOW))
@@ -821,27 +839,30 @@ handoff-commit:
 	cp $(HANDOFF)/$(TOP).lef handoff/
 
 # FULL SIGN-OFF
-# The layout to GDS, its hand-off views, the sign-off command in full on its configuration, and
-# the project's own checks on the same build: for the base (make signoff) the floorplan, grid,
-# four-state reset, idle power, SLVT share, scan shift and equivalence of the routed netlist; for
-# revision N (make signoff REV=N) the ECO database built on the base or on revision N-1, the scan
-# shift and SLVT share of its routed netlist, and its power by the base's windows (from revision 2
-# on with CTRL.ALF_GATE clear and set, and the ALF-off picture). The sign-off's equiv and rtl
-# checks prove a revision's final netlist against its synthesized netlist and its RTL.
+# The layout to GDS with the ECOs up to its own, its hand-off views, the sign-off command in full on
+# its configuration, and the project's own checks on the same build. For the base (make signoff)
+# these are the floorplan, grid and four-state reset, the equivalence of the flow's routed netlist
+# with the RTL that it was built from, and on the base's ECO (revision 0) the SLVT share, scan shift
+# and power by the workload's windows. For revision N (make signoff REV=N) they are the scan shift
+# and SLVT share of its routed netlist, and its power by the same windows (from revision 2 on with
+# CTRL.ALF_GATE clear and set, and the ALF-off picture). The sign-off's equiv and rtl checks prove
+# the final netlist against its synthesized netlist and its RTL.
 ifeq ($(origin REV),file)
 SIGNOFF_NAME := $(TOP)
-SIGNOFF_GDS := $(RESULTS)/6_final.gds
+SIGNOFF_REVS := 0
 SIGNOFF_VIEWS := handoff-views
 else
 SIGNOFF_NAME := $(TOP)_rev$(REV)
-SIGNOFF_GDS := $(ECO_RESULTS)/6_final.gds
+SIGNOFF_REVS := $(shell seq 0 $(REV))
 SIGNOFF_VIEWS := handoff-views REV=$(REV)
 endif
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 
-signoff: $(SIGNOFF_GDS)
+signoff:
+	$(MAKE) --no-print-directory gds
+	for rev in $(SIGNOFF_REVS); do $(MAKE) --no-print-directory eco REV=$$rev || exit 1; done
 	$(MAKE) --no-print-directory $(SIGNOFF_VIEWS)
 	status=0; \
 	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
@@ -849,12 +870,13 @@ signoff: $(SIGNOFF_GDS)
 	exit $$status
 
 signoff_base_checks = \
-	for target in check-floorplan check-grid xcheck idle-power; do \
+	for target in check-floorplan check-grid xcheck; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check-cells CELLS_DEF=$(BUILD)/def/6_final.def || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=5_route || status=1; \
-	$(MAKE) --no-print-directory equiv EQUIV_STAGE=5_route || status=1;
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=5_route || status=1; \
+	$(MAKE) --no-print-directory eco-scan-sim REV=0 || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_DEF=build/eco/rev0/flow/def/6_final.def || status=1; \
+	$(MAKE) --no-print-directory eco-power REV=0 || status=1;
 
 signoff_revision_checks = \
 	$(MAKE) --no-print-directory eco-scan-sim REV=$(REV) || status=1; \

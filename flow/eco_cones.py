@@ -387,6 +387,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--cut-points", action="store_true",
                         help="rewire the old logic where it parts from the revision instead of copying whole cones")
+    parser.add_argument("--leaf-cuts", help="file of register pins of the layout whose loads in the changed cones take "
+                        "a revision net, its complement (~) or a constant (0, 1) instead")
     args = parser.parse_args()
 
     cells = load_cells(args.lib)
@@ -700,13 +702,60 @@ def main():
         if best is not None and best[0] < WIDTH // 4:
             pairs.append((best[0], bit, best[1], best[2]))
 
+    # LEAF CUTS
+    # A register output that feeds a changed decode can be cut at its loads inside the changed cones
+    # alone, and take a revision net there, so that the old logic behind the decode stays in place.
+    leaf_chosen = {}
+    leaf_picked = []
+    if args.leaf_cuts:
+        revision_bits = {bit_name(bit): bit for bit in revision_net.driver}
+        for number, line in enumerate(open(args.leaf_cuts), 1):
+            fields = line.split("#")[0].split()
+            if not fields:
+                continue
+            if len(fields) != 2:
+                sys.exit(f"eco_cones: {args.leaf_cuts} line {number}: a register pin and a source are needed")
+            key, pin = fields[0].rsplit("/", 1)
+            if key not in layout_names:
+                sys.exit(f"eco_cones: {args.leaf_cuts} line {number}: no register {key} in the layout")
+            layout_bits = layout_net.cells[layout_names[key]][1].get(pin)
+            if not layout_bits:
+                sys.exit(f"eco_cones: {args.leaf_cuts} line {number}: {layout_names[key]} has no pin {pin}")
+            inverted = fields[1].startswith("~")
+            source = fields[1].lstrip("~")
+            if source in ("0", "1"):
+                other = ("const", source)
+            elif source in revision_bits:
+                other = revision_bits[source]
+            else:
+                sys.exit(f"eco_cones: {args.leaf_cuts} line {number}: no net {source} in the revision")
+            # The register's net and the nets behind its buffers and inverters, with their polarity.
+            nets = []
+            stack = [(layout_bits[0], False)]
+            while stack:
+                net, flipped = stack.pop()
+                if any(net == seen_net for seen_net, _ in nets):
+                    continue
+                nets.append((net, flipped))
+                for instance, load_pin in layout.loads.get(net, []):
+                    master, pins = layout_net.cells[instance]
+                    if load_pin == "A" and re.match(r"^(BUF|HB|INV)", master) and "Y" in pins:
+                        stack.append((pins["Y"][0], flipped != master.startswith("INV")))
+            cut = [(net, flipped) for net, flipped in nets if region_loads(net)]
+            if not cut:
+                print(f"eco_cones: {fields[0]} has no load in the changed cones")
+            for net, flipped in cut:
+                leaf_chosen[net] = revision.evaluate(other) ^ (MASK if inverted != flipped else 0)
+                leaf_picked.append((net, other, inverted != flipped))
+        print(f"eco_cones: {len(leaf_picked)} leaf cuts")
+
     # Two orders are tried, nearest pairs first and nets nearest the leaves first, and the one
     # that copies fewer cells is kept.
-    start_score = mismatch({})
+    start_score = mismatch(leaf_chosen)
     plans = []
     for order in [] if not args.cut_points else (lambda entry: entry[0], lambda entry: (level.get(entry[1], 0), entry[0])):
-        chosen = {}
-        picked = []
+        chosen = dict(leaf_chosen)
+        picked = list(leaf_picked)
         score = start_score
         for distance, bit, other, inverted in sorted(pairs, key=order):
             if score == 0:
@@ -721,7 +770,7 @@ def main():
         cost = copy_cost([other for _, other, _ in picked]) + sum(1 for _, _, inverted in picked if inverted)
         plans.append((score > 0, cost, chosen, picked, score))
         print(f"eco_cones: a plan of {len(picked)} cut points leaves {score} pattern bits wrong and copies about {cost} cells")
-    _, _, chosen, picked, score = min(plans, key=lambda plan: plan[:2]) if plans else (0, 0, {}, [], start_score)
+    _, _, chosen, picked, score = min(plans, key=lambda plan: plan[:2]) if plans else (0, 0, leaf_chosen, leaf_picked, start_score)
     for bit, other, inverted in picked:
         for instance, pin in region_loads(bit):
             substitutions.append((instance, pin, other, inverted))

@@ -5,10 +5,16 @@ design = "design.json"
 # gets three times its time.
 patience = 3
 
+# The base is the flow's routed layout with its own ECO (revision 0), which brings the mends of the
+# RTL since the netlist freeze onto it with the macros, pins and clock tree as they are.
 [files]
-synth = "build/flow/synth/synth.v"
-def = "build/flow/def/6_final.def"
-gds = "build/flow/results/asap7/sorapiss_ilf/base/6_final.gds"
+synth = "build/eco/rev0/flow/synth/synth.v"
+def = "build/eco/rev0/flow/def/6_final.def"
+gds = "build/eco/rev0/flow/results/asap7/sorapiss_ilf/base/6_final.gds"
+
+[frozen]
+start = "build/flow/def/6_final.def"
+keep = ["ports", "pins", "outline", "clock_tree"]
 
 # MODES
 [[mode]]

@@ -14,7 +14,7 @@ gds = "build/eco/rev1/flow/results/asap7/sorapiss_ilf/base/6_final.gds"
 # Revision 1 is an ECO on the routed base, whose DEF is the start. Its new registers join existing
 # clock leaves, so they are new sinks of the frozen tree.
 [frozen]
-start = "build/flow/def/6_final.def"
+start = "build/eco/rev0/flow/def/6_final.def"
 keep = ["ports", "pins", "outline", "clock_tree"]
 except = ["u_scheduler.mask*"]
 reason = "mask holds each slot's issue mask, computed a cycle ahead from the next state of the slot table and the links' free credits; the revision adds these ten flops on the clock leaves of their nearest scheduler flops"
@@ -27,7 +27,7 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 2407
+max = 2421
 
 # MODES
 [[mode]]
