@@ -72,7 +72,7 @@ foreach inst $held {
 utl::info FLW 955 "$free cells free for repair, [llength $held] held"
 
 # CHANGED ENDPOINTS
-# A revision's own patch is repaired for its changed endpoints alone. The start misses by hundreds
+# An ECO is repaired for its changed endpoints alone. The start misses by hundreds
 # of picoseconds elsewhere on placement estimates where it meets on the routed layout, and repairing
 # against those buffers long nets that the routed layout does not need. The repair on the extracted
 # layout then mends what the new loads cost the start's own paths.
