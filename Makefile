@@ -543,14 +543,15 @@ ECO_LEAF_CUTS := $(wildcard eco/rev$(REV)/leaf_cuts.txt)
 $(ECO_PATCH)/patch.tcl: $(ECO_FLOW)/synth/synth.v $(ECO_PATCH)/start.v flow/eco_cones.py flow/scan_shift.py $(ECO_LEAF_CUTS)
 	python3 flow/eco_cones.py --base $(ECO_START_NETLIST) --revision $(ECO_FLOW)/synth/synth.v --layout $(ECO_PATCH)/start.v \
 	  --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --prefix $(ECO_PREFIX) $(ECO_CONES_ARGS) \
-	  $(if $(ECO_LEAF_CUTS),--leaf-cuts $(ECO_LEAF_CUTS)) --patch $@ --report $(ECO_PATCH)/cones.rpt
+	  $(if $(ECO_LEAF_CUTS),--leaf-cuts $(ECO_LEAF_CUTS)) --patch $@ --report $(ECO_PATCH)/cones.rpt \
+	  --endpoints $(ECO_PATCH)/endpoints.txt
 endif
 
 eco-cones: $(ECO_PATCH)/patch.tcl
 
 # PATCH, PLACEMENT AND SIZING
-# The new cells are sized and buffered on placement estimates with every other cell held, and
-# only new and resized cells are placed.
+# The new cells are sized and buffered on placement estimates with every other cell held, for the
+# changed endpoints alone, and only new and resized cells are placed.
 $(ECO_PATCH)/patched.odb: $(ECO_PATCH)/patch.tcl flow/eco_patch.tcl $(ECO_START_CHAINS)
 	mkdir -p $(ECO_LAYOUT_REPORTS)
 	ODB=$(ECO_START_ODB) PATCH=$(ECO_PATCH)/patch.tcl PREFIX=$(ECO_PREFIX) CHAINS_IN=$(ECO_START_CHAINS) \
@@ -561,7 +562,7 @@ $(ECO_PATCH)/patched.odb: $(ECO_PATCH)/patch.tcl flow/eco_patch.tcl $(ECO_START_
 $(ECO_PATCH)/sized.odb: $(ECO_PATCH)/patched.odb $(ECO_SIZING_SCRIPT)
 	ODB=$< SDC=flow/sdc/func.sdc SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
 	  DONT_USE="$(DONT_USE)" TOUCHED=$(ECO_PATCH)/touched_nets.txt START_CELLS=$(ECO_PATCH)/start_cells.txt \
-	  PREFIX=$(ECO_PREFIX) TOUCHED_OUT=$(ECO_PATCH)/touched_sized.txt ENDPOINTS=$(if $(ECO_PATCH_SOURCE),$(ECO_PATCH)/endpoints.txt) ODB_OUT=$@ \
+	  PREFIX=$(ECO_PREFIX) TOUCHED_OUT=$(ECO_PATCH)/touched_sized.txt ENDPOINTS=$(ECO_PATCH)/endpoints.txt ODB_OUT=$@ \
 	  $(call layout_script,$(ECO_SIZING_SCRIPT),$(ECO_PATCH)/sizing.log)
 	grep "FLW-095\|^wns\|^tns" $(ECO_PATCH)/sizing.log
 

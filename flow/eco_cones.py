@@ -387,6 +387,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--cut-points", action="store_true",
                         help="rewire the old logic where it parts from the revision instead of copying whole cones")
+    parser.add_argument("--endpoints", help="the changed endpoints, one layout pin a line, for the sizing")
     parser.add_argument("--leaf-cuts", help="file of register pins of the layout whose loads in the changed cones take "
                         "a revision net, its complement (~) or a constant (0, 1) instead")
     args = parser.parse_args()
@@ -914,6 +915,11 @@ def main():
         out.write(f"cells copied: {len(new_cells)}\n")
         for name, master in new_cells:
             out.write(f"  {name} {master}\n")
+    if args.endpoints:
+        with open(args.endpoints, "w") as out:
+            for end in changed:
+                key, pin = end.rsplit("/", 1)
+                out.write(f"{layout_names.get(key, revision_names.get(key, key))}/{pin}\n")
     print(f"eco_cones: {len(added)} registers added, {len(removed)} removed, {len(changed)} endpoints changed, "
           f"{len(new_cells)} cells copied, {len(new_flops)} new flops")
 

@@ -305,9 +305,17 @@ dict for {name domain} $flop_domains {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# A removed flop leaves its chain's listing, as it left the chain above.
+set removed_names {}
+foreach name $eco_removed {
+  dict set removed_names [string map {\\ {}} $name] 1
+}
 set file [open $::env(CHAINS_OUT) w]
 foreach line $listing {
   lassign $line chain clock name
+  if {[dict exists $removed_names $name]} {
+    continue
+  }
   if {[dict exists $inserted $name]} {
     puts $file "$chain $clock [dict get $inserted $name]"
   }

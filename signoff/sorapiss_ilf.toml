@@ -15,6 +15,8 @@ gds = "build/eco/rev0/flow/results/asap7/sorapiss_ilf/base/6_final.gds"
 [frozen]
 start = "build/flow/def/6_final.def"
 keep = ["ports", "pins", "outline", "clock_tree"]
+except = ["u_back.u_chroma.last_seg*"]
+reason = "last_seg held the chroma unit's last-segment flag, which only its virtual-boundary decode read; the mended decode reads no segment flag, so the ECO removes the flop from its clock leaf and adds none"
 
 # MODES
 [[mode]]
@@ -146,6 +148,18 @@ built = "build/handoff/base/clock.rpt"
 [[rebuilt]]
 committed = "handoff/base/utilization.rpt"
 built = "build/handoff/base/utilization.rpt"
+
+[[rebuilt]]
+committed = "handoff/base/changes_start.txt"
+built = "build/handoff/base/changes_start.txt"
+
+[[rebuilt]]
+committed = "handoff/base/changes_start_added.txt"
+built = "build/handoff/base/changes_start_added.txt"
+
+[[rebuilt]]
+committed = "handoff/base/changes_start_moved.txt"
+built = "build/handoff/base/changes_start_moved.txt"
 
 # MACROS
 [[macro]]

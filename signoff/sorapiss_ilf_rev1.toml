@@ -27,7 +27,7 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 2421
+max = 2412
 
 # MODES
 [[mode]]

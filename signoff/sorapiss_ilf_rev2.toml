@@ -27,7 +27,7 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 2409
+max = 2413
 
 # MODES
 [[mode]]
