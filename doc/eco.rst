@@ -2,11 +2,35 @@ Late changes
 ============
 
 Two functional changes arrive after netlist freeze. Each ships as a revision of its own, built as an
-ECO on the routed database of the revision before it: revision 1 on the routed base, revision 2 on
-the routed revision 1. The base RTL in ``rtl/`` stays as it is, so that ``make`` rebuilds the base
-database. A revision's RTL and bench changes are unified diffs under ``eco/revN/``, which
+ECO on the routed database of the revision before it. The base itself carries three mends of its RTL
+made after route-20 was signed off, and they reach its layout the same way, as revision 0 on the
+flow's routed database. Revision 1 is built on revision 0 and revision 2 on revision 1.
+
+``rtl/`` holds the mended base RTL. The flow synthesizes a copy of it with ``eco/rev0/rtl.patch``
+taken out again, which is the RTL of the netlist freeze, so that ``make`` rebuilds route-20. A
+revision's RTL and bench changes are unified diffs under ``eco/revN/``, which
 ``make eco-sources REV=N`` applies in turn to a copy of the sources in ``build/eco/revN``.
 ``make eco-bench REV=N`` runs the revision's bench from ``eco/revN/design.json``.
+
+Revision 0: the base's mends
+----------------------------
+
+The mends (ALF virtual boundary in the bottom CTU row, strip progress after a change of tiles,
+STATUS busy while writes await their B) change row decodes that select the taps of wide
+multiplexers in the luma lanes, the classifier columns, the chroma lanes and CCALF. Copying the
+cones of every changed register took 5,561 cells and missed setup by 284 ps, so the RTL states each
+changed decode in the old form over a changed input:
+
+- a luma lane takes the rows below a last segment's boundary from its first row, which
+  ``u_back.u_luma.start_row`` gives as -4 for row 124, as at the top of every segment
+- the chroma unit's boundary decode reads the kept net ``boundary_row``, the row with rows 62 and 63
+  given as -2 and -1, and no segment flags
+- a classifier column's pad decode reads the kept net ``boundary_along``, the row with row 124 given
+  as -4, and no first-segment flag
+
+``eco/rev0/leaf_cuts.txt`` lists the register pins of route-20 whose loads inside the changed cones
+take these nets, or a constant for the flags. The ECO then copies 533 cells and keeps the tap
+multiplexers where route-20 placed them (``runs/mends.rst``).
 
 Status
 ------
@@ -31,27 +55,28 @@ Status
      - ``make eco-gate-probe REV=2`` (in CI), four runs pass
    * - patch onto the routed database
      - ``make eco REV=1`` with the revision's own patch (``eco/rev1/patch.sv`` and ``patch.map``) on
-       route-20, the base of record, and before it on route-18; copied cones on route-14, route-16
-       and route-17 (below)
-     - ``make eco REV=2`` with copied cones on revision 1's routed database of route-20
+       the mended base (route-20 with revision 0); before the mends on route-20 and route-18, and
+       with copied cones on route-14, route-16 and route-17 (below)
+     - ``make eco REV=2`` with copied cones on revision 1's routed database
    * - sign-off configuration with ``[frozen]``
      - ``signoff/sorapiss_ilf_rev1.toml``
      - ``signoff/sorapiss_ilf_rev2.toml``, which ``signoff validate`` reads; not run
    * - cells added and moved
-     - on route-20 with the own patch: 165 added, 0 removed, 202 resized and 29 moved (300 and 2,407
-       allowed); on route-18: 178 and 32; with copied cones on route-17: 519 and 21; on route-16: 523
-       and 498; on route-14: 1,084 and 686
-     - on revision 1 of route-20: 276 added, 13 removed, 235 resized and 72 moved (300 and 2,409
-       allowed); against the base 441, 13, 436 and 101. The patch itself is 71 cells (one flop and
-       70 copied cells), and the rest is the sizing and repair after it
+     - on the mended base: 176 added, 0 removed, 215 resized and 39 moved (300 and 2,412 allowed);
+       before the mends on route-20: 165 and 29; on route-18: 178 and 32; with copied cones on
+       route-17: 519 and 21; on route-16: 523 and 498; on route-14: 1,084 and 686
+     - on revision 1 of the mended base: 144 added, 10 removed, 250 resized and 22 moved (300 and
+       2,413 allowed); against the base 320, 10, 465 and 61. The patch itself is 67 cells (one flop
+       and 66 copied cells), and the rest is the sizing and repair after it. Before the mends: 276
+       and 72 on revision 1 of route-20
    * - power with and without ``CTRL.ALF_GATE``
      - not applicable
      - ``make eco-power REV=2``, tried on two routed databases of the base only (below)
 
-Neither revision is signed off. Both were routed on route-20 with 0 router violations, setup +1.8 ps
-at SS and hold +5.1 ps (revision 1) and +5.0 ps (revision 2) at FF in the routed stage report, and
-the scan shift through all 40 chains (``make eco-scan-sim``). Revision 1's sign-off checks run alone
-are in the README; the full runs of both have not been made.
+Neither revision is signed off. On the mended base both were routed with 0 router violations, setup
++2.0 ps at SS and hold +5.1 ps at FF in the routed stage report (``runs/mends.rst``). Their sign-off
+runs have not been made on it; the checks that ran on their builds on route-20 before the mends are
+in ``runs/signoff.rst``.
 
 Revision 1: low-credit issue
 ----------------------------
@@ -365,7 +390,7 @@ the 28 issue registers behind the cut pins) equal to the revision's netlist by S
    eco_compare: 0 endpoints differ, 0 missing from the layout
    eco_cone_proof: 38 registers, 685 leaves, 1534 and 1708 cells: proved equal
 
-The same stage on route-20, the base as it now stands, adds 165 cells and moves 29, with setup
+The same stage on route-20 before the mends adds 165 cells and moves 29, with setup
 +1.8 ps, hold +5.1 ps, 0 router violations and the scan shift through all 40 chains. On route-20 a
 hold buffer sits between a request flop and the scan input that follows it. The first run moved
 that buffer onto the patch output with the pick's loads, and chain 25 then stopped at the patch's

@@ -8,9 +8,12 @@ frame buffer through an AXI4 write master. It is one flat ASAP7 block with 34 SR
 specified in ``spec.rst`` and ``interface.rst``, and is not repeated here.
 
 Three routed databases are handed off: the base and revisions 1 and 2, which are ECOs on it
-(``eco.rst``). The base is route-20, which is route-19 of ``runs/runs.csv`` with 17 hold delay cells
-added at SRAM inputs after routing. Each figure below names the database and the command that gave
-it. Where no database is named, the figure is that of the base.
+(``eco.rst``). The base is route-20 (route-19 of ``runs/runs.csv`` with 17 hold delay cells added at
+SRAM inputs after routing) with its own ECO, revision 0, which brings the RTL mends made after
+route-20's sign-off onto it with the macros, pins and clock tree unchanged (``runs/mends.rst``).
+Each figure below names the database and the command that gave it. Where no database is named, the
+figure is that of route-20 before its ECO; revision 0's own figures so far are those of the README
+(Targets and results).
 
 Setup at SS, hold at FF, power and IR drop below are estimates, as are those of any database that
 later replaces these, because the SRAM macros have only a typical timing view. That view stands in
@@ -18,12 +21,11 @@ at every corner with a 10% derate on the macros' cell delays from the constraint
 and hold checks at their pins keep the typical values. The macros' power is a fixed figure for each
 macro, not a measurement (Power).
 
-Route-20 is signed off: its release run 2 of the sign-off (``make signoff SIGNOFF_ARGS=--release``
-at commit 7a4f50d, ``runs/signoff.rst``) gave SIGNOFF PASS. Its release run 1 had failed only
-``record``, for four figures of the constraint audit that ``runs/signoff.csv`` did not yet hold, and
-both runs read the same figures; those quoted below from the sign-off name release run 1. Revision 1 has been through the sign-off's record run without the
-constraint audit, and revision 2 through its frozen, goals, equiv and slack checks alone; neither has
-had a release run (Revisions).
+Route-20 was signed off before the mends: its release run 2 of the sign-off
+(``make signoff SIGNOFF_ARGS=--release`` at commit 7a4f50d, ``runs/signoff.rst``) gave SIGNOFF PASS,
+and the figures quoted below from the sign-off name its release run 1, which read the same figures.
+The mended base and the revisions on it have not been through the sign-off yet, and the revisions'
+figures below are those of their builds on route-20 before the mends (Revisions).
 
 Block and outline
 -----------------

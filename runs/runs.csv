@@ -104,3 +104,17 @@ cts-22,commit abb7bc0,as place-29,clock tree,182784,235749,35126,62,-0.8,-0.00,-
 grt-35,commit abb7bc0,as place-29,global route,182784,243525,35776,62,-4.0,-0.01,+9.8,1,not routed,,1 min,closure2.rst
 route-19,commit abb7bc0,"as place-29; route stage with the clock-pin step, and cells locked for the hold and clock-pin steps freed again by list (taps had been freed and moved since route-16)",detailed route,182784,240142,35494,62,+0.4,0,+5.1,0,0,,7 min,closure2.rst
 route-20,commit abb7bc0,"as route-19, with the hold stage after routing keeping 12 ps at SRAM inputs (17 delay cells)",detailed route,182784,240158,35495,62,+0.4,0,+5.1,0,0,7.96,8 min,closure2.rst
+place-30,commit 7d18f07 without the virtual-boundary mend,flow of commit f8d2329 on the STATUS busy and strip progress mends,placement,185203,207611,32423,59,-323.3,-0.51,+20.5,not routed,not routed,5.5,part of a 16 min run to routing,mends.rst
+cts-23,as place-30,as place-30,clock tree,185203,229336,34613,61,-102.8,-14.71,+1.4,not routed,not routed,,part of a 16 min run to routing,mends.rst
+grt-36,as place-30,as place-30,global route,185203,239204,35646,62,-6.4,-0.09,+0.5,0,not routed,,part of a 16 min run to routing,mends.rst
+route-21,as place-30,as place-30,detailed route (stopped on unrouted nets after the repair),185203,,,,+3.4,0,-90.4,0,"1,162 opens",,16 min,mends.rst
+place-31,commit 7d18f07,flow of commit f8d2329,placement,185175,208789,32548,59,+0.9,0,+20.9,not routed,not routed,6.3,part of a 16 min run to routing,mends.rst
+cts-24,commit 7d18f07,as place-31,clock tree,185175,239584,35469,61,-115.9,-28.17,+1.2,not routed,not routed,,part of a 16 min run to routing,mends.rst
+grt-37,commit 7d18f07,as place-31,global route,185175,251155,36424,62,-90.8,-15.85,+1.0,1,not routed,,part of a 16 min run to routing,mends.rst
+route-22,commit 7d18f07,as place-31,detailed route (stopped at the clock-pin stage on extraction),185175,,,,+4.1 after the repair,0,+5.1 after the repair,1,61,,16 min,mends.rst
+eco0-1,commit 7d18f07,make eco REV=0 on route-20 with whole cones,ECO sizing (stopped),185175,,,,-284.4 (sizing estimate),-35.48,,not routed,not routed,,10 min,mends.rst
+eco0-3,commit 7d18f07 with the lanes' boundary rows from the first row,make eco REV=0 on route-20 with whole cones,ECO routed repair,186586,241873,35683,62,-268.7,-36.09,+5.0,0,0,,5 min,mends.rst
+eco0-5,mended RTL with the chroma and classifier decodes over kept nets,make eco REV=0 on route-20 with leaf cuts (eco/rev0/leaf_cuts.txt),ECO routed repair,186669,241536,35619,62,+2.1,0,+6.6,0,0,,5 min,mends.rst
+eco0-6,commit 27819ce,"as eco0-5, with the sizing held to the changed endpoints",ECO routed repair,186669,240602,35536,62,+0.4,0,+5.1,0,0,7.98,7 min,mends.rst
+eco1-1,commit 27819ce with eco/rev1,make eco REV=1 on eco0-6,ECO routed repair,186617,240778,35558,62,+2.0,0,+5.1,0,0,8.05,6 min,mends.rst
+eco2-1,commit 27819ce with eco/rev1 and eco/rev2,make eco REV=2 on eco1-1,ECO routed repair,186496,240912,35571,62,+2.0,0,+5.1,0,0,8.08,7 min,mends.rst
