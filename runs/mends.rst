@@ -191,6 +191,11 @@ multiplexers then stay where route-20 placed them:
    route: cells 241536 area 35619 um2 wns 2.1 ps tns 0.0 ps hold 6.6 ps skew 340.9 ps
    added 1539, removed 150, resized 551, moved 85 (1% of the start's cells is 2407)
 
+A wrong leaf cut is caught by the same check. With ``row[7]``'s QN bound to ``boundary_row[7]``
+itself instead of its complement, the chroma endpoints that it reaches miss the revision on their
+patterns, 276 endpoints take their whole cone and 2,115 cells are copied, so the patch stays equal
+to the revision at a cost that shows in the report.
+
 The 64 whole cones are the back-end columns' block cut, end row and set request, the scheduler's
 progress tags and STATUS busy, and the endpoints whose cones read other leaves only in synthesis'
 form. The ECO keeps the macros, pins and clock tree of route-20, and removes the chroma unit's
