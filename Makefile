@@ -491,7 +491,7 @@ ECO_START_DEF ?= $(ECO_START_FLOW)/def/6_final.def
 ECO_START_NETLIST ?= $(ECO_START_FLOW)/synth/synth.v
 ECO_START_CHAINS ?= $(ECO_START_FLOW)/reports/asap7/$(TOP)/base/scan_chains.txt
 
-.PHONY: eco eco-synth eco-cones eco-patch eco-route eco-gds eco-compare eco-scan-sim eco-form-check
+.PHONY: eco eco-synth eco-cones eco-patch eco-route eco-gds eco-equiv eco-prove eco-compare eco-scan-sim eco-form-check
 
 $(ECO_FLOW)/synth/inputs: FORCE
 	@$(MAKE) --no-print-directory eco-sources REV=$(REV)
@@ -540,12 +540,22 @@ else
 # stays in place.
 ECO_LEAF_CUTS := $(wildcard eco/rev$(REV)/leaf_cuts.txt)
 
-$(ECO_PATCH)/patch.tcl: $(ECO_FLOW)/synth/synth.v $(ECO_PATCH)/start.v flow/eco_cones.py flow/scan_shift.py $(ECO_LEAF_CUTS)
-	python3 flow/eco_cones.py --base $(ECO_START_NETLIST) --revision $(ECO_FLOW)/synth/synth.v --layout $(ECO_PATCH)/start.v \
+# The cones are proved against the revision's netlist before the patch is taken: endpoints that the
+# proof finds wrong take their whole cone in a further round (eco_cones_proved, tools/eco.mk).
+$(ECO_PATCH)/patch.tcl: $(ECO_FLOW)/synth/synth.v $(ECO_PATCH)/start.v flow/eco_cones.py flow/scan_shift.py $(ECO_LEAF_CUTS) \
+  flow/eco_patch.tcl flow/write_netlist.tcl flow/netlist_drop_port.py tools/eco_points.py tools/eco.mk
+	$(call eco_cones_proved,--base $(ECO_START_NETLIST) --revision $(ECO_FLOW)/synth/synth.v --layout $(ECO_PATCH)/start.v \
 	  --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --prefix $(ECO_PREFIX) $(ECO_CONES_ARGS) \
-	  $(if $(ECO_LEAF_CUTS),--leaf-cuts $(ECO_LEAF_CUTS)) --patch $@ --report $(ECO_PATCH)/cones.rpt \
-	  --endpoints $(ECO_PATCH)/endpoints.txt
+	  $(if $(ECO_LEAF_CUTS),--leaf-cuts $(ECO_LEAF_CUTS)) --report $(ECO_PATCH)/cones.rpt \
+	  --endpoints $(ECO_PATCH)/endpoints.txt,$@,$(ECO_PROOF_DIR))
 endif
+
+# A database proved against the revision's netlist, register by register (ECO_PROVE_ODB, in
+# ECO_PROVE_DIR); the endpoints that differ are listed in wrong.txt.
+ECO_PROOF_DIR = $(realpath build)/eco/rev$(REV)/flow/patch/proof
+eco-prove:
+	$(call require,$(ECO_PROVE_ODB) $(ECO_FLOW)/synth/synth.v,make eco-synth REV=$(REV) and a database)
+	$(call eco_prove,$(ECO_PROVE_DIR),$(ECO_PROVE_ODB),$(ECO_FLOW)/synth/synth.v)
 
 eco-cones: $(ECO_PATCH)/patch.tcl
 
@@ -617,7 +627,16 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 
 eco-gds: $(ECO_RESULTS)/6_final.gds
 
-eco: eco-gds
+# The routed ECO proved against the revision's netlist; any endpoint that differs fails it.
+ECO_EQUIV_DIR = $(realpath build)/eco/rev$(REV)/flow/equiv
+
+eco-equiv: $(ECO_RESULTS)/5_route.odb
+	mkdir -p $(ECO_EQUIV_DIR)
+	$(call eco_prove,$(ECO_EQUIV_DIR),$(ECO_RESULTS)/5_route.odb,$(ECO_FLOW)/synth/synth.v)
+	@test ! -s $(ECO_EQUIV_DIR)/wrong.txt || { echo "eco-equiv: $$(wc -l < $(ECO_EQUIV_DIR)/wrong.txt) endpoints differ from the revision's netlist, such as"; head -5 $(ECO_EQUIV_DIR)/wrong.txt; exit 1; }
+	@echo "eco-equiv: every register and output of revision $(REV) proved equal to its netlist"
+
+eco: eco-gds eco-equiv
 
 # CHECKS OF THE ECO
 # The sign-off's equiv and rtl checks prove the revision's final netlist against its synthesized

@@ -390,6 +390,8 @@ def main():
     parser.add_argument("--endpoints", help="the changed endpoints, one layout pin a line, for the sizing")
     parser.add_argument("--leaf-cuts", help="file of register pins of the layout whose loads in the changed cones take "
                         "a revision net, its complement (~) or a constant (0, 1) instead")
+    parser.add_argument("--whole", help="file of endpoints (register/pin), one a line, that take the revision's whole "
+                        "cone whatever the patterns show; the proof of a patch lists those that it left wrong")
     args = parser.parse_args()
 
     cells = load_cells(args.lib)
@@ -437,8 +439,21 @@ def main():
             # pattern (a STATUS term beside 32 others did), so a changed support counts as a change.
             changed.append(end)
             by_support.append(end)
+    # Endpoints that a proof of an earlier patch found wrong are changed whatever the patterns show.
+    whole = []
+    if args.whole:
+        for number, line in enumerate(open(args.whole), 1):
+            fields = line.split("#")[0].split()
+            if not fields:
+                continue
+            if fields[0] not in revision_ends:
+                sys.exit(f"eco_cones: {args.whole} line {number}: no endpoint {fields[0]} in the revision")
+            whole.append(fields[0])
+            if fields[0] not in changed:
+                changed.append(fields[0])
     changed.sort()
-    print(f"eco_cones: {len(changed)} endpoints changed, {len(by_support)} of them by their support alone")
+    print(f"eco_cones: {len(changed)} endpoints changed, {len(by_support)} of them by their support alone, "
+          f"{len(whole)} listed for whole cones")
 
     # NETS OF THE LAYOUT
     # A revision net is taken from the layout, rather than copied, where the layout has a net of
@@ -793,6 +808,13 @@ def main():
             now = chosen.get(bit, value.get(bit, layout.evaluate(bit)))
             if now != revision.evaluate(target):
                 remaining.append((instance, pin))
+    # An endpoint changed by its support alone looks right on every pattern whether or not it was
+    # patched, and a listed one was found wrong by a proof: both take their whole cone.
+    for end in by_support + whole:
+        key, pin = end.rsplit("/", 1)
+        if key in added or (layout_names[key], pin) in remaining:
+            continue
+        remaining.append((layout_names[key], pin))
     for instance, pin in remaining:
         substitutions.append((instance, pin, targets[(instance, pin)], False))
     print(f"eco_cones: {len(chosen)} cut points, {len(remaining)} endpoints take their whole cone")

@@ -149,6 +149,7 @@ proc is_logic {inst} {
 }
 
 set swept 0
+set swept_names {}
 set pending $old_nets
 while {[llength $pending] > 0} {
   set net [$block findNet [lindex $pending 0]]
@@ -191,6 +192,7 @@ while {[llength $pending] > 0} {
         lappend inputs [$input getName]
       }
     }
+    dict set swept_names $inst 1
     odb::dbInst_destroy $inst
     incr swept
   }
@@ -203,6 +205,16 @@ while {[llength $pending] > 0} {
   lappend pending {*}$inputs
 }
 utl::info FLW 944 "$swept cells swept"
+
+# A copied cell can itself be left without loads, where a pin that took it takes another cone in
+# the end; such cells are swept with the rest and are no longer new.
+set live {}
+foreach inst $new_insts {
+  if {![dict exists $swept_names $inst]} {
+    lappend live $inst
+  }
+}
+set new_insts $live
 
 # PLACES OF NEW CELLS
 # Each new cell starts at the mean of the cells it connects to; new neighbours count from the
