@@ -808,9 +808,10 @@ def main():
             now = chosen.get(bit, value.get(bit, layout.evaluate(bit)))
             if now != revision.evaluate(target):
                 remaining.append((instance, pin))
-    # An endpoint changed by its support alone looks right on every pattern whether or not it was
-    # patched, and a listed one was found wrong by a proof: both take their whole cone.
-    for end in by_support + whole:
+    # An endpoint that a proof found wrong takes its whole cone. One changed by its support alone
+    # may look right on every pattern whether or not it was patched (STATUS busy's new term beside
+    # 30 others did), so the proof of each round, not the patterns, settles it.
+    for end in whole:
         key, pin = end.rsplit("/", 1)
         if key in added or (layout_names[key], pin) in remaining:
             continue
