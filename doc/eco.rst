@@ -29,8 +29,8 @@ changed decode in the old form over a changed input:
   as -4, and no first-segment flag
 
 ``eco/rev0/leaf_cuts.txt`` lists the register pins of route-20 whose loads inside the changed cones
-take these nets, or a constant for the flags. The ECO then copies 533 cells and keeps the tap
-multiplexers where route-20 placed them (``runs/mends.rst``).
+take these nets, or a constant for the flags. The ECO then copies 1,090 cells, proved in two rounds
+(The ECO stage), and keeps the tap multiplexers where route-20 placed them (``runs/mends.rst``).
 
 Status
 ------
@@ -62,11 +62,11 @@ Status
      - ``signoff/sorapiss_ilf_rev1.toml``
      - ``signoff/sorapiss_ilf_rev2.toml``, which ``signoff validate`` reads; not run
    * - cells added and moved
-     - on the mended base: 176 added, 0 removed, 215 resized and 39 moved (300 and 2,412 allowed);
+     - on the mended base: 166 added, 0 removed, 217 resized and 32 moved (300 and 2,413 allowed);
        before the mends on route-20: 165 and 29; on route-18: 178 and 32; with copied cones on
        route-17: 519 and 21; on route-16: 523 and 498; on route-14: 1,084 and 686
-     - on revision 1 of the mended base: 144 added, 10 removed, 250 resized and 22 moved (300 and
-       2,413 allowed); against the base 320, 10, 465 and 61. The patch itself is 67 cells (one flop
+     - on revision 1 of the mended base: 138 added, 10 removed, 263 resized and 19 moved (300 and
+       2,415 allowed); against the base 304, 10, 473 and 51. The patch itself is 67 cells (one flop
        and 66 copied cells), and the rest is the sizing and repair after it. Before the mends: 276
        and 72 on revision 1 of route-20
    * - power with and without ``CTRL.ALF_GATE``
@@ -74,7 +74,9 @@ Status
      - ``make eco-power REV=2``, tried on two routed databases of the base only (below)
 
 Neither revision is signed off. On the mended base both were routed with 0 router violations, setup
-+2.0 ps at SS and hold +5.1 ps at FF in the routed stage report (``runs/mends.rst``). Their sign-off
++0.5 ps (revision 1) and +2.0 ps (revision 2) at SS and hold +5.1 ps at FF in the routed stage
+report, and each routed netlist was proved equal to its revision's netlist (``make eco-equiv``,
+commit 3ae2a40, ``runs/mends.rst``). Their sign-off
 runs have not been made on it; the checks that ran on their builds on route-20 before the mends are
 in ``runs/signoff.rst``.
 
@@ -209,8 +211,11 @@ the ones before it. The start is the base for revision 1 and revision N-1 for re
      - registers whose next state changed, found by simulating the start's and the revision's
        netlists from the same register, port and SRAM values (``flow/eco_cones.py``); their cones are
        copied from the revision, and every net that the start's layout already builds with the same
-       gates is taken from it; a revision with its own patch has it synthesized alone and bound to
-       the start's pins instead (``flow/eco_patch_map.py``, below)
+       gates is taken from it. Each choice is patched into a scratch copy of the start and proved
+       against the revision's netlist register by register; the endpoints that differ take the
+       revision's whole cone in the next round, up to four (``eco_cones_proved`` in
+       ``tools/eco.mk``). A revision with its own patch has it synthesized alone and bound to the
+       start's pins instead (``flow/eco_patch_map.py``, below)
    * - ``eco-patch``
      - the patch in the database, the old cones swept, new flops on the clock leaf and in the chain
        of their nearest neighbour, only new cells placed, then the new cells sized and buffered
@@ -220,7 +225,9 @@ the ones before it. The start is the base for revision 1 and revision N-1 for re
    * - ``eco``
      - repair on the extracted layout with the clock tree locked, the hold stage of the base, the
        routed stage report, fill, GDS, and the lists of cells added, removed, resized and moved
-       against the start and the base (``build/eco/revN/flow/reports/changes_*``)
+       against the start and the base (``build/eco/revN/flow/reports/changes_*``); then
+       ``eco-equiv``, the routed netlist proved against the revision's netlist register by register
+       with the scan enable low, which fails on any endpoint that differs
    * - ``eco-compare``, ``eco-scan-sim``
      - the patched netlist against the revision's by simulation and by a proof of the changed cones,
        and the scan shift
@@ -228,14 +235,16 @@ the ones before it. The start is the base for revision 1 and revision N-1 for re
      - the unit that a revision changes, proved equal to an earlier form of the revision
        (``eco/revN/reference.diff``)
 
-The whole-netlist proof of a revision's routed netlist against its RTL by the equivalence tool
-(formerly ``make eco-equiv``) ended without an answer on revision 1 on route-14 and on route-18, with
-suspects in ``u_egress.u_aw_slice``, which no revision touches. The target is
-removed. What proves a revision's final netlist instead is the sign-off run on the revision's own
-configuration: its ``equiv`` check proves the final netlist (from the revision's DEF) equal to the
-revision's synthesized netlist with each register's clock, edge, reset and set, and its ``rtl`` check
-matches the final netlist to the revision's RTL (``eco/revN/design.json``), by proof and by random
-cycles where the proof is incomplete. Both are in each revision's full run (``make signoff REV=N``).
+A proof of a revision's routed netlist against its RTL by the equivalence tool ended without an
+answer on revision 1 on route-14 and on route-18, with suspects in ``u_egress.u_aw_slice``, which no
+revision touches. ``make eco-equiv`` therefore proves the routed netlist against the revision's
+synthesized netlist instead, with the registers paired by name, which takes seconds. Patterns alone
+had passed a wrong patch of the base: 180 registers, which the base's first record run of the
+sign-off found (``runs/mends.rst``, Proof of the ECO). The sign-off run on the revision's own
+configuration proves the final netlist again: its ``equiv`` check against the revision's synthesized
+netlist with each register's clock, edge, reset and set, and its ``rtl`` check against the
+revision's RTL (``eco/revN/design.json``), by proof and by random cycles where the proof is
+incomplete. Both are in each revision's full run (``make signoff REV=N``).
 
 Registers pair by their RTL name. Synthesis appends the kind of flop it inferred (``$_SDFFE_PP0P_``),
 and that part changes with unrelated edits. By default every changed register takes the revision's

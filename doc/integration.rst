@@ -12,8 +12,8 @@ Three routed databases are handed off: the base and revisions 1 and 2, which are
 SRAM inputs after routing) with its own ECO, revision 0, which brings the RTL mends made after
 route-20's sign-off onto it with the macros, pins and clock tree unchanged (``runs/mends.rst``).
 Each figure below names the database and the command that gave it. Where no database is named, the
-figure is that of route-20 before its ECO; revision 0's own figures so far are those of the README
-(Targets and results).
+figure is that of route-20 before its ECO; the mended base's own figures are those of the README
+(Targets and results) and of Revisions below.
 
 Setup at SS, hold at FF, power and IR drop below are estimates, as are those of any database that
 later replaces these, because the SRAM macros have only a typical timing view. That view stands in
@@ -24,8 +24,9 @@ macro, not a measurement (Power).
 Route-20 was signed off before the mends: its release run 2 of the sign-off
 (``make signoff SIGNOFF_ARGS=--release`` at commit 7a4f50d, ``runs/signoff.rst``) gave SIGNOFF PASS,
 and the figures quoted below from the sign-off name its release run 1, which read the same figures.
-The mended base and the revisions on it have not been through the sign-off yet, and the revisions'
-figures below are those of their builds on route-20 before the mends (Revisions).
+The mended base and the revisions on it have not been through a full run of the sign-off yet. The
+revisions' figures below are those of their builds on the mended base at commit 3ae2a40 (Revisions),
+except where a figure names route-20.
 
 Block and outline
 -----------------
@@ -324,38 +325,38 @@ stage of route-20 reads 54.7 ps at worst over 43,847 register and SRAM clock pin
 The revisions add flops on existing clock leaves (the ten ``u_scheduler.mask`` flops of revision 1
 and the ``u_core_regs.alf_gate`` flop of revision 2) and leave the tree as it was. Their clock
 reports (``make clock-report REV=N``) are committed as ``handoff/rev1/clock.rpt`` and
-``handoff/rev2/clock.rpt`` and differ from the base's by at most 4.3 ps in any group's arrival
-figure (the latest ungated register of revision 2, 622.6 against 618.3 ps at SS). The clock figures
-of their routed stage reports at SS are these (``build/flow/reports/route.rpt`` and
-``build/eco/revN/flow/reports/route.rpt``).
+``handoff/rev2/clock.rpt`` and differ from the base's by at most 4.4 ps in any group's arrival
+figure (the latest ungated register of revision 2, 623.1 against 618.7 ps at SS; builds of commit
+3ae2a40). The clock figures
+of their routed stage reports at SS are these (``build/eco/revN/flow/reports/route.rpt``).
 
-.. list-table:: Routed stage reports at SS (ps)
+.. list-table:: Routed stage reports at SS (ps), commit 3ae2a40
    :header-rows: 1
 
    * - figure
-     - base (route-20)
+     - base (route-20 with revision 0)
      - revision 1
      - revision 2
    * - ``clk_core`` register pins
-     - 43,641
+     - 43,640
+     - 43,650
      - 43,651
-     - 43,652
    * - arrival earliest / mean / latest
-     - 308.5 / 603.1 / 649.4
-     - 308.5 / 603.2 / 649.4
+     - 308.6 / 603.3 / 649.4
      - 308.6 / 603.4 / 649.4
+     - 309.0 / 603.8 / 649.4
    * - skew
-     - 340.9
-     - 340.9
      - 340.8
+     - 340.8
+     - 340.4
    * - SRAM clock pins' lead on the mean
-     - 0.1 to 84.4
-     - 0.2 to 84.4
      - 0.4 to 84.6
+     - 0.4 to 84.7
+     - 0.8 to 85.0
    * - port registers from the mean, at most
-     - 33.3
-     - 33.4
-     - 33.6
+     - 33.5
+     - 33.5
+     - 33.8
 
 Resets
 ------
@@ -735,61 +736,59 @@ has left the lanes (``interface.rst``, Requests that meet). With the bit at 0, r
 revision 1. With it set, the standard cells took 87.145 mW in an ALF-off picture against 107.953 mW
 with it clear, on revision 2's routed database (Power).
 
-Revision 1 was built on route-20 by ``make eco REV=1`` with its own patch (``eco/rev1/patch.sv`` and
-``patch.map``), which adds the mask logic and its ten flops to the scheduler and copies no cone
-(``eco.rst``, A revision's own patch). Revision 2 was built on the routed revision 1 by
-``make eco REV=2``. Both were rebuilt the same, cell for cell, from a clean clone of commit effe7fb.
-The figures below are those of the routed stage reports
-(``build/flow/reports/route.rpt``, ``build/eco/revN/flow/reports/route.rpt``) and of
-``build/eco/revN/flow/reports/changes_start.txt`` and ``changes_base.txt``.
+Revision 1 was built on the mended base by ``make eco REV=1`` with its own patch
+(``eco/rev1/patch.sv`` and ``patch.map``), which adds the mask logic and its ten flops to the
+scheduler and copies no cone (``eco.rst``, A revision's own patch). Revision 2 was built on the
+routed revision 1 by ``make eco REV=2``. All three ECOs are those of commit 3ae2a40 (runs eco0-7,
+eco1-2 and eco2-2, ``runs/mends.rst``), and each routed netlist was proved equal to its revision's
+synthesized netlist, register by register (``make eco-equiv REV=N``). The figures below are those of
+the routed stage reports (``build/eco/revN/flow/reports/route.rpt``), of
+``build/eco/revN/flow/reports/changes_start.txt`` and ``changes_base.txt``, and of the checks named.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - base (route-20)
+     - base (route-20 with revision 0)
      - revision 1
      - revision 2
    * - setup at SS, hold at FF, routed stage report
-     - +0.4 ps, +5.1 ps
-     - +1.8 ps, +5.1 ps
-     - +1.8 ps, +5.0 ps
+     - +0.5 ps, +5.1 ps
+     - +0.5 ps, +5.1 ps
+     - +2.0 ps, +5.1 ps
    * - cells of the routed stage
-     - 240,158
-     - 240,323
-     - 240,586
+     - 240,781
+     - 240,947
+     - 241,075
    * - router violations
-     - 0 (``check_drc`` of the route stage's log)
      - 0
-     - 0 (the ECO's routing log, ``patch/route.log`` and ``hold_eco.log``)
+     - 0
+     - 0
    * - new flops
-     -
+     - none; ``u_back.u_chroma.last_seg`` removed
      - 10 (``u_scheduler.mask``)
      - 1 (``u_core_regs.alf_gate``)
    * - cells added, removed, resized, moved against the start
-     -
-     - 165, 0, 202, 29
-     - 276, 13, 235, 72
+     - 1,197, 565, 1,367, 115 against route-20
+     - 166, 0, 217, 32
+     - 138, 10, 263, 19
    * - cells added, removed, resized, moved against the base
      -
-     - 165, 0, 202, 29
-     - 441, 13, 436, 101
+     - 166, 0, 217, 32
+     - 304, 10, 473, 51
    * - limits of the revision's sign-off (1% of the start's cells for moves)
      -
-     - 300 added, 2,407 moved
-     - 300 added, 2,409 moved
+     - 300 added, 2,413 moved
+     - 300 added, 2,415 moved
    * - scan shift through the 40 chains
-     - pass, ``make scan-sim`` after route-20 release run 1
-     - pass, ``make eco-scan-sim REV=1``
-     - pass, ``make eco-scan-sim REV=2``
+     - SCAN0
+     - SCAN1
+     - SCAN2
 
-The start of revision 1 is route-20 with 240,767 cells by the count of the change lists, and the
-start of revision 2 is revision 1 with 240,932. Against its start, each revision stays within the
-300 cells that may be added and the cells that may be moved. These figures are the layout tool's. The
-sign-off's figures of the revisions so far come from runs of some of its checks: revision 1's record
-run (bench, size, placement, slack, power, routing and parasitics all pass; setup +9.5 ps at SS, hold
-+5.7 ps at FF, 138.52 mW) and revision 2's run of frozen, goals, equiv and slack alone (all pass;
-setup +6.5 ps, hold +6.2 ps). Neither has had a release run yet (``runs/signoff.rst``).
+Against its start, each revision stays within the 300 cells that may be added and the cells that may
+be moved. These figures are the layout tool's. The mended base and its revisions have not been
+through a full run of the sign-off yet; on the base, its equiv, rtl, gatesim, frozen and power
+checks were run alone (``runs/signoff.rst``).
 
 Hand-off
 --------
@@ -866,10 +865,11 @@ these would otherwise be counted into every arc of the model.
 ``make handoff-views`` builds the LEF, the Liberty, the clock and utilization reports and a
 revision's change lists alone, in about a minute, and ``make signoff`` runs it first.
 ``make handoff-commit`` copies these into ``handoff/`` (``handoff/README.rst``), and the sign-off
-proves each committed file equal to the one just built. The hand-offs of route-20 and of both
-revisions on it are committed under ``handoff/``. The check of the committed files (``[[rebuilt]]``)
-passed 8 of 8 for the base in route-20 release run 1; for the revisions it is part of their release
-runs, which have not been made yet.
+proves each committed file equal to the one just built. The hand-offs of the mended base and of
+both revisions on it, built at commit 3ae2a40, are committed under ``handoff/``. The check of the
+committed files (``[[rebuilt]]``) passed 8 of 8 for route-20 in its release run 1, and 11 of 11 for
+the base's earlier ECO in the stopped record run (``runs/mends.rst``); for the mended layouts it is
+part of their full runs, which have not been made yet.
 
 The Liberty is committed compressed, without a file name or time in the header, and the abstract
 and the models lose the first line, which names the program that wrote them. There is no timing

@@ -175,9 +175,10 @@ equals the old one with ``first_copy`` low and row 124 read as -4 (bits 8 and 7 
 The RTL now writes both decodes in that form, over the kept nets ``boundary_row`` and
 ``boundary_along``, and ``eco/rev0/leaf_cuts.txt`` lists the register pins whose loads inside the
 changed cones take those nets, or a constant for the flags. ``flow/eco_cones.py --leaf-cuts`` follows
-each pin through its buffers and inverters, moves only the loads of gates that lead to changed
-endpoints alone, and checks every endpoint against the revision by its patterns, as before. The tap
-multiplexers then stay where route-20 placed them:
+each pin through its buffers and inverters and moves only the loads of gates that lead to changed
+endpoints alone. In eco0-5 and eco0-6 every endpoint was then checked against the revision by its
+patterns alone, which passed a wrong patch (Proof of the ECO, below). The tap multiplexers stay
+where route-20 placed them:
 
 .. code-block:: text
 
@@ -191,14 +192,12 @@ multiplexers then stay where route-20 placed them:
    route: cells 241536 area 35619 um2 wns 2.1 ps tns 0.0 ps hold 6.6 ps skew 340.9 ps
    added 1539, removed 150, resized 551, moved 85 (1% of the start's cells is 2407)
 
-A wrong leaf cut is caught by the same check. With ``row[7]``'s QN bound to ``boundary_row[7]``
-itself instead of its complement, the chroma endpoints that it reaches miss the revision on their
-patterns, 276 endpoints take their whole cone and 2,115 cells are copied, so the patch stays equal
-to the revision at a cost that shows in the report.
+A leaf cut of the wrong polarity shows in the patterns. With ``row[7]``'s QN bound to
+``boundary_row[7]`` itself instead of its complement, the chroma endpoints that it reaches miss the
+revision on their patterns, 276 endpoints take their whole cone and 2,115 cells are copied, so the
+wrong cut shows in the report's cost.
 
-The 64 whole cones are the back-end columns' block cut, end row and set request, the scheduler's
-progress tags and STATUS busy, and the endpoints whose cones read other leaves only in synthesis'
-form. The ECO keeps the macros, pins and clock tree of route-20, and removes the chroma unit's
+The ECO keeps the macros, pins and clock tree of route-20, and removes the chroma unit's
 ``last_seg`` flop, which only the old decode read. The new flow runs above stay as records;
 route-22 met timing after the repair, and its open item was the M6 crowding at the luma macros' pin
 edge.
@@ -248,3 +247,110 @@ All three routed with 0 router violations. The scan shift of eco0-6 first failed
 whose listing still named the removed ``last_seg`` (1,118 flops listed, 1,117 in the netlist). The
 patch had cut the flop out of the chain but kept it in the listing; ``flow/eco_patch.tcl`` now
 drops a removed flop from the listing too.
+
+Proof of the ECO
+----------------
+
+The base's record run, ``signoff run signoff/sorapiss_ilf.toml -j 4 --record`` on the build of
+commit b82f40c (eco0-6), found the ECO wrong and was stopped after 55 minutes, so it recorded no
+figure. Its equiv check found 180 registers whose next state differs from the mended netlist, and
+the bench failed on the final netlist in every run but one, each first on luma samples in rows 120
+to 127 of a CTU row:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 1503 s
+           fail registers: 180 of 43846 registers' next states differ from the synthesised netlist:
+           u_back.u_luma.g_column[0].u_column.block_cut[0], ... and 175 more
+   FAIL  gatesim      13 of 24 items passed, 3117 s
+           fail final/test=workload: ... BENCH FAIL 20 errors, first: luma (249, 248) of tag 0 at
+           120007fff2 written 487, expected 485
+   ERROR power        0 of 1 items passed, 1357 s     (the workload fails on the final netlist)
+   ERROR ir           0 of 1 items passed, 1357 s
+   PASS  lock, rebuilt, size, design, structure, bench, grid, coverage, frozen, crossings, lvs,
+         placement, electrical, parasitics, slack (42 of 42), corners, macros
+
+The 180 were the block cut (16), end row (8) and flush flag (4) of the four luma back-end columns,
+147 ``row_up`` bits of classifier columns 2 and 3, and STATUS busy. The patch had been judged by
+patterns, which missed three ways:
+
+- ``eco_cones.py`` counted an endpoint changed by its support alone (STATUS busy, whose new egress
+  term stands beside 30 others in one AND) but patched it only where a pattern differed, and none
+  did.
+- The leaf cut of ``first_copy[0]`` found no load inside the changed cones of classifier columns 2
+  and 3 ("has no load in the changed cones" in the log), where those loads also lead to unchanged
+  endpoints, so their pad decode kept the first-segment term.
+- The flush flag's change (set at row 123 of a vertical set, in place of at the stream's end) gave
+  no pattern a different value.
+
+Since commits e4311a8, ab4fc67 and 3ae2a40, ``make eco`` proves each choice of cones before it is
+taken. A round patches a scratch copy of the start, writes its netlist, and proves it against the
+revision's synthesized netlist register by register with the scan enable held low
+(``eco_cones_proved`` and ``eco_prove`` in ``tools/eco.mk``); the endpoints that differ take the
+revision's whole cone in the next round (``eco_cones.py --whole``), up to four rounds. The routed
+ECO is then proved the same way (``make eco-equiv``, the last step of ``make eco``). Run on eco0-6's
+routed database (``make eco-prove REV=0 ECO_PROVE_ODB=...``), the proof lists the same 180
+endpoints; revisions 1 and 2 built on it listed those 180 and no other.
+
+.. code-block:: text
+
+   eco_cones: 741 endpoints changed, 130 of them by their support alone, 0 listed for whole cones
+   eco_cones: 0 registers added, 1 removed, 741 endpoints changed, 533 cells copied, 0 new flops
+   eco proof: round 1 left 180 endpoints wrong; they take their whole cone
+   eco_cones: 745 endpoints changed, 130 of them by their support alone, 180 listed for whole cones
+   eco_cones: 20 cut points, 244 endpoints take their whole cone
+   eco_cones: 0 registers added, 1 removed, 745 endpoints changed, 1090 cells copied, 0 new flops
+   eco proof: round 2 proved every register
+   [INFO FLW-0944] 557 cells swept
+   [INFO FLW-0947] 1086 cells added, 3053 nets touched
+   route: cells 240781 area 35551 um2 wns 0.5 ps tns 0.0 ps hold 5.1 ps skew 340.8 ps
+   route: 0 router violations
+   eco-equiv: every register and output of revision 0 proved equal to its netlist
+
+A first form of the mend took every endpoint changed by its support alone whole, without waiting
+for the proof. That copied 1,665 cells into the base, and 486 into revision 2, whose 26 such
+endpoints were equal in function, over its limit of 300; the proof now decides alone. Four copied
+cells that the sweep removed had stayed in the patch's list of new cells and stopped it
+(``dbInst_getITerms: the object was destroyed``); ``flow/eco_patch.tcl`` now drops them.
+
+The three layouts of commit 3ae2a40 (``make eco REV=0``, ``1`` and ``2`` in turn, 16 minutes at 8
+threads), each proved equal to its netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - start
+     - proof rounds, cells copied
+     - added
+     - removed
+     - resized
+     - moved (1% allowed)
+     - setup, hold ps
+   * - eco0-7 (base)
+     - route-20
+     - 2, 1,090 (1,086 placed)
+     - 1,197
+     - 565
+     - 1,367
+     - 115 (2,407)
+     - +0.5, +5.1
+   * - eco1-2 (revision 1)
+     - eco0-7
+     - own patch, 144
+     - 166 (300 allowed)
+     - 0
+     - 217
+     - 32 (2,413)
+     - +0.5, +5.1
+   * - eco2-2 (revision 2)
+     - eco1-2
+     - 1, 66 (67 placed with the flop)
+     - 138 (300 allowed; 304 against the base)
+     - 10
+     - 263
+     - 19 (2,415)
+     - +2.0, +5.1
+
+All three routed with 0 router violations. Revision 1's own patch (``eco/rev1/patch.sv``) is not
+chosen by the cone script, so its routed result is proved by ``eco-equiv`` alone.

@@ -115,6 +115,9 @@ route-22,commit 7d18f07,as place-31,detailed route (stopped at the clock-pin sta
 eco0-1,commit 7d18f07,make eco REV=0 on route-20 with whole cones,ECO sizing (stopped),185175,,,,-284.4 (sizing estimate),-35.48,,not routed,not routed,,10 min,mends.rst
 eco0-3,commit 7d18f07 with the lanes' boundary rows from the first row,make eco REV=0 on route-20 with whole cones,ECO routed repair,186586,241873,35683,62,-268.7,-36.09,+5.0,0,0,,5 min,mends.rst
 eco0-5,mended RTL with the chroma and classifier decodes over kept nets,make eco REV=0 on route-20 with leaf cuts (eco/rev0/leaf_cuts.txt),ECO routed repair,186669,241536,35619,62,+2.1,0,+6.6,0,0,,5 min,mends.rst
-eco0-6,commit 27819ce,"as eco0-5, with the sizing held to the changed endpoints",ECO routed repair,186669,240602,35536,62,+0.4,0,+5.1,0,0,7.98,7 min,mends.rst
-eco1-1,commit 27819ce with eco/rev1,make eco REV=1 on eco0-6,ECO routed repair,186617,240778,35558,62,+2.0,0,+5.1,0,0,8.05,6 min,mends.rst
-eco2-1,commit 27819ce with eco/rev1 and eco/rev2,make eco REV=2 on eco1-1,ECO routed repair,186496,240912,35571,62,+2.0,0,+5.1,0,0,8.08,7 min,mends.rst
+eco0-6,commit 27819ce,"as eco0-5, with the sizing held to the changed endpoints; wrong in 180 registers, which the sign-off found",ECO routed repair,186669,240602,35536,62,+0.4,0,+5.1,0,0,7.98,7 min,mends.rst
+eco1-1,commit 27819ce with eco/rev1,"make eco REV=1 on eco0-6, whose 180 wrong registers it kept",ECO routed repair,186617,240778,35558,62,+2.0,0,+5.1,0,0,8.05,6 min,mends.rst
+eco2-1,commit 27819ce with eco/rev1 and eco/rev2,"make eco REV=2 on eco1-1, whose 180 wrong registers it kept",ECO routed repair,186496,240912,35571,62,+2.0,0,+5.1,0,0,8.08,7 min,mends.rst
+eco0-7,commit 27819ce,"make eco REV=0 on route-20 with leaf cuts, commit 3ae2a40: cones proved register by register, 180 endpoints found wrong in round 1 taken whole in round 2",ECO routed repair,186669,240781,35551,62,+0.5,0,+5.1,0,0,8.00,8 min,mends.rst
+eco1-2,commit 27819ce with eco/rev1,"make eco REV=1 on eco0-7, commit 3ae2a40",ECO routed repair,186617,240947,35573,62,+0.5,0,+5.1,0,0,8.07,4 min,mends.rst
+eco2-2,commit 27819ce with eco/rev1 and eco/rev2,"make eco REV=2 on eco1-2, commit 3ae2a40: proved in round 1",ECO routed repair,186496,241075,35585,62,+2.0,0,+5.1,0,0,8.10,4 min,mends.rst
