@@ -642,23 +642,23 @@ elsewhere over the block must repeat the analysis.
    * - static IR drop, limit 3% a rail
      - 1.91% on VDD (13.4 mV), 2.07% on VSS (14.5 mV)
      - route-20 release run 1 (``runs/signoff.rst``)
-   * - static IR drop of the revisions
-     - not measured yet (part of their release runs)
+   * - static IR drop of the mended base and the revisions
+     - not measured yet (part of their full runs)
      -
    * - power on the workload at TT
      - 138.49 mW
      - route-20 release run 1
    * - revision 1: power on the workload at TT
-     - 138.52 mW
+     - 138.52 mW, on revision 1 of route-20 before the mends; not yet measured on the mended base
      - revision 1's record run (``runs/signoff.rst``)
    * - base: standard-cell power at TT, idle against busy
-     - 15.269 mW against 131.146 mW (11.6%, limit 15%)
-     - ``make idle-power`` on route-20
+     - 15.272 mW against 131.162 mW (11.6%, limit 15%); route-20: 15.269 mW against 131.146 mW
+     - ``make eco-power REV=0`` on the mended base (commit 3ae2a40); ``make idle-power`` on route-20
    * - revision 2: idle against busy
-     - 15.302 mW against 131.208 mW (11.7%), the same with ``CTRL.ALF_GATE`` clear or set
-     - ``make eco-power REV=2`` on revision 2's routed database of route-20
+     - 15.303 mW against 131.211 mW (11.7%), the same with ``CTRL.ALF_GATE`` clear or set
+     - ``make eco-power REV=2`` on revision 2's routed database of the mended base (commit 3ae2a40)
    * - revision 2: 1,000 cycles of an ALF-off picture
-     - 107.953 mW with ``CTRL.ALF_GATE`` clear, 87.145 mW with it set
+     - 107.986 mW with ``CTRL.ALF_GATE`` clear, 87.139 mW with it set
      - the same run
 
 The idle and busy windows come from the workload run, which is ALF-on, so the bit changes neither.
@@ -699,8 +699,9 @@ To shift, ``scan_en`` and ``scan_mode`` are held at 1 and both clocks run at the
 the shift constraints, chain 39 on ``clk_reg`` and the others on ``clk_core``. The clock gates are
 then held open by their test enable, and the resets do not reach the flops (``flow/sdc/shift.sdc``).
 ``make scan-sim`` shifts a pattern through all 40 chains of the routed netlist, and passed on
-route-20 after its release run 1 (``make signoff`` runs it). ``make eco-scan-sim REV=1`` and
-``REV=2`` shift through all 40 chains of each revision on route-20 and pass (Revisions).
+route-20 after its release run 1 (``make signoff`` runs it). ``make eco-scan-sim REV=0``, ``REV=1``
+and ``REV=2`` shift through all 40 chains of the mended base and of each revision on it and pass
+(Revisions).
 
 Revisions
 ---------
@@ -733,7 +734,7 @@ is not held per picture or per segment. From the second ``clk_core`` cycle after
 the write, the new value applies to every segment in the back end and to every segment offered later.
 With the bit set, an ALF-on segment keeps the arithmetic running from its offer until its last block
 has left the lanes (``interface.rst``, Requests that meet). With the bit at 0, revision 2 behaves as
-revision 1. With it set, the standard cells took 87.145 mW in an ALF-off picture against 107.953 mW
+revision 1. With it set, the standard cells took 87.139 mW in an ALF-off picture against 107.986 mW
 with it clear, on revision 2's routed database (Power).
 
 Revision 1 was built on the mended base by ``make eco REV=1`` with its own patch
@@ -781,9 +782,9 @@ the routed stage reports (``build/eco/revN/flow/reports/route.rpt``), of
      - 300 added, 2,413 moved
      - 300 added, 2,415 moved
    * - scan shift through the 40 chains
-     - SCAN0
-     - SCAN1
-     - SCAN2
+     - pass, 1,183 cycles (``make eco-scan-sim REV=0``)
+     - pass, 1,189 cycles (``make eco-scan-sim REV=1``)
+     - pass, 1,189 cycles (``make eco-scan-sim REV=2``)
 
 Against its start, each revision stays within the 300 cells that may be added and the cells that may
 be moved. These figures are the layout tool's. The mended base and its revisions have not been
