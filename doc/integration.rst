@@ -21,12 +21,13 @@ at every corner with a 10% derate on the macros' cell delays from the constraint
 and hold checks at their pins keep the typical values. The macros' power is a fixed figure for each
 macro, not a measurement (Power).
 
-Route-20 was signed off before the mends: its release run 2 of the sign-off
-(``make signoff SIGNOFF_ARGS=--release`` at commit 7a4f50d, ``runs/signoff.rst``) gave SIGNOFF PASS,
-and the figures quoted below from the sign-off name its release run 1, which read the same figures.
-The mended base and the revisions on it have not been through a full run of the sign-off yet. The
-revisions' figures below are those of their builds on the mended base at commit 3ae2a40 (Revisions),
-except where a figure names route-20.
+The mended base is signed off: its record run 2 of the sign-off
+(``signoff run signoff/sorapiss_ilf.toml -j 4 --record`` on the build of commit 3ae2a40,
+``runs/signoff.rst``) gave SIGNOFF PASS, and the sign-off figures below from it name the mended
+base or its record run 2. Route-20 was signed off before the mends (release run 2 at commit 7a4f50d); a figure that
+names route-20 is from it or its flow. The revisions on the mended base have not been through a full
+run of the sign-off yet; their figures below are those of their builds on the mended base at commit
+3ae2a40 (Revisions).
 
 Block and outline
 -----------------
@@ -511,8 +512,9 @@ In shift mode (``flow/sdc/shift.sdc``) both clocks run at 5.0 ns, and every inpu
 scan ports included, has a budget of 1,000 ps against its clock's mean arrival.
 
 Each link's port registers stand in a strip along its own pin segment, 2.7 um deep, and the AXI
-slices' port registers along the east edge (``flow/port_regions.tcl``). On route-20 the sign-off's
-slack check meets setup and hold against these budgets in both modes (Hand-off, Timing). The
+slices' port registers along the east edge (``flow/port_regions.tcl``). On the mended base the
+sign-off's slack check meets setup and hold against these budgets in both modes (Hand-off, Timing),
+and its clocks check reads the port registers within 33.7 ps of the mean at SS. The
 revisions have so far been timed only by their routed stage reports (Revisions).
 
 Pin map
@@ -639,15 +641,15 @@ elsewhere over the block must repeat the analysis.
    * - result
      - value
      - run
-   * - static IR drop, limit 3% a rail
-     - 1.91% on VDD (13.4 mV), 2.07% on VSS (14.5 mV)
-     - route-20 release run 1 (``runs/signoff.rst``)
-   * - static IR drop of the mended base and the revisions
+   * - static IR drop of the mended base, limit 3% a rail
+     - 1.91% on VDD (13.4 mV), 2.07% on VSS (14.5 mV), as on route-20
+     - base record run 2 (``runs/signoff.rst``)
+   * - static IR drop of the revisions
      - not measured yet (part of their full runs)
      -
-   * - power on the workload at TT
-     - 138.49 mW
-     - route-20 release run 1
+   * - power of the mended base on the workload at TT
+     - 138.52 mW (route-20: 138.49 mW)
+     - base record run 2
    * - revision 1: power on the workload at TT
      - 138.52 mW, on revision 1 of route-20 before the mends; not yet measured on the mended base
      - revision 1's record run (``runs/signoff.rst``)
@@ -699,7 +701,8 @@ To shift, ``scan_en`` and ``scan_mode`` are held at 1 and both clocks run at the
 the shift constraints, chain 39 on ``clk_reg`` and the others on ``clk_core``. The clock gates are
 then held open by their test enable, and the resets do not reach the flops (``flow/sdc/shift.sdc``).
 ``make scan-sim`` shifts a pattern through all 40 chains of the routed netlist, and passed on
-route-20 after its release run 1 (``make signoff`` runs it). ``make eco-scan-sim REV=0``, ``REV=1``
+route-20 after its release run 1 (``make signoff`` runs it; ``make eco-scan-sim REV=0`` stands for
+it on the mended base). ``make eco-scan-sim REV=0``, ``REV=1``
 and ``REV=2`` shift through all 40 chains of the mended base and of each revision on it and pass
 (Revisions).
 
@@ -787,9 +790,10 @@ the routed stage reports (``build/eco/revN/flow/reports/route.rpt``), of
      - pass, 1,189 cycles (``make eco-scan-sim REV=2``)
 
 Against its start, each revision stays within the 300 cells that may be added and the cells that may
-be moved. These figures are the layout tool's. The mended base and its revisions have not been
-through a full run of the sign-off yet; on the base, its equiv, rtl, gatesim, frozen and power
-checks were run alone (``runs/signoff.rst``).
+be moved. These figures are the layout tool's. The mended base is signed off (base record run 2,
+whose frozen check read 1,197 cells added, 565 removed, 1,367 resized and 115 moved against
+route-20); the revisions have not been through a full run of the sign-off yet, and their equiv and
+frozen checks were run alone (``runs/signoff.rst``).
 
 Hand-off
 --------
@@ -868,9 +872,8 @@ revision's change lists alone, in about a minute, and ``make signoff`` runs it f
 ``make handoff-commit`` copies these into ``handoff/`` (``handoff/README.rst``), and the sign-off
 proves each committed file equal to the one just built. The hand-offs of the mended base and of
 both revisions on it, built at commit 3ae2a40, are committed under ``handoff/``. The check of the
-committed files (``[[rebuilt]]``) passed 8 of 8 for route-20 in its release run 1, and 11 of 11 for
-the base's earlier ECO in the stopped record run (``runs/mends.rst``); for the mended layouts it is
-part of their full runs, which have not been made yet.
+committed files (``[[rebuilt]]``) passed 11 of 11 for the mended base in its record run 2; for the
+revisions it is part of their full runs, which have not been made yet.
 
 The Liberty is committed compressed, without a file name or time in the header, and the abstract
 and the models lose the first line, which names the program that wrote them. There is no timing
@@ -881,27 +884,42 @@ The database, DEF, GDS, netlist and parasitics are too large to commit and are r
 Timing
 ~~~~~~
 
-Route-20's release run 1 of the sign-off timed it in both modes at every corner: the slack check
-passed 42 of 42 items, and electrical, clocks (16 of 16), sdc (21 of 21), constrained (19 of 19) and
-exceptions passed (``runs/signoff.rst``).
+The mended base's record run 2 of the sign-off timed it in both modes at every corner: the slack
+check passed 42 of 42 items, and electrical, clocks (16 of 16), sdc (21 of 21), constrained (19 of
+19) and exceptions (3 of 3) passed (``runs/signoff.rst``).
 
-.. list-table:: Route-20, worst slack of the sign-off's slack check
+.. list-table:: Mended base, worst slack of the sign-off's slack check (base record run 2)
    :header-rows: 1
 
    * - mode
-     - setup
+     - setup at SS
+     - setup at TT
+     - setup at FF
+     - hold at SS
+     - hold at TT
      - hold at FF
    * - ``func``
-     - +8.7 ps at SS
+     - +4.9 ps
+     - +108.7 ps
+     - +147.8 ps
+     - +18.3 ps
+     - +12.0 ps
      - +5.8 ps
    * - ``shift``
-     - +3.07 ns at SS
+     - +3.07 ns
+     - +3.34 ns
+     - +3.48 ns
+     - +18.3 ps
+     - +12.0 ps
      - +5.8 ps
+
+Route-20 read +8.7 ps of setup at SS and +5.8 ps of hold at FF in its release run 1, before the
+mends.
 
 The sign-off read -0.7 ps of hold at FF on route-19 at a carry SRAM's write data, where the routed
 stage report read over +5 ps. The hold stage after routing now keeps 12 ps at SRAM inputs (commit
 f8d2329), which gave route-20 its 17 delay cells, and the sign-off's slack check reads +5.8 ps of hold
-at FF on it. The sign-off's slack check on the revisions, run without the rest of the release run,
+at FF on it and on the mended base. The sign-off's slack check on the revisions, run without the rest of the release run,
 read setup +9.5 ps and hold +5.7 ps on revision 1, and +6.5 ps and +6.2 ps on revision 2
 (Revisions).
 

@@ -7,7 +7,7 @@ sorapiss_ilf,bench_cycles_per_block,7.985
 sorapiss_ilf,bench_held_row_cycles_per_block,8.002
 sorapiss_ilf,bench_segment_latency,54
 sorapiss_ilf,bench_workload_latency,53
-sorapiss_ilf,cell_area_um2,35520
+sorapiss_ilf,cell_area_um2,35576.8
 sorapiss_ilf,core_area_um2,123676
 sorapiss_ilf,die_area_um2,127203
 sorapiss_ilf,excepted_endpoints,464
@@ -15,11 +15,11 @@ sorapiss_ilf,exceptions,16
 sorapiss_ilf,hold_slack_ns,0.005751
 sorapiss_ilf,max_delays_ns,11.2221
 sorapiss_ilf,period_ns,0.7407
-sorapiss_ilf,power_mw,138.491
-sorapiss_ilf,setup_slack_ns,0.008706
-sorapiss_ilf,synth_cells,182784
-sorapiss_ilf,timed_endpoints,183093
-sorapiss_ilf,wire_length_um,2.51228e+06
+sorapiss_ilf,power_mw,138.518
+sorapiss_ilf,setup_slack_ns,0.004897
+sorapiss_ilf,synth_cells,186635
+sorapiss_ilf,timed_endpoints,183089
+sorapiss_ilf,wire_length_um,2.52065e+06
 sorapiss_ilf_rev1,bench_active_end_ns,17109
 sorapiss_ilf_rev1,bench_active_start_ns,3113
 sorapiss_ilf_rev1,bench_backpressure_cycles_per_block,7.93
