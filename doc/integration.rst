@@ -24,10 +24,10 @@ macro, not a measurement (Power).
 The mended base is signed off: its record run 2 of the sign-off
 (``signoff run signoff/sorapiss_ilf.toml -j 4 --record`` on the build of commit 3ae2a40,
 ``runs/signoff.rst``) gave SIGNOFF PASS, and the sign-off figures below from it name the mended
-base or its record run 2. Route-20 was signed off before the mends (release run 2 at commit 7a4f50d); a figure that
-names route-20 is from it or its flow. The revisions on the mended base have not been through a full
-run of the sign-off yet; their figures below are those of their builds on the mended base at commit
-3ae2a40 (Revisions).
+base or its record run 2. Route-20 was signed off before the mends (release run 2 at commit
+7a4f50d); a figure that names route-20 is from it or its flow. The revisions on the mended base
+have not been through a full run of the sign-off yet; their figures below are those of their builds
+on the mended base at commit 3ae2a40 (Revisions).
 
 Block and outline
 -----------------
