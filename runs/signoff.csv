@@ -28,16 +28,16 @@ sorapiss_ilf_rev1,bench_cycles_per_block,7.985
 sorapiss_ilf_rev1,bench_held_row_cycles_per_block,8.002
 sorapiss_ilf_rev1,bench_segment_latency,54
 sorapiss_ilf_rev1,bench_workload_latency,53
-sorapiss_ilf_rev1,cell_area_um2,35541.1
+sorapiss_ilf_rev1,cell_area_um2,35598
 sorapiss_ilf_rev1,core_area_um2,123676
 sorapiss_ilf_rev1,die_area_um2,127203
 sorapiss_ilf_rev1,excepted_endpoints,464
 sorapiss_ilf_rev1,exceptions,16
-sorapiss_ilf_rev1,hold_slack_ns,0.005747
+sorapiss_ilf_rev1,hold_slack_ns,0.005739
 sorapiss_ilf_rev1,max_delays_ns,11.2221
 sorapiss_ilf_rev1,period_ns,0.7407
-sorapiss_ilf_rev1,power_mw,138.52
-sorapiss_ilf_rev1,setup_slack_ns,0.009487
-sorapiss_ilf_rev1,synth_cells,185981
-sorapiss_ilf_rev1,timed_endpoints,183133
-sorapiss_ilf_rev1,wire_length_um,2.5154e+06
+sorapiss_ilf_rev1,power_mw,138.548
+sorapiss_ilf_rev1,setup_slack_ns,0.00495
+sorapiss_ilf_rev1,synth_cells,186583
+sorapiss_ilf_rev1,timed_endpoints,183129
+sorapiss_ilf_rev1,wire_length_um,2.52373e+06

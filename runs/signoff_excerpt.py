@@ -9,6 +9,7 @@ without the checks it names fails, since an excerpt of a run that did not finish
 import argparse
 import json
 import os
+import re
 import sys
 import textwrap
 
@@ -18,6 +19,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True, help="report.json of the run")
 parser.add_argument("--title", required=True, help="the section's title")
 parser.add_argument("--text", default="", help="a paragraph that says which run this was")
+parser.add_argument("--folder", help="the run's output folder as its items name it (default: the report's folder)")
+parser.add_argument("--build", help="the folder that build/ links to, written back as build")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -30,12 +33,18 @@ figures = report["figures"]
 lines = [args.title, "-" * len(args.title), ""]
 if args.text:
     lines += textwrap.wrap(args.text, 100) + [""]
-# The run's own folder is named by its absolute path in the items; the record names it OUT.
-folder = os.path.dirname(os.path.abspath(args.report))
+# The run's own folder is named by its absolute path in the items; the record names it OUT. Where
+# build/ is a link, the items name other build folders by the link's target, absolute or relative
+# to the clone; the record names them build/.
+folder = os.path.abspath(args.folder) if args.folder else os.path.dirname(os.path.abspath(args.report))
+build = re.compile(r"(\.\./)*/?" + re.escape(args.build.strip("/")) + r"/") if args.build else None
 
 
 def short(text, width):
-    return text.replace(folder, "OUT")[:width]
+    text = text.replace(folder, "OUT")
+    if build:
+        text = build.sub("build/", text)
+    return text[:width]
 
 
 lines += [".. code-block:: text", ""]
