@@ -366,7 +366,7 @@ eco-sources:
 	mkdir -p $(ECO_DIR)
 	cp -r rtl tb model tests $(ECO_DIR)
 	for rev in $$(seq 1 $(REV)); do \
-	  for patch in eco/rev$$rev/*.patch; do patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; done; \
+	  for patch in eco/rev$$rev/*.patch; do patch -s --no-backup-if-mismatch -p1 -d $(ECO_DIR) < $$patch || exit 1; done; \
 	done
 
 eco-bench: eco-sources

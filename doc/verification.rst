@@ -293,6 +293,13 @@ virtual boundary of the bottom CTU row, the runs catch 30 of 30 and 18 of 20, an
 survive. The rst_core run now catches 108, since a last segment's rows below its virtual boundary
 give ``block_vb_top`` a second use.
 
+Each revision's sign-off draws its mutants from that revision's RTL. Revision 2's record run 1
+(``runs/signoff.rst``) caught 29 of 30 over all modules and 18 of 20 in control logic. Its control
+survivors 102 and 105 are the base's 102 and 106. Its survivor 15 over all modules sets the reset
+value of ``stage2`` in chroma lane 0's CCALF unit to 1 (``ilf_ccalf.sv:31``, reported at the
+``if (rst)`` of line 29). ``ilf_ccalf.sv`` is the same in the base and both revisions. The
+white-box checks below catch it.
+
 .. list-table::
    :header-rows: 1
 
@@ -314,7 +321,7 @@ give ``block_vb_top`` a second use.
      - ``skew``, second window pass: core 7 alone must stop at its header of seq 20 of tag 1 with
        five slots in use
 
-Three mutants change nothing that the bench judges at the pins, so white-box checks catch them:
+Four mutants change nothing that the bench judges at the pins, so white-box checks catch them:
 
 .. list-table::
    :header-rows: 1
@@ -343,6 +350,13 @@ Three mutants change nothing that the bench judges at the pins, so white-box che
        ``next_vb_top`` but keeps it at the promote. The check
        fails the aps, backpressure, corners, horiz, rst_core, skew, twopics and workload runs, the
        first time a block starts in lane 0 behind one with another ``vb_top``
+   * - 15 (revision 2, over all modules)
+     - ``ilf_ccalf.sv:31``, the reset value of ``stage2`` in chroma lane 0's CCALF unit stuck at 1
+     - CCALF stage reset state. After a reset, ``stage2`` loads ``delta`` once from stale partial
+       sums. Chroma lane stage 6 reads ``delta`` only with ``s5_valid``, three cycles after the
+       sample's own ``enable``, by which time that sample's ``stage2`` has loaded ``delta`` again,
+       so no output changes (read from the RTL, not proved). The check fails all twelve runs at
+       3,000 ps, in the first cycle after reset
 
 These were seen by hand and not by the mutant check. Each mutant was written into a copy of the RTL
 outside ``rtl/`` (lane 1 or lane 0 alone through a parameter of the copy), and the twelve runs were
@@ -352,14 +366,18 @@ run on it in Verilator with the white-box checks, as below. Typical failing line
 
    102 rst_core: [6987000] %Fatal: ilf_white_box.sv:29: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_lane[1].u_lane.u_lane_check:
        block controls not at their reset values: next_valid 0 next_ready 0 block_valid 0 block_started 1 sample 0
+   15 (all twelve runs): [3000] %Fatal: ilf_white_box.sv:57: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_chroma.g_lane[0].u_lane.u_ccalf.u_ccalf_check:
+       CCALF stages not at their reset values: stage1 0 stage2 1
    106 aps: [28100000] %Fatal: ilf_white_box.sv:67: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_column[0].u_column.u_flush_check:
        flush left with rows in flight: read 00 gradients 00 row sum 1 sums waiting 0
    108 workload: [7790000] %Fatal: ilf_white_box.sv:34: Assertion failed in sorapiss_ilf_tb.dut.u_back.u_luma.g_lane[0].u_lane.u_lane_check:
        block record differs from its promote: column 2 row 120 orient 1 vb_top 1 vb_bottom 0 bypass 0 slot 10,
        promoted column 2 row 120 orient 1 vb_top 0 vb_bottom 0 bypass 0 slot 10
 
-The mutant check was not run on these changes, and it cannot see these checks, so it will still count
-all three as survivors. It simulates the design as one
+The line numbers of ``ilf_white_box.sv`` in the lines of 102, 106 and 108 are those of the file
+before the CCALF check was added above the flush check, which now fails at line 89. The mutant check
+cannot see these checks, so it still counts each of the four as a survivor where it draws it. It
+simulates the design as one
 flat module whose nets are renamed, so no check on an internal name can be built into its runs.
 Mutant 102 cannot be seen there at all. ``block_started`` reaches no port, because it is read only
 while ``block_valid`` is set and the promote that sets ``block_valid`` clears it. The mutant check
@@ -384,6 +402,9 @@ White-box checks
    * - lane block record (``ilf_lane_check``)
      - while ``block_valid`` is set, the block's column, first row, orientation, ``vb_top``,
        ``vb_bottom``, bypass and slot equal the ``next_`` values taken at its promote
+   * - CCALF stage reset state (``ilf_ccalf_check``)
+     - in the cycle after a reset cycle, on the CCALF unit's own clock, ``stage1`` and ``stage2``
+       are 0
    * - classifier flush (``ilf_flush_check``)
      - in the cycle that the flush step leaves (``class_flush``), no class read is in flight
        (``request_class``, ``data_class``), no row is in the gradient or row sum stages

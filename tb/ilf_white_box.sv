@@ -39,6 +39,27 @@ module ilf_lane_check (
 
 endmodule
 
+// CCALF STAGES
+// The stage enables of a CCALF unit must be at their reset values in the cycle after each reset
+// cycle, counted on the unit's own clock.
+module ilf_ccalf_check (
+  input  logic clk,
+  input  logic rst,
+  input  logic stage1,
+  input  logic stage2
+);
+
+  logic was_reset = 1'b0;
+
+  always_ff @(posedge clk) begin
+    was_reset <= rst;
+    if (was_reset && (stage1 || stage2)) begin
+      $fatal(1, "CCALF stages not at their reset values: stage1 %b stage2 %b", stage1, stage2);
+    end
+  end
+
+endmodule
+
 // CLASSIFIER FLUSH
 // The flush step of a set may only leave once every row read before it has been summed and the last
 // block's sums have been taken, so that no block of the set finishes beside it.
@@ -89,6 +110,13 @@ bind ilf_luma_lane ilf_lane_check u_lane_check (
   .block_valid   (block_valid),
   .block_started (block_started),
   .sample        (sample)
+);
+
+bind ilf_ccalf ilf_ccalf_check u_ccalf_check (
+  .clk    (clk),
+  .rst    (rst),
+  .stage1 (stage1),
+  .stage2 (stage2)
 );
 
 bind ilf_back_column ilf_flush_check u_flush_check (
