@@ -74,12 +74,11 @@ Status
      - ``make eco-power REV=2``, tried on two routed databases of the base only (below)
 
 Revision 1 is signed off on the mended base (SIGNOFF PASS in its record run 2,
-``runs/signoff.rst``), as is the base (record run 2); revision 2 is not yet. On the mended base
-both were routed with 0 router violations, setup +0.5 ps (revision 1) and +2.0 ps (revision 2) at
-SS and hold +5.1 ps at FF in the routed stage report, and each routed netlist was proved equal to
-its revision's netlist (``make eco-equiv``, commit 3ae2a40, ``runs/mends.rst``). Revision 2's
-sign-off run has not been made on it; the checks that ran on their builds on route-20 before the
-mends are in ``runs/signoff.rst``.
+``runs/signoff.rst``), as are revision 2 (record run 1) and the base (record run 2). On the mended
+base both were routed with 0 router violations, setup +0.5 ps (revision 1) and +2.0 ps (revision 2)
+at SS and hold +5.1 ps at FF in the routed stage report, and each routed netlist was proved equal to
+its revision's netlist (``make eco-equiv``, commit 3ae2a40, ``runs/mends.rst``). The checks that ran
+on their builds on route-20 before the mends are in ``runs/signoff.rst``.
 
 Revision 1: low-credit issue
 ----------------------------

@@ -21,14 +21,14 @@ at every corner with a 10% derate on the macros' cell delays from the constraint
 and hold checks at their pins keep the typical values. The macros' power is a fixed figure for each
 macro, not a measurement (Power).
 
-The mended base is signed off: its record run 2 of the sign-off
-(``signoff run signoff/sorapiss_ilf.toml -j 4 --record`` on the build of commit 3ae2a40,
-``runs/signoff.rst``) gave SIGNOFF PASS, and the sign-off figures below from it name the mended
-base or its record run 2. Route-20 was signed off before the mends (release run 2 at commit
-7a4f50d); a figure that names route-20 is from it or its flow. Revision 1 on the mended base is
-signed off too: its record run 2 gave SIGNOFF PASS (``runs/signoff.rst``), and its sign-off figures
-below name that run. Revision 2 has not been through a full run of the sign-off yet. Other figures
-of the revisions are those of their builds on the mended base at commit 3ae2a40 (Revisions).
+The mended base is signed off: its record run 2 of the sign-off (``signoff run
+signoff/sorapiss_ilf.toml -j 4 --record`` on the build of commit 3ae2a40, ``runs/signoff.rst``) gave
+SIGNOFF PASS, and the sign-off figures below from it name the mended base or its record run 2.
+Route-20 was signed off before the mends (release run 2 at commit 7a4f50d); a figure that names
+route-20 is from it or its flow. Revision 1 on the mended base is signed off too: its record run 2
+gave SIGNOFF PASS (``runs/signoff.rst``), and its sign-off figures below name that run. Revision 2
+is signed off as well (revision 2 record run 1), and its sign-off figures name that run. Other
+figures of the revisions are those of their builds on the mended base at commit 3ae2a40 (Revisions).
 
 Block and outline
 -----------------
@@ -516,8 +516,8 @@ Each link's port registers stand in a strip along its own pin segment, 2.7 um de
 slices' port registers along the east edge (``flow/port_regions.tcl``). On the mended base the
 sign-off's slack check meets setup and hold against these budgets in both modes (Hand-off, Timing),
 and its clocks check reads the port registers within 33.7 ps of the mean at SS. The
-sign-off's slack check meets them on revision 1 as well (revision 1 record run 2); revision 2 has
-so far been timed only by its routed stage report (Revisions).
+sign-off's slack check meets them on revision 1 (revision 1 record run 2) and revision 2 (revision
+2 record run 1) as well.
 
 Pin map
 -------
@@ -649,15 +649,18 @@ elsewhere over the block must repeat the analysis.
    * - static IR drop of revision 1, limit 3% a rail
      - 1.91% on VDD (13.4 mV), 2.07% on VSS (14.5 mV)
      - revision 1 record run 2 (``runs/signoff.rst``)
-   * - static IR drop of revision 2
-     - not measured yet (part of its full run)
-     -
+   * - static IR drop of revision 2, limit 3% a rail
+     - 1.91% on VDD (13.4 mV), 2.07% on VSS (14.5 mV)
+     - revision 2 record run 1 (``runs/signoff.rst``)
    * - power of the mended base on the workload at TT
      - 138.52 mW (route-20: 138.49 mW)
      - base record run 2
    * - revision 1: power on the workload at TT
      - 138.548 mW on the mended base (revision 1 of route-20: 138.52 mW)
      - revision 1 record run 2 (``runs/signoff.rst``)
+   * - revision 2: power on the workload at TT
+     - 138.569 mW on the mended base
+     - revision 2 record run 1 (``runs/signoff.rst``)
    * - base: standard-cell power at TT, idle against busy
      - 15.272 mW against 131.162 mW (11.6%, limit 15%); route-20: 15.269 mW against 131.146 mW
      - ``make eco-power REV=0`` on the mended base (commit 3ae2a40); ``make idle-power`` on route-20
@@ -718,7 +721,7 @@ Two late revisions follow as ECOs (``eco.rst``): revision 1 on the routed base a
 routed revision 1. Ports, pins, macros and the clock tree are the same in all three databases, and
 the new flops join existing clock leaves. The abstract of each revision is to equal the base's byte
 for byte, which the sign-off proves through ``[[rebuilt]]``: 11 of 11 in revision 1's record run
-2; revision 2's full run is still to come.
+2 and in revision 2's record run 1.
 
 Revision 1 changes the order in which ready segments issue, and nothing at the ports. The credit rule
 is as follows (``spec.rst``, Revision 1: low-credit issue):
@@ -793,7 +796,7 @@ the routed stage reports (``build/eco/revN/flow/reports/route.rpt``), of
    * - sign-off: setup at SS, hold at FF
      - +4.9 ps, +5.8 ps, SIGNOFF PASS (base record run 2)
      - +5.0 ps, +5.7 ps, SIGNOFF PASS (revision 1 record run 2)
-     - not yet run in full
+     - +4.7 ps, +5.7 ps, SIGNOFF PASS (revision 2 record run 1)
    * - scan shift through the 40 chains
      - pass, 1,183 cycles (``make eco-scan-sim REV=0``)
      - pass, 1,189 cycles (``make eco-scan-sim REV=1``)
@@ -803,8 +806,8 @@ Against its start, each revision stays within the 300 cells that may be added an
 be moved. These figures are the layout tool's. The mended base is signed off (base record run 2,
 whose frozen check read 1,197 cells added, 565 removed, 1,367 resized and 115 moved against
 route-20), and so is revision 1 (revision 1 record run 2, whose frozen check passed 5 of 5 within
-the limits above); revision 2 has not been through a full run of the sign-off yet, and its equiv and
-frozen checks were run alone (``runs/signoff.rst``).
+the limits above), and so is revision 2 (revision 2 record run 1, whose frozen check read 138
+added and 19 moved against revision 1); both runs are in ``runs/signoff.rst``.
 
 Hand-off
 --------
@@ -884,8 +887,7 @@ revision's change lists alone, in about a minute, and ``make signoff`` runs it f
 proves each committed file equal to the one just built. The hand-offs of the mended base and of
 both revisions on it, built at commit 3ae2a40, are committed under ``handoff/``. The check of the
 committed files (``[[rebuilt]]``) passed 11 of 11 for the mended base in its record run 2 and for
-revision 1 in its record run 2; for revision 2 it is part of its full run, which has not been made
-yet.
+revision 1 in its record run 2, and for revision 2 in its record run 1.
 
 The Liberty is committed compressed, without a file name or time in the header, and the abstract
 and the models lose the first line, which names the program that wrote them. There is no timing
@@ -932,7 +934,8 @@ The sign-off read -0.7 ps of hold at FF on route-19 at a carry SRAM's write data
 stage report read over +5 ps. The hold stage after routing now keeps 12 ps at SRAM inputs (commit
 f8d2329), which gave route-20 its 17 delay cells, and the sign-off's slack check reads +5.8 ps of hold
 at FF on it and on the mended base. On revision 1 of the mended base the slack check of its record
-run 2 read setup +5.0 ps at SS and hold +5.7 ps at FF. Before the mends, the slack check on the
+run 2 read setup +5.0 ps at SS and hold +5.7 ps at FF, and on revision 2 that of its record run 1
+read +4.7 ps and +5.7 ps. Before the mends, the slack check on the
 revisions of route-20, run without the rest of the release run, read setup +9.5 ps and hold
 +5.7 ps on revision 1, and +6.5 ps and +6.2 ps on revision 2 (Revisions).
 

@@ -41,3 +41,24 @@ sorapiss_ilf_rev1,setup_slack_ns,0.00495
 sorapiss_ilf_rev1,synth_cells,186583
 sorapiss_ilf_rev1,timed_endpoints,183129
 sorapiss_ilf_rev1,wire_length_um,2.52373e+06
+sorapiss_ilf_rev2,bench_active_end_ns,17109
+sorapiss_ilf_rev2,bench_active_start_ns,3113
+sorapiss_ilf_rev2,bench_backpressure_cycles_per_block,7.93
+sorapiss_ilf_rev2,bench_cycles,23231
+sorapiss_ilf_rev2,bench_cycles_per_block,7.985
+sorapiss_ilf_rev2,bench_held_row_cycles_per_block,8.002
+sorapiss_ilf_rev2,bench_segment_latency,54
+sorapiss_ilf_rev2,bench_workload_latency,53
+sorapiss_ilf_rev2,cell_area_um2,35610.6
+sorapiss_ilf_rev2,core_area_um2,123676
+sorapiss_ilf_rev2,die_area_um2,127203
+sorapiss_ilf_rev2,excepted_endpoints,464
+sorapiss_ilf_rev2,exceptions,16
+sorapiss_ilf_rev2,hold_slack_ns,0.005739
+sorapiss_ilf_rev2,max_delays_ns,11.2221
+sorapiss_ilf_rev2,period_ns,0.7407
+sorapiss_ilf_rev2,power_mw,138.569
+sorapiss_ilf_rev2,setup_slack_ns,0.004663
+sorapiss_ilf_rev2,synth_cells,186462
+sorapiss_ilf_rev2,timed_endpoints,183133
+sorapiss_ilf_rev2,wire_length_um,2.5308e+06
